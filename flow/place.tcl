@@ -71,6 +71,16 @@ global_connect
 global_placement -density 0.60 -pad_left 1 -pad_right 1
 step_done global_placement
 
+# TIE CELLS
+# Synthesis gives one TIEHIx1 and one TIELOx1 for the whole design; on route1
+# they drove 520 and 272 pins across the die (slew 9.0 ns at SS, sign-off
+# electrical). Each load gets a tie cell of its own beside it; detailed
+# placement below legalises them.
+foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
+    repair_tie_fanout -separation 1 $tie
+}
+step_done repair_tie_fanout
+
 # PORT BUFFERS
 # buffer_ports skips inputs under case analysis (test_mode, scan_en) and
 # the clock inputs; those get insert_buffer. Each buffer then goes next to
