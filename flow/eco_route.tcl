@@ -70,11 +70,29 @@ proc move_cell {block inst} {
   error "eco_route: no free place for [$inst getName]"
 }
 
-# The pin that stopped the first route of this ECO (run eco1) is moved
-# before the route.
+# ECO_ROUTE_FULL=1: every signal and clock net loses its wires and the
+# whole design is routed again from a new global route, so the detailed
+# router runs in its normal mode, not the incremental one that stopped on
+# DRT-1231 (runs eco1, eco2). Route1 took 1 h 55 min this way at 14 threads.
+set full_route [expr {[info exists ::env(ECO_ROUTE_FULL)] && $::env(ECO_ROUTE_FULL) eq "1"}]
 set freed {}
 set moved {}
-foreach pin [list {u_dpath.u_fdec.low\[0\]\[14\]$_DFFE_PN_/SE}] {
+set pre_moved [list {u_dpath.u_fdec.low\[0\]\[14\]$_DFFE_PN_/SE}]
+if {$full_route} {
+  set pre_moved {}
+  set cleared 0
+  foreach net [$block getNets] {
+    if {![signal_net $net]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "eco_route: full route, wires of $cleared nets removed"
+}
+# The pin that stopped the first route of this ECO (run eco1) is moved
+# before an incremental route.
+foreach pin $pre_moved {
   set slash [string last / $pin]
   set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
   if {$inst eq "NULL"} continue
@@ -87,7 +105,7 @@ foreach pin [list {u_dpath.u_fdec.low\[0\]\[14\]$_DFFE_PN_/SE}] {
 # A new global route gives every net without wires its guides; the detailed
 # router keeps the nets that still have wires (its first three passes skip
 # them: RipUpMode INCR for nets with initial routing).
-global_route -congestion_report_file $output_dir/congestion.rpt -verbose
+global_route -congestion_iterations 100 -congestion_report_file $output_dir/congestion.rpt -verbose
 step_done global_route
 # Should the router stop on a pin without access (DRT-1231), the pin named
 # in its last message (this session's log, ECO_ROUTE_LOG) has its cell moved
@@ -126,6 +144,7 @@ source flow/supplies.tcl
 write_db $output_dir/okabena_flr.odb
 set out [open $output_dir/eco_route.rpt w]
 puts $out "routing of the timing ECO ([file tail $input_odb]) by flow/eco_route.tcl"
+puts $out "full route (ECO_ROUTE_FULL): $full_route"
 puts $out "cells moved after DRT-1231: [llength $moved] ($moved)"
 puts $out "nets whose wires were removed with them: [llength $freed]"
 puts $out "detailed route attempts: $attempts"

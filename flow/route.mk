@@ -6,8 +6,11 @@ ROUTE_BUILD ?= $(BUILD)
 ROUTE_SDC ?= constraints/func.sdc
 # Pinned: detailed routing repeats exactly only at one thread count (run route1: 14)
 ROUTE_THREADS ?= 14
-# The ECO route runs beside other jobs: 8 threads, pinned
-ECO_ROUTE_THREADS ?= 8
+# The ECO route runs beside a sign-off run: 12 threads, pinned
+ECO_ROUTE_THREADS ?= 12
+# 1: the ECO routes every net again (the incremental route stopped on
+# DRT-1231 in runs eco1 and eco2); 0: only the nets that the repair touched
+ECO_ROUTE_FULL ?= 1
 # Capacity kept back on M2-M7 at global route (the platform's value)
 ROUTE_ADJUSTMENT ?= 0.25
 # 1 lets detailed routing start on a global route with overflow (a first pass)
@@ -87,7 +90,7 @@ $(ROUTE_BUILD)/eco/okabena_flr_repaired.odb: $(ROUTE_BUILD)/route/okabena_flr.od
 # The route stage reads its own log to find a pin that stopped the router.
 $(ROUTE_BUILD)/eco/okabena_flr.odb: $(ROUTE_BUILD)/eco/okabena_flr_repaired.odb flow/eco_route.tcl flow/fill.tcl flow/supplies.tcl
 	ECO_ROUTE_INPUT_ODB=$< ECO_ROUTE_OUTPUT_DIR=$(ROUTE_BUILD)/eco ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
-	ECO_ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ECO_ROUTE_LOG=$(ROUTE_BUILD)/eco/eco_route.log TMPDIR=/tmp \
+	ECO_ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ECO_ROUTE_FULL=$(ECO_ROUTE_FULL) ECO_ROUTE_LOG=$(ROUTE_BUILD)/eco/eco_route.log TMPDIR=/tmp \
 	openroad -no_init -exit flow/eco_route.tcl > $(ROUTE_BUILD)/eco/eco_route.log 2>&1 || { tail -20 $(ROUTE_BUILD)/eco/eco_route.log; exit 1; }
 
 # FINAL DATABASE
