@@ -19,10 +19,12 @@ FORCE:
 
 # STAGES OF OTHER MAKEFILES
 # Floorplan and placement, scan, clock tree and repair, routing and GDS,
-# pictures, protocol models
+# hand-off views (after route.mk: they use its Liberty lists), pictures,
+# protocol models
 -include flow/physical.mk
 -include flow/clock.mk
 -include flow/route.mk
+-include flow/views.mk
 -include flow/pictures.mk
 -include model/model.mk
 
