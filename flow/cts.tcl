@@ -7,6 +7,17 @@ set tree_buffer BUFx16f_ASAP7_75t_$flavour
 set trunk_buffer BUFx24_ASAP7_75t_$flavour
 set export_target 150.0
 set feed_count 0
+# Clock gates with this many loads or more become big_gate_master before the
+# tree (fixed SLVT, whatever the tree flavour). The ICGx1 RVT gate of 671
+# flops took 44 ps, an ICGx2 SLVT 24 ps; gated flops at SS came from
+# 410.5 to 385.0 ps max (trial t7, runs/cts_trials2_a59baa2.rst).
+set big_gate_loads 100
+set big_gate_master ICGx2_ASAP7_75t_SL
+# The SRAMs whose two columns bound the channel and NE strip trees (STRIPS).
+set column_macro fakeram_256x128
+# The strip chains: one trunk buffer (BUFx24) every 140 um at most. Measured
+# BUFx24 stages: 136 to 138 um 69 to 72 ps, 150 to 170 um 80 to 117 ps.
+set strip_step 140.0
 set_thread_count 4
 
 # LIBRARIES
@@ -271,6 +282,133 @@ foreach iterm $sinks {
 }
 puts "CTS: trunk of $segments x $trunk_buffer, [expr {$length / 1000.0}] um to the tap at [expr {$tap_x / 1000.0}] [expr {$tap_y / 1000.0}] um, [llength $sinks] sinks on the tap"
 
+# STRIPS ON TREES OF THEIR OWN
+# North of the SRAM columns' south edge the flops sit in three strips: west
+# of the columns, the channel between them (MID) and east of them (NE). On
+# one tree over the whole die the builder put branch points on the east
+# column; legalised into the channel, they drove the NE leaf buffers from 60
+# to 115 um away (NE ungated flops up to 395.7 ps at SS, trial t7). With NE
+# alone off the main tree, the main tree's branch points moved and the
+# channel's flops came up to 397.5 ps (t10). So the tap's registers in NE and
+# MID leave the tap: NE in three taps (thirds of the column height, 56 um),
+# MID in one. Each tap gets a chain of trunk buffers and a builder tree of
+# its own; early taps are delayed after the tree (STRIP BALANCE). Trial t11:
+# 393.6 ps max, 89.4 ps skew at SS, against 410.5 / 101.3 ps on one tree.
+# Only registers move; the clock gates stay on the tap.
+proc um {v} { return [ord::microns_to_dbu $v] }
+proc in_um {v} { return [format %.3f [ord::dbu_to_microns $v]] }
+
+# The columns: column_macro instances side by side (less than 1 um apart in
+# x) form one column. This floorplan has two, of two macros by four.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $column_macro} continue
+  set box [$inst getBBox]
+  lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set columns {}
+foreach box [lsort -integer -index 0 $macro_boxes] {
+  lassign $box mx0 my0 mx1 my1
+  if {[llength $columns] > 0 && $mx0 <= [lindex $columns end 2] + [um 1.0]} {
+    lassign [lindex $columns end] cx0 cy0 cx1 cy1
+    lset columns end [list $cx0 [expr {min($cy0, $my0)}] [expr {max($cx1, $mx1)}] [expr {max($cy1, $my1)}]]
+  } else {
+    lappend columns $box
+  }
+}
+if {[llength $columns] != 2} {
+  error "CTS: expected two columns of $column_macro, found [llength $columns]"
+}
+lassign [lindex $columns 0] west_x0 west_y0 west_x1 west_y1
+lassign [lindex $columns 1] east_x0 east_y0 east_x1 east_y1
+# Edges of the strips: MID from the west column's east edge to the east
+# column's west edge, NE from the east column's east edge to the core's; both
+# from the columns' south edge to the core's north edge. NE is cut at the
+# thirds of the columns' height.
+set strip_south [expr {min($west_y0, $east_y0)}]
+set column_top [expr {max($west_y1, $east_y1)}]
+set ne_cut_1 [expr {$strip_south + round(($column_top - $strip_south) / 3.0)}]
+set ne_cut_2 [expr {$strip_south + round(2 * ($column_top - $strip_south) / 3.0)}]
+puts "CTS: $column_macro columns x [in_um $west_x0]-[in_um $west_x1] and [in_um $east_x0]-[in_um $east_x1] um, y [in_um $strip_south]-[in_um $column_top] um"
+puts "CTS: strip edges x [in_um $west_x1] [in_um $east_x0] [in_um $east_x1] um, y [in_um $strip_south] [in_um $ne_cut_1] [in_um $ne_cut_2] um"
+
+set strip_parts [dict create]
+foreach iterm [loads_of $tap] {
+  set inst [$iterm getInst]
+  if {[cell_class $inst] ne "register"} continue
+  lassign [center $inst] x y
+  if {$y < $strip_south} continue
+  if {$x >= $west_x1 && $x < $east_x0} {
+    set name MID
+  } elseif {$x >= $east_x1} {
+    set name [expr {$y < $ne_cut_1 ? "NE1" : ($y < $ne_cut_2 ? "NE2" : "NE3")}]
+  } else {
+    continue
+  }
+  dict lappend strip_parts $name $iterm
+}
+
+# The chains hang on a trunk buffer of their own on the mux output
+# (clock_ne_root, for MID too), not on the tap: the builder rebuilds the tap
+# net and took chain buffers hung there for sinks (trials t8, t9: NE flops at
+# 441.8 ps or without arrival). Each chain runs in x first, along the south
+# band (no macros), then in y up its strip.
+set strip_taps {}
+set strip_heads {}
+set chain_master [$db findMaster $trunk_buffer]
+lassign [center [lindex $trunk_buffers 0]] x0 y0
+set strip_root [odb::dbInst_create $block $chain_master "clock_ne_root"]
+$strip_root setLocation $x0 [expr {$y0 + [um 1.0]}]
+$strip_root setPlacementStatus FIRM
+lappend trunk_buffers $strip_root
+set strip_root_net [odb::dbNet_create $block "clock_ne_root_net"]
+[$strip_root findITerm A] connect $core_root
+[$strip_root findITerm Y] connect $strip_root_net
+dict for {name iterms} $strip_parts {
+  # The chain ends at the centre of the part's registers.
+  set x_min 1e18
+  set y_min 1e18
+  set x_max -1e18
+  set y_max -1e18
+  foreach iterm $iterms {
+    lassign [center [$iterm getInst]] x y
+    set x_min [expr {min($x_min, $x)}]
+    set x_max [expr {max($x_max, $x)}]
+    set y_min [expr {min($y_min, $y)}]
+    set y_max [expr {max($y_max, $y)}]
+  }
+  set x1 [expr {round(($x_min + $x_max) / 2)}]
+  set y1 [expr {round(($y_min + $y_max) / 2)}]
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil($length / double([um $strip_step]))))}]
+  set previous $strip_root_net
+  for {set i 0} {$i < $count} {incr i} {
+    set s [expr {$length * double($i) / $count}]
+    if {$s <= abs($x1 - $x0)} {
+      set x [expr {round($x0 + ($x1 > $x0 ? 1 : -1) * $s)}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {round($y0 + ($y1 > $y0 ? 1 : -1) * ($s - abs($x1 - $x0)))}]
+    }
+    set inst [odb::dbInst_create $block $chain_master "clock_${name}_$i"]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend trunk_buffers $inst
+    if {$i == 0} { lappend strip_heads $name $inst }
+    set net [odb::dbNet_create $block "clock_${name}_net_$i"]
+    [$inst findITerm A] connect $previous
+    [$inst findITerm Y] connect $net
+    set previous $net
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $previous
+  }
+  lappend strip_taps $name $previous
+  puts "CTS: strip $name: [llength $iterms] registers, $count x $trunk_buffer over [expr {$length / 1000.0}] um to [expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}] um"
+}
+
 # TREE
 # Every net of both networks that drives registers is listed, so that nets
 # behind clock gates get a tree too, and the trunk is not buffered again.
@@ -284,7 +422,25 @@ foreach root [list $tap $ring_root] {
     if {$registers > 0} { lappend clock_nets [$net getName] }
   }
 }
+# The strip taps hang on the mux output, outside the tap's network.
+foreach {name net} $strip_taps {
+  lappend clock_nets [$net getName]
+}
 puts "CTS: tree on [llength $clock_nets] nets"
+
+# BIG CLOCK GATES
+# Gates of big_gate_loads loads or more become big_gate_master (SETTINGS).
+set big_gates 0
+foreach inst [$block getInsts] {
+  if {[cell_class $inst] ne "clock_gate"} continue
+  set gated [output_net $inst]
+  if {$gated eq "NULL"} continue
+  if {[llength [loads_of $gated]] < $big_gate_loads} continue
+  $inst swapMaster [$db findMaster $big_gate_master]
+  incr big_gates
+}
+puts "CTS: $big_gates clock gates made $big_gate_master"
+
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 # -apply_ndr none: with the builder's own rule, repair_timing stopped with
 # ODB-0445. The trunk gets its rule below.
@@ -327,7 +483,16 @@ proc leaf_buffers {net} {
 proc nearest_leaf {net x y} {
   set best ""
   set best_distance 1e18
-  foreach leaf [leaf_buffers $net] {
+  # Below the tap, the strip trees' leaves count too: the strips' registers
+  # came off the tap (t10: an SRAM by the NE strip, fed from the main tree
+  # 60 um away, 402.6 ps at SS). An SRAM behind a clock gate stays behind it.
+  set leaves [leaf_buffers $net]
+  if {[$net getName] eq [$::tap getName]} {
+    foreach {name strip_tap} $::strip_taps {
+      lappend leaves {*}[leaf_buffers $strip_tap]
+    }
+  }
+  foreach leaf $leaves {
     set distance [expr {abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
@@ -383,6 +548,42 @@ proc mean_arrival {iterms} {
     set sum [expr {$sum + [pin_arrival $iterm]}]
   }
   return [expr {$sum / [llength $iterms]}]
+}
+
+# STRIP BALANCE
+# Each strip tap's registers against the mean at the tap's ungated registers:
+# an early strip gets tree buffers ahead of its chain, one for each 25 ps in
+# the first pass and each 30 ps in the second, which corrects for the first
+# (t11: 8 buffers, 6 and 2).
+set strip_delays 0
+for {set pass 1} {$pass <= 2} {incr pass} {
+  estimate_parasitics -placement
+  set means [dict create]
+  foreach {name net} $strip_taps {
+    dict set means $name [mean_arrival [register_clock_pins $net]]
+  }
+  set main [mean_arrival [register_clock_pins $tap]]
+  foreach {name head} $strip_heads {
+    set early [expr {$main - [dict get $means $name]}]
+    set count [expr {int(round($early / ($pass == 1 ? 25.0 : 30.0)))}]
+    puts [format "CTS: strip %s pass %d mean %.1f ps, main tree %.1f ps, %d delay buffers" $name $pass [dict get $means $name] $main $count]
+    if {$count <= 0} continue
+    set input [$head findITerm A]
+    set previous [$input getNet]
+    $input disconnect
+    # Stacked 0.3 um apart above the chain's head; the repair stage legalises them.
+    lassign [center $head] x y
+    for {set i 0} {$i < $count} {incr i} {
+      set buffer [odb::dbInst_create $block [$db findMaster $tree_buffer] "clock_ne_delay_[incr strip_delays]"]
+      $buffer setLocation $x [expr {$y + 300 * ($i + 1)}]
+      $buffer setPlacementStatus PLACED
+      set next [odb::dbNet_create $block "clock_ne_delay_net_$strip_delays"]
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $next
+      set previous $next
+    }
+    $input connect $previous
+  }
 }
 
 # SRAMs: {instance, clock pins, tree net}
@@ -588,6 +789,12 @@ puts $out "clock tree of [file tail $input_odb] by flow/cts.tcl"
 puts $out "tree buffer: $tree_buffer"
 puts $out "tree nets: [llength $clock_nets]"
 puts $out "SRAM clock pins on the register tree: [llength $sram_pins]"
+puts $out "clock gates made $big_gate_master: $big_gates"
+puts $out "strip edges: x [in_um $west_x1] [in_um $east_x0] [in_um $east_x1] um, y [in_um $strip_south] [in_um $ne_cut_1] [in_um $ne_cut_2] um"
+dict for {name iterms} $strip_parts {
+  puts $out "strip $name: [llength $iterms] registers"
+}
+puts $out "strip delay buffers: $strip_delays"
 foreach {port master count latency} $exports {
   puts $out [format "%s: %d x %s, %.1f ps at SS (placement estimate)" $port $count $master $latency]
 }
