@@ -9,12 +9,12 @@ Figures name their run; the run records are under ``runs/``.
 Stage order
 -----------
 
-The database of record (run route1, ``runs/route_a59baa2.rst``) ran stages
-1, 2, 4 (detailed route of the first global route) and 7. The ECO repair
-(stage 5) ran twice (runs eco1 and eco2, ``runs/eco1_a59baa2.rst``); its
-route (stage 6) stopped twice on DRT-1231 and has not finished. Stage 3
-exists and has not run whole: the repair on global-route parasitics was
-stopped after its setup repair (-50.0 ps).
+The database of record (run final3, ``runs/eco3_a59baa2.rst``) ran stages
+1, 2, 4 (detailed route of the first global route, run route1), 5 (run
+eco2), 6 in its full mode (run eco3) and 7. The incremental mode of stage 6
+stopped on DRT-1231 in runs eco1 and eco2 and is kept only as an option.
+Stage 3 exists and has not run whole: the repair on global-route
+parasitics was stopped after its setup repair (-50.0 ps).
 
 #. ``repair`` (``flow/repair.tcl``): the SDC read again with the tree built;
    slew and load, setup at SS, hold at FF, on placement parasitics.
@@ -29,10 +29,13 @@ stopped after its setup repair (-50.0 ps).
    read over a placement estimate; tie cells split per load; slew and load;
    setup at SS; hold at FF with ``scan_en`` at 0, then at 1; only new and
    resized cells legalized; the touched nets lose their wires.
-#. ``eco`` route (``flow/eco_route.tcl``): global route of the nets without
-   wires, detailed route that keeps the others (the router's INCR mode),
-   fill. A cell whose pin stops the router (DRT-1231) is moved by 4 sites
-   and the route starts again.
+#. ``eco`` route (``flow/eco_route.tcl``): with ``ECO_ROUTE_FULL=1`` (the
+   default) every signal and clock net loses its wires, and the design is
+   routed again from a new global route (12 threads, run eco3: 2 h 49 min,
+   0 violations). With ``ECO_ROUTE_FULL=0`` only the nets without wires
+   are routed and the detailed router keeps the others (its INCR mode); a
+   cell whose pin stops the router (DRT-1231) is then moved by 4 sites and
+   the route starts again.
 #. ``final`` (``flow/final.tcl``): names without brackets, supplies
    checked, DEF, netlist and SPEF written; GDS streamed by the platform's
    ``def2stream.py`` with absolute LEF paths in the layer map's ``.lyt``.
@@ -116,4 +119,5 @@ Tool traps met in the ECO (run eco1)
   global route after the repair instead.
 * The detailed router on a database where most nets keep their wires
   stopped with DRT-1231 on a pin of an untouched cell whose net had lost
-  its wires.
+  its wires (runs eco1 and eco2, four times). Routing every net again
+  (run eco3) avoided it.
