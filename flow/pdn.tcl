@@ -26,11 +26,15 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 # M6 is the only horizontal signal layer over the SRAMs: its straps are
-# kept to one pair each 10.8 um
+# kept to one pair each 10.8 um (the grids sram_tag and sram_hrt below add
+# M6 straps over their macros only)
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+# M8 and M9 carry no signals: the deck's widest straps (2.0 um) at its
+# spacing for wide wires (1.0 um). The tag table's and the host-request
+# table's SRAMs draw their current down through them (runs/ir_grid_trials.rst)
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -41,11 +45,35 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM supply pins are M4 bars: M5 straps across each macro reach them
 define_pdn_grid -name sram -macro -voltage_domains {CORE} \
-    -cells {fakeram_256x128 fakeregfile_64x64 fakeram7_64x28} \
+    -cells {fakeram_256x128} \
     -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.6 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# The tag table's register files (32 W/mm2) and the host-request table's
+# RAMs (43 W/mm2): M5 straps of 0.216 um, whose V4 and V5 are bars of 8
+# cuts, and M6 straps of their own over each macro, joined to the core's M7.
+# The RAMs sit under one M7 VDD strap and are 6 um tall, so their M6 straps
+# are denser; they also join the RAMs' M5 VDD straps, which
+# flow/supply_patch.tcl used to extend to the core's M6.
+define_pdn_grid -name sram_tag -macro -voltage_domains {CORE} \
+    -cells {fakeregfile_64x64} \
+    -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+add_pdn_stripe -grid sram_tag -layer M5 -width 0.216 -spacing 0.504 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid sram_tag -layer M6 -width 0.288 -spacing 1.212 -pitch 3.0 -offset 0.6
+add_pdn_connect -grid sram_tag -layers {M4 M5}
+add_pdn_connect -grid sram_tag -layers {M5 M6}
+add_pdn_connect -grid sram_tag -layers {M6 M7} -cut_pitch 0.078
+
+define_pdn_grid -name sram_hrt -macro -voltage_domains {CORE} \
+    -cells {fakeram7_64x28} \
+    -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+add_pdn_stripe -grid sram_hrt -layer M5 -width 0.216 -spacing 0.504 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid sram_hrt -layer M6 -width 0.288 -spacing 0.462 -pitch 1.5 -offset 0.3
+add_pdn_connect -grid sram_hrt -layers {M4 M5}
+add_pdn_connect -grid sram_hrt -layers {M5 M6}
+add_pdn_connect -grid sram_hrt -layers {M6 M7} -cut_pitch 0.078
 
 pdngen -dont_add_pins
 foreach obstruction $cutout {

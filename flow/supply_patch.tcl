@@ -7,13 +7,12 @@
 # the tree database of run cts, a59baa2; VSS was joined). This patch extends
 # each M5 VDD strap over such a macro to the nearest M6 VDD strap and puts the
 # grid's own M5-M6 via at the crossing. Sourced by the routing stage before
-# global routing; the floorplan stage does not make these shapes.
+# global routing.
+# Since the grid of flow/pdn.tcl gives these macros M6 straps of their own
+# (grid sram_hrt), every such M5 VDD strap already crosses an M6 VDD strap:
+# those are left alone, and the patch then adds nothing.
 set patch_block [ord::get_db_block]
 set patch_net [$patch_block findNet VDD]
-set patch_via [$patch_block findVia via5_6_120_288_1_2_58_322]
-if {$patch_via eq "NULL"} {
-  error "supply patch: the grid's M5-M6 via via5_6_120_288_1_2_58_322 is missing"
-}
 set patch_m5 [[ord::get_db_tech] findLayer M5]
 
 # M5 and M6 boxes of VDD's special wiring
@@ -31,6 +30,7 @@ foreach swire [$patch_net getSWires] {
 
 set patch_wire [odb::dbSWire_create $patch_net ROUTED]
 set patch_count 0
+set patch_on_grid 0
 # Stacked macros share the M6 strap: each strap piece is extended once and
 # each crossing gets one via.
 set done {}
@@ -63,6 +63,30 @@ foreach inst [$patch_block getInsts] {
     if {$y1 - $y0 > 20000} continue
     if {"$x0 $y0" in $done} continue
     lappend done "$x0 $y0"
+    # A strap that crosses an M6 VDD strap already is on the grid
+    set crossed 0
+    foreach m6 $patch_m6_boxes {
+      lassign $m6 mx0 my0 mx1 my1
+      if {$mx0 <= $x0 && $mx1 >= $x1 && $my0 >= $y0 && $my1 <= $y1} {
+        set crossed 1
+        break
+      }
+    }
+    if {$crossed} {
+      incr patch_on_grid
+      continue
+    }
+    # The grid's M5-M6 via for a strap of this width on a 0.288 um M6 strap
+    set width [expr {$x1 - $x0}]
+    set patch_via NULL
+    foreach via [$patch_block getVias] {
+      if {[string match "via5_6_${width}_288_*" [$via getName]]} {
+        set patch_via $via
+      }
+    }
+    if {$patch_via eq "NULL"} {
+      error "supply patch: no M5-M6 via via5_6_${width}_288_* in the grid"
+    }
     set ny0 [expr {min($y0, $sy0)}]
     set ny1 [expr {max($y1, $sy1)}]
     odb::dbSBox_create $patch_wire $patch_m5 $x0 $ny0 $x1 $ny1 STRIPE
@@ -75,6 +99,7 @@ foreach inst [$patch_block getInsts] {
   }
   puts "supply patch: [$inst getName]: $joined M5 VDD straps joined to the M6 strap at [expr {$sy0 / 1000.0}] um"
 }
-if {$patch_count == 0} {
+if {$patch_count + $patch_on_grid == 0} {
   error "supply patch: no M5 VDD strap found over a fakeram7_64x28"
 }
+puts "supply patch: $patch_on_grid M5 VDD straps over fakeram7_64x28 already on an M6 VDD strap, $patch_count joined"
