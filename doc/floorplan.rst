@@ -179,8 +179,8 @@ Power grid
      - 10.8
    * - M8, M9
      - mesh
-     - 1.6
-     - 8.0
+     - 2.0
+     - 6.0
 
 * M6 is the only horizontal signal layer over the SRAMs, so its straps are
   kept to one pair each 10.8 um.
@@ -188,13 +188,20 @@ Power grid
   connects 0.114 um, because the default via arrays break the cut spacing
   rules.
 * The SRAMs' M4 supply bars are reached by M5 straps of a macro grid
-  (0.12 um, 2.16 um pitch) over each SRAM.
-* Defect: the two stacked ``fakeram7_64x28`` (``u_hrt``) got M5 VDD straps
-  trimmed short of the M6 VDD strap on their seam, so their VDD pins were
-  cut off from the grid (signoff ``macros`` and ``grid`` on the tree
-  database). The routing stage adds the missing straps and vias
-  (``flow/supply_patch.tcl``, ``doc/closure.rst``); this floorplan script
-  does not yet make them.
+  over each SRAM: 0.12 um at 2.16 um over the ``fakeram_256x128``; over the
+  ``fakeregfile_64x64`` (grid ``sram_tag``) and the ``fakeram7_64x28``
+  (grid ``sram_hrt``) 0.216 um M5 straps and M6 straps of their own
+  (3.0 um and 1.5 um pitch), joined to the core's M7.
+* M8 and M9 straps are 2.0 um wide at 6.0 um (were 1.6 at 8.0 um).
+* Why (``runs/ir_grid_trials.rst``, own estimate ``scripts/ir_estimate.tcl``
+  on the final database of run final2 with the grid rebuilt): sign-off read
+  36.5 mV VDD at the ``u_hrt`` RAMs and 30.8 mV VSS at the tag-table
+  register files (bound 21 mV, 3%); the new grid estimates 16.71 mV and
+  13.50 mV. Cost: 0.19, 0.20 and 0.11 points more of the M5, M6 and M7
+  tracks over the core. Not yet run through the flow (commit deb43ee).
+* ``flow/supply_patch.tcl`` (routing stage) extended the ``u_hrt`` RAMs'
+  M5 VDD straps to an M6 VDD strap on the grid of a59baa2; with grid
+  ``sram_hrt`` it finds every strap joined and adds nothing.
 * The core grid is cut out on every layer over the PLL and its keep-out
   (0,0)-(50,50).
 * VDDA and VSSA: ``u_pll``'s pins are connected to nets VDDA and VSSA by
