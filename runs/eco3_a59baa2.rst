@@ -61,7 +61,9 @@ Final database (run final3)
   run on final2 still read ``build/final``; moved to ``build/final``
   afterwards (final2 kept in ``build/final2``).
 * Clock report on the extracted SPEF at SS (``scripts/clock_report.tcl``):
-  worst setup slack -65.42 ps (route1: -777 ps in sign-off); insertion
+  worst setup slack -65.42 ps on the report's own 1 ns clock, without the
+  SDC's 30 ps uncertainty and 5% derates (sign-off, run signoff4: -165.6 ps
+  at SS; route1 -777 ps); insertion
   409.3 ps (route1 430.7), skew 117.4 ps (138.3), SRAM clock pins 308.5 to
   391.9 ps, ``clk_out_w`` 151.1 ps, ``clk_out_e`` 117.0 ps (band 130 to
   170 ps: miss).
