@@ -18,11 +18,20 @@ proc dfflibmap {args} {
 # so mapping here gives every array flop the RTL's name. ORFS's synth.tcl calls
 # hierarchy once, just before synth; the hierarchy passes that synth runs itself do
 # not go through Tcl and are not wrapped.
+#
+# Registers declared (* keep *) are copies kept on purpose (the read-mux selects
+# of rtl/cplbuf.sv): proc gives one multi-bit $dff for each, and opt_merge would
+# merge its equal bits into one flop. Their flops are split to one cell a bit
+# and marked keep, which opt_merge honours.
 proc hierarchy {args} {
     yosys hierarchy {*}$args
     yosys proc
     yosys memory_collect
     yosys memory_map
+    # multi-bit flops after proc ($dff, $sdff, ...), one-bit flops after simplemap ($_DFF_P_, ...)
+    yosys simplemap w:* a:keep %i %ci1 t:*dff* %i
+    yosys setattr -set keep 1 w:* a:keep %i %ci1 t:\$_*DFF* %i
+    yosys select -list w:* a:keep %i %ci1 t:\$_*DFF* %i
 }
 
 source $::env(SCRIPTS_DIR)/synth.tcl

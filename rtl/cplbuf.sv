@@ -221,8 +221,12 @@ module cplbuf #(
   end
 
   // MERGE STAGE
-  logic         from_array;
-  logic         array_group;
+  // The read mux's selects, one copy per 64-bit slice. As single registers each
+  // drove 512 mux selects across both payload columns, and array_group was the
+  // worst setup start at SS (runs/signoff_final3.rst). (* keep *) makes
+  // flow/synth.tcl keep the copies apart; synthesis would merge them otherwise.
+  (* keep *) logic [7:0] from_array;
+  (* keep *) logic [7:0] array_group;
   logic [511:0] stage_data;
 
   // Frozen bits of the three merge sources, one cycle ahead of the kill point's copy
@@ -248,8 +252,8 @@ module cplbuf #(
         merge_frozen <= completion_frozen;
       end
     end
-    from_array <= read_now;
-    array_group <= head_group;
+    from_array <= {8{read_now}};
+    array_group <= {8{head_group}};
     // not used after an array read, so loaded without the read decision
     if (request_take) begin
       stage_data <= request_data;
@@ -280,6 +284,9 @@ module cplbuf #(
     end
   end
 
-  assign merge_data = from_array ? array_read[array_group] : stage_data;
+  for (genvar s = 0; s < 8; s++) begin : g_merge_slice
+    assign merge_data[64*s +: 64] = from_array[s] ? array_read[array_group[s]][64*s +: 64]
+                                                  : stage_data[64*s +: 64];
+  end
 
 endmodule
