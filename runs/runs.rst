@@ -216,6 +216,69 @@ tree). "GR overflow" is the global-route estimate after placement.
      - 
      - pass
      - 
+   * - signoff3 (build/signoff/okabena_flr)
+     - a59baa2
+     - whole ``signoff run`` on final2 again; killed after 2 h 50 min
+     - 
+     - 
+     - 
+     - 
+     - pass
+     - exceptions, constrained, clocks, sdc, routing, goals, levels not printed
+   * - synth_fix (/var/cache/okabena/synth_fix)
+     - a59baa2
+     - synthesis with memories mapped first (``runs/synth_names_fix.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every flop name an RTL name
+   * - cts_fold (/var/cache/okabena/cts_fold)
+     - a59baa2
+     - tree t11 folded into ``flow/cts.tcl`` (``runs/cts_fold.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - insertion 393.6 ps, skew 89.4 ps (SS, placement)
+   * - ir_grid (/var/cache/okabena/ir_grid)
+     - a59baa2
+     - grid trials, own IR estimate (``runs/ir_grid_trials.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - VDD 16.71 mV, VSS 13.50 mV (final2: 36.5 / 30.8 mV in sign-off)
+   * - eco3, final3 (build/eco, build/final)
+     - a59baa2
+     - eco2's repair routed again whole, final database, GDS (``runs/eco3_a59baa2.rst``)
+     - -0.065 (clock report, own 1 ns clock)
+     - 
+     - 
+     - 0
+     - 0 router violations
+     - 146,897 std cells, 61.03%
+   * - signoff4 (build/signoff_final3)
+     - a59baa2
+     - whole ``signoff run`` on final3; killed after ``corners`` (``runs/signoff_final3.rst``)
+     - -0.166
+     - -20.88
+     - -0.049 (shift, SS)
+     - 
+     - pass
+     - slew 386 pins at SS; capacitance pass
+   * - r2 (/var/cache/okabena/build_r2)
+     - a59baa2
+     - every stage with the flow changes after final3; killed in placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - floorplan with the new grid, tie cells per load (520 TIEHI, 338 TIELO)
 
 Records of the runs that decided something: ``runs/size.rst`` (``NUM_VF``),
 ``runs/trial1_placed_paths.rst`` (placed paths that synthesis hid),
@@ -228,4 +291,6 @@ Records of the runs that decided something: ``runs/size.rst`` (``NUM_VF``),
 ``runs/cts_trials2_a59baa2.rst`` (twelve more trees),
 ``runs/eco1_a59baa2.rst`` (timing ECO),
 ``runs/rtl_check_a59baa2.rst`` (sign-off's ``rtl`` failure traced),
-``runs/signoff_final2.rst`` (the whole sign-off run on final2).
+``runs/signoff_final2.rst`` (the whole sign-off run on final2),
+``runs/eco3_a59baa2.rst`` (the ECO routed again, final3),
+``runs/signoff_final3.rst`` (the sign-off run on final3, stopped).
