@@ -246,6 +246,12 @@ Drain and bypass
   array and its tag is freed at once (its bitmap clear lands one edge
   later, like every drain free). So a stream of writes to one group
   never starves the drain.
+* No bypass is taken in a cycle that frees a frozen head: the tag table
+  registers one clear a cycle, so the arriving completion stays in the array
+  and is drained later. Before this rule the table kept the frozen head's
+  clear only, and the bypassed completion was drained a second time and left
+  ``qe_rx`` twice (bench check in ``+test=kill_stall``, task
+  ``frozen_drain_bypass_rounds``).
 * In steady state with ``qe_rx`` ready every completion takes the bypass and
   the output moves one beat a cycle. After back-pressure the backlog drains
   at one line a cycle while at least about four banks hold ready lines.

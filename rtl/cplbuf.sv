@@ -169,7 +169,9 @@ module cplbuf #(
     end
     read_now = |read_group;
     frozen_now = head_present && head_ready_now && head_frozen;
-    bypass_now = completion_valid && slot_free && !read_now;
+    // The tag table takes one clear a cycle: a bypass waits while a frozen
+    // head is freed, and its completion is drained from the array later.
+    bypass_now = completion_valid && slot_free && !read_now && !frozen_now;
     // the head leaves when read, freed as frozen or dropped as no longer ready
     for (int g = 0; g < 2; g++) begin
       queue_pop[g] = head_group == 1'(g) && queue_valid[g] && (!head_ready[g] || group_frozen[g] || slot_free);

@@ -308,6 +308,7 @@ module okabena_flr_tb;
   int host_cpl_due [$];
   bit host_tag_busy [1024];
   int host_reads_sent;
+  int last_read_tag [MAX_FUNC];            // tag index of each function's last read seen on pcie_tx
 
   // QUEUE ENGINE MODEL
   bit qe_busy;
@@ -334,6 +335,9 @@ module okabena_flr_tb;
   int qe_ack_function [$];
   int qe_ack_due [$];
   int qe_reads_outstanding;
+  // scripted engine TLPs, taken before the random choice: function and kind (KIND_MWR or KIND_MRD)
+  int qe_script_function [$];
+  int qe_script_kind [$];
 
   // EVENT SOURCE
   bit event_at_first_ready;
@@ -623,6 +627,7 @@ module okabena_flr_tb;
       bit [127:0] request;
       int status;
       read = model.sent_read;
+      last_read_tag[read.func] = read.tag_index;
       request = set_request_tag(read.hdr, 10'(TAG_BASE + read.tag_index));
       request[63:48] = read.rid_sent;
       status = 0;
@@ -697,20 +702,29 @@ module okabena_flr_tb;
         return;
       end
     end
-    if (!qe_requests_on || !chance(qe_request_pct))
-      return;
-    if (chance(qe_disabled_pct)) begin
-      f = random_range(0, num_func - 1);
-      if (model.cfg.enabled(f))
-        f = pick_function(qe_target, 1);
+    if (qe_script_function.size() > 0) begin
+      // a scripted read waits for a cycle with np_ok and ready
+      if (qe_script_kind[0] == KIND_MRD && !(np_ok_now && ready_now))
+        return;
+      f = qe_script_function.pop_front();
+      kind = qe_script_kind.pop_front();
     end
-    else
-      f = pick_function(qe_target, 1);
-    if (f < 0)
-      return;
-    kind = chance(qe_mrd_pct) ? KIND_MRD : KIND_MWR;
-    if (kind == KIND_MRD && !qe_mrd_ignore_np_ok && !(np_ok_now && ready_now))
-      kind = KIND_MWR;
+    else begin
+      if (!qe_requests_on || !chance(qe_request_pct))
+        return;
+      if (chance(qe_disabled_pct)) begin
+        f = random_range(0, num_func - 1);
+        if (model.cfg.enabled(f))
+          f = pick_function(qe_target, 1);
+      end
+      else
+        f = pick_function(qe_target, 1);
+      if (f < 0)
+        return;
+      kind = chance(qe_mrd_pct) ? KIND_MRD : KIND_MWR;
+      if (kind == KIND_MRD && !qe_mrd_ignore_np_ok && !(np_ok_now && ready_now))
+        kind = KIND_MWR;
+    end
     qe_function = f;
     qe_queue = random_range(0, 1023);
     qe_id = qe_next_id;
@@ -791,6 +805,8 @@ module okabena_flr_tb;
     for (int h = 0; h < 1024; h++)
       qe_handle_busy[h] = 0;
     qe_reads_outstanding = 0;
+    qe_script_function.delete();
+    qe_script_kind.delete();
     qe_cpl_hdr.delete();
     qe_cpl_data.delete();
     qe_cpl_function.delete();
@@ -1470,11 +1486,26 @@ module okabena_flr_tb;
 
   // Write COMMIT and wait until the core has loaded the configuration.
   task automatic commit();
+    commit_and_watch(0);
+  endtask
+
+  // COMMIT write followed by STATUS reads in the next ring cycles. BUSY reads 1
+  // from the COMMIT write until the acknowledge is back. The request rises at
+  // the edge after the write at the earliest, and request and acknowledge each
+  // cross a two-flop synchronizer (4.000 ns ring, 1.000 ns core), so the
+  // acknowledge is not back before the third ring edge after the write: reads
+  // 1 to 3 read BUSY = 1.
+  localparam int BUSY_READS = 3;
+
+  task automatic commit_and_watch(bit watch_busy);
     bit [31:0] status;
     flr_config next;
     int polls;
     next = staged_config();
-    ring_write(12'h004, 32'd1);
+    if (watch_busy)
+      commit_busy_reads();
+    else
+      ring_write(12'h004, 32'd1);
     polls = 0;
     do begin
       ring_read(12'h014, status);
@@ -1489,6 +1520,48 @@ module okabena_flr_tb;
           model.err_status[f] = 0;
       err_clear_armed = 0;
     end
+  endtask
+
+  // The COMMIT write and BUSY_READS STATUS reads go out in consecutive ring
+  // cycles; the answers come back in the same order.
+  task automatic commit_busy_reads();
+    bit [31:0] answers [$];
+    bit acknowledged;
+    int waited;
+    int dropped;
+    dropped = ring_flits_dropped;
+    ring_send_queue.push_back(flit(1, 2'd0, RING_NODE, 12'h004, 32'd1));
+    for (int i = 0; i < BUSY_READS; i++)
+      ring_send_queue.push_back(flit(1, 2'd1, RING_NODE, 12'h014, 32'd0));
+    acknowledged = 0;
+    waited = 0;
+    while (!acknowledged || answers.size() < BUSY_READS) begin
+      @(posedge ring_clk);
+      waited++;
+      if (waited > 200)
+        bench_fail("no ring answer to the COMMIT and STATUS reads");
+      if (ring_flits_dropped != dropped)
+        bench_fail("ring flits dropped around a COMMIT");
+      // answers in arrival order; others stay for their own access
+      for (int i = 0; i < ring_response_queue.size(); i++) begin
+        bit [50:0] answer;
+        answer = ring_response_queue[i];
+        if (!acknowledged && answer[49:48] == 2'd2 && answer[43:32] == 12'h004) begin
+          acknowledged = 1;
+          ring_response_queue.delete(i);
+          i--;
+        end
+        else if (acknowledged && answer[49:48] == 2'd3 && answer[43:32] == 12'h014) begin
+          answers.push_back(answer[31:0]);
+          ring_response_queue.delete(i);
+          i--;
+        end
+      end
+    end
+    foreach (answers[i])
+      if (!answers[i][1])
+        bench_fail($sformatf("STATUS.BUSY reads 0 on the read %0d ring cycles after the COMMIT write, before the acknowledge can be back",
+                             i + 1));
   endtask
 
   // Bits of a staged register that the register map defines
@@ -1996,8 +2069,176 @@ module okabena_flr_tb;
     figure_isolation = 1;
     host_bad_cpl_pct = 0;
     scrub_held_tags();
+    scrub_frees_queued_read();
     drain(1000);
     check_status_registers();
+  endtask
+
+  // Tags free outside one bank (tag index bits 2:0), as the model holds them.
+  function automatic int tags_free_outside(int bank);
+    int count;
+    count = 0;
+    for (int t = 0; t < NUM_TAGS; t++)
+      if (t % 8 != bank && model.tag_table[t] == null)
+        count++;
+    return count;
+  endfunction
+
+  // Held host completions move aside, so that host_choose sees only new ones.
+  task automatic hold_host_completions_aside(ref bit [127:0] kept_hdr [$], ref bit [511:0] kept_data [$]);
+    foreach (host_cpl_hdr[i]) begin
+      kept_hdr.push_back(host_cpl_hdr[i]);
+      kept_data.push_back(host_cpl_data[i]);
+    end
+    host_cpl_hdr.delete();
+    host_cpl_data.delete();
+    host_cpl_due.delete();
+  endtask
+
+  // A read of a function that is then frozen waits in the transmit path behind
+  // writes while pcie_tx is stalled. The scrub frees its tag, and a read of
+  // another function is issued that tag. Then pcie_tx runs and the kill point
+  // drops the frozen read. The tag is outstanding for the new read (issued, its
+  // completion not yet accepted), so the new read's completion is accepted and
+  // leaves on qe_rx (final check), and CPL_DROPPED does not count it.
+  // Set-up: the host holds the completions of device reads until qe_tx_np_ok
+  // falls, then answers only those of tag bank 0; every other tag stays in use.
+  // So each new read takes the lowest free tag of bank 0: the frozen read's tag
+  // first, and after the scrub the same tag again.
+  // Rounds: two writes fill the kill-point buffer and the rest wait in the
+  // 4-entry transmit queue. Rounds with 2, 3, 3 and 3 writes ahead of the read
+  // add 2, 3, 3 and 3 queue entries, so the read takes each entry once.
+  task automatic scrub_frees_queued_read();
+    localparam int BANK = 0;
+    int enabled_list [$];
+    int frozen_list [4];
+    int ahead [4];
+    int writer;
+    int reader;
+    int start;
+    bit [127:0] kept_hdr [$];
+    bit [511:0] kept_data [$];
+    ahead = '{2, 3, 3, 3};
+    // quiet: no host requests, every pending completion delivered
+    host_requests_on = 0;
+    qe_requests_on = 0;
+    host_hold_completions = 0;
+    host_error_status_pct = 0;
+    host_bad_cpl_pct = 0;
+    host_delay_min = 10;
+    host_delay_max = 40;
+    qe_rx_ready_pct = 100;
+    pcie_tx_ready_pct = 100;
+    wait_edges(600);
+    // four functions to freeze, one that writes and one that reads
+    for (int f = 0; f < num_func; f++)
+      if (model.cfg.enabled(f))
+        enabled_list.push_back(f);
+    if (enabled_list.size() < 6)
+      bench_fail("setup: fewer than 6 enabled functions");
+    start = random_range(0, enabled_list.size() - 1);
+    for (int i = 0; i < 4; i++)
+      frozen_list[i] = enabled_list[(start + i) % enabled_list.size()];
+    writer = enabled_list[(start + 4) % enabled_list.size()];
+    reader = enabled_list[(start + 5) % enabled_list.size()];
+    // fill the tag table with reads of the other functions
+    for (int f = 0; f < num_func; f++)
+      qe_target[f] = 1;
+    foreach (frozen_list[i])
+      qe_target[frozen_list[i]] = 0;
+    host_hold_completions = 1;
+    qe_mrd_pct = 100;
+    qe_max_beats = 1;
+    qe_requests_on = 1;
+    start = cycle;
+    do begin
+      wait_edges(1);
+      if (cycle - start > 2000)
+        bench_fail("setup: qe_tx_np_ok stays high with every completion held");
+    end while (s_qe_tx_np_ok || cycle - start < 50);
+    qe_requests_on = 0;
+    wait_edges(100);
+    // answer the reads of bank 0 only
+    for (int i = host_cpl_hdr.size() - 1; i >= 0; i--) begin
+      bit [9:0] tag;
+      tag = completion_tag(host_cpl_hdr[i]);
+      if (tag % 8 != BANK) begin
+        kept_hdr.push_back(host_cpl_hdr[i]);
+        kept_data.push_back(host_cpl_data[i]);
+        host_cpl_hdr.delete(i);
+        host_cpl_data.delete(i);
+        host_cpl_due.delete(i);
+      end
+    end
+    foreach (host_cpl_due[i])
+      host_cpl_due[i] = cycle;
+    host_hold_completions = 0;
+    wait_edges(400);
+    // reads held by the host take the few tags still free in other banks
+    host_hold_completions = 1;
+    start = cycle;
+    while (tags_free_outside(BANK) > 0) begin
+      if (cycle - start > 2000)
+        bench_fail($sformatf("setup: %0d tags outside bank %0d stay free", tags_free_outside(BANK), BANK));
+      qe_script_function.push_back(reader);
+      qe_script_kind.push_back(KIND_MRD);
+      wait_edges(30);
+    end
+    hold_host_completions_aside(kept_hdr, kept_data);
+    host_hold_completions = 0;
+    for (int round = 0; round < 4; round++) begin
+      int f;
+      int lowest_free;
+      f = frozen_list[round];
+      if (tags_free_outside(BANK) > 0)
+        bench_fail($sformatf("setup: %0d tags outside bank %0d free in round %0d", tags_free_outside(BANK), BANK, round));
+      lowest_free = -1;
+      for (int t = NUM_TAGS - 8 + BANK; t >= 0; t -= 8)
+        if (model.tag_table[t] == null)
+          lowest_free = t;
+      // writes, then the read of f, with pcie_tx stalled
+      pcie_tx_ready_pct = 0;
+      wait_edges(4);
+      for (int k = 0; k < ahead[round]; k++) begin
+        qe_script_function.push_back(writer);
+        qe_script_kind.push_back(KIND_MWR);
+      end
+      qe_script_function.push_back(f);
+      qe_script_kind.push_back(KIND_MRD);
+      wait_edges(30);
+      if (qe_script_function.size() > 0 || qe_busy)
+        bench_fail($sformatf("setup: the read of function %0d was not taken on qe_tx", f));
+      // freeze f and keep it frozen until its read has reached the kill point
+      qe_ack_hold[f] = 1;
+      schedule_event(0, f, 0);
+      wait_edges(200);
+      // a read of another function, still with pcie_tx stalled
+      qe_script_function.push_back(reader);
+      qe_script_kind.push_back(KIND_MRD);
+      wait_edges(30);
+      if (qe_script_function.size() > 0 || qe_busy)
+        bench_fail($sformatf("setup: the read of function %0d was not taken on qe_tx", reader));
+      pcie_tx_ready_pct = 100;
+      wait_edges(200);
+      qe_ack_hold[f] = 0;
+      $display("queued-read round %0d: %0d writes ahead, function %0d frozen, lowest free tag index %0d, read of function %0d sent with tag index %0d",
+               round, ahead[round], f, lowest_free, reader, last_read_tag[reader]);
+    end
+    // the held completions go now
+    foreach (kept_hdr[i]) begin
+      host_cpl_hdr.push_back(kept_hdr[i]);
+      host_cpl_data.push_back(kept_data[i]);
+      host_cpl_due.push_back(cycle);
+    end
+    wait_releases(4000);
+    for (int f = 0; f < num_func; f++)
+      qe_target[f] = 1;
+    qe_max_beats = 4;
+    qe_mrd_pct = 30;
+    qe_requests_on = 1;
+    host_requests_on = 1;
+    host_delay_min = 100;
+    host_delay_max = 220;
   endtask
 
   // 300 edges of device reads with every completion held by the host (200 tags or more);
@@ -2110,7 +2351,7 @@ module okabena_flr_tb;
         2: write_pf(3, 64'h0000_0000_C000_0000, 13, 1, 1, 3, 16'h0480, 16'h0001, 16'h0004);
         3: write_pf(0, 64'h0000_0040_0000_0000, 20, 0, 1, 16, 16'h0100, 16'h0010, 16'h0002);
       endcase
-      commit();
+      commit_and_watch(1);
       for (int f = 0; f < num_func; f++) begin
         host_target[f] = 1;
         qe_target[f] = 1;
@@ -2368,6 +2609,7 @@ module okabena_flr_tb;
     if (model.abort_beats == 0)
       bench_fail("no TLP was cut short with an abort beat");
     flr_with_buffered_completions();
+    frozen_drain_bypass_rounds();
     figure_isolation = 1;
     drain(800);
     check_status_registers();
@@ -2409,6 +2651,78 @@ module okabena_flr_tb;
         qe_target[k] = 1;
       wait_releases(4000);
     end
+  endtask
+
+  // Each round: reads of the other functions whose completions the host holds
+  // take the low rows of the tag banks, so the reads of f that follow take
+  // high rows, which the scrub reaches late. The reads of f are answered while
+  // qe_rx is stalled, so their completions wait in buffer lines. Then qe_rx
+  // runs, reads of the other functions go on with answers 2 to 20 edges later,
+  // and 2 to 9 edges after the restart an FLR of f comes. The lines of f leave
+  // the drain unsent while the other completions arrive and leave qe_rx.
+  // Every accepted completion leaves qe_rx once: a second copy carries a
+  // handle that no read holds, and the model fails it.
+  // Run inside +test=kill_stall, and alone by +test=frozen_drain_bypass.
+  // RTL before the fix in rtl/cplbuf.sv (bypass_now waits on frozen_now)
+  // failed it: a frozen drain head freed in the cycle of a bypass gave two
+  // clears, and the tag table registers one (rtl/tagtab.sv clear_pending_index).
+  task automatic frozen_drain_bypass_rounds();
+    bit [127:0] kept_hdr [$];
+    bit [511:0] kept_data [$];
+    traffic_on = 1;
+    host_requests_on = 0;
+    host_error_status_pct = 0;
+    host_delay_min = 2;
+    host_delay_max = 20;
+    qe_mrd_pct = 100;
+    wait_edges(300);
+    for (int round = 0; round < 8; round++) begin
+      int f;
+      f = pick_function(qe_target, 1);
+      // low rows: reads of the other functions, completions held aside
+      for (int k = 0; k < num_func; k++)
+        qe_target[k] = (k != f);
+      host_hold_completions = 1;
+      wait_edges(250);
+      qe_requests_on = 0;
+      wait_edges(60);
+      hold_host_completions_aside(kept_hdr, kept_data);
+      host_hold_completions = 0;
+      // reads of f answered with qe_rx stalled
+      for (int k = 0; k < num_func; k++)
+        qe_target[k] = (k == f);
+      qe_requests_on = 1;
+      qe_rx_ready_pct = 0;
+      wait_edges(100);
+      qe_rx_ready_pct = 100;
+      for (int k = 0; k < num_func; k++)
+        qe_target[k] = (k != f);
+      wait_edges(2 + round % 8);
+      schedule_event(0, f, round % 2);
+      wait_edges(300);
+      foreach (kept_hdr[i]) begin
+        host_cpl_hdr.push_back(kept_hdr[i]);
+        host_cpl_data.push_back(kept_data[i]);
+        host_cpl_due.push_back(cycle);
+      end
+      kept_hdr.delete();
+      kept_data.delete();
+      for (int k = 0; k < num_func; k++)
+        qe_target[k] = 1;
+      wait_releases(4000);
+    end
+    // settings of the other tests again
+    host_requests_on = 1;
+    host_delay_min = 10;
+    host_delay_max = 120;
+    qe_mrd_pct = 30;
+  endtask
+
+  task automatic test_frozen_drain_bypass();
+    frozen_drain_bypass_rounds();
+    figure_isolation = 1;
+    drain(800);
+    check_status_registers();
   endtask
 
   // MAIN
@@ -2458,6 +2772,8 @@ module okabena_flr_tb;
     figure_isolation = 0;
     figure_lost_slots = 0;
     test_clock_on = 0;
+    for (int f = 0; f < MAX_FUNC; f++)
+      last_read_tag[f] = -1;
     for (int t = 0; t < 1024; t++) begin
       host_tag_busy[t] = 0;
       qe_handle_busy[t] = 0;
@@ -2513,6 +2829,7 @@ module okabena_flr_tb;
       "scan_mode": test_scan_mode();
       "ordering": test_ordering();
       "kill_stall": test_kill_stall();
+      "frozen_drain_bypass": test_frozen_drain_bypass();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     print_figures();
