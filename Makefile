@@ -141,7 +141,27 @@ ci-floorplan:
 ci-floorplan-selftest:
 	$(MAKE) --no-print-directory PLACE_STOP=global check-floorplan-selftest
 
-# Every stage to GDS, then the whole sign-off run
+# Every stage to GDS, then the whole sign-off run and the project's own
+# checks on the final database. Each runs even if one before it failed; the
+# target fails if any did.
 SIGNOFF_JOBS ?= 8
+FINAL_DIR = $(BUILD)/final
+OWN_CHECKS = clock_report scan_flush analog-ir layout-figures views-check
+OWN_CHECK_SETTINGS = CLOCK_REPORT_ODB=$(FINAL_DIR)/$(DESIGN).odb CLOCK_REPORT_SPEF=$(FINAL_DIR)/$(DESIGN).spef \
+	SCAN_FLUSH_NETLIST=$(FINAL_DIR)/$(DESIGN).v
+
+.PHONY: own-checks
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory $(OWN_CHECK_SETTINGS) $$check; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "own-checks: $$check FAILED"; fi; \
+	done; \
+	echo "own-checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 signoff: finish pll-views
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(DESIGN)
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(DESIGN) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

@@ -32,8 +32,7 @@ route: $(ROUTE_BUILD)/route/okabena_flr.odb
 
 # The design can be routed globally twice: the first global route gives the
 # parasitics for a timing repair (flow/grt_repair.tcl), and the repaired
-# design is routed again globally, then in detail. The run of record routed
-# the first global route in detail (ROUTE_DR_INPUT below).
+# design is routed again globally, then in detail (ROUTE_DR_INPUT below).
 groute_run = mkdir -p $(2) && \
 	ROUTE_INPUT_ODB=$(1) ROUTE_OUTPUT_DIR=$(2) ROUTE_SDC=$(ROUTE_SDC) ROUTE_THREADS=$(ROUTE_THREADS) \
 	ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ROUTE_ALLOW_OVERFLOW=$(ROUTE_ALLOW_OVERFLOW) \
@@ -45,8 +44,9 @@ GROUTE_INPUTS = flow/groute.tcl flow/supply_patch.tcl flow/supplies.tcl $(ROUTE_
 $(ROUTE_BUILD)/groute1/okabena_flr_grt.odb: $(ROUTE_BUILD)/repair/okabena_flr.odb $(GROUTE_INPUTS)
 	$(call groute_run,$<,$(ROUTE_BUILD)/groute1)
 
-# Timing repair on the first global route's parasitics
-GRT_REPAIR_THREADS ?= 6
+# Timing repair on the first global route's parasitics. Pinned at 4 threads:
+# run r3 ran it beside a 14-thread detailed route on 15 cores.
+GRT_REPAIR_THREADS ?= 4
 $(ROUTE_BUILD)/grt_repair/okabena_flr.odb: $(ROUTE_BUILD)/groute1/okabena_flr_grt.odb flow/grt_repair.tcl $(ROUTE_SDC)
 	mkdir -p $(ROUTE_BUILD)/grt_repair
 	GRT_REPAIR_INPUT_ODB=$< GRT_REPAIR_OUTPUT_DIR=$(ROUTE_BUILD)/grt_repair GRT_REPAIR_SDC=$(ROUTE_SDC) \
@@ -58,12 +58,13 @@ $(ROUTE_BUILD)/grt_repair/okabena_flr.odb: $(ROUTE_BUILD)/groute1/okabena_flr_gr
 $(ROUTE_BUILD)/route/okabena_flr_grt.odb: $(ROUTE_BUILD)/grt_repair/okabena_flr.odb $(GROUTE_INPUTS)
 	$(call groute_run,$<,$(ROUTE_BUILD)/route)
 
-# Detailed route and fill. By default the first global route is routed, without
-# the repair on its parasitics (run route1, the database of record);
-# ROUTE_DR_INPUT=$(ROUTE_BUILD)/route/okabena_flr_grt.odb routes the repaired
-# design's second global route (not run whole).
-ROUTE_DR_INPUT ?= $(ROUTE_BUILD)/groute1/okabena_flr_grt.odb
+# Detailed route and fill. By default the repaired design's second global
+# route is routed (run r3), so that the detailed route starts with timing
+# repaired on global-route parasitics; run route1 (final3's route) routed the
+# first global route: ROUTE_DR_INPUT=$(ROUTE_BUILD)/groute1/okabena_flr_grt.odb.
+ROUTE_DR_INPUT ?= $(ROUTE_BUILD)/route/okabena_flr_grt.odb
 $(ROUTE_BUILD)/route/okabena_flr.odb: $(ROUTE_DR_INPUT) flow/droute.tcl
+	mkdir -p $(ROUTE_BUILD)/route
 	ROUTE_GRT_ODB=$< ROUTE_OUTPUT_DIR=$(ROUTE_BUILD)/route ROUTE_THREADS=$(ROUTE_THREADS) TMPDIR=/tmp \
 	openroad -no_init -exit flow/droute.tcl > $(ROUTE_BUILD)/route/droute.log 2>&1 || { tail -20 $(ROUTE_BUILD)/route/droute.log; exit 1; }
 
@@ -101,6 +102,10 @@ $(ROUTE_BUILD)/final/okabena_flr.odb: $(FINAL_SOURCE_ODB) flow/final.tcl flow/re
 	mkdir -p $(ROUTE_BUILD)/final
 	FINAL_INPUT_ODB=$< FINAL_OUTPUT_DIR=$(ROUTE_BUILD)/final TMPDIR=/tmp \
 	openroad -no_init -exit flow/final.tcl > $(ROUTE_BUILD)/final/final.log 2>&1 || { tail -20 $(ROUTE_BUILD)/final/final.log; exit 1; }
+
+# The final stage writes its DEF, netlist and SPEF beside the database.
+$(ROUTE_BUILD)/final/okabena_flr.def $(ROUTE_BUILD)/final/okabena_flr.v $(ROUTE_BUILD)/final/okabena_flr.spef: $(ROUTE_BUILD)/final/okabena_flr.odb
+	test -f $@
 
 # GDS
 # The platform's layer map; LEF paths in the .lyt are absolute, since KLayout
