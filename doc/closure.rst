@@ -9,12 +9,15 @@ Figures name their run; the run records are under ``runs/``.
 Stage order
 -----------
 
-The database of record (run final3, ``runs/eco3_a59baa2.rst``) ran stages
-1, 2, 4 (detailed route of the first global route, run route1), 5 (run
-eco2), 6 in its full mode (run eco3) and 7. The incremental mode of stage 6
-stopped on DRT-1231 in runs eco1 and eco2 and is kept only as an option.
-Stage 3 exists and has not run whole: the repair on global-route
-parasitics was stopped after its setup repair (-50.0 ps).
+* Run final3 (RTL a59baa2, ``runs/eco3_a59baa2.rst``) ran stages 1, 2,
+  4 (detailed route of the first global route, run route1), 5 (run eco2),
+  6 in its full mode (run eco3) and 7.
+* Run r3 (RTL 3990c25, ``runs/r3_3990c25.rst``) runs stages 1 to 4 in
+  order: the detailed route starts from the second global route of the
+  design repaired on the first one's parasitics (``ROUTE_DR_INPUT``'s
+  default), then 7 from the routed database.
+* The incremental mode of stage 6 stopped on DRT-1231 in runs eco1 and
+  eco2 and is kept only as an option.
 
 #. ``repair`` (``flow/repair.tcl``): the SDC read again with the tree built;
    slew and load, setup at SS, hold at FF, on placement parasitics.

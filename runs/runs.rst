@@ -279,6 +279,33 @@ tree). "GR overflow" is the global-route estimate after placement.
      - 
      - 
      - floorplan with the new grid, tie cells per load (520 TIEHI, 338 TIELO)
+   * - r3 (/var/cache/okabena/build)
+     - 3990c25
+     - every stage to the first global route; repair on its parasitics; detailed route stopped (``runs/r3_3990c25.rst``)
+     - -0.400 (global route)
+     - -83.48
+     - -0.055 (FF, repair)
+     - 0
+     - 
+     - 121,918 at placement / 53.64%
+   * - ci4 (/var/cache/okabena/ci4)
+     - 655d093
+     - sign-off: lock, design, bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench 12/12, coverage 98.4% / 98.2%, mutants 29/30 and 20/20
+   * - r4 (/var/cache/okabena/build_r4)
+     - 655d093
+     - every stage from the fixed RTL; placement and scan done, clock tree running at this commit
+     - -0.062 (placement)
+     - -0.232
+     - 
+     - 295 (placement estimate)
+     - 
+     - 122,133 at placement / 53.65%
 
 Records of the runs that decided something: ``runs/size.rst`` (``NUM_VF``),
 ``runs/trial1_placed_paths.rst`` (placed paths that synthesis hid),
@@ -293,4 +320,5 @@ Records of the runs that decided something: ``runs/size.rst`` (``NUM_VF``),
 ``runs/rtl_check_a59baa2.rst`` (sign-off's ``rtl`` failure traced),
 ``runs/signoff_final2.rst`` (the whole sign-off run on final2),
 ``runs/eco3_a59baa2.rst`` (the ECO routed again, final3),
-``runs/signoff_final3.rst`` (the sign-off run on final3, stopped).
+``runs/signoff_final3.rst`` (the sign-off run on final3, stopped),
+``runs/r3_3990c25.rst`` (the new flow's first run, a trial).
