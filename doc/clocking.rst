@@ -322,3 +322,57 @@ and three buffer sizes with smaller clusters and ``-repair_clock_nets``
 committed tree is the first. In all three the spread comes from leaf wires
 of 50 to 80 um (one leaf stage 110 ps at SS), not from buffer sizes; a leaf
 level with smaller clusters placed at their sinks is the next change.
+
+Folded tree: strips and big gates
+---------------------------------
+
+``flow/cts.tcl`` now builds trial t11 of ``runs/cts_trials2_a59baa2.rst``
+(``runs/cts_fold.rst``): the registers of the north-east strip (three taps)
+and of the channel between the payload columns (one tap) hang on BUFx24
+chains of their own from the mux output, one buffer each 140 um at most;
+clock gates with 100 loads or more become ICGx2 SLVT; a strip early
+against the main tree's mean gets BUFx16f ahead of its chain.
+
+.. list-table:: Core tree at SS (``scripts/clock_report.tcl``)
+   :header-rows: 1
+
+   * - Run, RTL
+     - Parasitics
+     - Insertion max (ps)
+     - Skew (ps)
+     - SRAM pins (ps)
+     - ``clk_out_w`` / ``clk_out_e`` (ps)
+   * - final3 (old tree), a59baa2
+     - extracted SPEF
+     - 409.3
+     - 117.4
+     - 308.5 to 391.9
+     - 151.1 / 117.0
+   * - cts_fold, a59baa2
+     - placement estimate
+     - 393.6
+     - 89.4
+     -
+     -
+   * - r3, 3990c25
+     - placement estimate
+     - 388.0
+     - 86.0
+     - 325.2 to 364.5
+     - 150.7 / 168.6
+   * - r4, 655d093
+     - placement estimate
+     - 370.5
+     - 63.2
+     - 319.5 to 368.0
+     - 150.7 / 168.6
+
+* Bounds: insertion 350 ps, skew 80 ps, exports 150 +/- 20 ps. r4 meets
+  skew and the export band on placement parasitics and misses insertion
+  by 20.5 ps (latest sink ``u_dpath.u_cplbuf.stage_data[9]``).
+* In final3 ``clk_out_e`` came 51.6 ps below its placement estimate on the
+  extracted SPEF (168.6 against 117.0 ps): the export chain is chosen on
+  placement parasitics and is not checked again after routing.
+* On run r3's first global route the register tree has eight BUFx16f
+  levels below the trunk; the first, ``clkbuf_regs_1_``, takes 76 ps
+  behind a long input wire (probe in ``runs/r3_3990c25.rst``).
