@@ -83,3 +83,7 @@ Worst paths on the first global route (probe)
   short. Next endpoints: a clock-gate enable ``_186161_/ENA`` (-364.0 ps)
   and ``u_dpath.u_cplbuf.bank_function[*]`` (-353 ps).
 * The read-mux select copies are not among the worst paths.
+* Clock path of the launch flop on the guides' parasitics: mux 36.2 ps,
+  trunk BUFx24 32.1 ps, then eight BUFx16f levels; the first,
+  ``clkbuf_regs_1_``, takes 76.1 ps behind a long input wire, the others
+  23 to 48 ps; 377.0 ps at the flop's CLK pin.
