@@ -60,7 +60,8 @@ Run r4: every stage from RTL 655d093 with the flow of this commit, in
 | Floorplan | standard cells 14,046.3 um2, macros 14,884.0 um2, core 192.564 x 288.900 um, die 196.884 x 293.220 um, 52.00% | 1 min |
 | Placement | setup -62 ps, TNS -0.232 ns at SS (ideal clocks; bound -50 ps: miss, worst `u_dpath.u_fdec.high[2][52]`); 53.65%; 122,133 cells; SLVT 7.89%; 520 + 338 tie cells | 50 min (beside run r3's detailed route) |
 | Scan | 16 chains, longest 1,417, 12 synchronizer flops kept out | 3 min |
-| Clock tree, repair, routing | running when this commit landed | |
+| Clock tree | insertion 370.5 ps (bound 350: miss), skew 63.2 ps (bound 80), SRAM pins 319.5 to 368.0 ps, exports 150.7 / 168.6 ps at SS on placement parasitics; 14 gates ICGx2 SLVT; strips NE1 695, MID 467, NE2 448, NE3 579 registers | 19 min |
+| Repair, routing | running when this commit landed | |
 
 Run r3 (RTL 3990c25, trial, `runs/r3_3990c25.rst`): placement -42 ps;
 clock tree 388.0 ps insertion and 86.0 ps skew at SS on placement
