@@ -8,8 +8,8 @@ on ``build/final`` of run final3 (run eco3's routed ECO, RTL a59baa2,
 How it ended
 ------------
 
-* The session stopped while the run was on its timing audits; the run was
-  killed with it, after ``corners`` had printed. ``routing``, ``goals``,
+* The machine's jobs were stopped while the run was on its timing audits;
+  the run was killed with them, after ``corners`` had printed. ``routing``, ``goals``,
   ``levels``, ``record`` and the verdict did not print; ``runs/signoff.csv``
   was not written.
 * The machine was then replaced: ``build/`` (a link to a folder under

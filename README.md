@@ -24,13 +24,13 @@ keep-out at the southwest corner with no routing over the PLL. Clock tree:
 verdict, and `runs/signoff.csv` is not written.
 
 - Final3 (RTL a59baa2): routed with 0 router violations, GDS streamed.
-  The whole sign-off run on it (run signoff4) was killed by a session stop
+  The whole sign-off run on it (run signoff4) was stopped with the machine's jobs
   after `corners`. Printed: setup -165.6 ps at SS (TT and FF pass), hold
   -39 ps at FF in `func` and -49 ps at SS in `shift`, slew on 386 pins at
   SS; `capacitance`, function, logic, placement, grid, DRC, power,
   parasitics and corners pass (`runs/signoff_final3.rst`).
-- The machine was replaced before this session: `build/` (not committed)
-  came back empty, and final3's database, GDS and sign-off logs are gone.
+- The machine was then replaced: `build/` (not committed) came back
+  empty, and final3's database, GDS and sign-off logs are gone.
   Every figure of final3 below is from its records under `runs/`.
 - Run r3 (RTL 3990c25: the read-mux selects copied per slice) took every
   stage again with the flow changes that final3 did not have: memories
@@ -189,6 +189,18 @@ Open (each also in `signoff/pending` where sign-off judges it):
 - The whole sign-off run's end (`routing`, `goals`, `levels`, `record`,
   verdict) and `runs/signoff.csv`.
 
+Next work, in order:
+
+- Run r4 on: repair on the first global route's parasitics, second global
+  route, detailed route, final database and GDS (`make finish`), then
+  `signoff run signoff/okabena_flr.toml --record` whole and
+  `make own-checks`; pending rows to the new figures.
+- The timing ECO on r4's extracted SPEF where setup or hold still miss.
+- Clock insertion (r4: 370.5 ps at placement, bound 350): fewer register
+  tree levels below the trunk; `clk_out_e` checked again on extracted
+  parasitics.
+- Hand-off views: arcs for the core interface.
+
 Weaknesses found and not fixed:
 
 - The cell count is about twice the planned 48,000 at every `NUM_VF`
@@ -226,7 +238,7 @@ Weaknesses found and not fixed:
 - Setup repair after the tree took 4,417 s in run r3 (1,832 s on a59baa2),
   and its hold repair added 14,547 buffers.
 - A whole sign-off run takes over 2 h 10 min at `-j 12`; three runs were
-  stopped by session ends before their verdict.
+  stopped before their verdict.
 
 ## Building and testing
 
