@@ -68,8 +68,11 @@ Stages and figures
   ``build/synth/orfs``'s results and rewritten ``build/synth/inputs.sha``.
   ``build/synth/okabena_flr.v`` and every later stage's output are r3's.
 * Repair on the first global route's parasitics (``flow/grt_repair.tcl``,
-  4 threads, by its rule's command): repair_design 424 s, -400.0 to
-  -174.8 ps, TNS -29.65 ns, hold -79.5 ps.
+  4 threads, by its rule's command, from 15:44 UTC): repair_design 424 s,
+  -400.0 to -174.8 ps, TNS -29.65 ns, hold -79.5 ps. Its setup repair
+  (1,721 endpoints) printed no progress line after iteration 0 in 2 h 15 min
+  beside r4's repair and was stopped at 18:09 UTC to give r4's first
+  global route the cores; no database was written.
 
 Worst paths on the first global route (probe)
 ---------------------------------------------

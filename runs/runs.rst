@@ -299,13 +299,13 @@ tree). "GR overflow" is the global-route estimate after placement.
      - bench 12/12, coverage 98.4% / 98.2%, mutants 29/30 and 20/20
    * - r4 (/var/cache/okabena/build_r4)
      - 655d093
-     - every stage from the fixed RTL; placement and scan done, clock tree running at this commit
-     - -0.062 (placement)
-     - -0.232
+     - every stage from the fixed RTL to the first global route
+     - -0.431 (global route; repair -0.065)
+     - -71.48
+     - -0.058 (FF, repair)
+     - 0
      - 
-     - 295 (placement estimate)
-     - 
-     - 122,133 at placement / 53.65%
+     - 138,045 after repair / 59.34%
 
 Records of the runs that decided something: ``runs/size.rst`` (``NUM_VF``),
 ``runs/trial1_placed_paths.rst`` (placed paths that synthesis hid),
@@ -321,4 +321,5 @@ Records of the runs that decided something: ``runs/size.rst`` (``NUM_VF``),
 ``runs/signoff_final2.rst`` (the whole sign-off run on final2),
 ``runs/eco3_a59baa2.rst`` (the ECO routed again, final3),
 ``runs/signoff_final3.rst`` (the sign-off run on final3, stopped),
-``runs/r3_3990c25.rst`` (the new flow's first run, a trial).
+``runs/r3_3990c25.rst`` (the new flow's first run, a trial),
+``runs/r4_655d093.rst`` (the fixed RTL to the first global route).

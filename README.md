@@ -42,8 +42,9 @@ verdict, and `runs/signoff.csv` is not written.
   completion bypassed in the cycle that frees a frozen drain head left
   `qe_rx` twice (the tag table registers one clear a cycle). The bench's
   `kill_stall` run now checks it and fails on 3990c25.
-- Run r4 takes every stage from RTL 655d093; its stages so far are in
-  "Runs of this commit" below.
+- Run r4 takes every stage from RTL 655d093: at this commit it has reached
+  the first global route (overflow 0, setup -430.8 ps at SS); its stages
+  are in "Runs of this commit" below.
 - Open: setup and hold after routing, slew, clock insertion and skew,
   `clk_out_e` latency, port-register skew and clock slew (`clocks`),
   static IR at the SRAM supply pins, sign-off's `rtl`, the hand-off views'
@@ -52,7 +53,8 @@ verdict, and `runs/signoff.csv` is not written.
 ## Runs of this commit
 
 Run r4: every stage from RTL 655d093 with the flow of this commit, in
-`/var/cache/okabena/build_r4` (not committed; `make` rebuilds it).
+`/var/cache/okabena/build_r4` (not committed; `make` rebuilds it); record
+`runs/r4_655d093.rst`.
 
 | Stage | Figures | Wall time |
 |---|---|---|
@@ -61,7 +63,9 @@ Run r4: every stage from RTL 655d093 with the flow of this commit, in
 | Placement | setup -62 ps, TNS -0.232 ns at SS (ideal clocks; bound -50 ps: miss, worst `u_dpath.u_fdec.high[2][52]`); 53.65%; 122,133 cells; SLVT 7.89%; 520 + 338 tie cells | 50 min (beside run r3's detailed route) |
 | Scan | 16 chains, longest 1,417, 12 synchronizer flops kept out | 3 min |
 | Clock tree | insertion 370.5 ps (bound 350: miss), skew 63.2 ps (bound 80), SRAM pins 319.5 to 368.0 ps, exports 150.7 / 168.6 ps at SS on placement parasitics; 14 gates ICGx2 SLVT; strips NE1 695, MID 467, NE2 448, NE3 579 registers | 19 min |
-| Repair, routing | running when this commit landed | |
+| Repair (placement parasitics) | repair_design -146.4 ps; setup repair to -49.9 ps (2,325 resized, 1,644 by Vt, 119 buffers); hold repair: 12,132 endpoints, 13,803 buffers, RSZ-0064; legalized: setup -64.8 ps, TNS -18.3 ns, hold -58.4 ps at FF; utilization 59.34%, 138,045 cells (96,516 logic, 2.01 x), SLVT 8.87% | 78 min |
+| First global route | overflow 0 (15 extra iterations; usage M2 39.43%, M3 52.73%, M4 29.48%, M5 30.16%, M6 24.48%, M7 9.74%); setup -430.8 ps, TNS -71.48 ns at SS on the guides | 7 min |
+| Repair on global-route parasitics, detailed route, final, sign-off | not run at this commit | |
 
 Run r3 (RTL 3990c25, trial, `runs/r3_3990c25.rst`): placement -42 ps;
 clock tree 388.0 ps insertion and 86.0 ps skew at SS on placement
@@ -89,7 +93,8 @@ names are those of `runs/runs.rst`.
 | Cells at synthesis (planned 48,000; locked ceiling 96,000 x 1.5) | <= 144,000 | 108,056 (96,023 logic, 2.00 x) | r4 synthesis, 655d093 |
 | Floorplan utilization | 52% | 52.00% | r4 floorplan, 655d093 |
 | Placed worst setup slack, SS, func (ideal clocks) | >= -50 ps | -62 ps (miss; r3: -42 ps) | r4 placement, 655d093 |
-| Global route overflow | 0 | 0 | eco3 (final3), a59baa2 |
+| Global route overflow | 0 | 0 | r4 first global route, 655d093; eco3 (final3), a59baa2 |
+| Setup on the first global route, SS | >= 0 before detailed route | -430.8 ps, TNS -71.48 ns | r4 first global route, 655d093 |
 | Detailed route violations | 0 | 0 | eco3 (final3), a59baa2 |
 | Utilization, routed (cells, taps, macros; fillers out) | | 61.03% | final3, a59baa2 |
 | Cells, routed (taps and fillers out) | planned 48,000 | 146,897 std cells (96,349 logic, 2.01 x) | final3, a59baa2 |
@@ -197,8 +202,9 @@ Next work, in order:
   `make own-checks`; pending rows to the new figures.
 - The timing ECO on r4's extracted SPEF where setup or hold still miss.
 - Clock insertion (r4: 370.5 ps at placement, bound 350): fewer register
-  tree levels below the trunk; `clk_out_e` checked again on extracted
-  parasitics.
+  tree levels below the trunk; leaf nets and strip balance judged on
+  global-route parasitics (one r4 leaf: 60 ps and 181.7 ps slew on the
+  guides); `clk_out_e` checked again on extracted parasitics.
 - Hand-off views: arcs for the core interface.
 
 Weaknesses found and not fixed:
