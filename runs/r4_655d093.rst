@@ -49,8 +49,8 @@ Worst paths on the first global route (probe)
   latest sink; on the guides this flop alone reads 449.5 ps (79 ps more),
   while the strip's capture flop stays near the estimate's mean, so the
   strip balance made on the estimate does not hold there. A leaf slew of
-  181.7 ps is over the clock slew bound that sign-off's ``clocks`` check
-  applies (60 ps).
+  181.7 ps at SS compares with the 60 ps clock slew bound that sign-off's
+  ``clocks`` check held the TT corner to in run signoff2.
 
 Not run
 -------
