@@ -53,8 +53,7 @@ verdict, and `runs/signoff.csv` is not written.
 ## Runs of this commit
 
 Run r4: every stage from RTL 655d093 with the flow of this commit, in
-`/var/cache/okabena/build_r4` (not committed; `make` rebuilds it); record
-`runs/r4_655d093.rst`.
+`build/` (not committed; `make` rebuilds it); record `runs/r4_655d093.rst`.
 
 | Stage | Figures | Wall time |
 |---|---|---|
@@ -182,12 +181,11 @@ Open (each also in `signoff/pending` where sign-off judges it):
 - Clock tree: insertion 409.3 ps and skew 117.4 ps at SS against 350 and
   80, `clk_out_e` 117.0 ps against 150 +/- 20 (final3); sign-off's
   `clocks` (port-register skew, clock slew at TT, final2). The folded tree
-  (393.6 / 89.4 ps on placement parasitics) first runs through routing in
-  run r3.
+  (r4: 370.5 / 63.2 ps on placement parasitics) has not been routed yet.
 - VDD / VSS static drop 5.21% / 4.40% at the SRAM supply pins (final2);
-  the new grid first runs through routing in run r3.
-- Sign-off's `rtl` (register names); the synthesis fix first runs through
-  every stage in run r3.
+  the new grid (own estimate 2.39% / 1.93%) has not been routed yet.
+- Sign-off's `rtl` (register names); the synthesis fix has not reached a
+  final netlist yet.
 - Hand-off views: 1,350 of 1,404 clocked inputs and 1,363 of 1,418
   outputs have no arc, since `core_clk` starts at `u_pll/CLKOUT`
   (`runs/handoff_views.rst`; pending row `views`).
