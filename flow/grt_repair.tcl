@@ -62,10 +62,17 @@ repair_design
 step_done repair_design
 lappend lines [slack_line "after repair_design, scan_en 0"]
 
-# SETUP AT SS, scan_en 0
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 200
-step_done repair_setup
-lappend lines [slack_line "after setup repair, scan_en 0"]
+# SETUP AT SS, scan_en 0. GRT_REPAIR_SETUP = 0 skips it: in run r3 it
+# printed no progress past its first iteration in 2 h 15 min (4 threads),
+# while repair_design took 424 s for -400.0 to -174.8 ps.
+if {$::env(GRT_REPAIR_SETUP)} {
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 200
+  step_done repair_setup
+  lappend lines [slack_line "after setup repair, scan_en 0"]
+} else {
+  puts "setup repair skipped (GRT_REPAIR_SETUP = 0)"
+  lappend lines "setup repair skipped (GRT_REPAIR_SETUP = 0)"
+}
 
 # HOLD AT FF, scan_en free; setup is kept
 unset_case_analysis [get_ports scan_en]

@@ -44,13 +44,16 @@ GROUTE_INPUTS = flow/groute.tcl flow/supply_patch.tcl flow/supplies.tcl $(ROUTE_
 $(ROUTE_BUILD)/groute1/okabena_flr_grt.odb: $(ROUTE_BUILD)/repair/okabena_flr.odb $(GROUTE_INPUTS)
 	$(call groute_run,$<,$(ROUTE_BUILD)/groute1)
 
-# Timing repair on the first global route's parasitics. Pinned at 4 threads:
-# run r3 ran it beside a 14-thread detailed route on 15 cores.
-GRT_REPAIR_THREADS ?= 4
+# Timing repair on the first global route's parasitics. Pinned at 8 threads:
+# run r4 ran it alone (r3 ran it at 4 beside a 14-thread detailed route).
+GRT_REPAIR_THREADS ?= 8
+# 1 runs setup repair after repair_design (flow/grt_repair.tcl); run r4 ran
+# repair_design and hold repair only (setup repair too slow, run r3)
+GRT_REPAIR_SETUP ?= 0
 $(ROUTE_BUILD)/grt_repair/okabena_flr.odb: $(ROUTE_BUILD)/groute1/okabena_flr_grt.odb flow/grt_repair.tcl $(ROUTE_SDC)
 	mkdir -p $(ROUTE_BUILD)/grt_repair
 	GRT_REPAIR_INPUT_ODB=$< GRT_REPAIR_OUTPUT_DIR=$(ROUTE_BUILD)/grt_repair GRT_REPAIR_SDC=$(ROUTE_SDC) \
-	GRT_REPAIR_THREADS=$(GRT_REPAIR_THREADS) \
+	GRT_REPAIR_THREADS=$(GRT_REPAIR_THREADS) GRT_REPAIR_SETUP=$(GRT_REPAIR_SETUP) \
 	GRT_REPAIR_LIBERTY_SS="$(route_ss_libs)" GRT_REPAIR_LIBERTY_FF="$(route_ff_libs)" TMPDIR=/tmp \
 	openroad -no_init -exit flow/grt_repair.tcl > $(ROUTE_BUILD)/grt_repair/grt_repair.log 2>&1 || { tail -20 $(ROUTE_BUILD)/grt_repair/grt_repair.log; exit 1; }
 
