@@ -4,7 +4,8 @@ Run r4: every stage from RTL 655d093 to the first global route, 2026-12-21
 ``make BUILD=/var/cache/okabena/build_r4 .../repair/okabena_flr.odb``, then
 ``.../groute1/okabena_flr_grt.odb``, flow of commit 52460b3 and later
 (flow files unchanged since; README, "Runs of this commit", has the stage
-table). Folder ``/var/cache/okabena/build_r4``, not committed.
+table). Folder ``/var/cache/okabena/build_r4``, not committed; moved to
+``/var/cache/okabena/build`` (the ``build/`` link) after the first global route.
 
 Stages
 ------
@@ -51,6 +52,52 @@ Worst paths on the first global route (probe)
   strip balance made on the estimate does not hold there. A leaf slew of
   181.7 ps at SS compares with the 60 ps clock slew bound that sign-off's
   ``clocks`` check held the TT corner to in run signoff2.
+
+Repair on global-route parasitics (``make final``, commit ed3fdd3)
+------------------------------------------------------------------
+
+* Continued in ``build/`` (``/var/cache/okabena/build``) on 2026-12-21:
+  ``make final FINAL_SOURCE_ODB=build/route/okabena_flr.odb`` from the
+  first global route; ``flow/grt_repair.tcl`` with ``GRT_REPAIR_SETUP=0``
+  (setup repair skipped: run r3's printed no progress in 2 h 15 min), 8
+  threads, 18:44 to 19:13 UTC (1,741 s).
+* ``build/grt_repair/grt_repair.rpt``::
+
+    global route, scan_en 0: setup WNS -430.8 ps, TNS -87.54 ns, hold WNS -115.4 ps
+    after repair_design, scan_en 0: setup WNS -295.3 ps, TNS -67.36 ns, hold WNS -88.9 ps
+    setup repair skipped (GRT_REPAIR_SETUP = 0)
+    before hold repair, scan_en free: setup WNS -3687.9 ps, TNS -27462.29 ns, hold WNS -88.9 ps
+    legalized, scan_en 0 (guides of the old route): setup WNS -295.3 ps, TNS -67.33 ns, hold WNS 5.0 ps
+    legalized, scan_en free (guides of the old route): setup WNS -3687.9 ps, TNS -27462.27 ns, hold WNS 5.0 ps
+
+* repair_design: 333 slew and 1 capacitance violations, 158 cells
+  resized, 525 buffers on 333 nets (243 s). Hold repair at FF: 3,533
+  endpoints, 3,374 buffers, area +1.0%, worst -88.9 to +5.0 ps (1,541 s,
+  one thread busy of 8).
+* The hold WNS of -115.4 ps on the first global route (FF, scan_en free)
+  compares with -58.4 ps after the repair stage on placement parasitics.
+* A detailed route of the first global route (14 threads, started 19:03
+  in a scratch folder as a fallback) was stopped at 19:32 in its first
+  iteration, once the second global route had passed.
+
+Second global route
+-------------------
+
+* ``build/route/route.rpt``: overflow 0 after 19 extra iterations
+  (adjustment 0.25); usage M2 40.20%, M3 53.60%, M4 30.32%; setup WNS
+  -460.2 ps, TNS -71.24 ns at SS (scan_en 0), 19:18 to 19:32 UTC.
+* Probe of its worst paths (``report_checks`` on the guides, one thread):
+  worst endpoint ``u_dpath.u_cplbuf.stage_data[131]`` (-460.2 ps) from
+  ``u_dpath.u_rx.u_queue.read_pointer[1]``: a BUFx2_SLVT into 61.6 fF
+  (342 ps slew), the next BUFx2 at 424.9 ps of cell and wire delay, a
+  BUFx2_LVT buffer into 46.2 fF (305 ps slew) and 319.4 ps to the D pin.
+  Then ``u_dpath.u_rx.count_cpl_dropped`` (-403.9), ``merge_handle[8]``
+  (-393.4), ``u_dpath.u_rx.completion_valid`` (-385.1) and the other
+  merge registers.
+* Where repair_design had brought the first route's worst path to
+  -295.3 ps, the new guides of the repaired nets read -460.2 ps: single
+  BUFx2 stages on nets of 45 to 62 fF, which the repair sized on the old
+  guides.
 
 Not run
 -------
