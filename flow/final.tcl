@@ -9,6 +9,22 @@ set output_dir $::env(FINAL_OUTPUT_DIR)
 # already; then this finds nothing)
 source flow/rename_brackets.tcl
 source flow/supplies.tcl
+# Empty special wires: flow/supply_patch.tcl creates one at each global
+# route, also when it joins nothing. write_def writes it as a bare
+# "+ ROUTED", which KLayout's DEF reader takes for a via name, and run r4's
+# GDS then lacked 2,708,446 wires, vias and pins of the database (sign-off
+# drc and lvs, run signoff5). They carry no shape and are removed.
+set empty_swires 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    if {[llength [$swire getWires]] == 0} {
+      odb::dbSWire_destroy $swire
+      incr empty_swires
+    }
+  }
+}
+puts "final: $empty_swires empty special wires removed"
 write_db $output_dir/okabena_flr.odb
 write_def $output_dir/okabena_flr.def
 write_verilog $output_dir/okabena_flr.v

@@ -139,6 +139,12 @@ $(ROUTE_BUILD)/final/okabena_flr.gds: $(ROUTE_BUILD)/final/okabena_flr.odb
 		-rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py > gds.log 2>&1 || { tail -20 gds.log; exit 1; }
 	grep -i "error" $(ROUTE_BUILD)/final/gds.log && exit 1 || true
+	# KLayout's DEF reader only warns where it cannot parse a wire, and the
+	# GDS then lacks wires: run r4's DEF had bare "+ ROUTED" special wires,
+	# read as via names, and sign-off's drc and lvs found 2,708,446 wires,
+	# vias and pins of the database missing from the GDS (run signoff5).
+	# Such a log fails the stage and the GDS is removed.
+	if grep -n "Invalid via name" $(ROUTE_BUILD)/final/gds.log; then rm -f $@; exit 1; fi
 
 POWER_TOML ?= signoff/okabena_flr.power.toml
 

@@ -99,6 +99,20 @@ Second global route
   BUFx2 stages on nets of 45 to 62 fF, which the repair sized on the old
   guides.
 
+Detailed route, fill and final database
+---------------------------------------
+
+* ``flow/droute.tcl`` on the second global route, 14 threads, 19:32 to
+  21:08 UTC (5,737 s for the route; cpu 18 h 11 min; peak 25.1 GB).
+  Violations after each iteration: 44,384, 6,661, 4,832, 106, 9, 2, 2, 0
+  (``build/route/route.rpt``: ``detailed route violations: 0``).
+* Wire 1,316,650 um: M2 208,264, M3 464,060, M4 238,901, M5 215,027,
+  M6 133,540, M7 56,855; M1, M8, M9 none; 1,463,723 vias.
+* Fill: 685,015 filler cells. ``flow/final.tcl`` wrote
+  ``build/final/okabena_flr.odb``, DEF, netlist and SPEF (136,946 nets
+  extracted); GDS streamed 21:11 UTC (``build/final/okabena_flr.gds``,
+  222.9 MB).
+
 Not run
 -------
 

@@ -64,7 +64,9 @@ Run r4: every stage from RTL 655d093 with the flow of this commit, in
 | Clock tree | insertion 370.5 ps (bound 350: miss), skew 63.2 ps (bound 80), SRAM pins 319.5 to 368.0 ps, exports 150.7 / 168.6 ps at SS on placement parasitics; 14 gates ICGx2 SLVT; strips NE1 695, MID 467, NE2 448, NE3 579 registers | 19 min |
 | Repair (placement parasitics) | repair_design -146.4 ps; setup repair to -49.9 ps (2,325 resized, 1,644 by Vt, 119 buffers); hold repair: 12,132 endpoints, 13,803 buffers, RSZ-0064; legalized: setup -64.8 ps, TNS -18.3 ns, hold -58.4 ps at FF; utilization 59.34%, 138,045 cells (96,516 logic, 2.01 x), SLVT 8.87% | 78 min |
 | First global route | overflow 0 (15 extra iterations; usage M2 39.43%, M3 52.73%, M4 29.48%, M5 30.16%, M6 24.48%, M7 9.74%); setup -430.8 ps, TNS -71.48 ns at SS on the guides | 7 min |
-| Repair on global-route parasitics, detailed route, final, sign-off | not run at this commit | |
+| Repair on global-route parasitics | repair_design -430.8 to -295.3 ps (525 buffers, 158 resized); setup repair skipped (`GRT_REPAIR_SETUP=0`); hold at FF -115.4 to +5.0 ps (3,374 buffers) | 29 min |
+| Second global route | overflow 0 (19 extra iterations); setup -460.2 ps, TNS -71.24 ns at SS on the new guides (worst `u_dpath.u_cplbuf.stage_data[131]`: BUFx2 stages on 46 to 62 fF) | 14 min |
+| Detailed route, final, sign-off | running | |
 
 Run r3 (RTL 3990c25, trial, `runs/r3_3990c25.rst`): placement -42 ps;
 clock tree 388.0 ps insertion and 86.0 ps skew at SS on placement
