@@ -1,5 +1,5 @@
-Run r4: every stage from RTL 655d093 to the first global route, 2026-12-21
-=========================================================================
+Run r4: every stage from RTL 655d093 to GDS, 2026-12-21
+=======================================================
 
 ``make BUILD=/var/cache/okabena/build_r4 .../repair/okabena_flr.odb``, then
 ``.../groute1/okabena_flr_grt.odb``, flow of commit 52460b3 and later
@@ -113,9 +113,12 @@ Detailed route, fill and final database
   extracted); GDS streamed 21:11 UTC (``build/final/okabena_flr.gds``,
   222.9 MB).
 
-Not run
--------
+Sign-off
+--------
 
-* Repair on global-route parasitics, the second global route, the
-  detailed route, the final database, GDS, sign-off and the own checks on a
-  routed r4 database.
+* The whole sign-off run on the final database is run signoff5
+  (``runs/signoff_r4.rst``), with the project's own checks beside it.
+* The GDS that ``make final`` streamed at this stage lacked 2,708,446
+  shapes (empty special wires in the DEF); ``flow/final.tcl`` and the GDS
+  stage are fixed in c723d73, and the fixed stage's GDS of the same routed
+  database is in ``/var/cache/okabena/final_fix/final``.

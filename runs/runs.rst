@@ -297,15 +297,33 @@ tree). "GR overflow" is the global-route estimate after placement.
      - 
      - 
      - bench 12/12, coverage 98.4% / 98.2%, mutants 29/30 and 20/20
-   * - r4 (/var/cache/okabena/build_r4)
+   * - r4 (/var/cache/okabena/build, first as build_r4)
      - 655d093
-     - every stage from the fixed RTL to the first global route
-     - -0.431 (global route; repair -0.065)
-     - -71.48
-     - -0.058 (FF, repair)
+     - every stage from the fixed RTL to GDS: repair on the first global route's parasitics (no setup repair), second global route, detailed route, final (``runs/r4_655d093.rst``)
+     - -0.460 (second global route; first -0.431; repair -0.065)
+     - -71.24
+     - +0.005 (FF, repair on the first global route)
      - 0
+     - 0 router violations
+     - 141,944 std cells / 60.07% (final)
+   * - signoff5 (build/signoff/okabena_flr)
+     - 655d093
+     - whole sign-off run on r4's final database (``runs/signoff_r4.rst``)
+     - -0.563 (SS), -0.269 (TT), -0.107 (FF)
+     - -85.57
+     - -0.039 (FF, func), -0.060 (SS, shift)
      - 
-     - 138,045 after repair / 59.34%
+     - drc, lvs: GDS lacked 2,708,446 shapes (stream fault, fixed in c723d73)
+     - slew 843 pins at SS; capacitance 3 pins
+   * - probe_gds (/var/cache/okabena/probe_gds)
+     - 655d093
+     - ``signoff run --only drc,lvs`` on r4's routed database and the GDS of the fixed final stage (scratch copy of the configuration, files only changed)
+     - 
+     - 
+     - 
+     - 
+     - lvs pass
+     - 
 
 Records of the runs that decided something: ``runs/size.rst`` (``NUM_VF``),
 ``runs/trial1_placed_paths.rst`` (placed paths that synthesis hid),
@@ -322,4 +340,5 @@ Records of the runs that decided something: ``runs/size.rst`` (``NUM_VF``),
 ``runs/eco3_a59baa2.rst`` (the ECO routed again, final3),
 ``runs/signoff_final3.rst`` (the sign-off run on final3, stopped),
 ``runs/r3_3990c25.rst`` (the new flow's first run, a trial),
-``runs/r4_655d093.rst`` (the fixed RTL to the first global route).
+``runs/r4_655d093.rst`` (the fixed RTL to GDS),
+``runs/signoff_r4.rst`` (the whole sign-off run on r4, signoff5).
