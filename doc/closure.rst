@@ -24,7 +24,9 @@ Stage order
 #. ``groute1`` (``flow/groute.tcl``): the fakeram7 supply patch, supply
    connections, global route M2-M7 (clocks M4-M7); stops on overflow.
 #. ``grt_repair`` (``flow/grt_repair.tcl``): slew and load, setup at SS and
-   hold at FF on the parasitics of the first global route.
+   hold at FF on the parasitics of the first global route. Setup repair
+   runs only with ``GRT_REPAIR_SETUP=1`` (default 0): run r3's printed no
+   progress in 2 h 15 min; run r4 ran slew and hold (1,741 s, 8 threads).
 #. ``route`` (``flow/groute.tcl`` again, then ``flow/droute.tcl``): second
    global route of the repaired design, detailed route, fill
    (``ROUTE_DR_INPUT`` picks which global route is routed in detail).
@@ -40,8 +42,11 @@ Stage order
    cell whose pin stops the router (DRT-1231) is then moved by 4 sites and
    the route starts again.
 #. ``final`` (``flow/final.tcl``): names without brackets, supplies
-   checked, DEF, netlist and SPEF written; GDS streamed by the platform's
-   ``def2stream.py`` with absolute LEF paths in the layer map's ``.lyt``.
+   checked, empty special wires removed (the supply patch leaves one per
+   global route, and KLayout reads its bare ``+ ROUTED`` as a via name),
+   DEF, netlist and SPEF written; GDS streamed by the platform's
+   ``def2stream.py`` with absolute LEF paths in the layer map's ``.lyt``;
+   the stage fails when KLayout reports an invalid via name.
 
 Corners and modes in repair
 ---------------------------

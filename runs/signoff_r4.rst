@@ -56,6 +56,35 @@ Printed (checks in the order they finished)
   630 RTL registers and 551 netlist registers without a partner. The same
   figures as the probe on ``build/grt_repair`` before the run.
 
+* PASS ``ir`` (4,251 s): static drop with the bump map's feed points
+  (``build/signoff/okabena_flr/ir/*.log``): VDD 16.4 mV (2.34%), VSS
+  13.5 mV (1.93%), VDDA 1.30 mV (0.19%), VSSA 1.47 mV (0.21%), against 3%
+  (final2 on the old grid: 5.21% / 4.40%). The own estimate of the new
+  grid with final2's power read 2.39% / 1.93% (``runs/ir_grid_trials.rst``).
+  The pending row ``okabena_flr:ir`` was retired before this run.
+* PASS ``macros`` (4,257 s), ``exceptions`` (4,294 s), ``constrained``
+  (4,295 s, note: ``rst_n`` timed by set_max_delay alone), ``sdc``
+  (4,314 s).
+* OPEN ``clocks`` (4,295 s; pending row ``okabena_flr:clocks``), 11 of 13
+  items: port-register skew passes at every corner (final2: 64.7 ps at
+  SS)::
+
+    fail slew/func/TT: 180.81 ps (at most 60), u_dpath.u_cplbuf.bank_function[2][7]$_DFFE_PP_/CLK; 74 of 21276 pins over
+    fail slew/shift/TT: the same
+
+* PASS ``routing`` (5,226 s): 5 of 5 items; note: nets with a non-default
+  rule were held to the LEF's spacing. PASS ``goals`` (6 of 6). N/A
+  ``levels`` (no hardened block), ``faults`` (none listed), ``record``
+  (19 figures written to ``runs/signoff.csv``, not compared: the first
+  record).
+* Figures printed: ``synth_cells=1.0806e+05 die_area_um2=57730
+  core_area_um2=55632 cell_area_um2=18317 wire_length_um=1.3167e+06
+  power_mw=179.82 setup_slack_ns=-0.56341 hold_slack_ns=-0.060229
+  timed_endpoints=91083 exceptions=22 excepted_endpoints=10214``.
+* Verdict, 22:43 UTC (1 h 27 min)::
+
+    SIGNOFF FAIL okabena_flr (not signed off): 23 passed; failed: drc, lvs; open: rtl, slack, clocks, electrical; not applicable: frozen, antenna, levels, faults, record
+
 Worst paths (``build/signoff/okabena_flr/timing/func/*/``)
 ----------------------------------------------------------
 
@@ -115,4 +144,6 @@ GDS fix and its checks
 * ``signoff run --only drc,lvs -j 2`` on that database and GDS (a scratch
   copy of ``signoff/okabena_flr.toml`` with only ``[files] odb`` and
   ``gds`` changed, ``--out /var/cache/okabena/probe_gds/out``): ``lvs``
-  PASS, 7 of 7 items (321 s).
+  PASS, 7 of 7 items (321 s); ``drc`` PASS, 3 of 3 items (3,116 s; the
+  deck on 120 of 600 windows; 115,921 markers in 17 rules that stock
+  blocks break too, not judged, against 68,281 in 15 on the faulty GDS).
