@@ -122,3 +122,30 @@ Sign-off
   shapes (empty special wires in the DEF); ``flow/final.tcl`` and the GDS
   stage are fixed in c723d73, and the fixed stage's GDS of the same routed
   database is in ``/var/cache/okabena/final_fix/final``.
+
+Timing ECO repair on the extracted SPEF (not routed)
+----------------------------------------------------
+
+* ``make build/eco/okabena_flr_repaired.odb`` (``flow/extract.tcl``, then
+  ``flow/eco.tcl``, 14 threads pinned), 22:21 to 23:20 UTC beside run
+  signoff6 (repair 3,253 s). ``build/eco/eco.rpt``::
+
+    routed, extracted, scan_en 0: setup WNS -563.4 ps, TNS -91.22 ns, hold WNS -39.0 ps
+    after repair_design, scan_en 0: setup WNS -391.4 ps, TNS -56.83 ns, hold WNS -39.0 ps
+    after setup repair, scan_en 0: setup WNS -104.3 ps, TNS -0.79 ns, hold WNS -39.0 ps
+    after hold repair, scan_en 0: setup WNS -104.3 ps, TNS -0.79 ns, hold WNS 10.0 ps
+    after shift hold repair, scan_en 0: setup WNS -104.3 ps, TNS -0.79 ns, hold WNS 10.0 ps
+
+* The flow's timing on the extracted SPEF read -563.4 ps, the same as
+  sign-off's setup at SS in run signoff5.
+* repair_design: 321 slew and 1 capacitance violations, 75 cells resized,
+  249 buffers. Setup repair (2,793 s): 1,894 endpoints, 1,501 cells
+  resized (910 by Vt), 65 buffers inserted, 40 removed, 104 pin swaps, 3
+  clones. Hold repair: 1,638 endpoints in ``func``, 277 buffers; none
+  left in ``shift``. 3,335 new or resized cells legalized; 3,499 nets lose
+  their wires. Slack here is the resizer's: extracted wires where
+  unchanged, placement estimates on changed nets.
+* The ECO's route (``flow/eco_route.tcl``, every net routed again: about
+  2 h 50 min at 12 threads in run eco3) was not started: it could not end
+  in this session.
+
