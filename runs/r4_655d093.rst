@@ -127,8 +127,8 @@ Timing ECO repair on the extracted SPEF (not routed)
 ----------------------------------------------------
 
 * ``make build/eco/okabena_flr_repaired.odb`` (``flow/extract.tcl``, then
-  ``flow/eco.tcl``, 14 threads pinned), 22:21 to 23:20 UTC beside run
-  signoff6 (repair 3,253 s). ``build/eco/eco.rpt``::
+  ``flow/eco.tcl``, 14 threads pinned), 22:21 to 23:20 UTC beside runs
+  signoff5 and signoff6 (repair 3,253 s). ``build/eco/eco.rpt``::
 
     routed, extracted, scan_en 0: setup WNS -563.4 ps, TNS -91.22 ns, hold WNS -39.0 ps
     after repair_design, scan_en 0: setup WNS -391.4 ps, TNS -56.83 ns, hold WNS -39.0 ps

@@ -315,6 +315,15 @@ tree). "GR overflow" is the global-route estimate after placement.
      - 
      - drc, lvs: GDS lacked 2,708,446 shapes (stream fault, fixed in c723d73)
      - slew 843 pins at SS; capacitance 3 pins
+   * - signoff6 (build/signoff/okabena_flr)
+     - 655d093
+     - whole sign-off run on r4's routed database with the fixed final stage's GDS (``runs/signoff_r4.rst``)
+     - -0.563 (SS)
+     - -85.57
+     - -0.039 (FF, func), -0.060 (SS, shift)
+     - 
+     - drc, lvs pass
+     - not finished at this commit
    * - probe_gds (/var/cache/okabena/probe_gds)
      - 655d093
      - ``signoff run --only drc,lvs`` on r4's routed database and the GDS of the fixed final stage (scratch copy of the configuration, files only changed)

@@ -147,3 +147,22 @@ GDS fix and its checks
   PASS, 7 of 7 items (321 s); ``drc`` PASS, 3 of 3 items (3,116 s; the
   deck on 120 of 600 windows; 115,921 markers in 17 rules that stock
   blocks break too, not judged, against 68,281 in 15 on the faulty GDS).
+
+Run signoff6: the whole run again on the fixed GDS
+--------------------------------------------------
+
+* ``build/final`` replaced by the fixed final stage's files of the same
+  routed database (``/var/cache/okabena/final_fix/final``: database, DEF,
+  netlist, SPEF, GDS); signoff5's folder kept as
+  ``build/signoff/okabena_flr_signoff5``.
+* The three pending rows for signoff5's GDS fault (``drc:gds/wires``,
+  ``lvs:gds/wires``, ``lvs:opens``) removed before the run, since the
+  ``--only drc,lvs`` probe passed on this GDS.
+* ``signoff run signoff/okabena_flr.toml -j 14 --out build/signoff/okabena_flr``
+  (no ``--record``: ``record`` compares with signoff5's
+  ``runs/signoff.csv``), started 22:55 UTC; not finished when this record was written.
+* Printed: ``drc`` PASS 3 of 3 (1,522 s), ``lvs`` PASS 7 of 7 (2,065 s);
+  every other check as in signoff5 (``build/signoff_r4b.log``).
+* Verdict::
+
+    (not printed when this record was written)

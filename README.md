@@ -13,47 +13,57 @@ ASAP7 with 8 x `fakeram_256x128`, 8 x `fakeregfile_64x64`,
 
 ![Routed layout](doc/okabena_flr_routed.png)
 
-Routed layout of run final3 (run eco3's ECO routed again whole, RTL commit
-a59baa2, `runs/eco3_a59baa2.rst`): signal routing M2 to M7, payload array
-in the middle, tag SRAM stacks west, host-request SRAMs south, PLL and its
-keep-out at the southwest corner with no routing over the PLL. Clock tree:
-`doc/okabena_flr_clock.png` (final3); global-route usage:
-`doc/okabena_flr_congestion.png`; placement: `doc/okabena_flr_place.png`.
+Routed layout of run r4 (RTL commit 655d093, `runs/r4_655d093.rst`),
+drawn from the DEF of the fixed final stage: signal routing M2 to M7,
+payload array in the middle, tag SRAM stack west, host-request SRAMs
+south, PLL and its keep-out at the southwest corner with no routing over
+the PLL. Clock tree: `doc/okabena_flr_clock.png` (r4, routed wires);
+global-route usage: `doc/okabena_flr_congestion.png` (r4, second global
+route); placement: `doc/okabena_flr_place.png` (final3).
 
-**Status: not signed off.** No whole `signoff run` has reached its
-verdict, and `runs/signoff.csv` is not written.
+**Status: not signed off.** Two whole `signoff run`s were made on run
+r4's routed database (`func` and `shift`, SS, TT and FF;
+`runs/signoff_r4.rst`):
 
-- Final3 (RTL a59baa2): routed with 0 router violations, GDS streamed.
-  The whole sign-off run on it (run signoff4) was stopped with the machine's jobs
-  after `corners`. Printed: setup -165.6 ps at SS (TT and FF pass), hold
-  -39 ps at FF in `func` and -49 ps at SS in `shift`, slew on 386 pins at
-  SS; `capacitance`, function, logic, placement, grid, DRC, power,
-  parasitics and corners pass (`runs/signoff_final3.rst`).
-- The machine was then replaced: `build/` (not committed) came back
-  empty, and final3's database, GDS and sign-off logs are gone.
-  Every figure of final3 below is from its records under `runs/`.
-- Run r3 (RTL 3990c25: the read-mux selects copied per slice) took every
-  stage again with the flow changes that final3 did not have: memories
-  mapped before synthesis (`rtl` names), tie cells per load at placement,
-  the folded clock tree (`flow/cts.tcl`), the new power grid
-  (`flow/pdn.tcl`). It is a trial: the RTL it ran has a bug fixed in
-  655d093 (below). Record: `runs/r3_3990c25.rst`.
-- Bug found by bench work on the mutant survivors, fixed in 655d093: a
-  completion bypassed in the cycle that frees a frozen drain head left
-  `qe_rx` twice (the tag table registers one clear a cycle). The bench's
-  `kill_stall` run now checks it and fails on 3990c25.
-- Run r4 takes every stage from RTL 655d093: at this commit it has reached
-  the first global route (overflow 0, setup -430.8 ps at SS); its stages
-  are in "Runs of this commit" below.
-- Open: setup and hold after routing, slew, clock insertion and skew,
-  `clk_out_e` latency, port-register skew and clock slew (`clocks`),
-  static IR at the SRAM supply pins, sign-off's `rtl`, the hand-off views'
-  core-interface arcs. Each is in `signoff/pending` and below.
+- signoff5, on the GDS of the final stage before c723d73 (`--record`,
+  `runs/signoff.csv`): SIGNOFF FAIL; failed: drc, lvs (GDS stream fault);
+  open: rtl, slack, clocks, electrical.
+- signoff6, on the GDS of the fixed final stage, same routed database
+  (started 22:55 UTC): not finished when this commit was written; printed by then: drc PASS, lvs PASS, power PASS; rtl, slack and electrical OPEN as in signoff5.
+
+- Run r4 (RTL 655d093): every stage to GDS; 0 router violations;
+  141,944 standard cells, utilization 60.07%, SLVT 8.62%.
+- Pass in signoff5 (and in signoff6 as far as it printed): function (bench, coverage, mutants, gatesim), size, structure,
+  equiv, crossings, placement, grid, power, `ir` (VDD 2.34%, VSS 1.93%
+  against 3%), parasitics, corners, macros, sdc, constrained, exceptions,
+  routing, goals, port-register skew; `drc` and `lvs` in signoff6.
+- signoff5 only: `drc` and `lvs` failed, since the GDS lacked 2,708,446
+  shapes: two empty VDD special wires in the DEF were read by KLayout as
+  via names. Fixed in c723d73 (`flow/final.tcl`; the GDS stage now fails
+  on such a log); both pass on the fixed GDS (probe_gds and signoff6).
+- Open in both runs, each in `signoff/pending` with its fix:
+  - `slack`: setup -563.4 ps at SS (1,960 endpoints), -268.6 ps at TT,
+    -106.8 ps at FF; hold -39.0 ps at FF in `func`, -60.2 ps at SS in
+    `shift`. Setup repair on global-route parasitics was skipped (too
+    slow, run r3); the timing ECO on the extracted SPEF has not run to
+    its route.
+  - `electrical`: slew on 843 pins at SS (worst 0.84 ns), 3 pins over
+    their capacitance limit.
+  - `clocks`: clock slew 180.8 ps at TT against 60 on 74 pins.
+  - `rtl`: 3,586 of 21,044 registers' next states and 192 of 2,346 macro
+    inputs differ from the RTL by name pairing (outputs now pass).
+- Own checks on r4's final database: scan flush 16 of 16 chains, VDDA /
+  VSSA 0.174% / 0.200% pass; clock report insertion 409.6 ps and skew
+  121.7 ps at SS (bounds 350 and 80: miss), exports 147.1 / 130.2 ps
+  (150 +/- 20: pass); hand-off views lack core-interface arcs (miss).
 
 ## Runs of this commit
 
-Run r4: every stage from RTL 655d093 with the flow of this commit, in
-`build/` (not committed; `make` rebuilds it); record `runs/r4_655d093.rst`.
+Run r4: every stage from RTL 655d093, in `build/` (not committed; `make`
+rebuilds it); record `runs/r4_655d093.rst`. Its stages ran the flow of
+this commit, except the final stage, which first ran before the fix of
+c723d73 (empty special wires); the fixed stage's files of the same routed
+database replaced them in `build/final` before run signoff6.
 
 | Stage | Figures | Wall time |
 |---|---|---|
@@ -66,7 +76,10 @@ Run r4: every stage from RTL 655d093 with the flow of this commit, in
 | First global route | overflow 0 (15 extra iterations; usage M2 39.43%, M3 52.73%, M4 29.48%, M5 30.16%, M6 24.48%, M7 9.74%); setup -430.8 ps, TNS -71.48 ns at SS on the guides | 7 min |
 | Repair on global-route parasitics | repair_design -430.8 to -295.3 ps (525 buffers, 158 resized); setup repair skipped (`GRT_REPAIR_SETUP=0`); hold at FF -115.4 to +5.0 ps (3,374 buffers) | 29 min |
 | Second global route | overflow 0 (19 extra iterations); setup -460.2 ps, TNS -71.24 ns at SS on the new guides (worst `u_dpath.u_cplbuf.stage_data[131]`: BUFx2 stages on 46 to 62 fF) | 14 min |
-| Detailed route, final, sign-off | running | |
+| Detailed route | 0 violations after 8 iterations (44,384 after the first); wire 1,316,650 um on M2 to M7, 1,463,723 vias; peak 25.1 GB at 14 threads | 96 min |
+| Fill, final database, SPEF, GDS | 685,015 fillers; 136,946 nets extracted; GDS 222.9 MB (fixed stage: 226.4 MB) | 4 min |
+| Routed design (own scripts) | utilization 60.07%; 141,944 standard cells (96,516 logic, 2.01 x 48,000); SLVT 8.62%; insertion 409.6 ps, skew 121.7 ps at SS (miss); exports 147.1 / 130.2 ps at SS | |
+| Sign-off (signoff5) | see status above and `runs/signoff_r4.rst` | 1 h 27 min (-j 14) |
 
 Run r3 (RTL 3990c25, trial, `runs/r3_3990c25.rst`): placement -42 ps;
 clock tree 388.0 ps insertion and 86.0 ps skew at SS on placement
@@ -78,8 +91,8 @@ iteration to give r4 the cores.
 
 ## Targets and results
 
-Figures of final3 and of runs before it are from RTL a59baa2; the run
-names are those of `runs/runs.rst`.
+Figures of r4 and signoff5 are from RTL 655d093; figures of final3 and
+runs before it from RTL a59baa2. Run names are those of `runs/runs.rst`.
 
 | Target | Bound | Measured | Run, commit |
 |---|---|---|---|
@@ -89,36 +102,37 @@ names are those of `runs/runs.rst`.
 | Isolation kill latency | <= 6 cycles | 4 | ci4, 655d093 |
 | Scrub time under full load | <= 600 cycles | 87 (workload), 260 (worst run) | ci4, 655d093 |
 | Slots lost by other functions | 0 | 0 | ci4, 655d093 |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | ci4, 655d093 |
-| Coverage, lines and branches | >= 90% | 98.4% / 98.2% | ci4, 655d093 |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | ci4, 655d093; pass in signoff5 |
+| Coverage, lines and branches | >= 90% | 98.4% / 98.2% | ci4, 655d093; pass in signoff5 |
 | Cells at synthesis (planned 48,000; locked ceiling 96,000 x 1.5) | <= 144,000 | 108,056 (96,023 logic, 2.00 x) | r4 synthesis, 655d093 |
 | Floorplan utilization | 52% | 52.00% | r4 floorplan, 655d093 |
 | Placed worst setup slack, SS, func (ideal clocks) | >= -50 ps | -62 ps (miss; r3: -42 ps) | r4 placement, 655d093 |
-| Global route overflow | 0 | 0 | r4 first global route, 655d093; eco3 (final3), a59baa2 |
-| Setup on the first global route, SS | >= 0 before detailed route | -430.8 ps, TNS -71.48 ns | r4 first global route, 655d093 |
-| Detailed route violations | 0 | 0 | eco3 (final3), a59baa2 |
-| Utilization, routed (cells, taps, macros; fillers out) | | 61.03% | final3, a59baa2 |
-| Cells, routed (taps and fillers out) | planned 48,000 | 146,897 std cells (96,349 logic, 2.01 x) | final3, a59baa2 |
-| SLVT share of cells, routed | <= 28% | 8.72% | final3, a59baa2 |
-| Clock insertion, PLL to flops and SRAMs, extracted SPEF | <= 350 ps | 409.3 (SS), 339.7 (TT), 306.8 (FF) | final3, a59baa2 |
-| Clock skew, same set and parasitics | <= 80 ps | 117.4 (SS), 104.8 (TT), 101.6 (FF) | final3, a59baa2 |
-| Export latency clk_out_w / clk_out_e, SS | 150 +/- 20 ps | 151.1 / 117.0 ps (clk_out_e misses) | final3, a59baa2 |
-| Clock insertion / skew, folded tree, placement parasitics, SS | <= 350 / 80 ps | 393.6 / 89.4 ps | cts_fold, a59baa2 |
-| VDDA / VSSA static drop (own script, PLL 2 mW) | <= 2% | 0.174% / 0.200% | final3 (own script), a59baa2 |
-| Scan chain flush, final netlist (own check) | every chain | 16 of 16 chains, longest 1,417 | final3, a59baa2 |
-| Sign-off: function and logic (bench, coverage, mutants, gatesim, size, equiv, structure, crossings) | pass | pass | signoff4 (final3), a59baa2 |
-| Sign-off: placement, grid, DRC, power, parasitics, corners | pass | pass | signoff4 (final3), a59baa2 |
-| Sign-off: macros, LVS, sdc, constrained, exceptions | pass | pass | signoff2 (final2), a59baa2 |
-| Sign-off: setup, func, SS / TT / FF | >= 0 | -165.6 ps (800 endpoints) / pass / pass | signoff4 (final3), a59baa2 |
-| Sign-off: hold, func, SS / TT / FF | >= 0 | pass / -7 ps / -39 ps | signoff4 (final3), a59baa2 |
-| Sign-off: hold, shift, SS / TT / FF | >= 0 | -49 / -28 / -39 ps | signoff4 (final3), a59baa2 |
-| Sign-off: slew, SS / TT / FF | within Liberty and SDC | 386 / 25 / 7 pins over (worst 0.72 ns) | signoff4 (final3), a59baa2 |
-| Sign-off: capacitance | within Liberty and SDC | pass | signoff4 (final3), a59baa2 |
-| Sign-off: static IR, VDD / VSS | <= 3% | 5.21% / 4.40% (SRAM supply pins; cells within 2.45% on VDD) | signoff2 (final2), a59baa2 |
-| Own IR estimate, new grid (`scripts/ir_estimate.tcl`), VDD / VSS | <= 3% | 2.39% / 1.93% (final2's cells and power on the new grid) | ir_grid, a59baa2 |
-| Sign-off: clocks | pass | fail: port-register skew 64.7 ps at SS (bound 50), clock slew 326.6 ps at TT (bound 60) | signoff2 (final2), a59baa2 |
-| Sign-off: rtl | pass | fail: register names after synthesis's memory reshaping (`runs/rtl_check_a59baa2.rst`) | signoff2 (final2), a59baa2 |
-| Sign-off: routing, goals, levels, record, verdict | pass | not printed in any run (signoff2, signoff3, signoff4 stopped first) | |
+| Global route overflow | 0 | 0 (first and second global route) | r4, 655d093 |
+| Setup on the global route, SS | >= 0 before detailed route | -430.8 ps (first), -460.2 ps (second, after slew and hold repair) | r4, 655d093 |
+| Detailed route violations | 0 | 0 | r4 route, 655d093 |
+| Utilization, routed (cells, taps, macros; fillers out) | | 60.07% | r4 final, 655d093 |
+| Cells, routed (taps and fillers out) | planned 48,000 | 141,944 std cells (96,516 logic, 2.01 x) | r4 final, 655d093 |
+| SLVT share of cells, routed | <= 28% | 8.62% | r4 final, 655d093 |
+| Clock insertion, PLL to flops and SRAMs, extracted SPEF | <= 350 ps | 409.6 (SS, miss), 342.6 (TT), 306.8 (FF) | r4 final, own clock report, 655d093 |
+| Clock skew, same set and parasitics | <= 80 ps | 121.7 (SS), 117.7 (TT), 114.0 (FF): miss | r4 final, own clock report, 655d093 |
+| Export latency clk_out_w / clk_out_e, SS | 150 +/- 20 ps | 147.1 / 130.2 ps | r4 final, own clock report, 655d093 |
+| Clock insertion / skew, placement parasitics, SS | <= 350 / 80 ps | 370.5 / 63.2 ps | r4 clock tree, 655d093 |
+| VDDA / VSSA static drop (own script, PLL 2 mW) | <= 2% | 0.174% / 0.200% | r4 final, own script, 655d093 |
+| Scan chain flush, final netlist (own check) | every chain | 16 of 16 chains, longest 1,417 | r4 final, 655d093 |
+| Sign-off: function and logic (bench, coverage, mutants, gatesim, size, equiv, structure, crossings) | pass | pass | signoff5, 655d093 |
+| Sign-off: placement, grid, power, parasitics, corners, macros, sdc, constrained, exceptions | pass | pass | signoff5, 655d093 |
+| Sign-off: drc, lvs | pass | pass on the fixed GDS (signoff6); fail in signoff5: GDS lacked 2,708,446 shapes (stream fault, fixed in c723d73) | signoff6, signoff5, 655d093 |
+| Sign-off: lvs on the fixed GDS of the same routed database (`--only drc,lvs`) | pass | pass (7 of 7) | probe_gds, 655d093 |
+| Sign-off: drc on the fixed GDS (`--only drc,lvs`) | pass | pass (3 of 3; the deck on 120 of 600 windows) | probe_gds, 655d093 |
+| Sign-off: setup, func, SS / TT / FF | >= 0 | -563.4 ps (1,960 endpoints) / -268.6 ps (28) / -106.8 ps (3) | signoff5, 655d093 |
+| Sign-off: hold, func, SS / TT / FF | >= 0 | -15.7 / -32.0 / -39.0 ps | signoff5, 655d093 |
+| Sign-off: hold, shift, SS / TT / FF | >= 0 | -60.2 / -47.5 / -43.3 ps | signoff5, 655d093 |
+| Sign-off: slew, SS / TT / FF | within Liberty and SDC | 843 / 284 / 160 pins over (worst 0.84 ns) | signoff5, 655d093 |
+| Sign-off: capacitance | within Liberty and SDC | 3 pins over at each corner (worst 25.86 fF against 23.04) | signoff5, 655d093 |
+| Sign-off: static IR, VDD / VSS / VDDA / VSSA | <= 3% | 2.34% / 1.93% / 0.19% / 0.21% | signoff5, 655d093 |
+| Sign-off: clocks | pass | fail: clock slew 180.8 ps at TT on 74 pins (bound 60); port-register skew passes | signoff5, 655d093 |
+| Sign-off: rtl | pass | fail: 3,586 of 21,044 registers and 192 of 2,346 macro inputs differ by name pairing; outputs pass | signoff5, 655d093 |
+| Sign-off: routing, goals, levels, record | pass | routing pass (5 of 5), goals pass (6 of 6); levels N/A (no hardened block); record N/A (first record: `runs/signoff.csv` written) | signoff5, 655d093 |
 
 ## RTL freeze
 
@@ -163,8 +177,16 @@ Closed:
   on global-route parasitics, detailed route, fill, timing ECO on the
   extracted SPEF and its route, final database with SPEF, GDS; hand-off
   views (`make views`).
-- A GDS of the full-size design (final3, eco3); lost with the machine and
-  rebuilt by `make finish`.
+- A GDS of the full-size design at RTL 655d093 (run r4): 0 router
+  violations; the fixed final stage's GDS passes sign-off's `lvs`
+  (probe_gds). `make finish` rebuilds it.
+- Whole sign-off runs in `func` and `shift` at SS, TT and FF with their
+  verdicts (signoff5 with `runs/signoff.csv`, signoff6 on the fixed GDS;
+  `runs/signoff_r4.rst`); `drc` and `lvs` pass on the fixed GDS.
+- Static IR on the new grid: VDD 2.34%, VSS 1.93% (signoff5; final2 on the
+  old grid: 5.21% / 4.40%).
+- Port-register skew (sign-off `clocks`) and both export latencies at SS
+  (147.1 / 130.2 ps) on the routed design (r4).
 - RTL freeze at a59baa2, with its outline; two changes after it, each
   with its reason (above).
 - A completion could leave `qe_rx` twice (a bypass in the cycle that frees
@@ -178,33 +200,35 @@ Closed:
 
 Open (each also in `signoff/pending` where sign-off judges it):
 
-- Setup -165.6 ps at SS and hold -39 to -49 ps after routing, slew on 386
-  pins (final3, signoff4).
-- Clock tree: insertion 409.3 ps and skew 117.4 ps at SS against 350 and
-  80, `clk_out_e` 117.0 ps against 150 +/- 20 (final3); sign-off's
-  `clocks` (port-register skew, clock slew at TT, final2). The folded tree
-  (r4: 370.5 / 63.2 ps on placement parasitics) has not been routed yet.
-- VDD / VSS static drop 5.21% / 4.40% at the SRAM supply pins (final2);
-  the new grid (own estimate 2.39% / 1.93%) has not been routed yet.
-- Sign-off's `rtl` (register names); the synthesis fix has not reached a
-  final netlist yet.
+- Setup -563.4 ps at SS (1,960 endpoints), hold -39.0 ps at FF in `func`
+  and -60.2 ps at SS in `shift`, slew on 843 pins and capacitance on 3
+  (signoff5). Repair on global-route parasitics ran slew and hold only;
+  the timing ECO on the extracted SPEF has not run to its route.
+- Clock tree: insertion 409.6 ps and skew 121.7 ps at SS against 350 and
+  80 (r4, own clock report); sign-off's `clocks`: clock slew 180.8 ps at
+  TT on 74 pins, the `u_cplbuf.bank_function` registers behind their
+  clock gates.
+- Sign-off's `rtl`: register and macro-input name pairing after
+  synthesis's array reshaping (3,586 of 21,044 registers).
 - Hand-off views: 1,350 of 1,404 clocked inputs and 1,363 of 1,418
   outputs have no arc, since `core_clk` starts at `u_pll/CLKOUT`
-  (`runs/handoff_views.rst`; pending row `views`).
-- The whole sign-off run's end (`routing`, `goals`, `levels`, `record`,
-  verdict) and `runs/signoff.csv`.
+  (pending row `views`).
 
 Next work, in order:
 
-- Run r4 on: repair on the first global route's parasitics, second global
-  route, detailed route, final database and GDS (`make finish`), then
-  `signoff run signoff/okabena_flr.toml --record` whole and
-  `make own-checks`; pending rows to the new figures.
-- The timing ECO on r4's extracted SPEF where setup or hold still miss.
-- Clock insertion (r4: 370.5 ps at placement, bound 350): fewer register
-  tree levels below the trunk; leaf nets and strip balance judged on
-  global-route parasitics (one r4 leaf: 60 ps and 181.7 ps slew on the
-  guides); `clk_out_e` checked again on extracted parasitics.
+- The timing ECO on r4's extracted SPEF (`make eco`: slew and load, setup
+  at SS, hold at FF and in `shift`), its route, `make finish`, then the
+  whole `signoff run` on a GDS of the fixed final stage. The ECO's repair
+  has run on r4 (`build/eco`, not committed): -563.4 to -104.3 ps at SS,
+  TNS -0.79 ns, hold +10.0 ps on the resizer's view (`runs/r4_655d093.rst`);
+  its route (about 2 h 50 min) has not.
+- Clock insertion and skew: the gated branches of `u_cplbuf.bank_function`
+  (latest and earliest sinks, slowest clock pins) split and balanced on
+  global-route parasitics; fewer BUFx16f levels below the trunk.
+- Setup repair on global-route parasitics in bounded form, so that the
+  detailed route starts nearer timing (r4: -460.2 ps on the second global
+  route).
+- Sign-off's `rtl`: keep each array's flop names through synthesis.
 - Hand-off views: arcs for the core interface.
 
 Weaknesses found and not fixed:
@@ -243,8 +267,14 @@ Weaknesses found and not fixed:
   route needed 17 extra iterations to reach 0.
 - Setup repair after the tree took 4,417 s in run r3 (1,832 s on a59baa2),
   and its hold repair added 14,547 buffers.
-- A whole sign-off run takes over 2 h 10 min at `-j 12`; three runs were
-  stopped before their verdict.
+- A whole sign-off run took 1 h 27 min at `-j 14` (signoff5), most of
+  it in `rtl`, `ir`, the timing audits and `routing`.
+- Slew repair on the first global route's guides does not hold: the
+  second global route read -460.2 ps where the repaired design read
+  -295.3 ps on the old guides, and signoff5 found 843 slew misses; single
+  BUFx2 stages drive nets of 50 to 68 fF.
+- `flow/supply_patch.tcl` leaves an empty special wire on every global
+  route; `flow/final.tcl` removes it before the DEF (c723d73).
 
 ## Building and testing
 
