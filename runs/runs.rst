@@ -323,7 +323,7 @@ tree). "GR overflow" is the global-route estimate after placement.
      - -0.039 (FF, func), -0.060 (SS, shift)
      - 
      - drc, lvs pass
-     - not finished at this commit
+     - stopped before its verdict (in ir and routing) at the landing
    * - probe_gds (/var/cache/okabena/probe_gds)
      - 655d093
      - ``signoff run --only drc,lvs`` on r4's routed database and the GDS of the fixed final stage (scratch copy of the configuration, files only changed)

@@ -160,9 +160,15 @@ Run signoff6: the whole run again on the fixed GDS
   ``--only drc,lvs`` probe passed on this GDS.
 * ``signoff run signoff/okabena_flr.toml -j 14 --out build/signoff/okabena_flr``
   (no ``--record``: ``record`` compares with signoff5's
-  ``runs/signoff.csv``), started 22:55 UTC; not finished when this record was written.
+  ``runs/signoff.csv``), started 22:55 UTC; stopped at 00:31 UTC for the
+  session's landing, while ``ir`` and ``routing`` (tile 17) ran.
 * Printed: ``drc`` PASS 3 of 3 (1,522 s), ``lvs`` PASS 7 of 7 (2,065 s);
-  every other check as in signoff5 (``build/signoff_r4b.log``).
+  ``power`` (2,311 s), ``macros`` (5,306 s), ``exceptions``,
+  ``constrained``, ``sdc`` (5,479 s) and the function and logic checks
+  PASS; ``rtl``, ``slack``, ``electrical``, ``clocks`` OPEN with
+  signoff5's figures (``build/signoff_r4b.log``, not committed). Not
+  printed: ``ir``, ``routing``, ``goals``, ``levels``, ``faults``,
+  ``record``.
 * Verdict::
 
     (not printed when this record was written)

@@ -21,15 +21,15 @@ the PLL. Clock tree: `doc/okabena_flr_clock.png` (r4, routed wires);
 global-route usage: `doc/okabena_flr_congestion.png` (r4, second global
 route); placement: `doc/okabena_flr_place.png` (final3).
 
-**Status: not signed off.** Two whole `signoff run`s were made on run
+**Status: not signed off.** Two whole `signoff run`s were started on run
 r4's routed database (`func` and `shift`, SS, TT and FF;
-`runs/signoff_r4.rst`):
+`runs/signoff_r4.rst`); signoff5 has its verdict:
 
 - signoff5, on the GDS of the final stage before c723d73 (`--record`,
   `runs/signoff.csv`): SIGNOFF FAIL; failed: drc, lvs (GDS stream fault);
   open: rtl, slack, clocks, electrical.
 - signoff6, on the GDS of the fixed final stage, same routed database
-  (started 22:55 UTC): not finished when this commit was written; printed by then: drc PASS, lvs PASS, power PASS; rtl, slack and electrical OPEN as in signoff5.
+  (started 22:55 UTC): stopped before its verdict at this landing (00:31 UTC, in `ir` and `routing`); printed by then: drc, lvs, power, macros, exceptions, constrained, sdc and every function and logic check PASS; rtl, slack, electrical and clocks OPEN as in signoff5.
 
 - Run r4 (RTL 655d093): every stage to GDS; 0 router violations;
   141,944 standard cells, utilization 60.07%, SLVT 8.62%.
