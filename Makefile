@@ -77,7 +77,7 @@ $(SYNTH_DIR)/$(DESIGN).v: $(SYNTH_DIR)/inputs.sha
 
 $(SYNTH_DIR)/$(DESIGN).odb: $(SYNTH_DIR)/$(DESIGN).v
 
-# Cell count of the synthesized netlist against the planned 48,000, and the SLVT share
+# Cell count of the synthesized netlist against the planned 108,000, and the SLVT share
 OPENROAD_CELLS = DESIGN_DB=$(SYNTH_DIR)/$(DESIGN).odb \
 	openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 

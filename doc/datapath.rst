@@ -651,7 +651,8 @@ paths, so we aim for 100 ps of slack at synthesis.
   elsewhere in the RTL (+86 ps and +106 ps). A form of the ``high`` adder
   with the mask after the sum synthesized to +27 ps, so we kept the mask on
   the operand.
-* The cell count is about 1.8 times the planned 48,000. The receive and
+* The cell count is about 1.8 times the first plan of 48,000 (the plan is
+  now about 108,000 cells at ``NUM_VF`` = 32). The receive and
   transmit paths and the two port buffers hold 12,088 of the 20,237 flops,
   because every beat stage carries 512 data and 128 header bits.
 * The port behaviour is unchanged cycle for cycle, with two exceptions. The

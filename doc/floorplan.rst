@@ -285,7 +285,7 @@ SRAMs' typical views (derated 10%), so it is an estimate.
      -
    * - Standard cells, placed
      - 119,625 (7,476 taps, 17,994 buffers and ties)
-     - planned 48,000 in synthesis
+     - planned about 108,000 in synthesis at ``NUM_VF`` = 32 (first plan 48,000)
    * - SLVT share
      - 7.82% of all standard cells (8.34% without taps)
      - at most 28%

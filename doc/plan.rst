@@ -3,7 +3,8 @@ Okabena-FLR plan
 
 Okabena-FLR (``okabena_flr``) is the SR-IOV function isolation unit of the
 400 Gb/s SmartNIC, with its core PLL. It is one flat block in ASAP7 at
-1.0 GHz (SS, 0.63 V, 100 C), about 48,000 cells, 18 SRAMs and the PLL black
+1.0 GHz (SS, 0.63 V, 100 C), about 108,000 cells at ``NUM_VF`` = 32 (the
+first plan said 48,000; corrected in issue 11), 18 SRAMs and the PLL black
 box ``u_pll``. It moves one 64-byte beat per cycle each way between the PCIe
 Gen5 x16 controller (west) and the queue engines (east), tracks 512
 outstanding device reads and 64 pending host reads, and isolates 68

@@ -12,8 +12,11 @@ if {$pll eq "NULL"} {
     error "no instance u_pll in the netlist"
 }
 
-# OUTLINE FROM THE NETLIST
-# Core area = (standard-cell area + macro area) / 0.52, height = 1.5 x width.
+# OUTLINE
+# Fixed: the outline of the frozen RTL by the 52% rule (core area = standard
+# cells plus macros over 0.52, height 1.5 x width), core 192.564 x 288.900 um,
+# die 196.884 x 293.220 um = 57,731 um2 (locked goal die_area_um2 <= 57,731).
+# Each run reports its own utilization in this outline.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -25,13 +28,11 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set target_utilization 0.52
-set aspect 1.5
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 set site_width 0.054
 set row_height 0.270
-set core_width [expr {round(sqrt($core_area / $aspect) / $site_width) * $site_width}]
-set core_height [expr {round($aspect * $core_width / $row_height) * $row_height}]
+set core_width 192.564
+set core_height 288.900
+set core_area [expr {$core_width * $core_height}]
 
 # The margin holds the pins; 2.16 um is 40 sites and 8 rows
 set margin 2.16
@@ -49,7 +50,7 @@ source $platform/openRoad/make_tracks.tcl
 set outline_report [open $::env(STAGE_DIR)/outline.rpt w]
 puts $outline_report "standard_cell_area_um2 [format %.1f $cell_area]"
 puts $outline_report "macro_area_um2 [format %.1f $macro_area]"
-puts $outline_report "core_area_target_um2 [format %.1f $core_area]"
+puts $outline_report "core_area_um2 [format %.1f $core_area]"
 puts $outline_report "core_um [format %.3f $core_width] x [format %.3f $core_height]"
 puts $outline_report "die_um [format %.3f $die_width] x [format %.3f $die_height]"
 puts $outline_report "floorplan_utilization_pct [format %.2f [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]"

@@ -1,7 +1,9 @@
 # Cell count of a database against the planned size, and the SLVT share.
+# Planned: about 108,000 cells of the synthesized netlist at NUM_VF = 32
+# (issue 11; the first plan of 48,000 was wrong by 2.25 x).
 # Usage: DESIGN_DB=x.odb openroad -exit scripts/cell_count.tcl
 
-set planned 48000
+set planned 108000
 read_db $::env(DESIGN_DB)
 set block [ord::get_db_block]
 
@@ -34,5 +36,6 @@ if {$cells == 0} {
 
 set logic [expr {$cells - $buffers - $ties}]
 puts [format "cells %d (macros %d)" $cells $macros]
-puts [format "logic_cells %d (buffers %d, ties %d), %.2f of the planned %d" $logic $buffers $ties [expr {double($logic) / $planned}] $planned]
+puts [format "cells %.2f of the planned %d" [expr {double($cells) / $planned}] $planned]
+puts [format "logic_cells %d (buffers %d, ties %d)" $logic $buffers $ties]
 puts [format "slvt_share %.1f%% (%d cells, limit 28%%)" [expr {100.0 * $slvt / $cells}] $slvt]

@@ -3,7 +3,7 @@
 # count in the area, as in the placement report (flow/place.tcl).
 # Usage: FIGURES_ODB=x.odb openroad -no_init -exit scripts/layout_figures.tcl
 
-set planned 48000
+set planned 108000
 set slvt_limit 28.0
 read_db $::env(FIGURES_ODB)
 set block [ord::get_db_block]
@@ -42,7 +42,7 @@ set logic [expr {$cells - $taps - $buffers}]
 puts "layout_figures: [file tail $::env(FIGURES_ODB)]"
 puts [format "utilization_pct %.2f (cells, taps and macros over the core, %.1f um2)" [expr {100.0 * $area / $core_area}] $core_area]
 puts [format "standard_cells %d (taps %d, buffers and ties %d, fillers %d not counted)" $cells $taps $buffers $fillers]
-puts [format "logic_cells %d, %.2f x the planned %d" $logic [expr {double($logic) / $planned}] $planned]
+puts [format "logic_cells %d; standard cells %.2f x the planned %d" $logic [expr {double($cells) / $planned}] $planned]
 puts [format "slvt_share_pct %.2f of standard cells, bound %.0f %s" [expr {100.0 * $slvt / $cells}] $slvt_limit \
   [expr {100.0 * $slvt / $cells <= $slvt_limit ? "ok" : "MISS"}]]
 puts "macros $macros"
