@@ -103,7 +103,14 @@ lappend lines [slack_line "routed, extracted, scan_en free"]
 step_done read_spef
 
 # SLEW AND LOAD, scan_en free so that its tree is seen
-repair_design
+# SLEW AND LOAD WITH MARGIN (issue 11, item 6)
+# Run r4: nets repaired on one set of parasitics were over their limit on
+# the next (single BUFx2 stages into 50 to 68 fF after the second global
+# route, 843 slew misses at sign-off). Repair to 20% under the Liberty slew
+# and capacitance limits and to 120 um of wire a driver at most, so that a
+# later route's detour or layer change cannot push a net over.
+set repair_design_args {-slew_margin 20 -cap_margin 20 -max_wire_length 120}
+repair_design {*}$repair_design_args
 step_done repair_design
 set_case_analysis 0 [get_ports scan_en]
 lappend lines [slack_line "after repair_design, scan_en 0"]

@@ -58,7 +58,14 @@ set_case_analysis 0 [get_ports scan_en]
 lappend lines [slack_line "global route, scan_en 0"]
 
 # SLEW AND LOAD
-repair_design
+# SLEW AND LOAD WITH MARGIN (issue 11, item 6)
+# Run r4: nets repaired on one set of parasitics were over their limit on
+# the next (single BUFx2 stages into 50 to 68 fF after the second global
+# route, 843 slew misses at sign-off). Repair to 20% under the Liberty slew
+# and capacitance limits and to 120 um of wire a driver at most, so that a
+# later route's detour or layer change cannot push a net over.
+set repair_design_args {-slew_margin 20 -cap_margin 20 -max_wire_length 120}
+repair_design {*}$repair_design_args
 step_done repair_design
 lappend lines [slack_line "after repair_design, scan_en 0"]
 
@@ -77,7 +84,12 @@ if {$::env(GRT_REPAIR_SETUP)} {
 # HOLD AT FF, scan_en free; setup is kept
 unset_case_analysis [get_ports scan_en]
 lappend lines [slack_line "before hold repair, scan_en free"]
+# Hold buffers added: a figure of each run (issue 11, item 4)
+set cells_before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin 5
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
+puts "hold buffers added: $hold_buffers"
+lappend lines "hold buffers added: $hold_buffers"
 step_done repair_hold
 
 # LEGALIZE

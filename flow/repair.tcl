@@ -58,7 +58,14 @@ lappend lines [slack_line "tree, scan_en free"]
 
 # SLEW, LOAD AND FANOUT
 # With scan_en free, so that the scan-enable tree is repaired as well.
-repair_design
+# SLEW AND LOAD WITH MARGIN (issue 11, item 6)
+# Run r4: nets repaired on one set of parasitics were over their limit on
+# the next (single BUFx2 stages into 50 to 68 fF after the second global
+# route, 843 slew misses at sign-off). Repair to 20% under the Liberty slew
+# and capacitance limits and to 120 um of wire a driver at most, so that a
+# later route's detour or layer change cannot push a net over.
+set repair_design_args {-slew_margin 20 -cap_margin 20 -max_wire_length 120}
+repair_design {*}$repair_design_args
 step_done repair_design
 
 # SETUP AT SS, scan_en at 0
@@ -74,7 +81,12 @@ unset_case_analysis [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement
 lappend lines [slack_line "before hold repair, scan_en free"]
+# Hold buffers added: a figure of each run (issue 11, item 4)
+set cells_before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin 10 -allow_setup_violations
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
+puts "hold buffers added: $hold_buffers"
+lappend lines "hold buffers added: $hold_buffers"
 step_done repair_timing_hold
 
 # LEGALIZE
