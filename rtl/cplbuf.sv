@@ -84,7 +84,8 @@ module cplbuf #(
       .pop        (queue_pop[g]),
       .head_valid (queue_valid[g]),
       .head_data  (queue_head[g]),
-      .count      ()
+      .count      (),
+      .head_valid_copy ()
     );
   end
 

@@ -118,6 +118,8 @@ module flr_dpath #(
   logic [8:0]  lookup_index;
   logic [63:0] lookup_entry;
   logic        lookup_outstanding;
+  logic [NUM_FUNC-1:0] lookup_open_set;
+  logic        lookup_open;
   logic        set_ready_valid;
   logic [8:0]  set_ready_index;
   logic        set_ready_error;
@@ -154,6 +156,8 @@ module flr_dpath #(
     .lookup_index       (lookup_index),
     .lookup_entry       (lookup_entry),
     .lookup_outstanding (lookup_outstanding),
+    .lookup_open_set    (lookup_open_set),
+    .lookup_open        (lookup_open),
     .set_ready_valid    (set_ready_valid),
     .set_ready_index    (set_ready_index),
     .set_ready_error    (set_ready_error),
@@ -274,6 +278,8 @@ module flr_dpath #(
     .lookup_index        (lookup_index),
     .lookup_entry        (lookup_entry),
     .lookup_outstanding  (lookup_outstanding),
+    .lookup_open_set     (lookup_open_set),
+    .lookup_open         (lookup_open),
     .alloc_request       (alloc_request),
     .alloc_available     (alloc_available),
     .alloc_index         (alloc_index),

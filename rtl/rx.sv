@@ -29,6 +29,8 @@ module rx #(
   output logic [8:0]             lookup_index,
   input  logic [63:0]            lookup_entry,
   input  logic                   lookup_outstanding,
+  output logic [NUM_FUNC-1:0]    lookup_open_set,   // functions whose completions may be accepted
+  input  logic                   lookup_open,       // the looked-up entry's function is in lookup_open_set
 
   // host request table
   output logic                   alloc_request,
@@ -167,19 +169,22 @@ module rx #(
 
   logic [NUM_FUNC-1:0] open_function;
   logic [255:0]        frozen_any;
-  logic [255:0]        open_match;
 
   // zero above NUM_FUNC, so an out-of-range function fails the check
   assign open_function = s2_rid_match & ~frozen;
   assign frozen_any = 256'(frozen);
-  assign open_match = 256'(open_function);
+  assign lookup_open_set = open_function;
 
   always_comb begin
     entry_function = lookup_entry[ENTRY_FUNCTION +: 8];
     s2_completion = s2_valid && s2_sop && (s2_kind == KIND_CPL || s2_kind == KIND_CPLD);
     s2_request = s2_valid && s2_sop && (s2_kind == KIND_MRD || s2_kind == KIND_MWR);
+    // lookup_open is open_function[entry_function], selected in the tag table
+    // per bank beside the register files (runs/signoff_r4.rst: the tag
+    // bank's read data through the bank mux and this select was the worst
+    // setup path at FF).
     accept = s2_lookup && lookup_outstanding && tags_enabled
-          && open_match[entry_function]
+          && lookup_open
           && !(completion_valid && completion_index == s2_index);
     decode_frozen = frozen_any[decode_function];
 
@@ -252,8 +257,19 @@ module rx #(
   // in the same cycle as a completion taken one beat after it.
   localparam int REQUEST_WIDTH = 512 + 128 + 2 + 8 + 10 + 10;
 
-  logic                     queue_head_valid;
-  logic [REQUEST_WIDTH-1:0] queue_head;
+  // The head's read mux and the fall-through select are split into 11
+  // slices of 61 bits, each with its own read pointer and not-empty copy:
+  // the single read pointer drove all 670 mux selects, and
+  // u_queue.read_pointer[1] to u_cplbuf.stage_data[131] was the worst setup
+  // path at SS (-563.4 ps, runs/signoff_r4.rst).
+  localparam int REQUEST_COPIES = 11;
+  localparam int REQUEST_SLICE = (REQUEST_WIDTH + REQUEST_COPIES - 1) / REQUEST_COPIES;
+
+  logic                      queue_head_valid;
+  logic [REQUEST_COPIES-1:0] queue_head_valid_copy;
+  logic [REQUEST_WIDTH-1:0]  queue_head;
+  logic [REQUEST_WIDTH-1:0]  fall_through;
+  logic [REQUEST_WIDTH-1:0]  request_word;
   logic [2:0]               queue_count;
   logic                     queue_push;
   logic                     queue_pop;
@@ -263,7 +279,8 @@ module rx #(
 
   beat_fifo #(
     .WIDTH (REQUEST_WIDTH),
-    .DEPTH (QUEUE_DEPTH)
+    .DEPTH (QUEUE_DEPTH),
+    .COPIES (REQUEST_COPIES)
   ) u_queue (
     .clk        (clk),
     .rst        (rst),
@@ -272,18 +289,23 @@ module rx #(
     .pop        (queue_pop),
     .head_valid (queue_head_valid),
     .head_data  (queue_head),
-    .count      (queue_count)
+    .count      (queue_count),
+    .head_valid_copy (queue_head_valid_copy)
   );
 
-  always_comb begin
-    request_valid = queue_head_valid || s3_request_valid;
-    if (queue_head_valid) begin
-      {request_data, request_header, request_sop, request_eop, request_function, request_queue, request_handle} = queue_head;
-    end else begin
-      {request_data, request_header, request_sop, request_eop, request_function, request_queue, request_handle} =
-        {completion_data, s3_header, s3_sop, s3_eop, s3_function, s3_queue, s3_handle};
+  assign fall_through = {completion_data, s3_header, s3_sop, s3_eop, s3_function, s3_queue, s3_handle};
+
+  // queue_head_valid_copy[c] equals queue_head_valid in every cycle
+  for (genvar c = 0; c < REQUEST_COPIES; c++) begin : g_request_slice
+    localparam int LOW = c * REQUEST_SLICE;
+    localparam int BITS = (LOW + REQUEST_SLICE <= REQUEST_WIDTH) ? REQUEST_SLICE : REQUEST_WIDTH - LOW;
+    if (BITS > 0) begin : g_bits
+      assign request_word[LOW +: BITS] = queue_head_valid_copy[c] ? queue_head[LOW +: BITS] : fall_through[LOW +: BITS];
     end
   end
+
+  assign request_valid = queue_head_valid || s3_request_valid;
+  assign {request_data, request_header, request_sop, request_eop, request_function, request_queue, request_handle} = request_word;
 
   // READY AND NP_OK
   // Every beat in the input stages may still need a queue slot.

@@ -16,6 +16,8 @@ module tagtab #(
   input  logic [8:0]          lookup_index,
   output logic [63:0]         lookup_entry,
   output logic                lookup_outstanding,
+  input  logic [NUM_FUNC-1:0] lookup_open_set,     // functions whose completions may be accepted
+  output logic                lookup_open,         // the entry's function is in lookup_open_set
 
   // completion written to the payload buffer
   input  logic                set_ready_valid,
@@ -424,6 +426,22 @@ module tagtab #(
   end
 
   assign lookup_entry = read_data[lookup_pending_index[2:0]];
+
+  // The function check of the lookup, one select a bank beside its register
+  // file, then the bank's bit: the same value as
+  // lookup_open_set[lookup_entry[ENTRY_FUNCTION +: 8]] with a shorter cone
+  // from the read data (runs/signoff_r4.rst: read data through the bank mux
+  // and a 68-way select was the worst setup path at FF).
+  logic [255:0] open_any;
+  logic [7:0]   bank_open;
+
+  assign open_any = 256'(lookup_open_set);
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      bank_open[b] = open_any[read_data[b][ENTRY_FUNCTION +: 8]];
+    end
+  end
+  assign lookup_open = bank_open[lookup_pending_index[2:0]];
   assign lookup_outstanding = lookup_pending
                            && valid[lookup_pending_index[2:0]][lookup_pending_index[8:3]]
                            && !ready[lookup_pending_index[2:0]][lookup_pending_index[8:3]]
