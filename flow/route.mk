@@ -66,8 +66,14 @@ $(ROUTE_BUILD)/route/okabena_flr_grt.odb: $(ROUTE_BUILD)/grt_repair/okabena_flr.
 # repaired on global-route parasitics; run route1 (final3's route) routed the
 # first global route: ROUTE_DR_INPUT=$(ROUTE_BUILD)/groute1/okabena_flr_grt.odb.
 ROUTE_DR_INPUT ?= $(ROUTE_BUILD)/route/okabena_flr_grt.odb
-$(ROUTE_BUILD)/route/okabena_flr.odb: $(ROUTE_DR_INPUT) flow/droute.tcl
+# Detailed routing starts only on a global route with overflow 0 and setup at
+# SS on its parasitics within ROUTE_GATE_PS of met (flow/route_gate.sh);
+# ROUTE_GATE=0 lets it start anyway (a trial, written down in its record).
+ROUTE_GATE ?= 1
+ROUTE_GATE_PS ?= 30
+$(ROUTE_BUILD)/route/okabena_flr.odb: $(ROUTE_DR_INPUT) flow/droute.tcl flow/route_gate.sh
 	mkdir -p $(ROUTE_BUILD)/route
+	if [ "$(ROUTE_GATE)" = 1 ]; then flow/route_gate.sh $(dir $(ROUTE_DR_INPUT))route.rpt $(ROUTE_GATE_PS); fi
 	ROUTE_GRT_ODB=$< ROUTE_OUTPUT_DIR=$(ROUTE_BUILD)/route ROUTE_THREADS=$(ROUTE_THREADS) TMPDIR=/tmp \
 	openroad -no_init -exit flow/droute.tcl > $(ROUTE_BUILD)/route/droute.log 2>&1 || { tail -20 $(ROUTE_BUILD)/route/droute.log; exit 1; }
 
