@@ -182,6 +182,23 @@ beats in S1 to S3, the request queue and a possible beat at the next edge
 fit in the 4-beat queue. Completions never wait, so ``pcie_rx_ready`` falls
 only when ``qe_rx`` back-pressure fills the request queue.
 
+* The request queue's head read mux and its fall-through select (queue
+  head or S3) are split into 11 slices of 61 bits (670 bits in all). Each
+  slice has its own registered copy of the read pointer and of the
+  queue's not-empty flag (``beat_fifo`` parameter ``COPIES``), so that no
+  register drives more than 61 of the 670 selects. Reason: run signoff5's
+  worst setup path at SS, ``u_rx.u_queue.read_pointer[1]`` to
+  ``u_cplbuf.stage_data[131]`` (-563.4 ps), ran through the single
+  pointer's buffer tree. The copies equal the single registers in every
+  cycle; behaviour is unchanged.
+* The completion check's function test (``open_function`` at the entry's
+  function) is selected in the tag table: one select a bank, on that
+  bank's read data beside its register file, then the looked-up bank's
+  bit (``lookup_open``). Reason: run signoff5's worst setup path at FF
+  (-106.8 ps) ran from a tag bank's ``rdata_out`` through the 8-bank
+  read mux and the 68-function select to ``u_rx.count_cpl_dropped``.
+  Same value as before in every cycle.
+
 Merge at qe_rx and ordering
 ---------------------------
 
