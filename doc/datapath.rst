@@ -273,6 +273,138 @@ Drain and bypass
   the output moves one beat a cycle. After back-pressure the backlog drains
   at one line a cycle while at least about four banks hold ready lines.
 
+Wait of a buffered completion
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* The wait is counted from the payload write edge (n+3) to the edge that
+  loads the completion's beat into the merge stage, or to its frozen-head
+  free. A bypassed completion waits 0 cycles.
+* Bound under full load (every source valid and every sink ready, as in
+  ``doc/interface.rst``, Figures) with no line buffered: 0 cycles. Every
+  completion takes the bypass.
+
+  - ``pcie_rx`` gives one beat a cycle at most, and the request and
+    completion paths both reach the merge at n+3, so each edge brings one
+    new beat to the merge: a request beat or a completion, never both.
+  - A completion is written without the bypass only when (a) a queued
+    request beat or an open request TLP holds the slot, (b) the ``qe_rx``
+    buffer has no room, (c) a head of the other group is read, or (d) a
+    frozen head is freed. (a) and (b) need ``qe_rx`` back-pressure: with
+    ``qe_rx`` ready the request queue empties and the merge always has room.
+    (c) and (d) need a line already in the array.
+
+* A backlog forms only under ``qe_rx`` back-pressure. Once ``qe_rx`` is
+  ready and the request queue and the ``qe_rx`` buffer have emptied, the
+  number of buffered lines never rises: a head read at a write edge is
+  replaced by the arriving completion. It falls by one at an edge with no
+  new beat at the merge and a readable head, or by a frozen-head free, a
+  walker free or a kill-point return.
+* After back-pressure, no finite bound holds while ``pcie_rx`` delivers a
+  beat every cycle. Each of these sequences is legal under
+  ``doc/interface.rst`` and holds a buffered line ``L`` of group 0 for as
+  long as it lasts:
+
+  #. The host sends MWr beats at one a cycle. Request beats go first at
+     every edge, so no head is read. A scratch bench run (not kept, RTL
+     655d093) held 294 completions buffered under a ``qe_rx`` stall through
+     a 3,000-edge MWr stream; the worst waited 3,296 cycles with ``qe_rx``
+     ready.
+  #. The host answers only group-0 tags at one a cycle (with every group-1
+     tag outstanding, issue offers only group-0 banks, so the tags come
+     back again). Every edge writes group 0, so the head is taken from
+     group 1, which is empty, and each arrival takes the bypass.
+  #. Completions to lower rows of ``L``'s bank that are buffered by swaps
+     (a group-1 head read at their write edge) leave before ``L``: the bank
+     offers its lowest ready row. This one is reasoned from the pick, not
+     simulated.
+
+* Those sequences held lines without bound on RTL 1cfbbfd and before. The
+  drain hold (RTL of this drop) bounds the wait:
+
+  - ``cplbuf`` counts the cycles in which a line waits (a ready candidate
+    in the tag banks, a pick or a drain-queue entry) and the merge has room.
+    After ``DRAIN_WAIT`` = 64 such cycles it sets ``drain_hold``
+    (registered), until no line waits.
+  - ``rx`` takes ``pcie_rx_ready`` low while ``drain_hold`` is set, at the
+    next TLP boundary of the input (never inside a TLP, so an open request
+    TLP can always end and free the merge).
+  - With no new beats, requests already in S1 to S3 and the request queue
+    leave first (ordering unchanged), then the drain reads a head in every
+    free slot, alternating groups.
+
+* Bound: 1,000 cycles with ``qe_rx`` ready, for every completion under any
+  legal input. Derivation: 64 cycles to the hold; the rest of the TLP in
+  progress on ``pcie_rx`` and the beats in S1 to S3 and the 4-beat request
+  queue (at most 3 more beats of a 4-beat TLP, ``doc/interface.rst``, plus
+  3 stages and 4 queue entries: 10 beats); then at most 512 buffered lines,
+  one a cycle, each bank releasing its drain entry one cycle after it
+  leaves (a bank holds at most 64 lines, so 8 banks keep the one merge slot
+  busy); 64 + 10 + 512 + the pick and queue latency (4) = 590 cycles,
+  stated as 1,000. ``full_tables`` (512 lines buffered at once) reaches
+  507.
+* Cost: none at full load from an empty buffer (no line ever waits, so the
+  hold never sets); after back-pressure the input pauses until the backlog
+  is drained. ``doc/interface.rst`` allows ``pcie_rx_ready`` low for that.
+* Bench checks (every run):
+
+  - every delivered completion waits at most 1,000 cycles, counted in edges
+    with ``qe_rx_ready`` high (``CPL_WAIT_BOUND`` in ``tb/okabena_model.sv``);
+  - under full load from an empty buffer (``qe_rx`` ready at the 32 edges
+    before the accept and at every edge to the take, every completion
+    accepted more than 4 edges earlier already delivered, no completion of a
+    frozen function accepted in the last 1000 edges) each completion waits 0
+    cycles: taken on ``qe_rx`` 5 edges after its accept;
+  - ``pcie_rx_ready`` is not low for more than 8 edges without a completion
+    waiting in the buffer once ``qe_rx`` has been ready for 64 edges;
+  - each run prints the worst wait (``CPL_WAIT`` line). Edges with
+    ``qe_rx_ready`` low are not counted: the figure leaves out the sink's
+    stalls.
+
+* Worst waits of the bench runs, edges with ``qe_rx_ready`` high (runs not
+  listed: 0, no completion buffered). RTL 1cfbbfd has no drain hold; the
+  bound check fails on it (``backpressure``, 1,356 cycles).
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Run
+       - RTL 1cfbbfd (no hold)
+       - With the drain hold
+       - Completions delivered after a wait (with the hold)
+     * - ``workload``
+       - 0
+       - 0
+       - 0
+     * - ``backpressure``
+       - 1,356
+       - 106
+       - 233
+     * - ``cpl_order``
+       - 405
+       - 203
+       - 815
+     * - ``full_tables``
+       - 507
+       - 507
+       - 507
+     * - ``ordering``
+       - 612
+       - 128
+       - 408
+     * - ``kill_stall``
+       - 309
+       - 76
+       - 55
+
+* Counted in every edge, stalls included (scratch probe of ``cplbuf``'s own
+  signals on RTL 655d093, not kept), the worst waits without the hold were
+  1,505 cycles (``backpressure``), 1,487 (``ordering``), 795
+  (``full_tables``), 429 (``cpl_order``) and 309 (``kill_stall``); the
+  worst frozen-head free came 122 cycles after its write (``kill_stall``).
+  Not measured with the hold.
+* Waits that end in a frozen-head free are not seen at the ports and are
+  not checked by the bench.
+
 Transmit path
 -------------
 

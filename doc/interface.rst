@@ -372,8 +372,15 @@ Each TLP is classified on its ``sop`` beat.
   An accepted completion leaves on ``qe_rx`` as a one-beat completion.
 * **Any other kind** is dropped and counted in ``REQ_UNCLAIMED``.
 * ``pcie_rx_ready`` never waits on a tag or a host-table entry. It falls
-  only in core reset, while the configuration is not loaded, or when
-  ``qe_rx`` back-pressure fills the request path.
+  only in core reset, while the configuration is not loaded, when
+  ``qe_rx`` back-pressure fills the request path, or while completions
+  buffered under back-pressure drain: once a line has waited 64 cycles in
+  which ``qe_rx`` could take a beat, ``pcie_rx_ready`` falls at the next
+  TLP boundary until no completion waits in the buffer. This bounds the
+  wait of every buffered completion to 1,000 cycles with ``qe_rx`` ready
+  (``doc/datapath.rst``, "Wait of a buffered completion"). At full load
+  from an empty buffer no completion waits and ``pcie_rx_ready`` stays
+  high.
 * ``pcie_rx_np_ok`` is 1 while 3 or more host-table entries are free and the
   core is ready. The controller presents an MRd only in a cycle with
   ``pcie_rx_np_ok`` = 1; posted requests and completions may pass it. An MRd

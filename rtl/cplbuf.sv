@@ -43,6 +43,8 @@ module cplbuf #(
   output logic                drain_from_head,
   output logic                head_group,
   output logic                frozen_free_valid,
+  input  logic                ready_waiting,
+  output logic                drain_hold,          // hold pcie_rx at the next TLP boundary until the buffer is drained
 
   // merge stage to the qe_rx buffer
   input  logic [1:0]          buffer_count,
@@ -198,6 +200,37 @@ module cplbuf #(
         in_request <= !request_eop;
       end
       alternate <= !alternate;
+    end
+  end
+
+  // FORWARD PROGRESS
+  // At one beat in and one out a cycle, lines buffered during qe_rx
+  // back-pressure can wait without bound while pcie_rx sends a beat every
+  // cycle (doc/datapath.rst, "Wait of a buffered completion"). Once lines
+  // have waited DRAIN_WAIT cycles in which the merge could load a beat, the
+  // receive path is held at its next TLP boundary (pcie_rx_ready low, in
+  // rx) until no line waits: with no new beats the drain reads a line in
+  // every free slot. drain_hold is registered and feeds only pcie_rx_ready.
+  localparam int DRAIN_WAIT = 64;
+
+  logic       backlog;
+  logic [6:0] backlog_age;
+
+  assign backlog = ready_waiting || pick_valid || |queue_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      backlog_age <= '0;
+      drain_hold <= 1'b0;
+    end else if (!backlog) begin
+      backlog_age <= '0;
+      drain_hold <= 1'b0;
+    end else if (room && !drain_hold) begin
+      if (backlog_age == 7'(DRAIN_WAIT - 1)) begin
+        drain_hold <= 1'b1;
+      end else begin
+        backlog_age <= backlog_age + 7'd1;
+      end
     end
   end
 

@@ -141,6 +141,8 @@ module flr_dpath #(
   logic [NUM_FUNC-1:0] scan_set;
   logic        tag_scan_done;
   logic        tags_free_enough;
+  logic        ready_waiting;
+  logic        drain_hold;
   logic        line_left;
 
   tagtab #(
@@ -180,7 +182,8 @@ module flr_dpath #(
     .scan_set           (scan_set),
     .scan_done          (tag_scan_done),
     .stale_mark         (stale_mark),
-    .tags_free_enough   (tags_free_enough)
+    .tags_free_enough   (tags_free_enough),
+    .ready_waiting      (ready_waiting)
   );
 
   // HOST REQUEST TABLE
@@ -288,6 +291,7 @@ module flr_dpath #(
     .alloc_data          (alloc_data),
     .alloc_coming        (alloc_coming),
     .hosts_free_enough   (hosts_free_enough),
+    .drain_hold          (drain_hold),
     .completion_valid    (completion_valid),
     .completion_index    (completion_index),
     .completion_data     (completion_data),
@@ -360,6 +364,8 @@ module flr_dpath #(
     .drain_from_head     (drain_from_head),
     .head_group          (head_group),
     .frozen_free_valid   (frozen_free_valid),
+    .ready_waiting       (ready_waiting),
+    .drain_hold          (drain_hold),
     .buffer_count        (rx_buffer_count),
     .merge_valid         (merge_valid),
     .merge_completion    (merge_completion),

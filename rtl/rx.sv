@@ -42,6 +42,9 @@ module rx #(
   output logic [1:0]             alloc_coming,
   input  logic                   hosts_free_enough,
 
+  // buffered completions drain: pcie_rx_ready falls at the next TLP boundary
+  input  logic                   drain_hold,
+
   // accepted completion
   output logic                   completion_valid,
   output logic [8:0]             completion_index,
@@ -322,12 +325,27 @@ module rx #(
   assign reserved = 4'(queue_count) + 4'(s1_valid) + 4'(s2_valid) + 4'(s3_request_valid)
                   + 4'(pcie_rx_ready) - 4'(request_take);
 
+  // A TLP taken on pcie_rx is never cut by the drain hold: ready falls for it
+  // only when the beat taken at this edge (if any) ends its TLP.
+  logic input_in_tlp;
+  logic input_in_tlp_next;
+
+  assign input_in_tlp_next = (pcie_rx_valid && pcie_rx_ready) ? !pcie_rx_eop : input_in_tlp;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      input_in_tlp <= 1'b0;
+    end else begin
+      input_in_tlp <= input_in_tlp_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pcie_rx_ready <= 1'b0;
       pcie_rx_np_ok <= 1'b0;
     end else begin
-      pcie_rx_ready <= core_ready && (reserved < 4'(QUEUE_DEPTH));
+      pcie_rx_ready <= core_ready && (reserved < 4'(QUEUE_DEPTH)) && !(drain_hold && !input_in_tlp_next);
       pcie_rx_np_ok <= core_ready && hosts_free_enough;
     end
   end

@@ -54,7 +54,10 @@ module tagtab #(
   output logic                scan_done,
   output logic                stale_mark,
 
-  output logic                tags_free_enough
+  output logic                tags_free_enough,
+
+  // a ready line waits for the drain (registered; bypassed lines never count)
+  output logic                ready_waiting
 );
 
   import flr_pkg::*;
@@ -248,6 +251,8 @@ module tagtab #(
       ready_candidate_row[b] <= first_of_64(unpending);
     end
   end
+
+  assign ready_waiting = |ready_candidate_valid;
 
   always_comb begin
     pick_now = 1'b0;

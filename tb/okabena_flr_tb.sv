@@ -251,6 +251,7 @@ module okabena_flr_tb;
   bit rst_asserted_flag;
   int pcie_tx_np_low_edges;
   int qe_rx_ready_high_edges;
+  int no_backlog_edges;        // consecutive edges without a completion waiting in the buffer
   int pcie_tx_ready_high_edges;
   int last_ur_edge;
   int first_ready_edge;
@@ -920,6 +921,7 @@ module okabena_flr_tb;
     full_load_log[cycle % 4096] = s_full_load;
     rx_in_log[cycle % 4096] = null;
     tx_in_log[cycle % 4096] = null;
+    model.cpl_wait_edge(s_qe_rx_ready);
     if (s_qe_rx_valid && s_qe_rx_ready) begin
       model.qe_rx_beat(s_qe_rx_sop, s_qe_rx_eop, s_qe_rx_abort, s_qe_rx_data, s_qe_rx_hdr,
                        int'(s_qe_rx_function), int'(s_qe_rx_queue), int'(s_qe_rx_handle));
@@ -1037,8 +1039,17 @@ module okabena_flr_tb;
       pcie_tx_ready_high_edges++;
     else
       pcie_tx_ready_high_edges = 0;
-    if (model.core_up && first_ready_edge >= 0 && cycle > first_ready_edge + 64 && qe_rx_ready_high_edges > 64 && !s_pcie_rx_ready)
-      bench_fail("pcie_rx_ready low without qe_rx back-pressure");
+    // The drain hold may take ready low while a completion waits in the
+    // buffer; the hold ends 4 edges after the last buffered line is read
+    // (candidate, hold and ready registers), 2 edges after the bench sees it
+    // leave qe_rx, so 8 edges are allowed.
+    if (model.backlog_present())
+      no_backlog_edges = 0;
+    else
+      no_backlog_edges++;
+    if (model.core_up && first_ready_edge >= 0 && cycle > first_ready_edge + 64 && qe_rx_ready_high_edges > 64 && !s_pcie_rx_ready
+        && no_backlog_edges > 8)
+      bench_fail("pcie_rx_ready low without qe_rx back-pressure or a buffered completion");
     if (model.core_up && first_ready_edge >= 0 && cycle > first_ready_edge + 64 && pcie_tx_ready_high_edges > 64
         && cycle - last_ur_edge > 64 && !s_qe_tx_ready)
       bench_fail("qe_tx_ready low without pcie_tx back-pressure or UR completions");
@@ -1744,6 +1755,10 @@ module okabena_flr_tb;
   endtask
 
   function automatic void print_figures();
+    // printed by every run; the bound is checked at each delivery
+    $display("CPL_WAIT worst %0d cycles (handle %0d, accepted at edge %0d), %0d completions delivered after a wait, %0d checked at full load (bound 0 at full load from an empty buffer, %0d always)",
+             model.cpl_wait_max, model.cpl_wait_max_handle, model.cpl_wait_max_accept, model.cpl_wait_buffered,
+             model.cpl_wait_full_load, okabena_model_pkg::CPL_WAIT_BOUND);
     if (figures_rx_tx) begin
       int window;
       window = window_end - window_start;
@@ -2751,6 +2766,7 @@ module okabena_flr_tb;
     rst_asserted_flag = 0;
     pcie_tx_np_low_edges = 0;
     qe_rx_ready_high_edges = 0;
+    no_backlog_edges = 0;
     pcie_tx_ready_high_edges = 0;
     last_ur_edge = -1000;
     first_ready_edge = -1;

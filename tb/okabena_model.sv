@@ -19,6 +19,9 @@ package okabena_model_pkg;
   localparam int NUM_ENTRIES = 64;
   localparam int TAG_BASE = 256;
   localparam int NO_EDGE = -1000000;
+  // Worst wait of a buffered completion, in cycles with qe_rx_ready high
+  // (doc/datapath.rst, "Wait of a buffered completion")
+  localparam int CPL_WAIT_BOUND = 1000;
 
   // TLP KINDS
   localparam int KIND_MWR = 0;
@@ -310,6 +313,8 @@ package okabena_model_pkg;
     bit cpl_bad_status;
     int cpl_accept_edge;
     bit cpl_alone;                         // no other completion was buffered at its accept
+    int cpl_ready_edges;                   // edges since the accept with qe_rx_ready high
+    bit cpl_full_load;                     // accepted with qe_rx ready for 32 edges and no completion buffered
     bit cpl_may_drop;
     bit cpl_must_not;
     host_completion cpl_in;
@@ -323,6 +328,8 @@ package okabena_model_pkg;
       scrub_edge = NO_EDGE;
       first_cpl_edge = NO_EDGE;
       cpl_accept_edge = NO_EDGE;
+      cpl_ready_edges = 0;
+      cpl_full_load = 0;
       cpl_may_drop = 0;
       cpl_must_not = 0;
     endfunction
@@ -407,6 +414,14 @@ package okabena_model_pkg;
     int tx_latency_min;
     int cpl_latency_min;
     int cpl_measure_from;                  // first accept edge that the latency figure counts
+    // wait of a completion in the payload buffer, counted in edges with qe_rx_ready high
+    // (doc/datapath.rst, "Drain and bypass")
+    int cpl_wait_max;
+    int cpl_wait_max_handle;
+    int cpl_wait_max_accept;
+    int cpl_wait_buffered;                 // completions delivered with a wait above 0
+    int cpl_wait_full_load;                // completions checked against the full-load bound of 0
+    int qe_rx_ready_run;                   // consecutive edges with qe_rx_ready high, this one included
 
     // results handed to the bench
     device_tlp sent_read;                // device read just seen on pcie_tx
@@ -437,6 +452,12 @@ package okabena_model_pkg;
       rx_latency_min = 1000000;
       tx_latency_min = 1000000;
       cpl_latency_min = 1000000;
+      cpl_wait_max = 0;
+      cpl_wait_max_handle = -1;
+      cpl_wait_max_accept = NO_EDGE;
+      cpl_wait_buffered = 0;
+      cpl_wait_full_load = 0;
+      qe_rx_ready_run = 0;
       last_any_done = NO_EDGE;
       reset_core();
     endfunction
@@ -664,6 +685,8 @@ package okabena_model_pkg;
       read.state = READ_ANSWERED;
       read.cpl_in = record;
       read.cpl_accept_edge = now;
+      read.cpl_ready_edges = 0;
+      read.cpl_full_load = buffer_empty_under_load();
       read.cpl_alone = 1;
       foreach (read_by_handle[other])
         if (read_by_handle[other] != read && read_by_handle[other].state == READ_ANSWERED &&
@@ -867,6 +890,87 @@ package okabena_model_pkg;
       end
     endfunction
 
+    // BUFFERED COMPLETION WAIT
+    // Called at every edge before the outputs are judged. A bypassed completion
+    // accepted at edge n with qe_rx ready throughout is taken at n+5, so its
+    // count reaches 5 at the take; every edge more with qe_rx_ready high is a
+    // cycle of wait in the payload buffer (or in a merge slot given to another
+    // beat). Edges with qe_rx_ready low are the sink's and are not counted.
+    function void cpl_wait_edge(bit qe_rx_ready);
+      if (!qe_rx_ready) begin
+        qe_rx_ready_run = 0;
+        // a stall after the accept takes the completion out of the full-load check
+        foreach (read_by_handle[h])
+          if (read_by_handle[h].state == READ_ANSWERED)
+            read_by_handle[h].cpl_full_load = 0;
+        return;
+      end
+      qe_rx_ready_run++;
+      foreach (read_by_handle[h])
+        if (read_by_handle[h].state == READ_ANSWERED)
+          read_by_handle[h].cpl_ready_edges++;
+    endfunction
+
+    // Full load with an empty buffer (doc/datapath.rst): qe_rx ready for the
+    // 32 edges before the accept and at every edge until the take, and every
+    // completion accepted more than 4 edges earlier already delivered. The
+    // request queue and the qe_rx buffer are then empty, so the completion
+    // must take the bypass. A completion of a frozen function may still sit in
+    // the buffer until its frozen-head free or the walker: any such one
+    // accepted in the last 1000 edges, or of a function still frozen, makes the
+    // buffer unknown and the completion is not checked.
+    function bit buffer_empty_under_load();
+      if (qe_rx_ready_run < 32)
+        return 0;
+      foreach (read_by_handle[h]) begin
+        device_tlp other;
+        other = read_by_handle[h];
+        if (other.state != READ_ANSWERED)
+          continue;
+        if (other.cpl_may_drop) begin
+          if (frozen[other.func] || other.cpl_accept_edge > now - 1000)
+            return 0;
+        end
+        else if (other.cpl_accept_edge < now - 4)
+          return 0;
+      end
+      return 1;
+    endfunction
+
+    // Any completion waiting in the payload buffer: accepted and not
+    // delivered for more than the 5 edges of a bypass, counted in edges with
+    // qe_rx_ready high, or a frozen function's completion not yet dropped.
+    // While one waits, the drain hold may take pcie_rx_ready low.
+    function bit backlog_present();
+      foreach (read_by_handle[h])
+        if (read_by_handle[h].state == READ_ANSWERED &&
+            (read_by_handle[h].cpl_ready_edges > 5 || read_by_handle[h].cpl_may_drop))
+          return 1;
+      return 0;
+    endfunction
+
+    function void check_cpl_wait(device_tlp read, int handle);
+      int wait_cycles;
+      wait_cycles = read.cpl_ready_edges - 5;
+      // every delivered completion, whatever the load (doc/datapath.rst)
+      if (wait_cycles > CPL_WAIT_BOUND)
+        fail($sformatf("completion for handle %0d (function %0d) accepted at edge %0d waited %0d cycles with qe_rx ready, bound %0d",
+                       handle, read.func, read.cpl_accept_edge, wait_cycles, CPL_WAIT_BOUND));
+      if (read.cpl_full_load) begin
+        cpl_wait_full_load++;
+        if (wait_cycles > 0)
+          fail($sformatf("completion for handle %0d (function %0d) accepted at edge %0d under full load with an empty buffer waited %0d cycles, bound 0",
+                         handle, read.func, read.cpl_accept_edge, wait_cycles));
+      end
+      if (wait_cycles > 0)
+        cpl_wait_buffered++;
+      if (wait_cycles > cpl_wait_max) begin
+        cpl_wait_max = wait_cycles;
+        cpl_wait_max_handle = handle;
+        cpl_wait_max_accept = read.cpl_accept_edge;
+      end
+    endfunction
+
     function void qe_rx_completion(bit eop, bit [511:0] data, bit [127:0] hdr, int f, int queue, int handle);
       device_tlp read;
       bit [127:0] expected;
@@ -901,6 +1005,7 @@ package okabena_model_pkg;
         fail($sformatf("qe_rx completion %0d edges after pcie_rx, earliest is 5", now - read.cpl_accept_edge));
       if (read.cpl_accept_edge > last_cpl_accept_delivered)
         last_cpl_accept_delivered = read.cpl_accept_edge;
+      check_cpl_wait(read, handle);
       read.state = READ_DELIVERED;
       read.cpl_in.moved[0] = 1;
       read.cpl_in.moved_count = 1;
