@@ -29,6 +29,8 @@ set_case_analysis 0 [get_ports scan_en]
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+# Global-route estimates with the layer capacitance fitted to routed nets
+source flow/grt_rc.tcl
 
 # SUPPLIES
 # The fakeram7_64x28 VDD patch (flow/supply_patch.tcl), then every supply

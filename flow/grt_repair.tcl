@@ -36,6 +36,8 @@ source $sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+# Global-route estimates with the layer capacitance fitted to routed nets
+source flow/grt_rc.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 # The HB delay cells serve hold repair (the platform's *xp* pattern bars them).
@@ -72,8 +74,12 @@ lappend lines [slack_line "after repair_design, scan_en 0"]
 # SETUP AT SS, scan_en 0. GRT_REPAIR_SETUP = 0 skips it: in run r3 it
 # printed no progress past its first iteration in 2 h 15 min (4 threads),
 # while repair_design took 424 s for -400.0 to -174.8 ps.
+# Sizing, Vt swaps and pin swaps only: they add no net, so no net needs a new
+# route estimate during the repair (run r3, with buffering allowed, did not
+# end its first iteration). Buffering is repair_design's, above.
 if {$::env(GRT_REPAIR_SETUP)} {
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 200
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 100 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
   step_done repair_setup
   lappend lines [slack_line "after setup repair, scan_en 0"]
 } else {

@@ -38,7 +38,7 @@ groute_run = mkdir -p $(2) && \
 	ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ROUTE_ALLOW_OVERFLOW=$(ROUTE_ALLOW_OVERFLOW) \
 	ROUTE_LIBERTY_SS="$(route_ss_libs)" TMPDIR=/tmp \
 	openroad -no_init -exit flow/groute.tcl > $(2)/groute.log 2>&1 || { tail -20 $(2)/groute.log; exit 1; }
-GROUTE_INPUTS = flow/groute.tcl flow/supply_patch.tcl flow/supplies.tcl $(ROUTE_SDC)
+GROUTE_INPUTS = flow/groute.tcl flow/grt_rc.tcl flow/supply_patch.tcl flow/supplies.tcl $(ROUTE_SDC)
 
 # First global route, with the supply patch; stops on overflow
 $(ROUTE_BUILD)/groute1/okabena_flr_grt.odb: $(ROUTE_BUILD)/repair/okabena_flr.odb $(GROUTE_INPUTS)
@@ -50,7 +50,7 @@ GRT_REPAIR_THREADS ?= 8
 # 1 runs setup repair after repair_design (flow/grt_repair.tcl); run r4 ran
 # repair_design and hold repair only (setup repair too slow, run r3)
 GRT_REPAIR_SETUP ?= 0
-$(ROUTE_BUILD)/grt_repair/okabena_flr.odb: $(ROUTE_BUILD)/groute1/okabena_flr_grt.odb flow/grt_repair.tcl $(ROUTE_SDC)
+$(ROUTE_BUILD)/grt_repair/okabena_flr.odb: $(ROUTE_BUILD)/groute1/okabena_flr_grt.odb flow/grt_repair.tcl flow/grt_rc.tcl $(ROUTE_SDC)
 	mkdir -p $(ROUTE_BUILD)/grt_repair
 	GRT_REPAIR_INPUT_ODB=$< GRT_REPAIR_OUTPUT_DIR=$(ROUTE_BUILD)/grt_repair GRT_REPAIR_SDC=$(ROUTE_SDC) \
 	GRT_REPAIR_THREADS=$(GRT_REPAIR_THREADS) GRT_REPAIR_SETUP=$(GRT_REPAIR_SETUP) \
