@@ -123,6 +123,15 @@ set row_halo 2.0
 set west_gap 18.0       ;# core edge to tag stacks
 set west_channel 20.0   ;# tag stacks to payload column 1
 set middle_channel 20.0 ;# payload column 2 to column 3
+# Horizontal channel halfway down the payload columns and the tag stacks.
+# Run r4: the macros block M1 to M4, so a net with pins on both sides of a
+# column crossed it on M6 or went round its south end; 544 of the 548 nets of
+# 20 um or more that routed over twice their placement estimate did so, and
+# the worst setup path at SS had two of them (150.6 um half-perimeter routed
+# 344.1 um, 45.9 um routed 263.7 um; runs/correlation_r4.rst). The channel
+# gives M2 and M4 a way across at mid-height: 10.8 um (40 rows, 6.8 um of
+# them placeable inside the 2 um row halos).
+set cross_channel 10.8
 
 # place_macro snaps each macro so that its pins sit on tracks, which moves
 # it by up to half a track. Neighbours are placed from the snapped edges of
@@ -140,6 +149,9 @@ for {set stack 0} {$stack < 2} {incr stack} {
         set inst [lindex $tags [expr {4 * $stack + $level}]]
         place_at $inst $x $y [expr {$stack == 0 ? "R0" : "MY"}]
         set y [expr {[bottom_edge $inst] - $tag_height - $snap_room}]
+        if {$level == 2} {
+            set y [expr {$y - $cross_channel}]
+        }
     }
     set x [expr {[right_edge $inst] + $snap_room}]
 }
@@ -157,7 +169,7 @@ for {set column 0} {$column < 4} {incr column} {
     for {set group 1} {$group >= 0} {incr group -1} {
         set inst [lindex $payload [expr {4 * $group + $column}]]
         place_at $inst $x $y [expr {$column % 2 == 0 ? "R0" : "MY"}]
-        set y [expr {[bottom_edge $inst] - $payload_height - $snap_room}]
+        set y [expr {[bottom_edge $inst] - $payload_height - $snap_room - $cross_channel}]
     }
     set x [expr {[right_edge $inst] + $snap_room}]
     if {$column == 1} {
@@ -171,7 +183,8 @@ set array_y0 [bottom_edge [lindex $payload 0]]
 set host_width [width_of fakeram7_64x28]
 set host_height [height_of fakeram7_64x28]
 set x [expr {max(($core_x0 + $core_x1) / 2.0 - $host_width - 20.0, $keepout_x1 + 16.0)}]
-set y [expr {max($core_y0 + ($array_y0 - $core_y0) / 2.0 - $host_height, $core_y0 + 16.0)}]
+# (where it stood before the cross channel moved the array's south edge)
+set y [expr {max($core_y0 + ($array_y0 + $cross_channel - $core_y0) / 2.0 - $host_height, $core_y0 + 16.0)}]
 foreach inst $hosts {
     place_at $inst $x $y R0
     set y [expr {[top_edge $inst] + $snap_room}]
