@@ -32,8 +32,10 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 
 # No full-adder map and no ABC pass inside synth: ORFS's own ABC run maps for delay.
+# No FSM recoding: the sign-off rtl check pairs state registers by their RTL names
+# (u_rx.s2_kind was recoded to 5 bits in r4; flow/synth.tcl).
 export ADDER_MAP_FILE =
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -nofsm
 export ABC_AREA = 0
 
 # Flat: the design is one level, sign-off reads it flat, and ABC optimises across the small
