@@ -109,7 +109,9 @@ What was run
   /var/cache/okabena/rtlnames/out -j 2`` from the 1cfbbfd copy, files.synth
   and files.odb the synthesized netlist and database (no scan, no layout),
   cores 4-5, 6 min 2 s, 3.8 GB. The same on 655d093 from its copy
-  (``okabena_flr_655.toml``, ``out655``), 5 min 50 s.
+  (``okabena_flr_655.toml``, ``out655``), 5 min 50 s; on r5a's netlist,
+  34 min 20 s, 6.0 GB; on the ablation (``buildA``, ``-j 1``, core 6),
+  18 min 50 s. Ablation synthesis: 9 min 28 s, NUM_CORES=1, core 6.
 * Yosys step (``1_2_yosys``): 537 s against r5a's 528 s on 1cfbbfd, 539 s
   against r4's 505 s on 655d093 (machine shared); Yosys user time 324 s
   against 269 s, 286 s against 282 s.
@@ -250,6 +252,12 @@ Sign-off rtl check
   ``[1226]``, ``[1244]``, ``u_tx.u_buffer.out_header[25]``, ``[27]``, 1 more),
   all through the 9 RTL registers without a partner, ``u_hrt.queue_entry[0..2]``
   bits 45, 27 and 25. The init step is needed.
+* r5a's synthesized netlist and database (1cfbbfd, flow of record;
+  ``okabena_flr_r5a.toml``, ``out_r5a``): FAIL, 4 of 6 items, 2,032 s. 3,364 of
+  21,089 registers' next states and 176 of 2,346 macro inputs differ; 622 RTL
+  and 530 netlist registers without a partner (``u_tagtab.valid``,
+  ``u_cplbuf.from_array`` and others, as on r4). The same check on the same
+  RTL passes only with the change; r5a's layout will fail ``rtl``.
 * Against the probe on r4 (flow of record): 2,801 s, 3,586 registers and 192
   macro inputs failing, 630 and 551 registers without a partner. With the
   change only the 324 constants are left to the check's guessing step, and
