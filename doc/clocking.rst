@@ -175,7 +175,15 @@ pin and every clock gate's test enable, and ``repair_design`` builds its
 buffer tree.
 
 The chain list (chain, order, flop, domain) is written to
-``build/scan/chains.tsv``.
+``build/scan/chains.tsv``. The tree stage stitches the chains again
+(``flow/restitch.tcl``, ``CLOCK_RESTITCH=1``, from run r5): each chain
+keeps its flops, its first and last flop and its ports; its order becomes a
+nearest-neighbour walk that keeps links within one clock branch (one gate,
+or trunk against strip) and within 10 ps of estimated arrival where it can.
+The new list is ``build/cts/chains.tsv``, which ``scan_flush`` reads. On
+r4's tree it brought the SI pins failing hold at FF on the global route,
+before repair, from 3,826 to 262, and the links more than 20 ps apart from
+1,511 to 106 (``runs/clock_r5.rst``).
 
 Checks of our own
 -----------------

@@ -15,6 +15,24 @@ SCAN_FLUSH_MODELS ?= rtl/flr_pll.sv rtl/fakeregfile_64x64.sv rtl/fakeram7_64x28.
 # Routed database and its SPEF for the final measurement; empty before routing.
 CLOCK_REPORT_ODB ?= $(CLOCK_BUILD)/cts/okabena_flr.odb
 CLOCK_REPORT_SPEF ?=
+# 1: time CLOCK_REPORT_ODB on its global-route guides (a database written by
+# flow/groute.tcl) in place of the placement estimate; no SPEF then.
+CLOCK_REPORT_GRT ?=
+# Tree stage switches (flow/cts.tcl); 0 gives the stage as it was in r4.
+# Split small spread clock gates into local clones on the register tree
+# (off: on r4's global route the latest sink came 43.5 ps later with it,
+# runs/clock_r5.rst).
+CLOCK_GATE_SPLIT ?= 0
+# Give the other core clock gates the tree's flavour (not the default: on
+# r4's scan database it made 10 gates 47 to 73 ps early, and each then got 2
+# or 3 delay buffers).
+CLOCK_GATE_FLAVOUR ?= 0
+# Stitch the chains again after the tree (flow/restitch.tcl).
+CLOCK_RESTITCH ?= 1
+CTS_THREADS ?= 4
+# The chain list after the tree: flow/restitch.tcl's order, or flow/scan.tcl's
+# list copied with CLOCK_RESTITCH 0. scan_flush reads this one.
+SCAN_CHAINS ?= $(CLOCK_BUILD)/cts/chains.tsv
 
 # Standard cells of one corner (SS, TT or FF), every flavour in CLOCK_VT.
 # The 2[12] keeps the 2025 copy of the RVT FF SIMPLE view out.
@@ -43,11 +61,17 @@ $(CLOCK_BUILD)/scan/chains.tsv: $(CLOCK_BUILD)/scan/okabena_flr.odb
 # CLOCK TREE
 cts: $(CLOCK_BUILD)/cts/okabena_flr.odb
 
-$(CLOCK_BUILD)/cts/okabena_flr.odb: $(CLOCK_BUILD)/scan/okabena_flr.odb flow/cts.tcl $(CLOCK_SDC)
+$(CLOCK_BUILD)/cts/okabena_flr.odb: $(CLOCK_BUILD)/scan/okabena_flr.odb $(CLOCK_BUILD)/scan/chains.tsv flow/cts.tcl flow/restitch.tcl $(CLOCK_SDC)
 	mkdir -p $(CLOCK_BUILD)/cts
 	CTS_INPUT_ODB=$< CTS_OUTPUT_DIR=$(CLOCK_BUILD)/cts CTS_SDC=$(CLOCK_SDC) CTS_FLAVOUR=$(CLOCK_TREE_FLAVOUR) \
+	CTS_CHAINS=$(CLOCK_BUILD)/scan/chains.tsv CTS_RESTITCH=$(CLOCK_RESTITCH) CTS_GATE_SPLIT=$(CLOCK_GATE_SPLIT) \
+	CTS_GATE_FLAVOUR=$(CLOCK_GATE_FLAVOUR) CTS_THREADS=$(CTS_THREADS) \
 	CTS_LIBERTY_SS="$(call clock_libs,SS)" CTS_LIBERTY_FF="$(call clock_libs,FF)" TMPDIR=/tmp \
 	openroad -no_init -exit flow/cts.tcl > $(CLOCK_BUILD)/cts/cts.log 2>&1 || { tail -20 $(CLOCK_BUILD)/cts/cts.log; exit 1; }
+
+# The chain list after the tree comes with the tree's database.
+$(CLOCK_BUILD)/cts/chains.tsv: $(CLOCK_BUILD)/cts/okabena_flr.odb
+	test -f $@
 
 # The post-repair netlist comes with the database.
 $(CLOCK_BUILD)/repair/okabena_flr.v: $(CLOCK_BUILD)/repair/okabena_flr.odb
@@ -69,7 +93,7 @@ $(CLOCK_BUILD)/repair/okabena_flr.odb: $(CLOCK_BUILD)/cts/okabena_flr.odb flow/r
 .PHONY: clock_report_SS clock_report_TT clock_report_FF
 clock_report_SS clock_report_TT clock_report_FF: clock_report_%: $(CLOCK_REPORT_ODB)
 	mkdir -p $(CLOCK_BUILD)/cts
-	-CLOCK_ODB=$(CLOCK_REPORT_ODB) CLOCK_SPEF=$(CLOCK_REPORT_SPEF) CLOCK_CORNER=$* \
+	-CLOCK_ODB=$(CLOCK_REPORT_ODB) CLOCK_SPEF=$(CLOCK_REPORT_SPEF) CLOCK_GRT=$(CLOCK_REPORT_GRT) CLOCK_CORNER=$* \
 	CLOCK_LIBERTY="$(call clock_libs,$*)" TMPDIR=/tmp \
 	openroad -no_init -exit scripts/clock_report.tcl > $(CLOCK_BUILD)/cts/clock_report_$*.log 2>&1
 	grep -A20 "^clock_report:" $(CLOCK_BUILD)/cts/clock_report_$*.log || tail -5 $(CLOCK_BUILD)/cts/clock_report_$*.log
@@ -80,15 +104,15 @@ clock_report: clock_report_SS clock_report_TT clock_report_FF
 	grep -q "^CLOCK PASS" $(CLOCK_BUILD)/cts/clock_report_FF.log
 
 # CHAIN FLUSH
-scan_flush: $(SCAN_FLUSH_NETLIST) $(CLOCK_BUILD)/scan/chains.tsv
-	scripts/scan_flush $(SCAN_FLUSH_NETLIST) $(CLOCK_BUILD)/scan/chains.tsv $(CLOCK_BUILD)/scan/flush $(SCAN_FLUSH_MODELS)
+scan_flush: $(SCAN_FLUSH_NETLIST) $(SCAN_CHAINS)
+	scripts/scan_flush $(SCAN_FLUSH_NETLIST) $(SCAN_CHAINS) $(CLOCK_BUILD)/scan/flush $(SCAN_FLUSH_MODELS)
 
 # BAD INPUTS
 # Both checks must fail here: a netlist with the first scan link cut, and a
 # database with one SRAM clock pin behind four extra delay cells.
-clock_checks_fail: $(SCAN_FLUSH_NETLIST) $(CLOCK_BUILD)/cts/okabena_flr.odb
+clock_checks_fail: $(SCAN_FLUSH_NETLIST) $(SCAN_CHAINS) $(CLOCK_BUILD)/cts/okabena_flr.odb
 	sed -e "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(SCAN_FLUSH_NETLIST) > $(CLOCK_BUILD)/scan/cut_link.v
-	if scripts/scan_flush $(CLOCK_BUILD)/scan/cut_link.v $(CLOCK_BUILD)/scan/chains.tsv $(CLOCK_BUILD)/scan/flush_cut $(SCAN_FLUSH_MODELS); then \
+	if scripts/scan_flush $(CLOCK_BUILD)/scan/cut_link.v $(SCAN_CHAINS) $(CLOCK_BUILD)/scan/flush_cut $(SCAN_FLUSH_MODELS); then \
 	  echo "scan_flush passed a cut chain"; exit 1; fi
 	CLOCK_ODB=$(CLOCK_BUILD)/cts/okabena_flr.odb CLOCK_OUTPUT=$(CLOCK_BUILD)/cts/sram_delay.odb \
 	openroad -no_init -exit tests/cases/clock_sram_delay.tcl > $(CLOCK_BUILD)/cts/sram_delay.log 2>&1

@@ -18,7 +18,43 @@ set column_macro fakeram_256x128
 # The strip chains: one trunk buffer (BUFx24) every 140 um at most. Measured
 # BUFx24 stages: 136 to 138 um 69 to 72 ps, 150 to 170 um 80 to 117 ps.
 set strip_step 140.0
-set_thread_count 4
+# Switches (flow/clock.mk); 0 builds the tree as before.
+# CTS_GATE_SPLIT (default 0): clock gates of few, spread flops become local
+# clones hung on the register tree (GATE SPLIT); on r4's global route it
+# made the latest sink later (runs/clock_r5.rst), so it is off.
+# CTS_GATE_FLAVOUR (default 0): every other core clock gate takes the
+# tree's flavour. CTS_RESTITCH (default 1): the chains are stitched again
+# after the tree (flow/restitch.tcl).
+proc switch_on {name} {
+  return [expr {![info exists ::env($name)] || $::env($name) ne "0"}]
+}
+set gate_split [expr {[info exists ::env(CTS_GATE_SPLIT)] && $::env(CTS_GATE_SPLIT) eq "1"}]
+set gate_flavour [expr {[info exists ::env(CTS_GATE_FLAVOUR)] && $::env(CTS_GATE_FLAVOUR) eq "1"}]
+set restitch [switch_on CTS_RESTITCH]
+# A gate of fewer than big_gate_loads flops is split when its flops' box
+# (width plus height) exceeds split_span. r4: the 8 bank_function gates (8
+# flops over 150 um) and _186570_ (28 flops over 232 um) gave the latest and
+# earliest sinks and 74 clock pins over 60 ps of slew at TT. At 60 um the
+# table_rid gates (64 flops over 67 to 71 um) and the g_queue slot gates (44
+# over 93 to 97 um) were split too: 188 gates, up to 18 on one leaf net.
+set split_span 120.0
+# A part holds the flops within split_radius (Manhattan) of its first flop,
+# at most split_loads of them, on a clone of split_master at their centre.
+set split_radius 10.0
+set split_loads 8
+set split_master ICGx1_ASAP7_75t_SL
+set split_per_net 3
+# Where a part's gate is hung: "leaf", on the nearest leaf net itself (the
+# gated flops then come a gate delay after their neighbours), or "path", on
+# the net of that leaf's path nearest the mean (the SRAM feeds' choice).
+set split_hang [expr {[info exists ::env(CTS_SPLIT_HANG)] ? $::env(CTS_SPLIT_HANG) : "path"}]
+# Largest leaf cluster of the builder, um (-sink_clustering_max_diameter);
+# empty leaves the builder's default. On r4's global route the leaf nets ran
+# on M2 and M3 (46 and 36 ohm/um, against 19 on M5): leaf_100, 30 flops over
+# 59 um, gave 181.7 ps of slew and 428 ps at SS.
+set cluster_diameter [expr {[info exists ::env(CTS_CLUSTER_DIAMETER)] ? $::env(CTS_CLUSTER_DIAMETER) : ""}]
+set threads [expr {[info exists ::env(CTS_THREADS)] ? $::env(CTS_THREADS) : 4}]
+set_thread_count $threads
 
 # LIBRARIES
 # Setup is repaired at SS and hold at FF; the SRAMs have a typical view only.
@@ -226,6 +262,111 @@ if {[$core_mux getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
 regsub {_ASAP7_75t_[A-Z]+$} [[$core_mux getMaster] getName] "_ASAP7_75t_SL" mux_master
 $core_mux swapMaster [$db findMaster $mux_master]
 puts "CTS: core mux $mux_master [$core_mux getPlacementStatus] at [expr {$root_x / 1000.0}] [expr {$root_y / 1000.0}] um"
+
+# GATE SPLIT
+# A clock gate with few flops spread over the die (the bank_function
+# registers, about 150 um) got a builder tree of two levels whose leaf
+# wires ran 40 to 80 um: on r4's extracted SPEF its flops spread from 287.9
+# to 409.6 ps at SS and reached 180.8 ps of clock slew at TT. Such a gate
+# comes off the clock before the tree: its flops are cut into parts of
+# split_radius, each part gets a clone of the gate (same ENA, SE, CLK net)
+# at its centre, and after the tree each clone is hung on the register tree
+# like an SRAM feed (SPLIT GATES ON THE REGISTER TREE). The original gate
+# keeps the first part.
+set split_parts {}
+set split_gates 0
+proc dbu_dist {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+if {$gate_split} {
+  foreach net [network_nets $core_root] {
+    foreach iterm [loads_of $net] {
+      set gate [$iterm getInst]
+      if {[cell_class $gate] ne "clock_gate" || [[$iterm getMTerm] getName] ne "CLK"} continue
+      set gated [output_net $gate]
+      if {$gated eq "NULL"} continue
+      set flops [loads_of $gated]
+      if {[llength $flops] == 0 || [llength $flops] >= $big_gate_loads} continue
+      # Only gates that drive flop clock pins and nothing else.
+      set plain 1
+      foreach flop $flops {
+        if {[cell_class [$flop getInst]] ne "register" || [[$flop getMTerm] getName] ne "CLK"} { set plain 0 }
+      }
+      if {!$plain} continue
+      set x0 1e18
+      set y0 1e18
+      set x1 -1e18
+      set y1 -1e18
+      set points {}
+      foreach flop $flops {
+        lassign [center [$flop getInst]] x y
+        set x0 [expr {min($x0, $x)}]
+        set y0 [expr {min($y0, $y)}]
+        set x1 [expr {max($x1, $x)}]
+        set y1 [expr {max($y1, $y)}]
+        lappend points [list $flop $x $y [expr {$x + $y}]]
+      }
+      set span [expr {($x1 - $x0) + ($y1 - $y0)}]
+      if {$span <= [ord::microns_to_dbu $split_span]} continue
+      # Leader clustering from the south-west: deterministic, no random seed.
+      set left [lsort -integer -index 3 $points]
+      set parts {}
+      while {[llength $left] > 0} {
+        set seed [lindex $left 0]
+        set part {}
+        set rest {}
+        foreach point $left {
+          set near [expr {[dbu_dist [lrange $seed 1 2] [lrange $point 1 2]] <= [ord::microns_to_dbu $split_radius]}]
+          if {$near && [llength $part] < $split_loads} {
+            lappend part $point
+          } else {
+            lappend rest $point
+          }
+        }
+        lappend parts $part
+        set left $rest
+      }
+      # The gate leaves the clock; each part gets its gate at its centre.
+      [$gate findITerm CLK] disconnect
+      $gate swapMaster [$db findMaster $split_master]
+      set enable [[$gate findITerm ENA] getNet]
+      set test_enable [[$gate findITerm SE] getNet]
+      set k 0
+      foreach part $parts {
+        set sx 0
+        set sy 0
+        foreach point $part {
+          set sx [expr {$sx + [lindex $point 1]}]
+          set sy [expr {$sy + [lindex $point 2]}]
+        }
+        set cx [expr {round($sx / double([llength $part]))}]
+        set cy [expr {round($sy / double([llength $part]))}]
+        if {$k == 0} {
+          set part_gate $gate
+          set part_net $gated
+        } else {
+          set part_gate [odb::dbInst_create $block [$db findMaster $split_master] "[$gate getName]_split_$k"]
+          set part_net [odb::dbNet_create $block "[$gate getName]_split_${k}_gclk"]
+          [$part_gate findITerm ENA] connect $enable
+          if {$test_enable ne "NULL"} { [$part_gate findITerm SE] connect $test_enable }
+          [$part_gate findITerm GCLK] connect $part_net
+          foreach point $part {
+            set flop [lindex $point 0]
+            $flop disconnect
+            $flop connect $part_net
+          }
+        }
+        $part_gate setLocation $cx $cy
+        $part_gate setPlacementStatus PLACED
+        lappend split_parts $part_gate
+        incr k
+      }
+      incr split_gates
+      puts [format "CTS: gate %s split: %d flops over %.1f um in %d parts" [$gate getName] [llength $flops] [expr {$span / 1000.0}] [llength $parts]]
+    }
+  }
+}
+puts "CTS: $split_gates clock gates split into [llength $split_parts] gates"
 
 # TRUNK
 # The trunk runs from the mux towards the centre of the core sinks, where
@@ -441,14 +582,40 @@ foreach inst [$block getInsts] {
 }
 puts "CTS: $big_gates clock gates made $big_gate_master"
 
+# GATE FLAVOUR
+# The other core gates (ICGx1 RVT from synthesis) take the tree's flavour, so
+# that gated and free branches scale alike from SS to FF: r4's scan links
+# across ICGx1 leaf gates differed by up to 77 ps, and hold repair added
+# 13,803 buffers after the tree.
+set flavoured 0
+if {$gate_flavour} {
+  foreach net [network_nets $core_root] {
+    foreach iterm [loads_of $net] {
+      set gate [$iterm getInst]
+      if {[cell_class $gate] ne "clock_gate"} continue
+      set master [[$gate getMaster] getName]
+      regsub {_ASAP7_75t_[A-Z]+$} $master "_ASAP7_75t_$flavour" wanted
+      if {$wanted eq $master} continue
+      $gate swapMaster [$db findMaster $wanted]
+      incr flavoured
+    }
+  }
+}
+puts "CTS: $flavoured clock gates made $flavour"
+
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 # -apply_ndr none: with the builder's own rule, repair_timing stopped with
 # ODB-0445. The trunk gets its rule below.
+set cluster_options {}
+if {$cluster_diameter ne ""} {
+  set cluster_options [list -sink_clustering_max_diameter $cluster_diameter]
+}
 clock_tree_synthesis -clk_nets $clock_nets \
   -buf_list $tree_buffer \
   -root_buf $tree_buffer \
   -sink_clustering_enable \
   -sink_clustering_size 30 \
+  {*}$cluster_options \
   -apply_ndr none
 foreach inst $trunk_buffers {
   $inst setPlacementStatus PLACED
@@ -642,6 +809,64 @@ foreach feed $feeds {
     [$inst getName] [$best getName] [$buffer getName] $own $best_error]
 }
 
+# SPLIT GATES ON THE REGISTER TREE
+# split_hang "leaf": each part's gate goes on the net of the leaf buffer
+# nearest to it, as one more sink. "path": on the net, among that leaf net
+# and the nets above it, whose arrival plus the gate's own delay (CLK to
+# the mean of its flops) comes nearest to the mean at the tap's registers,
+# the SRAM feeds' choice. In the first build ("path", no limit per net) 37
+# gates went on one net above the leaves and 28 on another, which then came
+# late: on the global route an SRAM fed below it reached 507.4 ps at SS.
+if {[llength $split_parts] > 0} {
+  set hung_gates {}
+  foreach part_gate $split_parts {
+    lassign [center $part_gate] x y
+    set leaf [nearest_leaf $tap $x $y]
+    if {$split_hang eq "leaf"} {
+      set candidates [list [output_net $leaf]]
+    } else {
+      set candidates [concat [list [output_net $leaf]] [feed_candidates $leaf]]
+    }
+    [$part_gate findITerm CLK] connect [lindex $candidates [expr {[llength $candidates] > 1 ? 1 : 0}]]
+    lappend hung_gates [list $part_gate $candidates]
+  }
+  estimate_parasitics -placement
+  set target [mean_arrival [register_clock_pins $tap]]
+  set hang_count [dict create]
+  foreach item $hung_gates {
+    lassign $item part_gate candidates
+    set input [$part_gate findITerm CLK]
+    set own [expr {[mean_arrival [loads_of [output_net $part_gate]]] - [pin_arrival $input]}]
+    # At most split_per_net gates on one net: in the first build 37 gates
+    # chose one net above the leaves, which none of the estimates counted.
+    set ranked {}
+    foreach candidate $candidates {
+      lappend ranked [list [expr {abs([net_arrival $candidate] + $own - $target)}] $candidate]
+    }
+    # A full net gives way only to one within 10 ps of the best choice;
+    # further down the ranking lie the nets up to the trunk, 250 ps early.
+    set best ""
+    set first_error [lindex [lsort -real -index 0 $ranked] 0 0]
+    foreach item [lsort -real -index 0 $ranked] {
+      lassign $item error candidate
+      if {$error > $first_error + 10.0} break
+      set name [$candidate getName]
+      if {[dict exists $hang_count $name] && [dict get $hang_count $name] >= $split_per_net} continue
+      set best $candidate
+      set best_error $error
+      break
+    }
+    if {$best eq ""} {
+      lassign [lindex [lsort -real -index 0 $ranked] 0] best_error best
+    }
+    dict incr hang_count [$best getName]
+    $input disconnect
+    $input connect $best
+    puts [format "CTS: split gate %s on %s, %.0f ps below its CLK, %.0f ps off the mean" \
+      [$part_gate getName] [$best getName] $own $best_error]
+  }
+}
+
 # CLOCK GATES
 # The builder hangs the clock gates on its macro tree, which reaches them
 # early: gated flops came up to 70 ps before the others. A gate whose flops
@@ -782,6 +1007,20 @@ foreach root [list $core_root $ring_root] {
 }
 puts "CTS: rule clock_trunk on $trunk nets"
 
+# SCAN CHAINS AFTER THE TREE
+# flow/restitch.tcl orders each chain by clock net and writes the chain list
+# that scripts/scan_flush reads (output_dir/chains.tsv). With CTS_RESTITCH 0
+# the list of flow/scan.tcl is copied unchanged.
+set restitch_figures {}
+if {[info exists ::env(CTS_CHAINS)] && $::env(CTS_CHAINS) ne ""} {
+  if {$restitch} {
+    source [file join [file dirname [info script]] restitch.tcl]
+    set restitch_figures [restitch_chains $::env(CTS_CHAINS) $output_dir/chains.tsv]
+  } else {
+    file copy -force $::env(CTS_CHAINS) $output_dir/chains.tsv
+  }
+}
+
 # REPORTS
 # Timing repair is the next stage (flow/repair.tcl).
 set out [open $output_dir/cts.rpt w]
@@ -790,6 +1029,16 @@ puts $out "tree buffer: $tree_buffer"
 puts $out "tree nets: [llength $clock_nets]"
 puts $out "SRAM clock pins on the register tree: [llength $sram_pins]"
 puts $out "clock gates made $big_gate_master: $big_gates"
+puts $out "clock gates split: $split_gates into [llength $split_parts] gates of $split_master (CTS_GATE_SPLIT $gate_split)"
+puts $out "other core clock gates made $flavour: $flavoured (CTS_GATE_FLAVOUR $gate_flavour)"
+if {[llength $restitch_figures] > 0} {
+  lassign $restitch_figures links before_cross after_cross before_apart after_apart before_wire after_wire removed before_branch after_branch
+  puts $out "chain links across clock branches (gate, trunk or strip): $before_branch before, $after_branch after"
+  puts $out [format "chains stitched again: %d links; %d across clock nets before, %d after; %d with clock arrivals more than %.0f ps apart (placement estimate, SS) before, %d after; link length %.0f to %.0f um; %d dead link buffers removed" \
+    $links $before_cross $after_cross $before_apart $::restitch_report_skew $after_apart [expr {$before_wire / 1000.0}] [expr {$after_wire / 1000.0}] $removed]
+} else {
+  puts $out "chains stitched again: no (CTS_RESTITCH $restitch)"
+}
 puts $out "strip edges: x [in_um $west_x1] [in_um $east_x0] [in_um $east_x1] um, y [in_um $strip_south] [in_um $ne_cut_1] [in_um $ne_cut_2] um"
 dict for {name iterms} $strip_parts {
   puts $out "strip $name: [llength $iterms] registers"

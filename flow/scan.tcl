@@ -441,6 +441,9 @@ foreach chain $chains port $ports {
   lappend summary [list $k $dom $order [expr {$wire / 1000.0}] [[lindex $flops 0] getName] [$last getName]]
 }
 close $report
+# The tree stage stitches the chains again by clock arrival
+# (flow/restitch.tcl) and writes the list that scan_flush reads to
+# cts/chains.tsv; this list is its input.
 
 # BUFFERING
 # scan_en reaches every SE pin; repair_design builds its buffer tree.

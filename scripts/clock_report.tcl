@@ -1,7 +1,8 @@
 # SETTINGS
 # CLOCK_ODB, CLOCK_CORNER (SS, TT or FF) and CLOCK_LIBERTY (that corner's
 # views) are required; CLOCK_SPEF is read when given. The bounds are the
-# specification's unless tightened here.
+# specification's unless tightened here. CLOCK_GRT 1 times the database on
+# its global-route guides.
 set corner $::env(CLOCK_CORNER)
 set max_insertion 350.0
 set max_skew 80.0
@@ -42,6 +43,16 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   # sta::Graph::pinVertices, run signoff2 on route1).
   report_worst_slack -max
   set parasitics "extracted ([file tail $::env(CLOCK_SPEF)])"
+} elseif {[info exists ::env(CLOCK_GRT)] && $::env(CLOCK_GRT) eq "1"} {
+  # The guides of a global route in the database (flow/groute.tcl), with
+  # that stage's RC settings. A database without guides stops here.
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  if {[catch {estimate_parasitics -global_routing} message]} { fail "no global route in the database: $message" }
+  # The timing graph is built here, as after read_spef (same crash).
+  report_worst_slack -max
+  set parasitics "global-route estimate (guides in the database)"
 } else {
   # Same estimate as flow/cts.tcl: clock wires as M5.
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
