@@ -52,7 +52,12 @@ set split_hang [expr {[info exists ::env(CTS_SPLIT_HANG)] ? $::env(CTS_SPLIT_HAN
 # empty leaves the builder's default. On r4's global route the leaf nets ran
 # on M2 and M3 (46 and 36 ohm/um, against 19 on M5): leaf_100, 30 flops over
 # 59 um, gave 181.7 ps of slew and 428 ps at SS.
-set cluster_diameter [expr {[info exists ::env(CTS_CLUSTER_DIAMETER)] ? $::env(CTS_CLUSTER_DIAMETER) : ""}]
+# The global router keeps only non-leaf clock nets on the clock layers
+# (M4-M7); a net that drives flops takes the signal layers, so leaves stay on
+# M2 and M3. Leaves are therefore kept short: at most 16 sinks within 30 um
+# (from run r5; r4: 30 sinks, the builder's default diameter).
+set cluster_diameter [expr {[info exists ::env(CTS_CLUSTER_DIAMETER)] ? $::env(CTS_CLUSTER_DIAMETER) : 30}]
+set cluster_size [expr {[info exists ::env(CTS_CLUSTER_SIZE)] ? $::env(CTS_CLUSTER_SIZE) : 16}]
 set threads [expr {[info exists ::env(CTS_THREADS)] ? $::env(CTS_THREADS) : 4}]
 set_thread_count $threads
 
@@ -614,7 +619,7 @@ clock_tree_synthesis -clk_nets $clock_nets \
   -buf_list $tree_buffer \
   -root_buf $tree_buffer \
   -sink_clustering_enable \
-  -sink_clustering_size 30 \
+  -sink_clustering_size $cluster_size \
   {*}$cluster_options \
   -apply_ndr none
 foreach inst $trunk_buffers {
