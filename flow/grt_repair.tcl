@@ -78,7 +78,11 @@ lappend lines [slack_line "after repair_design, scan_en 0"]
 # route estimate during the repair (run r3, with buffering allowed, did not
 # end its first iteration). Buffering is repair_design's, above.
 if {$::env(GRT_REPAIR_SETUP)} {
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 100 \
+  # Bounded at 600 iterations: on r4's first global route (probe_grtsetup,
+  # 3 threads) the worst slack went from -268.8 to -114.8 ps in the first
+  # 370 iterations (10 min); the next 700 took 23 min for TNS -100.8 to
+  # -66.6 ns.
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 100 -max_iterations 600 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
   step_done repair_setup
   lappend lines [slack_line "after setup repair, scan_en 0"]

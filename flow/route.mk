@@ -47,9 +47,11 @@ $(ROUTE_BUILD)/groute1/okabena_flr_grt.odb: $(ROUTE_BUILD)/repair/okabena_flr.od
 # Timing repair on the first global route's parasitics. Pinned at 8 threads:
 # run r4 ran it alone (r3 ran it at 4 beside a 14-thread detailed route).
 GRT_REPAIR_THREADS ?= 8
-# 1 runs setup repair after repair_design (flow/grt_repair.tcl); run r4 ran
-# repair_design and hold repair only (setup repair too slow, run r3)
-GRT_REPAIR_SETUP ?= 0
+# 1 runs setup repair after repair_design (flow/grt_repair.tcl): sizing, Vt
+# and pin swaps only, 600 iterations at most (from run r5; r4 ran
+# repair_design and hold repair only, since r3's setup repair with buffering
+# did not end its first iteration)
+GRT_REPAIR_SETUP ?= 1
 $(ROUTE_BUILD)/grt_repair/okabena_flr.odb: $(ROUTE_BUILD)/groute1/okabena_flr_grt.odb flow/grt_repair.tcl flow/grt_rc.tcl $(ROUTE_SDC)
 	mkdir -p $(ROUTE_BUILD)/grt_repair
 	GRT_REPAIR_INPUT_ODB=$< GRT_REPAIR_OUTPUT_DIR=$(ROUTE_BUILD)/grt_repair GRT_REPAIR_SDC=$(ROUTE_SDC) \
