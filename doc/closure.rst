@@ -21,15 +21,32 @@ Stage order
 
 #. ``repair`` (``flow/repair.tcl``): the SDC read again with the tree built;
    slew and load, setup at SS, hold at FF, on placement parasitics.
+   ``repair_design`` here, in ``grt_repair`` and in the ECO works to 20%
+   under the Liberty slew and capacitance limits and to 120 um of wire a
+   driver (run r4: BUFx2 stages sized on one route's guides drove 50 to
+   68 fF after the next; 843 slew misses at sign-off). Each repair stage
+   reports the hold buffers it added.
 #. ``groute1`` (``flow/groute.tcl``): the fakeram7 supply patch, supply
    connections, global route M2-M7 (clocks M4-M7); stops on overflow.
 #. ``grt_repair`` (``flow/grt_repair.tcl``): slew and load, setup at SS and
-   hold at FF on the parasitics of the first global route. Setup repair
-   runs only with ``GRT_REPAIR_SETUP=1`` (default 0): run r3's printed no
-   progress in 2 h 15 min; run r4 ran slew and hold (1,741 s, 8 threads).
+   hold at FF on the parasitics of the first global route. Global-route
+   estimates (here and in ``flow/groute.tcl``) use the layer capacitance of
+   ``flow/grt_rc.tcl``, fitted to run r4's extracted nets: on r4's routed
+   netlist the estimate read -567.8 ps against the SPEF's -563.4 ps (kit
+   values -460.2 ps; ``runs/correlation_r4.rst``). Setup repair
+   (``GRT_REPAIR_SETUP=1``, the default from run r5) uses sizing, Vt and
+   pin swaps only, at most 600 iterations: with buffering allowed, run
+   r3's did not end its first iteration in 2 h 15 min; sizing only took
+   r4's first global route from -268.8 to -114.8 ps in 370 iterations (10
+   minutes) and TNS from -100.8 to -66.6 ns in the next 700 (23 minutes;
+   probe_grtsetup, 3 threads, stopped there).
 #. ``route`` (``flow/groute.tcl`` again, then ``flow/droute.tcl``): second
    global route of the repaired design, detailed route, fill
-   (``ROUTE_DR_INPUT`` picks which global route is routed in detail).
+   (``ROUTE_DR_INPUT`` picks which global route is routed in detail). The
+   detailed route starts only on a global route with overflow 0 and setup
+   at SS within 30 ps of met on its own parasitics (``flow/route_gate.sh``;
+   ``ROUTE_GATE=0`` overrides it for a trial, written in its record). Run r4
+   started at -460.2 ps.
 #. ``eco`` repair (``flow/eco.tcl``): the routed SPEF (``flow/extract.tcl``)
    read over a placement estimate; tie cells split per load; slew and load;
    setup at SS; hold at FF with ``scan_en`` at 0, then at 1; only new and
@@ -38,9 +55,15 @@ Stage order
    default) every signal and clock net loses its wires, and the design is
    routed again from a new global route (12 threads, run eco3: 2 h 49 min,
    0 violations). With ``ECO_ROUTE_FULL=0`` only the nets without wires
-   are routed and the detailed router keeps the others (its INCR mode); a
-   cell whose pin stops the router (DRT-1231) is then moved by 4 sites and
-   the route starts again.
+   are routed and the detailed router keeps the others (its INCR mode):
+   pin access first, then every kept net whose wire lands on a pin off the
+   access points loses its wires (the cause of DRT-1231, below), then a
+   global route and the detailed route without a second pin access; a
+   DRT-1231 still met removes that pin's net's wires and starts again (at
+   most 4 attempts). Run eco4 (r4's ECO, 4 threads): pin access 29 min,
+   57 nets freed, no DRT-1231 in 14 minutes of the first pass; stopped at
+   23.7 GB, so unfinished (``runs/eco4_655d093.rst``). The detailed
+   router needs about 25 GB at any thread count on this design.
 #. ``final`` (``flow/final.tcl``): names without brackets, supplies
    checked, empty special wires removed (the supply patch leaves one per
    global route, and KLayout reads its bare ``+ ROUTED`` as a via name),
@@ -126,6 +149,9 @@ Tool traps met in the ECO (run eco1)
   repair stopped with GRT-0703. The ECO routes the touched nets by a new
   global route after the repair instead.
 * The detailed router on a database where most nets keep their wires
-  stopped with DRT-1231 on a pin of an untouched cell whose net had lost
-  its wires (runs eco1 and eco2, four times). Routing every net again
-  (run eco3) avoided it.
+  stopped with DRT-1231 on pins of untouched flops (runs eco1 and eco2,
+  four times). Cause (run eco4 on r4's ECO): 57 kept wires land on the M2
+  strap of an SDFHx1 D, SE or SI pin 3 to 9 dbu off the nearest access
+  point, at a gcell line; a routing window that holds the landing but no
+  access point stops the router. Those nets now lose their wires before
+  the route. Routing every net again (run eco3) also avoided it.

@@ -13,9 +13,14 @@ not their dates.
 Outline
 -------
 
-The floorplan script sums the areas of the synthesized netlist by query and
-sets the core from the 52% rule of the Okabena-FLR requirements (Floorplan
-and budgets):
+* Fixed from RTL 655d093 on (issue 11): core 192.564 x 288.900 um, die
+  196.884 x 293.220 um = 57,731 um2, the outline of the frozen RTL by the
+  52% rule below (locked goal ``die_area_um2`` <= 57,731). The floorplan
+  stage takes it as an input and reports each run's utilization in it
+  (``outline.rpt``): run r5 (RTL 7e17709), 52.13%.
+* Until then the script summed the areas of the synthesized netlist by
+  query and set the core from the 52% rule of the Okabena-FLR requirements
+  (Floorplan and budgets):
 
 * core area = (standard-cell area + macro area) / 0.52;
 * core height = 1.5 x core width, both rounded to the site (0.054 um) and
@@ -47,10 +52,9 @@ and budgets):
      - 51.6%
      - 52.03%
 
-The netlist of this run has 105,617 cells (94,155 logic cells), so the
+The netlist of that run had 105,617 cells (94,155 logic cells), so the
 outline is 10% wider and taller than the first estimate of the
-Okabena-FLR architecture (Floorplan). The script recomputes it on every
-synthesis.
+Okabena-FLR architecture (Floorplan).
 
 PLL and keep-out
 ----------------
@@ -86,12 +90,14 @@ so that every row gets its taps.
      - 4 columns x 2 rows, top at the core's north edge. Group 0 in the
        lower row, group 1 in the upper. Columns R0, MY, middle channel,
        R0, MY, so the pin faces look into the west, middle and east
-       channels.
-     - x 56.9 to 144.0, y 121.9 to 290.0
+       channels. A 10.8 um cross channel between the two rows (from run
+       r5).
+     - x 56.9 to 144.0, y 111.1 to 290.0 (r5)
    * - Tag table, 8 x ``fakeregfile_64x64``
      - Two stacks of 4 in the west strip, top at the north edge, R0 (pins
-       west) and MY (pins east)
-     - x 20.2 to 36.9, y 177.8 to 289.9
+       west) and MY (pins east); a 10.8 um cross channel between the second
+       and third levels (from run r5)
+     - x 20.2 to 36.9, y 167.0 to 289.9 (r5)
    * - Host request table, 2 x ``fakeram7_64x28``
      - Stacked, R0, in the south band west of centre
      - x 66.0 to 80.6, y 56.1 to 68.2
@@ -107,6 +113,16 @@ request table, to ``pcie_tx``. The channels are 20 um (west, between the
 tag stacks and column 1, and middle) and 50 um (east strip). The tag
 stacks stand 18 um from the core's west edge, which leaves 16 um rows
 beside them for the port buffers of the ``pcie_rx`` pins there.
+
+* Cross channels (run r5 on): the macros block M1 to M4, so a net with
+  pins on both sides of a payload column or tag stack crossed it on M6 or
+  went round its south end. In run r4, 544 of the 548 nets of 20 um or
+  more that routed over twice their placement estimate crossed a column,
+  and the worst setup path at SS had two of them (150.6 um half-perimeter
+  routed 344.1 um; 45.9 um routed 263.7 um; ``runs/correlation_r4.rst``).
+  A 10.8 um channel halfway down each column and stack (40 rows, 6.8 um of
+  them placeable inside the 2 um row halos) gives M2 and M4 a way across
+  at mid-height. The host SRAMs keep their r4 place.
 
 Pins
 ----

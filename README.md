@@ -155,10 +155,32 @@ runs before it from RTL a59baa2. Run names are those of `runs/runs.rst`.
     frozen-drain-bypass rounds (`+test=kill_stall`) fail on 3990c25, a
     completion leaving `qe_rx` twice.
 
-- Outline at 655d093 (`outline.rpt` of run r4's floorplan, synthesis with
-  memories mapped first): standard-cell area 14,046.3 um2 (108,056 cells),
-  macro area 14,884.0 um2, core 192.564 x 288.900 um (55,632 um2, 52.0%),
-  die 196.884 x 293.220 um, core height 1.5 x width.
+  - 1cfbbfd (RTL drop of issue 11, item 3): the request queue's head read
+    mux and fall-through select in 11 slices of 61 bits, each with its own
+    read-pointer and not-empty copy (`rtl/beat_fifo.sv` `COPIES`,
+    `rtl/rx.sv`). Reason: signoff5's worst setup path at SS,
+    `u_rx.u_queue.read_pointer[1]` to `u_cplbuf.stage_data[131]`
+    (-563.4 ps), ran through the single pointer's buffer tree. The tag
+    lookup's function check selected per bank beside the register files
+    (`lookup_open`, `rtl/tagtab.sv`). Reason: signoff5's worst setup path
+    at FF (-106.8 ps), tag bank `rdata_out` through the bank mux and the
+    68-function select to `u_rx.count_cpl_dropped`. Cycle behaviour
+    unchanged; bench passes.
+  - 7e17709 (issue 11, item 8): drain hold for forward progress of
+    buffered completions (`rtl/cplbuf.sv`, `rtl/rx.sv`, `rtl/tagtab.sv`):
+    after 64 waiting cycles with room at the merge, `pcie_rx_ready` falls
+    at the next TLP boundary until no line waits. Reason: after `qe_rx`
+    back-pressure a buffered completion could wait without bound while
+    `pcie_rx` sent a beat every cycle (scratch run: 3,296 cycles); the
+    bench now checks a bound of 1,000 cycles on every completion and fails
+    on 1cfbbfd (1,022 cycles, `+test=backpressure`).
+
+- Outline fixed from 655d093 on (issue 11; locked goal `die_area_um2` <=
+  57,731): core 192.564 x 288.900 um, die 196.884 x 293.220 um, the outline
+  of run r4's floorplan (synthesis with memories mapped first:
+  standard-cell area 14,046.3 um2 of 108,056 cells, macro area 14,884.0
+  um2, 52.0%), core height 1.5 x width. Each run reports its utilization
+  in it: r5 (7e17709) 52.13%.
 
 ## What is closed and what is open
 
