@@ -333,7 +333,10 @@ Wait of a buffered completion
     free slot, alternating groups.
 
 * Bound: 1,000 cycles with ``qe_rx`` ready, for every completion under any
-  legal input. Derivation: 64 cycles to the hold; the rest of the TLP in
+  legal input, plus the idle edges that ``pcie_rx`` leaves inside the
+  request TLP in progress when the hold sets (the open TLP holds the merge
+  until its ``eop``, and the block cannot end it; see "Not checked by the
+  bench" below). Derivation: 64 cycles to the hold; the rest of the TLP in
   progress on ``pcie_rx`` and the beats in S1 to S3 and the 4-beat request
   queue (at most 3 more beats of a 4-beat TLP, ``doc/interface.rst``, plus
   3 stages and 4 queue entries: 10 beats); then at most 512 buffered lines,
@@ -360,6 +363,32 @@ Wait of a buffered completion
     ``qe_rx_ready`` low are not counted: the figure leaves out the sink's
     stalls.
 
+* Busy-input rounds at the end of ``cpl_order`` (task
+  ``buffered_then_busy_input``):
+
+  - setup: the host's completions held until every tag holds a read, then
+    sent one a cycle under a 24-edge ``qe_rx`` stall, below the hold's 64
+    waiting cycles: 24 completions buffered in each round (seed 1); then
+    ``qe_rx`` ready;
+  - round 0: MWr TLPs at one beat a cycle for 1,500 edges (sequence 1
+    above); only the hold lets the backlog out before the stream ends, and
+    the 1,000-cycle bound check fails without it (1,503 cycles on sign-off
+    mutant 94, whose wait counter counts cycles without room);
+  - round 1: MWr TLPs of 2 to 4 beats with an idle edge (``pcie_rx_valid``
+    low) before each non-sop beat at 50%, for 600 edges, while the backlog
+    waits; the model fails a completion ``sop`` between two beats of a
+    request TLP (``doc/interface.rst``, "Ordering at ``qe_rx``"); sign-off
+    mutant 106 (an open request TLP does not hold the merge) fails there at
+    edge 7,355;
+  - RTL 1cfbbfd (no hold) fails round 0: 1,502 cycles.
+
+* Not checked by the bench: idle edges inside a request TLP on ``pcie_rx``
+  for more than a few edges. The open TLP holds the merge and the hold waits
+  for its ``eop``, so the bound then rests on the host. A scratch run (not
+  kept, RTL 7e17709) with 24 completions buffered and 1,200 idle edges after
+  the ``sop`` of a 4-beat MWr failed the bound check: 1,205 cycles.
+  ``doc/interface.rst`` sets no limit on idle edges inside a TLP.
+
 * Worst waits of the bench runs, edges with ``qe_rx_ready`` high (runs not
   listed: 0, no completion buffered). RTL 1cfbbfd has no drain hold; the
   bound check fails on it (``backpressure``, 1,356 cycles).
@@ -380,9 +409,9 @@ Wait of a buffered completion
        - 106
        - 233
      * - ``cpl_order``
-       - 405
+       - 405 before the busy-input rounds; fails round 0 with them (1,502)
        - 203
-       - 815
+       - 853 (815 before the busy-input rounds)
      * - ``full_tables``
        - 507
        - 507

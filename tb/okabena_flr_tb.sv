@@ -173,6 +173,8 @@ module okabena_flr_tb;
   int host_unclaimed_pct;
   int host_other_pct;
   int host_max_beats;
+  int host_min_beats;          // MWr length 1 to 4 beats: drawn from host_min_beats to host_max_beats
+  int host_gap_pct;            // chance of an idle edge (pcie_rx_valid low) before each non-sop beat
   int host_delay_min;
   int host_delay_max;
   bit host_hold_completions;
@@ -209,6 +211,8 @@ module okabena_flr_tb;
     host_unclaimed_pct = 0;
     host_other_pct = 0;
     host_max_beats = 4;
+    host_min_beats = 1;
+    host_gap_pct = 0;
     host_delay_min = 10;
     host_delay_max = 120;
     host_hold_completions = 0;
@@ -611,7 +615,7 @@ module okabena_flr_tb;
       host_beats = 1;
     end
     else begin
-      host_beats = random_range(1, host_max_beats);
+      host_beats = random_range(host_min_beats, host_max_beats);
       address = (f < 0) ? unclaimed_address() : function_address(f, 0, 16 * host_beats);
       address[5:0] = 0;
       host_hdr = build_request(KIND_MWR, address, 16 * host_beats, 16'(random32()), 10'(random32()));
@@ -1090,6 +1094,13 @@ module okabena_flr_tb;
       host_tlp_np_ok = pcie_rx_np_ok;
     end
     host_valid = host_busy && reset_edges == 0;
+    // idle edge inside a TLP: valid low between two of its beats, never before
+    // the sop (doc/interface.rst allows it; a beat moves only with valid high).
+    // chance() is drawn only with the knob set, so other runs keep their stimulus.
+    if (host_valid && host_beat > 0 && host_gap_pct > 0) begin
+      if (chance(host_gap_pct))
+        host_valid = 0;
+    end
     pcie_rx_valid = host_valid;
     pcie_rx_sop = host_valid && host_beat == 0;
     pcie_rx_eop = host_valid && host_beat == host_beats - 1;
@@ -1851,6 +1862,88 @@ module okabena_flr_tb;
     check_status_registers();
   endtask
 
+  // Completions accepted on pcie_rx and not yet delivered on qe_rx.
+  function automatic int completions_undelivered();
+    int count;
+    count = 0;
+    foreach (model.read_by_handle[h])
+      if (model.read_by_handle[h].state == READ_ANSWERED)
+        count++;
+    return count;
+  endfunction
+
+  // BUFFERED COMPLETIONS UNDER BUSY INPUT
+  // doc/datapath.rst ("Wait of a buffered completion", "Merge at qe_rx and
+  // ordering") and doc/interface.rst ("Ordering at qe_rx"):
+  // - every buffered completion leaves within 1,000 cycles with qe_rx ready,
+  //   under any legal input; the model checks each delivery (CPL_WAIT_BOUND);
+  // - beats of one TLP leave qe_rx back to back; the model fails a completion
+  //   (sop) between two beats of a request TLP.
+  // Reads fill the tables with the host's completions held; in each round the
+  // host sends held completions one a cycle under a 24-edge qe_rx stall,
+  // short of the drain hold's 64 waiting cycles, so that 16 or more are
+  // buffered (24 at seed 1), then with qe_rx ready:
+  // - round 0: MWr TLPs at one beat a cycle for 1,500 edges (no idle edge);
+  //   only the drain hold lets the backlog out before the stream ends;
+  // - round 1: MWr TLPs of 2 to 4 beats with an idle edge before half of
+  //   their non-sop beats, for 600 edges, while the backlog waits to drain.
+  task automatic buffered_then_busy_input();
+    localparam int STALL_EDGES = 24;
+    int held;
+    host_requests_on = 0;
+    host_hold_completions = 1;
+    host_fifo_order = 1;
+    qe_requests_on = 1;
+    qe_request_pct = 100;
+    qe_mrd_pct = 100;
+    qe_rx_ready_pct = 100;
+    wait_edges(200);
+    qe_requests_on = 0;
+    wait_edges(60);
+    held = host_cpl_hdr.size();
+    $display("busy input: %0d completions held at edge %0d", held, cycle);
+    if (held < 2 * STALL_EDGES)
+      bench_fail($sformatf("setup: %0d completions held, %0d needed", held, 2 * STALL_EDGES));
+    for (int round = 0; round < 2; round++) begin
+      int backlog;
+      // every held completion is due; the host sends one a cycle during the stall
+      foreach (host_cpl_due[i])
+        host_cpl_due[i] = cycle;
+      qe_rx_ready_pct = 0;
+      host_hold_completions = 0;
+      wait_edges(STALL_EDGES);
+      host_hold_completions = 1;
+      backlog = completions_undelivered();
+      if (backlog < 16)
+        bench_fail($sformatf("setup: %0d completions buffered after the qe_rx stall, 16 needed", backlog));
+      // busy input with qe_rx ready
+      host_requests_on = 1;
+      host_request_pct = 100;
+      host_mrd_pct = 0;
+      host_min_beats = (round == 0) ? 1 : 2;
+      host_gap_pct = (round == 0) ? 0 : 50;
+      qe_rx_ready_pct = 100;
+      $display("busy input round %0d at edge %0d: %0d completions buffered, MWr %0d to 4 beats, idle edges %0d%%",
+               round, cycle, backlog, host_min_beats, host_gap_pct);
+      wait_edges((round == 0) ? 1500 : 600);
+      host_requests_on = 0;
+      host_gap_pct = 0;
+      host_min_beats = 1;
+      // the next round starts with the request path and the buffer empty
+      // (the bound gives 1,000 cycles to the buffered completions)
+      wait_edges(50);
+      for (int k = 0; k < 1100 && completions_undelivered() > 0; k++)
+        wait_edges(1);
+      if (completions_undelivered() > 0)
+        bench_fail($sformatf("%0d buffered completions not delivered 1,100 edges after round %0d", completions_undelivered(), round));
+    end
+    host_mrd_pct = 30;
+    host_fifo_order = 0;
+    host_hold_completions = 0;
+    qe_requests_on = 1;
+    qe_mrd_pct = 30;
+  endtask
+
   task automatic test_cpl_order();
     device_tlp reads [$];
     traffic_on = 1;
@@ -1900,6 +1993,7 @@ module okabena_flr_tb;
       wait_edges(600);
       host_fifo_order = 0;
     end
+    buffered_then_busy_input();
     host_delay_min = 10;
     host_delay_max = 120;
     measure_cpl_latency(8);
