@@ -333,7 +333,60 @@ tree). "GR overflow" is the global-route estimate after placement.
      - 
      - lvs pass
      - 
-
+   * - r5a (/var/cache/okabena/build_r5a)
+     - 1cfbbfd
+     - trial of the first RTL drop: flow before the issue-11 flow changes (no cross channels, old synthesis), placement, tree, repair (placement parasitics; still in setup repair at the landing)
+     - -0.159 (placed)
+     - -90.5 (placed)
+     - 
+     - 266 (placement estimate)
+     - 
+     - 122,166 cells, 53.70%
+   * - r5 (/var/cache/okabena/build_r5)
+     - 7e17709
+     - the issue-11 RTL drop and flow: synthesis, floorplan (fixed outline, cross channels), placement, scan, tree (chains stitched again), repair; R5_RUNS_STAGE (``runs/r5_7e17709.rst``)
+     - -0.277 (placed)
+     - -197.1 (placed)
+     - 
+     - 9 (placement estimate)
+     - 
+     - 122,863 cells, 53.82% placed
+   * - ci5 (/var/cache/okabena/ci5)
+     - 7e17709 (efb909d)
+     - ``bash .ci/run`` on a clean clone, empty HOME: ``make ci`` 5 of 5 passed (bench, coverage, mutants 29 of 30 / 20 of 20, early sign-off, floorplan check and self-test)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - eco4 (/var/cache/okabena/eco_inc)
+     - 655d093
+     - incremental ECO route of r4's ECO (``runs/eco4_655d093.rst``): cause of DRT-1231 found; stopped in the first pass at 23.7 GB
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - correlation (/var/cache/okabena/correlation), probe_grtsetup
+     - 655d093
+     - r4's routed netlist under placement, global-route and SPEF parasitics (``runs/correlation_r4.rst``); bounded setup repair on r4's first global route with the fitted capacitance (-268.8 to -114.8 ps, stopped after 1,090 iterations)
+     - -0.145 / -0.460 / -0.563
+     - -31.48 / -87.62 / -91.22
+     - 
+     - 
+     - 
+     - 
+   * - clock_r5 trials (/var/cache/okabena/clockwork)
+     - 655d093
+     - trees and chain orders on r4's scan database, judged on the global route (``runs/clock_r5.rst``)
+     - 
+     - 
+     - -0.125 (FF, before repair, rt2)
+     - 0
+     - 
+     - 
 Records of the runs that decided something: ``runs/size.rst`` (``NUM_VF``),
 ``runs/trial1_placed_paths.rst`` (placed paths that synthesis hid),
 ``runs/trial2_buffer_removal.rst`` (ABC buffers kept),
@@ -350,4 +403,9 @@ Records of the runs that decided something: ``runs/size.rst`` (``NUM_VF``),
 ``runs/signoff_final3.rst`` (the sign-off run on final3, stopped),
 ``runs/r3_3990c25.rst`` (the new flow's first run, a trial),
 ``runs/r4_655d093.rst`` (the fixed RTL to GDS),
-``runs/signoff_r4.rst`` (the whole sign-off run on r4, signoff5).
+``runs/signoff_r4.rst`` (the whole sign-off run on r4, signoff5),
+``runs/correlation_r4.rst`` (placement, global route and SPEF on one
+netlist), ``runs/rtl_names_655d093.rst`` (register names kept through
+synthesis), ``runs/clock_r5.rst`` (gated branches and chains after the
+tree), ``runs/eco4_655d093.rst`` (incremental ECO route, DRT-1231),
+``runs/r5_7e17709.rst`` (the issue-11 RTL drop and flow).

@@ -1,0 +1,69 @@
+Run r5: RTL 7e17709 with the fixes of issue 11, to the first global route
+==========================================================================
+
+``make place`` then ``make build/groute1/okabena_flr_grt.odb`` in a clone
+of the repository (``/var/cache/okabena/r5_src``, commits 161ef6d for
+synthesis to placement and b85f1c6 from scan on; the later commits change
+no flow file that these stages read), build folder
+``/var/cache/okabena/build_r5`` (not committed). Threads: synthesis 4,
+placement 4, repair 8, global route 8.
+
+What is new against run r4
+--------------------------
+
+* RTL drop (README, RTL freeze): request queue read mux in 11 slices with
+  own pointer copies; tag lookup's function check per bank; drain hold for
+  forward progress of buffered completions.
+* Synthesis keeps every flop apart under its RTL name (flow/synth.tcl,
+  ``runs/rtl_names_655d093.rst``).
+* Fixed outline (die 196.884 x 293.220 um); 10.8 um cross channels halfway
+  down the payload columns and the tag stacks (``doc/floorplan.rst``).
+* Repair stages: ``repair_design`` 20% under the slew and capacitance
+  limits, 120 um of wire a driver at most; hold buffers reported.
+* Tree: leaves of at most 16 sinks within 30 um; chains stitched again
+  after the tree within clock branches (``runs/clock_r5.rst``).
+* Global route: layer capacitance fitted to r4's routed nets
+  (``runs/correlation_r4.rst``); setup repair on its parasitics (sizing,
+  Vt and pin swaps, 600 iterations at most).
+
+Stages
+------
+
+* Synthesis 02:20 to 02:29 UTC: 108,434 cells (19 macros), 96,392 logic,
+  12,040 buffers, 2 ties, SLVT 7.5% (``build/synth/cell_count.txt``); 1.00
+  of the planned 108,000.
+* Floorplan 02:29 to 02:31: standard cells 14,118.8 um2, macros 14,884.0
+  um2, core 192.564 x 288.900 um, utilization 52.13% in the fixed outline.
+* Placement 02:31 to 03:09 (2,293 s): ``build/place/place.rpt``::
+
+    utilization_pct 53.82
+    standard_cells 122863
+    buffer_and_tie_cells 18907
+    slvt_share_pct 7.26
+    wns_ns -0.277
+    tns_ns -197.137
+    -0.277 u_dpath.u_rx.lookup_valid$_SDFF_PP0_/QN u_dpath.u_tagtab.g_bank[3].u_bank.u_macro/raddr_in[1]
+    -0.264 u_iso.frozen[10]$_SDFF_PP0_/QN u_dpath.u_rx.completion_valid$_SDFF_PP0_/D
+
+* The placement stage's ``repair_timing`` started at -836.9 ps (4,719
+  endpoints; r4 -714.7 ps, 4,193) and stopped with RSZ-0062 at -281.6 ps
+  and 3,093 endpoints after 1,585 resizes (r4: -63.9 ps, 36 endpoints,
+  3,027 resizes in 2,867 s).
+* Worst placed paths (probe, placement estimate, ideal clocks):
+
+  - ``u_rx.lookup_valid`` to tag bank 3 ``raddr_in[1]``: 20 levels of
+    the tag banks' read-port arbitration (pick, walker, lookup), x1 gates
+    into 8 to 17 fF (an AO21x1 into 17.5 fF: 113 ps, 204 ps slew).
+  - ``u_iso.frozen[10]`` to ``u_rx.completion_valid``: the frozen bit
+    through the per-bank function selects of the new lookup check (8
+    selects beside the register files, one 68-bit bus to each), an INVx2
+    into 30.3 fF (106 ps), then the select's AND-OR levels; the per-bank
+    select moved the FF path's start (tag ``rdata_out``) off the critical
+    cone but spread the frozen vector's fan-out over the eight banks.
+
+* Placement-stage global-route estimate (``place.rpt``): usage M2 39.18%,
+  M3 48.52%, M6 21.56% (r4: 37.32%, 48.21%, 22.84%), overflow 9 (r4: 295,
+  most of it M6 over the tag stack).
+* ``scripts/check_floorplan.tcl`` on the placed database: pass.
+* Scan 03:13: 21,380 flops swapped, 12 synchronizer flops kept out, 16
+  chains (core 15, ring 1).

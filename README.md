@@ -21,49 +21,70 @@ the PLL. Clock tree: `doc/okabena_flr_clock.png` (r4, routed wires);
 global-route usage: `doc/okabena_flr_congestion.png` (r4, second global
 route); placement: `doc/okabena_flr_place.png` (final3).
 
-**Status: not signed off.** Two whole `signoff run`s were started on run
-r4's routed database (`func` and `shift`, SS, TT and FF;
-`runs/signoff_r4.rst`); signoff5 has its verdict:
+**Status: not signed off.** Issue 11 (closure, violation class by class)
+is in progress. The last whole sign-off is still signoff5 on run r4 (RTL
+655d093): SIGNOFF FAIL (drc and lvs on a GDS stream fault, since fixed;
+open rtl, slack, clocks, electrical; `runs/signoff_r4.rst`). This commit
+carries the RTL drop and the flow fixes of issue 11; run r5 (RTL 7e17709)
+builds them and had reached STAGE_R5 at this landing (`runs/r5_7e17709.rst`).
 
-- signoff5, on the GDS of the final stage before c723d73 (`--record`,
-  `runs/signoff.csv`): SIGNOFF FAIL; failed: drc, lvs (GDS stream fault);
-  open: rtl, slack, clocks, electrical.
-- signoff6, on the GDS of the fixed final stage, same routed database
-  (started 22:55 UTC): stopped before its verdict at this landing (00:31 UTC, in `ir` and `routing`); printed by then: drc, lvs, power, macros, exceptions, constrained, sdc and every function and logic check PASS; rtl, slack, electrical and clocks OPEN as in signoff5.
+Fixes of issue 11 in this commit, each with the figure that shows it:
 
-- Run r4 (RTL 655d093): every stage to GDS; 0 router violations;
-  141,944 standard cells, utilization 60.07%, SLVT 8.62%.
-- Pass in signoff5 (and in signoff6 as far as it printed): function (bench, coverage, mutants, gatesim), size, structure,
-  equiv, crossings, placement, grid, power, `ir` (VDD 2.34%, VSS 1.93%
-  against 3%), parasitics, corners, macros, sdc, constrained, exceptions,
-  routing, goals, port-register skew; `drc` and `lvs` in signoff6.
-- signoff5 only: `drc` and `lvs` failed, since the GDS lacked 2,708,446
-  shapes: two empty VDD special wires in the DEF were read by KLayout as
-  via names. Fixed in c723d73 (`flow/final.tcl`; the GDS stage now fails
-  on such a log); both pass on the fixed GDS (probe_gds and signoff6).
-- Open in both runs, each in `signoff/pending` with its fix:
-  - `slack`: setup -563.4 ps at SS (1,960 endpoints), -268.6 ps at TT,
-    -106.8 ps at FF; hold -39.0 ps at FF in `func`, -60.2 ps at SS in
-    `shift`. Setup repair on global-route parasitics was skipped (too
-    slow, run r3); the timing ECO on the extracted SPEF has not run to
-    its route.
-  - `electrical`: slew on 843 pins at SS (worst 0.84 ns), 3 pins over
-    their capacitance limit.
-  - `clocks`: clock slew 180.8 ps at TT against 60 on 74 pins.
-  - `rtl`: 3,586 of 21,044 registers' next states and 192 of 2,346 macro
-    inputs differ from the RTL by name pairing (outputs now pass).
-- Own checks on r4's final database: scan flush 16 of 16 chains, VDDA /
-  VSSA 0.174% / 0.200% pass; clock report insertion 409.6 ps and skew
-  121.7 ps at SS (bounds 350 and 80: miss), exports 147.1 / 130.2 ps
-  (150 +/- 20: pass); hand-off views lack core-interface arcs (miss).
+- RTL drop (RTL freeze list below): request queue read mux in 11 slices
+  with own pointer copies (signoff5's worst setup path at SS); the tag
+  lookup's function check per bank (the worst at FF); a drain hold that
+  bounds the wait of a buffered completion to 1,000 cycles with `qe_rx`
+  ready (backpressure run: 1,356 to 106 cycles), checked by the bench on
+  every run; bench and the six figures unchanged (1000 / 1000 beats,
+  latencies 4 / 4 cycles, scrub 87 cycles, 0 lost slots).
+- Mutants 29 of 30, control 20 of 20 (two new survivors of the drain hold
+  caught by the busy-input rounds of `+test=cpl_order`); survivor
+  `rtl/cplbuf.sv:180` reasoned equivalent under the specification, not
+  proved.
+- Synthesis keeps every flop apart under its RTL name: sign-off `rtl`
+  passes 6 of 6 on the synthesized netlists of 1cfbbfd and 655d093 (r4:
+  3,586 registers and 192 macro inputs failing;
+  `runs/rtl_names_655d093.rst`). Not yet checked on a final database.
+- Correlation (`runs/correlation_r4.rst`): on r4's routed netlist the
+  placement estimate read -144.8 ps, the global route -460.2 ps, the SPEF
+  -563.4 ps. Causes: detours round the macro columns (544 of 548 nets
+  routed over twice their estimate cross one) and low M3/M7 capacitance.
+  Fixes: layer capacitance fitted to routed nets for global-route
+  estimates (-567.8 ps against -563.4 ps), cross channels halfway down the
+  payload columns and tag stacks, setup repair on the first global route
+  (sizing, Vt and pin swaps; r4 probe -268.8 to -114.8 ps in 10 min).
+- Detailed route only with global-route overflow 0 and setup within 30 ps
+  of met (`flow/route_gate.sh`).
+- Slew and capacitance: `repair_design` to 20% under the limits and 120 um
+  of wire a driver in every repair stage.
+- Hold and scan: chains stitched again after the tree within clock
+  branches; on r4's tree the SI pins failing hold at FF before repair fell
+  from 3,826 to 262 (`runs/clock_r5.rst`); hold buffers reported per run.
+- Clock: cause of the r4 misses found (the global router keeps only
+  non-leaf clock nets on M4-M7; leaves run on M2/M3); leaves now at most
+  16 sinks within 30 um. Insertion and skew still miss (below).
+- ECO route: cause of DRT-1231 found (57 kept wire landings 3 to 9 dbu off
+  an access point); the incremental mode frees those nets and moves no
+  cell; not yet run to its end (23.7 GB; `runs/eco4_655d093.rst`).
+- Fixed outline (die 196.884 x 293.220 um, locked goal); planned size
+  corrected to about 108,000 cells at `NUM_VF` = 32.
 
 ## Runs of this commit
 
-Run r4: every stage from RTL 655d093, in `build/` (not committed; `make`
-rebuilds it); record `runs/r4_655d093.rst`. Its stages ran the flow of
-this commit, except the final stage, which first ran before the fix of
-c723d73 (empty special wires); the fixed stage's files of the same routed
-database replaced them in `build/final` before run signoff6.
+Run r5: RTL 7e17709 with the fixes of issue 11, flow of this commit, in
+`/var/cache/okabena/build_r5` (not committed; `build/` points there at this
+landing; `make` rebuilds it); record `runs/r5_7e17709.rst`.
+
+| Stage | Figures | Wall time |
+|---|---|---|
+| Synthesis | 108,434 cells (1.00 of the planned 108,000), 96,392 logic, 12,040 buffers, 2 ties, SLVT 7.5%; every flop under its RTL name | 9 min |
+| Floorplan | fixed outline, die 196.884 x 293.220 um; standard cells 14,118.8 um2, macros 14,884.0 um2, utilization 52.13%; cross channels 10.8 um | 2 min |
+| Placement | setup -277 ps, TNS -197.1 ns at SS (ideal clocks; bound -50 ps: miss; r4 -62 ps), worst `u_rx.lookup_valid` to tag bank `raddr_in`; 53.82%; 122,863 cells; SLVT 7.26%; estimate overflow 9 (r4 295); floorplan check pass | 38 min |
+| Scan | 21,380 flops, 16 chains (core 15, ring 1), 12 synchronizer flops kept out | 3 min |
+| Clock tree | chains stitched again: links across clock branches 8,119 to 316, links over 20 ps apart 1,526 to 67; insertion 394.9 ps (miss), skew 78.7 ps at SS on the placement estimate; exports 150.7 / 168.6 ps | 29 min |
+R5_LATER
+Run r4 (earlier commit, RTL 655d093, every stage to GDS and run signoff5):
+`runs/r4_655d093.rst`, `runs/signoff_r4.rst`; its stage table:
 
 | Stage | Figures | Wall time |
 |---|---|---|
@@ -79,7 +100,8 @@ database replaced them in `build/final` before run signoff6.
 | Detailed route | 0 violations after 8 iterations (44,384 after the first); wire 1,316,650 um on M2 to M7, 1,463,723 vias; peak 25.1 GB at 14 threads | 96 min |
 | Fill, final database, SPEF, GDS | 685,015 fillers; 136,946 nets extracted; GDS 222.9 MB (fixed stage: 226.4 MB) | 4 min |
 | Routed design (own scripts) | utilization 60.07%; 141,944 standard cells (96,516 logic, 2.01 x 48,000); SLVT 8.62%; insertion 409.6 ps, skew 121.7 ps at SS (miss); exports 147.1 / 130.2 ps at SS | |
-| Sign-off (signoff5) | see status above and `runs/signoff_r4.rst` | 1 h 27 min (-j 14) |
+| Sign-off (signoff5) | `runs/signoff_r4.rst` | 1 h 27 min (-j 14) |
+
 
 Run r3 (RTL 3990c25, trial, `runs/r3_3990c25.rst`): placement -42 ps;
 clock tree 388.0 ps insertion and 86.0 ps skew at SS on placement
@@ -91,27 +113,31 @@ iteration to give r4 the cores.
 
 ## Targets and results
 
-Figures of r4 and signoff5 are from RTL 655d093; figures of final3 and
-runs before it from RTL a59baa2. Run names are those of `runs/runs.rst`.
+Figures of run ci5 (local clean-clone `.ci/run` of efb909d, RTL 7e17709)
+and r5 are from this RTL; figures of r4 and signoff5 from RTL 655d093
+(the last routed and signed-off run); final3 and runs before it from RTL
+a59baa2. Run names are those of `runs/runs.rst`.
 
 | Target | Bound | Measured | Run, commit |
 |---|---|---|---|
-| Bench: qe_rx beats per 1000 cycles | >= 1000 | 1000 | ci4, 655d093 |
-| Bench: pcie_tx beats per 1000 cycles | >= 1000 | 1000 | ci4, 655d093 |
-| Completion write latency | <= 5 cycles | 4 | ci4, 655d093 |
-| Isolation kill latency | <= 6 cycles | 4 | ci4, 655d093 |
-| Scrub time under full load | <= 600 cycles | 87 (workload), 260 (worst run) | ci4, 655d093 |
-| Slots lost by other functions | 0 | 0 | ci4, 655d093 |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | ci4, 655d093; pass in signoff5 |
-| Coverage, lines and branches | >= 90% | 98.4% / 98.2% | ci4, 655d093; pass in signoff5 |
-| Cells at synthesis (planned 48,000; locked ceiling 96,000 x 1.5) | <= 144,000 | 108,056 (96,023 logic, 2.00 x) | r4 synthesis, 655d093 |
-| Floorplan utilization | 52% | 52.00% | r4 floorplan, 655d093 |
-| Placed worst setup slack, SS, func (ideal clocks) | >= -50 ps | -62 ps (miss; r3: -42 ps) | r4 placement, 655d093 |
+| Bench: qe_rx beats per 1000 cycles | >= 1000 | 1000 | ci5, 7e17709 |
+| Bench: pcie_tx beats per 1000 cycles | >= 1000 | 1000 | ci5, 7e17709 |
+| Completion write latency | <= 5 cycles | 4 | ci5, 7e17709 |
+| Isolation kill latency | <= 6 cycles | 4 | ci5, 7e17709 |
+| Scrub time under full load | <= 600 cycles | 87 (workload), 260 (worst run) | ci5, 7e17709 |
+| Wait of a buffered completion (project bound, `doc/datapath.rst`) | <= 1,000 cycles with `qe_rx` ready; 0 at full load from an empty buffer | 507 (`full_tables`), 0 at full load | ci5, 7e17709 |
+| Slots lost by other functions | 0 | 0 | ci5, 7e17709 |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | ci5, 7e17709 |
+| Coverage, lines and branches | >= 90% | 98.6% / 98.4% | ci5, 7e17709 |
+| Cells at synthesis (planned about 108,000 at `NUM_VF` = 32; locked ceiling 96,000 x 1.5) | <= 144,000 | 108,434 (96,392 logic) | r5 synthesis, 7e17709 |
+| Die area (locked goal) | <= 57,731 um2 | 57,730.3 um2 (196.884 x 293.220 um) | r5 floorplan, 7e17709 |
+| Floorplan utilization in the fixed outline | 52% at the frozen RTL | 52.13% | r5 floorplan, 7e17709 |
+| Placed worst setup slack, SS, func (ideal clocks) | >= -50 ps | -277 ps, TNS -197.1 ns (miss; r4: -62 ps) | r5 placement, 7e17709 |
 | Global route overflow | 0 | 0 (first and second global route) | r4, 655d093 |
 | Setup on the global route, SS | >= 0 before detailed route | -430.8 ps (first), -460.2 ps (second, after slew and hold repair) | r4, 655d093 |
 | Detailed route violations | 0 | 0 | r4 route, 655d093 |
 | Utilization, routed (cells, taps, macros; fillers out) | | 60.07% | r4 final, 655d093 |
-| Cells, routed (taps and fillers out) | planned 48,000 | 141,944 std cells (96,516 logic, 2.01 x) | r4 final, 655d093 |
+| Cells, routed (taps and fillers out) | planned about 108,000 at synthesis | 141,944 std cells (96,516 logic, 2.01 x) | r4 final, 655d093 |
 | SLVT share of cells, routed | <= 28% | 8.62% | r4 final, 655d093 |
 | Clock insertion, PLL to flops and SRAMs, extracted SPEF | <= 350 ps | 409.6 (SS, miss), 342.6 (TT), 306.8 (FF) | r4 final, own clock report, 655d093 |
 | Clock skew, same set and parasitics | <= 80 ps | 121.7 (SS), 117.7 (TT), 114.0 (FF): miss | r4 final, own clock report, 655d093 |
@@ -132,6 +158,7 @@ runs before it from RTL a59baa2. Run names are those of `runs/runs.rst`.
 | Sign-off: static IR, VDD / VSS / VDDA / VSSA | <= 3% | 2.34% / 1.93% / 0.19% / 0.21% | signoff5, 655d093 |
 | Sign-off: clocks | pass | fail: clock slew 180.8 ps at TT on 74 pins (bound 60); port-register skew passes | signoff5, 655d093 |
 | Sign-off: rtl | pass | fail: 3,586 of 21,044 registers and 192 of 2,346 macro inputs differ by name pairing; outputs pass | signoff5, 655d093 |
+| Sign-off: rtl on the synthesized netlist (`--only rtl`, new synthesis) | pass | 6 of 6 items; 21,677 registers, 2,346 macro inputs proved | rtlnames probe, 1cfbbfd |
 | Sign-off: routing, goals, levels, record | pass | routing pass (5 of 5), goals pass (6 of 6); levels N/A (no hardened block); record N/A (first record: `runs/signoff.csv` written) | signoff5, 655d093 |
 
 ## RTL freeze
@@ -220,46 +247,65 @@ Closed:
   chain flush (cut chain) and clock report (delayed SRAM clock pin) by
   `make clock_checks_fail`; hand-off view check (`make views-check`).
 
+- Issue 11 work in this commit (status above): RTL drop with its bench
+  checks; register names kept through synthesis; fixed outline and cross
+  channels; fitted global-route capacitance and bounded setup repair on the
+  first global route; detailed-route gate; repair margins; chains stitched
+  again after the tree; the cause of DRT-1231 and an incremental ECO route
+  that frees those nets. Each has its record under `runs/`.
+
 Open (each also in `signoff/pending` where sign-off judges it):
 
-- Setup -563.4 ps at SS (1,960 endpoints), hold -39.0 ps at FF in `func`
-  and -60.2 ps at SS in `shift`, slew on 843 pins and capacitance on 3
-  (signoff5). Repair on global-route parasitics ran slew and hold only;
-  the timing ECO on the extracted SPEF has not run to its route.
-- Clock tree: insertion 409.6 ps and skew 121.7 ps at SS against 350 and
-  80 (r4, own clock report); sign-off's `clocks`: clock slew 180.8 ps at
-  TT on 74 pins, the `u_cplbuf.bank_function` registers behind their
-  clock gates.
-- Sign-off's `rtl`: register and macro-input name pairing after
-  synthesis's array reshaping (3,586 of 21,044 registers).
-- Hand-off views: 1,350 of 1,404 clocked inputs and 1,363 of 1,418
-  outputs have no arc, since `core_clk` starts at `u_pll/CLKOUT`
-  (pending row `views`).
+- SIGNOFF PASS: not reached. The sign-off figures are still r4's
+  (signoff5): setup -563.4 ps at SS, hold -39.0 ps at FF in `func` and
+  -60.2 ps at SS in `shift`, slew on 843 pins and capacitance on 3, clock
+  slew 180.8 ps at TT, `rtl` name pairing. Run r5 builds the fixes; it has
+  not been routed or signed off.
+- Run r5's placement is worse than r4's (-277 ps against -62 ps, TNS
+  -197.1 ns): the placement stage's `repair_timing` stopped with RSZ-0062
+  after 1,600 iterations (r4: 4,100). Worst paths: the tag banks' read-port
+  arbitration (`u_rx.lookup_valid` to `raddr_in`, 20 levels of the
+  rotating drain pick and the walker), and the frozen vector into the
+  eight per-bank function selects of the new lookup check.
+- Clock tree: insertion 394.9 ps at SS on r5's placement estimate (bound
+  350; r4 370.5 ps), skew 78.7 ps; r4 routed 409.6 / 121.7 ps. The
+  trunk and the levels above the leaves give most of the insertion.
+- Hand-off views: core-interface arcs (pending row `views`; issue 12).
+- Issue 12 (hand-off notes, release run, release 1.0): not started beyond
+  the views' arcs.
 
 Next work, in order:
 
-- The timing ECO on r4's extracted SPEF (`make eco`: slew and load, setup
-  at SS, hold at FF and in `shift`), its route, `make finish`, then the
-  whole `signoff run` on a GDS of the fixed final stage. The ECO's repair
-  has run on r4 (`build/eco`, not committed): -563.4 to -104.3 ps at SS,
-  TNS -0.79 ns, hold +10.0 ps on the resizer's view (`runs/r4_655d093.rst`);
-  its route (about 2 h 50 min) has not.
-- Clock insertion and skew: the gated branches of `u_cplbuf.bank_function`
-  (latest and earliest sinks, slowest clock pins) split and balanced on
-  global-route parasitics; fewer BUFx16f levels below the trunk.
-- Setup repair on global-route parasitics in bounded form, so that the
-  detailed route starts nearer timing (r4: -460.2 ps on the second global
-  route).
-- Sign-off's `rtl`: keep each array's flop names through synthesis.
-- Hand-off views: arcs for the core interface.
+- Run r5 on from its saved stage databases: first global route, clock
+  report on its guides (`CLOCK_REPORT_GRT=1`), repair on its parasitics
+  with setup repair, second global route, then the detailed route only if
+  `flow/route_gate.sh` passes; then extraction, the ECO if needed, the
+  final stage, the whole `signoff run` with `--record`, and the own checks.
+- Placement repair: find why `repair_timing` stops at 1,600 iterations on
+  r5's netlist (the tag macro `raddr_in` endpoints lead it), and the RTL
+  cause of the two worst paths (a one-hot form of the rotating drain pick
+  ahead of the read address; the frozen vector's fan-out to eight banks),
+  both for one next RTL drop only if routing confirms them.
+- Clock insertion: a shallower tree above the leaves (stronger trunk
+  buffers, fewer BUFx16f levels), judged on the global route.
+- The incremental ECO route run to its end with 25 GB free, then made the
+  default.
 
 Weaknesses found and not fixed:
 
-- The cell count is about twice the planned 48,000 at every `NUM_VF`
+- The cell count is about twice the first plan's 48,000 at every `NUM_VF`
   (`runs/size.rst`): the 512-bit pipeline registers and the enable
-  multiplexers of ASAP7 flops, which have no enable. The locked ceiling holds.
-- A buffered completion can wait several hundred cycles while newer ones
-  bypass the array; the specification allows any order and states no bound.
+  multiplexers of ASAP7 flops, which have no enable. The plan now says
+  about 108,000 at `NUM_VF` = 32; the locked ceiling holds.
+- The bound on a buffered completion's wait (1,000 cycles with `qe_rx`
+  ready) holds only while `pcie_rx` sends the rest of an open request TLP
+  without long gaps: the open TLP holds the merge and the drain hold waits
+  for its `eop`. A scratch run with 1,200 idle edges inside a TLP waited
+  1,205 cycles. The interface sets no limit on such gaps; the bench does
+  not check them.
+- The drain hold takes `pcie_rx_ready` low after back-pressure until the
+  backlog is drained (up to about 600 cycles); at full load from an empty
+  buffer it never sets.
 - Synthesis left two clock gates with their enable tied high; the
   clock-tree stage removes them (`runs/cts_a59baa2.rst`).
 - One `iso_done` per event is kept with three 8-bit counts per function
@@ -277,12 +323,11 @@ Weaknesses found and not fixed:
   SDC's 30 ps uncertainty and derates (final3).
 - Hold at FF on the `fakeregfile_64x64` read addresses (`raddr_in`, 276
   endpoints in final3): the register files have a typical view only.
-- One mutant survives (ci4): `rtl/cplbuf.sv:177`, `!head_ready[g]`
-  inverted in the drain queue's pop. It changes the order and the wait of
-  buffered completions on `qe_rx` (traced beat sequences differ), which
-  the specification leaves free ("completions leave in any order", no
-  bound on the wait); reasoned from the code and scratch simulations, not
-  proved.
+- One mutant survives (ci5): `rtl/cplbuf.sv:180`, `!head_ready[g]`
+  inverted in the drain queue's pop. A ready head without a merge slot is
+  popped unread and picked again about 4 edges later; completions leave
+  in any order and the wait bound holds (bench runs with the mutant: worst
+  waits equal or lower). Reasoned and simulated, not proved.
 - The new grid's M6 straps over the tag SRAM stack leave M6, the only
   horizontal layer there, short of tracks: the placement-stage route
   estimate had 295 overflow in those gcells, and run r3's first global
