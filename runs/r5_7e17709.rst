@@ -67,3 +67,54 @@ Stages
 * ``scripts/check_floorplan.tcl`` on the placed database: pass.
 * Scan 03:13: 21,380 flops swapped, 12 synchronizer flops kept out, 16
   chains (core 15, ring 1).
+* Clock tree 03:14 to 03:43 (29 min): ``build/cts/cts.rpt``: chains
+  stitched again, links across clock branches 8,119 before and 316 after,
+  links with arrivals more than 20 ps apart 1,526 before and 67 after, link
+  length 34,316 to 52,492 um; strips NE1 778, MID 395, NE2 486, NE3 674
+  registers; 14 gates made ICGx2 SLVT. Clock report at SS on the placement
+  estimate (clock wires as M5): insertion 394.9 ps (miss; latest
+  ``u_rx.u_queue.slot[3][233]``), minimum 316.2 ps, skew 78.7 ps (bound 80),
+  SRAM pins 338.9 to 388.8 ps, 2,229 buffers on the way (r4: 370.5 / 63.2
+  ps); exports 150.7 / 168.6 ps.
+* Repair 03:43 to 04:55 (REPAIR_THREADS 8), ``build/repair/repair.rpt``::
+
+    tree, scan_en free: setup WNS -2726.6 ps, TNS -20186.3 ns, hold WNS -58.8 ps
+    after repair_design, scan_en 0: setup WNS -335.8 ps, TNS -492.2 ns, hold WNS -58.8 ps
+    after setup repair, scan_en 0: setup WNS -113.6 ps, TNS -40.6 ns, hold WNS -58.8 ps
+    before hold repair, scan_en free: setup WNS -2732.3 ps, TNS -19800.5 ns, hold WNS -64.3 ps
+    hold buffers added: 6699
+    legalized, scan_en free: setup WNS -2788.5 ps, TNS -20562.5 ns, hold WNS 6.5 ps
+    legalized, scan_en 0: setup WNS -110.5 ps, TNS -50.1 ns, hold WNS 6.5 ps
+
+* Hold: 6,699 buffers and +6.5 ps at FF after legalization (r4: 13,803
+  buffers and -58.4 ps, RSZ-0064): the chains stitched within clock
+  branches.
+* ``repair_design`` with the margins took setup from the tree's -2726.6 ps
+  (scan_en free) to -335.8 ps (scan_en 0; r4 -146.4 ps); the setup repair
+  (3,669 s, 3,800 iterations) to -113.6 ps.
+* First global route 04:55 to 04:59 (8 threads), ``build/groute1/route.rpt``::
+
+    global route overflow: 0 (adjustment 0.25)
+    global route: setup WNS -253.1 ps, TNS -193.40 ns at SS (scan_en 0)
+
+  with the fitted layer capacitance (``flow/grt_rc.tcl``). Placement
+  estimate to global route: -110.5 to -253.1 ps (142.6 ps; r4 -64.8 to
+  -430.8 ps with the kit's capacitance, which reads lower than the fitted
+  one).
+* Worst endpoints on the first global route (probe, fitted capacitance,
+  SS, scan_en 0): ``u_cplbuf.merge_header[47]`` -253.1 ps, then 23 bits of
+  ``u_tagtab.ready[7][*]`` and ``valid[7][*]`` at -187.4 to -175.1 ps.
+  The merge path starts at a drain queue's ``count[0]`` with the launch
+  clock at 420.2 ps: ten buffer levels from ``u_pll/CLKOUT``
+  (``clkbuf_regs_1_`` 77.4 ps with its wire, then eight BUFx16f levels;
+  the leaf 79.9 ps), and 12 logic levels with an OR3x1 into 17.6 fF
+  (128.2 ps, 208 ps slew).
+* Clock report on the first global route's guides (``make clock_report_SS
+  CLOCK_REPORT_ODB=build/groute1/okabena_flr_grt.odb CLOCK_REPORT_GRT=1``,
+  kit layer RC): insertion 450.6 ps (miss; latest
+  ``u_rx.u_queue.slot[3][233]``), minimum 315.9 ps, mean 363.5 ps, skew
+  134.7 ps (miss), SRAM pins 332.4 to 425.1 ps; exports 154.3 / 158.2 ps
+  (pass). r4's tree on its own global route read 437.6 / 137.1 ps
+  (``runs/clock_r5.rst``): the shorter leaves did not bring the tree
+  within its bounds; the trunk and up to eight BUFx16f levels above the
+  leaves give most of the insertion.
