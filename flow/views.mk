@@ -7,8 +7,11 @@
 VIEWS_BUILD ?= $(BUILD)
 VIEWS_SDC ?= constraints/func.sdc
 VIEWS_DIR := $(VIEWS_BUILD)/views
-VIEWS_FINAL := $(VIEWS_BUILD)/final
-# Generated model SDCs (one per corner)
+# The final stage's folder; set apart from VIEWS_BUILD, the views of a
+# finished database can be written elsewhere (VIEWS_FINAL=build/final
+# VIEWS_BUILD=<own folder>, with make -o on the final files).
+VIEWS_FINAL ?= $(VIEWS_BUILD)/final
+# Generated model SDCs and raw models (one per corner)
 VIEWS_WORK := $(VIEWS_DIR)/work
 
 # Liberty files of each corner, listed as flow/route.mk lists SS and FF.
@@ -67,13 +70,25 @@ $(VIEWS_DIR)/okabena_flr.sdc: $(VIEWS_SDC)
 # CHECK
 # Every signal port of the final netlist is a pin of the LEF macro and of
 # each Liberty cell with the same direction, the macro is the die's size,
-# and each clocked input has a timing arc in each Liberty. It reads the
-# database's die in OpenROAD's Python.
+# each clocked input has a setup and a hold arc, each output other than the
+# exports a clock-to-output arc, each export a combinational arc from the
+# model clock, and every arc's related pin is an input of the cell (a
+# reader drops the others). It reads the database's die in OpenROAD's
+# Python.
 # Inputs that are not clocked: the clocks; rst_n, bounded by set_max_delay
 # only; test_mode, held at 0 by set_case_analysis (constraints/func.sdc).
 VIEWS_UNCLOCKED ?= ref_clk ring_clk test_clk rst_n test_mode
+# Outputs that carry core_clk, and the pin whose model clock they follow
+# (scripts/handoff_views.tcl: core_clk on ref_clk as an ideal PLL)
+VIEWS_EXPORTS ?= clk_out_w clk_out_e
+VIEWS_MODEL_CLOCK ?= ref_clk
+# The pin each interface's arcs must be related to: the core interface to
+# the model clock, the ring interface to ring_clk
+VIEWS_RELATED ?= pcie_*=ref_clk qe_*=ref_clk iso_*=ref_clk ring_*=ring_clk
 VIEWS_CHECK = VIEWS_CHECK_ODB=$(VIEWS_FINAL)/okabena_flr.odb VIEWS_CHECK_NETLIST=$(VIEWS_FINAL)/okabena_flr.v \
-	VIEWS_CHECK_UNCLOCKED="$(VIEWS_UNCLOCKED)" openroad -python -no_splash -exit scripts/check_views.py
+	VIEWS_CHECK_UNCLOCKED="$(VIEWS_UNCLOCKED)" VIEWS_CHECK_EXPORTS="$(VIEWS_EXPORTS)" \
+	VIEWS_CHECK_MODEL_CLOCK=$(VIEWS_MODEL_CLOCK) VIEWS_CHECK_RELATED="$(VIEWS_RELATED)" \
+	openroad -python -no_splash -exit scripts/check_views.py
 VIEWS_MODELS = $(addprefix $(VIEWS_DIR)/okabena_flr,_ss.lib _tt.lib _ff.lib)
 
 views-check: $(VIEWS_DIR)/okabena_flr.lef $(VIEWS_MODELS)

@@ -2,17 +2,27 @@
 # Every signal port of the final netlist's top module is a pin of the LEF
 # macro and of each Liberty cell, with the same direction, and neither view
 # has a signal pin that the netlist lacks; the LEF macro has the size of the
-# database's die; each Liberty cell has a setup, hold, recovery or removal
-# arc on every clocked input. Prints one line per finding and VIEWS CHECK
-# PASS or VIEWS CHECK FAIL; exits 1 on a failure.
+# database's die. In each Liberty cell: every clocked input has a setup (or
+# recovery) and a hold (or removal) arc; every output other than the
+# exports has a clock-to-output arc; every export has a combinational arc
+# from the model clock; a pin named in VIEWS_CHECK_RELATED has those arcs
+# related to the pin given there; no arc is related to an output or to its
+# own pin (a Liberty reader drops such arcs: OpenSTA warning 1212). Prints
+# one line per finding and VIEWS CHECK PASS or VIEWS CHECK FAIL; exits 1 on
+# a failure.
 #
 # Runs in OpenROAD's Python, which reads the database:
 #   VIEWS_CHECK_ODB=... VIEWS_CHECK_NETLIST=... VIEWS_CHECK_LEF=... \
 #   VIEWS_CHECK_LIBERTY="a.lib b.lib" openroad -python -no_splash -exit scripts/check_views.py
 # VIEWS_CHECK_CELL names the block (okabena_flr). VIEWS_CHECK_UNCLOCKED
 # lists the inputs that are not clocked: the clocks themselves, and inputs
-# that the functional constraints time against no clock.
+# that the functional constraints time against no clock. VIEWS_CHECK_EXPORTS
+# lists the outputs that carry a clock, VIEWS_CHECK_MODEL_CLOCK the input
+# whose clock they follow. VIEWS_CHECK_RELATED gives PATTERN=PIN words: a
+# port whose name (less its bit index) matches PATTERN has its arcs related
+# to PIN; the first match counts.
 
+import fnmatch
 import os
 import re
 import sys
@@ -236,8 +246,54 @@ def liberty_cell(path, cell_name):
     return pins
 
 
-CHECK_TYPES = re.compile(r"(setup|hold|recovery|removal)_")
+SETUP_TYPES = re.compile(r"(setup|recovery)_(rising|falling)$")
+HOLD_TYPES = re.compile(r"(hold|removal)_(rising|falling)$")
 CLOCK_TO_OUTPUT_TYPES = ("rising_edge", "falling_edge")
+# A timing group without timing_type is combinational.
+COMBINATIONAL_TYPES = (None, "combinational")
+
+
+def required_reference(name, related_rules):
+    """The pin that the port's arcs must be related to, or None for any."""
+    base = re.sub(r"\[\d+\]$", "", name)
+    for pattern, reference in related_rules:
+        if fnmatch.fnmatchcase(base, pattern):
+            return reference
+    return None
+
+
+def has_arc(timing, accept, reference):
+    """A timing group whose type passes accept, related to reference (any if None)."""
+    for group in timing:
+        if not accept(attribute(group, "timing_type")):
+            continue
+        if reference is None or attribute(group, "related_pin") == reference:
+            return True
+    return False
+
+
+def is_setup(timing_type):
+    return bool(SETUP_TYPES.match(timing_type or ""))
+
+
+def is_hold(timing_type):
+    return bool(HOLD_TYPES.match(timing_type or ""))
+
+
+def is_clock_to_output(timing_type):
+    return timing_type in CLOCK_TO_OUTPUT_TYPES
+
+
+def is_combinational(timing_type):
+    return timing_type in COMBINATIONAL_TYPES
+
+
+def report_missing(path, ports_kind, arc_kind, names, total):
+    """One line: the ports of a kind that lack an arc, or that all have one."""
+    if names:
+        fail("%s: %d of %d %s have no %s: %s" % (path, len(names), total, ports_kind, arc_kind, short_list(names)))
+    else:
+        print("%s: each of %d %s has a %s: ok" % (path, total, ports_kind, arc_kind))
 
 
 def compare_directions(label, ports, pins):
@@ -260,6 +316,14 @@ netlist_path = setting("VIEWS_CHECK_NETLIST")
 lef_path = setting("VIEWS_CHECK_LEF")
 liberty_paths = setting("VIEWS_CHECK_LIBERTY").split()
 unclocked = set(os.environ.get("VIEWS_CHECK_UNCLOCKED", "").split())
+exports = set(os.environ.get("VIEWS_CHECK_EXPORTS", "").split())
+model_clock = os.environ.get("VIEWS_CHECK_MODEL_CLOCK", "")
+related_rules = []
+for word in os.environ.get("VIEWS_CHECK_RELATED", "").split():
+    if word.count("=") != 1:
+        fail("VIEWS_CHECK_RELATED: %s is not PATTERN=PIN" % word)
+        continue
+    related_rules.append(tuple(word.split("=")))
 
 ports = netlist_ports(netlist_path, cell)
 inputs = sorted(name for name, direction in ports.items() if direction == "input")
@@ -272,6 +336,54 @@ for name in sorted(unclocked):
         fail("VIEWS_CHECK_UNCLOCKED: %s is no input of the netlist" % name)
 clocked = [name for name in inputs if name not in unclocked]
 print("clocked inputs: %d (not clocked: %s)" % (len(clocked), " ".join(sorted(unclocked))))
+for name in sorted(exports):
+    if ports.get(name) != "output":
+        fail("VIEWS_CHECK_EXPORTS: %s is no output of the netlist" % name)
+if exports and ports.get(model_clock) != "input":
+    fail("VIEWS_CHECK_MODEL_CLOCK: %r is no input of the netlist" % model_clock)
+for pattern, reference in related_rules:
+    if ports.get(reference) != "input":
+        fail("VIEWS_CHECK_RELATED: %s is no input of the netlist" % reference)
+    if not any(fnmatch.fnmatchcase(re.sub(r"\[\d+\]$", "", name), pattern) for name in ports):
+        fail("VIEWS_CHECK_RELATED: %s matches no port" % pattern)
+clocked_outputs = [name for name in outputs if name not in exports]
+print("outputs other than the exports: %d (exports: %s)" % (len(clocked_outputs), " ".join(sorted(exports))))
+
+# DATABASE
+db = odb.dbDatabase.create()
+odb.read_db(db, odb_path)
+block = db.getChip().getBlock()
+
+
+# Outputs that a tie cell drives, through buffers or inverters only: they
+# carry a constant and have no clock-to-output arc to give.
+def signal_inputs(master):
+    return [m for m in master.getMTerms()
+            if m.getSigType() not in ("POWER", "GROUND") and m.getIoType() == "INPUT"]
+
+
+def is_constant_output(name, depth=4):
+    bterm = block.findBTerm(name)
+    net = bterm.getNet() if bterm else None
+    while net is not None and depth > 0:
+        drivers = [i for i in net.getITerms() if i.getIoType() == "OUTPUT"]
+        if len(drivers) != 1:
+            return False
+        inst = drivers[0].getInst()
+        inputs = signal_inputs(inst.getMaster())
+        if not inputs:
+            return True
+        if len(inputs) > 1:
+            return False
+        net = inst.findITerm(inputs[0].getName()).getNet()
+        depth -= 1
+    return False
+
+
+constant_outputs = [name for name in outputs if name not in exports and is_constant_output(name)]
+clocked_outputs = [name for name in clocked_outputs if name not in constant_outputs]
+print("constant outputs (a tie cell through buffers): %d: %s" % (len(constant_outputs), short_list(constant_outputs)))
+print("clocked outputs judged: %d" % len(clocked_outputs))
 
 # LEF PINS AND SIZE
 size, lef_pins = lef_macro(lef_path, cell)
@@ -283,9 +395,7 @@ else:
     if compare_directions(lef_path, ports, signal):
         print("%s: %d signal pins, supply pins %s: ok" % (lef_path, len(signal), " ".join(supply)))
 
-    db = odb.dbDatabase.create()
-    odb.read_db(db, odb_path)
-    die = db.getChip().getBlock().getDieArea()
+    die = block.getDieArea()
     dbu = db.getTech().getDbUnitsPerMicron()
     die_size = (die.dx() / dbu, die.dy() / dbu)
     # Compared in database units: LEF gives microns to the DBU.
@@ -304,19 +414,41 @@ for path in liberty_paths:
         continue
     if compare_directions(path, ports, {name: value[0] for name, value in pins.items()}):
         print("%s: %d pins, directions ok" % (path, len(pins)))
-    no_arc = []
-    for name in clocked:
-        timing = pins.get(name, (None, []))[1]
-        if not any(CHECK_TYPES.match(attribute(group, "timing_type") or "") for group in timing):
-            no_arc.append(name)
-    if no_arc:
-        fail("%s: %d of %d clocked inputs have no setup or hold arc: %s" % (path, len(no_arc), len(clocked), short_list(no_arc)))
+    # Related pins: an input of the cell, never the pin itself
+    bad_related = []
+    for name, (direction, timing) in sorted(pins.items()):
+        for group in timing:
+            related = attribute(group, "related_pin")
+            if related is None:
+                continue
+            for word in related.split():
+                if word == name or pins.get(word, (None, []))[0] not in ("input", "inout"):
+                    bad_related.append("%s from %s" % (name, word))
+    if bad_related:
+        fail("%s: %d arcs related to no input of the cell or to their own pin: %s"
+             % (path, len(bad_related), ", ".join(bad_related[:6])))
     else:
-        print("%s: every clocked input has a setup or hold arc: ok" % path)
-    # Outputs: counted, not judged
-    timed = [name for name in outputs
-             if any(attribute(g, "timing_type") in CLOCK_TO_OUTPUT_TYPES for g in pins.get(name, (None, []))[1])]
-    print("%s: %d of %d outputs have a clock-to-output arc" % (path, len(timed), len(outputs)))
+        print("%s: every arc is related to an input of the cell: ok" % path)
+
+    def lacking(names, accept, reference_of):
+        """The names without an arc that accept passes, related to reference_of(name)."""
+        return [name for name in names
+                if not has_arc(pins.get(name, (None, []))[1], accept, reference_of(name))]
+
+    def interface_reference(name):
+        return required_reference(name, related_rules)
+
+    def model_reference(name):
+        return model_clock
+
+    report_missing(path, "clocked inputs", "setup or recovery arc to the clock",
+                   lacking(clocked, is_setup, interface_reference), len(clocked))
+    report_missing(path, "clocked inputs", "hold or removal arc to the clock",
+                   lacking(clocked, is_hold, interface_reference), len(clocked))
+    report_missing(path, "clocked outputs", "clock-to-output arc from the clock",
+                   lacking(clocked_outputs, is_clock_to_output, interface_reference), len(clocked_outputs))
+    report_missing(path, "exports", "combinational arc from %s" % model_clock,
+                   lacking(sorted(exports), is_combinational, model_reference), len(exports))
 
 print("VIEWS CHECK FAIL" if failed else "VIEWS CHECK PASS")
 sys.exit(1 if failed else 0)

@@ -12,7 +12,14 @@
 #   VIEWS_LIBERTY  that corner's Liberty files, and no other corner's
 #   VIEWS_SPEF     extracted parasitics of VIEWS_ODB (names without brackets)
 #   VIEWS_SDC      functional constraints (constraints/func.sdc)
-#   VIEWS_WORK     folder for the generated model SDC
+#   VIEWS_WORK     folder for the generated model SDC and the raw model
+#
+# Model clock: core_clk starts at u_pll/CLKOUT, which no arc joins to a
+# port. The lib step carries it on the ref_clk pin as an ideal PLL (edge at
+# ref_clk = edge at u_pll/CLKOUT, 1000 ps), so that the core interface
+# (pcie_*, qe_*, iso_*, scan) gets arcs related to ref_clk, and the export
+# ports clk_out_w and clk_out_e get arcs from ref_clk with their insertion
+# (MODEL CLOCK and EXPORT ARCS below; runs/handoff_views.rst).
 #
 # Usage: VIEWS_STEP=lef VIEWS_ODB=... VIEWS_OUTPUT=... openroad -no_init -exit scripts/handoff_views.tcl
 
@@ -98,5 +105,154 @@ set ::clock_tree_built 1
 source $model_sdc
 puts "views: constraints read after [expr {[clock seconds] - $start_time}] s"
 
-write_timing_model -library_name okabena_flr_${corner} -cell_name okabena_flr $output
+# MODEL CLOCK
+# core_clk starts at u_pll/CLKOUT, and the PLL's Liberty has no REFCLK to
+# CLKOUT arc; write_timing_model writes arcs only to clocks that have a
+# port among their sources. The model therefore carries core_clk on the
+# ref_clk pin: an ideal PLL, whose 1000 ps core_clk edge at u_pll/CLKOUT
+# is the model clock's edge at ref_clk. Here:
+#   * core_clk is defined again, by name, on u_pll/CLKOUT and the ref_clk
+#     port; the clock object stays, so the functional SDC's exceptions and
+#     port delays that name it stay valid.
+#   * the ref_clk clock (10,000 ps) goes first: on the same port it would
+#     give a second set of arcs to the same pin. It clocks only the PLL
+#     (checks on RST and FBDIV, LOCK launched from REFCLK), which no port
+#     reaches without a register between.
+#   * the forwarded clocks clk_out_w and clk_out_e go too: the exports are
+#     modelled as arcs from ref_clk (below), not as clocks of their own.
+# write_timing_model then counts every core-interface arc from the
+# core_clk edge at u_pll/CLKOUT and relates it to ref_clk; its source
+# latency would be ignored, and none is set.
+set export_ports {clk_out_w clk_out_e}
+delete_generated_clock [get_clocks $export_ports]
+delete_clock [get_clocks ref_clk]
+set core_period [get_property [get_clocks core_clk] period]
+create_clock -name core_clk -period $core_period [list [get_pins u_pll/CLKOUT] [get_ports ref_clk]]
+set_propagated_clock [get_clocks core_clk]
+# The ref_clk port's only load is the PLL's REFCLK, through its input
+# buffer. Reached by core_clk, REFCLK would count as the tree's shortest
+# branch in ref_clk's min_clock_tree_path (30.8 ps at SS in place of the
+# registers' latency). The arcs out of the port are cut; set_sense
+# -stop_propagation at the port or at REFCLK did not remove it.
+set_disable_timing [get_ports ref_clk]
+puts "views: model clock core_clk, period $core_period ps, on u_pll/CLKOUT and ref_clk"
+
+# EXPORT ARCS
+# write_timing_model gives each export port a rising_edge and a
+# falling_edge arc from ref_clk: the core_clk tree from u_pll/CLKOUT to the
+# port, rise from the rising edge and fall from the falling edge. A parent
+# propagates no clock through such register arcs, so each port gets one
+# combinational, positive-unate arc from ref_clk in their place: cell_rise
+# and rise_transition of the rising_edge arc, cell_fall and
+# fall_transition of the falling_edge arc. Every other line of the model
+# is written as it is.
+
+# The subgroups of one timing() group, as {name lines}: cell_rise {...} ...
+proc timing_tables {lines} {
+  set tables {}
+  set name ""
+  set depth 0
+  # The first line opens the timing() group itself.
+  foreach line [lrange $lines 1 end] {
+    if {$depth == 0 && [regexp {^\s*(\w+)\s*\([^)]*\)\s*\{} $line -> name]} {
+      set body [list $line]
+      set depth 1
+      continue
+    }
+    if {$depth > 0} {
+      lappend body $line
+      incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+      if {$depth == 0} { dict set tables $name $body }
+    }
+  }
+  return $tables
+}
+
+proc timing_attribute {lines name} {
+  foreach line $lines {
+    if {[regexp "^\\s*$name\\s*:\\s*\"?(\[^\";\]+)\"?\\s*;" $line -> value]} { return $value }
+  }
+  return ""
+}
+
+# The export port's timing() groups in, its one combinational group out.
+proc export_arc {pin groups} {
+  set edges {}
+  foreach group $groups {
+    set related [timing_attribute $group related_pin]
+    set type [timing_attribute $group timing_type]
+    if {$related ne "ref_clk" || $type ni {rising_edge falling_edge}} {
+      fail "$pin: arc $type from $related; only rising_edge and falling_edge from ref_clk are expected"
+    }
+    dict set edges $type [timing_tables $group]
+  }
+  foreach type {rising_edge falling_edge} {
+    if {![dict exists $edges $type]} { fail "$pin: no $type arc from ref_clk" }
+  }
+  set indent [lindex [regexp -inline {^\s*} [lindex $groups 0 0]] 0]
+  set arc [list "${indent}timing() \{" \
+    "${indent}  related_pin : \"ref_clk\";" \
+    "${indent}  timing_sense : positive_unate;" \
+    "${indent}  timing_type : combinational;"]
+  foreach {type table} {rising_edge cell_rise rising_edge rise_transition falling_edge cell_fall falling_edge fall_transition} {
+    if {![dict exists $edges $type $table]} { fail "$pin: $type arc has no $table" }
+    lappend arc {*}[dict get $edges $type $table]
+  }
+  lappend arc "${indent}\}"
+  return $arc
+}
+
+# Reads the raw model and writes the hand-off model. Returns the number of
+# export ports whose arcs were replaced.
+proc write_export_arcs {raw target} {
+  global export_ports
+  set in [open $raw r]
+  set out [open $target w]
+  set pin ""
+  set groups {}
+  set group {}
+  set depth 0
+  set replaced 0
+  while {[gets $in line] >= 0} {
+    if {$depth > 0} {
+      lappend group $line
+      incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+      if {$depth == 0} {
+        if {$pin in $export_ports} {
+          lappend groups $group
+        } else {
+          puts $out [join $group "\n"]
+        }
+      }
+      continue
+    }
+    if {[regexp {^\s*timing\(\)\s*\{} $line]} {
+      set group [list $line]
+      set depth 1
+      continue
+    }
+    # The end of an export pin's group: its new arc goes in before it.
+    if {$pin in $export_ports && [regexp {^\s*\}\s*$} $line]} {
+      puts $out [join [export_arc $pin $groups] "\n"]
+      set groups {}
+      set pin ""
+      incr replaced
+    }
+    regexp {^\s*pin\("([^"]+)"\)\s*\{} $line -> pin
+    puts $out $line
+  }
+  close $in
+  close $out
+  if {$depth != 0} { fail "$raw ends inside a timing group" }
+  return $replaced
+}
+
+set raw $work/okabena_flr_${corner}_raw.lib
+write_timing_model -library_name okabena_flr_${corner} -cell_name okabena_flr $raw
+puts "views: $raw written after [expr {[clock seconds] - $start_time}] s"
+set replaced [write_export_arcs $raw $output]
+if {$replaced != [llength $export_ports]} {
+  fail "arcs replaced on $replaced export ports, not [llength $export_ports]"
+}
+puts "views: export ports $export_ports: rising_edge and falling_edge arcs from ref_clk replaced by one combinational arc each"
 puts "views: $output written after [expr {[clock seconds] - $start_time}] s"
