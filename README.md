@@ -357,14 +357,14 @@ command, which is the project's sign-off. `make model` also needs Debian's
 | `make bench` | the 12 bench runs in Verilator, outside sign-off |
 | `make synth` | ORFS synthesis at WC into `build/synth` |
 | `make floorplan place` | the project's floorplan and placement stages |
-| `make scan cts repair` | scan chains, clock tree, timing repair after the tree |
-| `make route` | global route, repair on its parasitics, second global route, detailed route, fill (`doc/closure.rst`); `ROUTE_DR_INPUT=build/groute1/okabena_flr_grt.odb` routes the first global route as route1 did |
-| `make eco` | timing ECO on the routed database and its SPEF (`flow/eco.tcl`), then its route (`flow/eco_route.tcl`, every net routed again; `ECO_ROUTE_FULL=0` routes only the touched nets) |
+| `make scan cts repair` | scan chains, clock tree with the chains stitched again (`build/cts/chains.tsv`), timing repair after the tree (hold buffers reported) |
+| `make route` | global route, repair on its parasitics (slew, setup by sizing, hold), second global route, then the detailed-route gate (`flow/route_gate.sh`: overflow 0, setup within 30 ps; `ROUTE_GATE=0` overrides it for a trial), detailed route, fill (`doc/closure.rst`) |
+| `make eco` | timing ECO on the routed database and its SPEF (`flow/eco.tcl`), then its route (`flow/eco_route.tcl`, every net routed again; `ECO_ROUTE_FULL=0` routes only the touched nets and the nets whose wires land off an access point; needs about 25 GB) |
 | `make finish` | final database of the ECO, SPEF and GDS; `FINAL_SOURCE_ODB=build/route/okabena_flr.odb` takes the route without the ECO |
-| `make views views-check` | hand-off views (abstract LEF, Liberty at SS, TT and FF, copies of GDS, netlist, SPEF, SDC) and the own check of their pins and arcs |
+| `make views views-check` | hand-off views (abstract LEF, Liberty at SS, TT and FF with the core interface on a model clock at `ref_clk`, copies of GDS, netlist, SPEF, SDC) and the own check of their pins and arcs |
 | `make signoff` | every stage to GDS, then `signoff run` whole, then `make own-checks` |
 | `make own-checks` | the project's own checks on `build/final`: clock report, scan flush, VDDA/VSSA drop, layout figures, hand-off views and their check |
-| `make clock_report CLOCK_REPORT_ODB=... CLOCK_REPORT_SPEF=...` | insertion, skew and export latency at SS, TT and FF |
+| `make clock_report CLOCK_REPORT_ODB=... CLOCK_REPORT_SPEF=...` | insertion, skew and export latency at SS, TT and FF (`CLOCK_REPORT_GRT=1`: on a global route's guides) |
 | `make scan_flush SCAN_FLUSH_NETLIST=...` | every scan chain shifted and compared on a netlist |
 | `make analog-ir analog-ir-selftest` | VDDA and VSSA drop against 2%, and its bad input |
 | `make layout-figures` | utilization, cell count and SLVT share of the final database |
