@@ -46,7 +46,9 @@ Stage order
    detailed route starts only on a global route with overflow 0 and setup
    at SS within 30 ps of met on its own parasitics (``flow/route_gate.sh``;
    ``ROUTE_GATE=0`` overrides it for a trial, written in its record). Run r4
-   started at -460.2 ps.
+   started at -460.2 ps. The gate was seen to fail on r4's second global
+   route report (-460.2 ps) and on a report without figures, and to pass on
+   one at -12.5 ps.
 #. ``eco`` repair (``flow/eco.tcl``): the routed SPEF (``flow/extract.tcl``)
    read over a placement estimate; tie cells split per load; slew and load;
    setup at SS; hold at FF with ``scan_en`` at 0, then at 1; only new and
