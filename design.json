@@ -7,6 +7,7 @@
     "rtl/clkrst.sv",
     "rtl/clock_mux.sv",
     "rtl/cplbuf.sv",
+    "rtl/drain_pick.sv",
     "rtl/fakeram7_64x28.sv",
     "rtl/fakeregfile_64x64.sv",
     "rtl/fdec.sv",

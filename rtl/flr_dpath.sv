@@ -60,6 +60,7 @@ module flr_dpath #(
 
   // isolation
   input  logic [NUM_FUNC-1:0] frozen,
+  input  logic [NUM_FUNC-1:0] frozen_next,
   input  logic                scrub_request,
   output logic                scrub_start,
   output logic                scrub_finish,
@@ -118,7 +119,7 @@ module flr_dpath #(
   logic [8:0]  lookup_index;
   logic [63:0] lookup_entry;
   logic        lookup_outstanding;
-  logic [NUM_FUNC-1:0] lookup_open_set;
+  logic [7:0][NUM_FUNC-1:0] lookup_open_set;
   logic        lookup_open;
   logic        set_ready_valid;
   logic [8:0]  set_ready_index;
@@ -265,6 +266,7 @@ module flr_dpath #(
     .core_ready          (traffic_ready),
     .tags_enabled        (tags_enabled),
     .frozen              (frozen),
+    .frozen_next         (frozen_next),
     .pcie_rx_valid       (pcie_rx_valid),
     .pcie_rx_ready       (pcie_rx_ready),
     .pcie_rx_data        (pcie_rx_data),

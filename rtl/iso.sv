@@ -22,6 +22,7 @@ module iso #(
 
   // DATAPATH
   output logic [NUM_FUNC-1:0] frozen,
+  output logic [NUM_FUNC-1:0] frozen_next,   // frozen after this edge (out of reset)
   output logic                scrub_request,
   input  logic                scrub_start,
   input  logic                scrub_finish,
@@ -136,6 +137,8 @@ module iso #(
   end
 
   assign pending_next = (scrub_start ? '0 : pending) | event_taken;
+  // A new event wins over a release in the same edge
+  assign frozen_next = (frozen & ~release_clear) | event_taken;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -147,8 +150,7 @@ module iso #(
       ack_seen    <= '0;
       err_status  <= '0;
     end else begin
-      // A new event wins over a release in the same edge
-      frozen      <= (frozen & ~release_clear) | event_taken;
+      frozen      <= frozen_next;
       pending     <= pending_next;
       covered     <= (scrub_finish ? '0 : covered) | (scrub_start ? pending : '0);
       done_grant  <= done_pick;

@@ -155,6 +155,7 @@ module okabena_flr #(
   logic [1:0]          count_tlp_killed;
   logic [1:0]          count_req_unclaimed;
   logic [NUM_FUNC-1:0] frozen;
+  logic [NUM_FUNC-1:0] frozen_next;
   logic [NUM_FUNC-1:0] err_status;
 
   ring #(
@@ -226,6 +227,7 @@ module okabena_flr #(
     .qe_frz_ack_valid     (qe_frz_ack_valid),
     .qe_frz_ack_function  (qe_frz_ack_function),
     .frozen               (frozen),
+    .frozen_next          (frozen_next),
     .scrub_request        (scrub_request),
     .scrub_start          (scrub_start),
     .scrub_finish         (scrub_finish),
@@ -290,6 +292,7 @@ module okabena_flr #(
     .core_ready          (core_ready),
     .tags_enabled        (tags_enabled),
     .frozen              (frozen),
+    .frozen_next         (frozen_next),
     .scrub_request       (scrub_request),
     .scrub_start         (scrub_start),
     .scrub_finish        (scrub_finish),

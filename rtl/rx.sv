@@ -7,6 +7,7 @@ module rx #(
   input  logic                   core_ready,
   input  logic                   tags_enabled,
   input  logic [NUM_FUNC-1:0]    frozen,
+  input  logic [NUM_FUNC-1:0]    frozen_next,       // frozen after this edge (out of reset)
 
   // PCIe controller
   input  logic                   pcie_rx_valid,
@@ -29,7 +30,7 @@ module rx #(
   output logic [8:0]             lookup_index,
   input  logic [63:0]            lookup_entry,
   input  logic                   lookup_outstanding,
-  output logic [NUM_FUNC-1:0]    lookup_open_set,   // functions whose completions may be accepted
+  output logic [7:0][NUM_FUNC-1:0] lookup_open_set, // functions whose completions may be accepted, one copy a tag bank
   input  logic                   lookup_open,       // the looked-up entry's function is in lookup_open_set
 
   // host request table
@@ -135,7 +136,24 @@ module rx #(
   logic [8:0]   s2_index;
   logic         s2_zero;
   logic         s2_error;
-  logic [NUM_FUNC-1:0] s2_rid_match;
+  // The open set (requester ID matches the function's routing ID and the
+  // function is not frozen), registered in one copy per tag bank: each copy
+  // drives only its bank's function select. Built from the next frozen
+  // vector, it equals the registered requester-ID match and the frozen
+  // vector of the same cycle (open set before this change). Run r5's
+  // placement had the frozen vector through an inverter into the eight bank
+  // selects across the tag stack as its second worst path (-264 ps).
+  logic [7:0][NUM_FUNC-1:0] s2_open;
+  logic [NUM_FUNC-1:0]      s1_rid_match;
+  logic [NUM_FUNC-1:0]      frozen_after;
+
+  // frozen is cleared by reset in the same edge
+  always_comb begin
+    for (int f = 0; f < NUM_FUNC; f++) begin
+      s1_rid_match[f] = routing_id[16*f +: 16] == s1_header[95:80];
+    end
+    frozen_after = rst ? '0 : frozen_next;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -154,8 +172,8 @@ module rx #(
     s2_zero <= s1_sop && s1_completion && !(s1_kind == KIND_CPLD && s1_header[47:45] == 3'b000);
     s2_error <= s1_header[47:45] != 3'b000;
     // Requester ID against every routing ID, so that only a bit select follows the bank read
-    for (int f = 0; f < NUM_FUNC; f++) begin
-      s2_rid_match[f] <= routing_id[16*f +: 16] == s1_header[95:80];
+    for (int b = 0; b < 8; b++) begin
+      s2_open[b] <= s1_rid_match & ~frozen_after;
     end
   end
 
@@ -170,19 +188,17 @@ module rx #(
   logic [7:0] entry_function;
   logic       decode_frozen;
 
-  logic [NUM_FUNC-1:0] open_function;
   logic [255:0]        frozen_any;
 
   // zero above NUM_FUNC, so an out-of-range function fails the check
-  assign open_function = s2_rid_match & ~frozen;
   assign frozen_any = 256'(frozen);
-  assign lookup_open_set = open_function;
+  assign lookup_open_set = s2_open;
 
   always_comb begin
     entry_function = lookup_entry[ENTRY_FUNCTION +: 8];
     s2_completion = s2_valid && s2_sop && (s2_kind == KIND_CPL || s2_kind == KIND_CPLD);
     s2_request = s2_valid && s2_sop && (s2_kind == KIND_MRD || s2_kind == KIND_MWR);
-    // lookup_open is open_function[entry_function], selected in the tag table
+    // lookup_open is s2_open[bank][entry_function], selected in the tag table
     // per bank beside the register files (runs/signoff_r4.rst: the tag
     // bank's read data through the bank mux and this select was the worst
     // setup path at FF).

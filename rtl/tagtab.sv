@@ -16,7 +16,7 @@ module tagtab #(
   input  logic [8:0]          lookup_index,
   output logic [63:0]         lookup_entry,
   output logic                lookup_outstanding,
-  input  logic [NUM_FUNC-1:0] lookup_open_set,     // functions whose completions may be accepted
+  input  logic [7:0][NUM_FUNC-1:0] lookup_open_set, // functions whose completions may be accepted, one copy a bank
   output logic                lookup_open,         // the entry's function is in lookup_open_set
 
   // completion written to the payload buffer
@@ -254,18 +254,20 @@ module tagtab #(
 
   assign ready_waiting = |ready_candidate_valid;
 
-  always_comb begin
-    pick_now = 1'b0;
-    pick_bank = drain_pointer;
-    for (int k = 7; k >= 0; k--) begin
-      logic [2:0] bank;
-      bank = drain_pointer + 3'(k);
-      if (ready_candidate_valid[bank] && !busy[bank] && !(lookup_valid && lookup_index[2:0] == bank)) begin
-        pick_now = 1'b1;
-        pick_bank = bank;
-      end
-    end
-  end
+  // Round-robin pick of the next bank for the drain queue (rtl/drain_pick.sv):
+  // the first eligible bank at or after drain_pointer, wrapping.
+  logic [7:0] pick_grant;
+
+  drain_pick u_pick (
+    .candidate     (ready_candidate_valid),
+    .busy          (busy),
+    .lookup_valid  (lookup_valid),
+    .lookup_bank   (lookup_index[2:0]),
+    .drain_pointer (drain_pointer),
+    .pick_now      (pick_now),
+    .pick_bank     (pick_bank),
+    .pick_grant    (pick_grant)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -300,7 +302,7 @@ module tagtab #(
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 8; b++) begin
-      if (pick_now && pick_bank == 3'(b)) begin
+      if (pick_grant[b]) begin
         drain_row[b] <= ready_candidate_row[b];
         drain_stale[b] <= !ready[b][ready_candidate_row[b]];
         drain_error[b] <= error[b][ready_candidate_row[b]];
@@ -328,7 +330,7 @@ module tagtab #(
       logic lookup_here;
       logic pick_here;
       lookup_here = lookup_valid && lookup_index[2:0] == 3'(b);
-      pick_here = pick_now && pick_bank == 3'(b);
+      pick_here = pick_grant[b];
       scan_open[b] = !scan_row[b][6];
       read_enable[b] = 1'b0;
       read_address[b] = scan_row[b][5:0];
@@ -358,7 +360,7 @@ module tagtab #(
     end else begin
       for (int b = 0; b < 8; b++) begin
         logic take;
-        take = scan_open[b] && !(lookup_valid && lookup_index[2:0] == 3'(b)) && !(pick_now && pick_bank == 3'(b));
+        take = scan_open[b] && !(lookup_valid && lookup_index[2:0] == 3'(b)) && !(pick_grant[b]);
         scan_read[b] <= take;
         if (take) begin
           scan_row[b] <= scan_row[b] + 7'd1;
@@ -437,13 +439,13 @@ module tagtab #(
   // lookup_open_set[lookup_entry[ENTRY_FUNCTION +: 8]] with a shorter cone
   // from the read data (runs/signoff_r4.rst: read data through the bank mux
   // and a 68-way select was the worst setup path at FF).
-  logic [255:0] open_any;
-  logic [7:0]   bank_open;
+  logic [7:0][255:0] open_any;
+  logic [7:0]        bank_open;
 
-  assign open_any = 256'(lookup_open_set);
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      bank_open[b] = open_any[read_data[b][ENTRY_FUNCTION +: 8]];
+      open_any[b] = 256'(lookup_open_set[b]);
+      bank_open[b] = open_any[b][read_data[b][ENTRY_FUNCTION +: 8]];
     end
   end
   assign lookup_open = bank_open[lookup_pending_index[2:0]];
