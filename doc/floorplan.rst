@@ -144,24 +144,24 @@ layers.
      - ``ref_clk``, ``clk_out_w``, ``rst_n``, ``iso_*``, ``pcie_tx_*``,
        ``pcie_rx_*``, south to north
      - 1,322
-     - y 52.0 to 289.0 (none beside the PLL)
+     - y 52.0 to 290.06 (none beside the PLL)
    * - East
      - M4, M6
      - ``clk_out_e``, ``qe_tx_*``, ``qe_frz_*``, ``qe_rx_*``, south to
        north
      - 1,367
-     - y 3.2 to 289.0
+     - y 3.2 to 290.06
    * - North
      - M5, M7
      - ``ring_clk``, ``ring_in_*``, ``ring_out_*``, west to east
      - 103
-     - x 148.0 to 193.1, beside the array
+     - x 148.0 to 193.72, beside the array
    * - South
      - M5, M7
      - ``test_clk``, ``test_mode``, ``scan_en``, ``scan_in*``,
        ``scan_out*``, west to east
      - 35
-     - x 52.0 to 193.1
+     - x 52.0 to 193.72
 
 ``flow/pin_order.tcl`` writes the hand-off pin orders of both neighbours
 (PCIe controller, queue engines) from the database to
@@ -214,7 +214,8 @@ Power grid
   36.5 mV VDD at the ``u_hrt`` RAMs and 30.8 mV VSS at the tag-table
   register files (bound 21 mV, 3%); the new grid estimates 16.71 mV and
   13.50 mV. Cost: 0.19, 0.20 and 0.11 points more of the M5, M6 and M7
-  tracks over the core. Not yet run through the flow (commit deb43ee).
+  tracks over the core. In the flow from commit deb43ee; run r4 and sign-off
+  run signoff5 were built on it.
 * ``flow/supply_patch.tcl`` (routing stage) extended the ``u_hrt`` RAMs'
   M5 VDD straps to an M6 VDD strap on the grid of a59baa2; with grid
   ``sram_hrt`` it finds every strap joined and adds nothing.

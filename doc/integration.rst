@@ -60,8 +60,9 @@ Pin orders
   placed pins. The floorplan stage leaves
   ``build/floorplan/okabena_flr.pin_order.txt``, and the hand-off target
   ``make views`` collects the block's views.
-* Neither has been generated yet. These notes will name the pin order's
-  revision when it exists.
+* Both were built from run r4's databases: the views in runs handoff_views
+  and handoff_views2 (``runs/handoff_views.rst``); no run records a revision
+  of the pin-order file. The hand-off notes are ``doc/handoff.rst``.
 
 Clocks
 ------
@@ -193,4 +194,6 @@ Hand-off
 
 The PLL's own views are committed in ``views/``: ``flr_pll.lef`` and
 ``flr_pll_ss.lib``, ``flr_pll_tt.lib``, ``flr_pll_ff.lib``. Its behavioural
-model is ``models/flr_pll.v``. None of the block views has been built yet.
+model is ``models/flr_pll.v``. The block views were built from run r4's final
+database (runs handoff_views and handoff_views2, ``runs/handoff_views.rst``);
+the final run's views are not yet written.

@@ -118,3 +118,10 @@ Stages
   (``runs/clock_r5.rst``): the shorter leaves did not bring the tree
   within its bounds; the trunk and up to eight BUFx16f levels above the
   leaves give most of the insertion.
+* Repair on the first global route's parasitics (``make -o
+  build/groute1/okabena_flr_grt.odb build/route/okabena_flr_grt.odb``, 8
+  threads): ``repair_design`` to -232.9 ps, TNS -123.49 ns; setup repair at
+  -138.8 ps after about 560 of its 600 iterations (about 10 iterations a
+  minute) when last read. The machine was shut down before the stage ended:
+  no database was written, and the build folder was lost with the machine.
+  Run r6 (``runs/r6_33edb50.rst``) builds the next RTL from synthesis.

@@ -344,7 +344,7 @@ tree). "GR overflow" is the global-route estimate after placement.
      - 122,166 cells, 53.70%
    * - r5 (/var/cache/okabena/build_r5)
      - 7e17709
-     - the issue-11 RTL drop and flow: synthesis, floorplan (fixed outline, cross channels), placement, scan, tree (chains stitched again), repair; R5_RUNS_STAGE (``runs/r5_7e17709.rst``)
+     - the issue-11 RTL drop and flow: synthesis, floorplan (fixed outline, cross channels), placement, scan, tree (chains stitched again), repair; first global route (overflow 0, -253.1 ps at SS); repair on the global route stopped by the machine's shutdown at about 560 of 600 setup iterations (-138.8 ps), build folder lost (``runs/r5_7e17709.rst``)
      - -0.277 (placed)
      - -197.1 (placed)
      - 

@@ -1,0 +1,464 @@
+Hand-off notes: okabena_flr
+===========================
+
+* Written at commit 33edb50. Every figure names the run that made it (run
+  names as in ``runs/runs.rst`` and the records under ``runs/``). Where no
+  run made a figure, the notes say "not measured" and name the run that
+  would make it.
+* Status: **not signed off** (README, Status). The last whole sign-off is
+  signoff5 on run r4 (RTL 655d093): SIGNOFF FAIL. rtl, slack, clocks and
+  electrical are open. drc and lvs failed on a GDS stream fault that is
+  now fixed, and they pass on the fixed GDS (signoff6, probe_gds).
+* r4 (RTL 655d093) is the last routed run. r5 (RTL 7e17709) reached the
+  first global route; its repair there stopped unfinished and its build
+  folder is lost (``runs/r5_7e17709.rst``). Commit 33edb50 changes the RTL
+  again (``rtl/drain_pick.sv``, ``rtl/tagtab.sv``, ``rtl/iso.sv``), and no
+  routed run has built it.
+* The final run's views are not yet written. Only r4's views pass
+  ``make views-check`` (run handoff_views2).
+* Block: die 196.884 x 293.220 um (57,730.3 um2, fixed outline), core
+  192.564 x 288.900 um. 19 macros: 8 ``fakeram_256x128``, 8
+  ``fakeregfile_64x64``, 2 ``fakeram7_64x28`` and ``u_pll`` (``flr_pll``,
+  40 x 40 um). 108,056 cells at synthesis (r4) and 108,434 (r5); 141,944
+  standard cells routed (r4 final).
+
+Pin map
+-------
+
+* 2,827 signal pins plus VDD, VSS, VDDA and VSSA (LEF of r4, run
+  handoff_views2). ``flow/pins.tcl`` has not changed since the first
+  floorplan, so r4 and r5 have the same pin map.
+* Each edge takes its ports in a fixed order, bits ascending, spread evenly
+  and alternating between the edge's two layers: M4/M6 west and east, M5/M7
+  north and south. Each pin snaps to its layer's track (0.048 um on M4 and
+  M5, 0.064 um on M6 and M7). Pins are 0.5 um deep; 0.024 um wide on M4/M5
+  and 0.032 um on M6/M7.
+* Supply pins: VDD and VSS are core-grid shapes. VDDA and VSSA lie over
+  the PLL only. The bumps are on M9 (Power).
+* No pin sits beside the PLL: the west edge starts at y 52.0 um and the
+  south edge at x 52.0 um, 2 um past the keep-out.
+* The offsets below are computed from ``flow/pins.tcl`` on the fixed
+  outline, not read from a LEF.
+
+========================================  =====  ====  ====================================  =======================
+Group, in edge order                      Edge   Pins  Offset along the edge (um)            Spacing
+========================================  =====  ====  ====================================  =======================
+``ref_clk``, ``clk_out_w``, ``rst_n``     west   3     y 52.00 (M4), 52.18 (M6), 52.36 (M4)  0.180 um (0.36 a layer)
+``iso_*``                                 west   28    y 52.54 to 57.41                      as above
+``pcie_tx_*`` (with ready, np_ok)         west   646   y 57.59 to 173.82                     as above
+``pcie_rx_*`` (with ready, np_ok)         west   645   y 174.00 to 290.06                    as above
+``clk_out_e``                             east   1     y 3.16 (M4), south end                0.210 um (0.42 a layer)
+``qe_tx_*``                               east   673   y 3.37 to 144.51                      as above
+``qe_frz_*`` (notice and ack)             east   20    y 144.72 to 148.71                    as above
+``qe_rx_*``                               east   673   y 148.92 to 290.06                    as above
+``ring_clk``                              north  1     x 148.00 (M5)                         0.448 um (0.9 a layer)
+``ring_in_*``                             north  51    x 148.45 to 170.86                    as above
+``ring_out_*``                            north  51    x 171.31 to 193.72                    as above
+``test_clk``, ``test_mode``, ``scan_en``  south  3     x 52.00, 56.17, 60.34                 4.168 um
+``scan_in[0:15]``                         south  16    x 64.51 to 127.03                     as above
+``scan_out[0:15]``                        south  16    x 131.20 to 193.72                    as above
+========================================  =====  ====  ====================================  =======================
+
+* Exact per-pin map: the LEF that ``make views`` writes,
+  ``build/views/okabena_flr.lef``. To list pin, layer and rectangle::
+
+    awk '/^ *OBS/ {exit}
+         /^ *PIN /   {pin = $2}
+         /^ *LAYER / {layer = $2}
+         /^ *RECT /  {print pin, layer, $2, $3, $4, $5}' build/views/okabena_flr.lef
+
+* West and east pin orders for the neighbours (port, layer, x, y; south
+  to north) are in ``build/floorplan/okabena_flr.pin_order.txt``
+  (``make pin-orders``). No run records a revision of this file.
+
+Clocks
+------
+
+============================  =======================================================================  =========  ===========
+Clock                         Source                                                                   Period     Mode
+============================  =======================================================================  =========  ===========
+``ref_clk``                   port, west; feeds only ``u_pll/REFCLK``                                  10,000 ps  func, shift
+``core_clk``                  ``u_pll/CLKOUT`` = ``ref_clk`` x ``FBDIV`` (10 at reset)                 1,000 ps   func
+``ring_clk``                  port, north                                                              4,000 ps   func
+``test_clk`` (scan)           port, south                                                              10,000 ps  shift
+``clk_out_w``, ``clk_out_e``  generated on the ports from ``core_clk`` (func) or ``test_clk`` (shift)  as master  func, shift
+============================  =======================================================================  =========  ===========
+
+* ``core_clk``, ``ring_clk`` and ``ref_clk`` are asynchronous to each other,
+  and the block synchronizes every crossing itself.
+* ``test_mode`` selects the root muxes: ``u_clkrst.u_core_mux`` passes
+  ``u_pll/CLKOUT`` or ``test_clk``, and ``u_clkrst.u_ring_mux`` passes
+  ``ring_clk`` or ``test_clk``. The core mux is SLVT and FIRM at
+  (51.08, 50.54) um before grid snap, just northeast of the keep-out.
+* Uncertainty 30 ps setup, 8 ps hold. Derates 0.95 / 1.05; SRAMs and PLL
+  0.90 / 1.10.
+* Core tree bounds from ``u_pll/CLKOUT``: insertion at most 350 ps and
+  skew at most 80 ps, judged at every corner; exports 150 +/- 20 ps,
+  judged at SS only (TT and FF printed).
+* Each export is a ``dont_touch`` buffer chain from the core mux to a
+  BUFx12 beside its pin. The chain is the one whose SS latency comes
+  nearest 150 ps.
+* Export target (``doc/integration.rst``): each neighbour's tree adds
+  200 ps, so its registers see the clock at about 350 ps, the same as the
+  block's latest sinks. The 200 ps is assumed; no run measured it.
+
+Export latency from ``u_pll/CLKOUT``, ``clk_out_w`` / ``clk_out_e``, ps, 6 fF:
+
+=====================================================  =============  =============  =============
+Run, parasitics                                        SS             TT             FF
+=====================================================  =============  =============  =============
+r4 final, extracted SPEF (clock report, signoff5)      147.1 / 130.2  111.1 / 100.9  91.3 / 85.1
+r4 Liberty models, rise arcs (handoff_views2)          149.9 / 132.9  113.1 / 102.8  92.8 / 86.5
+r4 tree on its global route (clock_r5 trials)          155.6 / 158.2  117.5 / 124.0  96.4 / 105.4
+r5, placement estimate                                 150.7 / 168.6  not measured   not measured
+r5, first global route's guides                        154.3 / 158.2  not measured   not measured
+Final run, extracted SPEF                              not measured   not measured   not measured
+=====================================================  =============  =============  =============
+
+* The final run's figures come from ``make clock_report`` on its routed
+  database; r5 was never routed and cannot give them.
+* Neighbour arrival at SS, r4 final plus the assumed 200 ps: 347.1 ps
+  west and 330.2 ps east. The block's own sinks span 287.9 to 409.6 ps,
+  mean 316.7 ps.
+* ``clk_out_w`` arrives after ``clk_out_e`` by 17.0 ps at SS, 10.3 ps at TT
+  and 6.3 ps at FF (rise, r4 models, handoff_views2).
+
+Modes and test
+--------------
+
+* func: ``test_mode`` = 0. ``scan_en`` is 0 at sign-off (``SIGNOFF_MODE``);
+  the flow leaves it free so that hold repair also sees the scan links.
+* shift: ``test_mode`` = 1 and ``scan_en`` = 1. Both muxes pass
+  ``test_clk`` at 100 MHz, and the reset synchronizers pass ``rst_n``
+  straight through (``constraints/shift.sdc``). A change of ``test_mode``
+  needs ``rst_n`` afterwards.
+* ``scan_en`` drives every SDFH SE pin and every clock gate's test enable.
+* 16 chains. ``scan_in[k]`` feeds chain k's first SI through a port
+  buffer, and the last flop's QN drives ``scan_out[k]``. Chains take the
+  ``scan_in`` ports west to east. No chain mixes domains, so no lockup
+  latch is needed. Synchronizer flops and flops with an asynchronous clear
+  are left out.
+* Each SDFH stage inverts, so a bit leaves an odd-length chain inverted.
+* r4: 14 core chains of 1,416 to 1,417 flops and 2 ring chains of 712
+  (``runs/clock_r5.rst``), 12 synchronizer flops kept out. ``scan_flush``
+  on the final netlist passes all 16 chains with 0 wrong (signoff5 own
+  checks).
+* r5: 21,380 flops in 16 chains (core 15, ring 1), 12 kept out. r5's chain
+  lengths and flush are not measured. The next run's scan report and
+  ``make scan_flush`` would give them.
+* The tree stage stitches the chains again within clock branches
+  (``flow/restitch.tcl``) into ``build/cts/chains.tsv``, which
+  ``scan_flush`` reads. In r5 this cut links across branches from 8,119
+  to 316, and links more than 20 ps apart from 1,526 to 67.
+
+Reset and PLL sequencing
+------------------------
+
+* ``rst_n`` (asynchronous, active low) resets both domains. Each domain
+  releases it through its own two-flop ``reset_sync``.
+* PLL lock low resets the core alone, asynchronously:
+  ``core_clear_n = rst_n & ((LOCK & lock_ring) | test_mode)``
+  (``rtl/clkrst.sv``). ``CLKOUT`` stops while the PLL is unlocked.
+* Lock is synchronized into both domains: ``u_lock_core`` feeds the core
+  reset and ``u_lock_ring`` feeds ``STATUS.PLL_LOCK``. The core clear is
+  released only after the ring has seen lock. The core leaves reset two
+  core cycles after its synchronizer sees lock (``doc/interface.rst``).
+  The PLL model locks 16 ``ref_clk`` cycles after its reset.
+* ``PLL_CTRL`` (0x010, ring domain) resets to 0x00000A00: PLL running,
+  divider 10. The divider takes a write only while ``PLL_CTRL[0]`` already
+  reads 1 (PLL held in reset, ``rtl/ring_regs.sv``). To change it:
+
+  #. Write [0] = 1. Lock drops and the core enters reset.
+  #. Write the divider, keeping [0] = 1.
+  #. Write [0] = 0 with the same divider in [13:8]. This write still
+     loads the divider, since [0] reads 1 until it lands.
+  #. Wait for ``STATUS.PLL_LOCK``.
+
+* After a core reset the core loads its configuration by transfer and
+  holds its ports closed until ``STATUS.CORE_READY``. It then issues no
+  tag for one ``CPL_TIMEOUT`` x 64 cycle window. While a domain is in
+  reset, its ``ready``, ``np_ok`` and ``valid`` outputs are 0.
+* The crossings are bounded by ``set_max_delay -ignore_clock_latency``:
+  1,000 ps in func and 7,000 ps in shift, with no hold check. Sign-off
+  ``crossings`` passes (signoff5).
+
+Port budgets and loads
+----------------------
+
+* A budget runs from the port to the mean clock arrival at the registers
+  behind it. Every input is driven by ``BUFx4_ASAP7_75t_R``, and every
+  minimum delay is 0. ``constraints/`` has not changed since b11bb42, so
+  these are the constraints signoff5 closed r4 against.
+
+==========================================  ==========  ============================  =========
+Ports                                       Clock       Max delay outside (ps)        Load (fF)
+==========================================  ==========  ============================  =========
+``pcie_*`` (west, abutted)                  core_clk    400                           4
+``qe_*`` (east, across a channel)           core_clk    500                           10
+``iso_*`` (west)                            core_clk    450                           6
+``ring_in_*``, ``ring_out_*`` (north)       ring_clk    1,600 of 4,000                8
+``test_mode``, ``scan_*`` in func           core_clk    300 (30%)                     6
+``clk_out_w``, ``clk_out_e``                exports     none                          6
+every data port in shift                    test_clk    3,000 (30% of 10,000)         6
+``rst_n``                                   none        max delay 1,000 / 7,000       none
+==========================================  ==========  ============================  =========
+
+* Every input is registered beside its pin, and every output comes from a
+  register beside its pin.
+* The SDC sources the sign-off tool's SDC helper (``at_mean_arrival``). A
+  parent needs that helper or must set its own port delays.
+
+Power
+-----
+
+* All supplies are at 0.7 V. VDD and VSS feed the core grid. VDDA and VSSA
+  feed only the PLL's own grid, which stays 10 um clear of the core grid.
+* Core grid: M1/M2 rails; M5 0.12 um at 5.4 um; M6 0.288 um at 10.8 um;
+  M7 0.544 um at 10.8 um; M8/M9 2.0 um at 6.0 um. The SRAM macro grids
+  reach the SRAMs' M4 bars. The grid is cut out on M1 to M9 over
+  (0,0)-(50,50) um.
+* PLL grid: M7 0.544 um at 4 um on the PLL's M6 bars; M8/M9 1.6 um at 8 um.
+* Bump map (``flow/bumps.tcl``, written to
+  ``signoff/okabena_flr.power.toml``; r3 and r4 give the same file):
+
+  * VDD and VSS each sit on a 40 um grid, with VSS offset 20 um in x and y.
+    There are 31 VDD and 34 VSS bumps (16 um pads, off the PLL keep-out),
+    with 243 VDD and 264 VSS feed points on M9.
+  * A VDDA bump sits over the PLL at (10, 20) um and a VSSA bump at
+    (30, 20) um, with 6 feed points each.
+  * The 40 um pitch comes from the script's estimate of 1.68% drop
+    (``doc/floorplan.rst``). That figure is an estimate.
+
+* Power at the workload: 179.82 mW (signoff5 ``power_mw``, mode func).
+  Standard-cell power uses the workload run's activity (``doc/plan.rst``).
+  Macros count only their ``macro_mw`` budgets: 58 mW on VDD, plus the
+  PLL's 2 mW on VDDA.
+* Not measured: power per supply net, and power of the RTL at 33edb50.
+  The final run's sign-off ``power`` report would give both.
+
+Static IR, bound 3% on VDD and VSS, 2% on VDDA and VSSA:
+
+======  ===========================  ==============================  ===============================
+Net     signoff5 (r4, ``ir``)        r4 final, own ``analog-ir``     Final run
+======  ===========================  ==============================  ===============================
+VDD     16.4 mV, 2.34%               not in the check                not measured (its ``signoff``)
+VSS     13.5 mV, 1.93%               not in the check                not measured (its ``signoff``)
+VDDA    1.30 mV, 0.19%               1.220 mV, 0.174% (PLL 2 mW)     not measured (``analog-ir``)
+VSSA    1.47 mV, 0.21%               1.400 mV, 0.200%                not measured (``analog-ir``)
+======  ===========================  ==============================  ===============================
+
+* signoff6 did not print ``ir``. EM is not measured. The largest supply
+  segment currents were 7.6 mA (VDD) and 8.7 mA (VSS) on M9 in signoff2
+  (``runs/ir_grid_trials.rst``).
+
+Keep-outs and routing layers
+----------------------------
+
+* ``u_pll`` is FIRM, R0, at (0,0)-(40,40) um. A placement blockage covers
+  (0,0)-(50,50) um, so no cell lies within 10 um of the PLL.
+* Routing obstructions on M1 to M7 cover the PLL box and admit only supply
+  nets, so no signal routes over the PLL. The VDDA and VSSA straps reach
+  its M6 pins.
+* The PLL's own LEF obstructs M1 to M5, and M6 outside its supply stripes.
+  REFCLK, RST and FBDIV are on its north edge (M5); CLKOUT and LOCK are on
+  its east edge (M4).
+* Signal layers: the limits allow M1 to M7. The flow routes signals on M2
+  to M7 (M1 holds cell pins and rails) and clocks on M4 to M7. M8 and M9
+  carry only the supply mesh.
+* r4's routed wire (um): M2 208,264; M3 464,060; M4 238,901; M5 215,027;
+  M6 133,540; M7 56,855; nothing on M1, M8 or M9.
+* The block LEF obstructs the whole die on M1 to M9
+  (``-bloat_occupied_layers``; run handoff_views), so a parent routes
+  nothing over the block.
+
+Views
+-----
+
+* ``make views`` (``flow/views.mk``, ``scripts/handoff_views.tcl``) writes
+  to ``build/views/``:
+
+  * the abstract LEF ``okabena_flr.lef`` (CLASS BLOCK, die size);
+  * ``okabena_flr_ss.lib``, ``_tt.lib`` and ``_ff.lib`` at 0.63 V 100 C,
+    0.70 V 25 C and 0.77 V 0 C. Each comes from its own session, with that
+    corner's Liberty files, the final SPEF, and ``constraints/func.sdc``
+    less ``set_driving_cell``. The SRAM views are typical only;
+  * copies of the final ``okabena_flr.gds``, ``.v`` and ``.spef``, and of
+    ``constraints/func.sdc`` as ``okabena_flr.sdc``.
+
+* It does not write a shift constraint view (use ``constraints/shift.sdc``
+  at the same commit) or a test-mode model. There is no SPEF per corner:
+  one SPEF, extracted with the kit's ``rcx_patterns.rules``, serves all
+  three corners.
+* PLL views in ``views/``: ``flr_pll.lef`` and ``flr_pll_ss/tt/ff.lib``,
+  from ``scripts/flr_pll_views.tcl``. The model is ``models/flr_pll.v``.
+  Sign-off ``rebuilt`` compares them with a fresh ``make pll-views``.
+* Model clock: ``core_clk`` sits on the ``ref_clk`` pin as an ideal x10
+  PLL with a 1,000 ps period. A model edge at ``ref_clk`` is the
+  ``core_clk`` edge at ``u_pll/CLKOUT``. ``pcie_*``, ``qe_*``, ``iso_*``
+  and scan arcs relate to ``ref_clk``; ``ring_*`` arcs relate to
+  ``ring_clk``.
+* Exports: each has one combinational, positive-unate arc from ``ref_clk``.
+  A ``clk_out_w`` edge is the model edge plus its arc, and likewise for
+  ``clk_out_e``. Subtract the arc to read a figure against an export.
+* In a parent, put ``create_clock -name core_clk -period 1000`` on the
+  block's ``ref_clk`` pin and propagate it. The views do not model the
+  ``REFCLK``-to-``CLKOUT`` phase or the 100 MHz ``ref_clk``. Paths
+  between the parent's ``ref_clk`` domain and the core interface are
+  crossings and are not timed.
+* ``make views-check`` (``scripts/check_views.py``) judges the LEF and
+  the three models. Every netlist port must be a pin with the same
+  direction, and the LEF size must equal the die. Every clocked input needs
+  setup and hold arcs (or recovery and removal). Every non-export output
+  needs a clock-to-output arc (tie-driven outputs excepted), and each
+  export a combinational arc from ``ref_clk``. Every arc must relate to its
+  interface's clock pin and never to an output. Unclocked inputs:
+  ``ref_clk``, ``ring_clk``, ``test_clk``, ``rst_n``, ``test_mode``.
+* Views by run:
+
+  * final2 (a59baa2), run handoff_views: FAIL. 1,350 of 1,404 clocked
+    inputs have no arc.
+  * r4 (655d093), run handoff_views2: LEF (196.884 x 293.22 um) and the
+    three models were written to ``/var/cache/okabena/views_work/views``,
+    not committed. ``make views`` was not run, so ``build/views`` holds no
+    copies. PASS at SS, TT and FF: 1,404 of 1,404 inputs, 1,412 of 1,412
+    outputs (4 tie outputs left out), both exports.
+  * r5 and 33edb50: no views, since neither was routed.
+
+Worst arcs of the r4 models, ps (handoff_views2; clock-to-output at the SDC loads):
+
+============================================  =======================  =======================  =======================
+Arc (setup / hold / clock to output)          SS                       TT                       FF
+============================================  =======================  =======================  =======================
+``pcie_*``                                    271.4 / 240.8 / 831.2    161.1 / 207.1 / 631.9    124.5 / 193.7 / 515.7
+``qe_*``                                      155.1 / 239.2 / 762.0    114.1 / 206.8 / 573.9    95.1 / 193.6 / 467.0
+``iso_*``                                     -69.7 / 227.8 / 592.0    -97.9 / 187.2 / 447.8    -115.0 / 172.8 / 370.3
+``ring_*`` (setup / clock to output)          736.9 / 603.1            495.9 / 430.9            347.9 / 337.9
+``scan_en`` (setup)                           3,666.6                  3,018.6                  2,623.8
+============================================  =======================  =======================  =======================
+
+Misses and weaknesses
+---------------------
+
+Every row of ``signoff/pending``:
+
+* ``clock_report``: insertion 409.6 ps and skew 121.7 ps at SS, against
+  350 and 80 (TT 342.6 / 117.7, FF 306.8 / 114.0); exports pass (r4 final,
+  signoff5). The fix from r5 limits leaves to 16 sinks within 30 um. r5 on
+  its first global route still reads 450.6 / 134.7 ps.
+* ``okabena_flr:clocks``: clock slew 180.8 ps at TT against 60 ps, on 74
+  of 21,276 pins (signoff5). The fix has not been in a routed run.
+* ``okabena_flr:electrical``: slew over 0.32 ns on 843 / 284 / 160 pins at
+  SS / TT / FF (worst 0.8427 ns). Capacitance over on 3 pins at each
+  corner (worst 25.86 fF against 23.04) (signoff5). The fix is repair 20%
+  under the limits with 120 um a driver; it has not been in a routed run.
+* ``okabena_flr:slack``: setup -563.4 / -268.6 / -106.8 ps at SS / TT / FF
+  (1,960 endpoints at SS, TNS -85.57 ns). Hold -39.0 ps at FF in func and
+  -60.2 ps at SS in shift (signoff5).
+* ``okabena_flr:rtl``: 3,586 of 21,044 registers and 192 of 2,346 macro
+  inputs differ (signoff5). After the synthesis fix, 6 of 6 pass on the
+  synthesized netlists of 1cfbbfd and 655d093. No final database has been
+  checked.
+* ``views``: the ``scan_en`` setup arc is 3,666.6 ps at SS, cause not
+  traced. Model input slew is 0 ps, so setup into the block is 8.0 ps
+  optimistic in a 7-cell check. A neighbour one buffer from ``clk_out_e``
+  misses hold on ``qe_tx_valid`` by 28.8 ps at FF. ``make views`` has not
+  run on a new final database (handoff_views2).
+
+Other misses (``runs/signoff_r4.rst``, README open items, run records):
+
+* signoff5 drc and lvs failed: the GDS lacked 2,708,446 shapes (fixed in
+  c723d73). probe_gds (lvs 7 of 7, drc 3 of 3) and signoff6 pass them on
+  the fixed GDS. signoff6 stopped before its verdict, without printing
+  ``ir``, ``routing``, ``goals``, ``levels``, ``faults`` or ``record``.
+* r5 placed at -277 ps (TNS -197.1 ns) against a -50 ps bound; r4 placed
+  at -62 ps. ``repair_timing`` stopped with RSZ-0062. 33edb50 changes the
+  RTL of the two worst paths, unbuilt.
+* r5 tree: insertion 394.9 ps (miss), skew 78.7 ps, placement estimate.
+* r5 first global route: -253.1 ps, outside the 30 ps route gate. Its
+  repair reached -138.8 ps at about 560 of 600 iterations, then stopped
+  with the machine; no database was written.
+* The incremental ECO route (eco4) stopped at 23.7 GB. r4's ECO (-104.3 ps
+  in the resizer) was never routed.
+* Issue 12 (hand-off notes, release run, release 1.0) is open. No release
+  run is recorded.
+* View gaps: no test-mode model; the ``rst_n`` max delay is not in the
+  models; arcs are late-only with no derates (hold out of the block 3.7 ps
+  optimistic in the 7-cell check); the full design has not been compared
+  flat against its model.
+
+Weaknesses (README):
+
+* About twice the first plan's 48,000 cells at every ``NUM_VF``
+  (``runs/size.rst``).
+* A buffered completion's 1,000-cycle wait bound fails with long idle gaps
+  inside an open ``pcie_rx`` TLP: 1,205 cycles with 1,200 idle edges
+  (scratch run). The bench does not check this.
+* The drain hold keeps ``pcie_rx_ready`` low for up to about 600 cycles
+  after back-pressure.
+* Two clock gates have their enable tied high; the tree stage removes them
+  (``runs/cts_a59baa2.rst``).
+* ``iso_done`` counts are 8 bits per function (about 9,500 cells). Beyond
+  255 owed notices, an event gets no notice of its own.
+* The placement estimate hides long M2/M3 nets: -82.3 ps placed, against
+  -676.0 ps on the global route and -777.2 ps extracted (a59baa2).
+* Hold repair on placement parasitics left -62.9 ps at FF after 16,129
+  buffers (a59baa2).
+* After the ECO, flow STA read -65.4 ps where sign-off read -165.6 ps
+  (final3).
+* Hold fails at FF on 276 ``fakeregfile_64x64`` ``raddr_in`` endpoints
+  (final3); the register files have only a typical view.
+* Mutant survivor ``rtl/cplbuf.sv:180`` (ci5) is reasoned equivalent, not
+  proved.
+* M6 straps over the tag stack: 295 overflow in the placement estimate
+  (r4), and 17 extra iterations on r3's first global route.
+* Run time: setup repair after the tree 4,417 s with 14,547 hold buffers
+  (r3); a whole sign-off run 1 h 27 min at ``-j 14`` (signoff5).
+* Slew repair on the first global route's guides does not hold: -460.2
+  against -295.3 ps, and 843 slew misses (r4, signoff5).
+* ``flow/supply_patch.tcl`` leaves an empty special wire on each global
+  route; ``flow/final.tcl`` removes it (c723d73).
+* Export chains are chosen on placement parasitics and not rechecked
+  after routing (``doc/clocking.rst``). ``clk_out_e`` reads 168.6 ps on
+  r4's placement estimate and 130.2 ps on its SPEF.
+
+Rebuilding the views from a commit
+----------------------------------
+
+* ``build/`` is not committed (``.gitignore``). Work in a clone or
+  worktree at the commit, with ``FLOW_HOME`` pointing at ORFS and its
+  asap7 platform. You need OpenROAD, OpenSTA, Yosys with read_slang,
+  KLayout and the ``signoff`` command.
+* Targets in order, with the default thread settings of ``Makefile`` and
+  ``flow/*.mk``:
+
+  #. ``make synth``: ``NUM_CORES`` 4.
+  #. ``make floorplan`` (4 threads). It also writes the pin orders and
+     rewrites ``signoff/okabena_flr.power.toml``, which is committed and
+     generated; ``git diff`` on it must stay empty.
+  #. ``make place``: 4 threads.
+  #. ``make scan cts repair``: scan 4 threads. ``CTS_THREADS`` 4, with
+     ``CLOCK_RESTITCH`` 1 and ``CLOCK_GATE_SPLIT`` and
+     ``CLOCK_GATE_FLAVOUR`` at 0. ``REPAIR_THREADS`` 8.
+  #. ``make route``: first global route (``ROUTE_THREADS`` 14);
+     ``grt_repair`` (``GRT_REPAIR_THREADS`` 8, ``GRT_REPAIR_SETUP`` 1);
+     second global route; route gate (``ROUTE_GATE_PS`` 30); detailed
+     route and fill at 14 threads. The count is pinned because the route
+     repeats exactly only at one count; r4 peaked at 25.1 GB.
+  #. ``make eco`` (optional): ECO repair at 14 threads, then
+     ``ECO_ROUTE_THREADS`` 12 with ``ECO_ROUTE_FULL`` 1, about 25 GB.
+  #. ``make finish``: final database, DEF, netlist, SPEF and GDS. To skip
+     the ECO, set ``FINAL_SOURCE_ODB=build/route/okabena_flr.odb`` (as r4
+     did).
+  #. ``make views views-check``: one thread and one session at a time
+     (``.NOTPARALLEL``). A corner takes about 5 min and 2.6 GB; the LEF
+     takes 26 s (handoff_views2).
+  #. ``make pll-views``, then ``make signoff`` (the whole ``signoff run``,
+     then ``make own-checks``) at ``SIGNOFF_JOBS`` 8. signoff5 ran at
+     ``-j 14``.
+
+* Steps 1 to 3 rerun when their inputs' content changes; later rules go
+  by file dates. To write views of an existing final database without
+  rerunning stages, pin it: ``make -o build/final/okabena_flr.odb -o
+  build/final/okabena_flr.spef -o build/final/okabena_flr.v -o
+  build/final/okabena_flr.gds views`` (as in handoff_views2).
+  ``VIEWS_BUILD`` and ``VIEWS_FINAL`` send the views to another folder.

@@ -26,7 +26,8 @@ is in progress. The last whole sign-off is still signoff5 on run r4 (RTL
 655d093): SIGNOFF FAIL (drc and lvs on a GDS stream fault, since fixed;
 open rtl, slack, clocks, electrical; `runs/signoff_r4.rst`). This commit
 carries the RTL drop and the flow fixes of issue 11; run r5 (RTL 7e17709)
-builds them and had reached STAGE_R5 at this landing (`runs/r5_7e17709.rst`).
+built them to the first global route (`runs/r5_7e17709.rst`); its repair on the
+global route was stopped by the machine's shutdown and its build folder was lost.
 
 Fixes of issue 11 in this commit, each with the figure that shows it:
 
@@ -82,7 +83,10 @@ landing; `make` rebuilds it); record `runs/r5_7e17709.rst`.
 | Placement | setup -277 ps, TNS -197.1 ns at SS (ideal clocks; bound -50 ps: miss; r4 -62 ps), worst `u_rx.lookup_valid` to tag bank `raddr_in`; 53.82%; 122,863 cells; SLVT 7.26%; estimate overflow 9 (r4 295); floorplan check pass | 38 min |
 | Scan | 21,380 flops, 16 chains (core 15, ring 1), 12 synchronizer flops kept out | 3 min |
 | Clock tree | chains stitched again: links across clock branches 8,119 to 316, links over 20 ps apart 1,526 to 67; insertion 394.9 ps (miss), skew 78.7 ps at SS on the placement estimate; exports 150.7 / 168.6 ps | 29 min |
-R5_LATER
+| Repair (placement parasitics) | repair_design -335.8 ps; setup repair to -113.6 ps (3,669 s); hold buffers 6,699 (r4 13,803); legalized setup -110.5 ps, TNS -50.1 ns, hold +6.5 ps at FF | 72 min (8 threads) |
+| First global route | overflow 0; setup -253.1 ps, TNS -193.4 ns at SS (fitted capacitance); worst `u_cplbuf.merge_header[47]` (launch clock 420.2 ps, 10 buffer levels) | 4 min |
+| Clock on the first global route's guides | insertion 450.6 ps, skew 134.7 ps at SS (miss); exports 154.3 / 158.2 ps | |
+| Repair on global-route parasitics | repair_design -232.9 ps, TNS -123.49 ns; setup repair at -138.8 ps after about 560 of 600 iterations when last read; stopped by the machine's shutdown, no database written | over 50 min |
 Run r4 (earlier commit, RTL 655d093, every stage to GDS and run signoff5):
 `runs/r4_655d093.rst`, `runs/signoff_r4.rst`; its stage table:
 
