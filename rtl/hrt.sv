@@ -56,14 +56,28 @@ module hrt #(
   assign alloc_index = candidate;
   assign alloc_now = alloc_request && candidate_valid;
 
+  // The next candidate is found for both outcomes of this cycle's allocation,
+  // and alloc_now only selects: run r6's placement and tree had the request
+  // (rx s2_sop) through the bit clear and the 64-bit search as its worst
+  // path (-102.7 ps placed, -180.2 ps after the tree). Same function as the
+  // single search on the cleared vector (scripts/equiv_hrt.sh).
+  logic [63:0] free_kept;
+  logic [63:0] free_taken;
+
+  always_comb begin
+    free_kept = ~valid;
+    free_taken = ~valid;
+    free_taken[candidate] = 1'b0;
+  end
+
   always_ff @(posedge clk) begin
-    logic [63:0] free;
-    free = ~valid;
     if (alloc_now) begin
-      free[candidate] = 1'b0;
+      candidate_valid <= |free_taken;
+      candidate <= first_of_64(free_taken);
+    end else begin
+      candidate_valid <= |free_kept;
+      candidate <= first_of_64(free_kept);
     end
-    candidate_valid <= |free;
-    candidate <= first_of_64(free);
   end
 
   // WRITE BUFFER

@@ -175,12 +175,16 @@ module iso #(
   logic [COUNT_WIDTH-1:0] waiting [NUM_FUNC];
   logic [COUNT_WIDTH-1:0] uncovered [NUM_FUNC];
   logic [NUM_FUNC-1:0]    nothing_owed;
+  logic [COUNT_WIDTH-1:0] owed_plus [NUM_FUNC];
+  logic [COUNT_WIDTH-1:0] owed_less [NUM_FUNC];
 
   for (genvar f = 0; f < NUM_FUNC; f++) begin : done_count
     logic                   counted;
     logic [COUNT_WIDTH-1:0] uncovered_next;
 
     assign counted = event_taken[f] && (owed[f] != '1);
+    assign owed_plus[f] = owed[f] + COUNT_WIDTH'(counted);
+    assign owed_less[f] = owed[f] + COUNT_WIDTH'(counted) - COUNT_WIDTH'(1);
     assign done_due[f] = owed[f] != waiting[f];
     assign nothing_owed[f] = owed[f] == '0;
 
@@ -198,7 +202,10 @@ module iso #(
         waiting[f]   <= '0;
         uncovered[f] <= '0;
       end else begin
-        owed[f]      <= owed[f] + COUNT_WIDTH'(counted) - COUNT_WIDTH'(done_pick[f]);
+        // both sums are ready before the pick, which only selects: run r6's
+        // placement had owed through the done compare, the picker and this
+        // adder as its worst path (-104.1 ps; scripts/equiv_module.sh iso)
+        owed[f]      <= done_pick[f] ? owed_less[f] : owed_plus[f];
         uncovered[f] <= uncovered_next;
         if (scrub_finish) begin
           waiting[f] <= uncovered_next;
