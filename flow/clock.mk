@@ -61,13 +61,19 @@ $(CLOCK_BUILD)/scan/chains.tsv: $(CLOCK_BUILD)/scan/okabena_flr.odb
 # CLOCK TREE
 cts: $(CLOCK_BUILD)/cts/okabena_flr.odb
 
-$(CLOCK_BUILD)/cts/okabena_flr.odb: $(CLOCK_BUILD)/scan/okabena_flr.odb $(CLOCK_BUILD)/scan/chains.tsv flow/cts.tcl flow/restitch.tcl $(CLOCK_SDC)
+# CLOCK_TREE_SCRIPT: flow/cts.tcl (default), or flow/cts_chains.tcl, the
+# tree of runs/cts_trials3_r6.rst (trial t6: big gates cut by region, gates
+# fed by chains of their own, two-pass gate balance): 349.3 / 43.0 ps at SS
+# on r6's placement estimate, 429.5 / 138.4 ps on its global route. Not the
+# default until a run shows it on the global route and after repair.
+CLOCK_TREE_SCRIPT ?= flow/cts.tcl
+$(CLOCK_BUILD)/cts/okabena_flr.odb: $(CLOCK_BUILD)/scan/okabena_flr.odb $(CLOCK_BUILD)/scan/chains.tsv $(CLOCK_TREE_SCRIPT) flow/restitch.tcl $(CLOCK_SDC)
 	mkdir -p $(CLOCK_BUILD)/cts
 	CTS_INPUT_ODB=$< CTS_OUTPUT_DIR=$(CLOCK_BUILD)/cts CTS_SDC=$(CLOCK_SDC) CTS_FLAVOUR=$(CLOCK_TREE_FLAVOUR) \
 	CTS_CHAINS=$(CLOCK_BUILD)/scan/chains.tsv CTS_RESTITCH=$(CLOCK_RESTITCH) CTS_GATE_SPLIT=$(CLOCK_GATE_SPLIT) \
 	CTS_GATE_FLAVOUR=$(CLOCK_GATE_FLAVOUR) CTS_THREADS=$(CTS_THREADS) \
 	CTS_LIBERTY_SS="$(call clock_libs,SS)" CTS_LIBERTY_FF="$(call clock_libs,FF)" TMPDIR=/tmp \
-	openroad -no_init -exit flow/cts.tcl > $(CLOCK_BUILD)/cts/cts.log 2>&1 || { tail -20 $(CLOCK_BUILD)/cts/cts.log; exit 1; }
+	openroad -no_init -exit $(CLOCK_TREE_SCRIPT) > $(CLOCK_BUILD)/cts/cts.log 2>&1 || { tail -20 $(CLOCK_BUILD)/cts/cts.log; exit 1; }
 
 # The chain list after the tree comes with the tree's database.
 $(CLOCK_BUILD)/cts/chains.tsv: $(CLOCK_BUILD)/cts/okabena_flr.odb

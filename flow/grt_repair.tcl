@@ -71,6 +71,30 @@ repair_design {*}$repair_design_args
 step_done repair_design
 lappend lines [slack_line "after repair_design, scan_en 0"]
 
+# HOLD AT FF, scan_en free; setup is kept. Run ahead of the setup repair:
+# run r6 with hold after setup read -71.2 ps after the setup repair and
+# -175.3 ps after the hold repair (1,429 buffers; a 188.9 ps HB4xp67 on the
+# config bit into u_fdec.high), -186.3 ps on the second global route; the
+# same design with hold first (trial grtx) read -175.4 ps after hold, -72.6
+# ps after the setup repair, -126.5 ps on the second global route. The setup
+# repair's Vt swaps then left hold at -11.6 ps at FF, so a second hold pass
+# follows the setup repair.
+proc repair_hold_pass {label} {
+  global block lines
+  unset_case_analysis [get_ports scan_en]
+  lappend lines [slack_line "before $label, scan_en free"]
+  # Hold buffers added: a figure of each run (issue 11, item 4)
+  set cells_before_hold [llength [$block getInsts]]
+  repair_timing -hold -hold_margin 5
+  set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
+  puts "hold buffers added ($label): $hold_buffers"
+  lappend lines "hold buffers added ($label): $hold_buffers"
+  step_done $label
+  set_case_analysis 0 [get_ports scan_en]
+  lappend lines [slack_line "after $label, scan_en 0"]
+}
+repair_hold_pass "hold repair"
+
 # SETUP AT SS, scan_en 0. GRT_REPAIR_SETUP = 0 skips it: in run r3 it
 # printed no progress past its first iteration in 2 h 15 min (4 threads),
 # while repair_design took 424 s for -400.0 to -174.8 ps.
@@ -91,16 +115,8 @@ if {$::env(GRT_REPAIR_SETUP)} {
   lappend lines "setup repair skipped (GRT_REPAIR_SETUP = 0)"
 }
 
-# HOLD AT FF, scan_en free; setup is kept
-unset_case_analysis [get_ports scan_en]
-lappend lines [slack_line "before hold repair, scan_en free"]
-# Hold buffers added: a figure of each run (issue 11, item 4)
-set cells_before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin 5
-set hold_buffers [expr {[llength [$block getInsts]] - $cells_before_hold}]
-puts "hold buffers added: $hold_buffers"
-lappend lines "hold buffers added: $hold_buffers"
-step_done repair_hold
+# Second hold pass: the setup repair's Vt and size changes
+repair_hold_pass "hold repair after setup"
 
 # LEGALIZE
 detailed_placement

@@ -55,11 +55,19 @@ equiv_simple -undef
 equiv_induct -undef
 equiv_status -assert
 YS
-if timeout 1200 yosys -q -l "$work/equiv.log" "$work/equiv.ys" > /dev/null 2>&1; then
-  grep -m1 "Found .* \$equiv cells" "$work/equiv.log" || true
+set +e
+timeout 1200 yosys -q -l "$work/equiv.log" "$work/equiv.ys" > "$work/yosys.out" 2>&1
+status=$?
+set -e
+if [ $status -eq 0 ]; then
+  grep "Found .* \$equiv cells in equiv" "$work/equiv.log" | tail -1 || true
   echo "EQUIV PASS: $new ($module) against $ref"
 else
-  grep -m3 "Found\|ERROR\|Unproven" "$work/equiv.log" || echo "no result (timeout or crash)"
+  if [ $status -eq 124 ]; then
+    echo "timeout after 1200 s"
+  fi
+  grep "unproven\|ERROR" "$work/equiv.log" | tail -2 || true
+  tail -2 "$work/yosys.out"
   echo "EQUIV FAIL: $new ($module) against $ref"
   exit 1
 fi

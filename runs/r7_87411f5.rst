@@ -1,0 +1,72 @@
+Run r7: RTL 87411f5 (host-table search and done counts restructured), synthesis to the first global route and its repair
+=========================================================================================================================
+
+``make place``, ``make -o build/place/okabena_flr.odb
+build/groute1/okabena_flr_grt.odb REPAIR_THREADS=4 ROUTE_THREADS=4`` and
+``make -o build/groute1/okabena_flr_grt.odb build/route/okabena_flr_grt.odb
+GRT_REPAIR_THREADS=8 ROUTE_THREADS=8`` in a clone at 87411f5
+(``/var/cache/okabena/r7_src``), build folder ``/var/cache/okabena/build_r7``
+(not committed). Threads: synthesis and placement 4, tree 4, repair 4
+(run r6: 8; run beside r6's repair on the global route), first global
+route 4, repair on the global route 8. Flow files as r6.
+
+What is new against run r6
+--------------------------
+
+* RTL 87411f5 (README, RTL freeze): the host table's next allocation
+  candidate searched for both outcomes of the request, ``alloc_now`` only
+  selects (``rtl/hrt.sv``); the done counts' two sums formed before the
+  done pick, which only selects (``rtl/iso.sv``). Both proved equal to
+  11f7508 by ``scripts/equiv_module.sh`` (hrt 2 min 33 s, iso 2 min 32 s);
+  the script fails on hrt with the select inverted and on iso with the two
+  sums swapped (544 unproven pairs). Bench 12 of 12; sign-off ``lock``,
+  ``design``, ``bench``, ``coverage``, ``mutants`` 5 of 5 (run ci_rtl2,
+  -j 4): mutants as r6, figures unchanged.
+
+Stages
+------
+
+* Synthesis 14:09 to 14:13 UTC: 109,149 cells (19 macros), 96,953 logic,
+  12,194 buffers, 2 ties, SLVT 8.1%; 1.01 of the planned 108,000.
+* Floorplan 14:14: standard cells 14,201.6 um2, utilization 52.28% in the
+  fixed outline.
+* Placement 14:14 to 14:25 (repair_timing 633 s), ``build/place/place.rpt``::
+
+    utilization_pct 54.08
+    standard_cells 124101
+    buffer_and_tie_cells 19584
+    slvt_share_pct 7.80
+    wns_ns -0.077
+    tns_ns -10.376
+    -0.077 u_dpath.u_hrt.ur_candidate[2]$_DFF_P_/QN u_dpath.u_hrt.written[59]$_DFF_P_/D
+    -0.066 pcie_tx_ready u_dpath.u_tx.u_buffer.entry[1325]$_DFFE_PP_/D
+
+  r6: -104 ps, TNS -32.1 ns; r5: -277 ps, -197.1 ns. Estimate overflow 1
+  (r6 67).
+* Scan 14:38: 21,632 flops, 16 chains (core 15, ring 1).
+* Clock tree 14:38 to 14:48: chains stitched again, links across clock
+  branches 8,118 before and 345 after, links more than 20 ps apart 2,220
+  before and 112 after. Clock report at SS on the placement estimate:
+  insertion 410.4 ps (miss; latest ``u_rx.u_queue.slot[3][206]``), minimum
+  311.6, mean 347.0, skew 98.8 ps (miss), SRAM pins 329.7 to 394.5 ps;
+  exports 150.7 / 168.6 ps.
+* Repair 14:48 to 15:13 (4 threads), ``build/repair/repair.rpt``::
+
+    tree, scan_en free: setup WNS -2450.3 ps, TNS -22616.8 ns, hold WNS -69.9 ps
+    after repair_design, scan_en 0: setup WNS -206.8 ps, TNS -214.1 ns, hold WNS -69.9 ps
+    after setup repair, scan_en 0: setup WNS -62.1 ps, TNS -25.9 ns, hold WNS -69.9 ps
+    before hold repair, scan_en free: setup WNS -2441.1 ps, TNS -22289.0 ns, hold WNS -82.3 ps
+    hold buffers added: 9330
+    legalized, scan_en free: setup WNS -2474.0 ps, TNS -22766.4 ns, hold WNS 0.8 ps
+    legalized, scan_en 0: setup WNS -59.3 ps, TNS -23.3 ns, hold WNS 0.8 ps
+
+* First global route 15:13 to 15:15, ``build/groute1/route.rpt``::
+
+    global route overflow: 0 (adjustment 0.25)
+    global route: setup WNS -115.0 ps, TNS -87.92 ns at SS (scan_en 0)
+
+  r6: -225.8 ps, TNS -142.36 ns.
+* Clock report on the first global route's guides: insertion 442.3 ps
+  (miss; latest ``u_rx.u_queue.slot[3][220]``), minimum 315.7, mean 361.4,
+  skew 126.6 ps (miss), SRAM pins 337.8 to 413.6 ps; exports 154.3 /
+  158.2 ps.

@@ -205,6 +205,23 @@ a59baa2. Run names are those of `runs/runs.rst`.
     `pcie_rx` sent a beat every cycle (scratch run: 3,296 cycles); the
     bench now checks a bound of 1,000 cycles on every completion and fails
     on 1cfbbfd (1,022 cycles, `+test=backpressure`).
+  - 33edb50 (issue 11, timing of run r5's placement): the drain pick
+    (`rtl/drain_pick.sv`) as two fixed-priority picks in place of a loop of
+    eight rotated selects; the completion open set registered in one copy
+    per tag bank from the next frozen vector (`rtl/rx.sv`, `rtl/iso.sv`
+    `frozen_next`, `rtl/tagtab.sv`). Reason: r5's two worst placed paths,
+    `u_rx.lookup_valid` to tag `raddr_in` (-277 ps, 20 levels) and
+    `u_iso.frozen` through the eight bank selects to
+    `u_rx.completion_valid` (-264 ps). The pick is proved equal to the loop
+    (`scripts/equiv_pick.sh`); the open set holds the same value in the
+    same cycle; bench and its figures unchanged.
+  - 87411f5 (issue 11, timing of run r6's placement): the host table's next
+    allocation candidate found for both outcomes of the request
+    (`rtl/hrt.sv`), and the done counts' sums formed before the done pick
+    (`rtl/iso.sv`). Reason: r6's worst placed paths, `u_rx.s2_sop` to the
+    `u_hrt` candidate (-102.7 ps; -180.2 ps after the tree) and the
+    `u_iso.owed` loop (-104.1 ps). Both modules proved equal to 11f7508
+    (`scripts/equiv_module.sh`); bench unchanged.
 
 - Outline fixed from 655d093 on (issue 11; locked goal `die_area_um2` <=
   57,731): core 192.564 x 288.900 um, die 196.884 x 293.220 um, the outline
