@@ -384,3 +384,31 @@ against the main tree's mean gets BUFx16f ahead of its chain.
 * On run r3's first global route the register tree has eight BUFx16f
   levels below the trunk; the first, ``clkbuf_regs_1_``, takes 76 ps
   behind a long input wire (probe in ``runs/r3_3990c25.rst``).
+
+Gate chains (``flow/cts_chains.tcl``, opt-in)
+---------------------------------------------
+
+* Selected by ``CLOCK_TREE_SCRIPT=flow/cts_chains.tcl`` (``flow/clock.mk``);
+  the default stays ``flow/cts.tcl`` until a run shows the new tree on the
+  global route and after repair. Trials t1 to t6 in
+  ``runs/cts_trials3_r6.rst`` (run r6's scan database).
+* Cause it addresses (run r6, placement estimate): the big clock gates hang
+  at leaves of the builder's tree (about 246 ps) and their own trees add
+  four BUFx16f levels (to 424.5 ps); a dead buffer left by the export step
+  split the tap and put ``clkbuf_regs_1_`` (about 27 ps) ahead of every
+  ungated flop and SRAM.
+* Changes: dead buffers on the core clock removed before the tree; gates
+  of 100 flops or more cut by region into parts of at most 80 flops (ICGx2
+  SLVT, same enable and test enable; flops do not move); every gate taken
+  off the tap and fed by chains of its own by region and distance (BUFx16f
+  every 90 um, INVx8 pairs beyond 200 um); a two-pass gate balance with
+  delay buffers; SRAM feeds chosen in two passes; the row between the
+  column macros joins the MID strip.
+* Result at SS (trial t6): 349.3 ps insertion, 43.0 ps skew on the
+  placement estimate (pass); 429.5 / 138.4 ps on its global route (miss):
+  1,202 sinks over 350 ps (r6's tree: 16,135), all on the main register
+  tree and its SRAM feeds, 1,067 of them in the west strip.
+* Costs read in the trials: each part gate loads its enable net (an OR3x1
+  into 10 part gates, 53.4 fF); gated branches share only the mux with the
+  register tree, so OCV derates act on up to 14 more cells between gated
+  and ungated flops (not measured).

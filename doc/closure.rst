@@ -39,7 +39,14 @@ Stage order
    r3's did not end its first iteration in 2 h 15 min; sizing only took
    r4's first global route from -268.8 to -114.8 ps in 370 iterations (10
    minutes) and TNS from -100.8 to -66.6 ns in the next 700 (23 minutes;
-   probe_grtsetup, 3 threads, stopped there).
+   probe_grtsetup, 3 threads, stopped there). Order from 98bfd4b:
+   ``repair_design``, hold at FF, setup at SS, a second hold pass, then
+   legalization. With hold last, run r6 read -71.2 ps after the setup
+   repair and -175.3 ps after the hold repair (a 188.9 ps delay cell on a
+   config bit into ``u_fdec.high``), -186.3 ps on the second global route;
+   with hold first (trial grtx) -72.6 ps legalized and -126.5 ps on the
+   second global route, hold -11.6 ps at FF before the second pass was
+   added (``runs/r6_33edb50.rst``).
 #. ``route`` (``flow/groute.tcl`` again, then ``flow/droute.tcl``): second
    global route of the repaired design, detailed route, fill
    (``ROUTE_DR_INPUT`` picks which global route is routed in detail). The

@@ -1,7 +1,8 @@
 Hand-off notes: okabena_flr
 ===========================
 
-* Written at commit 33edb50. Every figure names the run that made it (run
+* Written at commit 33edb50, brought up to date at the landing of runs r6
+  and r7. Every figure names the run that made it (run
   names as in ``runs/runs.rst`` and the records under ``runs/``). Where no
   run made a figure, the notes say "not measured" and name the run that
   would make it.
@@ -11,9 +12,10 @@ Hand-off notes: okabena_flr
   now fixed, and they pass on the fixed GDS (signoff6, probe_gds).
 * r4 (RTL 655d093) is the last routed run. r5 (RTL 7e17709) reached the
   first global route; its repair there stopped unfinished and its build
-  folder is lost (``runs/r5_7e17709.rst``). Commit 33edb50 changes the RTL
-  again (``rtl/drain_pick.sv``, ``rtl/tagtab.sv``, ``rtl/iso.sv``), and no
-  routed run has built it.
+  folder is lost (``runs/r5_7e17709.rst``). Commits 33edb50 and 87411f5
+  change the RTL again (``rtl/drain_pick.sv``, ``rtl/tagtab.sv``,
+  ``rtl/rx.sv``, ``rtl/iso.sv``, ``rtl/hrt.sv``); runs r6 and r7 built them
+  to the second global route, and no run has routed them.
 * The final run's views are not yet written. Only r4's views pass
   ``make views-check`` (run handoff_views2).
 * Block: die 196.884 x 293.220 um (57,730.3 um2, fixed outline), core
@@ -233,7 +235,8 @@ Power
   Standard-cell power uses the workload run's activity (``doc/plan.rst``).
   Macros count only their ``macro_mw`` budgets: 58 mW on VDD, plus the
   PLL's 2 mW on VDDA.
-* Not measured: power per supply net, and power of the RTL at 33edb50.
+* Not measured: power per supply net, and power of the RTL at 33edb50 or
+  87411f5.
   The final run's sign-off ``power`` report would give both.
 
 Static IR, bound 3% on VDD and VSS, 2% on VDDA and VSSA:
@@ -322,7 +325,7 @@ Views
     not committed. ``make views`` was not run, so ``build/views`` holds no
     copies. PASS at SS, TT and FF: 1,404 of 1,404 inputs, 1,412 of 1,412
     outputs (4 tie outputs left out), both exports.
-  * r5 and 33edb50: no views, since neither was routed.
+  * r5, r6 and r7: no views, since none was routed.
 
 Worst arcs of the r4 models, ps (handoff_views2; clock-to-output at the SDC loads):
 
@@ -371,8 +374,10 @@ Other misses (``runs/signoff_r4.rst``, README open items, run records):
   the fixed GDS. signoff6 stopped before its verdict, without printing
   ``ir``, ``routing``, ``goals``, ``levels``, ``faults`` or ``record``.
 * r5 placed at -277 ps (TNS -197.1 ns) against a -50 ps bound; r4 placed
-  at -62 ps. ``repair_timing`` stopped with RSZ-0062. 33edb50 changes the
-  RTL of the two worst paths, unbuilt.
+  at -62 ps. ``repair_timing`` stopped with RSZ-0062. 33edb50 and 87411f5
+  change the RTL of the worst placed paths: r6 placed at -104 ps, r7 at
+  -77 ps; r7's second global route reads -89.8 ps at SS, outside the 30 ps
+  route gate (``runs/r7_87411f5.rst``).
 * r5 tree: insertion 394.9 ps (miss), skew 78.7 ps, placement estimate.
 * r5 first global route: -253.1 ps, outside the 30 ps route gate. Its
   repair reached -138.8 ps at about 560 of 600 iterations, then stopped

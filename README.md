@@ -24,12 +24,35 @@ route); placement: `doc/okabena_flr_place.png` (final3).
 **Status: not signed off.** Issue 11 (closure, violation class by class)
 is in progress. The last whole sign-off is still signoff5 on run r4 (RTL
 655d093): SIGNOFF FAIL (drc and lvs on a GDS stream fault, since fixed;
-open rtl, slack, clocks, electrical; `runs/signoff_r4.rst`). This commit
-carries the RTL drop and the flow fixes of issue 11; run r5 (RTL 7e17709)
-built them to the first global route (`runs/r5_7e17709.rst`); its repair on the
-global route was stopped by the machine's shutdown and its build folder was lost.
+open rtl, slack, clocks, electrical; `runs/signoff_r4.rst`). No run of the
+current RTL has been routed: the route gate (setup within 30 ps of met on
+the second global route) has not passed. Best so far: run r7 (RTL
+87411f5) at -89.8 ps on its second global route (R7B_STATUS).
+The build folders of r4 and r5 were lost with the old machine; runs r6
+and r7 were built from synthesis on the new one.
 
-Fixes of issue 11 in this commit, each with the figure that shows it:
+Work of this commit on issue 11 (records under `runs/`):
+
+- RTL (freeze list below): the drain pick and the per-bank open set
+  (33edb50), the host-table search and the done counts (87411f5), each
+  from a placed worst path, each proved equal to its earlier form
+  (`scripts/equiv_pick.sh`, `scripts/equiv_module.sh`, both seen to fail on
+  a bad input); bench 12 of 12, mutants 29 of 30 and 20 of 20, figures
+  unchanged (ci_rtl2). Placed setup: r5 -277 ps, r6 -104 ps, r7 -77 ps
+  (bound -50 ps).
+- Sign-off `rtl` passes 6 of 6 on r6's synthesized netlist and on its tree
+  database (scan flops swapped, chains stitched again).
+- Global-route repair order: hold, then setup, then a second hold pass
+  (r6's second global route -186.3 ps with hold last, -126.5 ps with hold
+  first).
+- Clock: trials t1 to t6 on r6's scan database (`runs/cts_trials3_r6.rst`):
+  big gates cut by region and fed by chains of their own meet 350 / 80 ps
+  on the placement estimate (349.3 / 43.0 ps) but not on the global route
+  (429.5 / 138.4 ps; the west strip of the main register tree); opt-in as
+  `CLOCK_TREE_SCRIPT=flow/cts_chains.tcl`. R7B_CLOCK
+- Hand-off notes `doc/handoff.rst` (issue 12).
+
+Fixes of issue 11 from earlier commits, each with the figure that shows it:
 
 - RTL drop (RTL freeze list below): request queue read mux in 11 slices
   with own pointer copies (signoff5's worst setup path at SS); the tag
@@ -71,6 +94,27 @@ Fixes of issue 11 in this commit, each with the figure that shows it:
   corrected to about 108,000 cells at `NUM_VF` = 32.
 
 ## Runs of this commit
+
+Runs r6 (RTL 33edb50, `runs/r6_33edb50.rst`) and r7 (RTL 87411f5,
+`runs/r7_87411f5.rst`), flow of 31ef7b7 and of this commit's grt_repair
+order where named; build folders `/var/cache/okabena/build_r6n` and
+`/var/cache/okabena/build_r7` (not committed; `make` rebuilds them). Times
+on the new machine.
+
+| Stage | r6 (33edb50) | r7 (87411f5) |
+|---|---|---|
+| Synthesis | 108,514 cells (97,034 logic), SLVT 7.7%; 5 min | 109,149 cells (96,953 logic), SLVT 8.1%; 4 min |
+| Floorplan | 52.21% in the fixed outline | 52.28% |
+| Placement (ideal clocks, SS; bound -50 ps) | -104 ps, TNS -32.1 ns; 53.98%; 13 min | -77 ps, TNS -10.4 ns; 54.08%; 11 min |
+| Clock tree (placement estimate, SS) | 424.5 ps / skew 108.6 ps (miss); 9 min | 410.4 / 98.8 ps (miss); 10 min |
+| Repair (placement estimate) | -64.6 ps, TNS -6.9 ns, hold +5.3 ps; 11,238 hold buffers; 38 min (8 threads) | -59.3 ps, TNS -23.3 ns, hold +0.8 ps; 9,330 hold buffers; 25 min (4 threads) |
+| First global route | overflow 0; -225.8 ps, TNS -142.36 ns | overflow 0; -115.0 ps, TNS -87.92 ns |
+| Clock on its guides (SS) | 452.7 / 136.1 ps (miss) | 442.3 / 126.6 ps (miss) |
+| Repair on the global route (hold last) | -71.2 ps after setup repair; -175.3 ps after 1,429 hold buffers | -51.4 ps after setup repair; -52.8 ps after 955 hold buffers |
+| Second global route (gate: -30 ps) | -186.3 ps, TNS -69.57 ns (gate fails) | -89.8 ps, TNS -33.50 ns (gate fails) |
+| Trial: hold first | grtx: -72.6 ps legalized, -126.5 ps on the second global route | R7_V2 |
+
+R7B_ROW
 
 Run r5: RTL 7e17709 with the fixes of issue 11, flow of this commit, in
 `/var/cache/okabena/build_r5` (not committed; `build/` points there at this
@@ -280,37 +324,38 @@ Open (each also in `signoff/pending` where sign-off judges it):
 - SIGNOFF PASS: not reached. The sign-off figures are still r4's
   (signoff5): setup -563.4 ps at SS, hold -39.0 ps at FF in `func` and
   -60.2 ps at SS in `shift`, slew on 843 pins and capacitance on 3, clock
-  slew 180.8 ps at TT, `rtl` name pairing. Run r5 builds the fixes; it has
-  not been routed or signed off.
-- Run r5's placement is worse than r4's (-277 ps against -62 ps, TNS
-  -197.1 ns): the placement stage's `repair_timing` stopped with RSZ-0062
-  after 1,600 iterations (r4: 4,100). Worst paths: the tag banks' read-port
-  arbitration (`u_rx.lookup_valid` to `raddr_in`, 20 levels of the
-  rotating drain pick and the walker), and the frozen vector into the
-  eight per-bank function selects of the new lookup check.
-- Clock tree: insertion 394.9 ps at SS on r5's placement estimate (bound
-  350; r4 370.5 ps), skew 78.7 ps; r4 routed 409.6 / 121.7 ps. The
-  trunk and the levels above the leaves give most of the insertion.
-- Hand-off views: core-interface arcs (pending row `views`; issue 12).
-- Issue 12 (hand-off notes, release run, release 1.0): not started beyond
-  the views' arcs.
+  slew 180.8 ps at TT, `rtl` name pairing. No run of the current RTL has
+  been routed.
+- Route gate: r7's second global route reads -89.8 ps at SS (gate -30 ps).
+  The gap from the placement estimate to the global route is mostly clock:
+  the tree meets neither bound on the global route (r7 442.3 / 126.6 ps),
+  gated branches and strips launch up to 136 ps apart, and hold repair
+  adds 9,000 to 11,000 buffers after the tree.
+- Clock tree: the default tree misses 350 / 80 ps at SS on the placement
+  estimate (r7 410.4 / 98.8 ps) and on the global route; the gate-chain
+  tree meets them on the placement estimate only (t6).
+- Placement: r7 -77 ps against the -50 ps bound (ideal clocks; worst
+  `u_hrt.ur_candidate` to `u_hrt.written`, `pcie_tx_ready` into the
+  transmit buffer's enables).
+- Hand-off views: core-interface arcs pass on r4's views; open `scan_en`
+  arc, model input slew, hold from `clk_out_e` at FF (pending row `views`).
+- Issue 12: hand-off notes written (`doc/handoff.rst`); release run and
+  release 1.0 not done.
 
 Next work, in order:
 
-- Run r5 on from its saved stage databases: first global route, clock
-  report on its guides (`CLOCK_REPORT_GRT=1`), repair on its parasitics
-  with setup repair, second global route, then the detailed route only if
-  `flow/route_gate.sh` passes; then extraction, the ECO if needed, the
-  final stage, the whole `signoff run` with `--record`, and the own checks.
-- Placement repair: find why `repair_timing` stops at 1,600 iterations on
-  r5's netlist (the tag macro `raddr_in` endpoints lead it), and the RTL
-  cause of the two worst paths (a one-hot form of the rotating drain pick
-  ahead of the read address; the frozen vector's fan-out to eight banks),
-  both for one next RTL drop only if routing confirms them.
-- Clock insertion: a shallower tree above the leaves (stronger trunk
-  buffers, fewer BUFx16f levels), judged on the global route.
-- The incremental ECO route run to its end with 25 GB free, then made the
-  default.
+- Clock on the global route: the west strip on taps of its own and fewer
+  loads on `clock_trunk_0` (trial t7, `runs/cts_trials3_r6.rst`), judged
+  on the global route; then the gate-chain tree as the default if it holds
+  there and after repair.
+- A run of the current RTL from the tree with that tree: repair, first
+  global route, repair on it (hold first), second global route; detailed
+  route only when `flow/route_gate.sh` passes; then extraction, ECO, final
+  stage, a whole `signoff run --record` and the own checks.
+- The release run (issue 12) from a clean checkout once a run passes the
+  route gate: on this machine the stages to the second global route took
+  about 2 h 10 min (r6), so the whole flow with sign-off fits one session
+  only if it starts at the session's start.
 
 Weaknesses found and not fixed:
 
