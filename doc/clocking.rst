@@ -408,6 +408,15 @@ Gate chains (``flow/cts_chains.tcl``, opt-in)
   placement estimate (pass); 429.5 / 138.4 ps on its global route (miss):
   1,202 sinks over 350 ps (r6's tree: 16,135), all on the main register
   tree and its SRAM feeds, 1,067 of them in the west strip.
+* Trials t7 and t8 (in ``flow/cts_chains.tcl`` from this landing): the
+  west strip on taps of its own in thirds, fed with the NE3 gate chains
+  from a buffer of their own on the mux output; after the tree, the trunk
+  buffer's input moves onto the gate root's net so that the mux keeps four
+  loads. t8 at SS: 350.3 / 63.2 ps on the placement estimate, 356.6 / 66.5
+  ps on its global route (25 sinks over 350 ps: a tag register file's two
+  clock pins behind one feed buffer, and NE3 strip flops to 352.4 ps);
+  exports 156.9 / 158.4 ps. Scan links more than 20 ps apart on the global
+  route: 43, largest 46.6 ps.
 * Costs read in the trials: each part gate loads its enable net (an OR3x1
   into 10 part gates, 53.4 fF); gated branches share only the mux with the
   register tree, so OCV derates act on up to 14 more cells between gated

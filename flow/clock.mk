@@ -62,10 +62,11 @@ $(CLOCK_BUILD)/scan/chains.tsv: $(CLOCK_BUILD)/scan/okabena_flr.odb
 cts: $(CLOCK_BUILD)/cts/okabena_flr.odb
 
 # CLOCK_TREE_SCRIPT: flow/cts.tcl (default), or flow/cts_chains.tcl, the
-# tree of runs/cts_trials3_r6.rst (trial t6: big gates cut by region, gates
-# fed by chains of their own, two-pass gate balance): 349.3 / 43.0 ps at SS
-# on r6's placement estimate, 429.5 / 138.4 ps on its global route. Not the
-# default until a run shows it on the global route and after repair.
+# tree of runs/cts_trials3_r6.rst (trial t8: big gates cut by region, gates
+# fed by chains of their own, west strip on taps of its own, two-pass
+# balance): 350.3 / 63.2 ps at SS on r6's placement estimate, 356.6 / 66.5
+# ps on its global route (default tree: 424.5 / 108.6 and 452.7 / 136.1 ps).
+# Not the default until a run shows it after repair.
 CLOCK_TREE_SCRIPT ?= flow/cts.tcl
 $(CLOCK_BUILD)/cts/okabena_flr.odb: $(CLOCK_BUILD)/scan/okabena_flr.odb $(CLOCK_BUILD)/scan/chains.tsv $(CLOCK_TREE_SCRIPT) flow/restitch.tcl $(CLOCK_SDC)
 	mkdir -p $(CLOCK_BUILD)/cts

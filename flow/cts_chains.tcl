@@ -15,7 +15,9 @@ set big_gate_loads 100
 set big_gate_master ICGx2_ASAP7_75t_SL
 # The SRAMs whose two columns bound the channel and NE strip trees (STRIPS).
 set column_macro fakeram_256x128
-# Trials t1 to t6 named below: runs/cts_trials3_r6.rst.
+# Trials t1 to t8 named below: runs/cts_trials3_r6.rst, unless another record
+# is named; t7, t10 and t11 in STRIPS' first paragraph are
+# runs/cts_trials2_a59baa2.rst's.
 # The strip and gate chains: one chain_buffer every strip_step at most.
 # Measured BUFx24 stages: 136 to 138 um 69 to 72 ps, 150 to 170 um 80 to 117
 # ps; 106 to 111 um 55 to 66 ps (trial t3, 0.58 ps/um). Over the mux-to-NE
@@ -41,7 +43,7 @@ set gate_part_min 16
 set gate_part_max 80
 # Gate chains by the distance from the roots to the centre of their gates
 # (GATE CHAINS): up to gate_far_chain um on the gate root, up to
-# gate_farthest_chain on the strip root, beyond it on the first trunk net. A
+# gate_farthest_chain on the strip root, beyond it on the far root (STRIPS). A
 # chain drives at most gate_region_max gates, gate_farthest_max beyond
 # gate_farthest_chain (trial t3: one chain end drove 14 gates over 69 um in
 # NE3, 51.5 ps).
@@ -56,6 +58,13 @@ set far_chain_cell INVx8_ASAP7_75t_$flavour
 set far_chain_step 50.0
 set gate_region_max 8
 set gate_farthest_max 4
+# The tap's own tree (the south band once the west strip has taps of its
+# own) is delayed ahead of its root (STRIP BALANCE) when its mean comes more
+# than main_lead ps before the latest strip's mean (NE3); without it the
+# south band alone would set the target for every strip and gate. Trial t7
+# (tap on the mux): south band 240.6 ps, 5 delay buffers; t8 (tap behind the
+# gate root): 318.4 ps against an aim of 322.5 ps, none.
+set main_lead 25.0
 # Switches (flow/clock.mk); 0 builds the tree as before.
 # CTS_GATE_SPLIT (default 0): clock gates of few, spread flops become local
 # clones hung on the register tree (GATE SPLIT); on r4's global route it
@@ -499,6 +508,8 @@ puts "CTS: trunk of $segments x $trunk_buffer, [expr {$length / 1000.0}] um to t
 # MID in one. Each tap gets a chain of trunk buffers and a builder tree of
 # its own; early taps are delayed after the tree (STRIP BALANCE). Trial t11:
 # 393.6 ps max, 89.4 ps skew at SS, against 410.5 / 101.3 ps on one tree.
+# The west strip (NW) leaves the tap too, in thirds as NE (trial t7 of
+# runs/cts_trials3_r6.rst), so that the tap's tree holds the south band only.
 # Only registers move; the clock gates stay on the tap.
 proc um {v} { return [ord::microns_to_dbu $v] }
 proc in_um {v} { return [format %.3f [ord::dbu_to_microns $v]] }
@@ -551,7 +562,12 @@ foreach iterm [loads_of $tap] {
   } elseif {$x >= $east_x1} {
     set name [expr {$y < $ne_cut_1 ? "NE1" : ($y < $ne_cut_2 ? "NE2" : "NE3")}]
   } else {
-    continue
+    # The west strip in thirds as NE: on one tree with the south band it
+    # took the tap's latest sinks on the global route (cts_trials3 t6: 1,067
+    # of the 1,202 sinks above 350 ps at x < 50 um, y 150 to 291 um;
+    # clkbuf_6_39__f 66.9 ps, 8 loads over 58 um; t8: NW strips at most
+    # 346.5 ps).
+    set name [expr {$y < $ne_cut_1 ? "NW1" : ($y < $ne_cut_2 ? "NW2" : "NW3")}]
   }
   dict lappend strip_parts $name $iterm
 }
@@ -572,6 +588,20 @@ lappend trunk_buffers $strip_root
 set strip_root_net [odb::dbNet_create $block "clock_ne_root_net"]
 [$strip_root findITerm A] connect $core_root
 [$strip_root findITerm Y] connect $strip_root_net
+# A second root on the mux output for the west strip's chains and, after the
+# tree, the gate chains beyond gate_farthest_chain (GATE CHAINS). Those six
+# NE3 chains hung on the first trunk net: with the trunk wire to the tap's
+# root, 7 loads and 47.5 fF, 72.3 ps on cts_trials3 t6's global route (t8:
+# far root 9 loads, 40.5 ps). clock_ne_root keeps its 13 loads. The mux
+# keeps four loads: the first trunk buffer moves to the gate root's net
+# (GATE CHAINS).
+set far_root [odb::dbInst_create $block $trunk_master "clock_far_root"]
+$far_root setLocation $x0 [expr {$y0 + [um 3.0]}]
+$far_root setPlacementStatus FIRM
+lappend trunk_buffers $far_root
+set far_root_net [odb::dbNet_create $block "clock_far_root_net"]
+[$far_root findITerm A] connect $core_root
+[$far_root findITerm Y] connect $far_root_net
 dict for {name iterms} $strip_parts {
   # The chain ends at the centre of the part's registers.
   set x_min 1e18
@@ -589,7 +619,7 @@ dict for {name iterms} $strip_parts {
   set y1 [expr {round(($y_min + $y_max) / 2)}]
   set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
   set count [expr {max(1, int(ceil($length / double([um $strip_step]))))}]
-  set previous $strip_root_net
+  set previous [expr {[string match NW* $name] ? $far_root_net : $strip_root_net}]
   for {set i 0} {$i < $count} {incr i} {
     set s [expr {$length * double($i) / $count}]
     if {$s <= abs($x1 - $x0)} {
@@ -994,6 +1024,16 @@ lappend trunk_buffers $gate_root
 set gate_root_net [odb::dbNet_create $block "clock_gate_root_net"]
 [$gate_root findITerm A] connect $strip_root_net
 [$gate_root findITerm Y] connect $gate_root_net
+# The first trunk buffer leaves the mux output for the gate root's net, now
+# that the builder has built the tap (the builder does not read the trunk's
+# input). With the far root and the trunk both on the mux it drove five loads
+# (8.4 fF), 40.3 ps against 34.9 ps with four on the global route, on every
+# sink and both exports (cts_trials3 t7: clk_out_e 175.7 ps on the placement
+# estimate; t8: 169.4 ps). The tap's tree, the south band alone, came 90 ps
+# before the aim (t7: 5 delay buffers), so two stages more cost it none.
+set trunk_input [[lindex $trunk_buffers 0] findITerm A]
+$trunk_input disconnect
+$trunk_input connect $gate_root_net
 set gate_regions [dict create]
 foreach gate $tap_gates {
   lassign [center $gate] x y
@@ -1002,9 +1042,10 @@ foreach gate $tap_gates {
 # Chains by distance from the roots to the centre of a region's gates:
 # up to gate_far_chain on the gate root; beyond it on the strip root, without
 # the gate root's stage (trial t2: 31 ps); beyond gate_farthest_chain (the top
-# of NE) on the first trunk net, beside the trunk's first buffer (trial t4:
-# with 9 chains there its stage took 35 ps, 30 ps alone, so only the
-# farthest go there). A region is cut until a chain drives at most
+# of NE) on the far root beside the mux, with the west strip's chains (trial
+# t4: with 9 chains on the first trunk net its stage took 35 ps, 30 ps alone,
+# so only the farthest go there; t8: far root 40.5 ps on the global route). A
+# region is cut until a chain drives at most
 # gate_region_max gates, gate_farthest_max beyond gate_farthest_chain (run
 # t4: NE3b, 9 gates over 49 um, 37.7 ps; its flops up to 376.0 ps). A cut
 # halves the gates at the median of the longer side of their box.
@@ -1038,7 +1079,7 @@ dict for {region members} $gate_regions {
     set step $far_chain_step
   }
   if {$distance > [um $gate_farthest_chain]} {
-    set source [lindex $trunk_nets 0]
+    set source $far_root_net
     set limit $gate_farthest_max
   } elseif {$distance > [um $gate_far_chain]} {
     set source $strip_root_net
@@ -1061,11 +1102,13 @@ dict for {region members} $gate_regions {
 }
 
 # STRIP BALANCE
-# Each strip tap's registers against the mean at the tap's ungated registers:
-# an early strip gets tree buffers ahead of its chain, one for each 25 ps in
-# the first pass and each 30 ps in the second, which corrects for the first
-# (t11: 8 buffers, 6 and 2).
+# Each strip tap's registers against an aim: the mean at the tap's ungated
+# registers, or the latest strip's mean less main_lead where that is later.
+# An early strip gets tree buffers ahead of its chain, and an early tap tree
+# ahead of its root, one for each 25 ps in the first pass and each 30 ps in
+# the second, which corrects for the first (t11: 8 buffers, 6 and 2).
 set strip_delays 0
+set main_delays 0
 for {set pass 1} {$pass <= 2} {incr pass} {
   estimate_parasitics -placement
   set means [dict create]
@@ -1073,10 +1116,35 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     dict set means $name [mean_arrival [register_clock_pins $net]]
   }
   set main [mean_arrival [register_clock_pins $tap]]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  set aim [expr {max($main, $latest - $main_lead)}]
+  set step [expr {$pass == 1 ? 25.0 : 30.0}]
+  set count [expr {int(round(($aim - $main) / $step))}]
+  puts [format "CTS: main tree pass %d mean %.1f ps, latest strip %.1f ps, aim %.1f ps, %d delay buffers" $pass $main $latest $aim $count]
+  if {$count > 0} {
+    # Between the tap and the builder's root buffer, stacked 0.3 um apart
+    # beside that root; the repair stage legalises them.
+    set loads [loads_of $tap]
+    lassign [center [[lindex $loads 0] getInst]] x y
+    set previous $tap
+    for {set i 0} {$i < $count} {incr i} {
+      set buffer [odb::dbInst_create $block [$db findMaster $tree_buffer] "clock_main_delay_[incr main_delays]"]
+      $buffer setLocation [expr {$x - 2000}] [expr {$y + 300 * $i}]
+      $buffer setPlacementStatus PLACED
+      set next [odb::dbNet_create $block "clock_main_delay_net_$main_delays"]
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $next
+      set previous $next
+    }
+    foreach load $loads {
+      $load disconnect
+      $load connect $previous
+    }
+  }
   foreach {name head} $strip_heads {
-    set early [expr {$main - [dict get $means $name]}]
-    set count [expr {int(round($early / ($pass == 1 ? 25.0 : 30.0)))}]
-    puts [format "CTS: strip %s pass %d mean %.1f ps, main tree %.1f ps, %d delay buffers" $name $pass [dict get $means $name] $main $count]
+    set early [expr {$aim - [dict get $means $name]}]
+    set count [expr {int(round($early / $step))}]
+    puts [format "CTS: strip %s pass %d mean %.1f ps, aim %.1f ps, %d delay buffers" $name $pass [dict get $means $name] $aim $count]
     if {$count <= 0} continue
     set input [$head findITerm A]
     set previous [$input getNet]
@@ -1416,6 +1484,7 @@ dict for {name iterms} $strip_parts {
   puts $out "strip $name: [llength $iterms] registers"
 }
 puts $out "strip delay buffers: $strip_delays"
+puts $out "tap tree delay buffers: $main_delays"
 foreach {port master count latency} $exports {
   puts $out [format "%s: %d x %s, %.1f ps at SS (placement estimate)" $port $count $master $latency]
 }

@@ -1,4 +1,4 @@
-Clock-tree trials t1 to t6 on run r6's scan database (cts_trials3)
+Clock-tree trials t1 to t8 on run r6's scan database (cts_trials3)
 ==================================================================
 
 Tree-stage trials on ``flow/cts.tcl`` against the specification's bounds
@@ -7,6 +7,9 @@ at most 350 ps, skew at most 80 ps, exports 150 +/- 20 ps, all at SS.
 Scripts and diffs: ``runs/cts_trials3/`` (``README.txt`` lists them).
 ``flow/cts.tcl`` is not changed in the repository; the proposed change is
 ``runs/cts_trials3/cts_proposed.diff``.
+Trials t7 and t8 (a second session, on ``flow/cts_chains.tcl``, which holds
+t6) follow in section Trials t7 and t8; their proposed change is
+``runs/cts_trials3/cts_chains_proposed.diff``.
 
 Input
 -----
@@ -403,3 +406,321 @@ Not run
   such as ``runs/cts_clone/check_gating.tcl``.
 * Area and power of the added cells (138 part gates, 166 chain cells, 440
   delay buffers): not measured.
+
+Trials t7 and t8 (second session)
+---------------------------------
+
+Same input, method and judges as t1 to t6 (section Input): ``run_trial.sh``,
+``run_grt.sh`` and ``run_probe.sh`` on the clone, ``flow/cts.tcl`` of the
+clone replaced by the trial's script, ``CLOCK_BUILD=/var/cache/okabena/ctsx/tN``,
+4 threads, one OpenROAD session at a time. Each trial starts from
+``flow/cts_chains.tcl`` as in the repository (t6 with comments changed).
+Diffs against ``flow/cts_chains.tcl``: ``runs/cts_trials3/t7.diff``,
+``t8.diff``; proposed change: ``runs/cts_trials3/cts_chains_proposed.diff``.
+Sink groups, scan-link spread and gated-against-ungated spread were read from
+the probes' ``sinks.tsv`` and the trial's ``cts/chains.tsv`` by
+``sink_groups.py``, ``link_spread.py`` and ``region_spread.py`` (build folder
+``/var/cache/okabena/ctsx/tools``; not in the repository).
+
+Read first: t6's global-route paths (``probe_grt``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Latest (429.5 ps, SRAM ``g_group[0].g_macro[0]``): mux 34.0 ps;
+  ``clock_trunk_0`` 72.3 ps (7 loads, 47.47 fF, 142.1 um box: the trunk
+  wire to the builder's root at 98.5 145.7 um and six NE3 chain heads);
+  seven builder stages down to ``clkbuf_6_39__f`` (17.4 182.9 um, 66.9 ps,
+  8 loads, 57.7 um box); ``clock_feed_18`` 40.2 ps.
+* Earliest (291.1 ps, ``u_dpath.u_rx_buffer.entry[1697]``, behind
+  ``_186990__part_8``, MID1): ``clock_ne_root``, ``clock_gate_root``, three
+  BUFx16f of chain ``MID1_4``, gate CLK at 221.2 ps, two levels below it.
+* Groups on the guides: main tree west strip (x < 56.9 um) 323.5 to
+  424.0 ps, mean 347.5 (3,398 flops); south band 326.7 to 350.7 ps; gated
+  291.1 to 349.7 ps.
+
+t7: west strip on taps of its own, far root for the NE3 gate chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Cause addressed: t6's latest path on the guides (``clock_trunk_0`` 72.3 ps
+  with the tap's 142 um trunk wire and six NE3 chain heads; the main tree's
+  west-strip branches, 1,067 of the 1,202 sinks above 350 ps).
+* Change:
+
+  - STRIPS: the tap's registers at x < 56.9 um north of the columns' south
+    edge leave the tap as NW1, NW2, NW3 (thirds of the column height, as
+    NE): 1,039, 1,369 and 990 registers, chains of 2, 2 and 3 BUFx16f over
+    114.7, 173.2 and 233.7 um. The tap's builder tree holds the south band
+    only (4,794 flops).
+  - ``clock_far_root`` (BUFx24) on the mux output beside
+    ``clock_ne_root``: drives the three NW strip chains and the six NE3 gate
+    chains (9 loads); ``clock_trunk_0`` drives the builder's root only.
+  - STRIP BALANCE: aim = the tap tree's mean, or the latest strip's mean less
+    ``main_lead`` (25 ps) where later; an early tap tree gets BUFx16f delay
+    buffers between the tap and the builder's root (``clock_main_delay_N``);
+    strips and gates are balanced to the aim.
+
+* Balance (log): south band 240.6 ps against an aim of 329.8 ps (NE3 strip
+  354.8 ps less 25): 5 tap-tree delay buffers (4 + 1); NW1 238.8 ps, 5 strip
+  delay buffers; strip delay buffers 11 (t6: 5); gate delay buffers 276
+  (t6: 440).
+* Result, placement estimate: max 356.8 ps (``u_dpath.u_rx.s2_header[116]``,
+  NE3 strip), min 295.9 ps (SRAM ``u_tagtab.g_bank[0]`` rclk), mean 318.1,
+  skew 60.9 ps; SRAM pins 295.9 to 336.6 ps; exports 157.3 / 175.7 ps
+  (``clk_out_e`` out of band); ``CLOCK FAIL``. 256 sinks above 350 ps, all
+  NE3 strip (342.1 to 356.8 ps).
+* Result, global route: max 361.6 ps (SRAM ``u_tagtab.g_bank[2]`` wclk),
+  min 297.4 ps (``u_dpath.u_rx.u_queue.slot[2][645]``, behind
+  ``_187008__part_8``), mean 322.8, skew 64.1 ps; SRAM pins 299.2 to
+  361.6 ps; exports 162.2 / 165.2 ps; ``CLOCK FAIL``. 265 sinks above
+  350 ps: NW3 strip 144 (to 355.6), NE3 strip 112 (to 358.4), gated 7 (to
+  352.3, ``_186975__part_9``), SRAM pins 2.
+* Latest sink path, global route (stage = arrival at the next pin minus
+  arrival at the cell's input)::
+
+    u_clkrst.u_core_mux/_4_          AO21x2_SL    out  40.3 ps   stage 40.5, 5 loads, 8.42 fF
+    clock_far_root                   BUFx24_SL    out  77.8 ps   stage 42.2, 9 loads, 27.67 fF
+    clock_NW3_0 .. clock_NW3_2       BUFx16f_SL   3 stages of 80 to 89 um, 36.8 to 42.1 ps each
+    clkbuf_0_clock_NW3_net_2         BUFx16f_SL   in 201.3  out 228.2 ps   39.6 259.6 um
+    clkbuf_2_2_0_clock_NW3_net_2     BUFx16f_SL   stage 22.5 ps
+    clkbuf_3_4__f_clock_NW3_net_2    BUFx16f_SL   stage 57.7 ps, 9 loads, 34.20 fF, 59.0 um box
+    clock_feed_6                     BUFx16f_SL   stage 48.2 ps, 2 pins, 50.64 fF
+    u_tagtab.g_bank[2] wclk                                 361.6 ps   17.4 260.7 um
+
+* Read from the paths: the mux's fifth load (``clock_far_root``, 2.35 fF)
+  took its stage from 34.0 to 40.3 ps on the guides (output at 31.9 and
+  37.7 ps on the estimate), on every sink and both exports; with it the NE3 strip
+  came 8.4 ps later than t6 on the estimate (346.6 to 355.0 ps mean in the
+  balance), which set the aim. 247 of the 265 sinks above 350 ps lie within
+  6.3 ps of it.
+
+t8: first trunk buffer off the mux
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Cause addressed: t7's mux stage (five loads, 8.42 fF, 40.3 ps on the
+  guides) and ``clk_out_e`` at 175.7 ps on the estimate.
+* Change (on t7): after the builder, ``clock_trunk_0``'s input moves from the
+  mux output to ``clock_gate_root``'s net; the mux drives four loads again
+  (``clock_ne_root``, ``clock_far_root``, two export chains). The tap's tree
+  is then three stages from the mux (mux, ``clock_ne_root``,
+  ``clock_gate_root``, ``clock_trunk_0``).
+* Balance (log): south band 318.4 ps against an aim of 322.5 ps (NE3 strip
+  347.5 ps less 25): no tap-tree delay buffers; strip delay buffers 11; gate
+  delay buffers 295.
+* Result, placement estimate: max 350.3 ps (``u_dpath.u_rx.s2_header[116]``,
+  NE3 strip), min 287.1 ps (SRAM ``u_tagtab.g_bank[3]`` rclk), mean 313.0,
+  skew 63.2 ps; SRAM pins 287.1 to 335.9 ps; exports 151.5 / 169.4 ps;
+  ``CLOCK FAIL`` (0.3 ps). 19 sinks above 350 ps, all NE3 strip. Gated
+  299.9 to 343.4 ps; tap tree (south band) 292.3 to 326.0 ps.
+* Result, global route: max 356.6 ps (SRAM ``u_tagtab.g_bank[2]`` wclk),
+  min 290.1 ps (SRAM ``u_tagtab.g_bank[3]`` wclk), mean 318.2, skew
+  66.5 ps; SRAM pins 290.1 to 356.6 ps; exports 156.9 / 158.4 ps;
+  ``CLOCK FAIL``. 25 sinks above 350 ps: NE3 strip 23 (350.1 to 352.4 ps,
+  behind ``clkbuf_leaf_13`` and ``_14_clock_NE3_net_3``), the two clock
+  pins of ``u_tagtab.g_bank[2]`` (356.5, 356.6 ps).
+* Latest sink path, global route::
+
+    u_clkrst.u_core_mux/_4_          AO21x2_SL    out  34.9 ps   stage 34.9, 4 loads, 6.55 fF
+    clock_far_root                   BUFx24_SL    out  70.3 ps   stage 40.5, 9 loads, 27.67 fF
+    clock_NW3_0 .. clock_NW3_2       BUFx16f_SL   3 stages of 80 to 89 um, 36.7 to 41.5 ps each
+    clkbuf_0_clock_NW3_net_2         BUFx16f_SL   in 193.1  out 219.9 ps   39.6 259.6 um
+    clkbuf_2_2_0_clock_NW3_net_2     BUFx16f_SL   stage 25.1 ps
+    clkbuf_3_4__f_clock_NW3_net_2    BUFx16f_SL   stage 58.5 ps, 9 loads, 34.00 fF, 59.0 um box
+    clock_feed_6                     BUFx16f_SL   stage 48.1 ps, 2 pins, 50.64 fF
+    u_tagtab.g_bank[2] wclk                                 356.6 ps   17.4 260.7 um
+
+* Latest flop on the guides (352.4 ps, ``u_dpath.u_rx.s3_header[68]``):
+  ``clock_ne_root`` 41.0 ps (13 loads, 37.79 fF), ``clock_NE3_0`` to ``_3``
+  38.2 to 40.9 ps each (82 to 84 um), ``clkbuf_0_clock_NE3_net_3`` 36.7 ps,
+  ``clkbuf_2_2__f_clock_NE3_net_3`` 50.2 ps (14 loads, 38.39 fF),
+  ``clkbuf_leaf_14_clock_NE3_net_3`` 31.9 ps.
+* Earliest on the guides (290.1 ps): ``u_tagtab.g_bank[3]``, same NW3 tree,
+  ``clock_feed_5`` hung on ``clkbuf_2_2_0``'s net (37.8 ps): the two tagtab
+  feeds in NW3 give both ends of the skew (66.5 ps).
+* Mux stage back to 34.9 ps on the guides (t6 34.0, t7 40.3).
+
+Figures at SS, t6 to t8
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Placement estimate, ps; bounds 350 (insertion), 80 (skew), 150 +/- 20 (exports)
+   :header-rows: 1
+
+   * - Trial
+     - Max
+     - Min
+     - Mean
+     - Skew
+     - SRAM pins
+     - Exports W / E
+     - Buffers on the way
+   * - t6
+     - 349.3
+     - 306.3
+     - 324.5
+     - 43.0
+     - 307.9-345.9
+     - 150.7 / 168.6
+     - 3,698
+   * - t7
+     - 356.8
+     - 295.9
+     - 318.1
+     - 60.9
+     - 295.9-336.6
+     - 157.3 / 175.7
+     - 3,534
+   * - t8
+     - 350.3
+     - 287.1
+     - 313.0
+     - 63.2
+     - 287.1-335.9
+     - 151.5 / 169.4
+     - 3,550
+
+.. list-table:: Global route, ``CLOCK_REPORT_GRT=1`` on ``flow/groute.tcl``'s guides (overflow 0 in each)
+   :header-rows: 1
+
+   * - Figure
+     - t6
+     - t7
+     - t8
+   * - Insertion max
+     - 429.5
+     - 361.6
+     - 356.6
+   * - Insertion min
+     - 291.1
+     - 297.4
+     - 290.1
+   * - Insertion mean
+     - 332.6
+     - 322.8
+     - 318.2
+   * - Skew
+     - 138.4
+     - 64.1
+     - 66.5
+   * - SRAM pins
+     - 303.7-429.5
+     - 299.2-361.6
+     - 290.1-356.6
+   * - Exports W / E
+     - 155.5 / 157.2
+     - 162.2 / 165.2
+     - 156.9 / 158.4
+   * - Sinks above 350 ps
+     - 1,202
+     - 265
+     - 25
+   * - Gated flops
+     - 291.1-349.7
+     - 297.4-352.3
+     - 291.9-347.4
+   * - Tap tree (ungated)
+     - 323.5-424.0
+     - 308.0-344.0
+     - 306.1-342.6
+   * - NW strips
+     - on the tap
+     - 306.2-355.6
+     - 296.6-346.5
+   * - NE3 strip
+     - 325.6-350.9
+     - 333.6-358.4
+     - 327.3-352.4
+   * - Mux stage
+     - 34.0
+     - 40.3
+     - 34.9
+   * - Setup WNS before repair (route.rpt, scan_en 0)
+     - -385.8
+     - -334.6
+     - -328.4
+
+* Global route use (t8): M2 41.0%, M3 52.9%, M4 32.3%, M5 32.5%, M6 24.4%,
+  M7 11.1% (t6: 40.9, 52.9, 32.0, 32.2, 24.7, 10.8). Legalization: largest
+  move 16.5 um in both trials, HPWL +0%.
+* Worst setup endpoint on t8's guides (``setup_check.tcl``, scan_en 0):
+  ``_186990__part_8/ENA`` -328.4 ps, then ``_186976__part_5/ENA`` and
+  ``_186976__part_12/ENA`` -311.7 and -311.5 ps: part-gate enables, as in
+  t6 (-385.8 ps at ``_186990__part_8/ENA``); the repair stage must buffer
+  them.
+
+Hold risk
+~~~~~~~~~
+
+* Scan links (consecutive flops of a chain in the trial's ``chains.tsv``,
+  core domain, 20,186 links with both arrivals; the ring domain is not in
+  the probe):
+
+  - t6: estimate 9 links more than 20 ps apart (max 30.7 ps); guides 54,
+    13 over 40 ps, max 103.9 ps.
+  - t7: estimate 22 (max 41.2 ps); guides 47, 1 over 40 ps, max 46.8 ps.
+  - t8: estimate 20 (max 37.2 ps); guides 43, 1 over 40 ps, max 46.6 ps;
+    86 links between a gated and an ungated flop, 23 of them more than
+    20 ps apart on the guides (max 38.1 ps).
+  - ``flow/restitch.tcl``'s own count (estimate, 20 ps): t6 13, t7 26,
+    t8 24 links after restitching; links across branches 549, 556, 552.
+
+* Gated against ungated flops by region (guides, mean of the ungated minus
+  mean of the gated; widest = latest of one kind minus earliest of the
+  other in the region): t8 NE3 +24.8 ps (widest 58.3 ps), NW3 +17.4 ps
+  (43.9), S3 +11.9 ps (37.4), others -2.5 to +9.6 ps; t6 NW2 +37.6 ps
+  (widest 111.3 ps), NW3 +35.5 ps (62.1).
+* Common clock path in t8: the tap tree and the 22 near gate chains share
+  the mux, ``clock_ne_root`` and ``clock_gate_root``; NE and MID strips
+  share the mux and ``clock_ne_root`` with them; NW strips and the NE3 gate
+  chains share only the mux with the tap tree (t6: the tap tree shared the
+  mux with every chain, and ``clock_trunk_0`` with the NE3 gate chains).
+  CRPR and OCV derates not measured.
+* Hold at FF, hold repair and its buffer count: not run.
+
+Best trial and the change (t7, t8)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Best: t8. Placement estimate 350.3 / 63.2 ps, ``CLOCK FAIL`` by 0.3 ps
+  (NE3 strip); global route 356.6 / 66.5 ps, ``CLOCK FAIL`` by 6.6 ps
+  (25 sinks above 350 ps); exports in band on both.
+* Proposed change: ``runs/cts_trials3/cts_chains_proposed.diff`` against
+  ``flow/cts_chains.tcl`` (t8 as run; only comments differ from
+  ``t8.diff``): west strip on three taps of its own; ``clock_far_root`` on
+  the mux for the NW strip chains and the NE3 gate chains;
+  ``clock_trunk_0`` on ``clock_gate_root``'s net after the builder; STRIP
+  BALANCE aims at the tap tree's mean or the latest strip's mean less
+  ``main_lead`` (25 ps), with tap-tree delay buffers; ``cts.rpt`` lists the
+  tap-tree delay buffers.
+* The change does not meet the insertion bound at SS on either judge. Causes
+  the t8 guides name, neither run:
+
+  - NE3 strip: 4 x BUFx16f over 328 um from ``clock_ne_root`` (13 loads,
+    41.0 ps) and ``clkbuf_2_2__f_clock_NE3_net_3`` (14 loads, 50.2 ps): 23
+    flops at 350.1 to 352.4 ps; it also sets the aim (NE3 mean less 25 ps).
+  - ``u_tagtab.g_bank[2]``'s feed: chosen on the estimate 10 ps off the
+    mean, hung below ``clkbuf_3_4__f_clock_NW3_net_2`` (58.5 ps on the
+    guides, 9 loads over 59 um) and driving two pins (50.6 fF, 48.1 ps):
+    356.6 ps; ``g_bank[3]`` in the same tree at 290.1 ps.
+
+* The tap tree in t8 sits at 318.4 ps on the estimate with no delay
+  buffers: a faster NE3 lowers the aim only to about 318 ps unless the
+  trunk goes back to an earlier net.
+
+Wall times (t7, t8)
+~~~~~~~~~~~~~~~~~~~
+
+* Tree stage (export search included, 4 threads): t7 601 s, t8 636 s; judge
+  21 s, 19 s.
+* Global-route judge: t7 legalize 10 s, global route 224 s, judge 27 s; t8
+  9 s, 290 s, 33 s. Probes: t7 23 s (estimate), 31 s (guides); t8 30 s,
+  44 s. Other OpenROAD jobs ran on the machine meanwhile.
+
+Not run (t7, t8)
+~~~~~~~~~~~~~~~~
+
+* A ninth trial (NE3 strip chain and the tagtab feed choice): limit of two
+  trials in this session.
+* TT and FF corners; extracted SPEF; the repair stage, hold repair and hold
+  buffer count; ``make clock_checks_fail``; ``scan_flush`` on a trial's
+  netlist; sign-off.
+* ``setup_check.tcl`` on t7's guides; setup WNS from ``route.rpt`` only.
+* Gating check of the part gates; area and power of the added cells (t8
+  against t6: 7 NW strip chain buffers and the far root added; 11 strip
+  delay buffers against 5; 295 gate delay buffers against 440).

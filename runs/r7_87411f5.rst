@@ -70,3 +70,31 @@ Stages
   (miss; latest ``u_rx.u_queue.slot[3][220]``), minimum 315.7, mean 361.4,
   skew 126.6 ps (miss), SRAM pins 337.8 to 413.6 ps; exports 154.3 /
   158.2 ps.
+* Repair on the first global route, flow order of 87411f5 (hold after
+  setup), 15:15 to 15:50, 8 threads, ``build/grt_repair/grt_repair.log``::
+
+    after repair_design, scan_en 0: setup WNS -111.1 ps, TNS -70.13 ns, hold WNS -30.3 ps
+    after setup repair, scan_en 0: setup WNS -51.4 ps, TNS -11.24 ns, hold WNS -30.3 ps
+    hold buffers added: 955
+    legalized, scan_en 0 (guides of the old route): setup WNS -52.8 ps, TNS -11.34 ns, hold WNS 5.0 ps
+
+* Second global route of it, ``build/route/route.rpt``: overflow 0; setup
+  -89.8 ps, TNS -33.50 ns at SS. Outside the route gate.
+* Repair on the first global route with the order of 98bfd4b (hold, setup,
+  second hold pass; ``flow/grt_repair.tcl`` of 98bfd4b run on the same
+  input, 16:11 to 16:41, 8 threads, ``build/grt_repair2/``)::
+
+    after repair_design, scan_en 0: setup WNS -111.1 ps, TNS -70.13 ns, hold WNS -30.3 ps
+    hold buffers added (hold repair): 947
+    after hold repair, scan_en 0: setup WNS -111.1 ps, TNS -70.13 ns, hold WNS 5.0 ps
+    after setup repair, scan_en 0: setup WNS -51.4 ps, TNS -11.24 ns, hold WNS -4.0 ps
+    hold buffers added (hold repair after setup): 7
+    legalized, scan_en 0 (guides of the old route): setup WNS -51.4 ps, TNS -11.24 ns, hold WNS 5.0 ps
+
+* Second global route of it (``flow/groute.tcl``, 4 threads,
+  ``build/route2/route.rpt``): overflow 0; setup -75.8 ps, TNS -32.71 ns at
+  SS (old order: -89.8 ps, -33.50 ns). Outside the route gate (30 ps).
+* The step from the repaired design on the old guides to its new global
+  route cost 24.4 ps (new order) and 37.0 ps (old order) here; on r6 53.9
+  ps (trial grtx) and 11.0 ps (old order, already at -175.3 ps): the route
+  of the repaired design differs from the guides it was repaired on.

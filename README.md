@@ -27,7 +27,8 @@ is in progress. The last whole sign-off is still signoff5 on run r4 (RTL
 open rtl, slack, clocks, electrical; `runs/signoff_r4.rst`). No run of the
 current RTL has been routed: the route gate (setup within 30 ps of met on
 the second global route) has not passed. Best so far: run r7 (RTL
-87411f5) at -89.8 ps on its second global route (R7B_STATUS).
+87411f5) at -75.8 ps on its second global route with this commit's
+repair order (R7B_STATUS).
 The build folders of r4 and r5 were lost with the old machine; runs r6
 and r7 were built from synthesis on the new one.
 
@@ -112,7 +113,7 @@ on the new machine.
 | Clock on its guides (SS) | 452.7 / 136.1 ps (miss) | 442.3 / 126.6 ps (miss) |
 | Repair on the global route (hold last) | -71.2 ps after setup repair; -175.3 ps after 1,429 hold buffers | -51.4 ps after setup repair; -52.8 ps after 955 hold buffers |
 | Second global route (gate: -30 ps) | -186.3 ps, TNS -69.57 ns (gate fails) | -89.8 ps, TNS -33.50 ns (gate fails) |
-| Trial: hold first | grtx: -72.6 ps legalized, -126.5 ps on the second global route | R7_V2 |
+| Trial: hold first | grtx: -72.6 ps legalized, -126.5 ps on the second global route | hold first, second hold pass (98bfd4b): -51.4 ps legalized, 947 + 7 hold buffers, hold +5.0 ps; -75.8 ps, TNS -32.71 ns on the second global route |
 
 R7B_ROW
 
