@@ -98,3 +98,48 @@ Stages
   route cost 24.4 ps (new order) and 37.0 ps (old order) here; on r6 53.9
   ps (trial grtx) and 11.0 ps (old order, already at -175.3 ps): the route
   of the repaired design differs from the guides it was repaired on.
+
+Runs r7b and r7c: r7's scan database with the gate-chain tree
+-------------------------------------------------------------
+
+* Clones at 98bfd4b (r7b, tree of trial t6) and 94c0e4d (r7c, tree of
+  trial t8), ``/var/cache/okabena/r7b_src`` and ``r7c_src``; build folders
+  ``/var/cache/okabena/build_r7b`` and ``build_r7c`` with r7's scan
+  database and chain list copied in; ``make -o build/scan/okabena_flr.odb
+  -o build/scan/chains.tsv build/groute1/okabena_flr_grt.odb
+  CLOCK_TREE_SCRIPT=flow/cts_chains.tcl REPAIR_THREADS=4 ROUTE_THREADS=4``.
+* r7b tree 16:13 to 16:25: chains stitched again, links across clock
+  branches 8,283 before and 552 after, links more than 20 ps apart 412
+  before and 20 after (r7: 2,220 and 112). Clock report at SS on the
+  placement estimate: insertion 359.2 ps (miss; tag bank 0 ``wclk``),
+  minimum 304.1, mean 322.9, skew 55.1 ps, SRAM pins 312.8 to 359.2 ps;
+  exports 150.7 / 168.6 ps (r7's default tree: 410.4 / 98.8 ps).
+* r7b repair 16:25 to 17:29 (4 threads)::
+
+    after repair_design, scan_en 0: setup WNS -159.7 ps, TNS -189.7 ns, hold WNS -58.7 ps
+    after setup repair, scan_en 0: setup WNS -30.0 ps, TNS -0.8 ns, hold WNS -58.7 ps
+    hold buffers added: 7739
+    legalized, scan_en 0: setup WNS -25.8 ps, TNS -2.4 ns, hold WNS 3.7 ps
+
+  Setup repair 3,213 s (r7: 1,195 s). r7: -59.3 ps, TNS -23.3 ns, 9,330
+  hold buffers.
+* r7b first global route 17:29 to 17:31: overflow 0; setup -131.9 ps, TNS
+  -41.27 ns at SS (r7: -115.0 ps, -87.92 ns). Clock report on its guides:
+  insertion 370.7 ps (miss; tag bank 0 ``wclk``), minimum 300.6, mean
+  327.7, skew 70.1 ps (pass), SRAM pins 302.9 to 370.7 ps; exports 154.4 /
+  159.0 ps (r7: 442.3 / 126.6 ps).
+* Failing endpoints on r7b's first global route (probe): ``u_rx_buffer``
+  1,662 (worst -59.9 ps), ``u_tagtab`` 353 (-131.9), ``u_tx`` 176
+  (-28.5), ``u_rx`` 66, ``u_cplbuf`` 49 (-97.6), ``u_iso`` 66, ``u_fdec``
+  27, ``u_hrt`` 45, six part-gate and gate enables (-51.3 to -0.6 ps).
+  Worst: ``u_rx.lookup_valid`` to ``u_tagtab.scan_row[0][6]``: the lookup's
+  bank through the drain pick into the walker's take; second
+  ``u_cplbuf.g_queue[1].u_queue.count[1]`` to ``merge_header[47]``.
+* r7c tree 16:57 to 17:08: links more than 20 ps apart 554 before and 43
+  after. Clock report at SS on the placement estimate: insertion 347.7 ps,
+  minimum 294.3, mean 312.4, skew 53.4 ps, SRAM pins 294.3 to 327.9 ps,
+  exports 151.5 / 169.4 ps: CLOCK PASS. The same tree legalized and routed
+  globally without repair (``runs/cts_trials3/run_grt.sh``, 4 threads):
+  insertion 382.1 ps (miss; tag bank 4 ``rclk``), minimum 293.3, mean
+  319.0, skew 88.8 ps (miss), SRAM pins 299.0 to 382.1 ps; exports 157.8 /
+  160.3 ps.

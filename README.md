@@ -28,7 +28,10 @@ open rtl, slack, clocks, electrical; `runs/signoff_r4.rst`). No run of the
 current RTL has been routed: the route gate (setup within 30 ps of met on
 the second global route) has not passed. Best so far: run r7 (RTL
 87411f5) at -75.8 ps on its second global route with this commit's
-repair order (R7B_STATUS).
+repair order. With the gate-chain tree (r7b) the clock meets its
+skew bound on the first global route (370.7 / 70.1 ps) and TNS falls from
+-87.92 to -41.27 ns, while the worst path (the drain pick into the
+walker's take) reads -131.9 ps.
 The build folders of r4 and r5 were lost with the old machine; runs r6
 and r7 were built from synthesis on the new one.
 
@@ -50,7 +53,10 @@ Work of this commit on issue 11 (records under `runs/`):
   big gates cut by region and fed by chains of their own meet 350 / 80 ps
   on the placement estimate (349.3 / 43.0 ps) but not on the global route
   (429.5 / 138.4 ps; the west strip of the main register tree); opt-in as
-  `CLOCK_TREE_SCRIPT=flow/cts_chains.tcl`. R7B_CLOCK
+  `CLOCK_TREE_SCRIPT=flow/cts_chains.tcl`. Trials t7 and t8 put the west
+  strip on taps of its own: 356.6 / 66.5 ps on r6's global route; on r7's
+  netlist the t8 tree passes on the placement estimate (347.7 / 53.4 ps)
+  and reads 382.1 / 88.8 ps on a global route before repair.
 - Hand-off notes `doc/handoff.rst` (issue 12).
 
 Fixes of issue 11 from earlier commits, each with the figure that shows it:
@@ -115,7 +121,17 @@ on the new machine.
 | Second global route (gate: -30 ps) | -186.3 ps, TNS -69.57 ns (gate fails) | -89.8 ps, TNS -33.50 ns (gate fails) |
 | Trial: hold first | grtx: -72.6 ps legalized, -126.5 ps on the second global route | hold first, second hold pass (98bfd4b): -51.4 ps legalized, 947 + 7 hold buffers, hold +5.0 ps; -75.8 ps, TNS -32.71 ns on the second global route |
 
-R7B_ROW
+Runs r7b and r7c (`runs/r7_87411f5.rst`): r7's scan database with the
+gate-chain tree (`CLOCK_TREE_SCRIPT=flow/cts_chains.tcl`; r7b trial t6,
+r7c trial t8).
+
+| Stage | r7b (t6 tree) | r7c (t8 tree) |
+|---|---|---|
+| Clock tree (placement estimate, SS) | 359.2 / 55.1 ps (insertion miss, tag bank `wclk`) | 347.7 / 53.4 ps, exports 151.5 / 169.4 ps: CLOCK PASS |
+| Repair (placement estimate) | -25.8 ps, TNS -2.4 ns, hold +3.7 ps; 7,739 hold buffers (r7 9,330) | R7C_REPAIR |
+| First global route | overflow 0; -131.9 ps, TNS -41.27 ns (r7 -115.0 ps, -87.92 ns) | not reached |
+| Clock on its guides (SS) | 370.7 / 70.1 ps (insertion miss; skew pass) | tree alone, no repair: 382.1 / 88.8 ps |
+| Repair on the global route (hold first) | R7B_GRT | |
 
 Run r5: RTL 7e17709 with the fixes of issue 11, flow of this commit, in
 `/var/cache/okabena/build_r5` (not committed; `build/` points there at this
@@ -327,14 +343,17 @@ Open (each also in `signoff/pending` where sign-off judges it):
   -60.2 ps at SS in `shift`, slew on 843 pins and capacitance on 3, clock
   slew 180.8 ps at TT, `rtl` name pairing. No run of the current RTL has
   been routed.
-- Route gate: r7's second global route reads -89.8 ps at SS (gate -30 ps).
-  The gap from the placement estimate to the global route is mostly clock:
-  the tree meets neither bound on the global route (r7 442.3 / 126.6 ps),
-  gated branches and strips launch up to 136 ps apart, and hold repair
-  adds 9,000 to 11,000 buffers after the tree.
+- Route gate: r7's second global route reads -75.8 ps at SS (gate -30 ps)
+  with the new repair order. With the default tree the gap from the
+  placement estimate to the global route is mostly clock (r7 442.3 / 126.6
+  ps on the guides; 9,000 to 11,000 hold buffers after the tree).
 - Clock tree: the default tree misses 350 / 80 ps at SS on the placement
-  estimate (r7 410.4 / 98.8 ps) and on the global route; the gate-chain
-  tree meets them on the placement estimate only (t6).
+  estimate (r7 410.4 / 98.8 ps) and on the global route. The gate-chain
+  tree (opt-in) passes on the placement estimate (r7c, t8: 347.7 / 53.4
+  ps) and misses insertion on the global route (r7b, t6, after repair:
+  370.7 / 70.1 ps; r7c, t8, before repair: 382.1 / 88.8 ps): the latest
+  sinks are tag register-file clock pins, whose feed buffers are chosen on
+  the placement estimate.
 - Placement: r7 -77 ps against the -50 ps bound (ideal clocks; worst
   `u_hrt.ur_candidate` to `u_hrt.written`, `pcie_tx_ready` into the
   transmit buffer's enables).
@@ -345,10 +364,14 @@ Open (each also in `signoff/pending` where sign-off judges it):
 
 Next work, in order:
 
-- Clock on the global route: the west strip on taps of its own and fewer
-  loads on `clock_trunk_0` (trial t7, `runs/cts_trials3_r6.rst`), judged
-  on the global route; then the gate-chain tree as the default if it holds
-  there and after repair.
+- Clock: choose the SRAM feed buffers on global-route parasitics (the tag
+  register files' clock pins are the latest sinks on the guides) and
+  shorten the NE3 strip chain; then make `flow/cts_chains.tcl` the default
+  (r7b: skew within 80 ps on the first global route after repair, 7,739
+  hold buffers against r7's 9,330).
+- RTL: the lookup's bank through the drain pick into the walker's take
+  (`u_rx.lookup_valid` to `u_tagtab.scan_row`, -131.9 ps on r7b's first
+  global route, 353 failing tag-table endpoints).
 - A run of the current RTL from the tree with that tree: repair, first
   global route, repair on it (hold first), second global route; detailed
   route only when `flow/route_gate.sh` passes; then extraction, ECO, final
