@@ -143,3 +143,29 @@ Runs r7b and r7c: r7's scan database with the gate-chain tree
   insertion 382.1 ps (miss; tag bank 4 ``rclk``), minimum 293.3, mean
   319.0, skew 88.8 ps (miss), SRAM pins 299.0 to 382.1 ps; exports 157.8 /
   160.3 ps.
+* r7b repair on the first global route (order of 98bfd4b: hold, setup,
+  second hold pass; ``make -o build/groute1/okabena_flr_grt.odb
+  build/route/okabena_flr_grt.odb GRT_REPAIR_THREADS=8 ROUTE_THREADS=8``),
+  17:32 to 17:50::
+
+    after repair_design, scan_en 0: setup WNS -81.7 ps, TNS -52.89 ns, hold WNS -16.3 ps
+    hold buffers added (hold repair): 239
+    after hold repair, scan_en 0: setup WNS -81.7 ps, TNS -52.96 ns, hold WNS 5.0 ps
+    after setup repair, scan_en 0: setup WNS -59.0 ps, TNS -19.21 ns, hold WNS 1.2 ps
+    hold buffers added (hold repair after setup): 16
+    legalized, scan_en 0 (guides of the old route): setup WNS -59.0 ps, TNS -19.21 ns, hold WNS 5.0 ps
+
+* r7b second global route 17:50 to 17:54: overflow 0; setup -59.2 ps, TNS
+  -5.15 ns at SS (r7: -75.8 ps, -32.71 ns). Outside the route gate (30
+  ps); no detailed route. Clock report on its guides: insertion 370.7 ps
+  (miss; tag bank 0 ``wclk``), minimum 299.7, mean 327.5, skew 71.1 ps
+  (pass), SRAM pins 303.2 to 370.7 ps; exports 154.2 / 158.8 ps (pass).
+* r7c: repair stopped at the landing in its setup repair (after
+  ``repair_design`` -148.3 ps, TNS -145.6 ns); not routed.
+* Failing endpoints on r7b's second global route (probe, fitted layer RC,
+  SS, scan_en 0; TNS -5.15 ns): ``u_rx_buffer`` 234 (worst -28.0 ps),
+  ``u_tagtab`` 174 (-34.6), ``u_tx`` 40 (-24.4), ``u_rx`` 26 (-59.2),
+  ``u_cplbuf`` 24 (-40.6), ``u_fdec`` 23 (-37.1), ``u_iso`` 24 (-24.0),
+  three part-gate enables (-20.3 to -0.1). Worst:
+  ``u_tagtab.lookup_pending_index[0]`` to ``u_rx.completion_function[3]``
+  (the looked-up entry's function through the bank read mux).

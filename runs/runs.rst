@@ -387,6 +387,79 @@ tree). "GR overflow" is the global-route estimate after placement.
      - 0
      - 
      - 
+   * - r6 (/var/cache/okabena/build_r6n)
+     - 33edb50
+     - synthesis to the second global route on the new machine; repair on the global route with hold last (``runs/r6_33edb50.rst``)
+     - -0.104 (placed), -0.1863 (second GR)
+     - -32.1 (placed), -69.57 (second GR)
+     - +0.005 (FF, grt_repair)
+     - 67 (placement estimate); 0 (GR)
+     - 
+     - 123,454 cells, 53.98% placed
+   * - r5b (/var/cache/okabena/build_r6)
+     - 7e17709 (flow 31ef7b7)
+     - r5 again on the new machine to the tree, for the clock path probe (``runs/r6_33edb50.rst``)
+     - -0.277 (placed)
+     - -197.1 (placed)
+     - 
+     - 
+     - 
+     - 122,863 cells
+   * - grtx (/var/cache/okabena/grtx)
+     - 33edb50
+     - trial: r6's repair on the global route with hold first, then its second global route (``runs/r6_33edb50.rst``)
+     - -0.1265 (second GR)
+     - -56.32 (second GR)
+     - -0.0116 (FF)
+     - 0
+     - 
+     - 
+   * - r7 (/var/cache/okabena/build_r7)
+     - 87411f5
+     - synthesis to the second global route; repair on the global route in both orders (``runs/r7_87411f5.rst``)
+     - -0.077 (placed), -0.0758 (second GR, hold first)
+     - -10.4 (placed), -32.71 (second GR)
+     - +0.005 (FF, grt_repair2)
+     - 1 (placement estimate); 0 (GR)
+     - 
+     - 124,101 cells, 54.08% placed
+   * - r7b (/var/cache/okabena/build_r7b)
+     - 87411f5
+     - r7's scan database, gate-chain tree t6, repair, first global route, repair on it (``runs/r7_87411f5.rst``)
+     - -0.0258 (repair), -0.1319 (first GR)
+     - -2.4 (repair), -41.27 (first GR)
+     - +0.0037 (FF, repair)
+     - 0 (GR)
+     - 
+     - 
+   * - r7c (/var/cache/okabena/build_r7c)
+     - 87411f5
+     - r7's scan database, gate-chain tree t8, repair (``runs/r7_87411f5.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ctsx t1 to t8 (/var/cache/okabena/ctsx)
+     - 33edb50
+     - clock-tree trials on r6's scan database, judged on the placement estimate and global route (``runs/cts_trials3_r6.rst``)
+     - 
+     - 
+     - 
+     - 0 (GR)
+     - 
+     - 
+   * - ci_rtl1, ci_rtl2, ci7
+     - 33edb50, 87411f5
+     - sign-off lock, design, bench, coverage, mutants 5 of 5 (ci_rtl1 on 33edb50, ci_rtl2 on 87411f5); ``bash .ci/run`` on a clean clone of 4bef4c3 with empty HOME: ``make ci`` 5 of 5 (ci7)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
 Records of the runs that decided something: ``runs/size.rst`` (``NUM_VF``),
 ``runs/trial1_placed_paths.rst`` (placed paths that synthesis hid),
 ``runs/trial2_buffer_removal.rst`` (ABC buffers kept),
@@ -408,4 +481,7 @@ Records of the runs that decided something: ``runs/size.rst`` (``NUM_VF``),
 netlist), ``runs/rtl_names_655d093.rst`` (register names kept through
 synthesis), ``runs/clock_r5.rst`` (gated branches and chains after the
 tree), ``runs/eco4_655d093.rst`` (incremental ECO route, DRT-1231),
-``runs/r5_7e17709.rst`` (the issue-11 RTL drop and flow).
+``runs/r5_7e17709.rst`` (the issue-11 RTL drop and flow),
+``runs/r6_33edb50.rst`` and ``runs/r7_87411f5.rst`` (the RTL of the worst
+placed paths, the global-route repair order, the gate-chain tree on r7),
+``runs/cts_trials3_r6.rst`` (clock trials t1 to t8).

@@ -26,12 +26,11 @@ is in progress. The last whole sign-off is still signoff5 on run r4 (RTL
 655d093): SIGNOFF FAIL (drc and lvs on a GDS stream fault, since fixed;
 open rtl, slack, clocks, electrical; `runs/signoff_r4.rst`). No run of the
 current RTL has been routed: the route gate (setup within 30 ps of met on
-the second global route) has not passed. Best so far: run r7 (RTL
-87411f5) at -75.8 ps on its second global route with this commit's
-repair order. With the gate-chain tree (r7b) the clock meets its
-skew bound on the first global route (370.7 / 70.1 ps) and TNS falls from
--87.92 to -41.27 ns, while the worst path (the drain pick into the
-walker's take) reads -131.9 ps.
+the second global route) has not passed. Best so far: run r7b (RTL
+87411f5, gate-chain tree, this commit's repair order) at -59.2 ps, TNS
+-5.15 ns on its second global route (r7 with the default tree: -75.8 ps,
+-32.71 ns); its clock meets the skew bound on the guides (370.7 / 71.1 ps)
+and misses insertion by 20.7 ps at a tag register file's clock pin.
 The build folders of r4 and r5 were lost with the old machine; runs r6
 and r7 were built from synthesis on the new one.
 
@@ -128,10 +127,11 @@ r7c trial t8).
 | Stage | r7b (t6 tree) | r7c (t8 tree) |
 |---|---|---|
 | Clock tree (placement estimate, SS) | 359.2 / 55.1 ps (insertion miss, tag bank `wclk`) | 347.7 / 53.4 ps, exports 151.5 / 169.4 ps: CLOCK PASS |
-| Repair (placement estimate) | -25.8 ps, TNS -2.4 ns, hold +3.7 ps; 7,739 hold buffers (r7 9,330) | R7C_REPAIR |
+| Repair (placement estimate) | -25.8 ps, TNS -2.4 ns, hold +3.7 ps; 7,739 hold buffers (r7 9,330) | stopped at the landing in setup repair (after repair_design -148.3 ps) |
 | First global route | overflow 0; -131.9 ps, TNS -41.27 ns (r7 -115.0 ps, -87.92 ns) | not reached |
 | Clock on its guides (SS) | 370.7 / 70.1 ps (insertion miss; skew pass) | tree alone, no repair: 382.1 / 88.8 ps |
-| Repair on the global route (hold first) | R7B_GRT | |
+| Repair on the global route (hold first) | -59.0 ps, TNS -19.21 ns, hold +5.0 ps; 239 + 16 hold buffers | |
+| Second global route (gate: -30 ps) | overflow 0; -59.2 ps, TNS -5.15 ns (gate fails); clock 370.7 / 71.1 ps on its guides | |
 
 Run r5: RTL 7e17709 with the fixes of issue 11, flow of this commit, in
 `/var/cache/okabena/build_r5` (not committed; `build/` points there at this
@@ -343,8 +343,8 @@ Open (each also in `signoff/pending` where sign-off judges it):
   -60.2 ps at SS in `shift`, slew on 843 pins and capacitance on 3, clock
   slew 180.8 ps at TT, `rtl` name pairing. No run of the current RTL has
   been routed.
-- Route gate: r7's second global route reads -75.8 ps at SS (gate -30 ps)
-  with the new repair order. With the default tree the gap from the
+- Route gate: r7b's second global route reads -59.2 ps, TNS -5.15 ns at
+  SS (gate -30 ps); r7 with the default tree -75.8 ps. With the default tree the gap from the
   placement estimate to the global route is mostly clock (r7 442.3 / 126.6
   ps on the guides; 9,000 to 11,000 hold buffers after the tree).
 - Clock tree: the default tree misses 350 / 80 ps at SS on the placement
@@ -369,9 +369,12 @@ Next work, in order:
   shorten the NE3 strip chain; then make `flow/cts_chains.tcl` the default
   (r7b: skew within 80 ps on the first global route after repair, 7,739
   hold buffers against r7's 9,330).
-- RTL: the lookup's bank through the drain pick into the walker's take
-  (`u_rx.lookup_valid` to `u_tagtab.scan_row`, -131.9 ps on r7b's first
-  global route, 353 failing tag-table endpoints).
+- Setup on r7b's second global route (-59.2 ps, TNS -5.15 ns; 550
+  endpoints): the tag lookup's entry through the bank read mux into
+  `u_rx.completion_function` (-59.2 ps), the merge in `u_cplbuf` (-40.6
+  ps), the aperture adder in `u_fdec` (-37.1 ps); on the first global
+  route the lookup's bank through the drain pick into the walker's take
+  (-131.9 ps).
 - A run of the current RTL from the tree with that tree: repair, first
   global route, repair on it (hold first), second global route; detailed
   route only when `flow/route_gate.sh` passes; then extraction, ECO, final
