@@ -19,7 +19,7 @@ payload array in the middle, tag SRAM stack west, host-request SRAMs
 south, PLL and its keep-out at the southwest corner with no routing over
 the PLL. Clock tree: `doc/okabena_flr_clock.png` (r4, routed wires);
 global-route usage: `doc/okabena_flr_congestion.png` (r4, second global
-route); placement: `doc/okabena_flr_place.png` (final3).
+route); placement: `doc/okabena_flr_place.png` (run r7, RTL 87411f5).
 
 **Status: not signed off.** Issue 11 (closure, violation class by class)
 is in progress. The last whole sign-off is still signoff5 on run r4 (RTL
@@ -451,7 +451,9 @@ command, which is the project's sign-off. `make model` also needs Debian's
 | `make synth` | ORFS synthesis at WC into `build/synth` |
 | `make floorplan place` | the project's floorplan and placement stages |
 | `make scan cts repair` | scan chains, clock tree with the chains stitched again (`build/cts/chains.tsv`), timing repair after the tree (hold buffers reported) |
-| `make route` | global route, repair on its parasitics (slew, setup by sizing, hold), second global route, then the detailed-route gate (`flow/route_gate.sh`: overflow 0, setup within 30 ps; `ROUTE_GATE=0` overrides it for a trial), detailed route, fill (`doc/closure.rst`) |
+| `make cts CLOCK_TREE_SCRIPT=flow/cts_chains.tcl` | the gate-chain clock tree (`doc/clocking.rst`, `runs/cts_trials3_r6.rst`), opt-in |
+| `scripts/equiv_pick.sh`, `scripts/equiv_module.sh MODULE COMMIT` | proofs that a restructured RTL block equals its earlier form (`EQUIV PASS` / `EQUIV FAIL`) |
+| `make route` | global route, repair on its parasitics (slew, hold, setup by sizing, hold again), second global route, then the detailed-route gate (`flow/route_gate.sh`: overflow 0, setup within 30 ps; `ROUTE_GATE=0` overrides it for a trial), detailed route, fill (`doc/closure.rst`) |
 | `make eco` | timing ECO on the routed database and its SPEF (`flow/eco.tcl`), then its route (`flow/eco_route.tcl`, every net routed again; `ECO_ROUTE_FULL=0` routes only the touched nets and the nets whose wires land off an access point; needs about 25 GB) |
 | `make finish` | final database of the ECO, SPEF and GDS; `FINAL_SOURCE_ODB=build/route/okabena_flr.odb` takes the route without the ECO |
 | `make views views-check` | hand-off views (abstract LEF, Liberty at SS, TT and FF with the core interface on a model clock at `ref_clk`, copies of GDS, netlist, SPEF, SDC) and the own check of their pins and arcs |
