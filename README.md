@@ -386,6 +386,16 @@ Next work, in order:
 
 Weaknesses found and not fixed:
 
+- A design repaired on one global route loses 24 to 54 ps on its next
+  global route (r7: -51.4 to -75.8 ps; grtx: -72.6 to -126.5 ps): the
+  route of the repaired design differs from the guides it was repaired on.
+- The gate-chain tree gives each part gate a load on its enable net (an
+  OR3x1 into 10 part gates, 53.4 fF, before repair) and puts up to 14
+  cells outside the common clock path between gated and ungated flops;
+  the effect of OCV derates there is not measured.
+- Placement-stage and tree-stage clock figures do not hold on the global
+  route for any tree so far (r7c: 347.7 / 53.4 ps placed, 382.1 / 88.8 ps
+  on a global route).
 - The cell count is about twice the first plan's 48,000 at every `NUM_VF`
   (`runs/size.rst`): the 512-bit pipeline registers and the enable
   multiplexers of ASAP7 flops, which have no enable. The plan now says
