@@ -450,9 +450,9 @@ tree). "GR overflow" is the global-route estimate after placement.
      - 0 (GR)
      - 
      - 
-   * - ci_rtl1, ci_rtl2, ci7
+   * - ci_rtl1, ci_rtl2, ci7, ci8
      - 33edb50, 87411f5
-     - sign-off lock, design, bench, coverage, mutants 5 of 5 (ci_rtl1 on 33edb50, ci_rtl2 on 87411f5); ``bash .ci/run`` on a clean clone of 4bef4c3 with empty HOME: ``make ci`` 5 of 5 (ci7)
+     - sign-off lock, design, bench, coverage, mutants 5 of 5 (ci_rtl1 on 33edb50, ci_rtl2 on 87411f5); ``bash .ci/run`` on clean clones with empty HOME: ``make ci`` 5 of 5 on 4bef4c3 (ci7) and on c629756 (ci8, 10 min)
      - 
      - 
      - 
