@@ -13,9 +13,27 @@
 # Hold: the HB delay cells are allowed as well (the platform's *xp* pattern
 # bars them).
 
+# Two sessions (ECO_MODE), since one session holds one mode's constraints:
+# - shift: hold at SS and FF under constraints/shift.sdc (test_clk on both
+#   trees, scan_en and test_mode at 1), first, on the routed database and
+#   its SPEF, so that every net it times has its extracted parasitics. Run
+#   signoff_r8: hold -47.0 ps at SS in shift, ring-domain flops fed from the
+#   core tree (u_ring.u_status.acknowledge to u_ack_sync.stage1): in shift
+#   the ring tree comes about 65 ps late from its clock mux, and the flow's
+#   other stages repair hold in func only. Writes okabena_flr_shift.odb.
+# - func (default): the rest below, on the shift session's database. The
+#   nets that the shift session changed have lost their wires and keep the
+#   SPEF's parasitics under their old pins (a new buffer's pin on such a net
+#   has no parasitic node); they are crossings into the ring domain, timed
+#   in func by set_max_delay only.
+set mode func
+if {[info exists ::env(ECO_MODE)]} { set mode $::env(ECO_MODE) }
+if {$mode ni {func shift}} { error "eco: ECO_MODE $mode is not func or shift" }
 set input_odb $::env(ECO_INPUT_ODB)
 set output_dir $::env(ECO_OUTPUT_DIR)
 set sdc $::env(ECO_SDC)
+set output_name okabena_flr_repaired.odb
+if {$mode eq "shift"} { set output_name okabena_flr_shift.odb }
 set_thread_count $::env(ECO_THREADS)
 file mkdir $output_dir
 
@@ -77,6 +95,7 @@ foreach net [$block getNets] {
 # Every edit to the netlist comes before the parasitics are estimated:
 # the resizer refuses to start on nets changed after it (EST-0104).
 remove_fillers
+if {$mode eq "func"} {
 # TIE CELLS
 # One tie cell for each load, placed beside it (the flow had one TIEHIx1
 # for 520 pins and one TIELOx1 for 272).
@@ -84,6 +103,7 @@ foreach tie {TIEHIx1_ASAP7_75t_L/H TIELOx1_ASAP7_75t_L/L} {
   repair_tie_fanout -separation 1 $tie
 }
 step_done repair_tie_fanout
+}
 
 # PARASITICS OF THE ROUTED WIRES
 # The routed database's SPEF (flow/extract.tcl) for both corners; nets that
@@ -96,11 +116,20 @@ estimate_parasitics -placement
 read_spef -corner ss $::env(ECO_SPEF)
 read_spef -corner ff $::env(ECO_SPEF)
 set lines {}
+step_done read_spef
+if {$mode eq "shift"} {
+  # HOLD IN SHIFT AT SS AND FF
+  # shift.sdc holds scan_en and test_mode at 1; its setup has the 10 ns
+  # test_clk period, so hold buffers cannot cost setup here.
+  lappend lines [slack_line "routed, extracted, shift mode"]
+  repair_timing -hold -hold_margin 10
+  step_done repair_hold_shift_mode
+  lappend lines [slack_line "after hold repair, shift mode"]
+} else {
 set_case_analysis 0 [get_ports scan_en]
 lappend lines [slack_line "routed, extracted, scan_en 0"]
 unset_case_analysis [get_ports scan_en]
 lappend lines [slack_line "routed, extracted, scan_en free"]
-step_done read_spef
 
 # SLEW AND LOAD, scan_en free so that its tree is seen
 # SLEW AND LOAD WITH MARGIN (issue 11, item 6)
@@ -116,7 +145,10 @@ set_case_analysis 0 [get_ports scan_en]
 lappend lines [slack_line "after repair_design, scan_en 0"]
 
 # SETUP AT SS, scan_en 0
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 100
+# 10 ps of margin: the touched nets are timed here on placement estimates
+# and routed afterwards (run r8: our SPEF and sign-off's agreed to 0.1 ps
+# on the unchanged nets, runs/correlation_r8.rst).
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 100
 step_done repair_setup
 lappend lines [slack_line "after setup repair, scan_en 0"]
 
@@ -137,6 +169,7 @@ unset_case_analysis [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 lappend lines [slack_line "after shift hold repair, scan_en 0"]
 unset_case_analysis [get_ports scan_en]
+}
 
 # LEGALIZE THE CHANGED CELLS
 # Unchanged cells are LOCKED, so that only new and resized cells move. A Vt
@@ -201,9 +234,9 @@ puts "ECO: wires of $rerouted nets removed for rerouting"
 # WRITE THE REPAIRED DATABASE
 # Routing of the touched nets is the next stage (flow/eco_route.tcl).
 source flow/supplies.tcl
-write_db $output_dir/okabena_flr_repaired.odb
-set out [open $output_dir/eco.rpt w]
-puts $out "timing ECO of [file tail $input_odb] by flow/eco.tcl"
+write_db $output_dir/$output_name
+set out [open $output_dir/eco_$mode.rpt w]
+puts $out "timing ECO ($mode mode) of [file tail $input_odb] by flow/eco.tcl"
 puts $out "new or resized cells: $changed; nets whose wires were removed: $rerouted"
 puts $out "slack as the resizer sees it: extracted wires where unchanged, placement estimates on changed nets"
 foreach line $lines {

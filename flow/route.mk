@@ -123,13 +123,23 @@ $(ROUTE_BUILD)/route/okabena_flr.spef: $(ROUTE_BUILD)/route/okabena_flr.odb flow
 # touched nets routed again (flow/eco_route.tcl, writes okabena_flr.odb).
 eco: $(ROUTE_BUILD)/eco/okabena_flr.odb
 
-$(ROUTE_BUILD)/eco/okabena_flr_repaired.odb: $(ROUTE_BUILD)/route/okabena_flr.odb $(ROUTE_BUILD)/route/okabena_flr.spef flow/eco.tcl \
-		flow/rename_brackets.tcl flow/supplies.tcl $(ROUTE_SDC)
-	mkdir -p $(ROUTE_BUILD)/eco
-	ECO_INPUT_ODB=$< ECO_SPEF=$(ROUTE_BUILD)/route/okabena_flr.spef ECO_OUTPUT_DIR=$(ROUTE_BUILD)/eco \
-	ECO_SDC=$(ROUTE_SDC) ECO_THREADS=$(ROUTE_THREADS) ECO_ADJUSTMENT=$(ROUTE_ADJUSTMENT) \
+# Two sessions of flow/eco.tcl: hold in shift mode first (ECO_MODE=shift,
+# constraints/shift.sdc), then the func repairs on its database.
+ECO_SHIFT_SDC ?= constraints/shift.sdc
+# Pinned: the repair's result depends on the thread count
+ECO_THREADS ?= 8
+eco_run = mkdir -p $(ROUTE_BUILD)/eco && \
+	ECO_MODE=$(1) ECO_INPUT_ODB=$(2) ECO_SDC=$(3) ECO_SPEF=$(ROUTE_BUILD)/route/okabena_flr.spef ECO_OUTPUT_DIR=$(ROUTE_BUILD)/eco \
+	ECO_THREADS=$(ECO_THREADS) ECO_ADJUSTMENT=$(ROUTE_ADJUSTMENT) \
 	ECO_LIBERTY_SS="$(route_ss_libs)" ECO_LIBERTY_FF="$(route_ff_libs)" TMPDIR=/tmp \
-	openroad -no_init -exit flow/eco.tcl > $(ROUTE_BUILD)/eco/eco.log 2>&1 || { tail -20 $(ROUTE_BUILD)/eco/eco.log; exit 1; }
+	openroad -no_init -exit flow/eco.tcl > $(ROUTE_BUILD)/eco/eco_$(1).log 2>&1 || { tail -20 $(ROUTE_BUILD)/eco/eco_$(1).log; exit 1; }
+ECO_INPUTS = $(ROUTE_BUILD)/route/okabena_flr.spef flow/eco.tcl flow/rename_brackets.tcl flow/supplies.tcl
+
+$(ROUTE_BUILD)/eco/okabena_flr_shift.odb: $(ROUTE_BUILD)/route/okabena_flr.odb $(ECO_INPUTS) $(ECO_SHIFT_SDC)
+	$(call eco_run,shift,$<,$(ECO_SHIFT_SDC))
+
+$(ROUTE_BUILD)/eco/okabena_flr_repaired.odb: $(ROUTE_BUILD)/eco/okabena_flr_shift.odb $(ECO_INPUTS) $(ROUTE_SDC)
+	$(call eco_run,func,$<,$(ROUTE_SDC))
 
 # The route stage reads its own log to find a pin that stopped the router.
 $(ROUTE_BUILD)/eco/okabena_flr.odb: $(ROUTE_BUILD)/eco/okabena_flr_repaired.odb flow/eco_route.tcl flow/fill.tcl flow/supplies.tcl
