@@ -96,6 +96,114 @@ foreach net [$block getNets] {
 # the resizer refuses to start on nets changed after it (EST-0104).
 remove_fillers
 if {$mode eq "func"} {
+# LONG CLOCK LEAVES
+# Run signoff_r8: clock slew 105.6 ps at TT against 60 on 10 pins, worst
+# u_dpath.u_rx_buffer.entry[1352]/CLK on clknet_2_0_0__188181__part_8_gclk:
+# one BUFx16f leaf with 12 sinks in two groups 85 um apart (driver at
+# 108,189 um; six sinks at 113,109), 30 ps of wire delay and 100.9 ps of
+# slew at the far group on the routed SPEF (probe on r8's final database).
+# Run r9 has 23 leaf nets whose farthest sink lies over 40 um from the
+# driver, 8 of them over 75 um (u_cplbuf bank gates' 4-sink leaves and the
+# part gates' leaves). Each such leaf buffer gets a copy of the same cell
+# at the centre of its far sinks (over half the largest distance and over
+# 20 um from the driver), fed from the leaf buffer's own input net: the far
+# sinks keep the same number of stages, and the long wire moves up to a net
+# with one load more. Where every register sink is far, the leaf buffer
+# moves to them instead. Leaves driven by a clock gate directly are left
+# and counted. Run before the parasitics are estimated (EST-0104).
+set leaf_max_um 40.0
+set leaf_near_um 20.0
+set dbu [$block getDbUnitsPerMicron]
+set leaf_lines {}
+set leaf_split 0
+set leaf_moved 0
+# Cells moved here stay free in the legalization below
+set leaf_unlocked [dict create]
+set leaf_skipped 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set drv ""
+  set sinks {}
+  foreach it [$net getITerms] {
+    if {[$it isOutputSignal]} {
+      set drv $it
+    } elseif {[[$it getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF|ICG)} [[[$it getInst] getMaster] getName]]} {
+      lappend sinks $it
+    }
+  }
+  if {$drv eq "" || [llength $sinks] == 0} continue
+  set dinst [$drv getInst]
+  lassign [$dinst getLocation] dx dy
+  set far_limit 0
+  foreach it $sinks {
+    lassign [[$it getInst] getLocation] sx sy
+    set d [expr {double(abs($sx - $dx) + abs($sy - $dy)) / $dbu}]
+    if {$d > $far_limit} { set far_limit $d }
+  }
+  if {$far_limit <= $leaf_max_um} continue
+  set master [$dinst getMaster]
+  set input [$dinst findITerm A]
+  if {![string match BUF* [$master getName]] || $input eq "NULL" || [$input getNet] eq "NULL"} {
+    incr leaf_skipped
+    lappend leaf_lines "left: [$net getName], driver [$dinst getName] ([$master getName]), farthest sink [format %.1f $far_limit] um"
+    continue
+  }
+  set cut [expr {max($leaf_near_um, $far_limit / 2.0)}]
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach it $sinks {
+    lassign [[$it getInst] getLocation] sx sy
+    set d [expr {double(abs($sx - $dx) + abs($sy - $dy)) / $dbu}]
+    if {$d > $cut} {
+      lappend far $it
+      incr sum_x $sx
+      incr sum_y $sy
+    }
+  }
+  # Every register sink far: the leaf is one group away from its driver.
+  # The driver moves to their centre, with the net's other loads (the tree
+  # builder's dummy loads, clkload*) by the same offset; the long wire is
+  # then on the driver's input net.
+  if {[llength $far] == [llength $sinks]} {
+    set cx [expr {$sum_x / [llength $far]}]
+    set cy [expr {$sum_y / [llength $far]}]
+    set shift_x [expr {$cx - $dx}]
+    set shift_y [expr {$cy - $dy}]
+    $dinst setLocation $cx $cy
+    dict set leaf_unlocked [$dinst getName] 1
+    set moved_loads 0
+    foreach it [$net getITerms] {
+      if {$it eq $drv || [lsearch -exact $sinks $it] >= 0} continue
+      set load [$it getInst]
+      lassign [$load getLocation] lx ly
+      $load setLocation [expr {$lx + $shift_x}] [expr {$ly + $shift_y}]
+      dict set leaf_unlocked [$load getName] 1
+      incr moved_loads
+    }
+    incr leaf_moved
+    lappend leaf_lines "moved: [$net getName] ([llength $sinks] sinks, farthest [format %.1f $far_limit] um): [$dinst getName] by [format %.1f [expr {double(abs($shift_x) + abs($shift_y)) / $dbu}]] um to the sinks' centre, $moved_loads other loads with it"
+    continue
+  }
+  set name "eco_leaf_$leaf_split"
+  set copy [odb::dbInst_create $block $master ${name}_buf]
+  set copy_net [odb::dbNet_create $block ${name}_net]
+  $copy_net setSigType CLOCK
+  $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [$input getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach it $far {
+    $it disconnect
+    $it connect $copy_net
+  }
+  incr leaf_split
+  lappend leaf_lines "split: [$net getName] ([llength $sinks] sinks, farthest [format %.1f $far_limit] um): [llength $far] sinks to ${name}_buf ([$master getName])"
+}
+puts "ECO: long clock leaves: $leaf_split split, $leaf_moved drivers moved, $leaf_skipped left"
+foreach line $leaf_lines { puts "ECO leaf $line" }
+step_done clock_leaves
+
 # TIE CELLS
 # One tie cell for each load, placed beside it (the flow had one TIEHIx1
 # for 520 pins and one TIELOx1 for 272).
@@ -184,9 +292,10 @@ proc footprint {master} {
 }
 set changed 0
 set locked {}
+if {![info exists leaf_unlocked]} { set leaf_unlocked [dict create] }
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before_cells $name] && [footprint [lindex [dict get $before_cells $name] 0]] eq [footprint [[$inst getMaster] getName]]} {
+  if {![dict exists $leaf_unlocked $name] && [dict exists $before_cells $name] && [footprint [lindex [dict get $before_cells $name] 0]] eq [footprint [[$inst getMaster] getName]]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -241,6 +350,10 @@ puts $out "new or resized cells: $changed; nets whose wires were removed: $rerou
 puts $out "slack as the resizer sees it: extracted wires where unchanged, placement estimates on changed nets"
 foreach line $lines {
   puts $out $line
+}
+if {$mode eq "func"} {
+  puts $out "long clock leaves: $leaf_split split, $leaf_moved drivers moved, $leaf_skipped left"
+  foreach line $leaf_lines { puts $out $line }
 }
 close $out
 step_done write
