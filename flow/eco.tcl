@@ -13,27 +13,32 @@
 # Hold: the HB delay cells are allowed as well (the platform's *xp* pattern
 # bars them).
 
-# Two sessions (ECO_MODE), since one session holds one mode's constraints:
+# Three sessions (ECO_MODE, ECO_STEP names the step's report), since one
+# session holds one mode's constraints:
 # - shift: hold at SS and FF under constraints/shift.sdc (test_clk on both
 #   trees, scan_en and test_mode at 1), first, on the routed database and
 #   its SPEF, so that every net it times has its extracted parasitics. Run
 #   signoff_r8: hold -47.0 ps at SS in shift, ring-domain flops fed from the
 #   core tree (u_ring.u_status.acknowledge to u_ack_sync.stage1): in shift
 #   the ring tree comes about 65 ps late from its clock mux, and the flow's
-#   other stages repair hold in func only. Writes okabena_flr_shift.odb.
-# - func (default): the rest below, on the shift session's database. The
-#   nets that the shift session changed have lost their wires and keep the
-#   SPEF's parasitics under their old pins (a new buffer's pin on such a net
-#   has no parasitic node); they are crossings into the ring domain, timed
-#   in func by set_max_delay only.
-set mode func
-if {[info exists ::env(ECO_MODE)]} { set mode $::env(ECO_MODE) }
+#   other stages repair hold in func only.
+# - func: the rest below, on the shift session's database. The nets that
+#   the shift session changed have lost their wires and keep the SPEF's
+#   parasitics under their old pins (a new buffer's pin on such a net has
+#   no parasitic node); they are crossings into the ring domain, timed in
+#   func by set_max_delay only.
+# - shift again (step shift2) on the func session's database: the func
+#   session repairs slew on the ring clock mux's test path (below), which
+#   moves the ring tree in shift; hold in shift is repaired once more.
+#   Nets changed by the earlier sessions keep stale SPEF parasitics or
+#   placement estimates here.
+set mode $::env(ECO_MODE)
 if {$mode ni {func shift}} { error "eco: ECO_MODE $mode is not func or shift" }
+set step $::env(ECO_STEP)
 set input_odb $::env(ECO_INPUT_ODB)
-set output_dir $::env(ECO_OUTPUT_DIR)
+set output_odb $::env(ECO_OUTPUT_ODB)
+set output_dir [file dirname $output_odb]
 set sdc $::env(ECO_SDC)
-set output_name okabena_flr_repaired.odb
-if {$mode eq "shift"} { set output_name okabena_flr_shift.odb }
 set_thread_count $::env(ECO_THREADS)
 file mkdir $output_dir
 
@@ -249,6 +254,16 @@ lappend lines [slack_line "routed, extracted, scan_en free"]
 set repair_design_args {-slew_margin 20 -cap_margin 20 -max_wire_length 120}
 repair_design {*}$repair_design_args
 step_done repair_design
+# Again with test_mode free. Run signoff_r9: slew 0.52 ns at SS on
+# u_clkrst.u_ring_mux/_4_/A2 (an INVx1 of test_mode, 100 um away) and over
+# 0.32 ns on _4_/B (test_clk AND test_mode, 225 um away). func.sdc holds
+# test_mode at 0, so the resizer takes both nets for constants and leaves
+# them, while sign-off's slew check propagates slews through the case
+# analysis. In func.sdc test_clk is no clock, so both are data nets here.
+unset_case_analysis [get_ports test_mode]
+repair_design {*}$repair_design_args
+set_case_analysis 0 [get_ports test_mode]
+step_done repair_design_test_mode_free
 set_case_analysis 0 [get_ports scan_en]
 lappend lines [slack_line "after repair_design, scan_en 0"]
 
@@ -339,14 +354,25 @@ foreach net [$block getNets] {
   }
 }
 puts "ECO: wires of $rerouted nets removed for rerouting"
+# The resizer itself removes the wires of the nets it edits (run r9e's
+# first shift session: 228 hold buffers, 0 nets counted above, 455 signal
+# nets without wires in its database), so the nets to route are counted
+# as the nets left without wires.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+puts "ECO: $unrouted signal nets without wires, to route"
 
 # WRITE THE REPAIRED DATABASE
 # Routing of the touched nets is the next stage (flow/eco_route.tcl).
 source flow/supplies.tcl
-write_db $output_dir/$output_name
-set out [open $output_dir/eco_$mode.rpt w]
-puts $out "timing ECO ($mode mode) of [file tail $input_odb] by flow/eco.tcl"
-puts $out "new or resized cells: $changed; nets whose wires were removed: $rerouted"
+write_db $output_odb
+set out [open $output_dir/eco_$step.rpt w]
+puts $out "timing ECO step $step ($mode mode) of [file tail $input_odb] by flow/eco.tcl"
+puts $out "new or resized cells: $changed; nets whose wires were removed here: $rerouted; signal nets without wires, to route: $unrouted"
 puts $out "slack as the resizer sees it: extracted wires where unchanged, placement estimates on changed nets"
 foreach line $lines {
   puts $out $line

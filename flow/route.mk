@@ -8,9 +8,10 @@ ROUTE_SDC ?= constraints/func.sdc
 ROUTE_THREADS ?= 14
 # The ECO route runs beside a sign-off run: 12 threads, pinned
 ECO_ROUTE_THREADS ?= 12
-# 1: the ECO routes every net again (the incremental route stopped on
-# DRT-1231 in runs eco1 and eco2); 0: only the nets that the repair touched
-ECO_ROUTE_FULL ?= 1
+# 1: the ECO routes every net again (run eco3: 2 h 49 min); 0: only the
+# nets that the repair touched and the nets whose wires land off an access
+# point (the cause of DRT-1231 in runs eco1 and eco2, runs/eco4_655d093.rst)
+ECO_ROUTE_FULL ?= 0
 # Capacity kept back on M2-M7 at global route (the platform's value)
 ROUTE_ADJUSTMENT ?= 0.25
 # 1 lets detailed routing start on a global route with overflow (a first pass)
@@ -19,11 +20,11 @@ ROUTE_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 route_ss_libs = $(foreach vt,RVT LVT SLVT,$(wildcard $(ROUTE_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2[12]*.lib*)) \
 	$(ROUTE_LIB_DIR)/fakeram_256x128.lib $(ROUTE_LIB_DIR)/fakeregfile_64x64.lib $(ROUTE_LIB_DIR)/fakeram7_64x28.lib \
 	views/flr_pll_ss.lib
-# The database that becomes final: the routed database (run r8, the route
-# gate passed at -13.5 ps). FINAL_SOURCE_ODB=$(ROUTE_BUILD)/eco/okabena_flr.odb
-# takes the timing ECO of it instead (run eco3: ECO_ROUTE_FULL=1, 0 router
-# violations, 2 h 49 min of routing, so not in the default flow).
-FINAL_SOURCE_ODB ?= $(ROUTE_BUILD)/route/okabena_flr.odb
+# The database that becomes final: the routed database after the timing
+# ECO (three sessions, incremental ECO route) and the Vt-swap ECO (run r9e).
+# FINAL_SOURCE_ODB=$(ROUTE_BUILD)/route/okabena_flr.odb takes the routed
+# database without them (runs r8, r9).
+FINAL_SOURCE_ODB ?= $(ROUTE_BUILD)/eco/okabena_flr_vt.odb
 route_ff_libs = $(subst _SS_,_FF_,$(filter-out %/flr_pll_ss.lib,$(route_ss_libs))) views/flr_pll_ff.lib
 
 .PHONY: route extract eco final gds
@@ -123,29 +124,48 @@ $(ROUTE_BUILD)/route/okabena_flr.spef: $(ROUTE_BUILD)/route/okabena_flr.odb flow
 # touched nets routed again (flow/eco_route.tcl, writes okabena_flr.odb).
 eco: $(ROUTE_BUILD)/eco/okabena_flr.odb
 
-# Two sessions of flow/eco.tcl: hold in shift mode first (ECO_MODE=shift,
-# constraints/shift.sdc), then the func repairs on its database.
+# Three sessions of flow/eco.tcl: hold in shift mode first (ECO_MODE=shift,
+# constraints/shift.sdc), the func repairs on its database, then hold in
+# shift mode once more.
 ECO_SHIFT_SDC ?= constraints/shift.sdc
 # Pinned: the repair's result depends on the thread count
 ECO_THREADS ?= 8
+# Arguments: mode, step, input database, constraints, output database
 eco_run = mkdir -p $(ROUTE_BUILD)/eco && \
-	ECO_MODE=$(1) ECO_INPUT_ODB=$(2) ECO_SDC=$(3) ECO_SPEF=$(ROUTE_BUILD)/route/okabena_flr.spef ECO_OUTPUT_DIR=$(ROUTE_BUILD)/eco \
+	ECO_MODE=$(1) ECO_STEP=$(2) ECO_INPUT_ODB=$(3) ECO_SDC=$(4) ECO_OUTPUT_ODB=$(5) ECO_SPEF=$(ROUTE_BUILD)/route/okabena_flr.spef \
 	ECO_THREADS=$(ECO_THREADS) ECO_ADJUSTMENT=$(ROUTE_ADJUSTMENT) \
 	ECO_LIBERTY_SS="$(route_ss_libs)" ECO_LIBERTY_FF="$(route_ff_libs)" TMPDIR=/tmp \
-	openroad -no_init -exit flow/eco.tcl > $(ROUTE_BUILD)/eco/eco_$(1).log 2>&1 || { tail -20 $(ROUTE_BUILD)/eco/eco_$(1).log; exit 1; }
+	openroad -no_init -exit flow/eco.tcl > $(ROUTE_BUILD)/eco/eco_$(2).log 2>&1 || { tail -20 $(ROUTE_BUILD)/eco/eco_$(2).log; exit 1; }
 ECO_INPUTS = $(ROUTE_BUILD)/route/okabena_flr.spef flow/eco.tcl flow/rename_brackets.tcl flow/supplies.tcl
 
 $(ROUTE_BUILD)/eco/okabena_flr_shift.odb: $(ROUTE_BUILD)/route/okabena_flr.odb $(ECO_INPUTS) $(ECO_SHIFT_SDC)
-	$(call eco_run,shift,$<,$(ECO_SHIFT_SDC))
+	$(call eco_run,shift,shift,$<,$(ECO_SHIFT_SDC),$@)
 
-$(ROUTE_BUILD)/eco/okabena_flr_repaired.odb: $(ROUTE_BUILD)/eco/okabena_flr_shift.odb $(ECO_INPUTS) $(ROUTE_SDC)
-	$(call eco_run,func,$<,$(ROUTE_SDC))
+$(ROUTE_BUILD)/eco/okabena_flr_func.odb: $(ROUTE_BUILD)/eco/okabena_flr_shift.odb $(ECO_INPUTS) $(ROUTE_SDC)
+	$(call eco_run,func,func,$<,$(ROUTE_SDC),$@)
+
+$(ROUTE_BUILD)/eco/okabena_flr_repaired.odb: $(ROUTE_BUILD)/eco/okabena_flr_func.odb $(ECO_INPUTS) $(ECO_SHIFT_SDC)
+	$(call eco_run,shift,shift2,$<,$(ECO_SHIFT_SDC),$@)
 
 # The route stage reads its own log to find a pin that stopped the router.
 $(ROUTE_BUILD)/eco/okabena_flr.odb: $(ROUTE_BUILD)/eco/okabena_flr_repaired.odb flow/eco_route.tcl flow/fill.tcl flow/supplies.tcl
 	ECO_ROUTE_INPUT_ODB=$< ECO_ROUTE_OUTPUT_DIR=$(ROUTE_BUILD)/eco ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
 	ECO_ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ECO_ROUTE_FULL=$(ECO_ROUTE_FULL) ECO_ROUTE_LOG=$(ROUTE_BUILD)/eco/eco_route.log TMPDIR=/tmp \
 	openroad -no_init -exit flow/eco_route.tcl > $(ROUTE_BUILD)/eco/eco_route.log 2>&1 || { tail -20 $(ROUTE_BUILD)/eco/eco_route.log; exit 1; }
+
+# THRESHOLD-VOLTAGE ECO
+# The routed ECO's SPEF, then setup repaired at SS by Vt swaps alone (no
+# routing; flow/eco_vt.tcl). The final stage takes its database by default
+# (FINAL_SOURCE_ODB).
+$(ROUTE_BUILD)/eco/okabena_flr.spef: $(ROUTE_BUILD)/eco/okabena_flr.odb flow/extract.tcl flow/rename_brackets.tcl flow/cut_resistance.tcl
+	EXTRACT_ODB=$< EXTRACT_SPEF=$@ TMPDIR=/tmp \
+	openroad -no_init -exit flow/extract.tcl > $(ROUTE_BUILD)/eco/extract.log 2>&1 || { tail -20 $(ROUTE_BUILD)/eco/extract.log; exit 1; }
+
+$(ROUTE_BUILD)/eco/okabena_flr_vt.odb: $(ROUTE_BUILD)/eco/okabena_flr.odb $(ROUTE_BUILD)/eco/okabena_flr.spef flow/eco_vt.tcl $(ROUTE_SDC)
+	ECO_VT_INPUT_ODB=$< ECO_VT_SPEF=$(ROUTE_BUILD)/eco/okabena_flr.spef ECO_VT_OUTPUT_ODB=$@ \
+	ECO_VT_REPORT=$(ROUTE_BUILD)/eco/eco_vt.rpt ECO_VT_SDC=$(ROUTE_SDC) ECO_VT_THREADS=$(ECO_THREADS) \
+	ECO_VT_LIBERTY_SS="$(route_ss_libs)" ECO_VT_LIBERTY_FF="$(route_ff_libs)" TMPDIR=/tmp \
+	openroad -no_init -exit flow/eco_vt.tcl > $(ROUTE_BUILD)/eco/eco_vt.log 2>&1 || { tail -20 $(ROUTE_BUILD)/eco/eco_vt.log; exit 1; }
 
 # FINAL DATABASE
 final: $(ROUTE_BUILD)/final/okabena_flr.gds

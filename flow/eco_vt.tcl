@@ -1,0 +1,134 @@
+# THRESHOLD-VOLTAGE ECO ON THE ROUTED ECO DATABASE
+# Reads the routed timing ECO (build/eco/okabena_flr.odb) and its SPEF, and
+# repairs the last setup misses at SS by threshold-voltage swaps only. The
+# R, L and SL cells of one function and size share one layout (footprint
+# and pin shapes), so a swap needs no routing: the wires stay as they are.
+# Writes build/eco/okabena_flr_vt.odb and eco_vt.rpt.
+#
+# Why (run r9e): the ECO's setup repair at SS stopped at -3.0 ps (8
+# endpoints) on extracted and estimated parasitics; a further routing round
+# costs about an hour, a swap round minutes.
+#
+# Checks, each a stop:
+# - a cell whose footprint changed (the resizer's last phase may size up)
+#   is set back to its old cell; a cell added or removed stops the stage;
+# - hold at SS and FF (scan_en free, as sign-off's func mode times the scan
+#   links too) may not end below 0 or below its value before: swaps on the
+#   paths of a new hold miss are set back, up to three rounds.
+
+set input_odb $::env(ECO_VT_INPUT_ODB)
+set output_odb $::env(ECO_VT_OUTPUT_ODB)
+set report $::env(ECO_VT_REPORT)
+set_thread_count $::env(ECO_VT_THREADS)
+
+define_corners ss ff
+foreach lib $::env(ECO_VT_LIBERTY_SS) {
+  read_liberty -corner ss $lib
+}
+foreach lib $::env(ECO_VT_LIBERTY_FF) {
+  read_liberty -corner ff $lib
+}
+read_db $input_odb
+set block [ord::get_db_block]
+source flow/rename_brackets.tcl
+set ::clock_tree_built 1
+source $::env(ECO_VT_SDC)
+# Wire RC as flow/eco.tcl sets it: the resizer needs it even where every
+# net has extracted parasitics (RSZ-0089)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+read_spef -corner ss $::env(ECO_VT_SPEF)
+read_spef -corner ff $::env(ECO_VT_SPEF)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+
+proc footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master "" base
+  return $base
+}
+proc setup_ps {} { return [expr {[sta::worst_slack_cmd max] * 1e12}] }
+proc hold_ps {} { return [expr {[sta::worst_slack_cmd min] * 1e12}] }
+
+set lines {}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+set_case_analysis 0 [get_ports scan_en]
+set setup_before [setup_ps]
+unset_case_analysis [get_ports scan_en]
+set hold_before [hold_ps]
+lappend lines [format "before: setup WNS %.1f ps at SS (scan_en 0), hold WNS %.1f ps (scan_en free)" $setup_before $hold_before]
+
+# SETUP BY SWAPS
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 5 -sequence vt_swap -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+
+# FOOTPRINTS
+# Cells set back to their old master where the footprint changed.
+set db [ord::get_db]
+set swapped [dict create]
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    error "eco_vt: cell $name was added"
+  }
+  set old [dict get $before $name]
+  set now [[$inst getMaster] getName]
+  if {$old eq $now} continue
+  if {[footprint $old] ne [footprint $now]} {
+    $inst swapMaster [$db findMaster $old]
+    incr restored
+  } else {
+    dict set swapped $name $old
+  }
+}
+if {[llength [$block getInsts]] != [dict size $before]} {
+  error "eco_vt: [expr {[dict size $before] - [llength [$block getInsts]]}] cells were removed"
+}
+lappend lines "threshold-voltage swaps: [dict size $swapped]; size changes set back: $restored"
+
+# HOLD
+# A swap to a faster cell can only shorten a path. Swaps on the paths of
+# hold misses below the floor (0, or the value before if that was lower)
+# are set back.
+set hold_floor [expr {min(0.0, $hold_before)}]
+for {set round 1} {$round <= 3 && [hold_ps] < $hold_floor} {incr round} {
+  set back 0
+  # -slack_max in the SDC's unit (ps)
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_floor] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      # ports have no instance
+      if {[catch {get_full_name [get_property $pin instance]} inst_name]} continue
+      if {[dict exists $swapped $inst_name]} {
+        set inst [$block findInst $inst_name]
+        $inst swapMaster [$db findMaster [dict get $swapped $inst_name]]
+        dict unset swapped $inst_name
+        incr back
+      }
+    }
+  }
+  lappend lines "hold round $round: $back swaps set back"
+  if {$back == 0} break
+}
+
+set_case_analysis 0 [get_ports scan_en]
+set setup_after [setup_ps]
+unset_case_analysis [get_ports scan_en]
+set hold_after [hold_ps]
+lappend lines [format "after: setup WNS %.1f ps at SS (scan_en 0), hold WNS %.1f ps (scan_en free); swaps kept: %d" \
+  $setup_after $hold_after [dict size $swapped]]
+set out [open $report w]
+puts $out "threshold-voltage ECO of [file tail $input_odb] by flow/eco_vt.tcl (extracted parasitics of every net)"
+foreach line $lines {
+  puts $out $line
+  puts $line
+}
+close $out
+if {$hold_after < $hold_floor} {
+  error "eco_vt: hold WNS [format %.1f $hold_after] ps below [format %.1f $hold_floor] ps after the swaps"
+}
+write_db $output_odb
