@@ -61,8 +61,40 @@ set hold_before [hold_ps]
 lappend lines [format "before: setup WNS %.1f ps at SS (scan_en 0), hold WNS %.1f ps (scan_en free)" $setup_before $hold_before]
 
 # SETUP BY SWAPS
+# The resizer's own swap repair (repair_timing -sequence vt_swap) stopped
+# with a segmentation fault in its first pass on extracted parasitics (test
+# on run r9's routed database, with and without a placement estimate under
+# the SPEF). The swaps are made here: each round takes the worst path of
+# every endpoint under the margin and swaps each R or L cell on it for its
+# SL twin, until no path is under the margin or no cell is left to swap.
+set setup_margin_ps 5.0
+proc sl_twin {master} {
+  if {![regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} twin]} { return "" }
+  if {[[ord::get_db] findMaster $twin] eq "NULL"} { return "" }
+  return $twin
+}
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 5 -sequence vt_swap -repair_tns 100
+for {set round 1} {$round <= 20} {incr round} {
+  set round_swaps 0
+  # -slack_max in the SDC's unit (ps)
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_margin_ps] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      # ports have no instance
+      if {[catch {get_full_name [get_cells -of_objects $pin]} inst_name]} continue
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} continue
+      set master [[$inst getMaster] getName]
+      set twin [sl_twin $master]
+      if {$twin eq ""} continue
+      replace_cell $inst_name $twin
+      incr round_swaps
+    }
+  }
+  lappend lines [format "setup round %d: %d swaps, setup WNS %.1f ps at SS (scan_en 0)" $round $round_swaps [setup_ps]]
+  puts [lindex $lines end]
+  if {$round_swaps == 0} break
+}
 unset_case_analysis [get_ports scan_en]
 
 # FOOTPRINTS
@@ -79,7 +111,7 @@ foreach inst [$block getInsts] {
   set now [[$inst getMaster] getName]
   if {$old eq $now} continue
   if {[footprint $old] ne [footprint $now]} {
-    $inst swapMaster [$db findMaster $old]
+    replace_cell $name $old
     incr restored
   } else {
     dict set swapped $name $old
@@ -102,10 +134,10 @@ for {set round 1} {$round <= 3 && [hold_ps] < $hold_floor} {incr round} {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       # ports have no instance
-      if {[catch {get_full_name [get_property $pin instance]} inst_name]} continue
+      if {[catch {get_full_name [get_cells -of_objects $pin]} inst_name]} continue
       if {[dict exists $swapped $inst_name]} {
         set inst [$block findInst $inst_name]
-        $inst swapMaster [$db findMaster [dict get $swapped $inst_name]]
+        replace_cell $inst_name [dict get $swapped $inst_name]
         dict unset swapped $inst_name
         incr back
       }
