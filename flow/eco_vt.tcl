@@ -80,14 +80,16 @@ for {set round 1} {$round <= 20} {incr round} {
   foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_margin_ps] {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
-      # ports have no instance
-      if {[catch {get_full_name [get_cells -of_objects $pin]} inst_name]} continue
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} continue
+      # Ports have no instance. The instance is taken as an object: STA's
+      # names escape brackets (valid\[0\]), the database's do not, and a
+      # lookup by name missed every such cell (run r9e: 95 swaps, the
+      # capture flops u_tagtab.offer_row[*] left at L).
+      if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+      set inst [sta::sta_to_db_inst $cell]
       set master [[$inst getMaster] getName]
       set twin [sl_twin $master]
       if {$twin eq ""} continue
-      replace_cell $inst_name $twin
+      replace_cell $cell $twin
       incr round_swaps
     }
   }
@@ -111,7 +113,7 @@ foreach inst [$block getInsts] {
   set now [[$inst getMaster] getName]
   if {$old eq $now} continue
   if {[footprint $old] ne [footprint $now]} {
-    replace_cell $name $old
+    $inst swapMaster [$db findMaster $old]
     incr restored
   } else {
     dict set swapped $name $old
@@ -133,11 +135,11 @@ for {set round 1} {$round <= 3 && [hold_ps] < $hold_floor} {incr round} {
   foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_floor] {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
-      # ports have no instance
-      if {[catch {get_full_name [get_cells -of_objects $pin]} inst_name]} continue
+      # ports have no instance; database names as in the dict
+      if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+      set inst_name [[sta::sta_to_db_inst $cell] getName]
       if {[dict exists $swapped $inst_name]} {
-        set inst [$block findInst $inst_name]
-        replace_cell $inst_name [dict get $swapped $inst_name]
+        replace_cell $cell [dict get $swapped $inst_name]
         dict unset swapped $inst_name
         incr back
       }
