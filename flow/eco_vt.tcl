@@ -1,21 +1,37 @@
 # THRESHOLD-VOLTAGE ECO ON THE ROUTED ECO DATABASE
-# Reads the routed timing ECO (build/eco/okabena_flr.odb) and its SPEF, and
-# repairs the last setup misses at SS by threshold-voltage swaps only. The
-# R, L and SL cells of one function and size share one layout (footprint
-# and pin shapes), so a swap needs no routing: the wires stay as they are.
-# Writes build/eco/okabena_flr_vt.odb and eco_vt.rpt.
+# Reads the routed timing ECO (build/eco/okabena_flr.odb) and its SPEF and
+# repairs the last misses by threshold-voltage swaps only. The R, L and SL
+# cells of one function and size share one layout (footprint and pin
+# shapes), so a swap needs no routing: the wires stay as they are.
 #
-# Why (run r9e): the ECO's setup repair at SS stopped at -3.0 ps (8
-# endpoints) on extracted and estimated parasitics; a further routing round
-# costs about an hour, a swap round minutes.
+# Two sessions (ECO_VT_MODE), one mode's constraints each:
+# - shift (constraints/shift.sdc), first: hold in shift at SS and FF. Each
+#   cell on a path under the margin moves one step slower (SL to L, L to
+#   R). Run signoff_r9e: hold in shift -15.5 ps at FF, -5.8 ps at TT
+#   (u_ring.u_status.held[24] to err_status_ring[24]) after the ECO's last
+#   shift session had +10.0 ps on placement estimates of the new nets. The
+#   cells it slows are written to ECO_VT_KEEP.
+# - func (constraints/func.sdc): setup at SS. Each R or L cell on a path
+#   under the margin becomes SL, except the cells in ECO_VT_KEEP. Run r9e:
+#   the ECO's setup repair at SS stopped at -3.0 ps.
+#
+# The SDC is read after the SPEF: its port budgets take a register whose
+# clock arrives at the mean as reference pin (at_mean_arrival), and read
+# before the SPEF they took one on estimated arrivals. Run signoff_r9e:
+# setup -8.3 ps at SS from qe_rx_ready, where this stage, reading the SDC
+# first, had +2.8 ps.
 #
 # Checks, each a stop:
-# - a cell whose footprint changed (the resizer's last phase may size up)
-#   is set back to its old cell; a cell added or removed stops the stage;
-# - hold at SS and FF (scan_en free, as sign-off's func mode times the scan
-#   links too) may not end below 0 or below its value before: swaps on the
-#   paths of a new hold miss are set back, up to three rounds.
+# - a cell whose footprint changed is set back to its old cell; a cell
+#   added or removed stops the stage;
+# - func: hold at SS and FF (scan_en free, as sign-off's func mode times
+#   the scan links too) may not end below 0 or below its value before:
+#   swaps on the paths of a new hold miss are set back, up to three rounds.
+# - shift: hold may not end below its value before.
 
+set mode $::env(ECO_VT_MODE)
+if {$mode ni {func shift}} { error "eco_vt: ECO_VT_MODE $mode is not func or shift" }
+set keep_file $::env(ECO_VT_KEEP)
 set input_odb $::env(ECO_VT_INPUT_ODB)
 set output_odb $::env(ECO_VT_OUTPUT_ODB)
 set report $::env(ECO_VT_REPORT)
@@ -31,8 +47,6 @@ foreach lib $::env(ECO_VT_LIBERTY_FF) {
 read_db $input_odb
 set block [ord::get_db_block]
 source flow/rename_brackets.tcl
-set ::clock_tree_built 1
-source $::env(ECO_VT_SDC)
 # Wire RC as flow/eco.tcl sets it: the resizer needs it even where every
 # net has extracted parasitics (RSZ-0089)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -40,6 +54,8 @@ set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 read_spef -corner ss $::env(ECO_VT_SPEF)
 read_spef -corner ff $::env(ECO_VT_SPEF)
+set ::clock_tree_built 1
+source $::env(ECO_VT_SDC)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 
 proc footprint {master} {
@@ -54,11 +70,67 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
-set_case_analysis 0 [get_ports scan_en]
-set setup_before [setup_ps]
-unset_case_analysis [get_ports scan_en]
-set hold_before [hold_ps]
-lappend lines [format "before: setup WNS %.1f ps at SS (scan_en 0), hold WNS %.1f ps (scan_en free)" $setup_before $hold_before]
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+  set setup_before [setup_ps]
+  unset_case_analysis [get_ports scan_en]
+  set hold_before [hold_ps]
+  lappend lines [format "before: setup WNS %.1f ps at SS (scan_en 0), hold WNS %.1f ps (scan_en free)" $setup_before $hold_before]
+} else {
+  set hold_before [hold_ps]
+  lappend lines [format "before: hold WNS %.1f ps in shift (SS and FF)" $hold_before]
+}
+
+# HOLD IN SHIFT BY SWAPS TO A SLOWER VT
+proc slower_twin {master} {
+  if {[regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} twin]} {
+  } elseif {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} twin]} {
+    return ""
+  }
+  if {[[ord::get_db] findMaster $twin] eq "NULL"} { return "" }
+  return $twin
+}
+set kept {}
+if {$mode eq "shift"} {
+  set hold_margin_ps 5.0
+  for {set round 1} {$round <= 6} {incr round} {
+    set round_swaps 0
+    set touched [dict create]
+    # -slack_max in the SDC's unit (ps)
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin_ps] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+        set inst [sta::sta_to_db_inst $cell]
+        set name [$inst getName]
+        # one step a round for each cell
+        if {[dict exists $touched $name]} continue
+        set twin [slower_twin [[$inst getMaster] getName]]
+        if {$twin eq ""} continue
+        replace_cell $cell $twin
+        dict set touched $name 1
+        if {[lsearch -exact $kept $name] < 0} { lappend kept $name }
+        incr round_swaps
+      }
+    }
+    lappend lines [format "hold round %d: %d swaps to a slower Vt, hold WNS %.1f ps in shift" $round $round_swaps [hold_ps]]
+    puts [lindex $lines end]
+    if {$round_swaps == 0} break
+  }
+  set out [open $keep_file w]
+  foreach name $kept { puts $out $name }
+  close $out
+}
+
+if {$mode eq "func"} {
+# Cells that the shift session slowed stay as they are
+set keep [dict create]
+set fh [open $keep_file]
+foreach name [split [read $fh] "\n"] {
+  if {$name ne ""} { dict set keep $name 1 }
+}
+close $fh
+lappend lines "cells kept from the shift session: [dict size $keep]"
 
 # SETUP BY SWAPS
 # The resizer's own swap repair (repair_timing -sequence vt_swap) stopped
@@ -86,6 +158,7 @@ for {set round 1} {$round <= 20} {incr round} {
       # capture flops u_tagtab.offer_row[*] left at L).
       if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
       set inst [sta::sta_to_db_inst $cell]
+      if {[dict exists $keep [$inst getName]]} continue
       set master [[$inst getMaster] getName]
       set twin [sl_twin $master]
       if {$twin eq ""} continue
@@ -98,6 +171,7 @@ for {set round 1} {$round <= 20} {incr round} {
   if {$round_swaps == 0} break
 }
 unset_case_analysis [get_ports scan_en]
+}
 
 # FOOTPRINTS
 # Cells set back to their old master where the footprint changed.
@@ -129,6 +203,7 @@ lappend lines "threshold-voltage swaps: [dict size $swapped]; size changes set b
 # hold misses below the floor (0, or the value before if that was lower)
 # are set back.
 set hold_floor [expr {min(0.0, $hold_before)}]
+if {$mode eq "shift"} { set hold_floor $hold_before }
 for {set round 1} {$round <= 3 && [hold_ps] < $hold_floor} {incr round} {
   set back 0
   # -slack_max in the SDC's unit (ps)
@@ -149,14 +224,19 @@ for {set round 1} {$round <= 3 && [hold_ps] < $hold_floor} {incr round} {
   if {$back == 0} break
 }
 
-set_case_analysis 0 [get_ports scan_en]
-set setup_after [setup_ps]
-unset_case_analysis [get_ports scan_en]
-set hold_after [hold_ps]
-lappend lines [format "after: setup WNS %.1f ps at SS (scan_en 0), hold WNS %.1f ps (scan_en free); swaps kept: %d" \
-  $setup_after $hold_after [dict size $swapped]]
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+  set setup_after [setup_ps]
+  unset_case_analysis [get_ports scan_en]
+  set hold_after [hold_ps]
+  lappend lines [format "after: setup WNS %.1f ps at SS (scan_en 0), hold WNS %.1f ps (scan_en free); swaps kept: %d" \
+    $setup_after $hold_after [dict size $swapped]]
+} else {
+  set hold_after [hold_ps]
+  lappend lines [format "after: hold WNS %.1f ps in shift (SS and FF); swaps kept: %d" $hold_after [dict size $swapped]]
+}
 set out [open $report w]
-puts $out "threshold-voltage ECO of [file tail $input_odb] by flow/eco_vt.tcl (extracted parasitics of every net)"
+puts $out "threshold-voltage ECO ($mode mode) of [file tail $input_odb] by flow/eco_vt.tcl (extracted parasitics of every net)"
 foreach line $lines {
   puts $out $line
   puts $line

@@ -154,18 +154,27 @@ $(ROUTE_BUILD)/eco/okabena_flr.odb: $(ROUTE_BUILD)/eco/okabena_flr_repaired.odb 
 	openroad -no_init -exit flow/eco_route.tcl > $(ROUTE_BUILD)/eco/eco_route.log 2>&1 || { tail -20 $(ROUTE_BUILD)/eco/eco_route.log; exit 1; }
 
 # THRESHOLD-VOLTAGE ECO
-# The routed ECO's SPEF, then setup repaired at SS by Vt swaps alone (no
-# routing; flow/eco_vt.tcl). The final stage takes its database by default
+# The routed ECO's SPEF, then hold in shift and setup at SS repaired by Vt
+# swaps alone (no routing; flow/eco_vt.tcl). The final stage takes its
+# database by default
 # (FINAL_SOURCE_ODB).
 $(ROUTE_BUILD)/eco/okabena_flr.spef: $(ROUTE_BUILD)/eco/okabena_flr.odb flow/extract.tcl flow/rename_brackets.tcl flow/cut_resistance.tcl
 	EXTRACT_ODB=$< EXTRACT_SPEF=$@ TMPDIR=/tmp \
 	openroad -no_init -exit flow/extract.tcl > $(ROUTE_BUILD)/eco/extract.log 2>&1 || { tail -20 $(ROUTE_BUILD)/eco/extract.log; exit 1; }
 
-$(ROUTE_BUILD)/eco/okabena_flr_vt.odb: $(ROUTE_BUILD)/eco/okabena_flr.odb $(ROUTE_BUILD)/eco/okabena_flr.spef flow/eco_vt.tcl $(ROUTE_SDC)
-	ECO_VT_INPUT_ODB=$< ECO_VT_SPEF=$(ROUTE_BUILD)/eco/okabena_flr.spef ECO_VT_OUTPUT_ODB=$@ \
-	ECO_VT_REPORT=$(ROUTE_BUILD)/eco/eco_vt.rpt ECO_VT_SDC=$(ROUTE_SDC) ECO_VT_THREADS=$(ECO_THREADS) \
+# Two sessions: hold in shift by swaps to a slower Vt (its cells listed in
+# vt_keep.txt), then setup in func by swaps to SL
+eco_vt_run = ECO_VT_MODE=$(1) ECO_VT_INPUT_ODB=$(2) ECO_VT_OUTPUT_ODB=$(3) ECO_VT_SDC=$(4) \
+	ECO_VT_KEEP=$(ROUTE_BUILD)/eco/vt_keep.txt ECO_VT_SPEF=$(ROUTE_BUILD)/eco/okabena_flr.spef \
+	ECO_VT_REPORT=$(ROUTE_BUILD)/eco/eco_vt_$(1).rpt ECO_VT_THREADS=$(ECO_THREADS) \
 	ECO_VT_LIBERTY_SS="$(route_ss_libs)" ECO_VT_LIBERTY_FF="$(route_ff_libs)" TMPDIR=/tmp \
-	openroad -no_init -exit flow/eco_vt.tcl > $(ROUTE_BUILD)/eco/eco_vt.log 2>&1 || { tail -20 $(ROUTE_BUILD)/eco/eco_vt.log; exit 1; }
+	openroad -no_init -exit flow/eco_vt.tcl > $(ROUTE_BUILD)/eco/eco_vt_$(1).log 2>&1 || { tail -20 $(ROUTE_BUILD)/eco/eco_vt_$(1).log; exit 1; }
+
+$(ROUTE_BUILD)/eco/okabena_flr_vt_hold.odb: $(ROUTE_BUILD)/eco/okabena_flr.odb $(ROUTE_BUILD)/eco/okabena_flr.spef flow/eco_vt.tcl $(ECO_SHIFT_SDC)
+	$(call eco_vt_run,shift,$<,$@,$(ECO_SHIFT_SDC))
+
+$(ROUTE_BUILD)/eco/okabena_flr_vt.odb: $(ROUTE_BUILD)/eco/okabena_flr_vt_hold.odb $(ROUTE_BUILD)/eco/okabena_flr.spef flow/eco_vt.tcl $(ROUTE_SDC)
+	$(call eco_vt_run,func,$<,$@,$(ROUTE_SDC))
 
 # FINAL DATABASE
 final: $(ROUTE_BUILD)/final/okabena_flr.gds
