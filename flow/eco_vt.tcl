@@ -13,7 +13,8 @@
 #   cells it slows are written to ECO_VT_KEEP.
 # - func (constraints/func.sdc): setup at SS. Each R or L cell on a path
 #   under the margin becomes SL, except the cells in ECO_VT_KEEP. Run r9e:
-#   the ECO's setup repair at SS stopped at -3.0 ps.
+#   the ECO's setup repair at SS stopped at -3.0 ps. Then the driver of
+#   each net with a pin over its slew limit becomes SL.
 #
 # The SDC is read after the SPEF: its port budgets take a register whose
 # clock arrives at the mean as reference pin (at_mean_arrival), and read
@@ -171,6 +172,37 @@ for {set round 1} {$round <= 20} {incr round} {
   if {$round_swaps == 0} break
 }
 unset_case_analysis [get_ports scan_en]
+
+# SLEW BY SWAPS
+# Run signoff_r9e: slew 0.335 ns at SS against 0.32 on 4 pins after the
+# ECO (its repair_design worked to 20% under the limit on placement
+# estimates of the new nets). The driver of each net with a pin over the
+# limit becomes SL (a stronger output stage in the same layout), unless the
+# shift session slowed it.
+set slew_swaps 0
+set slew_report [file rootname $report]_slew.rpt
+report_check_types -max_slew -violators > $slew_report
+set fh [open $slew_report]
+set slew_text [read $fh]
+close $fh
+set slew_pins 0
+foreach line [split $slew_text "\n"] {
+  if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+  incr slew_pins
+  # brackets in a name would be read as a pattern
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+  if {$pin eq ""} continue
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    if {[catch {get_cells -of_objects $driver} cell] || $cell eq ""} continue
+    set inst [sta::sta_to_db_inst $cell]
+    if {[dict exists $keep [$inst getName]]} continue
+    set twin [sl_twin [[$inst getMaster] getName]]
+    if {$twin eq ""} continue
+    replace_cell $cell $twin
+    incr slew_swaps
+  }
+}
+lappend lines "slew: $slew_pins pin lines over the limit read, $slew_swaps drivers swapped to SL"
 }
 
 # FOOTPRINTS
