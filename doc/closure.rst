@@ -17,7 +17,11 @@ Stage order
   design repaired on the first one's parasitics (``ROUTE_DR_INPUT``'s
   default), then 7 from the routed database.
 * The incremental mode of stage 6 stopped on DRT-1231 in runs eco1 and
-  eco2 and is kept only as an option.
+  eco2; with the landing check it routed run r9e's ECO to 0 violations
+  and is the default.
+* Run r9e (RTL 87411f5, ``runs/r9_87411f5.rst``) ran the ECO stages on
+  run r9's routed database: three ECO sessions, the incremental ECO route,
+  the Vt-swap ECO, the final stage.
 
 #. ``repair`` (``flow/repair.tcl``): the SDC read again with the tree built;
    slew and load, setup at SS, hold at FF, on placement parasitics.
@@ -69,23 +73,54 @@ Stage order
    started at -460.2 ps. The gate was seen to fail on r4's second global
    route report (-460.2 ps) and on a report without figures, and to pass on
    one at -12.5 ps.
-#. ``eco`` repair (``flow/eco.tcl``): the routed SPEF (``flow/extract.tcl``)
-   read over a placement estimate; tie cells split per load; slew and load;
-   setup at SS; hold at FF with ``scan_en`` at 0, then at 1; only new and
-   resized cells legalized; the touched nets lose their wires.
-#. ``eco`` route (``flow/eco_route.tcl``): with ``ECO_ROUTE_FULL=1`` (the
-   default) every signal and clock net loses its wires, and the design is
-   routed again from a new global route (12 threads, run eco3: 2 h 49 min,
-   0 violations). With ``ECO_ROUTE_FULL=0`` only the nets without wires
-   are routed and the detailed router keeps the others (its INCR mode):
-   pin access first, then every kept net whose wire lands on a pin off the
-   access points loses its wires (the cause of DRT-1231, below), then a
-   global route and the detailed route without a second pin access; a
-   DRT-1231 still met removes that pin's net's wires and starts again (at
-   most 4 attempts). Run eco4 (r4's ECO, 4 threads): pin access 29 min,
-   57 nets freed, no DRT-1231 in 14 minutes of the first pass; stopped at
-   23.7 GB, so unfinished (``runs/eco4_655d093.rst``). The detailed
-   router needs about 25 GB at any thread count on this design.
+#. ``eco`` repair (``flow/eco.tcl``), three sessions, since one session
+   holds one mode's constraints (run r9e, ``runs/r9_87411f5.rst``):
+
+   * ``shift`` (``constraints/shift.sdc``): the routed SPEF
+     (``flow/extract.tcl``) read over a placement estimate; hold at SS and
+     FF. r9: -69.7 ps (the ring tree comes late from its clock mux in
+     shift), 228 hold buffers.
+   * ``func`` (``constraints/func.sdc``): long clock leaves (farthest sink
+     over 40 um from the leaf buffer) split by a copy of the buffer at the
+     far sinks or, where every sink is far, the buffer moved to them (r9:
+     10 split, 13 moved); tie cells split per load; slew and load, then
+     again with ``test_mode`` free (the ring clock mux's select and test
+     clock nets, which the resizer takes for constants under the case
+     analysis while sign-off propagates slews through it); setup at SS to
+     10 ps of margin; hold at FF with ``scan_en`` at 0, then at 1.
+   * ``shift2``: hold in shift once more, since the func session moves the
+     ring tree in shift (r9e: -15.9 ps, 5 cells).
+
+   Only new, resized and moved cells are legalized; the resizer removes
+   the wires of the nets it edits, and the nets left without wires are
+   routed by the next stage.
+#. ``eco`` route (``flow/eco_route.tcl``): with ``ECO_ROUTE_FULL=0`` (the
+   default from a0cac8d) only the nets without wires are routed and the
+   detailed router keeps the others (its INCR mode): pin access first,
+   then every kept net whose wire lands on a pin off the access points
+   loses its wires (the cause of DRT-1231, below), then a global route and
+   the detailed route without a second pin access; a DRT-1231 still met
+   removes that pin's net's wires and starts again (at most 4 attempts).
+   Run r9e: 4,110 nets, 82 freed by the landing check, 42 min at 12
+   threads, 0 violations, no DRT-1231, peak 26.0 GB. With
+   ``ECO_ROUTE_FULL=1`` every signal and clock net loses its wires and the
+   design is routed again (run eco3: 2 h 49 min).
+#. ``eco_vt`` (``flow/eco_vt.tcl``): threshold-voltage swaps only, which
+   keep each cell's layout, so no wire changes; the ECO route's SPEF is
+   read before the SDC, so that the port budgets' reference pin follows
+   the extracted arrivals. Two sessions:
+
+   * ``shift``: each cell on a hold path in shift under 5 ps moves one
+     step slower (SL to L, L to R), up to six rounds; the cells are listed
+     in ``vt_keep.txt``.
+   * ``func``: each R or L cell on the worst path of an endpoint under 5
+     ps of setup at SS becomes SL, in rounds, except the listed cells;
+     then the driver of each net over its slew limit becomes SL; swaps on
+     the paths of a new hold miss in func are set back.
+
+   A size change is set back, an added or removed cell stops the stage.
+   The final stage takes its database by default. Runs r9e and r9f
+   (``runs/r9_87411f5.rst``).
 #. ``final`` (``flow/final.tcl``): names without brackets, supplies
    checked, empty special wires removed (the supply patch leaves one per
    global route, and KLayout reads its bare ``+ ROUTED`` as a via name),
