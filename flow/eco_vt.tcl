@@ -5,16 +5,17 @@
 # shapes), so a swap needs no routing: the wires stay as they are.
 #
 # Two sessions (ECO_VT_MODE), one mode's constraints each:
-# - shift (constraints/shift.sdc), first: hold in shift at SS and FF. Each
-#   cell on a path under the margin moves one step slower (SL to L, L to
-#   R). Run signoff_r9e: hold in shift -15.5 ps at FF, -5.8 ps at TT
-#   (u_ring.u_status.held[24] to err_status_ring[24]) after the ECO's last
-#   shift session had +10.0 ps on placement estimates of the new nets. The
-#   cells it slows are written to ECO_VT_KEEP.
-# - func (constraints/func.sdc): setup at SS. Each R or L cell on a path
-#   under the margin becomes SL, except the cells in ECO_VT_KEEP. Run r9e:
-#   the ECO's setup repair at SS stopped at -3.0 ps. Then the driver of
-#   each net with a pin over its slew limit becomes SL.
+# - func (constraints/func.sdc), first: setup at SS. Each R or L cell on a
+#   path under the margin becomes SL, except cells listed in ECO_VT_KEEP
+#   where that file exists. Run r9e: the ECO's setup repair at SS stopped
+#   at -3.0 ps. Then the driver of each net with a pin over its slew limit
+#   becomes SL.
+# - shift (constraints/shift.sdc): hold in shift at SS and FF. Each cell on
+#   a path under the margin moves one step slower (SL to L, L to R); the
+#   cells are written to ECO_VT_KEEP. Run signoff_r9e: hold in shift -15.5
+#   ps at FF, -5.8 ps at TT (u_ring.u_status.held[24] to
+#   err_status_ring[24]) after 162 swaps to SL, where the ECO route's
+#   database read +9.4 ps at SS and FF before any swap (run r9f).
 #
 # The SDC is read after the SPEF: its port budgets take a register whose
 # clock arrives at the mean as reference pin (at_mean_arrival), and read
@@ -126,11 +127,13 @@ if {$mode eq "shift"} {
 if {$mode eq "func"} {
 # Cells that the shift session slowed stay as they are
 set keep [dict create]
-set fh [open $keep_file]
-foreach name [split [read $fh] "\n"] {
-  if {$name ne ""} { dict set keep $name 1 }
+if {[file exists $keep_file]} {
+  set fh [open $keep_file]
+  foreach name [split [read $fh] "\n"] {
+    if {$name ne ""} { dict set keep $name 1 }
+  }
+  close $fh
 }
-close $fh
 lappend lines "cells kept from the shift session: [dict size $keep]"
 
 # SETUP BY SWAPS

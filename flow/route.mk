@@ -162,19 +162,24 @@ $(ROUTE_BUILD)/eco/okabena_flr.spef: $(ROUTE_BUILD)/eco/okabena_flr.odb flow/ext
 	EXTRACT_ODB=$< EXTRACT_SPEF=$@ TMPDIR=/tmp \
 	openroad -no_init -exit flow/extract.tcl > $(ROUTE_BUILD)/eco/extract.log 2>&1 || { tail -20 $(ROUTE_BUILD)/eco/extract.log; exit 1; }
 
-# Two sessions: hold in shift by swaps to a slower Vt (its cells listed in
-# vt_keep.txt), then setup in func by swaps to SL
+# Two sessions: setup and slew in func by swaps to SL, then hold in shift
+# by swaps to a slower Vt (its cells listed in vt_keep.txt). In this order
+# since the swaps to SL made the shift misses (run r9f: shift hold +9.4 ps
+# at SS and FF before any swap; signoff_r9e: -15.5 ps at FF after 162)
 eco_vt_run = ECO_VT_MODE=$(1) ECO_VT_INPUT_ODB=$(2) ECO_VT_OUTPUT_ODB=$(3) ECO_VT_SDC=$(4) \
 	ECO_VT_KEEP=$(ROUTE_BUILD)/eco/vt_keep.txt ECO_VT_SPEF=$(ROUTE_BUILD)/eco/okabena_flr.spef \
 	ECO_VT_REPORT=$(ROUTE_BUILD)/eco/eco_vt_$(1).rpt ECO_VT_THREADS=$(ECO_THREADS) \
 	ECO_VT_LIBERTY_SS="$(route_ss_libs)" ECO_VT_LIBERTY_FF="$(route_ff_libs)" TMPDIR=/tmp \
 	openroad -no_init -exit flow/eco_vt.tcl > $(ROUTE_BUILD)/eco/eco_vt_$(1).log 2>&1 || { tail -20 $(ROUTE_BUILD)/eco/eco_vt_$(1).log; exit 1; }
 
-$(ROUTE_BUILD)/eco/okabena_flr_vt_hold.odb: $(ROUTE_BUILD)/eco/okabena_flr.odb $(ROUTE_BUILD)/eco/okabena_flr.spef flow/eco_vt.tcl $(ECO_SHIFT_SDC)
-	$(call eco_vt_run,shift,$<,$@,$(ECO_SHIFT_SDC))
-
-$(ROUTE_BUILD)/eco/okabena_flr_vt.odb: $(ROUTE_BUILD)/eco/okabena_flr_vt_hold.odb $(ROUTE_BUILD)/eco/okabena_flr.spef flow/eco_vt.tcl $(ROUTE_SDC)
+# The list of a former shift session is removed: the func session spares
+# the cells listed there.
+$(ROUTE_BUILD)/eco/okabena_flr_vt_setup.odb: $(ROUTE_BUILD)/eco/okabena_flr.odb $(ROUTE_BUILD)/eco/okabena_flr.spef flow/eco_vt.tcl $(ROUTE_SDC)
+	rm -f $(ROUTE_BUILD)/eco/vt_keep.txt
 	$(call eco_vt_run,func,$<,$@,$(ROUTE_SDC))
+
+$(ROUTE_BUILD)/eco/okabena_flr_vt.odb: $(ROUTE_BUILD)/eco/okabena_flr_vt_setup.odb $(ROUTE_BUILD)/eco/okabena_flr.spef flow/eco_vt.tcl $(ECO_SHIFT_SDC)
+	$(call eco_vt_run,shift,$<,$@,$(ECO_SHIFT_SDC))
 
 # FINAL DATABASE
 final: $(ROUTE_BUILD)/final/okabena_flr.gds
