@@ -59,8 +59,6 @@ proc step_done {name} {
   puts "STEP $name done after [expr {[clock seconds] - $::start_time}] s"
 }
 
-set ::clock_tree_built 1
-source $sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
@@ -228,6 +226,23 @@ step_done repair_tie_fanout
 estimate_parasitics -placement
 read_spef -corner ss $::env(ECO_SPEF)
 read_spef -corner ff $::env(ECO_SPEF)
+# The SDC after the SPEF: its port budgets take a register whose clock
+# arrives at the mean as reference pin (at_mean_arrival); read before, it
+# took one on estimated arrivals (flow/eco_vt.tcl, run signoff_r9e).
+set ::clock_tree_built 1
+source $sdc
+if {$mode eq "shift"} {
+  # Shift mode: scan_en free, its own paths false. An ICG whose SE is held
+  # at 1 passes no rising edge in OpenSTA, so with shift.sdc's case analysis
+  # every register behind a clock gate goes untimed here, while sign-off
+  # times them. Run signoff_r9f: hold -15.5 ps at FF in shift from
+  # u_ring.u_status.held[24] (behind clock gate _188195__part_3) to
+  # err_status_ring[24], where the Vt-swap ECO's shift session read +5.3 ps;
+  # with scan_en free a probe on r9f's final database read -15.5 ps, as
+  # sign-off did. No SE pin is a sign-off endpoint in either mode.
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+}
 set lines {}
 step_done read_spef
 if {$mode eq "shift"} {

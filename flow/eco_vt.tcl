@@ -58,6 +58,18 @@ read_spef -corner ss $::env(ECO_VT_SPEF)
 read_spef -corner ff $::env(ECO_VT_SPEF)
 set ::clock_tree_built 1
 source $::env(ECO_VT_SDC)
+if {$mode eq "shift"} {
+  # Shift mode: scan_en free, its own paths false. An ICG whose SE is held
+  # at 1 passes no rising edge in OpenSTA, so with shift.sdc's case analysis
+  # every register behind a clock gate goes untimed here, while sign-off
+  # times them. Run signoff_r9f: hold -15.5 ps at FF in shift from
+  # u_ring.u_status.held[24] (behind clock gate _188195__part_3) to
+  # err_status_ring[24], where the Vt-swap ECO's shift session read +5.3 ps;
+  # with scan_en free a probe on r9f's final database read -15.5 ps, as
+  # sign-off did. No SE pin is a sign-off endpoint in either mode.
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+}
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 
 proc footprint {master} {

@@ -506,13 +506,31 @@ tree). "GR overflow" is the global-route estimate after placement.
      - 
    * - r9 (/var/cache/okabena/build_r9)
      - 87411f5
-     - r8's scan database, tree stage of cf93342: tree, repair, first global route, repair on it, second global route (gate PASS), not routed (``runs/r8_87411f5.rst``)
-     - -0.0238 (repair), -0.2593 (first GR), -0.0102 (second GR)
-     - -1.9 (repair), -37.35 (first GR), -0.03 (second GR)
-     - +0.0058 (FF, repair), -0.0100 (second GR)
+     - r8's scan database, tree stage of cf93342: tree, repair, both global routes (gate PASS, ``runs/r8_87411f5.rst``); detailed route 0 violations, final, signoff_r9 stopped in ``routing`` (``runs/r9_87411f5.rst``)
+     - -0.0102 (second GR), -0.0233 (sign-off, SS)
+     - -0.03 (second GR), -0.28 (sign-off)
+     - -0.0091 func FF, -0.0697 shift SS (sign-off)
+     - 0 (GR)
+     - 0 (router); drc pass
      - 
+   * - r9e (/var/cache/okabena/build_r9e)
+     - 87411f5
+     - timing ECO of r9's routed database (three sessions), incremental ECO route, Vt-swap ECO, final; signoff_r9e stopped after 22 min (``runs/r9_87411f5.rst``)
+     - -0.0083 (sign-off, SS)
+     - -0.23 (sign-off)
+     - -0.0155 shift FF (sign-off)
      - 
+     - 0 (ECO router); drc pass
      - 
+   * - r9f (/var/cache/okabena/build_r9f)
+     - 87411f5
+     - r9e's routed ECO database with the Vt-swap ECO of ea7d345 (func, then shift), final, whole sign-off signoff_r9f and the own checks (``runs/r9_87411f5.rst``)
+     - R9F_WNS
+     - R9F_TNS
+     - R9F_HOLD
+     - 
+     - 0 (ECO router); R9F_DRC
+     - R9F_CELLS
    * - ci9
      - 87411f5
      - ``bash .ci/run`` on a clean clone of ba1a2ce, empty HOME: ``make ci`` 6 of 6
