@@ -2,20 +2,19 @@ Hand-off notes: okabena_flr
 ===========================
 
 * Written at commit 33edb50, brought up to date at the landing of runs r6
-  and r7 and again at that of run r8. Every figure names the run that made
-  it (run names as in ``runs/runs.rst`` and the records under ``runs/``).
-  Where no run made a figure, the notes say "not measured" and name the
-  run that would make it.
+  and r7, of run r8, and of runs r9 to r9f. Every figure names the run
+  that made it (run names as in ``runs/runs.rst`` and the records under
+  ``runs/``). Where no run made a figure, the notes say "not measured" and
+  name the run that would make it.
 * Status: **not signed off** (README, Status). The last whole sign-off is
-  signoff_r8 on run r8 (RTL 87411f5), the first routed run of the current
-  RTL: SIGNOFF FAIL (failed gatesim, equiv, structure, crossings, power,
-  ir, constrained; open rtl, slack, clocks, electrical). Its netlist has four clock gates without a clock
-  (24 ``u_cplbuf.bank_function`` flops unclocked), a tree-stage defect
-  fixed in cf93342 and not yet in a routed run (``runs/r8_87411f5.rst``).
-  Hand-off views of r8 are written but fail ``make views-check`` on
-  ``qe_rx_function[5:0]``; figures below that name r8 are of that
-  netlist.
-* r4 (RTL 655d093) is the previous routed run (signoff5).
+  signoff_r9f on run r9f (RTL 87411f5, ``runs/r9_87411f5.rst``): SIGNOFF
+  FAIL, 27 checks passed; ``slack`` fails on hold in shift at TT (-5.8 ps)
+  and FF (-15.5 ps), ``clocks`` on clock slew at TT (70.1 ps on 2 pins
+  against 60). Setup, hold in func, electrical limits, drc, lvs, gatesim,
+  equiv, rtl, crossings, power and static IR pass.
+  Hand-off views of r9f's final database pass ``make views-check``.
+* r8 (signoff_r8, the tree-stage defect) and r4 (signoff5) are the earlier
+  routed runs.
 * Block: die 196.884 x 293.220 um (57,730.3 um2, fixed outline), core
   192.564 x 288.900 um. 19 macros: 8 ``fakeram_256x128``, 8
   ``fakeregfile_64x64``, 2 ``fakeram7_64x28`` and ``u_pll`` (``flr_pll``,
@@ -113,14 +112,17 @@ r4 tree on its global route (clock_r5 trials)          155.6 / 158.2  117.5 / 12
 r5, placement estimate                                 150.7 / 168.6  not measured   not measured
 r5, first global route's guides                        154.3 / 158.2  not measured   not measured
 r8 final, extracted SPEF (clock report, own checks)    150.8 / 137.0  113.9 / 107.1  93.5 / 90.8
+r9f final, extracted SPEF (clock report, own checks)   150.8 / 137.9  113.8 / 107.7  93.3 / 91.3
 =====================================================  =============  =============  =============
 
-* r8's figures come from ``make clock_report`` on its routed database
-  (``runs/r8_87411f5.rst``); r8's netlist has the tree-stage defect (24
-  unclocked flops, not counted by the report). r5 was never routed.
-* Neighbour arrival at SS, r8 final plus the assumed 200 ps: 350.8 ps
-  west and 337.0 ps east. The block's own sinks span 278.4 to 346.1 ps,
-  mean 304.2 ps (r8; r4: 287.9 to 409.6 ps).
+* r8's and r9f's figures come from ``make clock_report`` on their final
+  databases (``runs/r8_87411f5.rst``, ``runs/r9_87411f5.rst``); r8's
+  netlist had the tree-stage defect (24 unclocked flops, not counted by
+  the report); r9f counts 20,216 flops and 26 SRAM clock pins. r5 was
+  never routed.
+* Neighbour arrival at SS, r9f final plus the assumed 200 ps: 350.8 ps
+  west and 337.9 ps east. The block's own sinks span 275.1 to 338.1 ps,
+  mean 304.9 ps (r9f; r4: 287.9 to 409.6 ps).
 * ``clk_out_w`` arrives after ``clk_out_e`` by 17.0 ps at SS, 10.3 ps at TT
   and 6.3 ps at FF (rise, r4 models, handoff_views2).
 
@@ -230,23 +232,23 @@ Power
   * The 40 um pitch comes from the script's estimate of 1.68% drop
     (``doc/floorplan.rst``). That figure is an estimate.
 
-* Power at the workload: 179.82 mW (signoff5 ``power_mw``, mode func).
+* Power at the workload: 192.88 mW (signoff_r9f ``power_mw``, mode func;
+  signoff5 on r4: 179.82 mW).
   Standard-cell power uses the workload run's activity (``doc/plan.rst``).
   Macros count only their ``macro_mw`` budgets: 58 mW on VDD, plus the
   PLL's 2 mW on VDDA.
-* Not measured: power per supply net, and power of the RTL at 33edb50 or
-  87411f5.
-  The final run's sign-off ``power`` report would give both.
+* Not read out here: power per supply net (in signoff_r9f's ``power``
+  report, not committed).
 
 Static IR, bound 3% on VDD and VSS, 2% on VDDA and VSSA:
 
 ======  ===========================  ==============================  ===============================
-Net     signoff5 (r4, ``ir``)        r4 final, own ``analog-ir``     Final run
+Net     signoff5 (r4, ``ir``)        r4 final, own ``analog-ir``     r9f (signoff_r9f ``ir``; own)
 ======  ===========================  ==============================  ===============================
-VDD     16.4 mV, 2.34%               not in the check                not measured (its ``signoff``)
-VSS     13.5 mV, 1.93%               not in the check                not measured (its ``signoff``)
-VDDA    1.30 mV, 0.19%               1.220 mV, 0.174% (PLL 2 mW)     not measured (``analog-ir``)
-VSSA    1.47 mV, 0.21%               1.400 mV, 0.200%                not measured (``analog-ir``)
+VDD     16.4 mV, 2.34%               not in the check                16.4 mV, 2.34%
+VSS     13.5 mV, 1.93%               not in the check                11.9 mV, 1.70%
+VDDA    1.30 mV, 0.19%               1.220 mV, 0.174% (PLL 2 mW)     1.30 mV, 0.19%; own 0.174%
+VSSA    1.47 mV, 0.21%               1.400 mV, 0.200%                1.47 mV, 0.21%; own 0.200%
 ======  ===========================  ==============================  ===============================
 
 * signoff6 did not print ``ir``. EM is not measured. The largest supply
@@ -341,35 +343,29 @@ Arc (setup / hold / clock to output)          SS                       TT       
 Misses and weaknesses
 ---------------------
 
-Every row of ``signoff/pending`` (figures of run r8 and signoff_r8,
-``runs/r8_87411f5.rst``, unless named):
+Every row of ``signoff/pending`` (figures of run r9f and signoff_r9f,
+``runs/r9_87411f5.rst``, unless named):
 
-* ``clock_report``: passes on r8's SPEF, 346.1 / 67.7 ps at SS (TT 285.2 /
-  65.4, FF 255.7 / 65.2), exports 150.8 / 137.0 ps; the row stays until a
-  netlist without the tree-stage defect passes (r4: 409.6 / 121.7 ps).
-* ``okabena_flr:clocks``: clock slew 105.6 ps at TT against 60 ps on 10 of
-  21,626 pins (r4: 180.8 ps on 74).
-* ``okabena_flr:electrical``: slew over 0.32 ns on 58 / 11 / 11 pins at SS
-  / TT / FF (worst 0.447 ns at SS on a part clock gate's SE); capacitance
-  passes (r4: 843 slew pins, capacitance on 3).
-* ``okabena_flr:slack``: setup -28.9 ps at SS (35 endpoints, TNS -0.25
-  ns), TT and FF pass; hold -6.8 ps at FF in func (18), -47.0 / -44.3 /
-  -46.2 ps at SS / TT / FF in shift (ring-to-core synchronizer inputs; the
-  flow repairs hold in func only).
-* ``okabena_flr:rtl``: clocks of the 24 unclocked registers fail; 6
-  registers undecided; no name-pairing failure (r4: 3,586).
-* ``okabena_flr:gatesim``, ``structure``, ``equiv``, ``constrained``,
-  ``power``, ``ir``, ``crossings``: four clock gates copied by the tree
-  builder kept CLK unconnected, 24 ``u_cplbuf.bank_function`` flops
-  without a clock; fixed in the tree stage (cf93342), not yet in a routed
-  run. Power and static IR were not measured on r8 (the workload fails on
-  its netlist); r4's figures below stand.
-* ``views``: r8's views fail ``make views-check`` on ``qe_rx_function[5:0]``
-  (no clock-to-output arc; behind the unclocked flops). From r4: the
-  ``scan_en`` setup arc is 3,666.6 ps at SS, cause not traced; model input
-  slew is 0 ps, so setup into the block is 8.0 ps optimistic in a 7-cell
-  check; a neighbour one buffer from ``clk_out_e`` misses hold on
-  ``qe_tx_valid`` by 28.8 ps at FF.
+* ``okabena_flr:slack``: hold in shift -5.8 ps at TT (25 endpoints) and
+  -15.5 ps at FF (83), ``u_ring.u_status.held[24]`` (core tree, behind a
+  clock gate) to ``err_status_ring[24]`` (ring tree, late in shift through
+  the ring clock mux). The ECO's shift sessions left registers behind
+  clock gates untimed (``scan_en`` held at 1 by case analysis); fixed in
+  9a488c0, not yet routed or signed off. An integrator shifting scan at TT
+  or FF conditions would see these links fail hold.
+* ``okabena_flr:clocks``: clock slew 70.1 ps at TT against 60 ps on 2 of
+  21,650 pins (``u_cplbuf.bank_function[4][7]/CLK``); r9 had 114.5 ps on
+  8, r8 105.6 ps on 10.
+
+Misses of the earlier runs, now passing in signoff_r9f: r8's tree-stage
+defect (gatesim, structure, equiv, rtl, crossings, power, ir, constrained),
+setup at SS (r8 -28.9 ps, r9 -23.3 ps), hold in func at FF (r8 -6.8 ps),
+slew (r8 58 pins, r9 63 pins at SS). The own clock report passes on r9f's
+SPEF (338.1 / 62.9 ps at SS). From r4's views: the ``scan_en`` setup arc
+was 3,666.6 ps at SS, cause not traced; model input slew is 0 ps, so setup
+into the block is 8.0 ps optimistic in a 7-cell check; a neighbour one
+buffer from ``clk_out_e`` missed hold on ``qe_tx_valid`` by 28.8 ps at FF
+(not measured again on r9f's views).
 
 Other misses (``runs/signoff_r4.rst``, README open items, run records):
 
@@ -456,11 +452,14 @@ Rebuilding the views from a commit
      pinned because the global route and its repair repeat exactly only at
      one count (``runs/r8_87411f5.rst``); r4's detailed route peaked at
      25.1 GB.
-  #. ``make eco`` (optional): ECO repair at 14 threads, then
-     ``ECO_ROUTE_THREADS`` 12 with ``ECO_ROUTE_FULL`` 1, about 25 GB.
+  #. ``make eco``: three ECO sessions at ``ECO_THREADS`` 8, the
+     incremental ECO route at ``ECO_ROUTE_THREADS`` 12
+     (``ECO_ROUTE_FULL`` 0; about 26 GB, 42 min in r9e), then the
+     Vt-swap ECO (two sessions, 8 threads, 7 min in r9f).
   #. ``make finish``: final database, DEF, netlist, SPEF and GDS of the
-     routed database (the default from this landing, as r8). To take the
-     ECO, set ``FINAL_SOURCE_ODB=build/eco/okabena_flr.odb``.
+     Vt-swap ECO's database (the default from a0cac8d).
+     ``FINAL_SOURCE_ODB=build/route/okabena_flr.odb`` takes the routed
+     database without the ECO (runs r8, r9).
   #. ``make views views-check``: one thread and one session at a time
      (``.NOTPARALLEL``). A corner takes about 5 min and 2.6 GB; the LEF
      takes 26 s (handoff_views2).

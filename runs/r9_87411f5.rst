@@ -160,3 +160,74 @@ sign-off and own checks run there.
   first (hold in shift by swaps to a slower Vt, the cells listed); then
   the func session (setup swaps to SL, sparing the listed cells; drivers
   of nets over the slew limit to SL; hold in func checked).
+* Order of the sessions: a first start ran shift, then func; the shift
+  session read +9.4 ps before any swap and swapped nothing, so the order
+  was turned (ea7d345): func first, shift last. Both restarts were
+  stopped within minutes; their outputs were removed.
+* Vt-swap ECO of ea7d345, func session: setup -15.1 ps at SS before (the
+  SDC now read after the SPEF: the port paths from ``qe_rx_ready`` show),
+  1,100 + 8 swaps to SL, +2.8 ps after; slew: 4 pins over the limit, 1
+  driver swapped (the other drivers already SL); hold in func +5.3 to
+  +0.1 ps; 1,109 swaps kept. Shift session: hold +5.3 ps read, 0 swaps.
+  Wall time 7 min.
+* Final stage 06:06 to 06:08 UTC; ``signoff run ... -j 12 --record`` from
+  06:08 (signoff_r9f); pictures and own checks beside it.
+
+signoff_r9f results (log ``/var/cache/okabena/signoff_r9f.log``; excerpts
+``runs/signoff_r9f/``):
+
+* Pass: lock (2 of 2), rebuilt, design, bench (17 of 17), size,
+  structure (7 of 7), coverage, equiv (6 of 6), crossings (10 of 10),
+  placement, mutants, rtl (6 of 6), gatesim (24 of 24), lvs (7 of 7),
+  power, drc (3 of 3), grid, parasitics, electrical (13 of 13), corners.
+* ``slack`` (40 of 42): setup passes at SS, TT and FF (least slack +2.8 ps
+  at SS, ``runs/signoff_r9f/setup_func_ss.txt``, the same figure as the
+  Vt-swap ECO read); hold in func passes (+0.1 ps at FF); hold in shift
+  passes at SS and misses at TT, -5.8 ps (25 endpoints), and at FF, -15.5
+  ps (83 endpoints, TNS -0.60 ns): ``u_ring.u_status.held[24]`` (core
+  tree, behind clock gate ``_188195__part_3``, CLK at 205.5 ps at FF) to
+  ``err_status_ring[24]`` (ring tree through the ring clock mux, CLK at
+  277.5 ps).
+* Cause of the shift miss: every shift-mode session of the ECO held
+  ``scan_en`` at 1 by the SDC's case analysis, and an ICG with SE at 1
+  passes no edge in OpenSTA, so the registers behind clock gates were
+  untimed there (``signoff help closing``, asap7). A probe on r9f's final
+  database with shift.sdc and ``scan_en`` free (its own paths false) read
+  -15.5 ps at FF, the sign-off figure; with the case analysis the worst
+  path to the same pin was +71.1 ps (a self loop). Fix (9a488c0): the
+  shift sessions of ``flow/eco.tcl`` and ``flow/eco_vt.tcl`` leave
+  ``scan_en`` free with ``set_false_path -from scan_en``; ``flow/eco.tcl``
+  also reads the SDC after the SPEF. Test: the shift session on r9's
+  routed database found 967 endpoints under its 10 ps margin (the old
+  session 226), TNS -4.70 ns, and repaired them to +10.0 ps (1,037 cells
+  new or resized); not routed, not signed off.
+* Verdict: ``SIGNOFF FAIL okabena_flr (not signed off): 27 passed;
+  failed: slack, clocks; not applicable: frozen, antenna, levels, faults,
+  record``; 06:08 to 07:22 UTC (1 h 14 min at -j 12); 19 figures written
+  to ``runs/signoff.csv`` (setup_slack_ns 0.002788, hold_slack_ns
+  -0.015539, power_mw 192.879, wire_length_um 1.36711e+06, cell_area_um2
+  18835.2, timed_endpoints 92847).
+* ``clocks`` (11 of 13): clock slew 70.1 ps at TT on 2 of 21,650 pins
+  (``u_dpath.u_cplbuf.bank_function[4][7]/CLK``), func and shift; r9
+  114.5 ps on 8 pins. Not traced further in this session.
+* Further passes: ir (VDD 2.34%, VSS 1.70%, VDDA 0.19%, VSSA 0.21%),
+  macros, exceptions, constrained (19 of 19), sdc (22 of 22), routing
+  (5 of 5), goals (7 of 7).
+* Own checks on r9f's final database (``/work/r9f``, make with ``-o`` on
+  every stage), 06:08 to 06:30 UTC: clock report PASS (338.1 / 62.9 ps at
+  SS, 277.7 / 60.7 ps at TT, 250.2 / 63.0 ps at FF, exports 150.8 /
+  137.9 ps at SS; the tree is r9e's), scan flush PASS (16 chains, longest
+  1,424), VDDA / VSSA 0.174% / 0.200% PASS, layout figures (141,177
+  standard cells with 7,564 taps, 35,441 buffers and ties, utilization
+  61.01%, SLVT 12.26%), views check PASS. Pictures in ``doc/`` are r9f's
+  (``make -f flow/pictures.mk pictures``).
+
+Not done, and why
+-----------------
+
+* No run with the shift-session fix of 9a488c0 is routed or signed off:
+  the ECO, its route and a sign-off take about 2 h 30 min, past this
+  session's landing.
+* signoff_r9 and signoff_r9e stopped before their verdicts (memory).
+* The two remaining clock-slew pins were not traced.
+* The release run of issue 12 was not started.

@@ -525,12 +525,12 @@ tree). "GR overflow" is the global-route estimate after placement.
    * - r9f (/var/cache/okabena/build_r9f)
      - 87411f5
      - r9e's routed ECO database with the Vt-swap ECO of ea7d345 (func, then shift), final, whole sign-off signoff_r9f and the own checks (``runs/r9_87411f5.rst``)
-     - R9F_WNS
-     - R9F_TNS
-     - R9F_HOLD
+     - +0.0028 (sign-off, SS)
+     - 0 (sign-off)
+     - +0.0001 func FF; -0.0155 shift FF (sign-off)
      - 
-     - 0 (ECO router); R9F_DRC
-     - R9F_CELLS
+     - 0 (ECO router); drc and lvs pass
+     - 141,177 std cells, 61.01%, SLVT 12.26%
    * - ci9
      - 87411f5
      - ``bash .ci/run`` on a clean clone of ba1a2ce, empty HOME: ``make ci`` 6 of 6

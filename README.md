@@ -13,60 +13,68 @@ ASAP7 with 8 x `fakeram_256x128`, 8 x `fakeregfile_64x64`,
 
 ![Routed layout](doc/okabena_flr_routed.png)
 
-Routed layout of run r8 (RTL commit 87411f5, flow of 817f500,
-`runs/r8_87411f5.rst`), drawn from the final stage's DEF: signal routing
+Routed layout of run r9f (RTL commit 87411f5, flow of ea7d345,
+`runs/r9_87411f5.rst`), drawn from the final stage's DEF: signal routing
 M2 to M7, payload array in the middle, tag SRAM stack west, host-request
 SRAMs south, PLL and its keep-out at the southwest corner with no routing
-over the PLL. Clock tree: `doc/okabena_flr_clock.png` (r8, routed wires);
-global-route usage: `doc/okabena_flr_congestion.png` (r8, second global
-route: overflow 0, 95 GCells at 100%); placement:
-`doc/okabena_flr_place.png` (run r7, RTL 87411f5; r8's placement is the
-same, figure for figure).
+over the PLL. Clock tree: `doc/okabena_flr_clock.png` (r9f, routed wires);
+global-route usage: `doc/okabena_flr_congestion.png` (r9, second global
+route: overflow 0, 58 GCells at 100%); placement:
+`doc/okabena_flr_place.png` (run r7, RTL 87411f5; r8's and r9's placement
+is the same, figure for figure).
 
 **Status: not signed off.** Issue 11 (closure, violation class by class)
-is in progress. Run r8 is the first routed run of the current RTL
-(87411f5): the route gate passed (-13.5 ps, overflow 0), the detailed
-route ended with 0 violations, and the whole sign-off run signoff_r8
-(`runs/signoff.csv`, excerpts in `runs/signoff_r8/`) gave SIGNOFF FAIL
-(18 checks passed; failed gatesim, equiv, structure, crossings, power,
-ir, constrained; open rtl, slack, clocks, electrical). Timing at SS is
-within 29 ps of met (setup -28.9 ps on 35 endpoints, TNS -0.25 ns; r4:
--563.4 ps), the own clock report passes on the SPEF
-(346.1 / 67.7 ps at SS; r4 409.6 / 121.7 ps), capacitance passes, slew
-misses on 58 pins at SS (r4: 843). r8's netlist has a defect that the
-sign-off found: four clock gates that the tree builder copied have no
-clock, so 24 `u_cplbuf.bank_function` flops are unclocked and `gatesim`,
-`structure`, `equiv`, `rtl`, `crossings`, `power` and `ir` fail on it.
-The tree stage is fixed (cf93342, with a clock pin check that fails on
-r8's tree database); run r9 rebuilt from the tree with the fix to the
-second global route: -10.2 ps, overflow 0, route gate PASS; not routed.
+is in progress. Run r9f is run r8's placement with the tree-stage fix
+(run r9), detailed-routed with 0 violations, then the scripted ECO:
+three ECO sessions (hold in shift, the func repairs, hold in shift
+again), the incremental ECO route (0 violations, 42 min) and the
+Vt-swap ECO (setup and slew in func, then hold in shift, no routing).
+Its whole sign-off run signoff_r9f (`runs/signoff.csv`, excerpts in
+`runs/signoff_r9f/`) gave SIGNOFF FAIL: 27 checks passed; `slack` fails only on hold in shift at TT (-5.8 ps, 25 endpoints) and FF (-15.5 ps, 83 endpoints), `clocks` only on clock slew at TT (70.1 ps on 2 pins against 60); setup passes at every corner (least +2.8 ps at SS), hold in func, electrical limits, drc, lvs, gatesim, equiv, rtl, crossings, power (192.9 mW) and static IR (VDD 2.34%) pass. The own checks pass on the
+same database: clock report (338.1 / 62.9 ps at SS, exports 150.8 / 137.9 ps), scan flush, VDDA/VSSA drop,
+layout figures, views check.
 
 Work of this commit on issue 11 (records under `runs/`):
 
-- Run r8 (`runs/r8_87411f5.rst`): every stage from synthesis on the new
-  machine, routed and signed off whole, with the own checks; hold buffers
-  9,783 (r4: 17,177).
-- Second global route: one round of setup repair with buffering on its
-  guides, routed again incrementally, then a full global route, then a
-  setup repair by Vt swaps on the last guides; no gate cloning in the
-  round (trial r8b: -13.5 ps against -75.8 ps with cloning; trial r8c,
-  critical-net preference: -23.1 ps, not taken). Route gate reads the last
-  report lines; self-test in `make ci`.
-- Correlation after the fixes (`runs/correlation_r8.rst`): placement
-  +1.1 ps, global route -19.3 ps, SPEF -28.9 ps on one netlist (r4:
-  -144.8 / -460.2 / -563.4 ps).
-- Clock (issue 11, item 5): gate-chain tree by default; on r8's SPEF
-  346.1 / 67.7 ps at SS, 285.2 / 65.4 ps at TT, 255.7 / 65.2 ps at FF,
-  exports 150.8 / 137.0 ps: the own clock report passes.
-- Tree-stage defect and its fix (cf93342): clock gates copied by the tree
-  builder get chains; `scripts/check_clock_pins.tcl` stops the stage on
-  a register or clock gate without a driven clock.
-- Final stage takes the routed database by default; the ECO (full
-  re-route, 2 h 49 min) is opt-in. `make signoff` writes
-  `runs/signoff.csv`.
+- Run r9 (`runs/r9_87411f5.rst`): r8's scan database with the tree fix
+  of cf93342, routed (0 violations); sign-off (signoff_r9, stopped in
+  `routing` for memory): the tree-stage defect is gone (`gatesim`,
+  `structure`, `equiv`, `rtl`, `crossings`, `power`, `ir`,
+  `constrained` pass); setup -23.3 ps, hold in shift -69.7 ps, slew on
+  63 pins at SS, clock slew 114.5 ps at TT.
+- Timing ECO in three sessions (`flow/eco.tcl`): hold in shift under
+  `constraints/shift.sdc` (the flow repaired hold in func only), the
+  func repairs, hold in shift again; long clock leaves split or their
+  buffer moved to the sinks (10 and 13 in r9e); slew repaired once more
+  with `test_mode` free (the ring clock mux's select and test clock
+  nets, taken for constants by the resizer).
+- Incremental ECO route by default (`ECO_ROUTE_FULL=0`): run r9e routed
+  4,110 nets in 42 min to 0 violations, no DRT-1231 (eco3's full route:
+  2 h 49 min).
+- Vt-swap ECO (`flow/eco_vt.tcl`, new): setup at SS by swaps to SL, the
+  drivers of nets over the slew limit to SL, then hold in shift by swaps
+  to a slower Vt; no routing; the SDC read after the SPEF, so that the
+  port budgets' reference pin follows the extracted arrivals (signoff_r9e:
+  -8.3 ps from `qe_rx_ready` where the stage read +2.8 ps). The final
+  stage takes its database by default.
+- Pending rows of the r8 tree defect removed (signoff_r9: nothing fails
+  under them).
 
 Fixes of issue 11 from earlier commits, each with the figure that shows it:
 
+- Run r8 (`runs/r8_87411f5.rst`): every stage from synthesis on the new
+  machine, routed and signed off (signoff_r8: setup -28.9 ps at SS, hold
+  -47.0 ps in shift, slew on 58 pins); its netlist had four clock gates
+  copied by the tree builder without a clock (fixed in cf93342, with
+  `scripts/check_clock_pins.tcl`).
+- Second global route: one round of setup repair with buffering on its
+  guides, routed again incrementally, then a full global route, then a
+  setup repair by Vt swaps on the last guides; no gate cloning in the
+  round (trial r8b: -13.5 ps against -75.8 ps with cloning).
+- Correlation after the fixes (`runs/correlation_r8.rst`): placement
+  +1.1 ps, global route -19.3 ps, SPEF -28.9 ps on one netlist (r4:
+  -144.8 / -460.2 / -563.4 ps).
+- Clock (issue 11, item 5): gate-chain tree by default.
 - RTL (freeze list below): the drain pick and the per-bank open set
   (33edb50), the host-table search and the done counts (87411f5), each
   from a placed worst path, each proved equal to its earlier form
@@ -121,6 +129,31 @@ Fixes of issue 11 from earlier commits, each with the figure that shows it:
 
 ## Runs of this commit
 
+Runs r9, r9e and r9f: RTL 87411f5 (`runs/r9_87411f5.rst`). r9 is r8's
+scan database with the tree stage of cf93342 (its stages to the second
+global route in `runs/r8_87411f5.rst`); r9e is the timing ECO of r9's
+routed database (flow of a0cac8d, Vt-swap ECO of 60dceb7); r9f takes
+r9e's routed ECO database through the Vt-swap ECO of ea7d345, the final
+stage, the whole sign-off and the own checks. Build folders
+`/var/cache/okabena/build_r9`, `build_r9e`, `build_r9f` (not committed);
+`make` rebuilds them from r8's stages on (the flow files of this commit
+differ from r9f's only in the shift sessions of 9a488c0, not yet run).
+
+| Stage | r9 / r9e / r9f | Wall time |
+|---|---|---|
+| Tree to second global route (r9) | see `runs/r8_87411f5.rst`: second global route -10.2 ps, TNS -0.03 ns, hold -10.0 ps, overflow 0, gate PASS | |
+| Detailed route (r9) | 0 violations; 1,365,063 um, 1,527,381 vias; peak 25.5 GB | 63 min (14 threads) |
+| Sign-off of r9 (signoff_r9, stopped in `routing` for memory) | tree defect gone; setup -23.3 ps (39 endpoints), hold func FF -9.1 ps, shift -69.7 ps (SS); slew 63 pins at SS (0.522 ns, ring clock mux); clock slew 114.5 ps at TT on 8 pins | 1 h 07 min (-j 12) |
+| ECO, shift session (r9e) | hold in shift -69.7 to +10.0 ps, 228 hold buffers (registers behind clock gates untimed, see Open) | 5 min (8) |
+| ECO, func session (r9e) | 10 long clock leaves split, 13 leaf buffers moved; repair_design 256 buffers, 6 more with `test_mode` free; setup -23.3 to -2.9 ps; hold +10.0 ps, 128 hold buffers; 2,161 cells new or resized | 13 min (8) |
+| ECO, second shift session (r9e) | -15.9 to +10.0 ps, 5 cells | 2 min (8) |
+| Incremental ECO route (r9e) | 4,110 nets; 82 freed by the landing check; 0 violations, no DRT-1231; peak 26.0 GB | 42 min (12) |
+| Vt-swap ECO (r9f) | func: setup -15.1 to +2.8 ps at SS, 1,109 swaps to SL, 1 slew driver; hold func +0.1 ps; shift: hold +5.3 ps read, 0 swaps | 7 min (8) |
+| Final, GDS (r9f) | 141,177 standard cells (7,564 taps), utilization 61.01%, SLVT 12.26% | 2 min |
+| Sign-off signoff_r9f | SIGNOFF FAIL: 27 passed; failed slack (hold in shift at TT and FF) and clocks (clock slew at TT on 2 pins) | 1 h 14 min (-j 12) |
+| Own checks (r9f) | clock report PASS (338.1 / 62.9 ps at SS, exports 150.8 / 137.9 ps); scan flush PASS (16 chains, longest 1,424); VDDA / VSSA 0.174% / 0.200%; layout figures; views check PASS | 22 min |
+
+
 Run r8: RTL 87411f5, every stage from synthesis (`runs/r8_87411f5.rst`);
 flow of ba1a2ce to the repair on the first global route, of 817f500 from
 the second global route on (the same files as this commit's, except the
@@ -145,17 +178,6 @@ Trials on r8's repair on the first global route, same input, 6 threads:
 the settings of ba1a2ce (gate cloning, no Vt swaps) -75.8 ps, TNS -3.41
 ns; r8b (no cloning, Vt swaps) -13.5 ps, TNS -0.05 ns, taken; r8c (r8b
 with 5% critical nets in the last global route) -23.1 ps, hold -24.9 ps.
-
-Run r9: r8's scan database with the tree stage of cf93342
-(`/var/cache/okabena/build_r9`, not committed; `runs/r8_87411f5.rst`):
-tree with `CTS: 4 clock gates made by the tree builder` chained and
-`CLOCK PINS PASS` (21,837 registers and clock gates); repair -23.8 ps,
-TNS -1.9 ns, hold +5.8 ps, 8,411 hold buffers (r8: -66.2 ps, -31.4 ns);
-first global route overflow 0, -259.3 ps, TNS -37.35 ns (r8: -121.1 ps,
--51.77 ns); repair on it -35.7 ps after setup repair, -129.6 ps after the
-second hold pass (a 217 ps delay cell at a shared driver); second global
-route after its repair round and Vt swaps: -10.2 ps, TNS -0.03 ns, hold
--10.0 ps, overflow 0: route gate PASS. Not routed (time).
 
 Earlier runs of RTL 33edb50 and 87411f5: r6 (`runs/r6_33edb50.rst`) and
 r7 (`runs/r7_87411f5.rst`), flow of 31ef7b7 and of 98bfd4b's grt_repair
@@ -233,11 +255,12 @@ iteration to give r4 the cores.
 
 ## Targets and results
 
-Figures of run r8 and its sign-off run signoff_r8 are from the current RTL
-87411f5 (flow of 817f500; the netlist has the tree-stage defect, see
-Status); bench figures of ci5 (RTL 7e17709; the bench's figures did not
-change with 33edb50 and 87411f5, run ci_rtl2); figures of r4 and signoff5
-from RTL 655d093. Run names are those of `runs/runs.rst`.
+Layout, clock and sign-off figures of run r9f and its sign-off run
+signoff_r9f are from the current RTL 87411f5 (flow of ea7d345; see Runs
+of this commit); bench figures of ci5 (RTL 7e17709; the bench's figures
+did not change with 33edb50 and 87411f5, run ci_rtl2, and signoff_r9f's
+`bench` passes 17 of 17); synthesis and floorplan figures of r8 (r9 and
+r9f share them). Run names are those of `runs/runs.rst`.
 
 | Target | Bound | Measured | Run, commit |
 |---|---|---|---|
@@ -254,33 +277,29 @@ from RTL 655d093. Run names are those of `runs/runs.rst`.
 | Die area (locked goal) | <= 57,731 um2 | 57,730.3 um2 (196.884 x 293.220 um) | r8 floorplan, 87411f5 |
 | Floorplan utilization in the fixed outline | 52% at the frozen RTL | 52.28% | r8 floorplan, 87411f5 |
 | Placed worst setup slack, SS, func (ideal clocks) | >= -50 ps | -77 ps, TNS -10.4 ns (miss) | r8 placement, 87411f5 |
-| Global route overflow | 0 | 0 (first and second global route) | r8, 87411f5 |
-| Setup on the global route, SS and FF (route gate: within 30 ps) | >= 0 before detailed route | -121.1 ps (first), -13.5 ps, TNS -0.05 ns (second, after its repair round and Vt swaps): gate PASS | r8, 87411f5 |
-| Detailed route violations | 0 | 0 | r8 route, 87411f5 |
-| Utilization, routed (cells, taps, macros; fillers out) | | 60.71% | r8 final, 87411f5 |
-| Cells, routed (taps out; fillers out) | planned about 108,000 at synthesis | 132,182 (139,746 with 7,564 taps; 98,172 logic, 34,010 buffers and ties) | r8 final, 87411f5 |
-| SLVT share of cells, routed | <= 28% | 11.45% | r8 final, 87411f5 |
-| Clock insertion, PLL to flops and SRAMs, extracted SPEF | <= 350 ps | 346.1 (SS), 285.2 (TT), 255.7 (FF) (24 unclocked flops not counted) | r8 final, own clock report, 87411f5 |
-| Clock skew, same set and parasitics | <= 80 ps | 67.7 (SS), 65.4 (TT), 65.2 (FF) | r8 final, own clock report, 87411f5 |
-| Export latency clk_out_w / clk_out_e, SS | 150 +/- 20 ps | 150.8 / 137.0 ps | r8 final, own clock report, 87411f5 |
-| Clock insertion / skew, placement parasitics, SS | <= 350 / 80 ps | 370.5 / 63.2 ps | r4 clock tree, 655d093 |
-| VDDA / VSSA static drop (own script, PLL 2 mW) | <= 2% | 0.174% / 0.200% | r8 final, own script, 87411f5 |
-| Scan chain flush, final netlist (own check) | every chain | 15 of 16 chains; chain 8 fails (333 bits unknown: the unclocked flops) | r8 final, 87411f5 |
-| Sign-off: function and logic (bench, coverage, mutants, gatesim, size, equiv, structure, crossings) | pass | bench, coverage, mutants, size pass; gatesim (12 of 24), structure (4 undriven CLK), equiv and crossings (24 unclocked registers; one ring-to-core scan link unlisted) fail | signoff_r8, 87411f5 |
-| Sign-off: placement, grid, power, parasitics, corners, macros, sdc, constrained, exceptions | pass | placement, grid, parasitics, corners, macros, sdc, exceptions pass; constrained fails (24 registers without a clock, 60 endpoints unconstrained behind them); power stops (the workload fails on the final netlist) | signoff_r8, 87411f5 |
-| Sign-off: drc, lvs | pass | pass (drc 3 of 3, lvs 7 of 7) | signoff_r8, 87411f5 |
-| Sign-off: lvs on the fixed GDS of the same routed database (`--only drc,lvs`) | pass | pass (7 of 7) | probe_gds, 655d093 |
-| Sign-off: drc on the fixed GDS (`--only drc,lvs`) | pass | pass (3 of 3; the deck on 120 of 600 windows) | probe_gds, 655d093 |
-| Sign-off: setup, func, SS / TT / FF | >= 0 | -28.9 ps (35 endpoints, TNS -0.25 ns) / pass / pass | signoff_r8, 87411f5 |
-| Sign-off: hold, func, SS / TT / FF | >= 0 | pass / pass / -6.8 ps (18) | signoff_r8, 87411f5 |
-| Sign-off: hold, shift, SS / TT / FF | >= 0 | -47.0 (2) / -44.3 (20) / -46.2 ps (152) | signoff_r8, 87411f5 |
-| Sign-off: slew, SS / TT / FF | within Liberty and SDC | 58 / 11 / 11 pins over (worst 0.454 ns, part clock gates' SE) | signoff_r8, 87411f5 |
-| Sign-off: capacitance | within Liberty and SDC | pass | signoff_r8, 87411f5 |
-| Sign-off: static IR, VDD / VSS / VDDA / VSSA | <= 3% | not measured on r8 (`ir` stops: the workload fails on its netlist); 2.34% / 1.93% / 0.19% / 0.21% on r4 | signoff5, 655d093 |
-| Sign-off: clocks | pass | fail: clock slew 105.6 ps at TT on 10 pins (bound 60); the other 11 items pass | signoff_r8, 87411f5 |
-| Sign-off: rtl | pass | fail: clocks of 24 registers (unclocked), 6 registers undecided; no name-pairing failures (r4: 3,586) | signoff_r8, 87411f5 |
-| Sign-off: rtl on the synthesized netlist (`--only rtl`, new synthesis) | pass | 6 of 6 items; 21,677 registers, 2,346 macro inputs proved | rtlnames probe, 1cfbbfd |
-| Sign-off: routing, goals, levels, record | pass | routing pass (5 of 5), goals pass (7 of 7); levels N/A (no hardened block); record N/A (18 figures written to `runs/signoff.csv`) | signoff_r8, 87411f5 |
+| Global route overflow | 0 | 0 (first and second global route) | r9, 87411f5 |
+| Setup on the second global route, SS and FF (route gate: within 30 ps) | >= 0 before detailed route | -10.2 ps, TNS -0.03 ns: gate PASS | r9, 87411f5 |
+| Detailed route violations | 0 | 0 (detailed route of r9; incremental ECO route of r9e) | r9, r9e, 87411f5 |
+| Utilization, routed (cells, taps, macros; fillers out) | | 61.01% | r9f final, 87411f5 |
+| Cells, routed (taps out; fillers out) | planned about 108,000 at synthesis | 133,613 (141,177 with 7,564 taps; 98,172 logic, 35,441 buffers and ties) | r9f final, 87411f5 |
+| SLVT share of cells, routed | <= 28% | 12.26% | r9f final, 87411f5 |
+| Clock insertion, PLL to flops and SRAMs, extracted SPEF | <= 350 ps at SS | 338.1 (SS), 277.7 (TT), 250.2 (FF); 20,216 flops, 26 SRAM clock pins | r9f final, own clock report, 87411f5 |
+| Clock skew, same set and parasitics | <= 80 ps at SS | 62.9 (SS), 60.7 (TT), 63.0 (FF) | r9f final, own clock report, 87411f5 |
+| Export latency clk_out_w / clk_out_e, SS | 150 +/- 20 ps | 150.8 / 137.9 ps (TT 113.8 / 107.7, FF 93.3 / 91.3) | r9f final, own clock report, 87411f5 |
+| VDDA / VSSA static drop (own script, PLL 2 mW) | <= 2% | 0.174% / 0.200% | r9f final, own script, 87411f5 |
+| Scan chain flush, final netlist (own check) | every chain | 16 of 16 chains (longest 1,424) | r9f final, 87411f5 |
+| Hand-off views check (own check) | pass | pass | r9f final, 87411f5 |
+| Sign-off: function and logic (bench, coverage, mutants, gatesim, size, equiv, structure, crossings, rtl) | pass | pass (bench 17 of 17, gatesim 24 of 24, equiv 6 of 6, structure 7 of 7, crossings 10 of 10, rtl 6 of 6) | signoff_r9f, 87411f5 |
+| Sign-off: lock, rebuilt, design, placement, grid, power, parasitics, corners | pass | pass | signoff_r9f, 87411f5 |
+| Sign-off: drc, lvs | pass | pass (drc 3 of 3, deck on 120 of 600 windows; lvs 7 of 7) | signoff_r9f, 87411f5 |
+| Sign-off: setup, func, SS / TT / FF | >= 0 | pass / pass / pass | signoff_r9f, 87411f5 |
+| Sign-off: hold, func, SS / TT / FF | >= 0 | pass / pass / pass | signoff_r9f, 87411f5 |
+| Sign-off: hold, shift, SS / TT / FF | >= 0 | pass / -5.8 ps (25 endpoints) / -15.5 ps (83) | signoff_r9f, 87411f5 |
+| Sign-off: slew and capacitance, SS / TT / FF | within Liberty and SDC | pass (electrical 13 of 13) | signoff_r9f, 87411f5 |
+| Sign-off: static IR, VDD / VSS / VDDA / VSSA | <= 3% / 3% / 2% / 2% | 2.34% / 1.70% / 0.19% / 0.21% (ir 4 of 4) | signoff_r9f, 87411f5 |
+| Sign-off: clocks (clock slew <= 60 ps at TT, port-register skew, exports) | pass | fail: clock slew 70.1 ps at TT on 2 of 21,650 pins (`u_cplbuf.bank_function[4][7]/CLK`; r9 114.5 ps on 8); the other 11 items pass | signoff_r9f, 87411f5 |
+| Sign-off: constrained, exceptions, sdc, macros | pass | pass (constrained 19 of 19, exceptions 3 of 3, sdc 22 of 22, macros 19 of 19) | signoff_r9f, 87411f5 |
+| Sign-off: routing, goals, levels, record | pass | routing pass (5 of 5), goals pass (7 of 7); levels N/A (no hardened block); record N/A (19 figures written to `runs/signoff.csv`) | signoff_r9f, 87411f5 |
 
 ## RTL freeze
 
@@ -364,15 +383,15 @@ Closed:
   on global-route parasitics, detailed route, fill, timing ECO on the
   extracted SPEF and its route, final database with SPEF, GDS; hand-off
   views (`make views`).
-- A GDS of the full-size design at the current RTL 87411f5 (run r8): route
-  gate passed, 0 router violations, `drc` and `lvs` pass (signoff_r8);
-  its netlist has the tree stage's defect (Open). At RTL 655d093: run r4.
-  `make finish` rebuilds it.
+- A GDS of the full-size design at the current RTL 87411f5 (run r9f):
+  route gate passed, 0 router violations in the detailed and the ECO
+  route, `drc` and `lvs` pass, setup and hold in `func` and electrical
+  limits pass at SS, TT and FF (signoff_r9f). `make finish` rebuilds it.
 - Whole sign-off runs in `func` and `shift` at SS, TT and FF with their
   verdicts (signoff5 with `runs/signoff.csv`, signoff6 on the fixed GDS;
   `runs/signoff_r4.rst`); `drc` and `lvs` pass on the fixed GDS.
-- Static IR on the new grid: VDD 2.34%, VSS 1.93% (signoff5; final2 on the
-  old grid: 5.21% / 4.40%).
+- Static IR at the workload: VDD 2.34%, VSS 1.70%, VDDA 0.19%, VSSA 0.21%
+  (signoff_r9f; bounds 3% and 2%).
 - Port-register skew (sign-off `clocks`) and both export latencies at SS
   (147.1 / 130.2 ps) on the routed design (r4).
 - RTL freeze at a59baa2, with its outline; two changes after it, each
@@ -395,55 +414,66 @@ Closed:
 
 Open (each also in `signoff/pending` where sign-off judges it):
 
-- SIGNOFF PASS: not reached. signoff_r8 (run r8) gave SIGNOFF FAIL.
-  Its netlist has four clock gates without a clock (24 flops unclocked);
-  `gatesim`, `structure`, `equiv`, `crossings` and `rtl` fail on them and
-  `power` and `ir` stop. Fixed in the tree stage (cf93342); no routed run
-  carries the fix yet.
-- Setup at SS in `func`: -28.9 ps, 35 endpoints, TNS -0.25 ns (signoff_r8):
-  the select `u_tagtab.lookup_pending_index[0]` through eight buffer
-  stages into `u_rx.completion_function`, `u_tagtab.valid` and
-  `offer_row`, `u_cplbuf.merge_*`. TT and FF pass.
-- Hold: `func` at FF -6.8 ps (18 endpoints); `shift` -47.0 / -44.3 /
-  -46.2 ps at SS / TT / FF (2 / 20 / 152 endpoints), the ring-to-core
-  synchronizer `u_ring.u_status.u_ack_sync.stage1` and its like: the flow
-  repairs hold in `func` only, and in `shift` both trees run from
-  `test_clk` with the ring mux (an AND2x2 into 37 fF, 216 ps slew) late.
-- Slew: 58 pins over 320 ps at SS, 11 at TT and FF (worst 447 ps at SS on
-  `_188211__part_1/SE`, the scan enable of the part gates). Capacitance
-  passes.
-- No timing ECO has run on a routed database of the current RTL (`make
-  eco`); the last violations are for it.
-- Placement: -77 ps against the -50 ps bound (ideal clocks).
-- Hand-off views of r8 fail `make views-check` on `qe_rx_function[5:0]`
-  (no clock-to-output arc: behind the unclocked `bank_function` flops);
-  r4's views passed. Open items of the `views` row stand.
-- Issue 12: release run and release 1.0 not done.
+- SIGNOFF PASS: not reached. signoff_r9f (run r9f) gave SIGNOFF FAIL (27 passed; failed `slack` and `clocks`).
+- Clock slew at TT: 70.1 ps against 60 on 2 of 21,650 clock pins
+  (`u_dpath.u_cplbuf.bank_function[4][7]/CLK`), in func and shift; r9:
+  114.5 ps on 8 pins before the ECO split or moved 23 long leaves. The
+  leaf of the remaining pins is not yet traced.
+- Hold in `shift` at TT and FF: -5.8 ps (25 endpoints) and -15.5 ps (83),
+  `u_ring.u_status.held[24]` (clocked behind the clock gate
+  `_188195__part_3` on the core tree) to `err_status_ring[24]` (ring
+  tree, late in shift through the ring clock mux). Cause: the ECO's shift
+  sessions held `scan_en` at 1 by the SDC's case analysis, and an ICG with
+  SE at 1 passes no edge in OpenSTA, so every register behind a clock gate
+  was untimed there (the stage read +5.3 ps); a probe with `scan_en` free
+  read -15.5 ps on r9f's final database, as sign-off did. Fixed in the
+  shift sessions of `flow/eco.tcl` and `flow/eco_vt.tcl` (9a488c0): a test
+  of the shift session on r9's routed database found 967 endpoints under
+  its 10 ps margin (226 before) and repaired them; not routed, not signed
+  off.
+- The release run (issue 12) and release 1.0: not started; a clean
+  checkout's `make signoff` takes about 3 h to the route, 1 h 15 min of ECO
+  and 1 h 05 min of sign-off, so it needs a session of its own.
+- Placement: -77 ps against the -50 ps bound (ideal clocks); closed later
+  by the repair stages, but the bound is missed.
 
 Next work, in order:
 
-- Run r9 (the tree stage's fix; its second global route passes the gate
-  at -10.2 ps) through the detailed route and the final stage, then the whole
-  `signoff run --record` and the own checks; r9's stages to the second
-  global route are in `/var/cache/okabena/build_r9` if the folder
-  survives (`make` rebuilds them).
-- A scripted ECO on r9's routed database for the last setup, hold and
-  slew misses, with hold repaired in `shift` as well as `func`, and the
-  incremental ECO route (`ECO_ROUTE_FULL=0`).
+- The release run from a clean checkout at this commit: `make signoff`
+  (stages, the three ECO sessions with the shift fix, the incremental ECO
+  route, the Vt-swap ECO, the final stage, the whole sign-off, the own
+  checks), then `signoff run signoff/okabena_flr.toml --release`.
+- If hold in shift still misses: the flow's earlier hold repairs in
+  `shift` too (`constraints/shift.sdc` beside `func.sdc`, with `scan_en`
+  free), so that the ECO starts with fewer misses.
 - The second hold pass on the first global route: keep delay cells off
   drivers shared with setup-critical loads (r9: -35.7 to -129.6 ps).
-- The hold repair stages in both modes (`constraints/shift.sdc` beside
-  `func.sdc`), so that the synchronizer inputs are repaired before route.
-- RTL: copies of `u_tagtab.lookup_pending_index` per consumer slice (the
-  worst setup path's eight-stage buffer tree), with the path as reason.
-- `optimize_mirroring` after the legalization that follows the Vt swaps
-  (r8: +1.1% HPWL from orientation set back).
-- The release run (issue 12) from a clean checkout: stages to GDS took
-  about 3 h in r8 and sign-off 1 h 05 min, so it fits one session
-  only from the session's start.
+- RTL: copies of `u_tagtab.lookup_pending_index` per consumer slice (r8's
+  worst path).
 
 Weaknesses found and not fixed:
 
+- r9f's figures come from stages of several commits (r8's synthesis and
+  placement, r9's tree and routes, r9e's ECO, r9f's Vt-swap ECO), each
+  rebuilt by `make` from committed files; no single-commit run from a
+  clean checkout has signed off yet (issue 12's release run).
+- The ECO's func session times the shift paths with `scan_en` at 1 under
+  the func clocks (its last hold pass); the registers behind clock gates
+  are untimed there as well (same trap as the shift sessions); not changed.
+- The ECO's setup repair stopped at -2.9 ps on estimated parasitics of the
+  touched nets; the Vt-swap ECO closed setup at SS (1,109 swaps to SL,
+  SLVT share 8.1% at synthesis to 12.26% routed).
+- Func hold after the Vt swaps was +0.1 ps in the stage (SS and FF);
+  sign-off passes it, with no margin to spare.
+- The ring clock mux's test path (`u_clkrst.u_ring_mux`) has its AND gate
+  225 um from its OR gate; two BUFx4f from the ECO now drive it; in shift
+  the ring tree arrives about 70 ps after the core tree at FF.
+- Two whole sign-off runs at once need about 44 GB of the machine's 47 GB;
+  signoff_r9 and signoff_r9e were stopped for memory before their verdict.
+- The Vt-swap ECO's first version looked cells up by STA names (escaped
+  brackets) and missed every bracketed cell; a run of the resizer's own
+  Vt-swap repair on extracted parasitics stopped with a segmentation
+  fault; the stage now makes its own swaps.
 - The tree builder (`clock_tree_synthesis`) copied four clock gates in
   r8 without a log line; the tree stage now chains such copies and stops
   on an unclocked register or gate, but the copying itself is not
