@@ -24,15 +24,26 @@ route: overflow 0, 58 GCells at 100%); placement:
 is the same, figure for figure).
 
 **Status: not signed off.** Issue 11 (closure, violation class by class)
-is in progress. Run r9f is run r8's placement with the tree-stage fix
-(run r9), detailed-routed with 0 violations, then the scripted ECO:
-three ECO sessions (hold in shift, the func repairs, hold in shift
-again), the incremental ECO route (0 violations, 42 min) and the
-Vt-swap ECO (setup and slew in func, then hold in shift, no routing).
-Its whole sign-off run signoff_r9f (`runs/signoff.csv`, excerpts in
-`runs/signoff_r9f/`) gave SIGNOFF FAIL: 27 checks passed; `slack` fails only on hold in shift at TT (-5.8 ps, 25 endpoints) and FF (-15.5 ps, 83 endpoints), `clocks` only on clock slew at TT (70.1 ps on 2 pins against 60); setup passes at every corner (least +2.8 ps at SS), hold in func, electrical limits, drc, lvs, gatesim, equiv, rtl, crossings, power (192.9 mW) and static IR (VDD 2.34%) pass. The own checks pass on the
-same database: clock report (338.1 / 62.9 ps at SS, exports 150.8 / 137.9 ps), scan flush, VDDA/VSSA drop,
-layout figures, views check.
+is in progress; issue 12 (hand-off and release) is open.
+
+- Run r9f: run r8's placement with the tree-stage fix (run r9),
+  detailed-routed with 0 violations, then the scripted ECO: three ECO
+  sessions (hold in shift, the func repairs, hold in shift again), the
+  incremental ECO route (0 violations, 42 min) and the Vt-swap ECO
+  (setup and slew in func, then hold in shift; no routing).
+- Whole sign-off signoff_r9f (`runs/signoff.csv`, excerpts in
+  `runs/signoff_r9f/`): SIGNOFF FAIL, 27 checks passed, 2 failed.
+- `slack` fails only on hold in shift: -5.8 ps at TT (25 endpoints),
+  -15.5 ps at FF (83 endpoints). Cause found and fixed in the flow
+  (9a488c0), not yet in a routed run.
+- `clocks` fails only on clock slew at TT: 70.1 ps against 60 ps on 2 of
+  21,650 pins.
+- Pass: setup at SS, TT and FF (least +2.8 ps at SS), hold in func,
+  slew and capacitance, drc, lvs, gatesim, equiv, rtl, crossings,
+  structure, power (192.9 mW), static IR (VDD 2.34%, VSS 1.70%).
+- Own checks on the same database pass: clock report (338.1 / 62.9 ps
+  at SS, exports 150.8 / 137.9 ps), scan flush, VDDA/VSSA drop, layout
+  figures, views check.
 
 Work of this commit on issue 11 (records under `runs/`):
 
@@ -59,6 +70,11 @@ Work of this commit on issue 11 (records under `runs/`):
   stage takes its database by default.
 - Pending rows of the r8 tree defect removed (signoff_r9: nothing fails
   under them).
+- Shift sessions of the ECO and the Vt-swap ECO time the registers
+  behind clock gates (9a488c0): `scan_en` free with its own paths false,
+  since an ICG with SE held at 1 passes no edge in OpenSTA (signoff_r9f's
+  -15.5 ps, reproduced by a probe; the fixed session found 967 endpoints
+  under margin on r9's routed database). Not yet routed or signed off.
 
 Fixes of issue 11 from earlier commits, each with the figure that shows it:
 
@@ -574,8 +590,8 @@ command, which is the project's sign-off. `make model` also needs Debian's
 | `make cts CLOCK_TREE_SCRIPT=flow/cts_chains.tcl` | the gate-chain clock tree (`doc/clocking.rst`, `runs/cts_trials3_r6.rst`), opt-in |
 | `scripts/equiv_pick.sh`, `scripts/equiv_module.sh MODULE COMMIT` | proofs that a restructured RTL block equals its earlier form (`EQUIV PASS` / `EQUIV FAIL`) |
 | `make route` | global route, repair on its parasitics (slew, hold, setup by sizing, hold again), second global route, then the detailed-route gate (`flow/route_gate.sh`: overflow 0, setup within 30 ps; `ROUTE_GATE=0` overrides it for a trial), detailed route, fill (`doc/closure.rst`) |
-| `make eco` | timing ECO on the routed database and its SPEF (`flow/eco.tcl`), then its route (`flow/eco_route.tcl`, every net routed again; `ECO_ROUTE_FULL=0` routes only the touched nets and the nets whose wires land off an access point; needs about 25 GB) |
-| `make finish` | final database of the routed design, SPEF and GDS; `FINAL_SOURCE_ODB=build/eco/okabena_flr.odb` takes the timing ECO of it instead |
+| `make eco` | timing ECO on the routed database and its SPEF (`flow/eco.tcl`: shift, func, shift sessions), its incremental route (`flow/eco_route.tcl`, `ECO_ROUTE_FULL=0` by default: the touched nets and the nets whose wires land off an access point; about 26 GB; `ECO_ROUTE_FULL=1` routes every net again) |
+| `make finish` | the Vt-swap ECO (`flow/eco_vt.tcl`), then the final database, SPEF and GDS; `FINAL_SOURCE_ODB=build/route/okabena_flr.odb` takes the routed database without the ECO |
 | `make views views-check` | hand-off views (abstract LEF, Liberty at SS, TT and FF with the core interface on a model clock at `ref_clk`, copies of GDS, netlist, SPEF, SDC) and the own check of their pins and arcs |
 | `make signoff` | every stage to GDS, then `signoff run` whole, then `make own-checks` |
 | `make own-checks` | the project's own checks on `build/final`: clock report, scan flush, VDDA/VSSA drop, layout figures, hand-off views and their check |
