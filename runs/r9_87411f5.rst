@@ -231,3 +231,11 @@ Not done, and why
 * signoff_r9 and signoff_r9e stopped before their verdicts (memory).
 * The two remaining clock-slew pins were not traced.
 * The release run of issue 12 was not started.
+
+Local CI
+--------
+
+* ci12: ``bash .ci/run`` on a clean clone of 99c7ec0 with an empty HOME
+  (``env -i`` with PATH, FLOW_HOME, PDK_ROOT, PYTHON_EXE): ``make ci`` 6
+  passed, 0 failed, about 9 min; its sign-off subset had ``lock`` N/A
+  there (no ``../shared/lock`` beside the clone).
