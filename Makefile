@@ -167,8 +167,12 @@ own-checks:
 	echo "own-checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# The own checks run beside the sign-off run (about 22 min of its 75 at
+# 141,000 cells); their output is printed once both have ended.
 signoff: finish pll-views
 	@status=0; \
+	$(MAKE) --no-print-directory own-checks > $(BUILD)/own_checks.log 2>&1 & own=$$!; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(DESIGN) $(SIGNOFF_RECORD) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	wait $$own || status=1; \
+	cat $(BUILD)/own_checks.log; \
 	exit $$status

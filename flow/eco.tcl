@@ -164,13 +164,64 @@ foreach net [$block getNets] {
       incr sum_y $sy
     }
   }
-  # Every register sink far: the leaf is one group away from its driver.
-  # The driver moves to their centre, with the net's other loads (the tree
-  # builder's dummy loads, clkload*) by the same offset; the long wire is
-  # then on the driver's input net.
+  # Every register sink far, in one group (all within leaf_max_um of
+  # their centre): the leaf is one group away from its driver. The driver
+  # moves to their centre, with the net's other loads (the tree builder's
+  # dummy loads, clkload*) by the same offset; the long wire is then on the
+  # driver's input net.
+  # Every register sink far, in two groups (signoff_r9f: clock slew 70.1 ps
+  # at TT on u_cplbuf.bank_function[4][7]/CLK, leaf clknet_1_1__leaf__102009_
+  # with 2 + 2 sinks 97 um apart, whose driver r9f's ECO had moved to the
+  # middle, 52 um from each group): the sinks are parted round the two
+  # that lie farthest apart; the driver moves to the centre of the group
+  # nearer to it and a copy serves the other group.
   if {[llength $far] == [llength $sinks]} {
     set cx [expr {$sum_x / [llength $far]}]
     set cy [expr {$sum_y / [llength $far]}]
+    set spread 0
+    foreach it $sinks {
+      lassign [[$it getInst] getLocation] sx sy
+      set d [expr {double(abs($sx - $cx) + abs($sy - $cy)) / $dbu}]
+      if {$d > $spread} { set spread $d }
+    }
+    set group_b {}
+    if {$spread > $leaf_max_um && [llength $sinks] > 1} {
+      # Seeds: the two sinks farthest apart
+      set best -1
+      foreach a $sinks {
+        lassign [[$a getInst] getLocation] ax ay
+        foreach b $sinks {
+          lassign [[$b getInst] getLocation] bx by
+          set d [expr {abs($ax - $bx) + abs($ay - $by)}]
+          if {$d > $best} { set best $d; set seed_a $a; set seed_b $b }
+        }
+      }
+      lassign [[$seed_a getInst] getLocation] ax ay
+      lassign [[$seed_b getInst] getLocation] bx by
+      # Seed a is the one nearer to the present driver: its group keeps it
+      if {abs($bx - $dx) + abs($by - $dy) < abs($ax - $dx) + abs($ay - $dy)} {
+        lassign [list $ax $ay $bx $by] bx by ax ay
+      }
+      set group_a {}
+      set sum_x 0
+      set sum_y 0
+      set sum_bx 0
+      set sum_by 0
+      foreach it $sinks {
+        lassign [[$it getInst] getLocation] sx sy
+        if {abs($sx - $ax) + abs($sy - $ay) <= abs($sx - $bx) + abs($sy - $by)} {
+          lappend group_a $it
+          incr sum_x $sx
+          incr sum_y $sy
+        } else {
+          lappend group_b $it
+          incr sum_bx $sx
+          incr sum_by $sy
+        }
+      }
+      set cx [expr {$sum_x / [llength $group_a]}]
+      set cy [expr {$sum_y / [llength $group_a]}]
+    }
     set shift_x [expr {$cx - $dx}]
     set shift_y [expr {$cy - $dy}]
     $dinst setLocation $cx $cy
@@ -185,7 +236,22 @@ foreach net [$block getNets] {
       incr moved_loads
     }
     incr leaf_moved
-    lappend leaf_lines "moved: [$net getName] ([llength $sinks] sinks, farthest [format %.1f $far_limit] um): [$dinst getName] by [format %.1f [expr {double(abs($shift_x) + abs($shift_y)) / $dbu}]] um to the sinks' centre, $moved_loads other loads with it"
+    lappend leaf_lines "moved: [$net getName] ([llength $sinks] sinks, farthest [format %.1f $far_limit] um, [format %.1f $spread] um from their centre): [$dinst getName] by [format %.1f [expr {double(abs($shift_x) + abs($shift_y)) / $dbu}]] um to the centre of [expr {[llength $sinks] - [llength $group_b]}] sinks, $moved_loads other loads with it"
+    if {[llength $group_b] == 0} continue
+    set name "eco_leaf_$leaf_split"
+    set copy [odb::dbInst_create $block $master ${name}_buf]
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    $copy_net setSigType CLOCK
+    $copy setLocation [expr {$sum_bx / [llength $group_b]}] [expr {$sum_by / [llength $group_b]}]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect [$input getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach it $group_b {
+      $it disconnect
+      $it connect $copy_net
+    }
+    incr leaf_split
+    lappend leaf_lines "split: [$net getName] (second group): [llength $group_b] sinks to ${name}_buf ([$master getName])"
     continue
   }
   set name "eco_leaf_$leaf_split"
