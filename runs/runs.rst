@@ -577,4 +577,7 @@ placed paths, the global-route repair order, the gate-chain tree on r7),
 ``runs/cts_trials3_r6.rst`` (clock trials t1 to t8),
 ``runs/r8_87411f5.rst`` (repair on the second global route, the first
 routed run of 87411f5, the tree-stage defect), ``runs/correlation_r8.rst``
-(the correlation table after the fixes).
+(the correlation table after the fixes).,
+``runs/r9g_b075727.rst`` (r9's routed database through the ECO chain of
+b075727, signoff_r9g), ``runs/rel1_b075727.rst`` (every stage from a clean
+checkout of b075727, signoff_rel1).

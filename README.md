@@ -13,37 +13,42 @@ ASAP7 with 8 x `fakeram_256x128`, 8 x `fakeregfile_64x64`,
 
 ![Routed layout](doc/okabena_flr_routed.png)
 
-Routed layout of run r9f (RTL commit 87411f5, flow of ea7d345,
-`runs/r9_87411f5.rst`), drawn from the final stage's DEF: signal routing
+Routed layout of run rel1 (RTL commit 87411f5, every stage from a clean
+checkout of b075727, `runs/rel1_b075727.rst`), drawn from the final stage's DEF: signal routing
 M2 to M7, payload array in the middle, tag SRAM stack west, host-request
 SRAMs south, PLL and its keep-out at the southwest corner with no routing
-over the PLL. Clock tree: `doc/okabena_flr_clock.png` (r9f, routed wires);
-global-route usage: `doc/okabena_flr_congestion.png` (r9, second global
-route: overflow 0, 58 GCells at 100%); placement:
+over the PLL. Clock tree: `doc/okabena_flr_clock.png` (rel1, routed wires);
+global-route usage: `doc/okabena_flr_congestion.png` (rel1, second global
+route: overflow 0, 67 GCells at 100%); placement:
 `doc/okabena_flr_place.png` (run r7, RTL 87411f5; r8's and r9's placement
 is the same, figure for figure).
 
-**Status: not signed off.** Issue 11 (closure, violation class by class)
-is in progress; issue 12 (hand-off and release) is open.
+**Status: not signed off.** Issue 11 (closure) is in progress; issue 12
+(release run and release 1.0) is open.
 
-- Run r9f: run r8's placement with the tree-stage fix (run r9),
-  detailed-routed with 0 violations, then the scripted ECO: three ECO
-  sessions (hold in shift, the func repairs, hold in shift again), the
-  incremental ECO route (0 violations, 42 min) and the Vt-swap ECO
-  (setup and slew in func, then hold in shift; no routing).
-- Whole sign-off signoff_r9f (`runs/signoff.csv`, excerpts in
-  `runs/signoff_r9f/`): SIGNOFF FAIL, 27 checks passed, 2 failed.
-- `slack` fails only on hold in shift: -5.8 ps at TT (25 endpoints),
-  -15.5 ps at FF (83 endpoints). Cause found and fixed in the flow
-  (9a488c0), not yet in a routed run.
-- `clocks` fails only on clock slew at TT: 70.1 ps against 60 ps on 2 of
-  21,650 pins.
-- Pass: setup at SS, TT and FF (least +2.8 ps at SS), hold in func,
-  slew and capacitance, drc, lvs, gatesim, equiv, rtl, crossings,
-  structure, power (192.9 mW), static IR (VDD 2.34%, VSS 1.70%).
-- Own checks on the same database pass: clock report (338.1 / 62.9 ps
-  at SS, exports 150.8 / 137.9 ps), scan flush, VDDA/VSSA drop, layout
-  figures, views check.
+- Run rel1 (`runs/rel1_b075727.rst`): every stage from a clean checkout
+  of b075727 on an empty build folder (`make signoff`), 4 h 15 min to the
+  own checks; route 0 violations, ECO route 0 violations.
+- Whole sign-off signoff_rel1 on rel1's GDS (`runs/signoff.csv`,
+  excerpts `runs/signoff_rel1/`): SIGNOFF FAIL, 28 passed, failed `slack`
+  only: setup at SS -0.019 ps on 1 of 45,006 endpoints
+  (`u_tagtab.valid[6][22]` to `u_tagtab.offer_row[0]`). Cause: the
+  Vt-swap ECO stops at a WNS it prints as -0.0 ps, no margin under 0.
+- Pass in signoff_rel1: clocks (clock slew at TT within 60 ps), hold in
+  func and shift at SS / TT / FF (least +6.0 ps at FF), electrical, drc,
+  lvs, routing, gatesim, equiv, rtl, crossings, structure, power
+  192.7 mW, static IR VDD 2.34% / VSS 1.70% / VDDA 0.19% / VSSA 0.21%.
+- Own checks on rel1 (inside `make signoff`): 5 of 5 pass; clock report
+  341.1 / 65.9 ps at SS, exports 150.8 / 137.0 ps; utilization 61.02%;
+  SLVT 11.10%.
+- Run r9g (`runs/r9g_b075727.rst`, r9's routed database through the same
+  ECO chain): every item of `slack` and `clocks` passed (setup +2.9 ps
+  at SS, hold in shift +4.2 ps at FF, clock slew 36.1 ps at TT); its
+  verdict failed only on the two stale pending rows, since removed.
+- `signoff run --release` not run yet (it needs the record written in a
+  run of its own first). Release 1.0 not made.
+- The figures and tables below this section are of run r9f unless they
+  name rel1 or r9g.
 
 Work of this commit on issue 11 (records under `runs/`):
 
