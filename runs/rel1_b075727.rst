@@ -82,8 +82,9 @@ Sign-off signoff_rel1 (12:13 to about 13:20 UTC, -j 8)
 * Verdict: SIGNOFF FAIL, 28 passed; failed ``slack`` only.
 * ``slack``: setup at SS in func -0.019 ps on 1 of 45,006 endpoints
   (``u_dpath.u_tagtab.valid[6][22]`` to ``u_tagtab.offer_row[0]``).
-  Cause: the Vt-swap ECO ends when it prints a setup WNS of -0.0 ps; it has
-  no margin under 0. Setup at TT +105.7 ps, FF +155.0 ps; hold in func and
+  Cause: the Vt-swap ECO (margin 5 ps) read -4.4 ps and ended at -0.0 ps
+  after 13 swaps, with no R or L cell left on the worst path; it swaps Vt
+  only and does not size. Setup at TT +105.7 ps, FF +155.0 ps; hold in func and
   shift: SS +20.6 ps, TT +14.1 ps, FF +6.0 ps.
 * Pass: clocks 13 of 13 (clock slew at TT within 60 ps), electrical,
   drc, lvs, routing (0 violations), gatesim, equiv, rtl, crossings,

@@ -33,7 +33,8 @@ is the same, figure for figure).
   excerpts `runs/signoff_rel1/`): SIGNOFF FAIL, 28 passed, failed `slack`
   only: setup at SS -0.019 ps on 1 of 45,006 endpoints
   (`u_tagtab.valid[6][22]` to `u_tagtab.offer_row[0]`). Cause: the
-  Vt-swap ECO stops at a WNS it prints as -0.0 ps, no margin under 0.
+  Vt-swap ECO (margin 5 ps) left -0.0 ps with no R or L cell left on
+  the worst path; it swaps Vt only and does not size.
 - Pass in signoff_rel1: clocks (clock slew at TT within 60 ps), hold in
   func and shift at SS / TT / FF (least +6.0 ps at FF), electrical, drc,
   lvs, routing, gatesim, equiv, rtl, crossings, structure, power
