@@ -436,35 +436,26 @@ Closed:
 
 Open (each also in `signoff/pending` where sign-off judges it):
 
-- SIGNOFF PASS: not reached. signoff_r9f (run r9f) gave SIGNOFF FAIL (27 passed; failed `slack` and `clocks`).
-- Clock slew at TT: 70.1 ps against 60 on 2 of 21,650 clock pins
-  (`u_dpath.u_cplbuf.bank_function[4][7]/CLK`), in func and shift; r9:
-  114.5 ps on 8 pins before the ECO split or moved 23 long leaves. The
-  leaf of the remaining pins is not yet traced.
-- Hold in `shift` at TT and FF: -5.8 ps (25 endpoints) and -15.5 ps (83),
-  `u_ring.u_status.held[24]` (clocked behind the clock gate
-  `_188195__part_3` on the core tree) to `err_status_ring[24]` (ring
-  tree, late in shift through the ring clock mux). Cause: the ECO's shift
-  sessions held `scan_en` at 1 by the SDC's case analysis, and an ICG with
-  SE at 1 passes no edge in OpenSTA, so every register behind a clock gate
-  was untimed there (the stage read +5.3 ps); a probe with `scan_en` free
-  read -15.5 ps on r9f's final database, as sign-off did. Fixed in the
-  shift sessions of `flow/eco.tcl` and `flow/eco_vt.tcl` (9a488c0): a test
-  of the shift session on r9's routed database found 967 endpoints under
-  its 10 ps margin (226 before) and repaired them; not routed, not signed
-  off.
-- The release run (issue 12) and release 1.0: not started; a clean
-  checkout's `make signoff` takes about 3 h to the route, 1 h 15 min of ECO
-  and 1 h 05 min of sign-off, so it needs a session of its own.
+- SIGNOFF PASS: not reached. signoff_rel1 (run rel1, clean checkout of
+  b075727) gave SIGNOFF FAIL, 28 passed, failed `slack`: setup at SS
+  -0.019 ps on 1 endpoint (`u_tagtab.valid[6][22]` to
+  `u_tagtab.offer_row[0]`). The Vt-swap ECO left it with no R or L cell on
+  the path; it does not size. Run r9g passed every slack item (+2.9 ps).
+- Clock slew at TT and hold in shift, open at r9f, pass in signoff_rel1
+  and signoff_r9g (the two-group leaf split of b075727 and the shift
+  sessions of 9a488c0).
+- The release step (issue 12): `signoff run signoff/okabena_flr.toml
+  --release` not run; it compares with the record, which signoff_rel1
+  wrote (`runs/signoff.csv`). Release 1.0 and `doc/release-1.0.rst` not
+  made.
 - Placement: -77 ps against the -50 ps bound (ideal clocks); closed later
   by the repair stages, but the bound is missed.
 
 Next work, in order:
 
-- The release run from a clean checkout at this commit: `make signoff`
-  (stages, the three ECO sessions with the shift fix, the incremental ECO
-  route, the Vt-swap ECO, the final stage, the whole sign-off, the own
-  checks), then `signoff run signoff/okabena_flr.toml --release`.
+- Setup at SS by sizing as well as Vt in the last ECO stage (a sizing
+  round on paths whose cells are all SL), then the whole chain from a
+  clean checkout again and `signoff run ... --release`.
 - If hold in shift still misses: the flow's earlier hold repairs in
   `shift` too (`constraints/shift.sdc` beside `func.sdc`, with `scan_en`
   free), so that the ECO starts with fewer misses.
