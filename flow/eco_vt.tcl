@@ -9,7 +9,10 @@
 #   path under the margin becomes SL, except cells listed in ECO_VT_KEEP
 #   where that file exists. Run r9e: the ECO's setup repair at SS stopped
 #   at -3.0 ps. Then the driver of each net with a pin over its slew limit
-#   becomes SL.
+#   becomes SL. Where a round swaps nothing and setup is still under 2 ps,
+#   the driver of the worst endpoint's clock pin moves one Vt step slower
+#   (a later capture clock), kept only if slack and hold allow (run rel1:
+#   -0.019 ps at SS on a path with every cell SL).
 # - shift (constraints/shift.sdc): hold in shift at SS and FF. Each cell on
 #   a path under the margin moves one step slower (SL to L, L to R); the
 #   cells are written to ECO_VT_KEEP. Run signoff_r9e: hold in shift -15.5
@@ -161,6 +164,73 @@ proc sl_twin {master} {
   if {[[ord::get_db] findMaster $twin] eq "NULL"} { return "" }
   return $twin
 }
+# SETUP BY A LATER CAPTURE CLOCK
+# Run rel1: the swaps ended at -0.019 ps at SS (signoff_rel1) on
+# u_tagtab.valid[6][22] to u_tagtab.offer_row[0], every cell of the path
+# already SL. Where a round swaps nothing and setup at SS is under
+# skew_target_ps, the driver of the worst endpoint's clock pin (its leaf
+# buffer or clock gate) moves one step slower (SL to L, L to R): the capture
+# clock of that leaf's registers comes later, and the paths that they launch
+# lose as much. Endpoints under the target are tried worst first; a swap
+# stays only where the endpoint's slack rises, setup WNS at SS does not
+# fall and hold (scan_en free, SS and FF) stays at or above skew_hold_floor, else it is set back and the next
+# endpoint is tried. One try per driver.
+set skew_target_ps 2.0
+proc end_slack_ps {pin} {
+  set path [lindex [find_timing_paths -path_delay max -to $pin] 0]
+  return [get_property $path slack]
+}
+proc clock_leaf_step {} {
+  global keep skew_hold_floor skew_tried skew_target_ps lines
+  # endpoints under the target, worst first over all path groups;
+  # -slack_max in the SDC's unit (ps)
+  foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 20 -endpoint_path_count 1 -slack_max $skew_target_ps] {
+    set end_pin [get_property $path endpoint]
+    if {[catch {get_cells -of_objects $end_pin} end_cell] || $end_cell eq ""} continue
+    # registers and SRAMs of this design clock on CLK or clk
+    set clock_pin ""
+    foreach name {CLK clk} {
+      set pin [get_pins -quiet -of_objects $end_cell -filter "lib_pin_name == $name"]
+      if {$pin ne ""} { set clock_pin $pin; break }
+    }
+    if {$clock_pin eq ""} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set cell [get_cells -of_objects $driver]
+    set inst [sta::sta_to_db_inst $cell]
+    set name [$inst getName]
+    if {[dict exists $keep $name] || [dict exists $skew_tried $name]} continue
+    dict set skew_tried $name 1
+    set old [[$inst getMaster] getName]
+    set twin [slower_twin $old]
+    if {$twin eq ""} continue
+    set setup_was [setup_ps]
+    set end_was [end_slack_ps $end_pin]
+    replace_cell $cell $twin
+    set setup_now [setup_ps]
+    set end_now [end_slack_ps $end_pin]
+    unset_case_analysis [get_ports scan_en]
+    set hold_now [hold_ps]
+    set_case_analysis 0 [get_ports scan_en]
+    set what [format "clock leaf %s (%s) to %s for %s: its slack %.2f to %.2f ps, setup WNS %.2f to %.2f ps at SS, hold WNS %.1f ps" \
+      $name $old $twin [get_full_name $end_pin] $end_was $end_now $setup_was $setup_now $hold_now]
+    # the endpoint gains and no other path falls below the worst slack before
+    if {$end_now > $end_was + 0.1 && $setup_now >= $setup_was && $hold_now >= $skew_hold_floor} {
+      lappend lines $what
+      puts $what
+      return 1
+    }
+    replace_cell $cell $old
+    lappend lines "$what; set back"
+    puts [lindex $lines end]
+  }
+  return 0
+}
+# hold may fall to 2 ps, or stay at its value before where that was lower
+set skew_hold_floor [expr {min(2.0, $hold_before)}]
+set skew_tried [dict create]
+set skew_swaps 0
+
 set_case_analysis 0 [get_ports scan_en]
 for {set round 1} {$round <= 20} {incr round} {
   set round_swaps 0
@@ -184,8 +254,12 @@ for {set round 1} {$round <= 20} {incr round} {
   }
   lappend lines [format "setup round %d: %d swaps, setup WNS %.1f ps at SS (scan_en 0)" $round $round_swaps [setup_ps]]
   puts [lindex $lines end]
-  if {$round_swaps == 0} break
+  if {$round_swaps == 0} {
+    if {[setup_ps] >= $skew_target_ps || ![clock_leaf_step]} break
+    incr skew_swaps
+  }
 }
+lappend lines "clock leaves swapped to a slower Vt: $skew_swaps"
 unset_case_analysis [get_ports scan_en]
 
 # SLEW BY SWAPS
