@@ -13,8 +13,8 @@ okabena_flr,exceptions,22
 okabena_flr,hold_slack_ns,0.00602
 okabena_flr,max_delays_ns,8
 okabena_flr,period_ns,10
-okabena_flr,power_mw,192.678
-okabena_flr,setup_slack_ns,-1.9e-05
+okabena_flr,power_mw,192.676
+okabena_flr,setup_slack_ns,0.003103
 okabena_flr,synth_cells,109149
 okabena_flr,timed_endpoints,92847
 okabena_flr,wire_length_um,1.36671e+06
