@@ -108,15 +108,27 @@ Stage order
 #. ``eco_vt`` (``flow/eco_vt.tcl``): threshold-voltage swaps only, which
    keep each cell's layout, so no wire changes; the ECO route's SPEF is
    read before the SDC, so that the port budgets' reference pin follows
-   the extracted arrivals. Two sessions:
+   the extracted arrivals. Two sessions, in this order:
 
+   * ``func``: each R or L cell on the worst path of an endpoint under 5
+     ps of setup at SS becomes SL, in rounds; then the driver of each net
+     over its slew limit becomes SL; swaps on the paths of a new hold miss
+     in func are set back.
+   * Within ``func``, where a round swaps nothing and setup at SS is
+     under 2 ps, the driver of the worst endpoint's clock pin (its leaf
+     buffer or clock gate) moves one step slower (SL to L, L to R): a
+     later capture clock for that leaf's registers and an equal loss for
+     the paths they launch. The swap stays only where the endpoint's slack
+     rises, setup WNS at SS does not fall and hold in func (SS and FF,
+     ``scan_en`` free) stays at 2 ps or more; otherwise it is set back and
+     the next endpoint under 2 ps is tried, one try per driver. Run rel1's
+     ECO route database: -0.02 ps to +4.35 ps at SS,
+     ``clkbuf_leaf_89_clock_trunk_net_0`` (16 sinks) BUFx16f SL to L,
+     hold 4.6 ps unchanged (signoff_rel1 had failed at -0.019 ps on a path
+     whose cells were all SL).
    * ``shift``: each cell on a hold path in shift under 5 ps moves one
      step slower (SL to L, L to R), up to six rounds; the cells are listed
      in ``vt_keep.txt``.
-   * ``func``: each R or L cell on the worst path of an endpoint under 5
-     ps of setup at SS becomes SL, in rounds, except the listed cells;
-     then the driver of each net over its slew limit becomes SL; swaps on
-     the paths of a new hold miss in func are set back.
 
    A size change is set back, an added or removed cell stops the stage.
    The final stage takes its database by default. Runs r9e and r9f

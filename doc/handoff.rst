@@ -2,24 +2,27 @@ Hand-off notes: okabena_flr
 ===========================
 
 * Written at commit 33edb50, brought up to date at the landing of runs r6
-  and r7, of run r8, and of runs r9 to r9f. Every figure names the run
-  that made it (run names as in ``runs/runs.rst`` and the records under
-  ``runs/``). Where no run made a figure, the notes say "not measured" and
-  name the run that would make it.
-* Status: **not signed off** (README, Status). The last whole sign-off is
-  signoff_r9f on run r9f (RTL 87411f5, ``runs/r9_87411f5.rst``): SIGNOFF
-  FAIL, 27 checks passed; ``slack`` fails on hold in shift at TT (-5.8 ps)
-  and FF (-15.5 ps), ``clocks`` on clock slew at TT (70.1 ps on 2 pins
-  against 60). Setup, hold in func, electrical limits, drc, lvs, gatesim,
-  equiv, rtl, crossings, power and static IR pass.
-  Hand-off views of r9f's final database pass ``make views-check``.
-* r8 (signoff_r8, the tree-stage defect) and r4 (signoff5) are the earlier
-  routed runs.
+  and r7, of run r8, of runs r9 to r9f, and of runs rel1 and rel2. Every
+  figure names the run that made it (run names as in ``runs/runs.rst`` and
+  the records under ``runs/``). Where no run made a figure, the notes say
+  "not measured" and name the run that would make it.
+* Status: **signed off**. The whole sign-off run signoff_rel2 on run rel2
+  (RTL 87411f5, flow of abc8cf1, ``runs/rel2_abc8cf1.rst``): SIGNOFF PASS,
+  29 checks passed; setup at SS +3.1 ps, hold at FF +6.0 ps (func and
+  shift), clock slew 37.0 ps at TT, static IR and power pass. The own
+  checks pass 5 of 5 on the same database; hand-off views of rel2's final
+  database pass ``make views-check``.
+* rel2 is rel1's clean build of b075727 (every stage from an empty build
+  folder) to the ECO route, with the Vt-swap ECO, final stage, views and
+  sign-off rerun at abc8cf1.
+* r9f (signoff_r9f), r8 (signoff_r8, the tree-stage defect) and r4
+  (signoff5) are the earlier routed runs; figures of r9f below stand where
+  rel2 did not change them or where the table names r9f.
 * Block: die 196.884 x 293.220 um (57,730.3 um2, fixed outline), core
   192.564 x 288.900 um. 19 macros: 8 ``fakeram_256x128``, 8
   ``fakeregfile_64x64``, 2 ``fakeram7_64x28`` and ``u_pll`` (``flr_pll``,
-  40 x 40 um). 108,056 cells at synthesis (r4) and 108,434 (r5); 141,944
-  standard cells routed (r4 final).
+  40 x 40 um). 108,056 cells at synthesis (r4) and 108,434 (r5); 141,237
+  standard cells routed (rel2 final, 7,564 taps).
 
 Pin map
 -------
@@ -113,6 +116,7 @@ r5, placement estimate                                 150.7 / 168.6  not measur
 r5, first global route's guides                        154.3 / 158.2  not measured   not measured
 r8 final, extracted SPEF (clock report, own checks)    150.8 / 137.0  113.9 / 107.1  93.5 / 90.8
 r9f final, extracted SPEF (clock report, own checks)   150.8 / 137.9  113.8 / 107.7  93.3 / 91.3
+rel2 final, extracted SPEF (clock report, own checks)  150.8 / 137.0  113.9 / 107.0  93.5 / 90.7
 =====================================================  =============  =============  =============
 
 * r8's and r9f's figures come from ``make clock_report`` on their final
@@ -120,9 +124,9 @@ r9f final, extracted SPEF (clock report, own checks)   150.8 / 137.9  113.8 / 10
   netlist had the tree-stage defect (24 unclocked flops, not counted by
   the report); r9f counts 20,216 flops and 26 SRAM clock pins. r5 was
   never routed.
-* Neighbour arrival at SS, r9f final plus the assumed 200 ps: 350.8 ps
-  west and 337.9 ps east. The block's own sinks span 275.1 to 338.1 ps,
-  mean 304.9 ps (r9f; r4: 287.9 to 409.6 ps).
+* Neighbour arrival at SS, rel2 final plus the assumed 200 ps: 350.8 ps
+  west and 337.0 ps east. The block's own sinks span 275.2 to 341.1 ps,
+  mean 304.5 ps (rel2; r9f: 275.1 to 338.1 ps; r4: 287.9 to 409.6 ps).
 * ``clk_out_w`` arrives after ``clk_out_e`` by 17.0 ps at SS, 10.3 ps at TT
   and 6.3 ps at FF (rise, r4 models, handoff_views2).
 
@@ -232,18 +236,18 @@ Power
   * The 40 um pitch comes from the script's estimate of 1.68% drop
     (``doc/floorplan.rst``). That figure is an estimate.
 
-* Power at the workload: 192.88 mW (signoff_r9f ``power_mw``, mode func;
-  signoff5 on r4: 179.82 mW).
+* Power at the workload: 192.68 mW (signoff_rel2 ``power_mw``, mode func,
+  TT; signoff_r9f 192.88 mW; signoff5 on r4: 179.82 mW).
   Standard-cell power uses the workload run's activity (``doc/plan.rst``).
   Macros count only their ``macro_mw`` budgets: 58 mW on VDD, plus the
   PLL's 2 mW on VDDA.
-* Not read out here: power per supply net (in signoff_r9f's ``power``
+* Not read out here: power per supply net (in signoff_rel2's ``power``
   report, not committed).
 
 Static IR, bound 3% on VDD and VSS, 2% on VDDA and VSSA:
 
 ======  ===========================  ==============================  ===============================
-Net     signoff5 (r4, ``ir``)        r4 final, own ``analog-ir``     r9f (signoff_r9f ``ir``; own)
+Net     signoff5 (r4, ``ir``)        r4 final, own ``analog-ir``     rel2 (signoff_rel2 ``ir``; own)
 ======  ===========================  ==============================  ===============================
 VDD     16.4 mV, 2.34%               not in the check                16.4 mV, 2.34%
 VSS     13.5 mV, 1.93%               not in the check                11.9 mV, 1.70%
@@ -343,29 +347,29 @@ Arc (setup / hold / clock to output)          SS                       TT       
 Misses and weaknesses
 ---------------------
 
-Every row of ``signoff/pending`` (figures of run r9f and signoff_r9f,
-``runs/r9_87411f5.rst``, unless named):
+``signoff/pending`` is empty at signoff_rel2: nothing that sign-off judges
+is open. Margins an integrator should know (signoff_rel2,
+``runs/signoff_rel2/``):
 
-* ``okabena_flr:slack``: hold in shift -5.8 ps at TT (25 endpoints) and
-  -15.5 ps at FF (83), ``u_ring.u_status.held[24]`` (core tree, behind a
-  clock gate) to ``err_status_ring[24]`` (ring tree, late in shift through
-  the ring clock mux). The ECO's shift sessions left registers behind
-  clock gates untimed (``scan_en`` held at 1 by case analysis); fixed in
-  9a488c0, not yet routed or signed off. An integrator shifting scan at TT
-  or FF conditions would see these links fail hold.
-* ``okabena_flr:clocks``: clock slew 70.1 ps at TT against 60 ps on 2 of
-  21,650 pins (``u_cplbuf.bank_function[4][7]/CLK``); r9 had 114.5 ps on
-  8, r8 105.6 ps on 10.
+* Setup at SS +3.1 ps (``pcie_tx_ready`` to ``u_tx.u_buffer.entry[1147]``,
+  a port budget path); the input budget of ``pcie_tx_ready`` is used to
+  within 3.1 ps.
+* Hold at FF +6.0 ps in func and shift (``u_rx.u_queue.slot[2][495]`` to
+  ``u_rx_buffer``); at TT +14.1 ps, at SS +20.6 ps.
+* ``clkbuf_leaf_89_clock_trunk_net_0`` (16 registers of the tag table) is
+  an L cell where the rest of the tree is SL: the Vt-swap ECO slowed it
+  for a later capture at ``u_tagtab.offer_row[0]`` (``runs/rel2_abc8cf1.rst``).
 
-Misses of the earlier runs, now passing in signoff_r9f: r8's tree-stage
-defect (gatesim, structure, equiv, rtl, crossings, power, ir, constrained),
-setup at SS (r8 -28.9 ps, r9 -23.3 ps), hold in func at FF (r8 -6.8 ps),
-slew (r8 58 pins, r9 63 pins at SS). The own clock report passes on r9f's
-SPEF (338.1 / 62.9 ps at SS). From r4's views: the ``scan_en`` setup arc
-was 3,666.6 ps at SS, cause not traced; model input slew is 0 ps, so setup
-into the block is 8.0 ps optimistic in a 7-cell check; a neighbour one
-buffer from ``clk_out_e`` missed hold on ``qe_tx_valid`` by 28.8 ps at FF
-(not measured again on r9f's views).
+Misses of the earlier runs, now passing in signoff_rel2: setup at SS
+(signoff_rel1 -0.019 ps on one endpoint), hold in shift (signoff_r9f -5.8
+ps at TT, -15.5 ps at FF), clock slew at TT (signoff_r9f 70.1 ps), r8's
+tree-stage defect (gatesim, structure, equiv, rtl, crossings, power, ir,
+constrained), slew (r8 58 pins, r9 63 pins at SS). The own clock report
+passes on rel2's SPEF (341.1 / 65.9 ps at SS). From r4's views: the
+``scan_en`` setup arc was 3,666.6 ps at SS, cause not traced; model input
+slew is 0 ps, so setup into the block is 8.0 ps optimistic in a 7-cell
+check; a neighbour one buffer from ``clk_out_e`` missed hold on
+``qe_tx_valid`` by 28.8 ps at FF (not measured again on rel2's views).
 
 Other misses (``runs/signoff_r4.rst``, README open items, run records):
 
@@ -455,7 +459,9 @@ Rebuilding the views from a commit
   #. ``make eco``: three ECO sessions at ``ECO_THREADS`` 8, the
      incremental ECO route at ``ECO_ROUTE_THREADS`` 12
      (``ECO_ROUTE_FULL`` 0; about 26 GB, 42 min in r9e), then the
-     Vt-swap ECO (two sessions, 8 threads, 7 min in r9f).
+     Vt-swap ECO (two sessions, 8 threads, 10 min in rel2; the func
+     session slows a capture leaf buffer by one Vt step where no data cell
+     is left to swap, ``doc/closure.rst``).
   #. ``make finish``: final database, DEF, netlist, SPEF and GDS of the
      Vt-swap ECO's database (the default from a0cac8d).
      ``FINAL_SOURCE_ODB=build/route/okabena_flr.odb`` takes the routed

@@ -531,6 +531,33 @@ tree). "GR overflow" is the global-route estimate after placement.
      - 
      - 0 (ECO router); drc and lvs pass
      - 141,177 std cells, 61.01%, SLVT 12.26%
+   * - r9g (/var/cache/okabena/build_a)
+     - 87411f5
+     - r9's routed database through the ECO chain of b075727, final, whole sign-off signoff_r9g (``runs/r9g_b075727.rst``)
+     - +0.0029 (sign-off, SS)
+     - 0 (sign-off)
+     - +0.0042 shift FF (sign-off)
+     - 
+     - 0 (ECO router)
+     - 
+   * - rel1 (/var/cache/okabena/build_rel)
+     - 87411f5
+     - every stage from a clean checkout of b075727 on an empty build folder, ``make signoff``; whole sign-off signoff_rel1: SIGNOFF FAIL, 28 passed (``runs/rel1_b075727.rst``)
+     - -0.000019 (sign-off, SS)
+     - 1 endpoint (sign-off)
+     - +0.0060 FF (sign-off)
+     - 0 (both global routes)
+     - 0 (router and ECO router); drc and lvs pass
+     - 141,237 std cells, 61.02%, SLVT 11.10%
+   * - rel2 (/var/cache/okabena/build_rel)
+     - 87411f5
+     - rel1's stages to the ECO route, ``make signoff`` at abc8cf1 (Vt-swap ECO with the clock leaf step, final, views); whole sign-off signoff_rel2: SIGNOFF PASS, 29 passed (``runs/rel2_abc8cf1.rst``)
+     - +0.0031 (sign-off, SS)
+     - 0 (sign-off)
+     - +0.0060 FF (sign-off)
+     - 0 (rel1)
+     - 0 (rel1's routers); drc and lvs pass
+     - 141,237 std cells, 61.02%, SLVT 11.10%
    * - ci9
      - 87411f5
      - ``bash .ci/run`` on a clean clone of ba1a2ce, empty HOME: ``make ci`` 6 of 6
@@ -580,4 +607,5 @@ routed run of 87411f5, the tree-stage defect), ``runs/correlation_r8.rst``
 (the correlation table after the fixes).,
 ``runs/r9g_b075727.rst`` (r9's routed database through the ECO chain of
 b075727, signoff_r9g), ``runs/rel1_b075727.rst`` (every stage from a clean
-checkout of b075727, signoff_rel1).
+checkout of b075727, signoff_rel1), ``runs/rel2_abc8cf1.rst`` (the
+Vt-swap ECO of abc8cf1 on rel1's build, signoff_rel2: SIGNOFF PASS).

@@ -23,33 +23,36 @@ route: overflow 0, 67 GCells at 100%); placement:
 `doc/okabena_flr_place.png` (run r7, RTL 87411f5; r8's and r9's placement
 is the same, figure for figure).
 
-**Status: not signed off.** Issue 11 (closure) is in progress; issue 12
-(release run and release 1.0) is open.
+**Status: signed off.** SIGNOFF PASS in the whole sign-off run signoff_rel2
+on run rel2 (RTL 87411f5, flow of abc8cf1). Issue 12's release step (`signoff run --release`, release 1.0) is not
+done at this commit.
 
-- Run rel1 (`runs/rel1_b075727.rst`): every stage from a clean checkout
-  of b075727 on an empty build folder (`make signoff`), 4 h 15 min to the
-  own checks; route 0 violations, ECO route 0 violations.
-- Whole sign-off signoff_rel1 on rel1's GDS (`runs/signoff.csv`,
-  excerpts `runs/signoff_rel1/`): SIGNOFF FAIL, 28 passed, failed `slack`
-  only: setup at SS -0.019 ps on 1 of 45,006 endpoints
-  (`u_tagtab.valid[6][22]` to `u_tagtab.offer_row[0]`). Cause: the
-  Vt-swap ECO (margin 5 ps) left -0.0 ps with no R or L cell left on
-  the worst path; it swaps Vt only and does not size.
-- Pass in signoff_rel1: clocks (clock slew at TT within 60 ps), hold in
-  func and shift at SS / TT / FF (least +6.0 ps at FF), electrical, drc,
-  lvs, routing, gatesim, equiv, rtl, crossings, structure, power
-  192.7 mW, static IR VDD 2.34% / VSS 1.70% / VDDA 0.19% / VSSA 0.21%.
-- Own checks on rel1 (inside `make signoff`): 5 of 5 pass; clock report
-  341.1 / 65.9 ps at SS, exports 150.8 / 137.0 ps; utilization 61.02%;
-  SLVT 11.10%.
-- Run r9g (`runs/r9g_b075727.rst`, r9's routed database through the same
-  ECO chain): every item of `slack` and `clocks` passed (setup +2.9 ps
-  at SS, hold in shift +4.2 ps at FF, clock slew 36.1 ps at TT); its
-  verdict failed only on the two stale pending rows, since removed.
-- `signoff run --release` not run yet (it needs the record written in a
-  run of its own first). Release 1.0 not made.
-- The figures and tables below this section are of run r9f unless they
-  name rel1 or r9g.
+- Run rel2 (`runs/rel2_abc8cf1.rst`): `make signoff` at abc8cf1 in run
+  rel1's build folder. rel1 built every stage from a clean checkout of
+  b075727 on an empty build folder (`runs/rel1_b075727.rst`); abc8cf1
+  changes one stage input (`flow/eco_vt.tcl`), so `make` reran the
+  Vt-swap ECO, the final stage, GDS, views, sign-off and own checks.
+- signoff_rel2 (`--record`, `runs/signoff.csv` of 8d4ee38; items
+  `runs/signoff_rel2/items.txt`, worst paths `runs/signoff_rel2/`):
+  SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, levels,
+  faults, record.
+- Setup in func: +3.1 ps at SS, +105.4 ps at TT, +155.0 ps at FF. Hold in
+  func and shift: +20.6 ps at SS, +14.1 ps at TT, +6.0 ps at FF.
+- Clock slew 37.0 ps at TT (bound 60 ps); IR VDD 2.34%, VSS 1.70%, VDDA
+  0.19%, VSSA 0.21%; power 192.7 mW; 0 routing violations; drc and lvs
+  pass.
+- Own checks on rel2's final database (inside `make signoff`): 5 of 5;
+  clock report 341.1 / 65.9 ps at SS (bounds 350 / 80), exports 150.8 /
+  137.0 ps; VDDA / VSSA 0.174% / 0.200%; utilization 61.02%; SLVT 11.10%.
+- The fix of abc8cf1: signoff_rel1 failed at -0.019 ps at SS on one path
+  whose cells were all SL already. The Vt-swap ECO now slows the capture
+  leaf buffer of such an endpoint by one Vt step where slack and hold
+  allow (`clkbuf_leaf_89_clock_trunk_net_0` SL to L: -0.02 to +4.35 ps in
+  the stage).
+- Run rel3: a clean checkout of abc8cf1 on an empty build folder, was
+  running at this commit; no figure of it is used here.
+- Figures below this section are of run r9f unless they name rel1, rel2
+  or r9g; the target table is at rel2's figures.
 
 Work of this commit on issue 11 (records under `runs/`):
 
@@ -150,6 +153,27 @@ Fixes of issue 11 from earlier commits, each with the figure that shows it:
   corrected to about 108,000 cells at `NUM_VF` = 32.
 
 ## Runs of this commit
+
+Runs rel1 and rel2 (RTL 87411f5): rel1 is `make signoff` from a clean
+checkout of b075727 on an empty build folder (`runs/rel1_b075727.rst`);
+rel2 is `make signoff` at abc8cf1 in rel1's folder, which reran the
+stages from the Vt-swap ECO on (`runs/rel2_abc8cf1.rst`). Build folder
+`/var/cache/okabena/build_rel` (not committed). Threads as `flow/*.mk` pin
+them.
+
+| Stage | rel1 / rel2 | Wall time |
+|---|---|---|
+| Synthesis, floorplan, placement, scan (rel1) | 109,149 cells; 52.28% in the fixed outline; placed 54.08% | 16 min |
+| Tree, repair (rel1) | links over 20 ps apart 545 to 42; repair -23.8 ps legalized, hold +5.8 ps, 8,411 hold buffers | 51 min |
+| First global route, repair on it (rel1) | -193.8 ps on the guides; -114.1 ps legalized; 1,013 + 12 hold buffers | 20 min |
+| Second global route, one repair round, Vt swaps (rel1) | -15.4 ps, TNS -0.03 ns; overflow 0; route gate PASS | 18 min |
+| Detailed route, fill (rel1) | 0 violations; peak 25.2 GB | 66 min (14 threads) |
+| ECO sessions shift, func, shift (rel1) | hold in shift -55.6 to +10.0 ps; func: -76.9 to -6.2 ps, 14 leaves split, 13 moved; second shift -32.5 to +9.8 ps | 18 min (8) |
+| Incremental ECO route (rel1) | 86 nets freed by the landing check; 0 violations | 40 min (12) |
+| Vt-swap ECO (rel2) | func: -4.4 ps, 13 swaps to SL, -0.02 ps; capture leaf `clkbuf_leaf_89_clock_trunk_net_0` SL to L, +4.4 ps; hold func +4.6 ps; shift: +4.6 to +6.0 ps, 2 swaps | 10 min (8) |
+| Final, GDS (rel2) | GDS 233.4 MB; 141,237 standard cells, 61.02% | 1 min |
+| Sign-off signoff_rel2, own checks (rel2) | SIGNOFF PASS, 29 passed; own checks 5 of 5 | 1 h 13 min (-j 8) |
+| Sign-off signoff_rel1 (rel1, for comparison) | SIGNOFF FAIL, 28 passed: setup -0.019 ps at SS on 1 endpoint | about 67 min (-j 8) |
 
 Runs r9, r9e and r9f: RTL 87411f5 (`runs/r9_87411f5.rst`). r9 is r8's
 scan database with the tree stage of cf93342 (its stages to the second
@@ -277,51 +301,54 @@ iteration to give r4 the cores.
 
 ## Targets and results
 
-Layout, clock and sign-off figures of run r9f and its sign-off run
-signoff_r9f are from the current RTL 87411f5 (flow of ea7d345; see Runs
-of this commit); bench figures of ci5 (RTL 7e17709; the bench's figures
-did not change with 33edb50 and 87411f5, run ci_rtl2, and signoff_r9f's
-`bench` passes 17 of 17); synthesis and floorplan figures of r8 (r9 and
-r9f share them). Run names are those of `runs/runs.rst`.
+Figures of run rel2 and its whole sign-off run signoff_rel2 (RTL 87411f5,
+flow of abc8cf1, `runs/rel2_abc8cf1.rst`, record `runs/signoff.csv` of
+8d4ee38), unless a row names another run. The bench figures are those of
+the bench inside signoff_rel2 (`bench` 17 of 17, `goals` 7 of 7, the
+record); synthesis and floorplan figures are rel1's (rel2 shares its
+stages to the ECO route). Run names are those of `runs/runs.rst`.
 
 | Target | Bound | Measured | Run, commit |
 |---|---|---|---|
-| Bench: qe_rx beats per 1000 cycles | >= 1000 | 1000 | ci5, 7e17709 |
-| Bench: pcie_tx beats per 1000 cycles | >= 1000 | 1000 | ci5, 7e17709 |
-| Completion write latency | <= 5 cycles | 4 | ci5, 7e17709 |
-| Isolation kill latency | <= 6 cycles | 4 | ci5, 7e17709 |
-| Scrub time under full load | <= 600 cycles | 87 (workload), 260 (worst run) | ci5, 7e17709 |
-| Wait of a buffered completion (project bound, `doc/datapath.rst`) | <= 1,000 cycles with `qe_rx` ready; 0 at full load from an empty buffer | 507 (`full_tables`), 0 at full load | ci5, 7e17709 |
-| Slots lost by other functions | 0 | 0 | ci5, 7e17709 |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | ci5, 7e17709 |
-| Coverage, lines and branches | >= 90% | 98.6% / 98.4% | ci5, 7e17709 |
-| Cells at synthesis (planned about 108,000 at `NUM_VF` = 32; locked ceiling 96,000 x 1.5) | <= 144,000 | 109,149 (96,953 logic) | r8 synthesis, 87411f5 |
-| Die area (locked goal) | <= 57,731 um2 | 57,730.3 um2 (196.884 x 293.220 um) | r8 floorplan, 87411f5 |
-| Floorplan utilization in the fixed outline | 52% at the frozen RTL | 52.28% | r8 floorplan, 87411f5 |
-| Placed worst setup slack, SS, func (ideal clocks) | >= -50 ps | -77 ps, TNS -10.4 ns (miss) | r8 placement, 87411f5 |
-| Global route overflow | 0 | 0 (first and second global route) | r9, 87411f5 |
-| Setup on the second global route, SS and FF (route gate: within 30 ps) | >= 0 before detailed route | -10.2 ps, TNS -0.03 ns: gate PASS | r9, 87411f5 |
-| Detailed route violations | 0 | 0 (detailed route of r9; incremental ECO route of r9e) | r9, r9e, 87411f5 |
-| Utilization, routed (cells, taps, macros; fillers out) | | 61.01% | r9f final, 87411f5 |
-| Cells, routed (taps out; fillers out) | planned about 108,000 at synthesis | 133,613 (141,177 with 7,564 taps; 98,172 logic, 35,441 buffers and ties) | r9f final, 87411f5 |
-| SLVT share of cells, routed | <= 28% | 12.26% | r9f final, 87411f5 |
-| Clock insertion, PLL to flops and SRAMs, extracted SPEF | <= 350 ps at SS | 338.1 (SS), 277.7 (TT), 250.2 (FF); 20,216 flops, 26 SRAM clock pins | r9f final, own clock report, 87411f5 |
-| Clock skew, same set and parasitics | <= 80 ps at SS | 62.9 (SS), 60.7 (TT), 63.0 (FF) | r9f final, own clock report, 87411f5 |
-| Export latency clk_out_w / clk_out_e, SS | 150 +/- 20 ps | 150.8 / 137.9 ps (TT 113.8 / 107.7, FF 93.3 / 91.3) | r9f final, own clock report, 87411f5 |
-| VDDA / VSSA static drop (own script, PLL 2 mW) | <= 2% | 0.174% / 0.200% | r9f final, own script, 87411f5 |
-| Scan chain flush, final netlist (own check) | every chain | 16 of 16 chains (longest 1,424) | r9f final, 87411f5 |
-| Hand-off views check (own check) | pass | pass | r9f final, 87411f5 |
-| Sign-off: function and logic (bench, coverage, mutants, gatesim, size, equiv, structure, crossings, rtl) | pass | pass (bench 17 of 17, gatesim 24 of 24, equiv 6 of 6, structure 7 of 7, crossings 10 of 10, rtl 6 of 6) | signoff_r9f, 87411f5 |
-| Sign-off: lock, rebuilt, design, placement, grid, power, parasitics, corners | pass | pass | signoff_r9f, 87411f5 |
-| Sign-off: drc, lvs | pass | pass (drc 3 of 3, deck on 120 of 600 windows; lvs 7 of 7) | signoff_r9f, 87411f5 |
-| Sign-off: setup, func, SS / TT / FF | >= 0 | pass / pass / pass | signoff_r9f, 87411f5 |
-| Sign-off: hold, func, SS / TT / FF | >= 0 | pass / pass / pass | signoff_r9f, 87411f5 |
-| Sign-off: hold, shift, SS / TT / FF | >= 0 | pass / -5.8 ps (25 endpoints) / -15.5 ps (83) | signoff_r9f, 87411f5 |
-| Sign-off: slew and capacitance, SS / TT / FF | within Liberty and SDC | pass (electrical 13 of 13) | signoff_r9f, 87411f5 |
-| Sign-off: static IR, VDD / VSS / VDDA / VSSA | <= 3% / 3% / 2% / 2% | 2.34% / 1.70% / 0.19% / 0.21% (ir 4 of 4) | signoff_r9f, 87411f5 |
-| Sign-off: clocks (clock slew <= 60 ps at TT, port-register skew, exports) | pass | fail: clock slew 70.1 ps at TT on 2 of 21,650 pins (`u_cplbuf.bank_function[4][7]/CLK`; r9 114.5 ps on 8); the other 11 items pass | signoff_r9f, 87411f5 |
-| Sign-off: constrained, exceptions, sdc, macros | pass | pass (constrained 19 of 19, exceptions 3 of 3, sdc 22 of 22, macros 19 of 19) | signoff_r9f, 87411f5 |
-| Sign-off: routing, goals, levels, record | pass | routing pass (5 of 5), goals pass (7 of 7); levels N/A (no hardened block); record N/A (19 figures written to `runs/signoff.csv`) | signoff_r9f, 87411f5 |
+| Bench: qe_rx beats per 1000 cycles | >= 1000 | 1000 | signoff_rel2, abc8cf1 |
+| Bench: pcie_tx beats per 1000 cycles | >= 1000 | 1000 | signoff_rel2, abc8cf1 |
+| Completion write latency | <= 5 cycles | 4 | signoff_rel2, abc8cf1 |
+| Isolation kill latency | <= 6 cycles | 4 | signoff_rel2, abc8cf1 |
+| Scrub time under full load | <= 600 cycles | 87 (workload), 260 (worst run) | signoff_rel2, abc8cf1 |
+| Wait of a buffered completion (project bound, `doc/datapath.rst`) | <= 1,000 cycles with `qe_rx` ready; 0 at full load from an empty buffer | 507 (`full_tables`), 0 at full load | ci5, 7e17709 (checked by the bench on every run; signoff_rel2's bench passes) |
+| Slots lost by other functions | 0 | 0 | signoff_rel2, abc8cf1 |
+| Mutants caught (all / control) | >= 85% / >= 70% | 29 of 30 (3 proved equivalent) / 20 of 20 | signoff_rel2, abc8cf1 |
+| Coverage, lines and branches | >= 90% | 98.6% (1,374 of 1,393) / 98.5% (449 of 456) | signoff_rel2, abc8cf1 |
+| Cells at synthesis (planned about 108,000 at `NUM_VF` = 32; locked ceiling 96,000 x 1.5) | <= 144,000 | 109,149 (96,953 without buffers and ties, sign-off `size`) | rel1 synthesis, b075727; signoff_rel2 |
+| Die area (locked goal) | <= 57,731 um2 | 57,730.3 um2 (196.884 x 293.220 um) | signoff_rel2, abc8cf1 |
+| Floorplan utilization in the fixed outline | 52% at the frozen RTL | 52.28% | rel1 floorplan, b075727 |
+| Placed worst setup slack, SS, func (ideal clocks) | >= -50 ps | -77 ps (miss; closed by the later repair stages) | r8 placement, 87411f5 (rel1's placement is the same) |
+| Global route overflow | 0 | 0 (first and second global route) | rel1, b075727 |
+| Setup on the second global route, SS (route gate: within 30 ps) | before detailed route | -15.4 ps, TNS -0.03 ns: gate PASS | rel1, b075727 |
+| Detailed route violations | 0 | 0 (detailed route and incremental ECO route); sign-off `routing` 0 violations, 0 opens, 0 shorts | rel1, b075727; signoff_rel2 |
+| Utilization, routed (cells, taps, macros; fillers out) | | 61.02% | rel2 final, abc8cf1 |
+| Cells, routed (fillers out) | planned about 108,000 at synthesis | 141,237 (7,564 taps, 35,501 buffers and ties, 98,172 logic) | rel2 final, abc8cf1 |
+| SLVT share of cells, routed | <= 28% | 11.10% | rel2 final, abc8cf1 |
+| Clock insertion, PLL to flops and SRAMs, extracted SPEF | <= 350 ps at SS | 341.1 (SS), 280.0 (TT), 250.3 (FF); 20,216 flops, 26 SRAM clock pins | rel2 final, own clock report, abc8cf1 |
+| Clock skew, same set and parasitics | <= 80 ps at SS | 65.9 (SS), 63.3 (TT), 62.8 (FF) | rel2 final, own clock report, abc8cf1 |
+| Export latency clk_out_w / clk_out_e, SS | 150 +/- 20 ps | 150.8 / 137.0 ps (TT 113.9 / 107.0, FF 93.5 / 90.7) | rel2 final, own clock report, abc8cf1 |
+| VDDA / VSSA static drop (own script, PLL 2 mW) | <= 2% | 0.174% / 0.200% | rel2 final, own script, abc8cf1 |
+| Scan chain flush, final netlist (own check) | every chain | 16 of 16 chains (longest 1,424) | rel2 final, abc8cf1 |
+| Hand-off views check (own check) | pass | pass | rel2 final, abc8cf1 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed | signoff_rel2, abc8cf1 |
+| Sign-off: function and logic (bench, coverage, mutants, gatesim, size, equiv, structure, crossings, rtl) | pass | pass (bench 17 of 17, gatesim 24 of 24, equiv 6 of 6, structure 7 of 7, crossings 10 of 10, rtl 6 of 6) | signoff_rel2, abc8cf1 |
+| Sign-off: lock, rebuilt, design, placement, grid, macros, power, parasitics, corners | pass | pass | signoff_rel2, abc8cf1 |
+| Sign-off: drc, lvs | pass | pass (drc 3 of 3, 258 deck rules; lvs 7 of 7) | signoff_rel2, abc8cf1 |
+| Sign-off: setup, func, SS / TT / FF | >= 0 | +3.1 / +105.4 / +155.0 ps | signoff_rel2, abc8cf1 |
+| Sign-off: hold, func, SS / TT / FF | >= 0 | +20.6 / +14.1 / +6.0 ps | signoff_rel2, abc8cf1 |
+| Sign-off: setup, shift, SS / TT / FF | >= 0 | +5.81 / +6.18 / +6.38 ns | signoff_rel2, abc8cf1 |
+| Sign-off: hold, shift, SS / TT / FF | >= 0 | +20.6 / +14.1 / +6.0 ps | signoff_rel2, abc8cf1 |
+| Sign-off: slew and capacitance, SS / TT / FF | within Liberty and SDC | pass (electrical 13 of 13; worst slew 0.301 ns against 0.32 at SS) | signoff_rel2, abc8cf1 |
+| Sign-off: static IR, VDD / VSS / VDDA / VSSA | <= 3% / 3% / 2% / 2% | 2.34% / 1.70% / 0.19% / 0.21% (ir 4 of 4) | signoff_rel2, abc8cf1 |
+| Power at the workload (func, TT) | recorded | 192.7 mW | signoff_rel2, abc8cf1 |
+| Sign-off: clocks (clock slew <= 60 ps at TT, port-register skew, exports) | pass | pass, 13 of 13 (clock slew 37.0 ps at TT; core_clk port skew 26.2 / 28.9 / 33.0 ps against 50) | signoff_rel2, abc8cf1 |
+| Sign-off: constrained, exceptions, sdc | pass | pass (constrained 19 of 19, exceptions 3 of 3, sdc 22 of 22) | signoff_rel2, abc8cf1 |
+| Sign-off: routing, goals, levels, record | pass | routing 5 of 5, goals 7 of 7; levels N/A (no hardened block); record N/A (19 figures written to `runs/signoff.csv`) | signoff_rel2, abc8cf1 |
 
 ## RTL freeze
 
@@ -405,17 +432,14 @@ Closed:
   on global-route parasitics, detailed route, fill, timing ECO on the
   extracted SPEF and its route, final database with SPEF, GDS; hand-off
   views (`make views`).
-- A GDS of the full-size design at the current RTL 87411f5 (run r9f):
-  route gate passed, 0 router violations in the detailed and the ECO
-  route, `drc` and `lvs` pass, setup and hold in `func` and electrical
-  limits pass at SS, TT and FF (signoff_r9f). `make finish` rebuilds it.
-- Whole sign-off runs in `func` and `shift` at SS, TT and FF with their
-  verdicts (signoff5 with `runs/signoff.csv`, signoff6 on the fixed GDS;
-  `runs/signoff_r4.rst`); `drc` and `lvs` pass on the fixed GDS.
+- SIGNOFF PASS of the full-size design at RTL 87411f5: whole sign-off run
+  signoff_rel2 on run rel2 (flow of abc8cf1), with the own checks 5 of 5
+  on the same database (`runs/rel2_abc8cf1.rst`); `make signoff` rebuilds
+  it.
 - Static IR at the workload: VDD 2.34%, VSS 1.70%, VDDA 0.19%, VSSA 0.21%
-  (signoff_r9f; bounds 3% and 2%).
+  (signoff_rel2; bounds 3% and 2%).
 - Port-register skew (sign-off `clocks`) and both export latencies at SS
-  (147.1 / 130.2 ps) on the routed design (r4).
+  (150.8 / 137.0 ps, own clock report) on rel2's routed design.
 - RTL freeze at a59baa2, with its outline; two changes after it, each
   with its reason (above).
 - A completion could leave `qe_rx` twice (a bypass in the cycle that frees
@@ -434,31 +458,24 @@ Closed:
   again after the tree; the cause of DRT-1231 and an incremental ECO route
   that frees those nets. Each has its record under `runs/`.
 
-Open (each also in `signoff/pending` where sign-off judges it):
+Open (each also in `signoff/pending` where sign-off judges it;
+`signoff/pending` is empty at signoff_rel2):
 
-- SIGNOFF PASS: not reached. signoff_rel1 (run rel1, clean checkout of
-  b075727) gave SIGNOFF FAIL, 28 passed, failed `slack`: setup at SS
-  -0.019 ps on 1 endpoint (`u_tagtab.valid[6][22]` to
-  `u_tagtab.offer_row[0]`). The Vt-swap ECO left it with no R or L cell on
-  the path; it does not size. Run r9g passed every slack item (+2.9 ps).
-- Clock slew at TT and hold in shift, open at r9f, pass in signoff_rel1
-  and signoff_r9g (the two-group leaf split of b075727 and the shift
-  sessions of 9a488c0).
 - The release step (issue 12): `signoff run signoff/okabena_flr.toml
-  --release` not run; it compares with the record, which signoff_rel1
-  wrote (`runs/signoff.csv`). Release 1.0 and `doc/release-1.0.rst` not
-  made.
+  --release` at the record of signoff_rel2, release 1.0 and
+  `doc/release-1.0.rst`.
 - Placement: -77 ps against the -50 ps bound (ideal clocks); closed later
   by the repair stages, but the bound is missed.
 
 Next work, in order:
 
-- Setup at SS by sizing as well as Vt in the last ECO stage (a sizing
-  round on paths whose cells are all SL), then the whole chain from a
-  clean checkout again and `signoff run ... --release`.
-- If hold in shift still misses: the flow's earlier hold repairs in
-  `shift` too (`constraints/shift.sdc` beside `func.sdc`, with `scan_en`
-  free), so that the ECO starts with fewer misses.
+- `signoff run --release`, then release 1.0.
+- Setup margin at SS is 3.1 ps and hold at FF 6.0 ps (signoff_rel2): the
+  ECO's func session ends at -6.2 ps on estimated parasitics and the
+  Vt-swap ECO closes the rest; a setup margin that the ECO route keeps
+  would leave the last stage less to do.
+- The ECO func session's entry setup (-76.9 ps in rel1, -102.9 ps in r9g,
+  -23.3 ps in r9e) grew with the shift-session fix; cause not traced.
 - The second hold pass on the first global route: keep delay cells off
   drivers shared with setup-critical loads (r9: -35.7 to -129.6 ps).
 - RTL: copies of `u_tagtab.lookup_pending_index` per consumer slice (r8's
@@ -466,10 +483,18 @@ Next work, in order:
 
 Weaknesses found and not fixed:
 
-- r9f's figures come from stages of several commits (r8's synthesis and
-  placement, r9's tree and routes, r9e's ECO, r9f's Vt-swap ECO), each
-  rebuilt by `make` from committed files; no single-commit run from a
-  clean checkout has signed off yet (issue 12's release run).
+- rel2, the signed-off run, is rel1's clean build of b075727 to the ECO
+  route with the stages from the Vt-swap ECO on rerun at abc8cf1 by
+  `make`; no stage input but `flow/eco_vt.tcl` differs between the two
+  commits.
+- The clock leaf step of the Vt-swap ECO (abc8cf1) delays the capture
+  clock of 16 registers (`clkbuf_leaf_89_clock_trunk_net_0`, BUFx16f SL to
+  L) and takes as much from the paths they launch; it is judged in the
+  stage by setup WNS at SS and hold in func at SS and FF only; TT is
+  judged by sign-off alone.
+- The Vt-swap ECO read +4.4 ps of setup at SS; sign-off read +3.1 ps on
+  another endpoint (`pcie_tx_ready` to `u_tx.u_buffer.entry[1147]`, a port
+  budget path); the 1.3 ps difference is not traced.
 - The ECO's func session times the shift paths with `scan_en` at 1 under
   the func clocks (its last hold pass); the registers behind clock gates
   are untimed there as well (same trap as the shift sessions); not changed.
