@@ -89,6 +89,21 @@ Own checks (inside ``make signoff``: 5 passed, 0 failed)
   taps, 35,501 buffers and ties), 98,172 logic; SLVT 11.10% (bound 28%).
 * Views check: PASS.
 
+Release run release1 (17:23 to 18:56 UTC, -j 6)
+-----------------------------------------------
+
+* ``signoff run signoff/okabena_flr.toml --release -j 6 --out
+  build/signoff_release/okabena_flr`` in ``/work/rel`` at 8d4ee38 (the
+  commit of signoff_rel2's record; no stage input differs from abc8cf1),
+  on rel2's build. Log ``/var/cache/okabena/release_rel2.log`` (not
+  committed); check lines in ``runs/signoff_release1/verdict.txt``, items
+  in ``runs/signoff_release1/items.txt``.
+* Verdict: **SIGNOFF PASS okabena_flr: 30 passed; not applicable: frozen,
+  antenna, levels, faults**. ``record`` 21 of 21: every recorded figure
+  equal to signoff_rel2's (setup 0.003103 ns, hold 0.00602 ns, power
+  192.68 mW, wire 1.3667e+06 um).
+* Beside it: run rel3's detailed route (peak 43.7 GB for both, of 47 GB).
+
 What this run is not
 --------------------
 

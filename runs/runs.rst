@@ -558,6 +558,15 @@ tree). "GR overflow" is the global-route estimate after placement.
      - 0 (rel1)
      - 0 (rel1's routers); drc and lvs pass
      - 141,237 std cells, 61.02%, SLVT 11.10%
+   * - release1 (/var/cache/okabena/build_rel, signoff_release)
+     - 87411f5
+     - ``signoff run --release`` at 8d4ee38 on rel2's build: SIGNOFF PASS, 30 passed, record 21 of 21 (``runs/rel2_abc8cf1.rst``, ``runs/signoff_release1/``)
+     - +0.0031 (sign-off, SS)
+     - 0 (sign-off)
+     - +0.0060 FF (sign-off)
+     - 
+     - 0; drc and lvs pass
+     - 141,237 std cells
    * - ci9
      - 87411f5
      - ``bash .ci/run`` on a clean clone of ba1a2ce, empty HOME: ``make ci`` 6 of 6

@@ -23,9 +23,11 @@ route: overflow 0, 67 GCells at 100%); placement:
 `doc/okabena_flr_place.png` (run r7, RTL 87411f5; r8's and r9's placement
 is the same, figure for figure).
 
-**Status: signed off.** SIGNOFF PASS in the whole sign-off run signoff_rel2
-on run rel2 (RTL 87411f5, flow of abc8cf1). Issue 12's release step (`signoff run --release`, release 1.0) is not
-done at this commit.
+**Version 1.0. Status: signed off.** SIGNOFF PASS in the whole sign-off
+run signoff_rel2 on run rel2 (RTL 87411f5, flow of abc8cf1), and in the
+release run release1 (`signoff run signoff/okabena_flr.toml --release`
+at 8d4ee38 on rel2's build): SIGNOFF PASS, 30 passed, `record` 21 of 21
+against `runs/signoff.csv`. Release notes: `doc/release-1.0.rst`.
 
 - Run rel2 (`runs/rel2_abc8cf1.rst`): `make signoff` at abc8cf1 in run
   rel1's build folder. rel1 built every stage from a clean checkout of
@@ -49,12 +51,18 @@ done at this commit.
   leaf buffer of such an endpoint by one Vt step where slack and hold
   allow (`clkbuf_leaf_89_clock_trunk_net_0` SL to L: -0.02 to +4.35 ps in
   the stage).
-- Run rel3: a clean checkout of abc8cf1 on an empty build folder, was
-  running at this commit; no figure of it is used here.
+- Release run release1 (`runs/signoff_release1/`, record
+  `runs/rel2_abc8cf1.rst`): `--release -j 6`, 17:23 to 18:56 UTC, on the
+  same build as signoff_rel2; every figure within the record's bounds.
+- The release's build is rel2: rel1's stages from an empty build folder
+  at b075727, the stages from the Vt-swap ECO on at abc8cf1. A build of
+  abc8cf1 from an empty folder (run rel3) was started at 15:51 UTC; at
+  this commit it had passed the route gate (-18.5 ps at SS on the second global route, rel1 -15.4 ps) and was in
+  detailed route; none of its figures is used here.
 - Figures below this section are of run r9f unless they name rel1, rel2
   or r9g; the target table is at rel2's figures.
 
-Work of this commit on issue 11 (records under `runs/`):
+Earlier work on issue 11, runs r9 to r9f (records under `runs/`):
 
 - Run r9 (`runs/r9_87411f5.rst`): r8's scan database with the tree fix
   of cf93342, routed (0 violations); sign-off (signoff_r9, stopped in
@@ -461,15 +469,18 @@ Closed:
 Open (each also in `signoff/pending` where sign-off judges it;
 `signoff/pending` is empty at signoff_rel2):
 
-- The release step (issue 12): `signoff run signoff/okabena_flr.toml
-  --release` at the record of signoff_rel2, release 1.0 and
-  `doc/release-1.0.rst`.
+- Issue 12's release run from a clean checkout with `build/` empty in one
+  `make signoff`: release1 ran on rel2's build (see Status); run rel3
+  (clean checkout of abc8cf1, empty build folder) had not finished at this
+  commit.
 - Placement: -77 ps against the -50 ps bound (ideal clocks); closed later
   by the repair stages, but the bound is missed.
 
 Next work, in order:
 
-- `signoff run --release`, then release 1.0.
+- A clean-checkout `make signoff SIGNOFF_RECORD=--release` of the release
+  commit, started at the beginning of a session (about 4 h 15 min to GDS
+  and 1 h 30 min of sign-off).
 - Setup margin at SS is 3.1 ps and hold at FF 6.0 ps (signoff_rel2): the
   ECO's func session ends at -6.2 ps on estimated parasitics and the
   Vt-swap ECO closes the rest; a setup margin that the ECO route keeps
