@@ -45,8 +45,10 @@ Final stage (to 16:00)
 ----------------------
 
 * GDS 233.4 MB. The layout differs from rel1's only in the masters of
-  the swapped cells (a swap keeps the layout); the pictures in ``doc/``
-  are rel1's.
+  the swapped cells (a swap keeps the layout). ``make -f flow/pictures.mk
+  pictures PICTURES_DIR=build/pictures_rel2`` on rel2's final database
+  (19:09 UTC, 52 s) drew the routed layout, clock tree and congestion
+  pictures byte for byte equal to rel1's in ``doc/``.
 
 Sign-off signoff_rel2 (16:01 to 17:14 UTC, -j 8, ``--record``)
 --------------------------------------------------------------

@@ -13,8 +13,10 @@ ASAP7 with 8 x `fakeram_256x128`, 8 x `fakeregfile_64x64`,
 
 ![Routed layout](doc/okabena_flr_routed.png)
 
-Routed layout of run rel1 (RTL commit 87411f5, every stage from a clean
-checkout of b075727, `runs/rel1_b075727.rst`), drawn from the final stage's DEF: signal routing
+Routed layout of runs rel1 and rel2 (RTL commit 87411f5; rel2's pictures,
+drawn by `make -f flow/pictures.mk pictures` on rel2's final database,
+are byte for byte rel1's, since the Vt swaps keep the layout), drawn from
+the final stage's DEF: signal routing
 M2 to M7, payload array in the middle, tag SRAM stack west, host-request
 SRAMs south, PLL and its keep-out at the southwest corner with no routing
 over the PLL. Clock tree: `doc/okabena_flr_clock.png` (rel1, routed wires);
