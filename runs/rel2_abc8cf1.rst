@@ -106,6 +106,20 @@ Release run release1 (17:23 to 18:56 UTC, -j 6)
   192.68 mW, wire 1.3667e+06 um).
 * Beside it: run rel3's detailed route (peak 43.7 GB for both, of 47 GB).
 
+Probe: entry setup of the ECO func session (19:20 UTC)
+------------------------------------------------------
+
+* ``runs/probes/eco_entry.tcl`` (SS, ``scan_en`` 0, ``constraints/func.sdc``
+  read after the SPEF) on rel1's ``build/route/okabena_flr.odb`` with its
+  SPEF: -25.0 ps, TNS -276.1 ps. On ``build/eco/okabena_flr_shift.odb``
+  (after the ECO's first shift session) with the same SPEF: -76.9 ps, TNS
+  -872.9 ps, the figure that ``eco_func.rpt`` reads on entry.
+* Worst path there (``runs/probes/eco_entry_rel1_shift.txt``):
+  ``u_cplbuf.merge_valid`` to ``u_cplbuf.stage_data[141]/D``, through
+  ``hold19684`` (HB4xp67_ASAP7_75t_R, 105.7 ps), absent from the routed
+  database: a hold delay cell of the shift session on a functional D path.
+  Not fixed in this run.
+
 What this run is not
 --------------------
 

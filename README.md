@@ -488,7 +488,16 @@ Next work, in order:
   Vt-swap ECO closes the rest; a setup margin that the ECO route keeps
   would leave the last stage less to do.
 - The ECO func session's entry setup (-76.9 ps in rel1, -102.9 ps in r9g,
-  -23.3 ps in r9e) grew with the shift-session fix; cause not traced.
+  -23.3 ps in r9e): traced on rel1 (probe `runs/probes/eco_entry.tcl`,
+  `runs/probes/eco_entry_rel1_shift.txt`). The routed database reads
+  -25.0 ps at SS; after the ECO's first shift session -76.9 ps, on
+  `u_cplbuf.merge_valid` to `u_cplbuf.stage_data[141]`, through
+  `hold19684` (HB4xp67, 105.7 ps) that the shift session's hold repair put
+  on the functional D path (with `scan_en` free since 9a488c0, D paths are
+  timed for hold in shift, and that session sees no func setup). The func
+  session's setup repair then works against those delay cells. Fix to
+  try: hold repair in the shift session with a setup margin read from the
+  func constraints, or on the SI paths only.
 - The second hold pass on the first global route: keep delay cells off
   drivers shared with setup-critical loads (r9: -35.7 to -129.6 ps).
 - RTL: copies of `u_tagtab.lookup_pending_index` per consumer slice (r8's
