@@ -106,7 +106,7 @@ Release run release1 (17:23 to 18:56 UTC, -j 6)
   192.68 mW, wire 1.3667e+06 um).
 * Beside it: run rel3's detailed route (peak 43.7 GB for both, of 47 GB).
 
-Probe: entry setup of the ECO func session (19:20 UTC)
+Probe: entry setup of the ECO func session (19:10 UTC)
 ------------------------------------------------------
 
 * ``runs/probes/eco_entry.tcl`` (SS, ``scan_en`` 0, ``constraints/func.sdc``
