@@ -637,7 +637,8 @@ command, which is the project's sign-off. `make model` also needs Debian's
 | `make eco` | timing ECO on the routed database and its SPEF (`flow/eco.tcl`: shift, func, shift sessions), its incremental route (`flow/eco_route.tcl`, `ECO_ROUTE_FULL=0` by default: the touched nets and the nets whose wires land off an access point; about 26 GB; `ECO_ROUTE_FULL=1` routes every net again) |
 | `make finish` | the Vt-swap ECO (`flow/eco_vt.tcl`), then the final database, SPEF and GDS; `FINAL_SOURCE_ODB=build/route/okabena_flr.odb` takes the routed database without the ECO |
 | `make views views-check` | hand-off views (abstract LEF, Liberty at SS, TT and FF with the core interface on a model clock at `ref_clk`, copies of GDS, netlist, SPEF, SDC) and the own check of their pins and arcs |
-| `make signoff` | every stage to GDS, then `signoff run` whole, then `make own-checks` |
+| `make signoff` | every stage to GDS, then `signoff run` whole with `--record` (writes `runs/signoff.csv`), beside it `make own-checks` |
+| `make signoff SIGNOFF_RECORD=--release` | the same with the release bars instead: nothing open, figures within the committed record (the record must come from a run of its own first) |
 | `make own-checks` | the project's own checks on `build/final`: clock report, scan flush, VDDA/VSSA drop, layout figures, hand-off views and their check |
 | `make clock_report CLOCK_REPORT_ODB=... CLOCK_REPORT_SPEF=...` | insertion, skew and export latency at SS, TT and FF (`CLOCK_REPORT_GRT=1`: on a global route's guides) |
 | `make scan_flush SCAN_FLUSH_NETLIST=...` | every scan chain shifted and compared on a netlist |
