@@ -567,6 +567,15 @@ tree). "GR overflow" is the global-route estimate after placement.
      - 
      - 0; drc and lvs pass
      - 141,237 std cells
+   * - rel3 (/var/cache/okabena/build_rel3)
+     - 87411f5
+     - every stage from a clean checkout of abc8cf1 on an empty build folder, ``make signoff SIGNOFF_RECORD=--release``; stopped in sign-off at the landing (``runs/rel3_abc8cf1.rst``)
+     - -0.0011 (Vt-swap ECO's reading, SS)
+     - 
+     - +0.0047 func (stage)
+     - 0 (both global routes)
+     - 0 (router and ECO router)
+     - 141,273 std cells, 61.03%, SLVT 11.26%; own clock report 355.0 ps at SS (miss)
    * - ci9
      - 87411f5
      - ``bash .ci/run`` on a clean clone of ba1a2ce, empty HOME: ``make ci`` 6 of 6
@@ -617,4 +626,6 @@ routed run of 87411f5, the tree-stage defect), ``runs/correlation_r8.rst``
 ``runs/r9g_b075727.rst`` (r9's routed database through the ECO chain of
 b075727, signoff_r9g), ``runs/rel1_b075727.rst`` (every stage from a clean
 checkout of b075727, signoff_rel1), ``runs/rel2_abc8cf1.rst`` (the
-Vt-swap ECO of abc8cf1 on rel1's build, signoff_rel2: SIGNOFF PASS).
+Vt-swap ECO of abc8cf1 on rel1's build, signoff_rel2: SIGNOFF PASS;
+the release run release1), ``runs/rel3_abc8cf1.rst`` (every stage from a
+clean checkout of abc8cf1; not repeatable from the second global route).

@@ -58,9 +58,11 @@ against `runs/signoff.csv`. Release notes: `doc/release-1.0.rst`.
   same build as signoff_rel2; every figure within the record's bounds.
 - The release's build is rel2: rel1's stages from an empty build folder
   at b075727, the stages from the Vt-swap ECO on at abc8cf1. A build of
-  abc8cf1 from an empty folder (run rel3) was started at 15:51 UTC; at
-  this commit it had passed the route gate (-18.5 ps at SS on the second global route, rel1 -15.4 ps) and was in
-  detailed route; none of its figures is used here.
+  abc8cf1 from an empty folder (run rel3, `runs/rel3_abc8cf1.rst`) does
+  not repeat rel2: its second global route differs from rel1's (-18.5
+  against -15.4 ps), its Vt-swap ECO ends at -1.1 ps at SS, and its own
+  clock report misses insertion at SS (355.0 ps against 350). It was
+  stopped inside its `--release` sign-off run at the landing.
 - Figures below this section are of run r9f unless they name rel1, rel2
   or r9g; the target table is at rel2's figures.
 
@@ -472,17 +474,25 @@ Open (each also in `signoff/pending` where sign-off judges it;
 `signoff/pending` is empty at signoff_rel2):
 
 - Issue 12's release run from a clean checkout with `build/` empty in one
-  `make signoff`: release1 ran on rel2's build (see Status); run rel3
-  (clean checkout of abc8cf1, empty build folder) had not finished at this
-  commit.
+  `make signoff`: release1 ran on rel2's build (see Status). Run rel3
+  (clean checkout of abc8cf1, empty build folder) would not sign off:
+  Vt-swap ECO at -1.1 ps at SS, clock insertion 355.0 ps at SS (own
+  report); stopped in sign-off at the landing (`runs/rel3_abc8cf1.rst`).
+- Repeatability: the flow does not repeat from the second global route on
+  (rel3 against rel1, same inputs and threads: -293.4 against -135.0 ps
+  before that stage's repair); cause not traced.
 - Placement: -77 ps against the -50 ps bound (ideal clocks); closed later
   by the repair stages, but the bound is missed.
 
 Next work, in order:
 
-- A clean-checkout `make signoff SIGNOFF_RECORD=--release` of the release
-  commit, started at the beginning of a session (about 4 h 15 min to GDS
-  and 1 h 30 min of sign-off).
+- Close rel3's misses on its own database (a second Vt step or a second
+  try of the clock leaf step; the tag bank 4 read clock), so that the flow
+  signs off on either route; then a clean-checkout `make signoff
+  SIGNOFF_RECORD=--release` of the release commit, started at the
+  beginning of a session (about 4 h 45 min to GDS and 1 h 30 min of
+  sign-off).
+- Trace why the repair on the second global route does not repeat.
 - Setup margin at SS is 3.1 ps and hold at FF 6.0 ps (signoff_rel2): the
   ECO's func session ends at -6.2 ps on estimated parasitics and the
   Vt-swap ECO closes the rest; a setup margin that the ECO route keeps
@@ -508,7 +518,7 @@ Weaknesses found and not fixed:
 - rel2, the signed-off run, is rel1's clean build of b075727 to the ECO
   route with the stages from the Vt-swap ECO on rerun at abc8cf1 by
   `make`; no stage input but `flow/eco_vt.tcl` differs between the two
-  commits.
+  commits. A clean build of abc8cf1 (rel3) does not repeat it (Open).
 - The clock leaf step of the Vt-swap ECO (abc8cf1) delays the capture
   clock of 16 registers (`clkbuf_leaf_89_clock_trunk_net_0`, BUFx16f SL to
   L) and takes as much from the paths they launch; it is judged in the
