@@ -65,7 +65,19 @@ Own checks (inside ``make signoff``)
 Sign-off (``--release``, from 20:36 UTC)
 ----------------------------------------
 
-* SIGNOFF_REL3
+* Stopped at 21:06 UTC, 30 min in, before its verdict (log
+  ``/var/cache/okabena/rel3.log``). Printed by then: lock, rebuilt,
+  design, size, bench, structure, coverage, placement, crossings, equiv,
+  rtl, lvs, grid, gatesim, mutants, power, drc, macros, parasitics,
+  electrical, corners PASS.
+* ``slack`` **FAIL**, 40 of 42: setup in func at SS -1.108 ps on 1 of
+  45,006 endpoints (``u_tagtab.valid[6][26]`` to ``u_tagtab.offer_row[0]``,
+  the endpoint whose capture leaf the Vt-swap ECO had already slowed);
+  hold in shift at FF -1.666 ps on 2 of 44,996 endpoints
+  (``ring_in_node[1]`` to ``u_ring.u_regs.ring_out_node[1]``, an input port
+  path).
+* Not reached: clocks, ir, routing, exceptions, constrained, sdc, goals,
+  record, and the verdict.
 
 Findings
 --------
@@ -79,3 +91,6 @@ Findings
   step tries each leaf driver once and one Vt step only.
 * The clock insertion at SS of the tag bank 4 read clock depends on the
   route: 341.1 ps in rel1, 355.0 ps in rel3 (bound 350).
+* Hold in shift at FF from the input port ``ring_in_node[1]`` missed by
+  1.7 ps; the Vt-swap ECO's shift session read +5.3 ps (SS and FF). Cause
+  of the difference not traced.

@@ -477,7 +477,9 @@ Open (each also in `signoff/pending` where sign-off judges it;
   `make signoff`: release1 ran on rel2's build (see Status). Run rel3
   (clean checkout of abc8cf1, empty build folder) would not sign off:
   Vt-swap ECO at -1.1 ps at SS, clock insertion 355.0 ps at SS (own
-  report); stopped in sign-off at the landing (`runs/rel3_abc8cf1.rst`).
+  report); its sign-off, stopped before the verdict at the landing, failed
+  `slack`: setup -1.1 ps at SS on 1 endpoint, hold in shift -1.7 ps at FF
+  on 2 (`ring_in_node[1]`) (`runs/rel3_abc8cf1.rst`).
 - Repeatability: the flow does not repeat from the second global route on
   (rel3 against rel1, same inputs and threads: -293.4 against -135.0 ps
   before that stage's repair); cause not traced.
