@@ -108,31 +108,50 @@ Stage order
 #. ``eco_vt`` (``flow/eco_vt.tcl``): threshold-voltage swaps only, which
    keep each cell's layout, so no wire changes; the ECO route's SPEF is
    read before the SDC, so that the port budgets' reference pin follows
-   the extracted arrivals. Two sessions, in this order:
+   the extracted arrivals. Four sessions, one corner each, in this order:
 
-   * ``func``: each R or L cell on the worst path of an endpoint under 5
-     ps of setup at SS becomes SL, in rounds; then the driver of each net
-     over its slew limit becomes SL; swaps on the paths of a new hold miss
-     in func are set back.
+   * ``func`` at SS: each R or L cell on the worst path of an endpoint
+     under 5 ps of setup becomes SL, in rounds; then the driver of each
+     net over its slew limit becomes SL; swaps on the paths of a new hold
+     miss in func at SS are set back. The kept swaps go to
+     ``vt_func_swaps.txt``.
    * Within ``func``, where a round swaps nothing and setup at SS is
      under 2 ps, the driver of the worst endpoint's clock pin (its leaf
      buffer or clock gate) moves one step slower (SL to L, L to R): a
      later capture clock for that leaf's registers and an equal loss for
      the paths they launch. The swap stays only where the endpoint's slack
-     rises, setup WNS at SS does not fall and hold in func (SS and FF,
-     ``scan_en`` free) stays at 2 ps or more; otherwise it is set back and
-     the next endpoint under 2 ps is tried, one try per driver. Run rel1's
-     ECO route database: -0.02 ps to +4.35 ps at SS,
+     rises, setup WNS at SS does not fall and hold in func at SS
+     (``scan_en`` free) stays at 2 ps or more; otherwise it is set back
+     and the next endpoint under 2 ps is tried. A driver whose step was
+     kept may take a second step (SL to L to R) in a later round; one
+     whose step was set back is not tried again. Run rel1's ECO route
+     database: -0.02 ps to +4.35 ps at SS,
      ``clkbuf_leaf_89_clock_trunk_net_0`` (16 sinks) BUFx16f SL to L,
      hold 4.6 ps unchanged (signoff_rel1 had failed at -0.019 ps on a path
-     whose cells were all SL).
-   * ``shift``: each cell on a hold path in shift under 5 ps moves one
-     step slower (SL to L, L to R), up to six rounds; the cells are listed
-     in ``vt_keep.txt``.
+     whose cells were all SL). Run rel3 (one step a driver): the same
+     leaf SL to L took ``u_tagtab.offer_row[0]`` from -5.49 to -1.11 ps
+     and the stage ended at -1.1 ps.
+   * ``func_hold`` at FF: hold in func (``scan_en`` free). The swaps of
+     ``vt_func_swaps.txt`` on the data path of a hold miss under 0 ps (or
+     its value before the swaps, if lower) are set back, and a swapped
+     clock driver of a register with a hold path under 2 ps. Setup is not
+     read in this session.
+   * ``shift`` at FF, then at SS: each cell on a hold path in shift under
+     5 ps, but the capture register, moves one step slower (SL to L, L to
+     R), up to six rounds; the cells are listed in ``vt_keep.txt``. The
+     capture register is left since its Vt sets its own hold time, not the
+     data's delay: in a smoke test on run rel4's tree database (placement
+     estimate, before hold repair) the swaps with capture registers were
+     1,251 SDFH flops of 1,255 at SS and took hold in shift from -131.5 to
+     -147.0 ps; without them hold at FF went from -125.6 to -124.9 ps.
 
-   A size change is set back, an added or removed cell stops the stage.
-   The final stage takes its database by default. Runs r9e and r9f
-   (``runs/r9_87411f5.rst``).
+   One corner a session since the port budgets' reference register
+   (``at_mean_arrival``) is the one nearest the mean over the corners
+   loaded, and sign-off loads one: run rel3's shift session (SS and FF in
+   one session) read +5.3 ps from ``ring_in_node[1]``, where sign-off read
+   -1.7 ps at FF. A size change is set back, an added or removed cell stops
+   the stage. The final stage takes its database by default. Runs r9e and
+   r9f (``runs/r9_87411f5.rst``).
 #. ``final`` (``flow/final.tcl``): names without brackets, supplies
    checked, empty special wires removed (the supply patch leaves one per
    global route, and KLayout reads its bare ``+ ROUTED`` as a via name),

@@ -4,19 +4,30 @@
 # cells of one function and size share one layout (footprint and pin
 # shapes), so a swap needs no routing: the wires stay as they are.
 #
-# Two sessions (ECO_VT_MODE), one mode's constraints each:
-# - func (constraints/func.sdc), first: setup at SS. Each R or L cell on a
+# One corner a session (ECO_VT_CORNERS), as sign-off times one corner at a
+# time. The port budgets take the register nearest the mean clock arrival
+# over the corners loaded (at_mean_arrival), so with SS and FF in one
+# session a port path had another reference register than sign-off's: run
+# rel3, hold in shift from ring_in_node[1] read +5.3 ps here (SS and FF in
+# one session) and -1.7 ps at FF in sign-off.
+#
+# Sessions (ECO_VT_MODE), one mode's constraints each, in this order:
+# - func at SS (constraints/func.sdc): setup. Each R or L cell on a
 #   path under the margin becomes SL, except cells listed in ECO_VT_KEEP
 #   where that file exists. Run r9e: the ECO's setup repair at SS stopped
 #   at -3.0 ps. Then the driver of each net with a pin over its slew limit
 #   becomes SL. Where a round swaps nothing and setup is still under 2 ps,
 #   the driver of the worst endpoint's clock pin moves one Vt step slower
 #   (a later capture clock), kept only if slack and hold allow (run rel1:
-#   -0.019 ps at SS on a path with every cell SL).
-# - shift (constraints/shift.sdc): hold in shift at SS and FF. Each cell on
-#   a path under the margin moves one step slower (SL to L, L to R); the
-#   cells are written to ECO_VT_KEEP. Run signoff_r9e: hold in shift -15.5
-#   ps at FF, -5.8 ps at TT (u_ring.u_status.held[24] to
+#   -0.019 ps at SS on a path with every cell SL); a driver may take two
+#   steps (SL to L to R). The swaps are written to ECO_VT_SWAPS.
+# - func_hold at FF (constraints/func.sdc): hold with scan_en free. The
+#   swaps of ECO_VT_SWAPS on the data path of a hold miss below the floor,
+#   and a swapped clock driver of its capture register, are set back.
+# - shift at FF, then at SS (constraints/shift.sdc): hold in shift. Each
+#   cell on a path under the margin moves one step slower (SL to L, L to
+#   R); the cells are added to ECO_VT_KEEP. Run signoff_r9e: hold in shift
+#   -15.5 ps at FF, -5.8 ps at TT (u_ring.u_status.held[24] to
 #   err_status_ring[24]) after 162 swaps to SL, where the ECO route's
 #   database read +9.4 ps at SS and FF before any swap (run r9f).
 #
@@ -29,25 +40,31 @@
 # Checks, each a stop:
 # - a cell whose footprint changed is set back to its old cell; a cell
 #   added or removed stops the stage;
-# - func: hold at SS and FF (scan_en free, as sign-off's func mode times
+# - func and func_hold: hold (scan_en free, as sign-off's func mode times
 #   the scan links too) may not end below 0 or below its value before:
 #   swaps on the paths of a new hold miss are set back, up to three rounds.
 # - shift: hold may not end below its value before.
 
 set mode $::env(ECO_VT_MODE)
-if {$mode ni {func shift}} { error "eco_vt: ECO_VT_MODE $mode is not func or shift" }
+if {$mode ni {func func_hold shift}} { error "eco_vt: ECO_VT_MODE $mode is not func, func_hold or shift" }
+set corners $::env(ECO_VT_CORNERS)
+if {[llength $corners] == 0} { error "eco_vt: ECO_VT_CORNERS is empty" }
+foreach corner $corners {
+  if {$corner ni {ss ff}} { error "eco_vt: corner $corner in ECO_VT_CORNERS is not ss or ff" }
+}
+if {$mode eq "func" && $corners ne "ss"} { error "eco_vt: the func session repairs setup at ss alone, not at $corners" }
+set swaps_file $::env(ECO_VT_SWAPS)
 set keep_file $::env(ECO_VT_KEEP)
 set input_odb $::env(ECO_VT_INPUT_ODB)
 set output_odb $::env(ECO_VT_OUTPUT_ODB)
 set report $::env(ECO_VT_REPORT)
 set_thread_count $::env(ECO_VT_THREADS)
 
-define_corners ss ff
-foreach lib $::env(ECO_VT_LIBERTY_SS) {
-  read_liberty -corner ss $lib
-}
-foreach lib $::env(ECO_VT_LIBERTY_FF) {
-  read_liberty -corner ff $lib
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib $::env(ECO_VT_LIBERTY_[string toupper $corner]) {
+    read_liberty -corner $corner $lib
+  }
 }
 read_db $input_odb
 set block [ord::get_db_block]
@@ -57,8 +74,9 @@ source flow/rename_brackets.tcl
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-read_spef -corner ss $::env(ECO_VT_SPEF)
-read_spef -corner ff $::env(ECO_VT_SPEF)
+foreach corner $corners {
+  read_spef -corner $corner $::env(ECO_VT_SPEF)
+}
 set ::clock_tree_built 1
 source $::env(ECO_VT_SDC)
 if {$mode eq "shift"} {
@@ -87,15 +105,49 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
+# the corners of this session, for the report
+set corners_text [string toupper [join $corners " and "]]
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   set setup_before [setup_ps]
   unset_case_analysis [get_ports scan_en]
   set hold_before [hold_ps]
   lappend lines [format "before: setup WNS %.1f ps at SS (scan_en 0), hold WNS %.1f ps (scan_en free)" $setup_before $hold_before]
-} else {
+} elseif {$mode eq "shift"} {
   set hold_before [hold_ps]
-  lappend lines [format "before: hold WNS %.1f ps in shift (SS and FF)" $hold_before]
+  lappend lines [format "before: hold WNS %.1f ps in shift at %s" $hold_before $corners_text]
+} else {
+  # func_hold: the func session's swaps, one line each: cell, old master,
+  # new master. STA cells by database name, looked up once for all cells
+  # (STA's names escape brackets, the database's do not).
+  set sta_cell [dict create]
+  foreach cell [get_cells *] {
+    dict set sta_cell [[sta::sta_to_db_inst $cell] getName] $cell
+  }
+  set func_swaps [dict create]
+  set fh [open $swaps_file]
+  foreach line [split [read $fh] "\n"] {
+    if {[string trim $line] eq ""} continue
+    if {[llength $line] != 3} { error "eco_vt: line '$line' of $swaps_file is not: cell old new" }
+    lassign $line name old new
+    if {![dict exists $sta_cell $name]} { error "eco_vt: cell $name of $swaps_file is not in the design" }
+    if {[dict get $before $name] ne $new} {
+      error "eco_vt: cell $name is [dict get $before $name], not $new as $swaps_file says"
+    }
+    dict set func_swaps $name $old
+  }
+  close $fh
+  # hold before the func session: its swaps set back, read, made again
+  dict for {name old} $func_swaps {
+    replace_cell [dict get $sta_cell $name] $old
+  }
+  set hold_before [hold_ps]
+  dict for {name old} $func_swaps {
+    replace_cell [dict get $sta_cell $name] [dict get $before $name]
+  }
+  set hold_entry [hold_ps]
+  lappend lines [format "before the func session's %d swaps: hold WNS %.1f ps at %s (scan_en free); with them: %.1f ps" \
+    [dict size $func_swaps] $hold_before $corners_text $hold_entry]
 }
 
 # HOLD IN SHIFT BY SWAPS TO A SLOWER VT
@@ -115,9 +167,18 @@ if {$mode eq "shift"} {
     set touched [dict create]
     # -slack_max in the SDC's unit (ps)
     foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin_ps] {
+      # The capture register stays as it is: its Vt sets its own hold
+      # time, not the data's delay. Smoke test on run rel4's tree database
+      # (placement estimate): with capture registers swapped, 1,251 of the
+      # 1,255 swaps at SS were SDFH flops and hold in shift at SS fell from
+      # -131.5 to -147.0 ps (at FF from -125.6 to -130.0 ps); without them,
+      # hold at FF went from -125.6 to -124.9 ps.
+      set end_cell ""
+      catch {set end_cell [get_cells -of_objects [get_property $path endpoint]]}
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
         if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+        if {$cell eq $end_cell} continue
         set inst [sta::sta_to_db_inst $cell]
         set name [$inst getName]
         # one step a round for each cell
@@ -130,11 +191,12 @@ if {$mode eq "shift"} {
         incr round_swaps
       }
     }
-    lappend lines [format "hold round %d: %d swaps to a slower Vt, hold WNS %.1f ps in shift" $round $round_swaps [hold_ps]]
+    lappend lines [format "hold round %d: %d swaps to a slower Vt, hold WNS %.1f ps in shift at %s" $round $round_swaps [hold_ps] $corners_text]
     puts [lindex $lines end]
     if {$round_swaps == 0} break
   }
-  set out [open $keep_file w]
+  # appended: the shift sessions at FF and at SS both add to the list
+  set out [open $keep_file a]
   foreach name $kept { puts $out $name }
   close $out
 }
@@ -173,8 +235,13 @@ proc sl_twin {master} {
 # clock of that leaf's registers comes later, and the paths that they launch
 # lose as much. Endpoints under the target are tried worst first; a swap
 # stays only where the endpoint's slack rises, setup WNS at SS does not
-# fall and hold (scan_en free, SS and FF) stays at or above skew_hold_floor, else it is set back and the next
-# endpoint is tried. One try per driver.
+# fall and hold (scan_en free, at SS here; FF in the func_hold session)
+# stays at or above skew_hold_floor, else it is set back and the next
+# endpoint is tried. A driver whose step was kept may take one more step
+# (SL to L, then L to R) in a later round: run rel3, leaf
+# clkbuf_leaf_89_clock_trunk_net_0 SL to L took u_tagtab.offer_row[0] from
+# -5.49 to -1.11 ps and the stage ended there. A driver whose step was set
+# back is not tried again.
 set skew_target_ps 2.0
 proc end_slack_ps {pin} {
   set path [lindex [find_timing_paths -path_delay max -to $pin] 0]
@@ -199,11 +266,16 @@ proc clock_leaf_step {} {
     set cell [get_cells -of_objects $driver]
     set inst [sta::sta_to_db_inst $cell]
     set name [$inst getName]
-    if {[dict exists $keep $name] || [dict exists $skew_tried $name]} continue
-    dict set skew_tried $name 1
+    if {[dict exists $keep $name]} continue
+    # skew_tried: 1 after a kept step, 2 when the driver is done
+    set tries [expr {[dict exists $skew_tried $name] ? [dict get $skew_tried $name] : 0}]
+    if {$tries >= 2} continue
     set old [[$inst getMaster] getName]
     set twin [slower_twin $old]
-    if {$twin eq ""} continue
+    if {$twin eq ""} {
+      dict set skew_tried $name 2
+      continue
+    }
     set setup_was [setup_ps]
     set end_was [end_slack_ps $end_pin]
     replace_cell $cell $twin
@@ -216,10 +288,12 @@ proc clock_leaf_step {} {
       $name $old $twin [get_full_name $end_pin] $end_was $end_now $setup_was $setup_now $hold_now]
     # the endpoint gains and no other path falls below the worst slack before
     if {$end_now > $end_was + 0.1 && $setup_now >= $setup_was && $hold_now >= $skew_hold_floor} {
+      dict set skew_tried $name [expr {$tries + 1}]
       lappend lines $what
       puts $what
       return 1
     }
+    dict set skew_tried $name 2
     replace_cell $cell $old
     lappend lines "$what; set back"
     puts [lindex $lines end]
@@ -322,13 +396,44 @@ lappend lines "threshold-voltage swaps: [dict size $swapped]; size changes set b
 # HOLD
 # A swap to a faster cell can only shorten a path. Swaps on the paths of
 # hold misses below the floor (0, or the value before if that was lower)
-# are set back.
+# are set back. A clock driver that the func session slowed (a later
+# capture clock) is set back where a path to one of its registers is under
+# leaf_floor (2 ps, as the func session's clock leaf step allows, or the
+# value before if that was lower). In the func_hold session the swaps are
+# those of the func session.
+if {$mode eq "func_hold"} { set swapped $func_swaps }
 set hold_floor [expr {min(0.0, $hold_before)}]
-if {$mode eq "shift"} { set hold_floor $hold_before }
-for {set round 1} {$round <= 3 && [hold_ps] < $hold_floor} {incr round} {
+set leaf_floor [expr {min(2.0, $hold_before)}]
+if {$mode eq "shift"} {
+  set hold_floor $hold_before
+  set leaf_floor $hold_before
+}
+set leaf_back 0
+for {set round 1} {$round <= 3 && [hold_ps] < $leaf_floor} {incr round} {
   set back 0
   # -slack_max in the SDC's unit (ps)
-  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_floor] {
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $leaf_floor] {
+    if {$mode ne "shift"} {
+      # the driver of the capture register's clock pin (CLK or clk)
+      set end_pin [get_property $path endpoint]
+      if {![catch {get_cells -of_objects $end_pin} end_cell] && $end_cell ne ""} {
+        foreach pin_name {CLK clk} {
+          set clock_pin [get_pins -quiet -of_objects $end_cell -filter "lib_pin_name == $pin_name"]
+          if {$clock_pin eq ""} continue
+          foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"] {
+            set driver_cell [get_cells -of_objects $driver]
+            set driver_name [[sta::sta_to_db_inst $driver_cell] getName]
+            if {[dict exists $swapped $driver_name]} {
+              replace_cell $driver_cell [dict get $swapped $driver_name]
+              dict unset swapped $driver_name
+              incr back
+              incr leaf_back
+            }
+          }
+        }
+      }
+    }
+    if {[get_property $path slack] >= $hold_floor} continue
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       # ports have no instance; database names as in the dict
@@ -344,6 +449,16 @@ for {set round 1} {$round <= 3 && [hold_ps] < $hold_floor} {incr round} {
   lappend lines "hold round $round: $back swaps set back"
   if {$back == 0} break
 }
+if {$mode ne "shift"} { lappend lines "clock drivers set back: $leaf_back" }
+
+# the func session's swaps, for the func_hold session
+if {$mode eq "func"} {
+  set out [open $swaps_file w]
+  dict for {name old} $swapped {
+    puts $out [list $name $old [[[$block findInst $name] getMaster] getName]]
+  }
+  close $out
+}
 
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
@@ -352,9 +467,13 @@ if {$mode eq "func"} {
   set hold_after [hold_ps]
   lappend lines [format "after: setup WNS %.1f ps at SS (scan_en 0), hold WNS %.1f ps (scan_en free); swaps kept: %d" \
     $setup_after $hold_after [dict size $swapped]]
+} elseif {$mode eq "func_hold"} {
+  set hold_after [hold_ps]
+  lappend lines [format "after: hold WNS %.1f ps at %s (scan_en free); func session's swaps kept: %d of %d; setup is not read in this session" \
+    $hold_after $corners_text [dict size $swapped] [dict size $func_swaps]]
 } else {
   set hold_after [hold_ps]
-  lappend lines [format "after: hold WNS %.1f ps in shift (SS and FF); swaps kept: %d" $hold_after [dict size $swapped]]
+  lappend lines [format "after: hold WNS %.1f ps in shift at %s; swaps kept: %d" $hold_after $corners_text [dict size $swapped]]
 }
 set out [open $report w]
 puts $out "threshold-voltage ECO ($mode mode) of [file tail $input_odb] by flow/eco_vt.tcl (extracted parasitics of every net)"

@@ -162,24 +162,38 @@ $(ROUTE_BUILD)/eco/okabena_flr.spef: $(ROUTE_BUILD)/eco/okabena_flr.odb flow/ext
 	EXTRACT_ODB=$< EXTRACT_SPEF=$@ TMPDIR=/tmp \
 	openroad -no_init -exit flow/extract.tcl > $(ROUTE_BUILD)/eco/extract.log 2>&1 || { tail -20 $(ROUTE_BUILD)/eco/extract.log; exit 1; }
 
-# Two sessions: setup and slew in func by swaps to SL, then hold in shift
-# by swaps to a slower Vt (its cells listed in vt_keep.txt). In this order
-# since the swaps to SL made the shift misses (run r9f: shift hold +9.4 ps
-# at SS and FF before any swap; signoff_r9e: -15.5 ps at FF after 162)
-eco_vt_run = ECO_VT_MODE=$(1) ECO_VT_INPUT_ODB=$(2) ECO_VT_OUTPUT_ODB=$(3) ECO_VT_SDC=$(4) \
-	ECO_VT_KEEP=$(ROUTE_BUILD)/eco/vt_keep.txt ECO_VT_SPEF=$(ROUTE_BUILD)/eco/okabena_flr.spef \
-	ECO_VT_REPORT=$(ROUTE_BUILD)/eco/eco_vt_$(1).rpt ECO_VT_THREADS=$(ECO_THREADS) \
+# Four sessions, one corner each (the port budgets' reference register
+# depends on the corners loaded; run rel3): setup and slew in func at SS by
+# swaps to SL (the swaps listed in vt_func_swaps.txt), then hold in func at
+# FF, where those swaps on a hold miss are set back, then hold in shift at
+# FF and at SS by swaps to a slower Vt (its cells added to vt_keep.txt).
+# Shift after func since the swaps to SL made the shift misses (run r9f:
+# shift hold +9.4 ps at SS and FF before any swap; signoff_r9e: -15.5 ps at
+# FF after 162).
+# $(1) mode, $(2) corner, $(3) input, $(4) output, $(5) SDC
+eco_vt_run = ECO_VT_MODE=$(1) ECO_VT_CORNERS=$(2) ECO_VT_INPUT_ODB=$(3) ECO_VT_OUTPUT_ODB=$(4) ECO_VT_SDC=$(5) \
+	ECO_VT_KEEP=$(ROUTE_BUILD)/eco/vt_keep.txt ECO_VT_SWAPS=$(ROUTE_BUILD)/eco/vt_func_swaps.txt \
+	ECO_VT_SPEF=$(ROUTE_BUILD)/eco/okabena_flr.spef \
+	ECO_VT_REPORT=$(ROUTE_BUILD)/eco/eco_vt_$(1)_$(2).rpt ECO_VT_THREADS=$(ECO_THREADS) \
 	ECO_VT_LIBERTY_SS="$(route_ss_libs)" ECO_VT_LIBERTY_FF="$(route_ff_libs)" TMPDIR=/tmp \
-	openroad -no_init -exit flow/eco_vt.tcl > $(ROUTE_BUILD)/eco/eco_vt_$(1).log 2>&1 || { tail -20 $(ROUTE_BUILD)/eco/eco_vt_$(1).log; exit 1; }
+	openroad -no_init -exit flow/eco_vt.tcl > $(ROUTE_BUILD)/eco/eco_vt_$(1)_$(2).log 2>&1 || { tail -20 $(ROUTE_BUILD)/eco/eco_vt_$(1)_$(2).log; exit 1; }
 
 # The list of a former shift session is removed: the func session spares
 # the cells listed there.
 $(ROUTE_BUILD)/eco/okabena_flr_vt_setup.odb: $(ROUTE_BUILD)/eco/okabena_flr.odb $(ROUTE_BUILD)/eco/okabena_flr.spef flow/eco_vt.tcl $(ROUTE_SDC)
-	rm -f $(ROUTE_BUILD)/eco/vt_keep.txt
-	$(call eco_vt_run,func,$<,$@,$(ROUTE_SDC))
+	rm -f $(ROUTE_BUILD)/eco/vt_keep.txt $(ROUTE_BUILD)/eco/vt_func_swaps.txt
+	$(call eco_vt_run,func,ss,$<,$@,$(ROUTE_SDC))
 
-$(ROUTE_BUILD)/eco/okabena_flr_vt.odb: $(ROUTE_BUILD)/eco/okabena_flr_vt_setup.odb $(ROUTE_BUILD)/eco/okabena_flr.spef flow/eco_vt.tcl $(ECO_SHIFT_SDC)
-	$(call eco_vt_run,shift,$<,$@,$(ECO_SHIFT_SDC))
+$(ROUTE_BUILD)/eco/okabena_flr_vt_func.odb: $(ROUTE_BUILD)/eco/okabena_flr_vt_setup.odb $(ROUTE_BUILD)/eco/okabena_flr.spef flow/eco_vt.tcl $(ROUTE_SDC)
+	$(call eco_vt_run,func_hold,ff,$<,$@,$(ROUTE_SDC))
+
+# The shift session at FF starts the keep list; the one at SS adds to it.
+$(ROUTE_BUILD)/eco/okabena_flr_vt_shift_ff.odb: $(ROUTE_BUILD)/eco/okabena_flr_vt_func.odb $(ROUTE_BUILD)/eco/okabena_flr.spef flow/eco_vt.tcl $(ECO_SHIFT_SDC)
+	rm -f $(ROUTE_BUILD)/eco/vt_keep.txt
+	$(call eco_vt_run,shift,ff,$<,$@,$(ECO_SHIFT_SDC))
+
+$(ROUTE_BUILD)/eco/okabena_flr_vt.odb: $(ROUTE_BUILD)/eco/okabena_flr_vt_shift_ff.odb $(ROUTE_BUILD)/eco/okabena_flr.spef flow/eco_vt.tcl $(ECO_SHIFT_SDC)
+	$(call eco_vt_run,shift,ss,$<,$@,$(ECO_SHIFT_SDC))
 
 # FINAL DATABASE
 final: $(ROUTE_BUILD)/final/okabena_flr.gds
