@@ -100,6 +100,31 @@ proc footprint {master} {
 proc setup_ps {} { return [expr {[sta::worst_slack_cmd max] * 1e12}] }
 proc hold_ps {} { return [expr {[sta::worst_slack_cmd min] * 1e12}] }
 
+# Paths as plain records {slack endpoint-pin endpoint-cell cells}, read
+# before any swap: a swap followed by a timing query frees the paths that
+# find_timing_paths returned, and reading one of them afterwards crashed
+# OpenROAD (smoke test on run rel4's repair database: signal 11 in the
+# clock leaf step, at the next endpoint after a step that was set back).
+# Pins and cells stay valid across swaps. The slack is in the SDC's unit
+# (ps), as -slack_max is.
+proc path_records {args} {
+  set records {}
+  foreach path [find_timing_paths {*}$args] {
+    set end_pin [get_property $path endpoint]
+    set end_cell ""
+    catch {set end_cell [get_cells -of_objects $end_pin]}
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      # ports have no instance
+      if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+      lappend cells $cell
+    }
+    lappend records [list [get_property $path slack] $end_pin $end_cell $cells]
+  }
+  return $records
+}
+
 set lines {}
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -166,18 +191,15 @@ if {$mode eq "shift"} {
     set round_swaps 0
     set touched [dict create]
     # -slack_max in the SDC's unit (ps)
-    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin_ps] {
+    foreach record [path_records -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin_ps] {
+      lassign $record slack end_pin end_cell cells
       # The capture register stays as it is: its Vt sets its own hold
       # time, not the data's delay. Smoke test on run rel4's tree database
       # (placement estimate): with capture registers swapped, 1,251 of the
       # 1,255 swaps at SS were SDFH flops and hold in shift at SS fell from
       # -131.5 to -147.0 ps (at FF from -125.6 to -130.0 ps); without them,
       # hold at FF went from -125.6 to -124.9 ps.
-      set end_cell ""
-      catch {set end_cell [get_cells -of_objects [get_property $path endpoint]]}
-      foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+      foreach cell $cells {
         if {$cell eq $end_cell} continue
         set inst [sta::sta_to_db_inst $cell]
         set name [$inst getName]
@@ -251,9 +273,9 @@ proc clock_leaf_step {} {
   global keep skew_hold_floor skew_tried skew_target_ps lines
   # endpoints under the target, worst first over all path groups;
   # -slack_max in the SDC's unit (ps)
-  foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 20 -endpoint_path_count 1 -slack_max $skew_target_ps] {
-    set end_pin [get_property $path endpoint]
-    if {[catch {get_cells -of_objects $end_pin} end_cell] || $end_cell eq ""} continue
+  foreach record [path_records -path_delay max -sort_by_slack -group_path_count 20 -endpoint_path_count 1 -slack_max $skew_target_ps] {
+    lassign $record slack end_pin end_cell cells
+    if {$end_cell eq ""} continue
     # registers and SRAMs of this design clock on CLK or clk
     set clock_pin ""
     foreach name {CLK clk} {
@@ -309,14 +331,13 @@ set_case_analysis 0 [get_ports scan_en]
 for {set round 1} {$round <= 20} {incr round} {
   set round_swaps 0
   # -slack_max in the SDC's unit (ps)
-  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_margin_ps] {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      # Ports have no instance. The instance is taken as an object: STA's
-      # names escape brackets (valid\[0\]), the database's do not, and a
-      # lookup by name missed every such cell (run r9e: 95 swaps, the
-      # capture flops u_tagtab.offer_row[*] left at L).
-      if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+  foreach record [path_records -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_margin_ps] {
+    lassign $record slack end_pin end_cell cells
+    foreach cell $cells {
+      # The instance is taken as an object: STA's names escape brackets
+      # (valid\[0\]), the database's do not, and a lookup by name missed
+      # every such cell (run r9e: 95 swaps, the capture flops
+      # u_tagtab.offer_row[*] left at L).
       set inst [sta::sta_to_db_inst $cell]
       if {[dict exists $keep [$inst getName]]} continue
       set master [[$inst getMaster] getName]
@@ -412,11 +433,11 @@ set leaf_back 0
 for {set round 1} {$round <= 3 && [hold_ps] < $leaf_floor} {incr round} {
   set back 0
   # -slack_max in the SDC's unit (ps)
-  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $leaf_floor] {
+  foreach record [path_records -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $leaf_floor] {
+    lassign $record slack end_pin end_cell cells
     if {$mode ne "shift"} {
       # the driver of the capture register's clock pin (CLK or clk)
-      set end_pin [get_property $path endpoint]
-      if {![catch {get_cells -of_objects $end_pin} end_cell] && $end_cell ne ""} {
+      if {$end_cell ne ""} {
         foreach pin_name {CLK clk} {
           set clock_pin [get_pins -quiet -of_objects $end_cell -filter "lib_pin_name == $pin_name"]
           if {$clock_pin eq ""} continue
@@ -433,11 +454,9 @@ for {set round 1} {$round <= 3 && [hold_ps] < $leaf_floor} {incr round} {
         }
       }
     }
-    if {[get_property $path slack] >= $hold_floor} continue
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      # ports have no instance; database names as in the dict
-      if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+    if {$slack >= $hold_floor} continue
+    foreach cell $cells {
+      # database names as in the dict
       set inst_name [[sta::sta_to_db_inst $cell] getName]
       if {[dict exists $swapped $inst_name]} {
         replace_cell $cell [dict get $swapped $inst_name]
