@@ -1,0 +1,93 @@
+Run rel4: every stage from a clean checkout (in progress at the landing)
+=======================================================================
+
+Issue 12's release run in one ``make signoff SIGNOFF_RECORD=--release``
+from an empty build folder, started at the beginning of the session.
+RTL 87411f5. Not finished at the landing (see State at the landing).
+
+Setup
+-----
+
+* ``git clone /work/main /work/rel4`` at 305a57a (flow of abc8cf1);
+  ``build`` linked to the empty ``/var/cache/okabena/build_rel4`` (not
+  committed). ``make signoff SIGNOFF_RECORD=--release`` from 21:38 UTC
+  (log ``/var/cache/okabena/rel4.log``). Threads as ``flow/*.mk`` pin
+  them.
+* Stopped at 23:48 UTC in the first global route, after the repair
+  stage had written its database; the checkout moved to 100cd10 (the
+  Vt-swap ECO's one-corner sessions) and ``make signoff
+  SIGNOFF_RECORD=--release`` started again (log
+  ``/var/cache/okabena/rel4b.log``). ``make`` kept synthesis to repair:
+  305a57a and 100cd10 differ in ``flow/eco_vt.tcl``, ``flow/route.mk``'s
+  Vt-swap rules, ``doc/closure.rst`` and probes only, none an input of
+  those stages. The first global route ran again.
+* At 00:08 UTC, inside the repair on the first global route, the
+  checkout moved to 15208f4 (``git pull``): ``flow/eco_vt.tcl`` only
+  (paths read before any swap), which no stage before the Vt-swap ECO
+  reads.
+* Beside it: smoke tests of the Vt-swap ECO (``runs/probes/eco_vt_smoke``,
+  4 threads, 22:29 to 00:35), the reference-pin probe (single thread,
+  22:29 to 23:50), the repeat probes (8 threads, 23:55 to 00:46; 6
+  threads from 00:55; ``runs/probes/repeat_rel4.txt``).
+
+Stages (database times, UTC)
+----------------------------
+
+* Synthesis 21:45, floorplan 21:46, placement 22:04, scan 22:09, tree
+  22:28 (19 min; rel1 10 min, with nothing beside it in either run).
+* Repair to 23:46 (78 min; rel1 41 min): ``repair.rpt`` equal to rel1's
+  and rel3's figures (legalized -23.8 ps, TNS -1.9 ns, hold +5.8 ps,
+  8,411 hold buffers).
+* First global route (again, at 100cd10) 23:48 to 23:52.
+* Repair on it to 00:35 (43.5 min at 8 threads, beside the repeat probe;
+  rel1 17 min). ``grt_repair.rpt``: global route -104.1 ps, TNS -15.26
+  ns; after setup repair -24.9 ps; 974 + 3 hold buffers; legalized
+  (guides of the old route) -183.1 ps, TNS -11.47 ns, hold +5.0 ps.
+  rel1's record: -193.8 ps on the guides, 1,013 + 12 hold buffers,
+  legalized -114.1 ps, TNS -5.37 ns. From here rel4 differs from rel1.
+* Second global route from 00:36: before its repair -201.5 ps on 337
+  endpoints (rel1 -135.0 ps, rel3 -293.4 ps).
+
+Repeatability
+-------------
+
+Excerpts: ``runs/probes/repeat_rel4.txt``. Commands, from the project
+root at 100cd10 with a copy of the stage's input database under the probe
+folder:
+
+* ``make ROUTE_BUILD=<probe> <probe>/groute1/okabena_flr_grt.odb``;
+* ``make ROUTE_BUILD=<probe> -o <probe>/groute1/okabena_flr_grt.odb
+  <probe>/grt_repair/okabena_flr.odb``;
+* ``make ROUTE_BUILD=<probe> -o <probe>/grt_repair/okabena_flr.odb
+  <probe>/route/okabena_flr_grt.odb`` (second global route);
+* ``runs/probes/dump_place.tcl`` and ``runs/probes/mirror.tcl``.
+
+Findings:
+
+* The first global route repeats bit for bit: two runs on rel4's repair
+  database gave databases with the same MD5.
+* The repair on the first global route does not: two runs on one
+  first-global-route database (same MD5) gave the same log, line for
+  line, up to the ``optimize_mirroring`` after the last
+  ``detailed_placement`` (HPWL after 1,200,250.0 against 1,200,249.9 um;
+  52,082 instances mirrored in both). The databases differ in the
+  orientation of 4 of 139,201 instances (same masters, same locations):
+  ``_182494_``, ``clock_gate_NW3_1_2``, ``clock_gate_delay_82``,
+  ``u_dpath.u_rx.s2_data[254]``.
+* ``optimize_mirroring`` alone repeats: run again on a saved database (2
+  runs on rel4's repair database, 4 on its grt_repair database, 8
+  threads), every orientation was equal. So the state that reaches it
+  inside the stage differs in something that the log and the placement
+  dump do not show (the order of objects that the threaded repair
+  created is one candidate; not tested).
+* rel1 and rel3 (previous machine) differed in the fourth decimal of this
+  stage's TNS and then by 158 ps before the second global route's
+  repair; the 4 orientations seen here are a cause of that kind. rel4's
+  repair on the first global route already reads other figures than
+  rel1's (974 + 3 against 1,013 + 12 hold buffers) after a repair stage
+  whose figures equal rel1's; rel1's databases are not on this machine to compare.
+
+State at the landing
+--------------------
+
+(filled at the landing)
