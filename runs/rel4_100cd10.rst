@@ -45,8 +45,12 @@ Stages (database times, UTC)
   (guides of the old route) -183.1 ps, TNS -11.47 ns, hold +5.0 ps.
   rel1's record: -193.8 ps on the guides, 1,013 + 12 hold buffers,
   legalized -114.1 ps, TNS -5.37 ns. From here rel4 differs from rel1.
-* Second global route from 00:36: before its repair -201.5 ps on 337
-  endpoints (rel1 -135.0 ps, rel3 -293.4 ps).
+* Second global route 00:36 to 01:26 (``route.rpt``): before its repair
+  -201.5 ps, TNS -13.50 ns on 337 endpoints (rel1 -135.0 ps, rel3 -293.4
+  ps); after one round (21 cells) -18.4 ps; 149 hold buffers; after the
+  Vt swaps -16.4 ps, TNS -0.06 ns (rel1 -15.4 ps); hold -7.0 ps (worst
+  of SS and FF, ``scan_en`` free); overflow 0; route gate passed.
+* Detailed route from 01:26 at 14 threads.
 
 Repeatability
 -------------
@@ -74,12 +78,27 @@ Findings:
   orientation of 4 of 139,201 instances (same masters, same locations):
   ``_182494_``, ``clock_gate_NW3_1_2``, ``clock_gate_delay_82``,
   ``u_dpath.u_rx.s2_data[254]``.
+* The second global route does the same: two runs on one repaired
+  database (rel4's and the probe's, 6 threads) gave the same log up to
+  the ``optimize_mirroring`` after the incremental repair's
+  ``detailed_placement`` (52,235 against 52,233 instances mirrored); the
+  global route after it then differs (1,166,332 against 1,173,340 vias).
 * ``optimize_mirroring`` alone repeats: run again on a saved database (2
   runs on rel4's repair database, 4 on its grt_repair database, 8
-  threads), every orientation was equal. So the state that reaches it
-  inside the stage differs in something that the log and the placement
-  dump do not show (the order of objects that the threaded repair
-  created is one candidate; not tested).
+  threads), every orientation was equal; so does ``detailed_placement``
+  followed by ``optimize_mirroring`` on rel4's grt_repair database (4
+  runs, 52,080 mirrored each, every orientation equal). So the state that reaches it
+  inside the stage differs in something that the log and the saved
+  database do not show: both grt_repair databases have the same
+  instances and nets in the same order, with the same connections
+  (``runs/probes/dump_place.tcl`` and a net dump), masters and locations.
+  In-memory state of the threaded repair that a write and read does not
+  keep is one candidate; not tested.
+* Fix to try (not made): legalize (``detailed_placement``,
+  ``optimize_mirroring``) in a session of its own that reads the repaired
+  database from disk, or leave ``optimize_mirroring`` out after the
+  repairs of both global-route stages (1.1% of HPWL in this run); judge
+  it by two runs of each stage on one input.
 * rel1 and rel3 (previous machine) differed in the fourth decimal of this
   stage's TNS and then by 158 ps before the second global route's
   repair; the 4 orientations seen here are a cause of that kind. rel4's
