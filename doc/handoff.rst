@@ -454,14 +454,16 @@ Rebuilding the views from a commit
      (``GROUTE2_THREADS`` 6); route gate (``ROUTE_GATE_PS`` 30); detailed
      route and fill at 14 threads (``ROUTE_THREADS``). Each count is
      pinned because the global route and its repair repeat exactly only at
-     one count (``runs/r8_87411f5.rst``); r4's detailed route peaked at
+     one count (``runs/r8_87411f5.rst``; run rel4 found the repair on each
+     global route not to repeat even so, ``runs/rel4_100cd10.rst``); r4's detailed route peaked at
      25.1 GB.
   #. ``make eco``: three ECO sessions at ``ECO_THREADS`` 8, the
      incremental ECO route at ``ECO_ROUTE_THREADS`` 12
      (``ECO_ROUTE_FULL`` 0; about 26 GB, 42 min in r9e), then the
-     Vt-swap ECO (two sessions, 8 threads, 10 min in rel2; the func
-     session slows a capture leaf buffer by one Vt step where no data cell
-     is left to swap, ``doc/closure.rst``).
+     Vt-swap ECO (8 threads; rel2's flow of abc8cf1: two sessions, 10
+     min; from 100cd10 four sessions, one corner each, not yet timed on a
+     routed database; the func session slows a capture leaf buffer by a
+     Vt step where no data cell is left to swap, ``doc/closure.rst``).
   #. ``make finish``: final database, DEF, netlist, SPEF and GDS of the
      Vt-swap ECO's database (the default from a0cac8d).
      ``FINAL_SOURCE_ODB=build/route/okabena_flr.odb`` takes the routed

@@ -576,6 +576,15 @@ tree). "GR overflow" is the global-route estimate after placement.
      - 0 (both global routes)
      - 0 (router and ECO router)
      - 141,273 std cells, 61.03%, SLVT 11.26%; own clock report 355.0 ps at SS (miss)
+   * - rel4 (/var/cache/okabena/build_rel4)
+     - 87411f5
+     - every stage from a clean checkout on an empty build folder (305a57a to repair, 100cd10 and 15208f4 after), ``make signoff SIGNOFF_RECORD=--release``; in detailed routing at the landing (``runs/rel4_100cd10.rst``)
+     - -0.0164 (second global route, worst of SS and FF)
+     - -0.06
+     - -0.0070 (second global route)
+     - 0 (both global routes)
+     - 
+     - 
    * - ci9
      - 87411f5
      - ``bash .ci/run`` on a clean clone of ba1a2ce, empty HOME: ``make ci`` 6 of 6
@@ -628,4 +637,6 @@ b075727, signoff_r9g), ``runs/rel1_b075727.rst`` (every stage from a clean
 checkout of b075727, signoff_rel1), ``runs/rel2_abc8cf1.rst`` (the
 Vt-swap ECO of abc8cf1 on rel1's build, signoff_rel2: SIGNOFF PASS;
 the release run release1), ``runs/rel3_abc8cf1.rst`` (every stage from a
-clean checkout of abc8cf1; not repeatable from the second global route).
+clean checkout of abc8cf1; not repeatable from the second global route),
+``runs/rel4_100cd10.rst`` (every stage from a clean checkout at the flow
+of 15208f4, in progress at the landing; the repeat probes).

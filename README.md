@@ -66,6 +66,38 @@ against `runs/signoff.csv`. Release notes: `doc/release-1.0.rst`.
 - Figures below this section are of run r9f unless they name rel1, rel2
   or r9g; the target table is at rel2's figures.
 
+Work after release 1.0 (commits 100cd10 to this one; no routed result yet):
+
+- The flow of this commit differs from rel2's (abc8cf1) in the Vt-swap
+  ECO only (`flow/eco_vt.tcl`, its rules in `flow/route.mk`). A `make
+  signoff` of this commit builds with it; no run of it has reached the
+  Vt-swap ECO on a routed database, so rel2 stays the signed-off build.
+- Vt-swap ECO in four sessions, one corner each: func at SS (setup),
+  func_hold at FF (hold; the func swaps on a miss set back), shift at FF,
+  shift at SS. The port budgets' reference register
+  (`at_mean_arrival`) depends on the corners loaded: on rel4's tree
+  database SS, FF and SS with FF gave three different registers
+  (`runs/probes/ref_pin_corners_rel4_cts.txt`), as sign-off loads one
+  corner; rel3's -1.7 ps from `ring_in_node[1]` (stage +5.3 ps with SS
+  and FF) is the case it aims at, not yet shown on it.
+- The shift sessions no longer slow the capture register (smoke test:
+  with it, hold in shift fell from -131.5 to -147.0 ps at SS); the clock
+  leaf step may take a second Vt step (SL to L to R).
+- A crash of the clock leaf step found and fixed (15208f4): after a step
+  that was set back it read freed paths (signal 11 in a smoke test on
+  rel4's repair database); the old step of abc8cf1 had the same fault,
+  not met in rel1 to rel3. Smoke tests: `runs/probes/eco_vt_smoke/`.
+- Run rel4 (`runs/rel4_100cd10.rst`), every stage from a clean checkout,
+  started at 21:38 UTC: in detailed routing at the landing. Stage times
+  here are 1.9 to 2.5 times rel1's (tree 19 against 10 min with nothing
+  beside it), so a whole `make signoff` takes longer than a session.
+- Repeatability traced (`runs/probes/repeat_rel4.txt`): the first global
+  route repeats bit for bit; the repair on it and the second global route
+  each first differ at `optimize_mirroring` after their in-session repair
+  (4 orientations of 139,201 instances, same log before it);
+  `detailed_placement` with `optimize_mirroring` on the saved database
+  repeats (4 runs).
+
 Earlier work on issue 11, runs r9 to r9f (records under `runs/`):
 
 - Run r9 (`runs/r9_87411f5.rst`): r8's scan database with the tree fix
@@ -186,6 +218,21 @@ them.
 | Final, GDS (rel2) | GDS 233.4 MB; 141,237 standard cells, 61.02% | 1 min |
 | Sign-off signoff_rel2, own checks (rel2) | SIGNOFF PASS, 29 passed; own checks 5 of 5 | 1 h 13 min (-j 8) |
 | Sign-off signoff_rel1 (rel1, for comparison) | SIGNOFF FAIL, 28 passed: setup -0.019 ps at SS on 1 endpoint | about 67 min (-j 8) |
+
+Run rel4 (RTL 87411f5, `runs/rel4_100cd10.rst`): `make signoff
+SIGNOFF_RECORD=--release` from a clean checkout on an empty build folder
+(`/var/cache/okabena/build_rel4`, not committed), synthesis to repair at
+305a57a, from the first global route on at 100cd10, checkout at 15208f4
+from 00:08 UTC (the flow files of this commit). In progress at the
+landing; beside it the probes of this session.
+
+| Stage | rel4 | Wall time |
+|---|---|---|
+| Synthesis, floorplan, placement, scan | as rel1 | 31 min |
+| Tree, repair | repair -23.8 ps legalized, hold +5.8 ps, 8,411 hold buffers (rel1's figures) | 19 + 78 min |
+| First global route, repair on it | global route -104.1 ps; legalized -183.1 ps, TNS -11.47 ns; 974 + 3 hold buffers | 4 + 44 min (beside a repeat) |
+| Second global route, one repair round, Vt swaps | -201.5 to -16.4 ps, TNS -0.06 ns; hold -7.0 ps; overflow 0; route gate passed | 50 min (beside a repeat) |
+| Detailed route and later | in detailed routing from 01:26 UTC at the landing (14 threads) | |
 
 Runs r9, r9e and r9f: RTL 87411f5 (`runs/r9_87411f5.rst`). r9 is r8's
 scan database with the tree stage of cf93342 (its stages to the second
@@ -480,21 +527,31 @@ Open (each also in `signoff/pending` where sign-off judges it;
   report); its sign-off, stopped before the verdict at the landing, failed
   `slack`: setup -1.1 ps at SS on 1 endpoint, hold in shift -1.7 ps at FF
   on 2 (`ring_in_node[1]`) (`runs/rel3_abc8cf1.rst`).
-- Repeatability: the flow does not repeat from the second global route on
-  (rel3 against rel1, same inputs and threads: -293.4 against -135.0 ps
-  before that stage's repair); cause not traced.
+- Repeatability: the flow does not repeat from the repair on the first
+  global route on (rel3 against rel1, same inputs and threads: -293.4
+  against -135.0 ps before the second global route's repair). Traced on
+  rel4 to `optimize_mirroring` after the in-session repair of both
+  global-route stages (4 orientations differ between two runs of one
+  input); the state that makes it differ is not found, and no fix is
+  made (`runs/rel4_100cd10.rst`).
+- Run time: on this machine a whole `make signoff` (rel1: 4 h 15 min to
+  the own checks, 1 h 30 min of sign-off) takes longer than a session;
+  rel4 was in detailed routing at the landing.
 - Placement: -77 ps against the -50 ps bound (ideal clocks); closed later
   by the repair stages, but the bound is missed.
 
 Next work, in order:
 
-- Close rel3's misses on its own database (a second Vt step or a second
-  try of the clock leaf step; the tag bank 4 read clock), so that the flow
-  signs off on either route; then a clean-checkout `make signoff
-  SIGNOFF_RECORD=--release` of the release commit, started at the
-  beginning of a session (about 4 h 45 min to GDS and 1 h 30 min of
-  sign-off).
-- Trace why the repair on the second global route does not repeat.
+- Finish rel4 (`make signoff SIGNOFF_RECORD=--release` in its clean
+  checkout continues from its last stage where its build folder is
+  still there); else start a clean-checkout run at the beginning of a
+  session and continue it in the next. Its Vt-swap ECO is the first run
+  of the one-corner sessions on a routed database.
+- Repeatability: legalize after the in-session repairs in a session of
+  its own that reads the saved database, or leave `optimize_mirroring`
+  out there; judge by two runs of each stage on one input.
+- The tag bank 4 read clock's insertion at SS (341.1 ps in rel1, 355.0
+  ps in rel3 against 350) depends on the route: no fix made.
 - Setup margin at SS is 3.1 ps and hold at FF 6.0 ps (signoff_rel2): the
   ECO's func session ends at -6.2 ps on estimated parasitics and the
   Vt-swap ECO closes the rest; a setup margin that the ECO route keeps
@@ -517,6 +574,20 @@ Next work, in order:
 
 Weaknesses found and not fixed:
 
+- The Vt-swap ECO's one-corner sessions (100cd10, 15208f4) have run only
+  on unrouted databases (smoke tests); their first routed run is rel4's.
+  The func_hold session sets back func swaps on hold misses at FF but
+  does not read setup again; the set-backs' cost at SS is seen only by
+  sign-off.
+- The Vt-swap ECO's hold check stops the stage on any fall below the
+  value before (or 0): in smoke test C a fall of 0.1 ps (-4.3 to -4.4 ps)
+  stopped it.
+- The clock leaf step of abc8cf1, which built rel2, could read freed
+  paths after a set-back (a crash in a smoke test); the stages of rel1 to
+  rel3 had no set-back, so they did not reach that read.
+- The reference-pin probe on rel4's tree database named the registers
+  only; the clock arrival and port hold figures it asked for did not come
+  in 20 min and were not obtained.
 - rel2, the signed-off run, is rel1's clean build of b075727 to the ECO
   route with the stages from the Vt-swap ECO on rerun at abc8cf1 by
   `make`; no stage input but `flow/eco_vt.tcl` differs between the two
