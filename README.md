@@ -94,9 +94,10 @@ Work after release 1.0 (commits 100cd10 to this one; no routed result yet):
 - Repeatability traced (`runs/probes/repeat_rel4.txt`): the first global
   route repeats bit for bit; the repair on it and the second global route
   each first differ at `optimize_mirroring` after their in-session repair
-  (4 orientations of 139,201 instances, same log before it);
-  `detailed_placement` with `optimize_mirroring` on the saved database
-  repeats (4 runs).
+  (4 orientations of 139,201 instances, same log before it). The repair
+  cut before its legalization repeats (same MD5 twice), and legalizing
+  that database in a fresh session repeats; in the repair's own session
+  it does not.
 
 Earlier work on issue 11, runs r9 to r9f (records under `runs/`):
 
@@ -530,10 +531,12 @@ Open (each also in `signoff/pending` where sign-off judges it;
 - Repeatability: the flow does not repeat from the repair on the first
   global route on (rel3 against rel1, same inputs and threads: -293.4
   against -135.0 ps before the second global route's repair). Traced on
-  rel4 to `optimize_mirroring` after the in-session repair of both
+  rel4 to the legalization after the in-session repair of both
   global-route stages (4 orientations differ between two runs of one
-  input); the state that makes it differ is not found, and no fix is
-  made (`runs/rel4_100cd10.rst`).
+  input): the repair itself repeats (saved before legalization: same
+  MD5), and legalizing the saved database in a fresh session repeats,
+  but in the repair's session it does not. No fix made
+  (`runs/rel4_100cd10.rst`).
 - Run time: on this machine a whole `make signoff` (rel1: 4 h 15 min to
   the own checks, 1 h 30 min of sign-off) takes longer than a session;
   rel4 was in detailed routing at the landing.
@@ -548,8 +551,9 @@ Next work, in order:
   session and continue it in the next. Its Vt-swap ECO is the first run
   of the one-corner sessions on a routed database.
 - Repeatability: legalize after the in-session repairs in a session of
-  its own that reads the saved database, or leave `optimize_mirroring`
-  out there; judge by two runs of each stage on one input.
+  its own that reads the saved database (shown to repeat on rel4's
+  repair on the first global route); judge by two runs of each stage on
+  one input.
 - The tag bank 4 read clock's insertion at SS (341.1 ps in rel1, 355.0
   ps in rel3 against 350) depends on the route: no fix made.
 - Setup margin at SS is 3.1 ps and hold at FF 6.0 ps (signoff_rel2): the
