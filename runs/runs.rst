@@ -578,11 +578,20 @@ tree). "GR overflow" is the global-route estimate after placement.
      - 141,273 std cells, 61.03%, SLVT 11.26%; own clock report 355.0 ps at SS (miss)
    * - rel4 (/var/cache/okabena/build_rel4)
      - 87411f5
-     - every stage from a clean checkout on an empty build folder (305a57a to repair, 100cd10 and 15208f4 after), ``make signoff SIGNOFF_RECORD=--release``; in detailed routing at the landing (``runs/rel4_100cd10.rst``)
+     - every stage from a clean checkout on an empty build folder (305a57a to repair, 100cd10 and 15208f4 after), ``make signoff SIGNOFF_RECORD=--release``; stopped in detailed routing at the landing (first iteration) (``runs/rel4_100cd10.rst``)
      - -0.0164 (second global route, worst of SS and FF)
      - -0.06
      - -0.0070 (second global route)
      - 0 (both global routes)
+     - 
+     - 
+   * - ci16
+     - 87411f5
+     - ``bash .ci/run`` on a clean clone of 06b60e0, empty HOME: ``make ci`` 6 of 6 (40 min beside rel4)
+     - 
+     - 
+     - 
+     - 
      - 
      - 
    * - ci9

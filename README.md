@@ -88,7 +88,7 @@ Work after release 1.0 (commits 100cd10 to this one; no routed result yet):
   rel4's repair database); the old step of abc8cf1 had the same fault,
   not met in rel1 to rel3. Smoke tests: `runs/probes/eco_vt_smoke/`.
 - Run rel4 (`runs/rel4_100cd10.rst`), every stage from a clean checkout,
-  started at 21:38 UTC: in detailed routing at the landing. Stage times
+  started at 21:38 UTC: stopped in detailed routing at the landing. Stage times
   here are 1.9 to 2.5 times rel1's (tree 19 against 10 min with nothing
   beside it), so a whole `make signoff` takes longer than a session.
 - Repeatability traced (`runs/probes/repeat_rel4.txt`): the first global
@@ -224,7 +224,7 @@ Run rel4 (RTL 87411f5, `runs/rel4_100cd10.rst`): `make signoff
 SIGNOFF_RECORD=--release` from a clean checkout on an empty build folder
 (`/var/cache/okabena/build_rel4`, not committed), synthesis to repair at
 305a57a, from the first global route on at 100cd10, checkout at 15208f4
-from 00:08 UTC (the flow files of this commit). In progress at the
+from 00:08 UTC (the flow files of this commit). Stopped in detailed routing at the
 landing; beside it the probes of this session.
 
 | Stage | rel4 | Wall time |
@@ -233,7 +233,7 @@ landing; beside it the probes of this session.
 | Tree, repair | repair -23.8 ps legalized, hold +5.8 ps, 8,411 hold buffers (rel1's figures) | 19 + 78 min |
 | First global route, repair on it | global route -104.1 ps; legalized -183.1 ps, TNS -11.47 ns; 974 + 3 hold buffers | 4 + 44 min (beside a repeat) |
 | Second global route, one repair round, Vt swaps | -201.5 to -16.4 ps, TNS -0.06 ns; hold -7.0 ps; overflow 0; route gate passed | 50 min (beside a repeat) |
-| Detailed route and later | in detailed routing from 01:26 UTC at the landing (14 threads) | |
+| Detailed route | 0th iteration 1 h 00 min (peak 23.7 GB); first iteration started at 02:50 UTC; stopped at the landing | from 01:26 UTC (14 threads) |
 
 Runs r9, r9e and r9f: RTL 87411f5 (`runs/r9_87411f5.rst`). r9 is r8's
 scan database with the tree stage of cf93342 (its stages to the second
@@ -539,7 +539,7 @@ Open (each also in `signoff/pending` where sign-off judges it;
   (`runs/rel4_100cd10.rst`).
 - Run time: on this machine a whole `make signoff` (rel1: 4 h 15 min to
   the own checks, 1 h 30 min of sign-off) takes longer than a session;
-  rel4 was in detailed routing at the landing.
+  rel4 was stopped in detailed routing at the landing.
 - Placement: -77 ps against the -50 ps bound (ideal clocks); closed later
   by the repair stages, but the bound is missed.
 
