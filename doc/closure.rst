@@ -131,6 +131,21 @@ Stage order
      whose cells were all SL). Run rel3 (one step a driver): the same
      leaf SL to L took ``u_tagtab.offer_row[0]`` from -5.49 to -1.11 ps
      and the stage ended at -1.1 ps.
+   * Within ``func``, clock insertion and skew at SS are read before and
+     after the setup rounds over every flop and SRAM clock pin reached
+     from ``u_pll/CLKOUT`` (the walk of ``scripts/clock_report.tcl``),
+     as arrival divided by the SDC's late derate (1.05). A clock leaf
+     step may not take the latest insertion over 345 ps or the skew over
+     77 ps (bounds 350 and 80 ps), or further over where they were over
+     before. The stage cannot make the latest clock earlier: the latest
+     sinks are SRAM clock pins, whose paths are SL from the root mux to
+     the feed buffer (smoke test on run rel4's second global route,
+     ``runs/probes/eco_vt_smoke/``; 589 of 3,554 clock cells not SL, none
+     on those paths).
+   * A clock driver of a capture register is set back on a hold miss
+     (``func`` and ``func_hold``) only where a swap made it slower; one
+     that the slew step made faster stays, since its old cell would make
+     the capture later.
    * ``func_hold`` at FF: hold in func (``scan_en`` free). The swaps of
      ``vt_func_swaps.txt`` on the data path of a hold miss under 0 ps (or
      its value before the swaps, if lower) are set back, and a swapped

@@ -20,10 +20,13 @@
 #   the driver of the worst endpoint's clock pin moves one Vt step slower
 #   (a later capture clock), kept only if slack and hold allow (run rel1:
 #   -0.019 ps at SS on a path with every cell SL); a driver may take two
-#   steps (SL to L to R). The swaps are written to ECO_VT_SWAPS.
+#   steps (SL to L to R), and may not take clock insertion or skew at SS
+#   over their targets (CLOCK INSERTION AT SS below). The swaps are
+#   written to ECO_VT_SWAPS.
 # - func_hold at FF (constraints/func.sdc): hold with scan_en free. The
 #   swaps of ECO_VT_SWAPS on the data path of a hold miss below the floor,
-#   and a swapped clock driver of its capture register, are set back.
+#   and a clock driver of its capture register that the func session
+#   slowed, are set back.
 # - shift at FF, then at SS (constraints/shift.sdc): hold in shift. Each
 #   cell on a path under the margin moves one step slower (SL to L, L to
 #   R); the cells are added to ECO_VT_KEEP. Run signoff_r9e: hold in shift
@@ -125,11 +128,60 @@ proc path_records {args} {
   return $records
 }
 
+# CLOCK NETWORK
+# Forward from u_pll/CLKOUT through buffers, the root mux and clock gates,
+# as scripts/clock_report.tcl walks it: every flop clock pin and every
+# SRAM pin reached is a sink.
+proc clock_network {} {
+  global clock_sinks clock_cells
+  set clock_sinks {}
+  # cells on the way (buffers, the root mux, clock gates): database name -> 1
+  set clock_cells [dict create]
+  set visited [dict create]
+  set pending [list [get_nets -of_objects [get_pins u_pll/CLKOUT]]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    # an output left open has no net
+    if {$net eq "" || $net eq "NULL" || [dict exists $visited [get_full_name $net]]} continue
+    dict set visited [get_full_name $net] 1
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set master [[sta::sta_to_db_inst $cell] getMaster]
+      set master_name [$master getName]
+      set pin_name [get_property $pin lib_pin_name]
+      if {[$master isBlock]} {
+        lappend clock_sinks $pin
+      } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master_name]} {
+        if {$pin_name eq "CLK"} { lappend clock_sinks $pin }
+      } elseif {[regexp {^ICG} $master_name] && $pin_name ne "CLK"} {
+        continue
+      } else {
+        dict set clock_cells [[sta::sta_to_db_inst $cell] getName] 1
+        foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+          lappend pending [get_nets -quiet -of_objects $output]
+        }
+      }
+    }
+  }
+  if {[llength $clock_sinks] == 0} { error "eco_vt: no clock sink reached from u_pll/CLKOUT" }
+}
+
+# Vt of a master: 0 for R, 1 for L, 2 for SL (the fastest); -1 otherwise
+proc vt_speed {master} {
+  if {[regexp {_ASAP7_75t_SL$} $master]} { return 2 }
+  if {[regexp {_ASAP7_75t_L$} $master]} { return 1 }
+  if {[regexp {_ASAP7_75t_R$} $master]} { return 0 }
+  return -1
+}
+
 set lines {}
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
+# the clock network, for the readings of insertion and skew
+if {$mode eq "func"} { clock_network }
 # the corners of this session, for the report
 set corners_text [string toupper [join $corners " and "]]
 if {$mode eq "func"} {
@@ -270,7 +322,7 @@ proc end_slack_ps {pin} {
   return [get_property $path slack]
 }
 proc clock_leaf_step {} {
-  global keep skew_hold_floor skew_tried skew_target_ps lines
+  global keep skew_hold_floor skew_tried skew_target_ps insertion_target_ps skew_bound_target_ps lines
   # endpoints under the target, worst first over all path groups;
   # -slack_max in the SDC's unit (ps)
   foreach record [path_records -path_delay max -sort_by_slack -group_path_count 20 -endpoint_path_count 1 -slack_max $skew_target_ps] {
@@ -300,16 +352,24 @@ proc clock_leaf_step {} {
     }
     set setup_was [setup_ps]
     set end_was [end_slack_ps $end_pin]
+    unset_case_analysis [get_ports scan_en]
+    lassign [insertion_max] insertion_was - skew_was
+    set_case_analysis 0 [get_ports scan_en]
     replace_cell $cell $twin
     set setup_now [setup_ps]
     set end_now [end_slack_ps $end_pin]
     unset_case_analysis [get_ports scan_en]
     set hold_now [hold_ps]
+    lassign [insertion_max] insertion_now - skew_now
     set_case_analysis 0 [get_ports scan_en]
-    set what [format "clock leaf %s (%s) to %s for %s: its slack %.2f to %.2f ps, setup WNS %.2f to %.2f ps at SS, hold WNS %.1f ps" \
-      $name $old $twin [get_full_name $end_pin] $end_was $end_now $setup_was $setup_now $hold_now]
-    # the endpoint gains and no other path falls below the worst slack before
-    if {$end_now > $end_was + 0.1 && $setup_now >= $setup_was && $hold_now >= $skew_hold_floor} {
+    set what [format "clock leaf %s (%s) to %s for %s: its slack %.2f to %.2f ps, setup WNS %.2f to %.2f ps at SS, hold WNS %.1f ps, insertion %.1f to %.1f ps, skew %.1f to %.1f ps" \
+      $name $old $twin [get_full_name $end_pin] $end_was $end_now $setup_was $setup_now $hold_now $insertion_was $insertion_now $skew_was $skew_now]
+    # the endpoint gains, no other path falls below the worst slack before,
+    # and the latest insertion and the skew stay under their targets (or
+    # where they were)
+    if {$end_now > $end_was + 0.1 && $setup_now >= $setup_was && $hold_now >= $skew_hold_floor
+        && $insertion_now <= max($insertion_target_ps, $insertion_was)
+        && $skew_now <= max($skew_bound_target_ps, $skew_was)} {
       dict set skew_tried $name [expr {$tries + 1}]
       lappend lines $what
       puts $what
@@ -326,6 +386,70 @@ proc clock_leaf_step {} {
 set skew_hold_floor [expr {min(2.0, $hold_before)}]
 set skew_tried [dict create]
 set skew_swaps 0
+
+# CLOCK INSERTION AT SS
+# The specification bounds insertion from u_pll/CLKOUT to every flop and
+# SRAM clock pin at 350 ps and skew at 80 ps; scripts/clock_report.tcl
+# judges them on the final database at SS, without derates. Run rel3:
+# 355.0 ps at SS on u_tagtab.g_bank[4].u_bank.u_macro/rclk, where rel1 and
+# rel2 read 341.1 ps on the same pin after the same tree. The latest sinks
+# are SRAM clock pins, and their clock paths are SL from the root mux to
+# the SRAM's feed buffer (smoke test on run rel4's second global route:
+# tag bank 4 and payload macro 0, AO21x2, BUFx24 and BUFx16f, all SL; 589
+# of the 3,554 clock cells are not SL, none of them on those paths), so no
+# swap here can make the latest clock earlier. The clock leaf step below makes a
+# leaf later; it may not take the latest insertion over
+# insertion_target_ps or the skew over skew_bound_target_ps (or further
+# over, where they were over before). Insertion and skew are read before
+# and after the session. Arrivals carry the SDC's late derate on every
+# cell and net of a clock path (the SRAMs' own derate is on their arcs
+# after the clock pin), so insertion is arrival / derate.
+set insertion_target_ps 345.0
+set skew_bound_target_ps 77.0
+proc sdc_late_derate {sdc} {
+  set fh [open $sdc]
+  set text [read $fh]
+  close $fh
+  set values {}
+  foreach kind {cell_delay net_delay} {
+    set found [regexp -all -line -inline "^\\s*set_timing_derate\\s+-late\\s+-$kind\\s+(\[0-9.\]+)\\s*$" $text]
+    if {[llength $found] != 2} {
+      error "eco_vt: $sdc has [expr {[llength $found] / 2}] global set_timing_derate -late -$kind lines, not 1"
+    }
+    lappend values [lindex $found 1]
+  }
+  if {[lindex $values 0] != [lindex $values 1]} { error "eco_vt: late cell and net derates differ in $sdc: $values" }
+  return [lindex $values 0]
+}
+set late_derate [sdc_late_derate $::env(ECO_VT_SDC)]
+# the latest sink and the skew: {insertion-ps pin skew-ps}
+proc insertion_max {} {
+  global clock_sinks late_derate
+  set worst ""
+  set worst_pin ""
+  set earliest ""
+  foreach pin $clock_sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || abs($arrival) > 1e6} { error "eco_vt: no clock arrival at [get_full_name $pin]" }
+    set value [expr {$arrival / $late_derate}]
+    if {$worst eq "" || $value > $worst} {
+      set worst $value
+      set worst_pin $pin
+    }
+    if {$earliest eq "" || $value < $earliest} { set earliest $value }
+  }
+  return [list $worst $worst_pin [expr {$worst - $earliest}]]
+}
+lassign [insertion_max] insertion_before insertion_before_pin skew_before
+lappend lines [format "clock insertion at SS before: %.1f ps at %s, skew %.1f ps (%d sinks; late derate %s divided out)" \
+  $insertion_before [get_full_name $insertion_before_pin] $skew_before [llength $clock_sinks] $late_derate]
+puts [lindex $lines end]
+set not_sl 0
+foreach name [dict keys $clock_cells] {
+  if {[vt_speed [[[$block findInst $name] getMaster] getName]] != 2} { incr not_sl }
+}
+lappend lines "clock cells from u_pll/CLKOUT to the sinks: [dict size $clock_cells], of which not SL: $not_sl"
+puts [lindex $lines end]
 
 set_case_analysis 0 [get_ports scan_en]
 for {set round 1} {$round <= 20} {incr round} {
@@ -356,6 +480,9 @@ for {set round 1} {$round <= 20} {incr round} {
 }
 lappend lines "clock leaves swapped to a slower Vt: $skew_swaps"
 unset_case_analysis [get_ports scan_en]
+lassign [insertion_max] insertion_after insertion_after_pin skew_after
+lappend lines [format "clock insertion at SS after the setup rounds: %.1f ps at %s, skew %.1f ps" \
+  $insertion_after [get_full_name $insertion_after_pin] $skew_after]
 
 # SLEW BY SWAPS
 # Run signoff_r9e: slew 0.335 ns at SS against 0.32 on 4 pins after the
@@ -420,8 +547,9 @@ lappend lines "threshold-voltage swaps: [dict size $swapped]; size changes set b
 # are set back. A clock driver that the func session slowed (a later
 # capture clock) is set back where a path to one of its registers is under
 # leaf_floor (2 ps, as the func session's clock leaf step allows, or the
-# value before if that was lower). In the func_hold session the swaps are
-# those of the func session.
+# value before if that was lower); a clock driver that a swap made faster
+# (the slew step) stays, since setting it back makes the capture later. In
+# the func_hold session the swaps are those of the func session.
 if {$mode eq "func_hold"} { set swapped $func_swaps }
 set hold_floor [expr {min(0.0, $hold_before)}]
 set leaf_floor [expr {min(2.0, $hold_before)}]
@@ -443,8 +571,11 @@ for {set round 1} {$round <= 3 && [hold_ps] < $leaf_floor} {incr round} {
           if {$clock_pin eq ""} continue
           foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"] {
             set driver_cell [get_cells -of_objects $driver]
-            set driver_name [[sta::sta_to_db_inst $driver_cell] getName]
-            if {[dict exists $swapped $driver_name]} {
+            set driver_inst [sta::sta_to_db_inst $driver_cell]
+            set driver_name [$driver_inst getName]
+            # only a driver that was slowed (a later capture clock)
+            if {[dict exists $swapped $driver_name]
+                && [vt_speed [[$driver_inst getMaster] getName]] < [vt_speed [dict get $swapped $driver_name]]} {
               replace_cell $driver_cell [dict get $swapped $driver_name]
               dict unset swapped $driver_name
               incr back

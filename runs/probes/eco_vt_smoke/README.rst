@@ -16,6 +16,10 @@ Scripts
   them (func at SS, func_hold at FF, shift at FF, shift at SS).
 * ``write_spef.tcl``: a SPEF of the placement estimate, so that the
   stage runs through ``make`` and its own rules with ``read_spef``.
+* ``run_func.sh``: the func session alone on a probe folder;
+  ``keep_worst.tcl``: a keep list of the worst paths' cells;
+  ``clock_path.tcl``: the clock path of tag bank 4, driver by driver;
+  ``derate_refusal.tcl``: the late derate read, and refused on a bad SDC.
 
 Runs
 ----
@@ -47,9 +51,33 @@ Runs
   database has no hold margin at SS on estimated parasitics). The
   func_hold and shift sessions were not reached in C.
 
+* D, rel4's second global route database (``build/route/okabena_flr_grt.odb``)
+  with ``write_spef.tcl``'s SPEF, the flow files of the commit that adds
+  this entry: the func session by ``run_func.sh`` (2 threads) with a keep
+  list of the 398 cells of the 20 worst setup paths (``keep_worst.tcl``),
+  so that the setup rounds stop short and the clock leaf step runs; then
+  func_hold, shift at FF and shift at SS by ``make ROUTE_BUILD=<probe>
+  ECO_THREADS=2 -o <odb> -o <spef> -o <vt_setup.odb> <probe>/eco/okabena_flr_vt.odb``.
+  Every session ran to its database. Insertion and skew read by the
+  func session (408.2 ps, 98.8 ps, 20,242 sinks, late derate 1.05
+  divided out) equal the own clock report's on the same database and
+  SPEF (408.2 ps, 98.8 ps, 20,216 flops and 26 SRAM pins). 17 clock leaf
+  steps kept, eight of them second steps (L to R), none set back: setup -31.2 to -21.0
+  ps (the keep list holds the worst path's cells), insertion and skew
+  unchanged. 589 of 3,554 clock cells are not SL; the latest sinks (SRAM
+  pins, ``clock_path.tcl``) have SL cells only from the root mux to
+  their feed buffer, so the stage keeps no step to make a clock earlier.
+
+* E, ``derate_refusal.tcl`` (tclsh): the stage's reading of the late
+  derate gives 1.05 on ``constraints/func.sdc`` and stops on a copy
+  without its ``set_timing_derate -late -net_delay`` line ("has 0 global
+  set_timing_derate -late -net_delay lines, not 1").
+
 Not tested
 ----------
 
 * Any session on a routed database with its extracted SPEF; the first
-  such run is rel4's Vt-swap ECO.
-* A kept second Vt step of a clock leaf (no kept step in B or C).
+  such run is rel4's Vt-swap ECO (at 15208f4's flow, without the
+  insertion and skew guard).
+* The guard refusing a clock leaf step (no step in D raised insertion or
+  skew), and the set-back of a clock driver on a hold miss (none in D).
