@@ -50,7 +50,18 @@ Stage order
    config bit into ``u_fdec.high``), -186.3 ps on the second global route;
    with hold first (trial grtx) -72.6 ps legalized and -126.5 ps on the
    second global route, hold -11.6 ps at FF before the second pass was
-   added (``runs/r6_33edb50.rst``).
+   added (``runs/r6_33edb50.rst``). Two sessions: the repair writes
+   ``okabena_flr_prelegal.odb`` and its report lines, and a fresh session
+   legalizes it and writes ``okabena_flr.odb``. Run rel4's stage, legalized
+   in the repair's session, gave 4 other orientations of 139,201 in a
+   second run on the same input (``runs/probes/repeat_rel4.txt``); the
+   legalize session ran twice on one pre-legal database gave the same
+   database (same MD5) and report (``runs/probes/grt_repair_legalize/``).
+   Its slack lines read the old guides in a fresh session, where the
+   repaired nets' new pins lie off their guides (EST-0026), so they differ
+   from those of an in-session legalization (probe: -65.2 ps, hold -43.1
+   ps; rel4 in-session: -183.1 ps, hold +5.0 ps); the second global route
+   times the design again on its own guides.
 #. ``route`` (``flow/groute.tcl`` again, then ``flow/droute.tcl``): second
    global route of the repaired design, with one round of repair on its
    guides (``ROUTE_INCR_REPAIR=1``, the default from c7d5804): the router's

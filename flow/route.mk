@@ -65,12 +65,19 @@ GRT_REPAIR_THREADS ?= 8
 # repair_design and hold repair only, since r3's setup repair with buffering
 # did not end its first iteration)
 GRT_REPAIR_SETUP ?= 1
-$(ROUTE_BUILD)/grt_repair/okabena_flr.odb: $(ROUTE_BUILD)/groute1/okabena_flr_grt.odb flow/grt_repair.tcl flow/grt_rc.tcl $(ROUTE_SDC)
-	mkdir -p $(ROUTE_BUILD)/grt_repair
-	GRT_REPAIR_INPUT_ODB=$< GRT_REPAIR_OUTPUT_DIR=$(ROUTE_BUILD)/grt_repair GRT_REPAIR_SDC=$(ROUTE_SDC) \
-	GRT_REPAIR_THREADS=$(GRT_REPAIR_THREADS) GRT_REPAIR_SETUP=$(GRT_REPAIR_SETUP) \
+# Two sessions: the repair, written before legalization, then the
+# legalization in a fresh session (flow/grt_repair.tcl: run rel4's stage,
+# legalized in the repair's session, did not repeat).
+grt_repair_run = GRT_REPAIR_STEP=$(1) GRT_REPAIR_INPUT_ODB=$(2) GRT_REPAIR_SOURCE=okabena_flr_grt.odb \
+	GRT_REPAIR_OUTPUT_DIR=$(ROUTE_BUILD)/grt_repair GRT_REPAIR_LINES=$(ROUTE_BUILD)/grt_repair/grt_repair_lines.txt \
+	GRT_REPAIR_SDC=$(ROUTE_SDC) GRT_REPAIR_THREADS=$(GRT_REPAIR_THREADS) GRT_REPAIR_SETUP=$(GRT_REPAIR_SETUP) \
 	GRT_REPAIR_LIBERTY_SS="$(route_ss_libs)" GRT_REPAIR_LIBERTY_FF="$(route_ff_libs)" TMPDIR=/tmp \
-	openroad -no_init -exit flow/grt_repair.tcl > $(ROUTE_BUILD)/grt_repair/grt_repair.log 2>&1 || { tail -20 $(ROUTE_BUILD)/grt_repair/grt_repair.log; exit 1; }
+	openroad -no_init -exit flow/grt_repair.tcl > $(ROUTE_BUILD)/grt_repair/grt_repair_$(1).log 2>&1 || { tail -20 $(ROUTE_BUILD)/grt_repair/grt_repair_$(1).log; exit 1; }
+$(ROUTE_BUILD)/grt_repair/okabena_flr_prelegal.odb: $(ROUTE_BUILD)/groute1/okabena_flr_grt.odb flow/grt_repair.tcl flow/grt_rc.tcl $(ROUTE_SDC)
+	mkdir -p $(ROUTE_BUILD)/grt_repair
+	$(call grt_repair_run,repair,$<)
+$(ROUTE_BUILD)/grt_repair/okabena_flr.odb: $(ROUTE_BUILD)/grt_repair/okabena_flr_prelegal.odb flow/grt_repair.tcl flow/grt_rc.tcl $(ROUTE_SDC)
+	$(call grt_repair_run,legalize,$<)
 
 # Second global route, of the repaired design. ROUTE_INCR_REPAIR = 1 adds
 # ROUTE_INCR_ROUNDS rounds of a setup repair with buffering and a hold repair
