@@ -76,7 +76,16 @@ Stage order
    cloning) and ``ROUTE_FINAL_VT_SWAP=1`` (a setup repair by Vt swaps
    only on the last guides: no cell moves). The stage runs at 6 threads,
    the first global route at 8: the repair's result depends on the thread
-   count. Then the detailed route and fill
+   count. The stage legalizes in its repair's session, and does not
+   repeat: run rel4's stage mirrored 52,235 cells where a second run on
+   the same input mirrored 52,233 (``runs/probes/repeat_rel4.txt``, item
+   5). A trial in three sessions, each legalization in a fresh session
+   (``runs/probes/groute_sessions/``), ran once on rel4's input: the
+   repair round equal to rel4's (-201.5 to -18.4 ps, 21 cells, 149 hold
+   buffers), then -85.6 ps on the full global route, -31.9 ps after the
+   Vt swaps and hold -49.4 ps, where rel4's stage read -16.4 ps and -7.0
+   ps; it would not pass the 30 ps gate and was not adopted. Then the
+   detailed route and fill
    (``ROUTE_DR_INPUT`` picks which global route is routed in detail). The
    detailed route starts only on a global route with overflow 0 and setup
    at SS within 30 ps of met on its own parasitics (``flow/route_gate.sh``;
