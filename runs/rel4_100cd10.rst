@@ -1,5 +1,5 @@
-Run rel4: every stage from a clean checkout (in progress at the landing)
-=======================================================================
+Run rel4: every stage from a clean checkout (in progress, three sessions)
+========================================================================
 
 Issue 12's release run in one ``make signoff SIGNOFF_RECORD=--release``
 from an empty build folder, started at the beginning of the session.
@@ -113,18 +113,79 @@ Findings:
   repair on the first global route and in the second global route's
   incremental round; judge it by two runs of each stage on one input.
 
-State at the landing
---------------------
+State at stop 18's landing (23 to 24 Dec)
+-----------------------------------------
 
 * Detailed route from 01:26 UTC at 14 threads: its 0th iteration took 1 h
   00 min (rel1's whole detailed route 66 min), peak 23.7 GB by then; at
   02:50 UTC its first iteration had started (10%: 53,486 violations).
-  Stopped at the landing with every other run: no detailed-route
-  database, no ECO, Vt-swap ECO, final stage, sign-off or record.
-* ``/var/cache/okabena/build_rel4`` keeps every stage to the second
-  global route. Where a later session finds it, ``make signoff
-  SIGNOFF_RECORD=--release`` in a clean checkout whose flow files equal
-  15208f4's (the commits after it change records, docs and probes only)
-  with ``build`` linked to that folder continues from the detailed route.
+  Stopped at the landing with every other run.
 * CI on a clean clone of 06b60e0 with an empty HOME (ci16, beside rel4
   and the probes): ``make ci`` 6 passed, 0 failed, 01:30 to 02:10 UTC.
+
+Continued on 24 Dec
+-------------------
+
+* ``/var/cache/okabena/build_rel4`` was still there. ``/work/rel4`` moved
+  to 3135419 (``git fetch`` of main; no flow file differs from 15208f4)
+  and ``make signoff SIGNOFF_RECORD=--release`` started at 03:10 UTC (log
+  ``/var/cache/okabena/rel4c.log``). ``make`` kept every stage to the
+  second global route (input hashes unchanged) and started the detailed
+  route again from the second global route's database.
+* Beside it (all niced or at 2 to 6 threads): smoke test D of the
+  Vt-swap ECO guard (``runs/probes/eco_vt_smoke/``), the own clock report
+  on the routed database, the legalize-session repeat
+  (``runs/probes/grt_repair_legalize/``), the three-session trial of the
+  second global route (``runs/probes/groute_sessions/``), CI ci17.
+
+Stages (database times, UTC, 24 Dec):
+
+* Detailed route and fill 03:10 to 06:02 (2 h 43 min at 14 threads; rel1
+  66 min): 0 violations after 5 iterations (0th 42.6 min, 40,910
+  violations; 1st 57.4 min, 7,590; 3rd 305), 1,369,028 um of wire,
+  1,531,893 vias, peak 25.3 GB.
+* Own clock report (probe: ``scripts/clock_report.tcl`` on
+  ``build/route/okabena_flr.odb`` and its SPEF, SS): insertion 333.9 ps
+  (``u_dpath.u_rx.s1_data[430]``), skew 60.1 ps, SRAM pins 282.9 to 331.4
+  ps, exports 150.8 / 136.5 ps: CLOCK PASS. rel3 read 355.0 ps at the
+  same point of its flow's end (tag bank 4).
+* Extraction 06:05. ECO shift session to 06:15: hold in shift -47.6 to
+  +10.0 ps, 955 cells. Func session to 06:40: on entry -64.5 ps (rel1 -76.9 ps), after
+  ``repair_design`` -73.1 ps, after setup repair -23.1 ps,
+  TNS -0.12 ns (rel1 -6.2 ps, rel3 -14.4 ps), hold +10.0 ps; 14 leaves
+  split, 13 drivers moved; 1,342 cells. Second shift session to 06:46:
+  -27.3 to +10.0 ps, 551 cells.
+* Incremental ECO route from 06:46 at 12 threads: landing check 802 s
+  (93 pins off the access points, 90 nets freed), 4,996 nets routed
+  globally, detailed route 0th iteration 40 min (10,684 violations), 0
+  violations after 4 iterations; 1 h 51 min in all (detailed route 1 h 35
+  min, peak 26.7 GB; rel1 40 min), database 08:37, SPEF 08:40.
+* Vt-swap ECO, func session at SS (15208f4's ``flow/eco_vt.tcl``) from
+  08:40: the setup rounds made 4,753 swaps to SL in six rounds and setup
+  stayed at -60.8 ps at SS (``scan_en`` 0); the clock leaf step then
+  slowed ``eco_leaf_5_buf`` (a leaf buffer that the ECO's func session
+  split off, BUFx16f SL to L) for ``u_rx_buffer.entry[1349]``: -60.85 to
+  -56.61 ps at the endpoint, WNS -57.6 ps. Stopped at 08:45 at the landing,
+  before its report (log lines:
+  ``runs/rel4_excerpts/eco_vt_func_partial.txt``). rel1's stage started
+  at -4.4 ps; the worst endpoint here sits under a leaf that the ECO
+  split, so the split's clock arrival on the routed wires is the first
+  suspect (not yet read).
+
+State at this landing
+---------------------
+
+* Stopped at 08:45 UTC inside the Vt-swap ECO's func session (its
+  database not written). Every stage to the incremental ECO route and its
+  SPEF is in ``/var/cache/okabena/build_rel4``.
+* Setup at SS on the ECO route's SPEF is about -60 ps, where the Vt-swap
+  ECO can close only a few ps: rel4 will not pass sign-off ``slack``
+  without a change to the ECO (its leaf splits) or to the stages before
+  it.
+* Not reached: the rest of the Vt-swap ECO (func_hold, shift), the
+  final stage, the views, the own checks, sign-off and the record.
+* ``make signoff SIGNOFF_RECORD=--release`` in ``/work/rel4`` with
+  ``build`` linked to ``/var/cache/okabena/build_rel4`` continues from the
+  last database written, where the folder is still there. The flow files
+  of main after 3135419 differ (3293a3b, d60945f): a checkout of main
+  would run the first global route's repair and every later stage again.

@@ -578,7 +578,7 @@ tree). "GR overflow" is the global-route estimate after placement.
      - 141,273 std cells, 61.03%, SLVT 11.26%; own clock report 355.0 ps at SS (miss)
    * - rel4 (/var/cache/okabena/build_rel4)
      - 87411f5
-     - every stage from a clean checkout on an empty build folder (305a57a to repair, 100cd10 and 15208f4 after), ``make signoff SIGNOFF_RECORD=--release``; stopped in detailed routing at the landing (first iteration) (``runs/rel4_100cd10.rst``)
+     - every stage from a clean checkout on an empty build folder (305a57a to repair, 100cd10 and 15208f4 after), ``make signoff SIGNOFF_RECORD=--release``; stopped in detailed routing at stop 18's landing, continued by ``make`` at 3135419 (same flow files as 15208f4): detailed route 0 violations (2 h 43 min), ECO sessions, ECO route 0 violations, Vt-swap ECO func session at -60.8 ps at SS, stopped there at the landing of 24 Dec (``runs/rel4_100cd10.rst``)
      - -0.0164 (second global route, worst of SS and FF)
      - -0.06
      - -0.0070 (second global route)
@@ -588,6 +588,14 @@ tree). "GR overflow" is the global-route estimate after placement.
    * - ci16
      - 87411f5
      - ``bash .ci/run`` on a clean clone of 06b60e0, empty HOME: ``make ci`` 6 of 6 (40 min beside rel4)
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - ci17
+     - 87411f5
+     - ``bash .ci/run`` (niced) on a clean clone of 3293a3b, empty HOME: ``make ci`` 6 of 6 (beside rel4's detailed route)
      - 
      - 
      - 
@@ -648,4 +656,5 @@ Vt-swap ECO of abc8cf1 on rel1's build, signoff_rel2: SIGNOFF PASS;
 the release run release1), ``runs/rel3_abc8cf1.rst`` (every stage from a
 clean checkout of abc8cf1; not repeatable from the second global route),
 ``runs/rel4_100cd10.rst`` (every stage from a clean checkout at the flow
-of 15208f4, in progress at the landing; the repeat probes).
+of 15208f4, continued over three sessions, in progress at the landing
+of 24 Dec; the repeat probes).

@@ -66,12 +66,40 @@ against `runs/signoff.csv`. Release notes: `doc/release-1.0.rst`.
 - Figures below this section are of run r9f unless they name rel1, rel2
   or r9g; the target table is at rel2's figures.
 
-Work after release 1.0 (commits 100cd10 to this one; no routed result yet):
+Work after release 1.0 (commits 100cd10 to this one; no signed-off result yet):
 
 - The flow of this commit differs from rel2's (abc8cf1) in the Vt-swap
-  ECO only (`flow/eco_vt.tcl`, its rules in `flow/route.mk`). A `make
-  signoff` of this commit builds with it; no run of it has reached the
+  ECO (`flow/eco_vt.tcl`, its rules in `flow/route.mk`) and in the repair
+  on the first global route, now in two sessions (d60945f). A `make
+  signoff` of this commit builds with both; no run of it has reached the
   Vt-swap ECO on a routed database, so rel2 stays the signed-off build.
+- Vt-swap ECO guard (3293a3b): the clock leaf step may not take clock
+  insertion at SS over 345 ps or skew over 77 ps (bounds 350 / 80 ps), or
+  further over where they were over; insertion and skew are read before
+  and after the setup rounds (smoke test D: 408.2 / 98.8 ps, equal to the
+  own clock report's on the same database and SPEF); a capture clock
+  driver is set back on a hold miss only where a swap slowed it. The
+  stage cannot make the latest clock earlier: the latest sinks are SRAM
+  clock pins, whose paths are SL from the root mux to the feed buffer
+  (589 of 3,554 clock cells are not SL, none on those paths;
+  `runs/probes/eco_vt_smoke/`).
+- Repair on the first global route in two sessions (d60945f): the repair
+  writes its database before legalization, a fresh session legalizes it.
+  The legalize session, run twice on one pre-legal database of rel4's
+  input, gave the same database (same MD5) and report
+  (`runs/probes/grt_repair_legalize/`); the repair session in this form
+  has not run yet (the same commands as the probe cut of
+  `runs/probes/repeat_rel4.txt`, item 6, which repeated). Its legalized
+  slack lines now read the old guides in a fresh session (probe: -65.2
+  ps, hold -43.1 ps; rel4 in-session: -183.1 ps, hold +5.0 ps).
+- Trial, not adopted (826e233, `runs/probes/groute_sessions/`): the
+  second global route in three sessions, each legalization in a fresh
+  session. On rel4's input its repair round equalled rel4's (-201.5 to
+  -18.4 ps, 21 cells, 149 hold buffers) and its legalization mirrored
+  52,235 cells as rel4's did, but the full global route and Vt swaps
+  after it read -31.9 ps, hold -49.4 ps, where rel4's one-session stage
+  read -16.4 ps, hold -7.0 ps; the route gate (-30 ps) would stop it.
+  Cause not traced.
 - Vt-swap ECO in four sessions, one corner each: func at SS (setup),
   func_hold at FF (hold; the func swaps on a miss set back), shift at FF,
   shift at SS. The port budgets' reference register
@@ -87,10 +115,24 @@ Work after release 1.0 (commits 100cd10 to this one; no routed result yet):
   that was set back it read freed paths (signal 11 in a smoke test on
   rel4's repair database); the old step of abc8cf1 had the same fault,
   not met in rel1 to rel3. Smoke tests: `runs/probes/eco_vt_smoke/`.
-- Run rel4 (`runs/rel4_100cd10.rst`), every stage from a clean checkout,
-  started at 21:38 UTC: stopped in detailed routing at the landing. Stage times
-  here are 1.9 to 2.5 times rel1's (tree 19 against 10 min with nothing
-  beside it), so a whole `make signoff` takes longer than a session.
+- Run rel4 (`runs/rel4_100cd10.rst`), every stage from a clean checkout
+  (flow files of 15208f4 from the first global route on), started at
+  21:38 UTC on 23 Dec: stopped in detailed routing at stop 18's landing,
+  continued by `make` from there at 03:10 UTC on 24 Dec in its own
+  checkout at 3135419 (no flow file differs from 15208f4). Detailed
+  route 2 h 43 min at 14 threads, 0 violations. Own clock report on the
+  routed database and its SPEF (probe, before the ECO): 333.9 / 60.1 ps
+  at SS (bounds 350 / 80), exports 150.8 / 136.5 ps. ECO sessions:
+  shift -47.6 to +10.0 ps (955 cells); func on entry -64.5 ps (rel1 -76.9
+  ps), after setup repair -23.1 ps (rel1 -6.2 ps), hold +10.0 ps, 14
+  leaves split, 13 moved; second shift -27.3 to +10.0 ps. Incremental ECO
+  route 1 h 51 min, 0 violations. Vt-swap ECO func session: setup at SS
+  stayed at -60.8 ps after 4,753 swaps to SL (rel1's started at -4.4 ps);
+  the worst endpoint (`u_rx_buffer.entry[1349]`) hangs on a leaf buffer
+  that the ECO split (`eco_leaf_5_buf`). Stopped in that session at this
+  landing: rel4 will not pass sign-off `slack` as it stands. Stage
+  times here are 1.9 to 2.5 times rel1's, so a whole `make signoff`
+  takes longer than a session.
 - Repeatability traced (`runs/probes/repeat_rel4.txt`): the first global
   route repeats bit for bit; the repair on it and the second global route
   each first differ at `optimize_mirroring` after their in-session repair
@@ -224,8 +266,10 @@ Run rel4 (RTL 87411f5, `runs/rel4_100cd10.rst`): `make signoff
 SIGNOFF_RECORD=--release` from a clean checkout on an empty build folder
 (`/var/cache/okabena/build_rel4`, not committed), synthesis to repair at
 305a57a, from the first global route on at 100cd10, checkout at 15208f4
-from 00:08 UTC (the flow files of this commit). Stopped in detailed routing at the
-landing; beside it the probes of this session.
+from 00:08 UTC (flow files of 15208f4; this commit's differ in the Vt-swap
+ECO guard and the two-session repair on the first global route). Stopped in detailed routing at the
+landing of stop 18, continued at 3135419 in this session; beside it the
+probes of both sessions.
 
 | Stage | rel4 | Wall time |
 |---|---|---|
@@ -233,7 +277,12 @@ landing; beside it the probes of this session.
 | Tree, repair | repair -23.8 ps legalized, hold +5.8 ps, 8,411 hold buffers (rel1's figures) | 19 + 78 min |
 | First global route, repair on it | global route -104.1 ps; legalized -183.1 ps, TNS -11.47 ns; 974 + 3 hold buffers | 4 + 44 min (beside a repeat) |
 | Second global route, one repair round, Vt swaps | -201.5 to -16.4 ps, TNS -0.06 ns; hold -7.0 ps; overflow 0; route gate passed | 50 min (beside a repeat) |
-| Detailed route | 0th iteration 1 h 00 min (peak 23.7 GB); first iteration started at 02:50 UTC; stopped at the landing | from 01:26 UTC (14 threads) |
+| Detailed route (first start) | 0th iteration 1 h 00 min (peak 23.7 GB); first iteration started at 02:50 UTC; stopped at stop 18's landing | from 01:26 UTC (14 threads) |
+| Detailed route, fill (continued by `make` at 3135419) | 0 violations after 5 iterations; 1,369,028 um, 1,531,893 vias; peak 25.3 GB | 2 h 43 min (14 threads), 03:10 to 06:02 UTC |
+| Own clock report on the routed SPEF (probe) | 333.9 / 60.1 ps at SS; exports 150.8 / 136.5 ps; CLOCK PASS | |
+| ECO sessions shift, func, shift | shift -47.6 to +10.0 ps (955 cells); func -64.5 to -23.1 ps, hold +10.0 ps, 14 leaves split, 13 moved (1,342 cells); second shift -27.3 to +10.0 ps (551 cells) | 9 + 25 + 6 min (8 threads) |
+| Incremental ECO route | landing check 802 s: 90 nets freed; 4,996 nets routed globally; 0 violations after 4 iterations; peak 26.7 GB | 1 h 51 min (12 threads), 06:46 to 08:37 UTC |
+| Vt-swap ECO, func at SS (15208f4) | 4,753 swaps to SL, setup -60.8 ps at SS after six rounds; clock leaf `eco_leaf_5_buf` SL to L, -57.6 ps; stopped at the landing before its report | from 08:40 UTC (8 threads) |
 
 Runs r9, r9e and r9f: RTL 87411f5 (`runs/r9_87411f5.rst`). r9 is r8's
 scan database with the tree stage of cf93342 (its stages to the second
@@ -527,7 +576,10 @@ Open (each also in `signoff/pending` where sign-off judges it;
   Vt-swap ECO at -1.1 ps at SS, clock insertion 355.0 ps at SS (own
   report); its sign-off, stopped before the verdict at the landing, failed
   `slack`: setup -1.1 ps at SS on 1 endpoint, hold in shift -1.7 ps at FF
-  on 2 (`ring_in_node[1]`) (`runs/rel3_abc8cf1.rst`).
+  on 2 (`ring_in_node[1]`) (`runs/rel3_abc8cf1.rst`). Run rel4, a
+  clean-checkout build continued by `make` across sessions, reached the
+  Vt-swap ECO at this landing with setup at about -60 ps at SS on its ECO
+  route's SPEF (`runs/rel4_100cd10.rst`): not a release candidate.
 - Repeatability: the flow does not repeat from the repair on the first
   global route on (rel3 against rel1, same inputs and threads: -293.4
   against -135.0 ps before the second global route's repair). Traced on
@@ -535,27 +587,43 @@ Open (each also in `signoff/pending` where sign-off judges it;
   global-route stages (4 orientations differ between two runs of one
   input): the repair itself repeats (saved before legalization: same
   MD5), and legalizing the saved database in a fresh session repeats,
-  but in the repair's session it does not. No fix made
-  (`runs/rel4_100cd10.rst`).
+  but in the repair's session it does not (`runs/rel4_100cd10.rst`).
+  The repair on the first global route now legalizes in a session of its
+  own (d60945f; its legalize session repeated on one input, its repair
+  session not yet run in this form). The second global route still
+  legalizes in its repair's session: the three-session trial changed its
+  result (-31.9 against -16.4 ps) and was not adopted.
 - Run time: on this machine a whole `make signoff` (rel1: 4 h 15 min to
-  the own checks, 1 h 30 min of sign-off) takes longer than a session;
-  rel4 was stopped in detailed routing at the landing.
+  the own checks, 1 h 30 min of sign-off) takes longer than a session:
+  rel4's detailed route alone took 2 h 43 min, its ECO route's landing
+  check 13 min and the ECO route's 0th iteration 40 min; rel4 spans
+  three sessions.
 - Placement: -77 ps against the -50 ps bound (ideal clocks); closed later
   by the repair stages, but the bound is missed.
 
 Next work, in order:
 
-- Finish rel4 (`make signoff SIGNOFF_RECORD=--release` in its clean
-  checkout continues from its last stage where its build folder is
-  still there); else start a clean-checkout run at the beginning of a
-  session and continue it in the next. Its Vt-swap ECO is the first run
-  of the one-corner sessions on a routed database.
-- Repeatability: legalize after the in-session repairs in a session of
-  its own that reads the saved database (shown to repeat on rel4's
-  repair on the first global route); judge by two runs of each stage on
-  one input.
-- The tag bank 4 read clock's insertion at SS (341.1 ps in rel1, 355.0
-  ps in rel3 against 350) depends on the route: no fix made.
+- rel4's setup at SS after the ECO route (-60.8 ps, worst endpoint under
+  the ECO-split leaf `eco_leaf_5_buf`): read the launch and capture
+  clock paths of `u_rx_buffer.entry[1349]` on the ECO route's SPEF
+  (`/var/cache/okabena/build_rel4/eco/`), and the setup that the func
+  session left (-23.1 ps on estimates) against the routed figure.
+- Finish rel4: `make signoff SIGNOFF_RECORD=--release` in `/work/rel4`
+  (checkout 3135419, `build` linked to `/var/cache/okabena/build_rel4`)
+  continues from its last written stage where the folder is still there.
+  Its Vt-swap ECO is the first run of the one-corner sessions on a routed
+  database (flow of 15208f4, without 3293a3b's guard).
+- Repeatability: run the two-session repair on the first global route
+  twice on one input at its 8 threads; find why a full global route in a
+  fresh session reads worse than one after the incremental round in the
+  same session (trial 826e233), then legalize the second global route in
+  a session of its own.
+- The SRAM clock pins are the latest sinks and route-dependent: tag bank
+  4's read clock at SS read 341.1 ps in rel1, 355.0 ps in rel3 (bound
+  350); rel4's routed database reads 333.9 ps at the latest sink before
+  its ECO. Their clock paths are all SL, so only the tree (the feed
+  buffers' choice of net) or an ECO on the feeds can give margin; no fix
+  made.
 - Setup margin at SS is 3.1 ps and hold at FF 6.0 ps (signoff_rel2): the
   ECO's func session ends at -6.2 ps on estimated parasitics and the
   Vt-swap ECO closes the rest; a setup margin that the ECO route keeps
@@ -578,8 +646,11 @@ Next work, in order:
 
 Weaknesses found and not fixed:
 
-- The Vt-swap ECO's one-corner sessions (100cd10, 15208f4) have run only
-  on unrouted databases (smoke tests); their first routed run is rel4's.
+- The Vt-swap ECO's one-corner sessions (100cd10, 15208f4) and the guard
+  of 3293a3b have run only on unrouted databases (smoke tests C and D);
+  their first routed run is rel4's, not reached at this landing.
+- The guard of 3293a3b was not seen to refuse a clock leaf step (none in
+  smoke test D raised insertion or skew).
   The func_hold session sets back func swaps on hold misses at FF but
   does not read setup again; the set-backs' cost at SS is seen only by
   sign-off.
