@@ -291,8 +291,9 @@ no ``iso_done`` (``owed`` = 0, none granted), has ``ack_seen`` and not
   its function stops being ready.
 * At the release edge ``frozen[F]`` clears, ``qe_frz`` carries ``F`` with
   kind 2 and ``iso_release_valid`` pulses with ``F``.
-* An acknowledgement for a function that is not frozen, or one sampled
-  before the engines took the latest notice, is ignored.
+* An acknowledgement for a function that is not frozen, or one sampled at
+  or before the edge at which the engines take the latest notice, is
+  ignored.
 
 Start-up window
 ---------------

@@ -451,10 +451,10 @@ Transmit path
        stamped; Cpl/CplD: host entry valid, not UR-due, same function,
        handle[9:6] = 0, entry freed, Completer ID stamped (T2)
    * - n+2
-     - tag bank write of the new entry; beat in the transmit queue or merged
+     - tag bank write of the new entry; ``pcie_tx`` output register loaded
+       from T2 through the empty transmit queue, or the beat enters the
+       transmit queue
    * - n+3
-     - ``pcie_tx`` output register
-   * - n+4
      - taken on ``pcie_tx`` at the earliest
 
 A TLP of a frozen or not-enabled function is dropped at T1 (``TLP_KILLED``),

@@ -122,7 +122,7 @@ A row is closed when its runs pass, and the state names those runs.
        ``u_pll/CLKOUT`` to every flop and SRAM clock pin, fails above 350 and
        80 ps; trunk on upper layers.
      - scripts/clock_report.tcl on every clock tree
-     - open: measured 410.5 ps insertion and 101.3 ps skew at SS (run cts, a59baa2; runs/cts_a59baa2.rst)
+     - closed: 341.1 ps insertion and 65.9 ps skew at SS, within 350 / 80 ps (own clock report on the signed-off layout, run rel2, RTL 87411f5; runs/rel2_abc8cf1.rst)
 
    * - SR-1
      - The walker reads entry i of frozen F; the drain frees i and i is

@@ -91,21 +91,23 @@ Non-posted credit contracts
    * - ``pcie_rx_np_ok``
      - block to controller
      - 1 while 3 or more host-table entries are free. The controller
-       presents an MRd only while it is 1; posted requests and completions
+       presents an MRd only while it is 1; an MRd presented with it at 1 may
+       be held while ``pcie_rx_ready`` is 0; posted requests and completions
        may pass a held MRd.
    * - ``qe_tx_np_ok``
      - block to engines
      - 1 while 3 or more tags and lines are free, ``pcie_tx_np_ok`` is 1
        and the start-up window is over. The engines present a read only
-       while it is 1.
+       in a cycle with ``qe_tx_np_ok`` and ``qe_tx_ready`` both 1.
    * - ``pcie_tx_np_ok``
      - controller to block
      - 1 promises that the controller can take 8 more non-posted TLPs, so a
        read never holds ``pcie_tx`` and posted writes and completions never
        wait behind one.
 
-A request presented against a 0 is dropped and counted in
-``REQ_UNCLAIMED``. ``pcie_rx_ready`` and ``qe_tx_ready`` never wait on a
+An MRd taken on ``pcie_rx`` with ``pcie_rx_np_ok`` = 0 and no free entry, or
+a read taken on ``qe_tx`` at an edge with ``qe_tx_np_ok`` = 0, is dropped and
+counted in ``REQ_UNCLAIMED``. ``pcie_rx_ready`` and ``qe_tx_ready`` never wait on a
 tag or a host-table entry.
 
 Isolation handshake
@@ -121,7 +123,9 @@ Isolation handshake
    ignored.
 #. The walker frees the function's tags, lines and buffered completions and
    answers its pending host reads with UR completions. ``iso_done`` follows
-   within 600 cycles of the event.
+   within 600 cycles of the event, counting cycles with ``pcie_tx_ready`` =
+   1; the UR completion of an MRd to a frozen function or to no function
+   follows within 600 such cycles of its arrival.
 #. The block releases the function after ``iso_done``, the acknowledgement,
    and one completion-timeout window (``CPL_TIMEOUT`` x 64 cycles) since the
    last scrub that freed a tag whose completion was outstanding. It sends

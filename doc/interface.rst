@@ -81,6 +81,10 @@ reset ``pcie_rx_ready``, ``qe_tx_ready``, both ``np_ok`` outputs,
 ``iso_release_valid`` are 0, and ``iso_event_*`` and ``qe_frz_ack_*`` are
 ignored. In ring reset ``ring_out_valid`` is 0 and ring flits are dropped.
 
+A core reset ends every TLP under way. The block drops beats on ``pcie_rx``
+and ``qe_tx`` up to the next ``sop``, and a receiver discards a TLP from the
+block that the reset left without its ``eop``.
+
 Modes
 ~~~~~
 
@@ -320,7 +324,8 @@ Beats and TLPs
   64 bytes within one 64-byte block, so each completion is one beat.
 * ``abort`` (``pcie_tx``, ``qe_rx``) is set only on a beat with ``eop`` that
   ends a TLP cut short by isolation. Such a beat carries no data; the
-  receiver discards the whole TLP.
+  receiver discards the whole TLP. The function, queue and handle of an
+  abort beat are free.
 
 Header fields used (DW0 for all, then by kind):
 
@@ -384,6 +389,8 @@ Each TLP is classified on its ``sop`` beat.
 * ``pcie_rx_np_ok`` is 1 while 3 or more host-table entries are free and the
   core is ready. The controller presents an MRd only in a cycle with
   ``pcie_rx_np_ok`` = 1; posted requests and completions may pass it. An MRd
+  presented with ``pcie_rx_np_ok`` = 1 may be held while ``pcie_rx_ready``
+  is 0. An MRd
   presented with ``pcie_rx_np_ok`` = 0 and no free entry is dropped and
   counted in ``REQ_UNCLAIMED``.
 
@@ -456,8 +463,9 @@ Device to host: ``qe_tx``
 * **MRd (device read)**: one beat, Length 1 to 16 DW, within one 64-byte
   block. It takes a tag index and a buffer line, and leaves on ``pcie_tx``
   with Requester ID = routing ID of ``qe_tx_function`` and tag = 256 +
-  index. The engines present a read only in a cycle with ``qe_tx_np_ok`` = 1;
-  one presented otherwise is dropped and counted in ``REQ_UNCLAIMED``.
+  index. The engines present a read only in a cycle with ``qe_tx_np_ok`` and
+  ``qe_tx_ready`` both 1; a read taken at an edge with ``qe_tx_np_ok`` = 0 is
+  dropped and counted in ``REQ_UNCLAIMED``.
 * **MWr (device write)**: leaves on ``pcie_tx`` with Requester ID stamped,
   all other header and data bits unchanged.
 * **Cpl, CplD (completion to a host read)**: ``qe_tx_handle`` names the
@@ -485,6 +493,9 @@ Host request table
 (3 bits), Lower Address (A[6:0] with A[1:0] = 0), byte count (4 x Length,
 modulo 4096) and function. The entry number is ``qe_rx_handle``. An entry
 is freed by the engines' completion, or when its UR completion is sent.
+Clearing a function's enable leaves its pending host reads in the table
+until an event for the function scrubs them; software sends an FLR before
+it disables a function.
 
 UR completion
 ~~~~~~~~~~~~~
@@ -504,7 +515,9 @@ Events
 ``iso_event_valid`` with a function below ``NUM_FUNC`` is an event. An FLR
 (kind 0) is always taken. An error (kind 1) sets the function's
 ``ERR_STATUS`` bit and is taken unless its ``ERR_MASK`` bit is set. Other
-events are ignored. One event per cycle.
+events are ignored. One event per cycle. Events are taken from the first
+cycle after core reset; until the configuration has loaded, every
+``ERR_MASK`` bit acts as 0.
 
 A taken event for function ``F`` at edge ``n``:
 
@@ -549,11 +562,13 @@ frozen functions. For a frozen function ``F`` it:
 ``iso_done_valid`` with ``F`` is given once, for each taken event, when a
 scrub that started after the event has finished and every UR completion for
 ``F``'s entries has been taken on ``pcie_tx``. ``scrub_cycles`` counts
-cycles from the event edge to ``iso_done`` (bound 600 under full load).
+cycles from the event edge to ``iso_done`` (bound 600).
 Several ``iso_done`` notices due in one cycle leave one per cycle.
 
 While ``F`` is frozen every new MRd to it gets a UR completion, within 600
-cycles of its arrival.
+cycles of its arrival, as does every MRd that decodes to no function. The
+600-cycle bounds on ``iso_done`` and on the UR completion of an MRd to a
+frozen function or to no function count cycles with ``pcie_tx_ready`` = 1.
 
 Release
 ~~~~~~~
@@ -569,6 +584,14 @@ Release
 On release the frozen bit clears, a notice with ``kind`` = 2 leaves on
 ``qe_frz`` and ``iso_release_valid`` pulses with ``F``. An acknowledgement
 for a function that is not frozen is ignored.
+
+* Once all three hold, the release notice follows within ``NUM_FUNC`` + 10
+  cycles, one cycle more for each freeze notice sent meanwhile.
+* With the release notice taken at edge r: an event sampled at r - 2 or
+  earlier holds the release back; one sampled at r - 1 comes after it and
+  freezes ``F`` again. Traffic of ``F`` taken on ``pcie_rx`` from edge r - 2
+  on, and on ``qe_tx`` from edge r - 1 on, is handled as that of a released
+  function; earlier traffic taken while ``F`` was frozen is dropped.
 
 Other functions
 ~~~~~~~~~~~~~~~
@@ -712,8 +735,9 @@ least every 40 ring cycles.
      - 0
      - [15:0] First VF Offset, [31:16] VF Stride
 
-``k`` runs from 0 to 7 (``k`` x 32 >= ``NUM_FUNC`` reads 0). Staged values
-read back as last written.
+``k`` runs from 0 to 7 (``k`` x 32 >= ``NUM_FUNC`` reads 0). Staged fields
+read back as last written; bits outside the listed fields read 0 and ignore
+writes.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -721,7 +745,8 @@ Configuration transfer
 A ``COMMIT`` (or a core request after core reset) copies every staged
 register into a held copy, then a synchronized request and acknowledge
 hand it to the core, which loads it whole in one cycle. ``STATUS.BUSY``
-reads 1 from the ``COMMIT`` write until the acknowledge is back. A
+reads 1 while a transfer runs, from the ``COMMIT`` write or the core's
+request until the acknowledge is back. A
 ``COMMIT`` during a transfer starts another one after it. The core applies a
 new configuration between beats: traffic in flight completes under the
 configuration it started with.
