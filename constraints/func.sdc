@@ -64,28 +64,123 @@ set_load 6 $iso_outputs
 set_load 8 $ring_outputs
 set_load 6 [get_ports {clk_out_w clk_out_e scan_out[*]}]
 
-# Port budgets against the mean clock arrival at the registers
+# Port budgets. Each west and east budget counts from the neighbour's register clock:
+# the export's latency at its port plus the neighbour's tree, 200 ps (Okabena-FLR
+# requirements, Clocks). Sign-off's port check reads every budget against the
+# block's own mean register arrival (at_mean_arrival), so the budgets are stated
+# there and moved by offset = export latency + 200 - mean arrival:
+#   input -max   budget + offset   (the neighbour launches offset later)
+#   output -min  -offset           (the neighbour holds offset later)
+# Input -min stays 0 and output -max stays at the budget: with offset > 0 these
+# are stricter than the neighbour's count, so both counts are met.
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
 
-# West, PCIe controller, abutted
-set_input_delay {*}$core_outside -max 400 $pcie_inputs
-set_input_delay {*}$core_outside -min 0 $pcie_inputs
-set_output_delay {*}$core_outside -max 400 $pcie_outputs
-set_output_delay {*}$core_outside -min 0 $pcie_outputs
+# Before the tree, clocks are ideal and the offsets are planned: rel2's final at SS
+# gave 350.8 ps (west) and 337.0 ps (east) against a mean of 292.4 ps. Settings
+# and port lists live in ::neighbour, since a flow may source this file inside a
+# procedure.
+namespace eval ::neighbour {
+    variable tree 200
+    variable planned {clk_out_w 60 clk_out_e 45}
+    variable interfaces {}
+}
+set ::neighbour::core_outside $core_outside
+set ::neighbour::interfaces [list \
+    [list $pcie_inputs $pcie_outputs 400 clk_out_w] \
+    [list $qe_inputs $qe_outputs 500 clk_out_e] \
+    [list $iso_inputs $iso_outputs 450 clk_out_w]]
 
-# East, queue engines across a channel
-set_input_delay {*}$core_outside -max 500 $qe_inputs
-set_input_delay {*}$core_outside -min 0 $qe_inputs
-set_output_delay {*}$core_outside -max 500 $qe_outputs
-set_output_delay {*}$core_outside -min 0 $qe_outputs
+# Latency of core_clk at an export, midway between early and late, as {corner ps}
+# for each loaded corner, read from the arrival paths as at_mean_arrival reads
+# them. It is read at the pin that drives the port: the port carries only its
+# generated clock, whose latency mixes the corners when several are loaded.
+proc ::neighbour::export_latency {port} {
+    sta::worst_slack_cmd max
+    set port_vertex [lindex [[sta::get_port_pin [get_ports $port]] vertices] 0]
+    set drivers {}
+    set edges [$port_vertex in_edge_iterator]
+    while {[$edges has_next]} {
+        lappend drivers [[$edges next] from]
+    }
+    $edges finish
+    if {[llength $drivers] != 1} {
+        error "export_latency: $port has [llength $drivers] drivers"
+    }
+    set vertex [lindex $drivers 0]
+    set times {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ (\S+) \S+ core_clk \^ \(clock prop\)} [$path tag] -> corner]} continue
+            set time [expr {[$path arrival] - [[sta::find_clock core_clk] time rise]}]
+            dict lappend times $corner $time
+        }
+        $paths finish
+    }
+    set found {}
+    dict for {corner values} $times {
+        set mid [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2}]
+        dict set found $corner [sta::time_sta_ui $mid]
+    }
+    return $found
+}
 
-# West, isolation events and status
-set_input_delay {*}$core_outside -max 450 $iso_inputs
-set_input_delay {*}$core_outside -min 0 $iso_inputs
-set_output_delay {*}$core_outside -max 450 $iso_outputs
-set_output_delay {*}$core_outside -min 0 $iso_outputs
+# Offsets of one export, {setup hold} in ps: setup takes the offset of the corner
+# with the latest mean arrival (setup binds at the slow corner), hold the largest
+# offset of all loaded corners. One corner loaded (sign-off): both are its own.
+proc ::neighbour::offsets {export} {
+    variable tree
+    variable planned
+    lassign [::clock_arrival::measure core_clk] name pins means
+    if {![dict size $means]} {
+        set offset [dict get $planned $export]
+        return [list $offset $offset]
+    }
+    set exports [export_latency $export]
+    set slow_mean -1
+    set setup 0
+    set hold -1e9
+    dict for {corner mean} $means {
+        if {![dict exists $exports $corner]} {
+            error "neighbour offsets: no core_clk arrival at $export at corner $corner"
+        }
+        set mean_ps [sta::time_sta_ui $mean]
+        set offset [expr {[dict get $exports $corner] + $tree - $mean_ps}]
+        puts [format "neighbour offsets: %s corner %s export %.1f + %d - mean %.1f = %.1f ps" \
+                  $export $corner [dict get $exports $corner] $tree $mean_ps $offset]
+        if {$mean_ps > $slow_mean} {
+            set slow_mean $mean_ps
+            set setup $offset
+        }
+        set hold [expr {max($hold, $offset)}]
+    }
+    return [list $setup $hold]
+}
+
+# Budgets of every west and east interface against the mean arrival, moved by
+# its export's offsets. An offset below 0 would make the neighbour's count
+# looser than the mean's: it is kept at 0. The offsets are numbers read from
+# the clock arrivals now: a flow calls this again once its parasitics are
+# estimated (sign-off reads the SDC after its parasitics).
+proc apply_neighbour_budgets {} {
+    foreach interface $::neighbour::interfaces {
+        lassign $interface inputs outputs budget export
+        lassign [::neighbour::offsets $export] setup hold
+        set setup [expr {max(0.0, $setup)}]
+        set hold [expr {max(0.0, $hold)}]
+        set_input_delay {*}$::neighbour::core_outside -max [expr {$budget + $setup}] $inputs
+        set_input_delay {*}$::neighbour::core_outside -min 0 $inputs
+        set_output_delay {*}$::neighbour::core_outside -max $budget $outputs
+        set_output_delay {*}$::neighbour::core_outside -min [expr {-$hold}] $outputs
+    }
+}
+
+# West, PCIe controller (pcie_*, abutted) and isolation events and status (iso_*);
+# east, queue engines across a channel (qe_*)
+apply_neighbour_budgets
 
 # North, register ring
 set_input_delay {*}$ring_outside -max 1600 $ring_inputs

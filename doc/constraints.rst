@@ -92,17 +92,39 @@ Derates
 Port budgets
 ------------
 
-Every budget counts from the mean clock arrival at the registers behind the
-port. ``at_mean_arrival`` from ``/opt/signoff/sdc.tcl`` gives the clock
-alone before the tree and adds the reference register after it. Every input,
-clocks included, is driven by ``BUFx4_ASAP7_75t_R``. Each minimum delay is 0.
+* West (``pcie_*``, ``iso_*``) and east (``qe_*``) budgets count from the
+  neighbour's register clock: the export's latency at ``clk_out_w`` or
+  ``clk_out_e`` plus the neighbour's tree, 200 ps (Okabena-FLR
+  requirements, Clocks).
+* Sign-off's port check reads each budget against the block's own mean
+  register arrival, so ``constraints/func.sdc`` states every budget there
+  (``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``: the clock alone
+  before the tree, the reference register after it) and moves it by
+  offset = export latency + 200 ps - mean arrival, read at each loaded
+  corner: input maximum = budget + offset, output minimum = -offset. Input
+  minimum 0 and output maximum = budget are stricter than the neighbour's
+  count while the offset is positive, so both counts are met.
+* With several corners loaded (the flow's SS and FF), input maxima take the
+  offset of the corner with the latest mean (setup binds at SS) and output
+  minima the largest offset. Sign-off loads one corner a session, so there
+  each offset is its corner's own.
+* The export latency is read at the pin that drives the export port: the
+  port carries only its generated clock, whose latency mixes corners when
+  several are loaded.
+* Before the tree the offsets are planned: 60 ps west, 45 ps east (rel2
+  final at SS: 350.8 and 337.0 ps against a mean of 292.4 ps).
+* The 200 ps is the requirements' figure at every corner; no neighbour's
+  tree was measured.
+* Ring and test budgets count from the mean clock arrival at the block's
+  registers behind the port.
+* Every input, clocks included, is driven by ``BUFx4_ASAP7_75t_R``.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Input and output max (ps)
+     - Budget (ps)
      - Load (fF)
      - Origin
    * - ``pcie_*``

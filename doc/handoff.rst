@@ -192,10 +192,14 @@ Reset and PLL sequencing
 Port budgets and loads
 ----------------------
 
-* A budget runs from the port to the mean clock arrival at the registers
-  behind it. Every input is driven by ``BUFx4_ASAP7_75t_R``, and every
-  minimum delay is 0. ``constraints/`` has not changed since b11bb42, so
-  these are the constraints signoff5 closed r4 against.
+* West (``pcie_*``, ``iso_*``) and east (``qe_*``) budgets run from the
+  port to the neighbour's register clock: the export's latency plus the
+  neighbour's tree, 200 ps. ``constraints/func.sdc`` states them against
+  the block's mean register arrival, moved by that offset
+  (``doc/constraints.rst``, Port budgets); ring and test budgets run from
+  the mean arrival. Every input is driven by ``BUFx4_ASAP7_75t_R``.
+* No signed-off layout was closed against these budgets yet: rel2 was closed
+  against budgets counted from the block's own mean arrival.
 
 ==========================================  ==========  ============================  =========
 Ports                                       Clock       Max delay outside (ps)        Load (fF)

@@ -45,8 +45,8 @@ Neighbours
      - M5/M7
      - 30% of 10 ns
 
-* Budgets count from the port to the mean clock arrival at the neighbour's
-  registers. The block's own share is the rest of the period less 30 ps of
+* West and east budgets count from the port to the neighbour's register
+  clock: the export's latency plus the neighbour's tree, 200 ps. The block's own share is the rest of the period less 30 ps of
   uncertainty (doc/plan.rst, Sizes and margins).
 * Every input is registered beside its pin and every output comes from a
   register beside its pin, so no combinational path crosses the block.

@@ -98,8 +98,12 @@ Modes
 Ports
 -----
 
-Every budget is from the port to or from the mean clock arrival at the
-registers behind it.
+* West (``pcie_*``, ``iso_*``) and east (``qe_*``) budgets are the
+  neighbour's share, from the port to or from the neighbour's register
+  clock: the export's latency (``clk_out_w`` west, ``clk_out_e`` east) plus
+  the neighbour's tree, 200 ps.
+* Ring and test budgets are from the port to or from the mean clock arrival
+  at the block's registers behind it.
 
 .. list-table::
    :header-rows: 1

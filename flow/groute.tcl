@@ -78,6 +78,9 @@ if {$overflow > 0 && $::env(ROUTE_ALLOW_OVERFLOW) ne "1"} {
   error "global route has $overflow overflow; detailed routing not started"
 }
 estimate_parasitics -global_routing
+# The west and east port budgets are read from the clock arrivals: read them
+# again now that the clock nets have parasitics (constraints/func.sdc).
+apply_neighbour_budgets
 # Setup: with the FF corner loaded (ROUTE_INCR_REPAIR = 1) the figures are
 # the worst over SS and FF, as in flow/grt_repair.tcl, and the line says so.
 proc setup_line {label} {

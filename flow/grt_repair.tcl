@@ -69,6 +69,9 @@ if {$step eq "repair"} {
   # Parasitics of the guides; new and changed nets are estimated by the
   # resizer from the same layers.
   estimate_parasitics -global_routing
+  # The west and east port budgets are read from the clock arrivals: read them
+  # again now that the clock nets have parasitics (constraints/func.sdc).
+  apply_neighbour_budgets
   set lines {}
   set_case_analysis 0 [get_ports scan_en]
   lappend lines [slack_line "global route, scan_en 0"]
@@ -160,6 +163,9 @@ optimize_mirroring
 check_placement
 step_done legalize
 estimate_parasitics -global_routing
+# The west and east port budgets are read from the clock arrivals: read them
+# again now that the clock nets have parasitics (constraints/func.sdc).
+apply_neighbour_budgets
 set_case_analysis 0 [get_ports scan_en]
 # Read in a fresh session, the repaired nets' new pins lie off the old
 # guides (EST-0026), so these lines differ from an in-session reading.

@@ -43,6 +43,9 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 estimate_parasitics -placement
+# The west and east port budgets are read from the clock arrivals: read them
+# again now that the clock nets have parasitics (constraints/func.sdc).
+apply_neighbour_budgets
 
 proc slack_line {label} {
   set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
