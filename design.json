@@ -77,7 +77,9 @@
       "+test=resets",
       "+test=scan_mode",
       "+test=ordering",
-      "+test=kill_stall"
+      "+test=kill_stall",
+      "+test=kill_queued",
+      "+test=ur_order"
     ]
   },
   "spec": "doc/interface.rst",

@@ -202,6 +202,7 @@ module okabena_flr_tb;
   bit host_round_robin;
   int host_next_function;
   bit host_keep_tlp_on_reset;
+  bit qe_hold_rest;            // qe_tx_valid low for every non-sop beat (an open TLP waits at the engines)
 
   task automatic default_knobs();
     traffic_on = 0;
@@ -237,6 +238,7 @@ module okabena_flr_tb;
     host_round_robin = 0;
     host_next_function = 0;
     host_keep_tlp_on_reset = 0;
+    qe_hold_rest = 0;
     for (int f = 0; f < num_func; f++) begin
       host_target[f] = 1;
       qe_target[f] = 1;
@@ -1112,7 +1114,7 @@ module okabena_flr_tb;
       qe_beat = 0;
       qe_tlp_np_ok = qe_tx_np_ok;
     end
-    qe_valid = qe_busy && reset_edges == 0;
+    qe_valid = qe_busy && reset_edges == 0 && !(qe_hold_rest && qe_beat > 0);
     qe_tx_valid = qe_valid;
     qe_tx_sop = qe_valid && qe_beat == 0;
     qe_tx_eop = qe_valid && qe_beat == qe_beats - 1;
@@ -2834,6 +2836,248 @@ module okabena_flr_tb;
     check_status_registers();
   endtask
 
+  // QUEUED TRAFFIC OF A FROZEN FUNCTION AND UR ORDER
+  // Host TLP presented from the next edge, once the host model is idle.
+  task automatic host_send_now(bit [127:0] hdr, int beats);
+    int start;
+    start = cycle;
+    while (host_busy) begin
+      wait_edges(1);
+      if (cycle - start > 500)
+        bench_fail("setup: host model busy for 500 edges");
+    end
+    host_hdr = hdr;
+    for (int k = 0; k < 4; k++)
+      host_data[k] = random512();
+    host_beats = beats;
+    host_beat = 0;
+    host_is_completion = 0;
+    host_tlp_np_ok = 1;
+    host_busy = 1;
+  endtask
+
+  task automatic host_wait_taken();
+    int start;
+    start = cycle;
+    while (host_busy) begin
+      wait_edges(1);
+      if (cycle - start > 1000)
+        bench_fail("setup: host TLP not taken on pcie_rx in 1000 edges");
+    end
+  endtask
+
+  // Engine MWr of function f presented from the next edge, once the engine model is idle.
+  task automatic qe_send_now(int f, int beats);
+    bit [63:0] address;
+    int start;
+    start = cycle;
+    while (qe_busy) begin
+      wait_edges(1);
+      if (cycle - start > 500)
+        bench_fail("setup: engine model busy for 500 edges");
+    end
+    qe_function = f;
+    qe_queue = random_range(0, 1023);
+    qe_handle = random_range(0, 1023);
+    qe_id = qe_next_id;
+    qe_next_id++;
+    address = {32'(qe_id), random32()};
+    address[5:0] = 0;
+    qe_hdr = build_request(KIND_MWR, address, 16 * beats, 16'(random32()), 10'(random32()));
+    for (int k = 0; k < 4; k++)
+      qe_data[k] = random512();
+    qe_beats = beats;
+    qe_beat = 0;
+    qe_tlp_np_ok = qe_tx_np_ok;
+    qe_busy = 1;
+  endtask
+
+  task automatic qe_wait_idle();
+    int start;
+    start = cycle;
+    while (qe_busy || qe_script_function.size() > 0) begin
+      wait_edges(1);
+      if (cycle - start > 1000)
+        bench_fail("setup: engine TLPs not taken on qe_tx in 1000 edges");
+    end
+  endtask
+
+  task automatic read_tlp_killed(output bit [31:0] value);
+    wait_ring(60);
+    ring_read(12'h028, value);
+  endtask
+
+  task automatic expect_killed(bit [31:0] killed_before, int count, string round);
+    bit [31:0] after;
+    read_tlp_killed(after);
+    $display("kill_queued round %s: TLP_KILLED %0d to %0d", round, killed_before, after);
+    if (after - killed_before != 32'(count))
+      bench_fail($sformatf("kill_queued round %s: TLP_KILLED rose by %0d, expected %0d", round, after - killed_before, count));
+  endtask
+
+  // FLR of f; returns once every function is released again.
+  task automatic freeze_and_release(int f);
+    schedule_event(0, f, 0);
+    wait_edges(8);
+    if (!model.frozen[f])
+      bench_fail($sformatf("setup: function %0d not frozen after its FLR", f));
+    wait_releases(3000);
+  endtask
+
+  // Traffic of function 0 taken before its FLR waits behind a stalled beat of
+  // another function at a port; the port runs only after the release. The
+  // model fails any beat of a TLP that was queued at the event and leaves
+  // from the event edge + 4 on (also after the release). Rounds:
+  // A: host MWr of function 1, then of function 0, qe_rx stalled;
+  // B: completions of device reads of functions 2 and 0, qe_rx stalled;
+  // C: engine MWr of function 1, MWr and MRd of function 0, pcie_tx stalled;
+  // D: 2-beat host MWr of function 0 whose sop has left qe_rx, second beat held by the host;
+  // E: 2-beat engine MWr of function 0 whose sop has left pcie_tx, second beat held by the engines.
+  // Each killed or cut TLP counts once in TLP_KILLED.
+  task automatic test_kill_queued();
+    bit [31:0] killed_before;
+    int answered;
+    traffic_on = 1;
+    host_requests_on = 0;
+    qe_requests_on = 0;
+    host_error_status_pct = 0;
+    host_fifo_order = 1;
+    host_delay_min = 5;
+    host_delay_max = 5;
+    wait_edges(200);
+
+    read_tlp_killed(killed_before);
+    qe_rx_ready_pct = 0;
+    wait_edges(4);
+    host_send_now(build_request(KIND_MWR, function_address(1, 0, 16), 16, 16'(random32()), 10'(random32())), 1);
+    host_send_now(build_request(KIND_MWR, function_address(0, 0, 16), 16, 16'(random32()), 10'(random32())), 1);
+    host_wait_taken();
+    wait_edges(20);
+    freeze_and_release(0);
+    qe_rx_ready_pct = 100;
+    wait_edges(60);
+    expect_killed(killed_before, 1, "A");
+
+    read_tlp_killed(killed_before);
+    qe_rx_ready_pct = 0;
+    wait_edges(4);
+    qe_script_function.push_back(2);
+    qe_script_kind.push_back(KIND_MRD);
+    qe_script_function.push_back(0);
+    qe_script_kind.push_back(KIND_MRD);
+    qe_wait_idle();
+    wait_edges(60);
+    answered = 0;
+    foreach (model.read_by_handle[h])
+      if (model.read_by_handle[h].state == READ_ANSWERED)
+        answered++;
+    if (answered != 2)
+      bench_fail($sformatf("setup: %0d completions accepted with qe_rx stalled, expected 2", answered));
+    freeze_and_release(0);
+    qe_rx_ready_pct = 100;
+    wait_edges(60);
+    expect_killed(killed_before, 1, "B");
+
+    read_tlp_killed(killed_before);
+    pcie_tx_ready_pct = 0;
+    wait_edges(4);
+    qe_send_now(1, 1);
+    qe_send_now(0, 1);
+    qe_script_function.push_back(0);
+    qe_script_kind.push_back(KIND_MRD);
+    qe_wait_idle();
+    wait_edges(20);
+    freeze_and_release(0);
+    pcie_tx_ready_pct = 100;
+    wait_edges(60);
+    expect_killed(killed_before, 2, "C");
+
+    read_tlp_killed(killed_before);
+    host_gap_pct = 100;
+    host_send_now(build_request(KIND_MWR, function_address(0, 0, 32), 32, 16'(random32()), 10'(random32())), 2);
+    wait_edges(20);
+    if (model.rx_current == null || model.rx_current.func != 0)
+      bench_fail("setup: the 2-beat MWr of function 0 is not open on qe_rx");
+    freeze_and_release(0);
+    host_gap_pct = 0;
+    host_wait_taken();
+    wait_edges(30);
+    expect_killed(killed_before, 1, "D");
+
+    read_tlp_killed(killed_before);
+    qe_hold_rest = 1;
+    qe_send_now(0, 2);
+    wait_edges(20);
+    if (model.tx_current == null || model.tx_current.func != 0)
+      bench_fail("setup: the 2-beat MWr of function 0 is not open on pcie_tx");
+    freeze_and_release(0);
+    qe_hold_rest = 0;
+    qe_wait_idle();
+    wait_edges(30);
+    expect_killed(killed_before, 1, "E");
+
+    figure_isolation = 1;
+    drain(600);
+    check_status_registers();
+  endtask
+
+  // Five one-beat MWrs of function 0 taken on qe_tx with pcie_tx stalled,
+  // then a UR cause: round 0 a host MRd with Attr 0 that decodes to no
+  // function; round 1 the same with Relaxed Ordering (may pass, not checked);
+  // round 2 an FLR of function 1 with one host read of it (Attr 0) held by the
+  // engines, whose scrub UR must follow the writes of function 0. The model
+  // fails a MWr sent after a UR completion without RO whose cause came after
+  // the MWr was taken on qe_tx.
+  task automatic test_ur_order();
+    bit [127:0] hdr;
+    traffic_on = 1;
+    host_requests_on = 0;
+    qe_requests_on = 0;
+    host_error_status_pct = 0;
+    wait_edges(200);
+    for (int round = 0; round < 3; round++) begin
+      if (round == 2) begin
+        qe_hold_completions = 1;
+        hdr = build_request(KIND_MRD, function_address(1, 0, 1), 1, 16'(random32()), free_host_tag());
+        hdr[18] = 1'b0;
+        hdr[13:12] = 2'b00;
+        host_tag_busy[request_tag(hdr)] = 1;
+        host_send_now(hdr, 1);
+        host_wait_taken();
+        wait_edges(30);
+        if (model.entries_used != 1)
+          bench_fail($sformatf("setup: %0d host reads held, expected 1", model.entries_used));
+      end
+      pcie_tx_ready_pct = 0;
+      wait_edges(4);
+      for (int k = 0; k < 5; k++)
+        qe_send_now(0, 1);
+      qe_wait_idle();
+      wait_edges(20);
+      if (round < 2) begin
+        hdr = build_request(KIND_MRD, unclaimed_address(), 1, 16'(random32()), free_host_tag());
+        hdr[18] = 1'b0;
+        hdr[13:12] = (round == 1) ? 2'b10 : 2'b00;
+        host_tag_busy[request_tag(hdr)] = 1;
+        host_send_now(hdr, 1);
+        host_wait_taken();
+        wait_edges(40);
+      end
+      else begin
+        schedule_event(0, 1, 0);
+        wait_edges(150);
+      end
+      pcie_tx_ready_pct = 100;
+      wait_releases(3000);
+      wait_edges(40);
+      $display("ur_order round %0d: UR completion taken on pcie_tx at edge %0d", round, last_ur_edge);
+      qe_hold_completions = 0;
+    end
+    figure_isolation = 1;
+    drain(600);
+    check_status_registers();
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -2940,6 +3184,8 @@ module okabena_flr_tb;
       "ordering": test_ordering();
       "kill_stall": test_kill_stall();
       "frozen_drain_bypass": test_frozen_drain_bypass();
+      "kill_queued": test_kill_queued();
+      "ur_order": test_ur_order();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     print_figures();

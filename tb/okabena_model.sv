@@ -228,9 +228,11 @@ package okabena_model_pkg;
     bit may_drop;
     bit must_not;
     int direction;                         // 0 toward qe_rx, 1 toward pcie_tx
+    int kill_edge;                         // event of its function while it was queued: no data beat from kill_edge + 4
 
     function new();
       func = -1;
+      kill_edge = NO_EDGE;
       beats = 1;
       moved_count = 0;
       aborted = 0;
@@ -268,6 +270,8 @@ package okabena_model_pkg;
     bit ur_required;
     bit may_vanish;
     int deadline;
+    int ur_cause_edge;                     // earliest edge a UR completion of this read became due
+    int engine_cpl_edge;                   // qe_tx edge of the engines' completion
     bit [127:0] engine_hdr;
     bit [511:0] engine_data;
 
@@ -283,6 +287,8 @@ package okabena_model_pkg;
       ur_required = 0;
       may_vanish = 0;
       deadline = 0;
+      ur_cause_edge = NO_EDGE;
+      engine_cpl_edge = NO_EDGE;
     endfunction
   endclass
 
@@ -317,6 +323,8 @@ package okabena_model_pkg;
     bit cpl_full_load;                     // accepted with qe_rx ready for 32 edges and no completion buffered
     bit cpl_may_drop;
     bit cpl_must_not;
+    int cpl_kill_edge;                     // event of its function while its completion was buffered
+    int ur_passed_edge;                    // a UR completion without RO that must not pass this MWr was sent
     host_completion cpl_in;
     host_request host_read;
 
@@ -332,6 +340,8 @@ package okabena_model_pkg;
       cpl_full_load = 0;
       cpl_may_drop = 0;
       cpl_must_not = 0;
+      cpl_kill_edge = NO_EDGE;
+      ur_passed_edge = NO_EDGE;
     endfunction
   endclass
 
@@ -615,6 +625,7 @@ package okabena_model_pkg;
         req_unclaimed_high++;
         if (kind == KIND_MRD) begin
           record.ur_required = 1;
+          record.ur_cause_edge = now;
           record.deadline = now + 1000;
         end
         return record;
@@ -628,6 +639,7 @@ package okabena_model_pkg;
           record.must_not = 1;
         if (kind == KIND_MRD) begin
           record.ur_allowed = 1;
+          record.ur_cause_edge = now;
           record.deadline = now + 600;
           if (record.must_not)
             record.ur_required = 1;
@@ -754,6 +766,7 @@ package okabena_model_pkg;
         end
         record.host_read = read;
         read.engine_cpl_taken = 1;
+        read.engine_cpl_edge = now;
         read.engine_hdr = hdr;
         read.engine_data = data[0];
         if (near_boundary(f) || frozen[f]) begin
@@ -808,7 +821,7 @@ package okabena_model_pkg;
         if (sop)
           fail($sformatf("qe_rx sop inside a TLP of function %0d", rx_current.func));
         if (abort) begin
-          if (!frozen[rx_current.func] && !near_boundary(rx_current.func))
+          if (!frozen[rx_current.func] && !near_boundary(rx_current.func) && rx_current.kill_edge == NO_EDGE)
             fail($sformatf("qe_rx abort for function %0d that is not frozen", rx_current.func));
           rx_current.aborted = 1;
           abort_beats++;
@@ -818,6 +831,9 @@ package okabena_model_pkg;
         end
         if (data != rx_current.data[rx_current_beat])
           fail($sformatf("qe_rx data beat %0d of function %0d differs", rx_current_beat, rx_current.func));
+        if (rx_current.kill_edge != NO_EDGE && now >= rx_current.kill_edge + 4)
+          fail($sformatf("qe_rx data beat %0d of a TLP of function %0d taken on pcie_rx at edge %0d left at edge %0d, after its function's event at edge %0d",
+                         rx_current_beat, rx_current.func, rx_current.accept_edge[0], now, rx_current.kill_edge));
         data_beat(rx_current.func, "qe_rx");
         rx_current.moved[rx_current_beat] = 1;
         rx_current.moved_count++;
@@ -856,6 +872,9 @@ package okabena_model_pkg;
                        f, queue, hex128(hdr), record.func, record.queue, hex128(record.hdr), record.accept_edge[0]));
       if (record.must_not && !released_near(record.func, record.accept_edge[0]))
         fail($sformatf("qe_rx request of function %0d sent while it was frozen", record.func));
+      if (record.kill_edge != NO_EDGE && now >= record.kill_edge + 4)
+        fail($sformatf("qe_rx request of function %0d taken on pcie_rx at edge %0d left at edge %0d, after its function's event at edge %0d",
+                       record.func, record.accept_edge[0], now, record.kill_edge));
       // released within cycles of its arrival: the engines answer it
       if (record.must_not)
         record.ur_required = 0;
@@ -993,6 +1012,9 @@ package okabena_model_pkg;
         fail($sformatf("qe_rx completion data differs for handle %0d", handle));
       if (read.cpl_must_not && !released_near(read.func, read.cpl_accept_edge))
         fail("qe_rx completion of a frozen function");
+      if (read.cpl_kill_edge != NO_EDGE && now >= read.cpl_kill_edge + 4)
+        fail($sformatf("qe_rx completion of function %0d accepted on pcie_rx at edge %0d left at edge %0d, after its function's event at edge %0d",
+                       read.func, read.cpl_accept_edge, now, read.cpl_kill_edge));
       data_beat(f, "qe_rx");
       // The figure is read from the bypass: only a completion that found no
       // other one buffered, accepted inside the measurement, counts.
@@ -1050,6 +1072,9 @@ package okabena_model_pkg;
       end
       if (record.must_not && !released_near(f, record.accept_edge[0]))
         fail($sformatf("pcie_tx TLP of function %0d sent though it was frozen at qe_tx", f));
+      if (record.kill_edge != NO_EDGE && now >= record.kill_edge + 4)
+        fail($sformatf("pcie_tx TLP of function %0d (kind %0d) taken on qe_tx at edge %0d left at edge %0d, after its function's event at edge %0d",
+                       f, record.kind, record.accept_edge[0], now, record.kill_edge));
       // released within cycles of its intake: not killed after all
       if (record.must_not)
         tlp_killed_low--;
@@ -1067,7 +1092,7 @@ package okabena_model_pkg;
         if (sop)
           fail($sformatf("pcie_tx sop inside a TLP of function %0d", tx_current.func));
         if (abort) begin
-          if (!frozen[tx_current.func] && !near_boundary(tx_current.func))
+          if (!frozen[tx_current.func] && !near_boundary(tx_current.func) && tx_current.kill_edge == NO_EDGE)
             fail($sformatf("pcie_tx abort for function %0d that is not frozen", tx_current.func));
           tx_current.aborted = 1;
           abort_beats++;
@@ -1077,6 +1102,9 @@ package okabena_model_pkg;
         end
         if (data != tx_current.data[tx_current_beat])
           fail($sformatf("pcie_tx data beat %0d of function %0d differs", tx_current_beat, tx_current.func));
+        if (tx_current.kill_edge != NO_EDGE && now >= tx_current.kill_edge + 4)
+          fail($sformatf("pcie_tx data beat %0d of a TLP of function %0d taken on qe_tx at edge %0d left at edge %0d, after its function's event at edge %0d",
+                         tx_current_beat, tx_current.func, tx_current.accept_edge[0], now, tx_current.kill_edge));
         data_beat(tx_current.func, "pcie_tx");
         tx_current.moved[tx_current_beat] = 1;
         tx_current.moved_count++;
@@ -1140,6 +1168,9 @@ package okabena_model_pkg;
         fail($sformatf("pcie_tx request header %s, expected %s (function %0d)", hex128(hdr), hex128(expected), record.func));
       if (kind == KIND_MWR && data != record.data[0])
         fail($sformatf("pcie_tx write data differs, function %0d", record.func));
+      if (kind == KIND_MWR && record.ur_passed_edge != NO_EDGE)
+        fail($sformatf("UR completion without Relaxed Ordering sent at edge %0d passed a MWr of function %0d taken on qe_tx at edge %0d, before the UR's cause",
+                       record.ur_passed_edge, record.func, record.accept_edge[0]));
       data_beat(record.func, "pcie_tx");
       record.moved[0] = 1;
       record.moved_count++;
@@ -1148,6 +1179,17 @@ package okabena_model_pkg;
       if (!eop) begin
         tx_current = record;
         tx_current_beat = 1;
+      end
+    endfunction
+
+    // Every MWr taken on qe_tx before edge cause and not yet sent is passed by the UR sent now.
+    function void ur_marks_earlier_writes(int cause);
+      for (int g = 0; g < num_func; g++) begin
+        device_fifo fifo;
+        fifo = tx_queue[g];
+        foreach (fifo.items[i])
+          if (fifo.items[i].kind == KIND_MWR && fifo.items[i].accept_edge[0] < cause && fifo.items[i].ur_passed_edge == NO_EDGE)
+            fifo.items[i].ur_passed_edge = now;
       end
     endfunction
 
@@ -1181,6 +1223,10 @@ package okabena_model_pkg;
           fail("UR completion carries data");
         if (!read.ur_allowed && !read.ur_required)
           fail($sformatf("UR completion to a host read of function %0d that was never frozen or unclaimed", read.func));
+        // PCIe ordering: a completion without Relaxed Ordering (Attr[1]) does not pass a
+        // posted request taken on qe_tx before the UR's cause; those still waiting go first
+        if (!hdr[13] && read.ur_cause_edge != NO_EDGE)
+          ur_marks_earlier_writes(read.ur_cause_edge);
         ur_sent++;
         if (read.entry_held) begin
           read.entry_held = 0;
@@ -1254,24 +1300,44 @@ package okabena_model_pkg;
       notice_func.push_back(f);
       notice_kind.push_back(kind);
       notice_edge.push_back(now);
-      // traffic in flight may now be dropped or cut at a kill point, or freed by the scrub
+      // traffic in flight may now be dropped or cut at a kill point, or freed by the scrub;
+      // none of it may leave from edge now + 4 on, also after a release
       foreach (rx_queue[i])
-        if (rx_queue[i].func == f && !rx_queue[i].may_drop) begin
-          rx_queue[i].may_drop = 1;
-          tlp_killed_high++;
+        if (rx_queue[i].func == f) begin
+          if (rx_queue[i].kill_edge == NO_EDGE)
+            rx_queue[i].kill_edge = now;
+          if (!rx_queue[i].may_drop) begin
+            rx_queue[i].may_drop = 1;
+            tlp_killed_high++;
+          end
         end
+      if (rx_current != null && rx_current.func == f && rx_current.kill_edge == NO_EDGE) begin
+        rx_current.kill_edge = now;
+        tlp_killed_high++;
+      end
+      if (tx_current != null && tx_current.func == f && tx_current.kill_edge == NO_EDGE) begin
+        tx_current.kill_edge = now;
+        tlp_killed_high++;
+      end
       fifo = tx_queue[f];
-      foreach (fifo.items[i])
+      foreach (fifo.items[i]) begin
+        if (fifo.items[i].kill_edge == NO_EDGE)
+          fifo.items[i].kill_edge = now;
         if (!fifo.items[i].may_drop) begin
           fifo.items[i].may_drop = 1;
           tlp_killed_high++;
         end
+      end
       foreach (read_by_handle[h])
-        if (read_by_handle[h].func == f && read_by_handle[h].state == READ_ANSWERED && !read_by_handle[h].cpl_may_drop) begin
-          read_by_handle[h].cpl_may_drop = 1;
-          read_by_handle[h].cpl_in.may_drop = 1;
-          tlp_killed_high++;
-          cpl_dropped_high++;
+        if (read_by_handle[h].func == f && read_by_handle[h].state == READ_ANSWERED) begin
+          if (read_by_handle[h].cpl_kill_edge == NO_EDGE)
+            read_by_handle[h].cpl_kill_edge = now;
+          if (!read_by_handle[h].cpl_may_drop) begin
+            read_by_handle[h].cpl_may_drop = 1;
+            read_by_handle[h].cpl_in.may_drop = 1;
+            tlp_killed_high++;
+            cpl_dropped_high++;
+          end
         end
       for (int t = 0; t < NUM_TAGS; t++)
         if (tag_table[t] != null && tag_table[t].func == f && tag_table[t].state == READ_SENT
@@ -1281,6 +1347,13 @@ package okabena_model_pkg;
         end
       foreach (host_reads[key])
         if (host_reads[key].func == f && !host_reads[key].answered) begin
+          host_request read;
+          int cause;
+          read = host_reads[key];
+          // a UR made at the kill point from the engines' completion stands in its place
+          cause = (read.engine_cpl_taken && read.engine_cpl_edge != NO_EDGE) ? read.engine_cpl_edge : now;
+          if (read.ur_cause_edge == NO_EDGE || cause < read.ur_cause_edge)
+            read.ur_cause_edge = cause;
           host_reads[key].ur_allowed = 1;
           if (host_reads[key].deadline > now + 700)
             host_reads[key].deadline = now + 700;
