@@ -25,6 +25,7 @@ module cplbuf #(
   input  logic [7:0]          request_function,
   input  logic [9:0]          request_queue,
   input  logic [9:0]          request_handle,
+  input  logic                request_mark,        // kill mark of the request head (rx)
   output logic                request_take,
 
   // tag table
@@ -57,7 +58,7 @@ module cplbuf #(
   output logic [7:0]          merge_function,
   output logic [9:0]          merge_queue,
   output logic [9:0]          merge_handle,
-  output logic                merge_frozen         // frozen bit of merge_function as the kill point's copy holds it
+  output logic                merge_frozen         // kill mark of the merge beat, as the kill point's entries keep it
 );
 
   import flr_pkg::*;
@@ -265,11 +266,13 @@ module cplbuf #(
   (* keep *) logic [7:0] array_group;
   logic [511:0] stage_data;
 
-  // Frozen bits of the three merge sources, one cycle ahead of the kill point's copy
+  // Kill marks of the three merge sources, one cycle ahead of the kill point's
+  // entries. A request brings the mark kept in rx; a completion is checked at
+  // the lookup, and a drained line of a frozen function is freed, not read.
   logic request_frozen;
   logic completion_frozen;
 
-  assign request_frozen = frozen_any[request_function];
+  assign request_frozen = request_mark | frozen_any[request_function];
   assign completion_frozen = frozen_any[completion_function];
 
   always_ff @(posedge clk) begin

@@ -254,6 +254,7 @@ module flr_dpath #(
   logic [7:0]   request_function;
   logic [9:0]   request_queue;
   logic [9:0]   request_handle;
+  logic         request_mark;
   logic         request_take;
   logic         rx_cpl_dropped;
   logic         rx_req_unclaimed;
@@ -310,6 +311,7 @@ module flr_dpath #(
     .request_function    (request_function),
     .request_queue       (request_queue),
     .request_handle      (request_handle),
+    .request_mark        (request_mark),
     .request_take        (request_take),
     .count_cpl_dropped   (rx_cpl_dropped),
     .count_req_unclaimed (rx_req_unclaimed)
@@ -350,6 +352,7 @@ module flr_dpath #(
     .request_function    (request_function),
     .request_queue       (request_queue),
     .request_handle      (request_handle),
+    .request_mark        (request_mark),
     .request_take        (request_take),
     .set_ready_valid     (set_ready_valid),
     .set_ready_index     (set_ready_index),

@@ -21,7 +21,7 @@ module port_buffer #(
   input  logic                in_host_completion,
   input  logic                in_ur,
   input  logic                in_tracked,
-  input  logic                in_frozen,           // frozen bit of in_function from the previous cycle's vector
+  input  logic                in_frozen,           // kill mark of the incoming beat, registered: its function was frozen in a cycle it waited
   output logic [1:0]          count,
 
   // tag issued now: a queued read with that tag no longer owns it
@@ -78,11 +78,13 @@ module port_buffer #(
     logic  made_ur;
   } kill_t;
 
-  // KILL POINT FROZEN BITS
-  // Each entry keeps the frozen bit of its function, looked up in the current
-  // vector and registered with the entry; the head check then reads only
-  // registered bits. This equals a registered copy of the vector looked up in
-  // the next cycle.
+  // KILL MARKS
+  // Each entry keeps a kill mark: set when its function is frozen in a cycle
+  // in which the beat waits here (or in the stage that handed it over, which
+  // brings its own registered mark as in_frozen), and kept until the beat
+  // leaves, also after the function's release. So traffic taken before an
+  // event never leaves after it, wherever it waits in the buffer. The head
+  // check reads only registered marks.
   logic [255:0] frozen_any;
 
   // indexed by any 8-bit function number, zero above NUM_FUNC
@@ -190,16 +192,16 @@ module port_buffer #(
     head_pop = check(next, next_frozen, drop_rest);
   end
 
-  // frozen bits of the entries after this edge, from the current vector
+  // marks of the entries after this edge: the source's mark or its function frozen now
   logic [DEPTH-1:0] entry_frozen_next;
 
   always_comb begin
     logic [DEPTH-1:0] source_frozen;
     logic             incoming_frozen;
     for (int j = 0; j < DEPTH; j++) begin
-      source_frozen[j] = frozen_any[entry[j].function_number];
+      source_frozen[j] = entry_frozen[j] | frozen_any[entry[j].function_number];
     end
-    incoming_frozen = frozen_any[in_function];
+    incoming_frozen = in_frozen | frozen_any[in_function];
     if (pop) begin
       entry_frozen_next[0] = (count >= 2'd2) ? source_frozen[1] : incoming_frozen;
     end else begin

@@ -65,6 +65,7 @@ module rx #(
   output logic [7:0]             request_function,
   output logic [9:0]             request_queue,
   output logic [9:0]             request_handle,
+  output logic                   request_mark,      // kill mark of the head: its function was frozen while it waited
   input  logic                   request_take,
 
   output logic                   count_cpl_dropped,
@@ -325,6 +326,51 @@ module rx #(
 
   assign request_valid = queue_head_valid || s3_request_valid;
   assign {request_data, request_header, request_sop, request_eop, request_function, request_queue, request_handle} = request_word;
+
+  // KILL MARKS
+  // A request beat that waits in S3 or the request queue while its function
+  // is frozen keeps a mark until it leaves, also after the release; the kill
+  // point drops or cuts a marked TLP. A sop passes S2 only while its function
+  // is open; the later beats of the TLP open at S2 also carry tlp_mark, set
+  // once its function is frozen, so beats that arrive after a release still
+  // end the TLP at the kill point. The queue's marks and functions are kept
+  // here beside beat_fifo, with the same pointers.
+  logic                   tlp_mark;
+  logic                   s3_mark;
+  logic [QUEUE_DEPTH-1:0] slot_mark;
+  logic [7:0]             slot_function [QUEUE_DEPTH];
+  logic [1:0]             mark_write_pointer;
+  logic [1:0]             mark_read_pointer;
+
+  always_ff @(posedge clk) begin
+    if (rst || (s2_valid && s2_sop)) begin
+      tlp_mark <= 1'b0;
+    end else begin
+      tlp_mark <= tlp_mark | frozen_any[s3_function];
+    end
+    s3_mark <= !(s2_valid && s2_sop) && (tlp_mark | frozen_any[s3_function]);
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (queue_push && mark_write_pointer == 2'(i)) begin
+        slot_mark[i] <= s3_mark | frozen_any[s3_function];
+        slot_function[i] <= s3_function;
+      end else begin
+        slot_mark[i] <= slot_mark[i] | frozen_any[slot_function[i]];
+      end
+    end
+    if (rst) begin
+      mark_write_pointer <= '0;
+      mark_read_pointer <= '0;
+    end else begin
+      if (queue_push) begin
+        mark_write_pointer <= mark_write_pointer + 2'd1;
+      end
+      if (queue_pop) begin
+        mark_read_pointer <= mark_read_pointer + 2'd1;
+      end
+    end
+  end
+
+  assign request_mark = queue_head_valid ? slot_mark[mark_read_pointer] : s3_mark;
 
   // READY AND NP_OK
   // Every beat in the input stages may still need a queue slot.

@@ -184,6 +184,7 @@ module tx #(
   logic         t2_host_completion;
   logic [8:0]   t2_tag;
   logic         t2_frozen;
+  logic         tlp_mark;
   logic         intake_killed;
 
   always_ff @(posedge clk) begin
@@ -212,10 +213,19 @@ module tx #(
     t2_read <= is_read;
     t2_host_completion <= is_host_completion;
     t2_tag <= issue_index;
+    // Kill mark of the T2 beat. A sop passes only while its function is open;
+    // a later beat also carries tlp_mark, set once the function of the TLP
+    // open at the intake is frozen, so beats that reach T1 after a release
+    // still end the TLP at the kill point.
     if (t1_valid && t1_sop) begin
       t2_frozen <= frozen_any[t1_function];
     end else begin
-      t2_frozen <= frozen_any[t2_function];
+      t2_frozen <= tlp_mark | frozen_any[t2_function];
+    end
+    if (rst || (t1_valid && t1_sop)) begin
+      tlp_mark <= 1'b0;
+    end else begin
+      tlp_mark <= tlp_mark | frozen_any[t2_function];
     end
   end
 
@@ -289,12 +299,12 @@ module tx #(
       slot_host_completion[write_pointer] <= t2_host_completion;
       slot_tag[write_pointer] <= t2_tag;
     end
-    // frozen bits for the kill point, registered from the current vector
+    // kill marks for the kill point: set when the slot's function is frozen, kept until it leaves
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       if (queue_push && write_pointer == 2'(i)) begin
-        slot_frozen[i] <= frozen_any[t2_function];
+        slot_frozen[i] <= t2_frozen | frozen_any[t2_function];
       end else begin
-        slot_frozen[i] <= frozen_any[slot_function[i]];
+        slot_frozen[i] <= slot_frozen[i] | frozen_any[slot_function[i]];
       end
     end
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
