@@ -465,8 +465,26 @@ so a read of a frozen function never takes a tag. A read presented with
 ``pcie_rx_ready`` with a 4-beat queue. ``pcie_tx_np_ok`` = 0 holds off new
 device reads through ``qe_tx_np_ok`` (review case 2).
 
-UR completions enter the ``pcie_tx`` buffer only between TLPs; at a boundary
-all waiting UR completions go before the next TLP, one slot each.
+UR completions enter the ``pcie_tx`` buffer only between TLPs, one slot each,
+in UR queue order. A UR completion without Relaxed Ordering (Attr[1]) does not
+pass a posted request taken on ``qe_tx`` before its cause (the MRd's
+acceptance, or the event that froze its function):
+
+* The cause comes at least three edges before the UR header enters the
+  3-entry UR queue in ``hrt`` (``ur_push``), so every such request is then in
+  T2 or the transmit queue, or already in the ``pcie_tx`` buffer, which sends
+  in order.
+* ``tx`` keeps one count for each UR queue entry: the beats in T2 and the
+  transmit queue when the header entered, less one for each beat that leaves
+  them toward the buffer since. The head UR is merged when its count is 0 or
+  its Attr[1] is set; ``ur_go`` is registered (15 flops in all).
+* The count covers every beat ahead, posted or not, so a UR waits at most 5
+  merged beats after it enters the queue, each one a cycle with
+  ``pcie_tx_ready`` = 1. A waiting UR takes no slot, so the transmit queue
+  beats go on (``iso_lost_slots`` 0). ``scrub_cycles`` of the bench runs is
+  unchanged (worst 260, ``event_storm``).
+* A UR built at the kill point from a host completion stands in that
+  completion's place.
 
 Host request table
 ------------------
@@ -508,14 +526,21 @@ Host request table
 Kill points
 -----------
 
-Each ``port_buffer`` entry keeps a registered frozen bit of its function,
-looked up in the current frozen vector and loaded with the entry. The
-incoming beat brings its own registered bit: the merge stage on ``qe_rx``,
-and on ``pcie_tx`` a bit for each transmit queue slot and for T2. A frozen
-bit set at edge n+1 reaches these bits at n+2, and the head of the buffer
-after n+3 is already checked, so no data beat of the function is taken at
-n+4 or later (``iso_kill_latency_cycles`` 4). The head check reads only
-registered bits, and the buffer count and the pop select one result.
+Each ``port_buffer`` entry keeps a registered kill mark: set in any cycle
+in which the entry's function is frozen and kept until the beat leaves, also
+after the function's release. The incoming beat brings its own registered
+mark, kept the same way: the merge stage on ``qe_rx`` (from the mark of the
+request head, S3 or a request queue slot, kept in ``rx``), and on
+``pcie_tx`` a mark for each transmit queue slot and for T2. ``rx`` (S2 to
+S3) and ``tx`` (T1 to T2) also keep a mark of the TLP open at the intake, so
+beats that arrive after a release, of a TLP whose sop passed before the
+event, carry it too. So a beat of F taken before F's event never leaves
+after it, wherever it waited; completions in the payload array are freed by
+the walker. A frozen bit set at edge n+1 reaches these marks at n+2, and the
+head of the buffer after n+3 is already checked, so no data beat of the
+function is taken at n+4 or later (``iso_kill_latency_cycles`` 4). The head
+check reads only registered marks, and the buffer count and the pop select
+one result.
 
 The head is checked every cycle it is or becomes the head:
 
@@ -524,12 +549,13 @@ The head is checked every cycle it is or becomes the head:
 
    * - Head beat
      - Action
-   * - sop of a frozen function's host completion (``pcie_tx``)
+   * - marked sop of a host completion (``pcie_tx``)
      - replaced in place by a UR completion built from its own header
-   * - other sop beat of a frozen function
+   * - other marked sop beat
      - withdrawn (valid falls for one cycle); rest of the TLP dropped; a
-       read returns its tag and line
-   * - later beat of a frozen function
+       read returns its tag and line (none when the tag was issued again
+       since)
+   * - later marked beat
      - replaced by one beat with ``eop`` = 1, ``abort`` = 1, data and header
        0; rest of the TLP dropped
    * - UR completion, abort beat

@@ -476,7 +476,10 @@ Device to host: ``qe_tx``
   non-posted TLPs. So a read never holds ``pcie_tx``, and posted requests
   and completions are never stuck behind a read.
 * TLPs of one function leave ``pcie_tx`` in their ``qe_tx`` order.
-  UR completions are inserted only between TLPs and take one slot each.
+  UR completions are inserted only between TLPs and take one slot each. A UR
+  completion without Relaxed Ordering (Attr[1]) does not pass a posted
+  request taken on ``qe_tx`` before the MRd's acceptance or, for a scrub's UR,
+  before the event of its function.
 
 Host request table
 ~~~~~~~~~~~~~~~~~~
@@ -521,7 +524,9 @@ Kill points
 ~~~~~~~~~~~
 
 The last stage of ``pcie_tx`` and of ``qe_rx`` checks every beat against
-the frozen vector.
+the frozen vector. A TLP of ``F`` taken before ``F``'s event counts as a TLP
+of a frozen function from the event on, also after ``F``'s release: no data
+beat of it is taken from edge ``n`` + 4 on.
 
 * A TLP of a frozen function whose ``sop`` beat has not been taken is not
   sent. A read so dropped returns its tag and line at once. A completion to

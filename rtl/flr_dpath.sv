@@ -204,6 +204,8 @@ module flr_dpath #(
   logic [127:0] ur_header;
   logic         ur_tracked;
   logic         ur_take;
+  logic         ur_push;
+  logic         ur_push_relaxed;
   logic         tracked_read;
   logic         host_scan_done;
   logic         hosts_free_enough;
@@ -231,6 +233,8 @@ module flr_dpath #(
     .ur_tracked        (ur_tracked),
     .ur_take           (ur_take),
     .ur_tracked_read   (tracked_read),
+    .ur_push           (ur_push),
+    .ur_push_relaxed   (ur_push_relaxed),
     .scan_start        (scan_start),
     .scan_set          (scan_set),
     .scan_done         (host_scan_done),
@@ -478,10 +482,11 @@ module flr_dpath #(
     .check_ok            (check_ok),
     .release_valid       (release_valid),
     .release_index       (release_index),
-    .ur_valid            (ur_valid),
     .ur_header_in        (ur_header),
     .ur_tracked          (ur_tracked),
     .ur_take             (ur_take),
+    .ur_push             (ur_push),
+    .ur_push_relaxed     (ur_push_relaxed),
     .tracked_made        (tracked_made),
     .taken_tracked       (taken_tracked),
     .count_ur_sent       (tx_ur_sent),

@@ -27,6 +27,8 @@ module hrt #(
   output logic                   ur_tracked,
   input  logic                   ur_take,
   output logic                   ur_tracked_read,
+  output logic                   ur_push,             // a UR header enters the UR queue at this edge
+  output logic                   ur_push_relaxed,     // its Attr[1] (Relaxed Ordering)
 
   // walker
   input  logic                   scan_start,
@@ -238,6 +240,8 @@ module hrt #(
   end
 
   assign ur_valid = queue_count != 2'd0;
+  assign ur_push = reading;
+  assign ur_push_relaxed = push_entry[13];
   assign ur_header_out = queue_entry[0][127:0];
   assign ur_tracked = queue_entry[0][128];
 

@@ -47,10 +47,11 @@ module tx #(
   input  logic                   check_ok,
   output logic                   release_valid,
   output logic [5:0]             release_index,
-  input  logic                   ur_valid,
   input  logic [127:0]           ur_header_in,
   input  logic                   ur_tracked,
   output logic                   ur_take,
+  input  logic                   ur_push,             // a UR header enters the UR queue (hrt) at this edge
+  input  logic                   ur_push_relaxed,     // its Attr[1]
 
   // walker
   output logic                   tracked_made,
@@ -329,8 +330,62 @@ module tx #(
     end
   end
 
+  // UR ORDER
+  // A UR completion without Relaxed Ordering does not pass a posted request
+  // taken on qe_tx before its cause (the MRd's acceptance on pcie_rx, or the
+  // event that froze its function). The cause comes at least three edges
+  // before the UR header enters the UR queue in hrt, so every such request is
+  // then in T2 or the transmit queue, or already in the port buffer, which
+  // sends in order. Each UR queue entry has a copy here: the number of beats
+  // in T2 and the transmit queue ahead of it when it entered, counted down by
+  // each beat that leaves toward the port buffer. The head UR may be merged
+  // when its count is 0 or its Attr[1] is set. The copies shift and fill as
+  // the UR queue does (ur_take, ur_push), and ur_go is registered, so the
+  // merge decision has the same depth as before. The count waits for every
+  // beat ahead, posted or not; a UR waits at most 5 head beats after it enters.
+  localparam int UR_QUEUE_DEPTH = 3;
+
+  logic [2:0] ur_ahead [UR_QUEUE_DEPTH];
+  logic       ur_relaxed [UR_QUEUE_DEPTH];
+  logic [1:0] ur_count;
+  logic       ur_go;                 // the head UR exists and may be merged now
+
+  always_ff @(posedge clk) begin
+    logic [2:0] ahead_next [UR_QUEUE_DEPTH];
+    logic       relaxed_next [UR_QUEUE_DEPTH];
+    logic [1:0] count_next;
+    for (int i = 0; i < UR_QUEUE_DEPTH; i++) begin
+      if (ur_take) begin
+        ahead_next[i] = (i + 1 < UR_QUEUE_DEPTH) ? ur_ahead[i + 1] : 3'd0;
+        relaxed_next[i] = (i + 1 < UR_QUEUE_DEPTH) ? ur_relaxed[i + 1] : 1'b0;
+      end else begin
+        ahead_next[i] = ur_ahead[i];
+        relaxed_next[i] = ur_relaxed[i];
+      end
+      if (head_take && ahead_next[i] != 3'd0) begin
+        ahead_next[i] = ahead_next[i] - 3'd1;
+      end
+    end
+    count_next = ur_count - 2'(ur_take);
+    if (ur_push) begin
+      // beats left in T2 and the queue after this edge; a beat in T1 was taken after the cause
+      ahead_next[count_next] = 3'(queue_count) + 3'(t2_valid) - 3'(head_take);
+      relaxed_next[count_next] = ur_push_relaxed;
+    end
+    count_next = count_next + 2'(ur_push);
+    ur_ahead <= ahead_next;
+    ur_relaxed <= relaxed_next;
+    if (rst) begin
+      ur_count <= '0;
+      ur_go <= 1'b0;
+    end else begin
+      ur_count <= count_next;
+      ur_go <= count_next != 2'd0 && (ahead_next[0] == 3'd0 || relaxed_next[0]);
+    end
+  end
+
   // UR MERGE
-  // UR completions go in only between TLPs, all that are waiting.
+  // UR completions go in only between TLPs, each when ur_go allows it.
   logic [1:0]   buffer_count;
   logic         room;
   logic         in_tlp;
@@ -339,7 +394,7 @@ module tx #(
 
   always_comb begin
     room = buffer_count <= 2'd1;
-    merge_ur = room && !in_tlp && ur_valid;
+    merge_ur = room && !in_tlp && ur_go;
     head_take = room && !merge_ur && head_valid;
     merge_valid = merge_ur || head_take;
     ur_take = merge_ur;
