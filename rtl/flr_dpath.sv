@@ -204,6 +204,8 @@ module flr_dpath #(
   logic [127:0] ur_header;
   logic         ur_tracked;
   logic         ur_take;
+  logic         ur_push;
+  logic         ur_push_relaxed;
   logic         tracked_read;
   logic         host_scan_done;
   logic         hosts_free_enough;
@@ -231,6 +233,8 @@ module flr_dpath #(
     .ur_tracked        (ur_tracked),
     .ur_take           (ur_take),
     .ur_tracked_read   (tracked_read),
+    .ur_push           (ur_push),
+    .ur_push_relaxed   (ur_push_relaxed),
     .scan_start        (scan_start),
     .scan_set          (scan_set),
     .scan_done         (host_scan_done),
@@ -254,6 +258,7 @@ module flr_dpath #(
   logic [7:0]   request_function;
   logic [9:0]   request_queue;
   logic [9:0]   request_handle;
+  logic         request_mark;
   logic         request_take;
   logic         rx_cpl_dropped;
   logic         rx_req_unclaimed;
@@ -310,6 +315,7 @@ module flr_dpath #(
     .request_function    (request_function),
     .request_queue       (request_queue),
     .request_handle      (request_handle),
+    .request_mark        (request_mark),
     .request_take        (request_take),
     .count_cpl_dropped   (rx_cpl_dropped),
     .count_req_unclaimed (rx_req_unclaimed)
@@ -350,6 +356,7 @@ module flr_dpath #(
     .request_function    (request_function),
     .request_queue       (request_queue),
     .request_handle      (request_handle),
+    .request_mark        (request_mark),
     .request_take        (request_take),
     .set_ready_valid     (set_ready_valid),
     .set_ready_index     (set_ready_index),
@@ -475,10 +482,11 @@ module flr_dpath #(
     .check_ok            (check_ok),
     .release_valid       (release_valid),
     .release_index       (release_index),
-    .ur_valid            (ur_valid),
     .ur_header_in        (ur_header),
     .ur_tracked          (ur_tracked),
     .ur_take             (ur_take),
+    .ur_push             (ur_push),
+    .ur_push_relaxed     (ur_push_relaxed),
     .tracked_made        (tracked_made),
     .taken_tracked       (taken_tracked),
     .count_ur_sent       (tx_ur_sent),
