@@ -137,20 +137,53 @@ module okabena_flr_tb;
   endfunction
 
   // CLOCKS
-  initial begin
-    ref_clk = 0;
-    forever begin
-      #(ref_period / 2.0);
-      ref_clk = ~ref_clk;
-    end
-  end
+  // The ring, reference and core clocks are asynchronous. Both ports start at a
+  // phase drawn from the seed, and every ring cycle is 4.000 ns (the ring limit)
+  // plus a per-seed drift of 5 to 60 ps and a jitter of 0 to 30 ps, so ring
+  // edges sweep every phase of the core and reference cycles. The clock draws
+  // use their own generator, so the stimulus stream is that of the seed.
+  bit [63:0] clock_random_state;
+  real ring_drift;
+
+  function automatic int clock_random_range(int low, int high);
+    clock_random_state = clock_random_state ^ (clock_random_state << 13);
+    clock_random_state = clock_random_state ^ (clock_random_state >> 7);
+    clock_random_state = clock_random_state ^ (clock_random_state << 17);
+    return low + int'(clock_random_state[47:16] % 32'(high - low + 1));
+  endfunction
 
   initial begin
+    int unsigned clock_seed;
+    real ref_phase;
+    real ring_phase;
+    ref_clk = 0;
     ring_clk = 0;
-    forever begin
-      #2.0;
-      ring_clk = ~ring_clk;
-    end
+    if (!$value$plusargs("seed=%d", clock_seed))
+      clock_seed = 1;
+    clock_random_state = 64'hD1B54A32D192ED03 ^ (64'(clock_seed) * 64'h9E3779B97F4A7C15);
+    if (clock_random_state == 0)
+      clock_random_state = 1;
+    ring_drift = 0.001 * clock_random_range(5, 60);
+    ref_phase = 0.001 * clock_random_range(1, 9999);
+    ring_phase = 0.001 * clock_random_range(1, 3999);
+    $display("ref_clk delayed %0.3f ns; ring_clk delayed %0.3f ns, period 4.000 ns + %0.3f ns + 0 to 0.030 ns",
+             ref_phase, ring_phase, ring_drift);
+    fork
+      begin
+        #(ref_phase);
+        forever begin
+          #(ref_period / 2.0);
+          ref_clk = ~ref_clk;
+        end
+      end
+      begin
+        #(ring_phase);
+        forever begin
+          #(2.0 + (ring_drift + 0.001 * clock_random_range(0, 30)) / 2.0);
+          ring_clk = ~ring_clk;
+        end
+      end
+    join_none
   end
 
   bit test_clock_on;
@@ -298,6 +331,32 @@ module okabena_flr_tb;
   bit [127:0] p_pcie_tx_hdr;
   bit p_pcie_tx_sop, p_pcie_tx_eop, p_pcie_tx_abort;
   int p_pcie_tx_function;
+
+  // PORT STATE AT THE EDGE
+  // The core reset closes the ports asynchronously, between the samples above
+  // and the next edge, so the reset check reads the value that each output had
+  // just before the edge: the last value of an earlier time step.
+  logic [8:0] open_ports;
+  bit [8:0] open_ports_now;
+  bit [8:0] open_ports_before;
+  realtime open_ports_changed;
+  bit [8:0] e_open_ports;
+
+  assign open_ports = {pcie_rx_ready, pcie_rx_np_ok, qe_tx_ready, qe_tx_np_ok, pcie_tx_valid, qe_rx_valid,
+                       qe_frz_valid, iso_done_valid, iso_release_valid};
+
+  always @(open_ports) begin
+    if ($realtime != open_ports_changed)
+      open_ports_before = open_ports_now;
+    open_ports_now = open_ports;
+    open_ports_changed = $realtime;
+  end
+
+  function automatic bit [8:0] open_ports_at_edge();
+    if ($realtime == open_ports_changed)
+      return open_ports_before;
+    return open_ports_now;
+  endfunction
 
   // HOST (PCIe controller model)
   bit host_busy;
@@ -880,29 +939,20 @@ module okabena_flr_tb;
   task automatic process_edge();
     bit in_reset;
     model.now = cycle;
-    in_reset = !s_rst_n || !rst_n || rst_asserted_flag;
+    // The first edge after the PLL restarted is a reset edge: lock low holds the core in reset.
+    in_reset = !s_rst_n || !rst_n || rst_asserted_flag || pll_reset_seen;
     if (in_reset) begin
       if (reset_edges == 0)
         core_reset_seen();
       reset_edges++;
+      check_quiet_outputs((!s_rst_n || !rst_n || rst_asserted_flag) ? "rst_n low" : "PLL reset");
       rst_asserted_flag = 0;
+      pll_reset_seen = 0;
       release_edge = -1;
-      if (judge && reset_edges >= 3)
-        check_quiet_outputs("rst_n low");
       return;
     end
     // Judging starts after the first reset; the start-up window bound is the smallest
     // CPL_TIMEOUT the bench ever programs (4), since a COMMIT may shorten the window.
-    if (pll_reset_seen) begin
-      // first edge after the PLL restarted: the core is in reset again
-      pll_reset_seen = 0;
-      reset_edges = 0;
-      core_reset_seen();
-      release_edge = cycle;
-      startup_window = 4 * 64;
-      judge = 1;
-      return;
-    end
     if (reset_edges > 0) begin
       reset_edges = 0;
       release_edge = cycle;
@@ -912,7 +962,7 @@ module okabena_flr_tb;
     if (!judge)
       return;
     // the core leaves reset some edges after release and then loads its configuration
-    if (cycle - release_edge <= 4 && cycle - release_edge >= 2)
+    if (cycle - release_edge <= 4)
       check_quiet_outputs("core reset");
     if (s_qe_tx_np_ok && cycle - release_edge < startup_window)
       bench_fail($sformatf("qe_tx_np_ok high %0d edges after core reset, start-up window is %0d", cycle - release_edge, startup_window));
@@ -1068,12 +1118,16 @@ module okabena_flr_tb;
     model.tick();
   endtask
 
-  function automatic void check_quiet_outputs(string phase);
-    if (s_pcie_rx_ready || s_pcie_rx_np_ok || s_qe_tx_ready || s_qe_tx_np_ok || s_pcie_tx_valid || s_qe_rx_valid
-        || s_qe_frz_valid || s_iso_done_valid || s_iso_release_valid)
-      bench_fail($sformatf("a port accepts or offers a transfer in %s at edge %0d: rx_ready %0d rx_np_ok %0d qe_tx_ready %0d qe_tx_np_ok %0d tx_valid %0d qe_rx_valid %0d frz %0d done %0d release %0d",
-                           phase, cycle, s_pcie_rx_ready, s_pcie_rx_np_ok, s_qe_tx_ready, s_qe_tx_np_ok, s_pcie_tx_valid,
-                           s_qe_rx_valid, s_qe_frz_valid, s_iso_done_valid, s_iso_release_valid));
+  // Ports at this edge (e_open_ports), or at once when the core clock is stopped
+  function automatic void check_quiet_outputs(string phase, bit clock_stopped = 0);
+    bit [8:0] ports;
+    string place;
+    ports = clock_stopped ? open_ports : e_open_ports;
+    place = clock_stopped ? $sformatf("at %0.3f ns with the core clock stopped", $realtime) : $sformatf("at edge %0d", cycle);
+    if (ports != 0)
+      bench_fail($sformatf("a port accepts or offers a transfer in %s %s: rx_ready %0d rx_np_ok %0d qe_tx_ready %0d qe_tx_np_ok %0d tx_valid %0d qe_rx_valid %0d frz %0d done %0d release %0d (pcie_rx_valid %0d qe_tx_valid %0d)",
+                           phase, place, ports[8], ports[7], ports[6], ports[5], ports[4], ports[3], ports[2], ports[1], ports[0],
+                           pcie_rx_valid, qe_tx_valid));
   endfunction
 
   // CORE EDGE: drive the inputs for the next edge
@@ -1088,12 +1142,13 @@ module okabena_flr_tb;
     pcie_tx_np_ok = pcie_tx_np_ok_level;
     #0.01;
     // host
-    if (traffic_on && !host_busy && judge && reset_edges == 0) begin
+    // host and engines present beats across a reset too: the reset check fails a beat taken in reset
+    if (traffic_on && !host_busy && judge) begin
       host_choose(pcie_rx_np_ok, pcie_rx_ready);
       host_beat = 0;
       host_tlp_np_ok = pcie_rx_np_ok;
     end
-    host_valid = host_busy && reset_edges == 0;
+    host_valid = host_busy;
     // idle edge inside a TLP: valid low between two of its beats, never before
     // the sop (doc/interface.rst allows it; a beat moves only with valid high).
     // chance() is drawn only with the knob set, so other runs keep their stimulus.
@@ -1107,12 +1162,12 @@ module okabena_flr_tb;
     pcie_rx_hdr = (host_beat == 0) ? host_hdr : {random32(), random32(), random32(), random32()};
     pcie_rx_data = host_data[host_beat < 4 ? host_beat : 0];
     // engines
-    if (traffic_on && !qe_busy && judge && reset_edges == 0) begin
+    if (traffic_on && !qe_busy && judge) begin
       qe_choose(qe_tx_np_ok, qe_tx_ready);
       qe_beat = 0;
       qe_tlp_np_ok = qe_tx_np_ok;
     end
-    qe_valid = qe_busy && reset_edges == 0;
+    qe_valid = qe_busy;
     qe_tx_valid = qe_valid;
     qe_tx_sop = qe_valid && qe_beat == 0;
     qe_tx_eop = qe_valid && qe_beat == qe_beats - 1;
@@ -1228,6 +1283,7 @@ module okabena_flr_tb;
     forever begin
       @(posedge clk_out_w);
       cycle++;
+      e_open_ports = open_ports_at_edge();
       if (scan_phase) begin
         last_edge_time = $realtime;
         continue;
@@ -1514,7 +1570,7 @@ module okabena_flr_tb;
   // COMMIT write followed by STATUS reads in the next ring cycles. BUSY reads 1
   // from the COMMIT write until the acknowledge is back. The request rises at
   // the edge after the write at the earliest, and request and acknowledge each
-  // cross a two-flop synchronizer (4.000 ns ring, 1.000 ns core), so the
+  // cross a two-flop synchronizer (ring 4.000 ns or longer, core 1.000 ns), so the
   // acknowledge is not back before the third ring edge after the write: reads
   // 1 to 3 read BUSY = 1.
   localparam int BUSY_READS = 3;
@@ -2522,11 +2578,14 @@ module okabena_flr_tb;
     waited = 0;
     do begin
       wait_edges(1);
-      #0.2;
+      #0.1;
       waited++;
       if (waited > 2000)
         bench_fail("the host never presented the second beat of a write");
     end while (!(pcie_rx_valid && !pcie_rx_sop && !host_is_completion));
+    // rst_n falls between two core edges, 0.100 to 0.950 ns after the first
+    #(0.001 * random_range(0, 850));
+    $display("rst_n low at %0.3f ns, %0.3f ns after core edge %0d", $realtime, $realtime - last_edge_time, cycle);
     rst_n = 0;
     rst_asserted_flag = 1;
     #300;
@@ -2569,12 +2628,13 @@ module okabena_flr_tb;
     traffic_on = 1;
     host_mrd_pct = 30;
     wait_edges(1500);
-    // PLL lock loss through PLL_CTRL in mid-traffic
+    // PLL lock loss through PLL_CTRL in mid-traffic: the ports close with the core clock
     ring_write(12'h010, 32'h00000A01);
     wait_ring(10);
     ring_read(12'h014, status);
     if (status[0])
       bench_fail("STATUS.PLL_LOCK 1 while the PLL is in reset");
+    check_quiet_outputs("PLL reset", 1);
     ring_write(12'h010, 32'h00000A00);
     do
       ring_read(12'h014, status);
