@@ -2682,8 +2682,18 @@ module okabena_flr_tb;
   task automatic test_scan_mode();
     traffic_on = 1;
     wait_edges(500);
+    // The host answers every read before traffic stops. A completion held through
+    // the scan and the reset would come after the start-up window, later than the
+    // host's longest latency that CPL_TIMEOUT covers, and could match a new read.
+    host_requests_on = 0;
+    qe_requests_on = 0;
+    wait_edges(300);
     traffic_on = 0;
+    host_requests_on = 1;
+    qe_requests_on = 1;
     wait_edges(50);
+    if (host_cpl_due.size() != 0)
+      bench_fail($sformatf("%0d host completions still held before the scan", host_cpl_due.size()));
     // enter test mode: both trees on test_clk, reset, shift
     scan_phase = 1;
     ring_paused = 1;
