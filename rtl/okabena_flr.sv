@@ -203,6 +203,9 @@ module okabena_flr #(
   );
 
   // ISOLATION CONTROLLER
+  logic core_iso_done_valid;
+  logic core_iso_release_valid;
+  logic core_qe_frz_valid;
   logic scrub_request;
   logic scrub_start;
   logic scrub_finish;
@@ -217,11 +220,11 @@ module okabena_flr #(
     .iso_event_valid      (iso_event_valid),
     .iso_event_function   (iso_event_function),
     .iso_event_kind       (iso_event_kind),
-    .iso_done_valid       (iso_done_valid),
+    .iso_done_valid       (core_iso_done_valid),
     .iso_done_function    (iso_done_function),
-    .iso_release_valid    (iso_release_valid),
+    .iso_release_valid    (core_iso_release_valid),
     .iso_release_function (iso_release_function),
-    .qe_frz_valid         (qe_frz_valid),
+    .qe_frz_valid         (core_qe_frz_valid),
     .qe_frz_function      (qe_frz_function),
     .qe_frz_kind          (qe_frz_kind),
     .qe_frz_ack_valid     (qe_frz_ack_valid),
@@ -240,6 +243,13 @@ module okabena_flr #(
   );
 
   // DATAPATH
+  logic core_pcie_rx_ready;
+  logic core_pcie_rx_np_ok;
+  logic core_pcie_tx_valid;
+  logic core_qe_rx_valid;
+  logic core_qe_tx_ready;
+  logic core_qe_tx_np_ok;
+
   flr_dpath #(
     .NUM_VF (NUM_VF)
   ) u_dpath (
@@ -250,9 +260,9 @@ module okabena_flr #(
     .pcie_rx_eop         (pcie_rx_eop),
     .pcie_rx_data        (pcie_rx_data),
     .pcie_rx_hdr         (pcie_rx_hdr),
-    .pcie_rx_ready       (pcie_rx_ready),
-    .pcie_rx_np_ok       (pcie_rx_np_ok),
-    .pcie_tx_valid       (pcie_tx_valid),
+    .pcie_rx_ready       (core_pcie_rx_ready),
+    .pcie_rx_np_ok       (core_pcie_rx_np_ok),
+    .pcie_tx_valid       (core_pcie_tx_valid),
     .pcie_tx_sop         (pcie_tx_sop),
     .pcie_tx_eop         (pcie_tx_eop),
     .pcie_tx_abort       (pcie_tx_abort),
@@ -260,7 +270,7 @@ module okabena_flr #(
     .pcie_tx_hdr         (pcie_tx_hdr),
     .pcie_tx_ready       (pcie_tx_ready),
     .pcie_tx_np_ok       (pcie_tx_np_ok),
-    .qe_rx_valid         (qe_rx_valid),
+    .qe_rx_valid         (core_qe_rx_valid),
     .qe_rx_sop           (qe_rx_sop),
     .qe_rx_eop           (qe_rx_eop),
     .qe_rx_abort         (qe_rx_abort),
@@ -278,8 +288,8 @@ module okabena_flr #(
     .qe_tx_function      (qe_tx_function),
     .qe_tx_queue         (qe_tx_queue),
     .qe_tx_handle        (qe_tx_handle),
-    .qe_tx_ready         (qe_tx_ready),
-    .qe_tx_np_ok         (qe_tx_np_ok),
+    .qe_tx_ready         (core_qe_tx_ready),
+    .qe_tx_np_ok         (core_qe_tx_np_ok),
     .cfg_base            (cfg_base),
     .cfg_stride_log2     (cfg_stride_log2),
     .cfg_pf_enable       (cfg_pf_enable),
@@ -302,5 +312,20 @@ module okabena_flr #(
     .count_tlp_killed    (count_tlp_killed),
     .count_req_unclaimed (count_req_unclaimed)
   );
+
+  // PORTS CLOSED IN CORE RESET
+  // The output flops reset synchronously, but core_reset asserts at once on
+  // rst_n low or lock low, when the next core edge is still to come (or, with
+  // the PLL reset, CLKOUT has stopped). One AND per output closes the port
+  // from the assertion on.
+  assign pcie_rx_ready     = core_pcie_rx_ready & !core_reset;
+  assign pcie_rx_np_ok     = core_pcie_rx_np_ok & !core_reset;
+  assign pcie_tx_valid     = core_pcie_tx_valid & !core_reset;
+  assign qe_rx_valid       = core_qe_rx_valid & !core_reset;
+  assign qe_tx_ready       = core_qe_tx_ready & !core_reset;
+  assign qe_tx_np_ok       = core_qe_tx_np_ok & !core_reset;
+  assign qe_frz_valid      = core_qe_frz_valid & !core_reset;
+  assign iso_done_valid    = core_iso_done_valid & !core_reset;
+  assign iso_release_valid = core_iso_release_valid & !core_reset;
 
 endmodule
