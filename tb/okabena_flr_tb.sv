@@ -360,6 +360,25 @@ module okabena_flr_tb;
     return open_ports_now;
   endfunction
 
+  // ring_out_valid just before a ring edge, read the same way: the ring reset
+  // closes it asynchronously, between the ring samples and the next edge.
+  bit ring_valid_now;
+  bit ring_valid_before;
+  realtime ring_valid_changed;
+
+  always @(ring_out_valid) begin
+    if ($realtime != ring_valid_changed)
+      ring_valid_before = ring_valid_now;
+    ring_valid_now = ring_out_valid;
+    ring_valid_changed = $realtime;
+  end
+
+  function automatic bit ring_valid_at_edge();
+    if ($realtime == ring_valid_changed)
+      return ring_valid_before;
+    return ring_valid_now;
+  endfunction
+
   // HOST (PCIe controller model)
   bit host_busy;
   int host_beat;
@@ -1311,6 +1330,7 @@ module okabena_flr_tb;
   bit [50:0] ring_send_queue [$];
   bit [50:0] ring_response_queue [$];
   bit ring_noise;
+  bit ring_noise_all;   // every idle flit is a valid flit for another node
   // flit: {valid, cmd[1:0], node[3:0], addr[11:0], data[31:0]}
   bit [50:0] ring_in_previous;
   int ring_in_previous_up;
@@ -1403,10 +1423,13 @@ module okabena_flr_tb;
 
   task automatic ring_check();
     bit [50:0] expected;
+    // every ring edge from the assertion of rst_n: the value the neighbour takes
+    if (judge_ring && !rst_n && ring_valid_at_edge())
+      bench_fail("ring_out_valid high at a ring edge in ring reset");
     if (!s_ring_rst_n) begin
       ring_reset_edges++;
       ring_up_edges = 0;
-      if (judge_ring && ring_reset_edges >= 3 && ring_out_sample[50])
+      if (judge_ring && ring_out_sample[50])
         bench_fail("ring_out_valid high in ring reset");
       ring_in_previous = 0;
       return;
@@ -1470,6 +1493,7 @@ module okabena_flr_tb;
     ring_in_sample = 0;
     ring_flits_dropped = 0;
     ring_noise = 0;
+    ring_noise_all = 0;
     ring_in_valid = 0;
     ring_in_cmd = 0;
     ring_in_node = 0;
@@ -1491,7 +1515,7 @@ module okabena_flr_tb;
         next = flit(0, 2'(random32()), 4'(random32()), 12'(random32()), random32());
         if (ring_send_queue.size() > 0)
           next = ring_send_queue.pop_front();
-        else if (ring_noise && chance(30)) begin
+        else if (ring_noise_all || (ring_noise && chance(30))) begin
           // flits for other nodes, and answers travelling to the master, pass unchanged
           next = flit(1, 2'(random32()), 4'(random32()), 12'(random32()), random32());
           if (next[47:44] == RING_NODE && next[49:48] <= 1)
@@ -2574,6 +2598,10 @@ module okabena_flr_tb;
     traffic_on = 1;
     qe_mrd_pct = 50;
     wait_edges(1000);
+    // valid flits pass the ring node across the reset, so ring_out_valid is
+    // 1 at each ring edge before it and must be 0 at each edge in it
+    ring_noise_all = 1;
+    wait_edges(20);
     // rst_n in mid-traffic, while the host is inside a multi-beat write
     host_mrd_pct = 0;
     host_keep_tlp_on_reset = 1;
@@ -2591,6 +2619,7 @@ module okabena_flr_tb;
     rst_n = 0;
     rst_asserted_flag = 1;
     #300;
+    ring_noise_all = 0;
     reset_registers();
     // an access in the first cycle after the reset ends: the host and the engines present
     // beats from the start, and an event waits for the first cycle with pcie_rx_ready
