@@ -158,6 +158,8 @@ module okabena_flr #(
   logic [NUM_FUNC-1:0] frozen_next;
   logic [NUM_FUNC-1:0] err_status;
 
+  logic ring_node_out_valid;
+
   ring #(
     .NUM_VF    (NUM_VF),
     .NUM_FUNC  (NUM_FUNC),
@@ -173,7 +175,7 @@ module okabena_flr #(
     .ring_in_node        (ring_in_node),
     .ring_in_addr        (ring_in_addr),
     .ring_in_data        (ring_in_data),
-    .ring_out_valid      (ring_out_valid),
+    .ring_out_valid      (ring_node_out_valid),
     .ring_out_cmd        (ring_out_cmd),
     .ring_out_node       (ring_out_node),
     .ring_out_addr       (ring_out_addr),
@@ -313,7 +315,7 @@ module okabena_flr #(
     .count_req_unclaimed (count_req_unclaimed)
   );
 
-  // PORTS CLOSED IN CORE RESET
+  // PORTS CLOSED IN RESET
   // The output flops reset synchronously, but core_reset asserts at once on
   // rst_n low or lock low, when the next core edge is still to come (or, with
   // the PLL reset, CLKOUT has stopped). One AND per output closes the port
@@ -327,5 +329,9 @@ module okabena_flr #(
   assign qe_frz_valid      = core_qe_frz_valid & !core_reset;
   assign iso_done_valid    = core_iso_done_valid & !core_reset;
   assign iso_release_valid = core_iso_release_valid & !core_reset;
+
+  // The ring node's output valid, closed the same way from the assertion of
+  // the ring reset (rst_n low).
+  assign ring_out_valid    = ring_node_out_valid & !ring_reset;
 
 endmodule
