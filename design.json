@@ -77,7 +77,10 @@
       "+test=resets",
       "+test=scan_mode",
       "+test=ordering",
-      "+test=kill_stall"
+      "+test=kill_stall",
+      "+test=stale_window",
+      "+test=release_race",
+      "+test=decode_commit"
     ]
   },
   "spec": "doc/interface.rst",

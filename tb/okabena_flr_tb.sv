@@ -202,6 +202,8 @@ module okabena_flr_tb;
   bit host_round_robin;
   int host_next_function;
   bit host_keep_tlp_on_reset;
+  bit host_fixed_on;           // every host MWr goes to host_fixed_address
+  bit [63:0] host_fixed_address;
 
   task automatic default_knobs();
     traffic_on = 0;
@@ -237,6 +239,8 @@ module okabena_flr_tb;
     host_round_robin = 0;
     host_next_function = 0;
     host_keep_tlp_on_reset = 0;
+    host_fixed_on = 0;
+    host_fixed_address = 64'd0;
     for (int f = 0; f < num_func; f++) begin
       host_target[f] = 1;
       qe_target[f] = 1;
@@ -617,6 +621,8 @@ module okabena_flr_tb;
     else begin
       host_beats = random_range(host_min_beats, host_max_beats);
       address = (f < 0) ? unclaimed_address() : function_address(f, 0, 16 * host_beats);
+      if (host_fixed_on)
+        address = host_fixed_address;
       address[5:0] = 0;
       host_hdr = build_request(KIND_MWR, address, 16 * host_beats, 16'(random32()), 10'(random32()));
       for (int k = 0; k < 4; k++)
@@ -926,6 +932,7 @@ module okabena_flr_tb;
     rx_in_log[cycle % 4096] = null;
     tx_in_log[cycle % 4096] = null;
     model.cpl_wait_edge(s_qe_rx_ready);
+    model.rx_ready_edge(s_pcie_rx_ready);
     if (s_qe_rx_valid && s_qe_rx_ready) begin
       model.qe_rx_beat(s_qe_rx_sop, s_qe_rx_eop, s_qe_rx_abort, s_qe_rx_data, s_qe_rx_hdr,
                        int'(s_qe_rx_function), int'(s_qe_rx_queue), int'(s_qe_rx_handle));
@@ -2834,6 +2841,370 @@ module okabena_flr_tb;
     check_status_registers();
   endtask
 
+  // STALE COMPLETION WINDOWS
+  // doc/interface.rst, Release and Core domain start-up: a completion whose tag
+  // a scrub freed, or whose read a core reset lost, must not match a read issued
+  // after the window, even when the block's own back-pressure on pcie_rx holds
+  // it. The host gives that completion the data STALE_DATA; the watch fails if
+  // that data leaves qe_rx. Sampled 0.01 ns after the edge: cycle is this edge's
+  // number and the samples are those taken before it.
+  localparam bit [511:0] STALE_DATA = {16{32'h5A1E_C0DE}};
+  bit stale_watch_on;
+
+  always @(posedge clk_out_w) begin
+    #0.01;
+    if (stale_watch_on && s_qe_rx_valid && s_qe_rx_ready && s_qe_rx_sop && s_qe_rx_hdr[31:24] == 8'h4A
+        && s_qe_rx_data == STALE_DATA)
+      bench_fail($sformatf("edge %0d: the completion of a read that a scrub freed or a core reset lost left qe_rx as the completion of handle %0d (function %0d)",
+                           cycle, s_qe_rx_handle, s_qe_rx_function));
+  end
+
+  // One read of f from the engines; waits until it leaves pcie_tx.
+  task automatic send_read_of(int f, output int tag_index);
+    int start;
+    last_read_tag[f] = -1;
+    qe_script_function.push_back(f);
+    qe_script_kind.push_back(KIND_MRD);
+    start = cycle;
+    while (last_read_tag[f] < 0) begin
+      wait_edges(1);
+      if (cycle - start > 3000)
+        bench_fail($sformatf("setup: the read of function %0d did not leave pcie_tx", f));
+    end
+    tag_index = last_read_tag[f];
+  endtask
+
+  // The host presents MWrs with qe_rx stalled until pcie_rx_ready falls with one of them offered.
+  task automatic fill_request_path();
+    int start;
+    host_requests_on = 1;
+    start = cycle;
+    do begin
+      wait_edges(1);
+      if (cycle - start > 3000)
+        bench_fail("setup: pcie_rx_ready stays high with qe_rx stalled");
+    end while (!(first_ready_edge >= 0 && host_busy && !host_is_completion && !s_pcie_rx_ready));
+    host_requests_on = 0;
+  endtask
+
+  // Scrub case: the read of function 1 leaves pcie_tx; the host answers 30
+  // cycles later, but the answer waits behind an MWr that the full request
+  // path refuses (qe_rx stalled). An FLR of function 1 frees the tag; the next
+  // read of function 1 takes the same tag.
+  task automatic stale_window_scrub_round();
+    int old_tag;
+    int new_tag;
+    int start;
+    bit released_stalled;
+    bit [31:0] dropped_before;
+    bit [31:0] dropped_after;
+    ring_write(12'h008, 32'd1);
+    commit();
+    ring_read(12'h020, dropped_before);
+    send_read_of(1, old_tag);
+    if (host_cpl_data.size() != 1)
+      bench_fail($sformatf("setup: %0d host completions queued, 1 expected", host_cpl_data.size()));
+    host_cpl_data[0] = STALE_DATA;
+    stale_watch_on = 1;
+    qe_rx_ready_pct = 0;
+    fill_request_path();
+    $display("stale window, scrub: read of function 1 sent with tag index %0d, pcie_rx refused from about edge %0d",
+             old_tag, cycle);
+    schedule_event(2, 1, 0);
+    wait_edges(10);
+    start = cycle;
+    while (model.frozen[1] && cycle - start < 300)
+      wait_edges(1);
+    released_stalled = !model.frozen[1];
+    $display("stale window, scrub: function 1 %s at edge %0d, pcie_rx still refused",
+             released_stalled ? "released" : "still frozen", cycle);
+    if (released_stalled) begin
+      send_read_of(1, new_tag);
+      wait_edges(60);
+    end
+    qe_rx_ready_pct = 100;
+    start = cycle;
+    while (model.frozen[1]) begin
+      wait_edges(1);
+      if (cycle - start > 3000)
+        bench_fail("function 1 not released after qe_rx ran again");
+    end
+    if (!released_stalled)
+      send_read_of(1, new_tag);
+    $display("stale window, scrub: function 1 released by edge %0d, its next read sent with tag index %0d", cycle, new_tag);
+    if (new_tag != old_tag)
+      bench_fail("setup: the read after the release did not take the freed tag again");
+    wait_edges(200);
+    stale_watch_on = 0;
+    ring_read(12'h020, dropped_after);
+    $display("stale window, scrub: CPL_DROPPED %0d before, %0d after", dropped_before, dropped_after);
+    if (dropped_after != dropped_before + 1)
+      bench_fail($sformatf("CPL_DROPPED rose by %0d, expected 1 (the completion of the freed tag)", dropped_after - dropped_before));
+  endtask
+
+  // Core reset case: the read of function 1 leaves pcie_tx and the host holds
+  // its answer; PLL_CTRL resets the core. From the restart the host fills the
+  // request path with qe_rx stalled, then offers the answer behind an MWr. The
+  // engines present a read of function 1 from then on; it takes the same tag.
+  // CPL_TIMEOUT 4: the bench fails a start-up window shorter than 4 x 64 edges.
+  task automatic stale_window_reset_round();
+    int old_tag;
+    int new_tag;
+    int start;
+    int reset_mark;
+    bit [31:0] dropped;
+    ring_write(12'h008, 32'd4);
+    commit();
+    host_hold_completions = 1;
+    send_read_of(1, old_tag);
+    if (host_cpl_data.size() != 1)
+      bench_fail($sformatf("setup: %0d host completions queued, 1 expected", host_cpl_data.size()));
+    host_cpl_data[0] = STALE_DATA;
+    stale_watch_on = 1;
+    qe_rx_ready_pct = 0;
+    reset_mark = release_edge;
+    ring_write(12'h010, 32'h00000A01);
+    wait_ring(10);
+    ring_write(12'h010, 32'h00000A00);
+    start = cycle;
+    while (release_edge == reset_mark) begin
+      wait_edges(1);
+      if (cycle - start > 3000)
+        bench_fail("setup: the core did not restart after the PLL reset");
+    end
+    fill_request_path();
+    host_hold_completions = 0;
+    model.core_up = 1;
+    $display("stale window, reset: read of function 1 sent before the reset with tag index %0d; core restarted at edge %0d, pcie_rx refused from about edge %0d",
+             old_tag, release_edge, cycle);
+    last_read_tag[1] = -1;
+    qe_script_function.push_back(1);
+    qe_script_kind.push_back(KIND_MRD);
+    wait_edges(400);
+    $display("stale window, reset: read of function 1 %s by edge %0d, pcie_rx still refused",
+             (last_read_tag[1] >= 0) ? "sent" : "not sent", cycle);
+    qe_rx_ready_pct = 100;
+    start = cycle;
+    while (last_read_tag[1] < 0) begin
+      wait_edges(1);
+      if (cycle - start > 3000)
+        bench_fail("setup: the read of function 1 did not leave pcie_tx after the reset");
+    end
+    new_tag = last_read_tag[1];
+    $display("stale window, reset: read after the reset sent with tag index %0d", new_tag);
+    if (new_tag != old_tag)
+      bench_fail("setup: the read after the reset did not take the lost read's tag");
+    wait_edges(200);
+    stale_watch_on = 0;
+    ring_read(12'h020, dropped);
+    $display("stale window, reset: CPL_DROPPED %0d since the reset", dropped);
+    if (dropped != 1)
+      bench_fail($sformatf("CPL_DROPPED %0d since the reset, expected 1 (the completion of the lost read)", dropped));
+  endtask
+
+  task automatic test_stale_window();
+    traffic_on = 1;
+    host_requests_on = 0;
+    qe_requests_on = 0;
+    host_mrd_pct = 0;
+    host_error_status_pct = 0;
+    host_delay_min = 30;
+    host_delay_max = 30;
+    host_fifo_order = 1;
+    for (int f = 0; f < num_func; f++)
+      host_target[f] = (f == 2);
+    wait_edges(100);
+    stale_window_scrub_round();
+    stale_window_reset_round();
+    for (int f = 0; f < num_func; f++)
+      host_target[f] = 1;
+    drain(800);
+    check_status_registers();
+  endtask
+
+  // RELEASE HANDSHAKE EDGES
+  // doc/control.rst, Release rule: an acknowledgement sampled at or before the
+  // edge at which the engines take the latest freeze notice is ignored; with the
+  // release notice taken at edge r, an event sampled at r-2 or earlier holds the
+  // release back, one sampled at r-1 comes after it and freezes the function again.
+  task automatic schedule_ack(int delay, int f);
+    qe_ack_function.push_back(f);
+    qe_ack_due.push_back(cycle + delay);
+  endtask
+
+  // Wait until f's events, scheduled at most 6 edges ahead, have their freeze notices and iso_done.
+  task automatic wait_event_served(int f);
+    int start;
+    bit owed;
+    wait_edges(8);
+    start = cycle;
+    do begin
+      wait_edges(1);
+      owed = 0;
+      foreach (model.pending_events[i])
+        if (model.pending_events[i].func == f)
+          owed = 1;
+      foreach (model.notice_func[i])
+        if (model.notice_func[i] == f)
+          owed = 1;
+      if (cycle - start > 2000)
+        bench_fail($sformatf("no notice or iso_done for function %0d", f));
+    end while (owed);
+    wait_edges(4);
+  endtask
+
+  task automatic wait_release_of(int f, int limit, string reason);
+    int start;
+    start = cycle;
+    while (model.frozen[f]) begin
+      wait_edges(1);
+      if (cycle - start > limit)
+        bench_fail(reason);
+    end
+  endtask
+
+  task automatic test_release_race();
+    localparam int F = 0;
+    int rounds [$];
+    int release_delay;
+    bit [31:0] value;
+    traffic_on = 1;
+    host_requests_on = 0;
+    qe_requests_on = 0;
+    // acknowledgements come only where this test schedules them
+    qe_ack_min = 100000;
+    qe_ack_max = 100000;
+    wait_edges(50);
+    // first FLR, acknowledged after its notice, released
+    schedule_event(2, F, 0);
+    schedule_ack(40, F);
+    wait_edges(10);
+    wait_release_of(F, 1000, "setup: function 0 not released after its first FLR");
+    // a) an acknowledgement sampled at the edge at which the engines take the notice
+    schedule_event(2, F, 0);
+    schedule_ack(5, F);
+    wait_event_served(F);
+    $display("release race a: event edge %0d, notice taken at edge %0d, acknowledgement sampled at edge %0d",
+             model.last_event_edge[F], model.last_notice_edge[F], model.last_ack_edge[F]);
+    if (model.last_ack_edge[F] != model.last_notice_edge[F])
+      bench_fail("setup: the acknowledgement was not sampled at the notice's edge");
+    wait_edges(400);
+    if (!model.frozen[F])
+      bench_fail("function 0 released on an acknowledgement sampled at the edge of its freeze notice");
+    // a) one edge after the notice: taken
+    schedule_event(2, F, 0);
+    schedule_ack(6, F);
+    wait_event_served(F);
+    $display("release race a: event edge %0d, notice taken at edge %0d, acknowledgement sampled at edge %0d",
+             model.last_event_edge[F], model.last_notice_edge[F], model.last_ack_edge[F]);
+    if (model.last_ack_edge[F] != model.last_notice_edge[F] + 1)
+      bench_fail("setup: the acknowledgement was not sampled one edge after the notice");
+    wait_release_of(F, 400, "function 0 not released on an acknowledgement sampled one edge after its freeze notice");
+    $display("release race a: released at edge %0d", model.last_release_edge[F]);
+    // b) F frozen, notice and iso_done given; an acknowledgement at edge a and a
+    // new event k edges later. The first round (k = 20) measures the release edge.
+    schedule_event(2, F, 0);
+    wait_event_served(F);
+    rounds = '{20, 1, 2, 3, 4, 5, 6};
+    release_delay = -1;
+    foreach (rounds[i]) begin
+      int k;
+      int a;
+      int e;
+      int r;
+      int previous;
+      bit released;
+      k = rounds[i];
+      previous = model.last_release_edge[F];
+      schedule_ack(2, F);
+      schedule_event(2 + k, F, 0);
+      wait_edges(k + 30);
+      a = model.last_ack_edge[F];
+      e = model.last_event_edge[F];
+      r = model.last_release_edge[F];
+      released = r != previous;
+      if (e != a + k)
+        bench_fail($sformatf("setup: event at edge %0d, acknowledgement at %0d, %0d apart expected", e, a, k));
+      if (release_delay < 0) begin
+        if (!released)
+          bench_fail("no release after the acknowledgement");
+        release_delay = r - a;
+        $display("release race b: acknowledgement edge %0d, release notice edge r = %0d, event edge %0d", a, r, e);
+      end
+      else begin
+        bit expected;
+        expected = e >= a + release_delay - 1;
+        if (released)
+          $display("release race b: acknowledgement edge %0d, event edge %0d = r%0d, release notice edge r = %0d",
+                   a, e, e - r, r);
+        else
+          $display("release race b: acknowledgement edge %0d, event edge %0d = r%0d, no release (r = %0d without the event)",
+                   a, e, e - (a + release_delay), a + release_delay);
+        if (released && e <= r - 2)
+          bench_fail($sformatf("release of function 0 at edge %0d, %0d edges after its event", r, r - e));
+        if (released != expected)
+          bench_fail($sformatf("event at r%0d: release %s", e - (a + release_delay), released ? "given" : "held back"));
+        if (released && r != a + release_delay)
+          bench_fail($sformatf("release at edge %0d, %0d edges after the acknowledgement, %0d expected", r, r - a, release_delay));
+      end
+      // whichever way, the event leaves function 0 frozen
+      ring_read(12'h080, value);
+      if (!value[F])
+        bench_fail($sformatf("FROZEN bit of function 0 reads 0 after the event at edge %0d", e));
+      wait_event_served(F);
+    end
+    // last release; acknowledgements as in the other tests
+    schedule_ack(2, F);
+    wait_release_of(F, 1000, "function 0 not released after the last acknowledgement");
+    for (int i = qe_ack_due.size() - 1; i >= 0; i--)
+      if (qe_ack_due[i] > cycle + 50000) begin
+        qe_ack_due.delete(i);
+        qe_ack_function.delete(i);
+      end
+    qe_ack_min = 10;
+    qe_ack_max = 40;
+    drain(400);
+    check_status_registers();
+  endtask
+
+  // DECODE ACROSS A COMMIT
+  // doc/datapath.rst, Configuration: no request is decoded with a mix of the old
+  // and the new aperture constants. PF 0 alone, no VFs; one MWr a cycle to
+  // 0x40_0016_D000: PF 0, queue 365 with stride log2 21, unclaimed with stride
+  // log2 0 (clamped to 12). The model takes either decode for requests taken
+  // while the COMMIT is in flight and fails any other (function 0 queue 0).
+  task automatic test_decode_commit();
+    flr_config old_config;
+    write_pf(0, 64'h0000_0040_0000_0000, 21, 1, 0, 0, 16'h0100, 16'h0010, 16'h0002);
+    for (int p = 1; p < 4; p++)
+      ring_write(12'(12'h108 + 32 * p), 32'h0000_000C);
+    commit();
+    traffic_on = 1;
+    qe_requests_on = 0;
+    host_mrd_pct = 0;
+    host_min_beats = 1;
+    host_max_beats = 1;
+    host_fixed_on = 1;
+    host_fixed_address = 64'h0000_0040_0016_D000;
+    wait_edges(100);
+    for (int round = 0; round < 6; round++) begin
+      int stride;
+      stride = (round % 2 == 0) ? 0 : 21;
+      ring_write(12'h108, {16'd0, 6'd0, 1'b0, 1'b1, 2'd0, 6'(stride)});
+      old_config = model.cfg.copy();
+      model.cfg_alt = staged_config();
+      commit();
+      model.cfg_alt = old_config;
+      wait_edges(30);
+      model.cfg_alt = null;
+      $display("decode commit round %0d: stride log2 %0d in force from edge %0d at the latest", round, stride, cycle);
+      wait_edges(100);
+    end
+    host_fixed_on = 0;
+    drain(400);
+    check_status_registers();
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -2940,6 +3311,9 @@ module okabena_flr_tb;
       "ordering": test_ordering();
       "kill_stall": test_kill_stall();
       "frozen_drain_bypass": test_frozen_drain_bypass();
+      "stale_window": test_stale_window();
+      "release_race": test_release_race();
+      "decode_commit": test_decode_commit();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     print_figures();

@@ -270,10 +270,18 @@ package okabena_model_pkg;
     int deadline;
     bit [127:0] engine_hdr;
     bit [511:0] engine_data;
+    // MWr taken while a configuration change is in flight: the decode of the
+    // other configuration (alt_func -1: unclaimed there, so it may be dropped)
+    bit has_alt;
+    int alt_func;
+    int alt_queue;
 
     function new();
       super.new();
       handle = -1;
+      has_alt = 0;
+      alt_func = -1;
+      alt_queue = 0;
       to_engine = 0;
       unclaimed = 0;
       entry_held = 0;
@@ -346,6 +354,7 @@ package okabena_model_pkg;
     int kind;
     int edge_taken;
     int done_edge;
+    longint ready_at_event;                // rx_ready_count at the event
     device_tlp reads [$];                  // tags of the function outstanding at the event
   endclass
 
@@ -356,6 +365,15 @@ package okabena_model_pkg;
     int timeout_min;                       // smallest completion-timeout window in force, in cycles
     int timeout_max;
     bit core_up;
+    // Configuration that a COMMIT in flight may bring or leave: a request taken
+    // meanwhile is decoded under cfg or under cfg_alt, never a mix (doc/datapath.rst,
+    // Configuration). null when no change is in flight.
+    flr_config cfg_alt;
+    // The completion-timeout windows count only cycles with pcie_rx_ready high
+    // (doc/interface.rst, Release; doc/control.rst, Start-up window).
+    longint rx_ready_count;
+    longint ready_at_any_done;             // rx_ready_count at the last iso_done
+    int window_due_edge;                   // edge at which timeout_max such cycles had passed since then
 
     // traffic toward qe_rx
     host_request rx_queue [$];
@@ -436,6 +454,10 @@ package okabena_model_pkg;
 
     function new();
       cfg = new();
+      cfg_alt = null;
+      rx_ready_count = 0;
+      ready_at_any_done = 0;
+      window_due_edge = NO_EDGE;
       now = 0;
       timeout_min = 16 * 64;
       timeout_max = 16 * 64;
@@ -524,6 +546,14 @@ package okabena_model_pkg;
         timeout_max = cfg.cpl_timeout * 64;
     endfunction
 
+    // Called at every judged core edge with pcie_rx_ready as sampled at that edge.
+    function void rx_ready_edge(bit ready);
+      if (ready)
+        rx_ready_count++;
+      if (window_due_edge == NO_EDGE && rx_ready_count - ready_at_any_done >= timeout_max)
+        window_due_edge = now;
+    endfunction
+
     // Outcome of traffic of f taken now may go either way around an event or a release.
     function bit near_boundary(int f);
       if (f < 0)
@@ -577,6 +607,26 @@ package okabena_model_pkg;
       end
       address = request_address(hdr);
       f = cfg.decode(address, queue);
+      if (kind == KIND_MWR && cfg_alt != null) begin
+        int alt_f;
+        int alt_queue;
+        alt_f = cfg_alt.decode(address, alt_queue);
+        if (alt_f != f || alt_queue != queue) begin
+          // the claiming decode first; the other may drop it as unclaimed
+          if (f < 0) begin
+            f = alt_f;
+            queue = alt_queue;
+            alt_f = -1;
+          end
+          record.has_alt = 1;
+          record.alt_func = alt_f;
+          record.alt_queue = alt_queue;
+          if (alt_f < 0) begin
+            record.may_drop = 1;
+            req_unclaimed_high++;
+          end
+        end
+      end
       record.func = f;
       record.queue = queue;
       if (kind == KIND_MRD) begin
@@ -839,7 +889,9 @@ package okabena_model_pkg;
     endfunction
 
     function bit request_matches(host_request record, bit [511:0] data, bit [127:0] hdr, int f, int queue);
-      return record.hdr == hdr && record.data[0] == data && record.func == f && record.queue == queue;
+      return record.hdr == hdr && record.data[0] == data
+             && ((record.func == f && record.queue == queue)
+                 || (record.has_alt && record.alt_func == f && record.alt_queue == queue));
     endfunction
 
     function void qe_rx_request(bit eop, bit [511:0] data, bit [127:0] hdr, int f, int queue, int handle);
@@ -848,7 +900,7 @@ package okabena_model_pkg;
              && !request_matches(rx_queue[0], data, hdr, f, queue))
         rx_queue.delete(0);
       if (rx_queue.size() == 0)
-        fail($sformatf("qe_rx request nobody sent: function %0d hdr %s", f, hex128(hdr)));
+        fail($sformatf("qe_rx request nobody sent: function %0d queue %0d hdr %s", f, queue, hex128(hdr)));
       record = rx_queue[0];
       rx_queue.delete(0);
       if (!request_matches(record, data, hdr, f, queue))
@@ -1250,6 +1302,7 @@ package okabena_model_pkg;
       record.kind = kind;
       record.edge_taken = now;
       record.done_edge = NO_EDGE;
+      record.ready_at_event = rx_ready_count;
       pending_events.push_back(record);
       notice_func.push_back(f);
       notice_kind.push_back(kind);
@@ -1338,6 +1391,8 @@ package okabena_model_pkg;
       finished_events.push_back(record);
       last_done_edge[f] = now;
       last_any_done = now;
+      ready_at_any_done = rx_ready_count;
+      window_due_edge = NO_EDGE;
       if (now - record.edge_taken > scrub_cycles_max)
         scrub_cycles_max = now - record.edge_taken;
       foreach (host_reads[key])
@@ -1348,26 +1403,36 @@ package okabena_model_pkg;
     endfunction
 
     function void iso_release(int f);
+      int refreeze_edge;
       if (f >= num_func)
         fail($sformatf("iso_release for function %0d beyond num_func", f));
       if (verbose)
         $display("model: edge %0d iso_release function %0d", now, f);
       if (!frozen[f])
         fail($sformatf("iso_release for function %0d that is not frozen", f));
+      // An event taken at the edge before the release comes after it: the
+      // release stands and the event freezes f again (doc/control.rst, Release rule).
+      refreeze_edge = NO_EDGE;
       foreach (pending_events[i])
-        if (pending_events[i].func == f)
-          fail($sformatf("iso_release for function %0d before its iso_done", f));
+        if (pending_events[i].func == f) begin
+          if (pending_events[i].edge_taken == now - 1)
+            refreeze_edge = now - 1;
+          else
+            fail($sformatf("iso_release for function %0d before the iso_done of its event taken at edge %0d",
+                           f, pending_events[i].edge_taken));
+        end
       if (last_ack_edge[f] <= last_notice_edge[f])
         fail($sformatf("iso_release for function %0d without qe_frz_ack after its freeze notice", f));
-      // the stale timer: a window after any scrub that freed a tag still waiting for its completion
+      // the stale timer: a window after any scrub that freed a tag still waiting for its
+      // completion, counted in cycles with pcie_rx_ready high
       foreach (finished_events[i]) begin
         iso_record record;
         record = finished_events[i];
         foreach (record.reads[j])
           if (record.reads[j].first_cpl_edge == NO_EDGE || record.reads[j].first_cpl_edge >= record.edge_taken + 4)
-            if (now < record.edge_taken + timeout_min)
-              fail($sformatf("iso_release for function %0d %0d edges after a scrub freed an outstanding tag, window is %0d",
-                             f, now - record.edge_taken, timeout_min));
+            if (rx_ready_count - record.ready_at_event < timeout_min)
+              fail($sformatf("iso_release for function %0d %0d edges (%0d with pcie_rx_ready high) after a scrub freed an outstanding tag, window is %0d",
+                             f, now - record.edge_taken, rx_ready_count - record.ready_at_event, timeout_min));
       end
       frozen[f] = 0;
       last_release_edge[f] = now;
@@ -1375,6 +1440,10 @@ package okabena_model_pkg;
       if (release_balance[f] > 1)
         fail("two releases without a release notice");
       release_balance_edge[f] = now;
+      if (refreeze_edge != NO_EDGE) begin
+        frozen[f] = 1;
+        freeze_start[f] = refreeze_edge;
+      end
     endfunction
 
     // PER EDGE
@@ -1401,8 +1470,11 @@ package okabena_model_pkg;
           due = last_done_edge[f];
           if (last_ack_edge[f] > due)
             due = last_ack_edge[f];
-          if (last_any_done + timeout_max > due)
-            due = last_any_done + timeout_max;
+          // the window may still run while pcie_rx_ready is low
+          if (window_due_edge == NO_EDGE)
+            continue;
+          if (window_due_edge > due)
+            due = window_due_edge;
           if (now > due + 400)
             fail($sformatf("function %0d not released by edge %0d", f, due + 400));
         end
