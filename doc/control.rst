@@ -284,8 +284,8 @@ no ``iso_done`` (``owed`` = 0, none granted), has ``ack_seen`` and not
   microarchitecture, Walker).
 
 * The stale timer is one completion-timeout window (``CPL_TIMEOUT`` x 64
-  core cycles). It restarts on every ``stale_mark`` and has run out after a
-  core reset.
+  core cycles in which ``pcie_rx_ready`` is 1; the others do not count). It
+  restarts on every ``stale_mark`` and has run out after a core reset.
 * A release picker takes one ready function a cycle into a grant register.
   The grant waits while a freeze notice owns ``qe_frz``, and is dropped if
   its function stops being ready.
@@ -305,9 +305,9 @@ Start-up window
    * - ``core_ready``
      - 0 until the first transfer lands, then 1
    * - ``tags_enabled``
-     - 0 until ``CPL_TIMEOUT`` x 64 + 2 core cycles after that landing,
-       using the ``CPL_TIMEOUT`` just loaded; later transfers do not restart
-       the window
+     - 0 until ``CPL_TIMEOUT`` x 64 core cycles with ``pcie_rx_ready`` at 1
+       have passed after that landing, and 2 cycles more, using the
+       ``CPL_TIMEOUT`` just loaded; later transfers do not restart the window
 
 Clock-domain crossings
 ----------------------

@@ -183,7 +183,8 @@ Reset and PLL sequencing
 
 * After a core reset the core loads its configuration by transfer and
   holds its ports closed until ``STATUS.CORE_READY``. It then issues no
-  tag for one ``CPL_TIMEOUT`` x 64 cycle window. While a domain is in
+  tag for one ``CPL_TIMEOUT`` x 64 cycle window, counting only cycles with
+  ``pcie_rx_ready`` at 1. While a domain is in
   reset, its ``ready``, ``np_ok`` and ``valid`` outputs are 0.
 * The crossings are bounded by ``set_max_delay -ignore_clock_latency``:
   1,000 ps in func and 7,000 ps in shift, with no hold check. Sign-off

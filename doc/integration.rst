@@ -123,13 +123,21 @@ Isolation handshake
    answers its pending host reads with UR completions. ``iso_done`` follows
    within 600 cycles of the event.
 #. The block releases the function after ``iso_done``, the acknowledgement,
-   and one completion-timeout window (``CPL_TIMEOUT`` x 64 cycles) since the
-   last scrub that freed a tag whose completion was outstanding. It sends
-   ``qe_frz`` kind 2 and pulses ``iso_release``.
+   and one completion-timeout window (``CPL_TIMEOUT`` x 64 cycles with
+   ``pcie_rx_ready`` at 1) since the last scrub that freed a tag whose
+   completion was outstanding. It sends ``qe_frz`` kind 2 and pulses
+   ``iso_release``.
 
-``CPL_TIMEOUT`` must be at least the host's longest completion latency.
-Shorter, a late completion of a released function can match one of its new
-reads (doc/model.rst).
+``CPL_TIMEOUT`` x 64 must exceed the host's longest completion latency,
+counted in core cycles from a read's sop taken on ``pcie_tx`` to its
+completion first offered on ``pcie_rx``, without the cycles in which
+``pcie_rx_ready`` is 0. The host's latency counted in every cycle, link
+included, is never less, so a ``CPL_TIMEOUT`` above it meets the rule.
+Shorter, a late completion of a released function, or of a read lost in a
+core reset, can match a new read (doc/model.rst). Both windows (release and
+start-up) count only cycles with ``pcie_rx_ready`` at 1, so while
+``qe_rx`` back-pressure keeps ``pcie_rx`` closed, a release and the first
+tag after a core reset wait.
 
 Resets
 ------
@@ -149,7 +157,8 @@ Resets
      - outstanding reads, buffered completions, pending host reads, frozen
        vector, error status and counters lost; registers kept. The core
        reloads the configuration, then issues no tag for one
-       completion-timeout window and drops every completion in it
+       completion-timeout window (cycles with ``pcie_rx_ready`` at 1) and
+       drops every completion in it
    * - ``test_mode`` change
      - both
      - needs ``rst_n`` afterwards

@@ -68,8 +68,9 @@ After every core reset:
 2. When the transfer completes, ``pcie_rx_ready``, ``qe_tx_ready`` and
    ``pcie_rx_np_ok`` may rise. Completions that arrive are dropped.
 3. No tag is issued (``qe_tx_np_ok`` stays 0) for one completion-timeout
-   window (``CPL_TIMEOUT`` x 64 cycles) counted from the end of the transfer.
-   Every completion that arrives in that window is dropped.
+   window (``CPL_TIMEOUT`` x 64 cycles with ``pcie_rx_ready`` at 1) counted
+   from the end of the transfer. Every completion that arrives in that window
+   is dropped.
 
 A core reset loses all core state: outstanding reads, buffered completions,
 pending host reads (the host times them out), the frozen vector, error
@@ -564,7 +565,11 @@ Release
 * ``qe_frz_ack`` for ``F`` has been taken after ``F``'s latest freeze notice;
 * one completion-timeout window has passed since the last scrub that freed
   a tag whose completion was still outstanding (so no late completion can
-  match a reissued tag of a released function).
+  match a reissued tag of a released function). The window counts only
+  cycles with ``pcie_rx_ready`` at 1. ``CPL_TIMEOUT`` x 64 must exceed the
+  host's longest completion latency, counted from a read's sop taken on
+  ``pcie_tx`` to its completion first offered on ``pcie_rx``, without the
+  cycles in which ``pcie_rx_ready`` is 0.
 
 On release the frozen bit clears, a notice with ``kind`` = 2 leaves on
 ``qe_frz`` and ``iso_release_valid`` pulses with ``F``. An acknowledgement
@@ -634,7 +639,8 @@ least every 40 ring cycles.
      - ``CPL_TIMEOUT``
      - S
      - 16
-     - [19:0] completion-timeout window, units of 64 core cycles
+     - [19:0] completion-timeout window, units of 64 core cycles with
+       ``pcie_rx_ready`` at 1
    * - 0x010
      - ``PLL_CTRL``
      - RW

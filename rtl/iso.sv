@@ -27,6 +27,7 @@ module iso #(
   input  logic                scrub_start,
   input  logic                scrub_finish,
   input  logic                stale_mark,
+  input  logic                pcie_rx_ready,     // the stale window counts cycles with pcie_rx_ready = 1
 
   // CONFIGURATION AND STATUS
   input  logic [NUM_FUNC-1:0] cfg_err_mask,
@@ -96,12 +97,15 @@ module iso #(
   end
 
   // STALE TIMER
+  // Counts only cycles in which pcie_rx can take a beat: a completion held by
+  // the block's own back-pressure cannot outlast the window.
   logic stale_quiet;
 
   timeout_window u_stale_window (
     .clk     (clk),
     .rst     (rst),
     .start   (stale_mark),
+    .count   (pcie_rx_ready),
     .length  (cfg_cpl_timeout),
     .expired (stale_quiet)
   );

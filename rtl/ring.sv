@@ -9,6 +9,7 @@ module ring #(
   input  logic                core_clock,
   input  logic                core_reset,
   input  logic                lock_ring,
+  input  logic                pcie_rx_ready,     // the start-up window counts cycles with pcie_rx_ready = 1
 
   // RING
   input  logic                ring_in_valid,
@@ -169,7 +170,9 @@ module ring #(
 
   // START-UP WINDOW
   // No tag for one completion-timeout window after the first transfer that
-  // follows a core reset; later transfers do not restart it.
+  // follows a core reset; later transfers do not restart it. The window counts
+  // only cycles in which pcie_rx can take a beat, so a completion of a read
+  // lost in the reset, held by the block's own back-pressure, cannot outlast it.
   logic window_started;
   logic window_expired;
   logic window_start;
@@ -180,6 +183,7 @@ module ring #(
     .clk     (core_clock),
     .rst     (core_reset),
     .start   (window_start),
+    .count   (pcie_rx_ready),
     .length  (cfg_cpl_timeout),
     .expired (window_expired)
   );

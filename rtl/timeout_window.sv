@@ -1,9 +1,11 @@
-// Completion-timeout window: expired rises length x 64 cycles after start.
+// Completion-timeout window: expired rises once length x 64 counted cycles
+// have passed since start. A cycle counts when count is 1 in it.
 module timeout_window (
   input  logic        clk,
   input  logic        rst,
   input  logic        start,    // one-cycle pulse, restarts the window
-  input  logic [19:0] length,   // units of 64 cycles
+  input  logic        count,    // this cycle counts toward the window
+  input  logic [19:0] length,   // units of 64 counted cycles
   output logic        expired
 );
 
@@ -19,7 +21,7 @@ module timeout_window (
     if (start) begin
       remaining_next = length;
       prescale_next  = 6'd0;
-    end else if (remaining != 20'd0) begin
+    end else if (count && remaining != 20'd0) begin
       prescale_next = prescale + 6'd1;
       if (prescale == 6'd63) begin
         remaining_next = remaining - 20'd1;

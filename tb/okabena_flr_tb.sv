@@ -2874,6 +2874,32 @@ module okabena_flr_tb;
     tag_index = last_read_tag[f];
   endtask
 
+  // Reads of f with their completions held by the host, until one takes tag
+  // index target; the completions of the others are delivered first. Banks are
+  // taken in turn, so 8 reads at most.
+  task automatic send_held_read_of(int f, int target, output int tag_index);
+    host_hold_completions = 1;
+    for (int i = 0; i < 8; i++) begin
+      send_read_of(f, tag_index);
+      if (tag_index == target)
+        return;
+      host_hold_completions = 0;
+      wait_edges(100);
+      host_hold_completions = 1;
+    end
+    bench_fail($sformatf("setup: no read of function %0d took tag index %0d", f, target));
+  endtask
+
+  // Reads of f, answered, until one takes tag index target (8 at most).
+  task automatic send_reads_until(int f, int target, output int tag_index);
+    for (int i = 0; i < 8; i++) begin
+      send_read_of(f, tag_index);
+      if (tag_index == target)
+        return;
+    end
+    bench_fail($sformatf("setup: no read of function %0d took tag index %0d again", f, target));
+  endtask
+
   // The host presents MWrs with qe_rx stalled until pcie_rx_ready falls with one of them offered.
   task automatic fill_request_path();
     int start;
@@ -2887,10 +2913,10 @@ module okabena_flr_tb;
     host_requests_on = 0;
   endtask
 
-  // Scrub case: the read of function 1 leaves pcie_tx; the host answers 30
-  // cycles later, but the answer waits behind an MWr that the full request
-  // path refuses (qe_rx stalled). An FLR of function 1 frees the tag; the next
-  // read of function 1 takes the same tag.
+  // Scrub case: the read of function 1 leaves pcie_tx with tag index 0; its
+  // answer waits behind an MWr that the full request path refuses (qe_rx
+  // stalled). An FLR of function 1 frees the tag; after the release, reads of
+  // function 1 follow until one takes tag index 0 again.
   task automatic stale_window_scrub_round();
     int old_tag;
     int new_tag;
@@ -2901,13 +2927,14 @@ module okabena_flr_tb;
     ring_write(12'h008, 32'd1);
     commit();
     ring_read(12'h020, dropped_before);
-    send_read_of(1, old_tag);
+    send_held_read_of(1, 0, old_tag);
     if (host_cpl_data.size() != 1)
       bench_fail($sformatf("setup: %0d host completions queued, 1 expected", host_cpl_data.size()));
     host_cpl_data[0] = STALE_DATA;
     stale_watch_on = 1;
     qe_rx_ready_pct = 0;
     fill_request_path();
+    host_hold_completions = 0;
     $display("stale window, scrub: read of function 1 sent with tag index %0d, pcie_rx refused from about edge %0d",
              old_tag, cycle);
     schedule_event(2, 1, 0);
@@ -2916,10 +2943,12 @@ module okabena_flr_tb;
     while (model.frozen[1] && cycle - start < 300)
       wait_edges(1);
     released_stalled = !model.frozen[1];
-    $display("stale window, scrub: function 1 %s at edge %0d, pcie_rx still refused",
-             released_stalled ? "released" : "still frozen", cycle);
+    if (released_stalled)
+      $display("stale window, scrub: function 1 released at edge %0d, pcie_rx still refused", model.last_release_edge[1]);
+    else
+      $display("stale window, scrub: function 1 still frozen at edge %0d, pcie_rx still refused", cycle);
     if (released_stalled) begin
-      send_read_of(1, new_tag);
+      send_reads_until(1, old_tag, new_tag);
       wait_edges(60);
     end
     qe_rx_ready_pct = 100;
@@ -2930,10 +2959,8 @@ module okabena_flr_tb;
         bench_fail("function 1 not released after qe_rx ran again");
     end
     if (!released_stalled)
-      send_read_of(1, new_tag);
-    $display("stale window, scrub: function 1 released by edge %0d, its next read sent with tag index %0d", cycle, new_tag);
-    if (new_tag != old_tag)
-      bench_fail("setup: the read after the release did not take the freed tag again");
+      send_reads_until(1, old_tag, new_tag);
+    $display("stale window, scrub: function 1 released at edge %0d; a read of function 1 sent with tag index %0d by edge %0d", model.last_release_edge[1], new_tag, cycle);
     wait_edges(200);
     stale_watch_on = 0;
     ring_read(12'h020, dropped_after);
@@ -2942,8 +2969,9 @@ module okabena_flr_tb;
       bench_fail($sformatf("CPL_DROPPED rose by %0d, expected 1 (the completion of the freed tag)", dropped_after - dropped_before));
   endtask
 
-  // Core reset case: the read of function 1 leaves pcie_tx and the host holds
-  // its answer; PLL_CTRL resets the core. From the restart the host fills the
+  // Core reset case: the read of function 1 leaves pcie_tx with tag index 0,
+  // the index that the first read after a core reset takes (bank 0, row 0),
+  // and the host holds its answer; PLL_CTRL resets the core. From the restart the host fills the
   // request path with qe_rx stalled, then offers the answer behind an MWr. The
   // engines present a read of function 1 from then on; it takes the same tag.
   // CPL_TIMEOUT 4: the bench fails a start-up window shorter than 4 x 64 edges.
@@ -2955,8 +2983,7 @@ module okabena_flr_tb;
     bit [31:0] dropped;
     ring_write(12'h008, 32'd4);
     commit();
-    host_hold_completions = 1;
-    send_read_of(1, old_tag);
+    send_held_read_of(1, 0, old_tag);
     if (host_cpl_data.size() != 1)
       bench_fail($sformatf("setup: %0d host completions queued, 1 expected", host_cpl_data.size()));
     host_cpl_data[0] = STALE_DATA;
@@ -2981,8 +3008,10 @@ module okabena_flr_tb;
     qe_script_function.push_back(1);
     qe_script_kind.push_back(KIND_MRD);
     wait_edges(400);
-    $display("stale window, reset: read of function 1 %s by edge %0d, pcie_rx still refused",
-             (last_read_tag[1] >= 0) ? "sent" : "not sent", cycle);
+    if (last_read_tag[1] >= 0)
+      $display("stale window, reset: read of function 1 sent by edge %0d, pcie_rx still refused", cycle);
+    else
+      $display("stale window, reset: no read of function 1 sent by edge %0d, pcie_rx still refused", cycle);
     qe_rx_ready_pct = 100;
     start = cycle;
     while (last_read_tag[1] < 0) begin
