@@ -288,11 +288,18 @@ no ``iso_done`` (``owed`` = 0, none granted), has ``ack_seen`` and not
   restarts on every ``stale_mark`` and has run out after a core reset.
 * A release picker takes one ready function a cycle into a grant register.
   The grant waits while a freeze notice owns ``qe_frz``, and is dropped if
-  its function stops being ready.
+  its function stops being ready. An event of the granted function in the
+  intake stage at the firing edge wins: ``frozen[F]`` stays set and no
+  release notice leaves. So with the release notice taken at edge r, an
+  event sampled at r-2 or earlier holds the release back, and one sampled
+  at r-1 comes after the release and freezes ``F`` again.
 * At the release edge ``frozen[F]`` clears, ``qe_frz`` carries ``F`` with
   kind 2 and ``iso_release_valid`` pulses with ``F``.
-* An acknowledgement for a function that is not frozen, or one sampled
-  before the engines took the latest notice, is ignored.
+* An acknowledgement for a function that is not frozen, or one sampled at
+  or before the edge at which the engines take the latest notice, is
+  ignored. A 9-flop register of the freeze notice on ``qe_frz`` at the last
+  edge marks an acknowledgement sampled at the notice's own edge, which
+  ``notice_wait`` (cleared at that edge) does not.
 
 Start-up window
 ---------------

@@ -562,7 +562,9 @@ Release
 ``F`` is released when all of these hold:
 
 * ``iso_done`` has been given for ``F``'s latest event;
-* ``qe_frz_ack`` for ``F`` has been taken after ``F``'s latest freeze notice;
+* ``qe_frz_ack`` for ``F`` has been taken after ``F``'s latest freeze notice
+  (one sampled at the edge at which the engines take the notice is not
+  after it);
 * one completion-timeout window has passed since the last scrub that freed
   a tag whose completion was still outstanding (so no late completion can
   match a reissued tag of a released function). The window counts only
@@ -572,7 +574,10 @@ Release
   cycles in which ``pcie_rx_ready`` is 0.
 
 On release the frozen bit clears, a notice with ``kind`` = 2 leaves on
-``qe_frz`` and ``iso_release_valid`` pulses with ``F``. An acknowledgement
+``qe_frz`` and ``iso_release_valid`` pulses with ``F``. With that notice
+taken at edge r, an event for ``F`` sampled at r-2 or earlier holds the
+release back; one sampled at r-1 comes after the release and freezes ``F``
+again. An acknowledgement
 for a function that is not frozen is ignored.
 
 Other functions

@@ -62,6 +62,28 @@ module iso #(
     ack_function   <= qe_frz_ack_function;
   end
 
+  // NOTICE OF THE LAST EDGE
+  // The acknowledgement in the intake register was sampled at the last edge.
+  // A freeze notice of its function taken at that same edge is not before it,
+  // so the acknowledgement is ignored (notice_wait clears at that edge).
+  logic       notice_last_valid;
+  logic [7:0] notice_last_function;
+  logic       ack_at_notice;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      notice_last_valid <= 1'b0;
+    end else begin
+      notice_last_valid <= qe_frz_valid && (qe_frz_kind != KIND_RELEASE);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    notice_last_function <= qe_frz_function;
+  end
+
+  assign ack_at_notice = notice_last_valid && (notice_last_function == ack_function);
+
   // EVENT DECODE
   logic [NUM_FUNC-1:0] event_hit;
   logic [NUM_FUNC-1:0] event_taken;
@@ -73,7 +95,7 @@ module iso #(
     assign event_hit[f]   = event_valid && (event_function == 8'(f));
     assign event_taken[f] = event_hit[f] && (!event_kind || !cfg_err_mask[f]);
     assign error_seen[f]  = event_hit[f] && event_kind;
-    assign ack_hit[f]     = ack_valid && (ack_function == 8'(f));
+    assign ack_hit[f]     = ack_valid && !ack_at_notice && (ack_function == 8'(f));
   end
 
   assign any_taken = |event_taken;
@@ -131,6 +153,7 @@ module iso #(
   logic [NUM_FUNC-1:0] release_clear;
   logic                release_still_ready;
   logic                release_fire;
+  logic                release_sent;
   logic                release_advance;
 
   for (genvar f = 0; f < NUM_FUNC; f++) begin : notice_match
@@ -286,6 +309,10 @@ module iso #(
   // path short. Only a new event (pending) or a stale mark (stale_quiet) can
   // take readiness away, so a grant is checked against those two at firing
   // and dropped if it fails. A grant waits while a freeze notice owns qe_frz.
+  // An event of the granted function in the intake stage at firing wins: the
+  // frozen bit stays set (frozen_next) and the release notices are not sent
+  // (release_sent), so no release happens. The check sits on the notice flops
+  // only, not on the frozen_next path into the datapath.
   logic [NUM_FUNC-1:0] release_ready_held;
 
   first_one_picker #(
@@ -299,6 +326,7 @@ module iso #(
   assign release_fire        = release_grant_valid && release_still_ready && !freeze_valid;
   assign release_advance     = !(release_grant_valid && freeze_valid);
   assign release_clear       = release_fire ? release_grant : '0;
+  assign release_sent        = release_fire && !(|(release_grant & event_taken));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -324,8 +352,8 @@ module iso #(
       qe_frz_valid      <= 1'b0;
       iso_release_valid <= 1'b0;
     end else begin
-      qe_frz_valid      <= freeze_valid || release_fire;
-      iso_release_valid <= release_fire;
+      qe_frz_valid      <= freeze_valid || release_sent;
+      iso_release_valid <= release_sent;
     end
   end
 

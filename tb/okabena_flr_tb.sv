@@ -3092,6 +3092,15 @@ module okabena_flr_tb;
     end
   endtask
 
+  // An edge as an offset from r: r-2, r, r+1
+  function automatic string from_r(int offset);
+    if (offset > 0)
+      return $sformatf("r+%0d", offset);
+    if (offset == 0)
+      return "r";
+    return $sformatf("r%0d", offset);
+  endfunction
+
   task automatic test_release_race();
     localparam int F = 0;
     int rounds [$];
@@ -3164,15 +3173,17 @@ module okabena_flr_tb;
         bit expected;
         expected = e >= a + release_delay - 1;
         if (released)
-          $display("release race b: acknowledgement edge %0d, event edge %0d = r%0d, release notice edge r = %0d",
-                   a, e, e - r, r);
+          $display("release race b: acknowledgement edge %0d, event edge %0d = %s, release notice edge r = %0d, function 0 frozen again",
+                   a, e, from_r(e - r), r);
         else
-          $display("release race b: acknowledgement edge %0d, event edge %0d = r%0d, no release (r = %0d without the event)",
-                   a, e, e - (a + release_delay), a + release_delay);
+          $display("release race b: acknowledgement edge %0d, event edge %0d = %s, no release (r = %0d without the event)",
+                   a, e, from_r(e - (a + release_delay)), a + release_delay);
         if (released && e <= r - 2)
           bench_fail($sformatf("release of function 0 at edge %0d, %0d edges after its event", r, r - e));
-        if (released != expected)
-          bench_fail($sformatf("event at r%0d: release %s", e - (a + release_delay), released ? "given" : "held back"));
+        if (released && !expected)
+          bench_fail($sformatf("event at %s: release given", from_r(e - (a + release_delay))));
+        if (!released && expected)
+          bench_fail($sformatf("event at %s: release held back", from_r(e - (a + release_delay))));
         if (released && r != a + release_delay)
           bench_fail($sformatf("release at edge %0d, %0d edges after the acknowledgement, %0d expected", r, r - a, release_delay));
       end
