@@ -187,19 +187,23 @@ module fdec #(
     at_least = greater[0] || equal[0];
   endfunction
 
+  // The queue field is masked per PF here, with the constants that hit and
+  // slot use, so a change of the constants at the edge between the two decode
+  // cycles cannot mix the old function with the new mask.
   logic [3:0]  hit;
   logic [5:0]  slot [4];
-  logic [9:0]  queue_bits;
+  logic [9:0]  queue_bits [4];
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       hit[p] <= pf_enable[p] && at_least({1'b0, page}, {1'b0, low[p]}) && !at_least({1'b0, page}, high[p]);
       slot[p] <= 6'(page >> shift[p]) - base_slot[p];
+      queue_bits[p] <= page[9:0] & queue_mask[p];
     end
-    queue_bits <= page[9:0];
   end
 
   // DECODE, SECOND CYCLE
+  // from the first cycle's registers only
   always_comb begin
     decode_hit = |hit;
     decode_function = '0;
@@ -211,7 +215,7 @@ module fdec #(
         end else begin
           decode_function = 8'(4 + p*SLOTS - 1) + 8'(slot[p]);
         end
-        decode_queue = queue_bits & queue_mask[p];
+        decode_queue = queue_bits[p];
       end
     end
   end
