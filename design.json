@@ -79,7 +79,10 @@
       "+test=ordering",
       "+test=kill_stall",
       "+test=kill_queued",
-      "+test=ur_order"
+      "+test=ur_order",
+      "+test=stale_window",
+      "+test=release_race",
+      "+test=decode_commit"
     ]
   },
   "spec": "doc/interface.rst",

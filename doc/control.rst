@@ -284,16 +284,22 @@ no ``iso_done`` (``owed`` = 0, none granted), has ``ack_seen`` and not
   microarchitecture, Walker).
 
 * The stale timer is one completion-timeout window (``CPL_TIMEOUT`` x 64
-  core cycles). It restarts on every ``stale_mark`` and has run out after a
-  core reset.
+  core cycles in which ``pcie_rx_ready`` is 1; the others do not count). It
+  restarts on every ``stale_mark`` and has run out after a core reset.
 * A release picker takes one ready function a cycle into a grant register.
   The grant waits while a freeze notice owns ``qe_frz``, and is dropped if
-  its function stops being ready.
+  its function stops being ready. An event of the granted function in the
+  intake stage at the firing edge wins: ``frozen[F]`` stays set and no
+  release notice leaves. So with the release notice taken at edge r, an
+  event sampled at r-2 or earlier holds the release back, and one sampled
+  at r-1 comes after the release and freezes ``F`` again.
 * At the release edge ``frozen[F]`` clears, ``qe_frz`` carries ``F`` with
   kind 2 and ``iso_release_valid`` pulses with ``F``.
 * An acknowledgement for a function that is not frozen, or one sampled at
   or before the edge at which the engines take the latest notice, is
-  ignored.
+  ignored. A 9-flop register of the freeze notice on ``qe_frz`` at the last
+  edge marks an acknowledgement sampled at the notice's own edge, which
+  ``notice_wait`` (cleared at that edge) does not.
 
 Start-up window
 ---------------
@@ -306,9 +312,9 @@ Start-up window
    * - ``core_ready``
      - 0 until the first transfer lands, then 1
    * - ``tags_enabled``
-     - 0 until ``CPL_TIMEOUT`` x 64 + 2 core cycles after that landing,
-       using the ``CPL_TIMEOUT`` just loaded; later transfers do not restart
-       the window
+     - 0 until ``CPL_TIMEOUT`` x 64 core cycles with ``pcie_rx_ready`` at 1
+       have passed after that landing, and 2 cycles more, using the
+       ``CPL_TIMEOUT`` just loaded; later transfers do not restart the window
 
 Clock-domain crossings
 ----------------------
