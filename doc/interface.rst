@@ -500,7 +500,9 @@ Host request table
 64 entries. An entry holds the MRd's Requester ID, tag (10 bits), TC, Attr
 (3 bits), Lower Address (A[6:0] with A[1:0] = 0), byte count (4 x Length,
 modulo 4096) and function. The entry number is ``qe_rx_handle``. An entry
-is freed by the engines' completion, or when its UR completion is sent.
+is freed by the engines' completion, or when the UR reader takes it for its
+UR completion, a few cycles before that completion is sent; a new read may
+get its handle in between.
 Clearing a function's enable leaves its pending host reads in the table
 until an event for the function scrubs them; software sends an FLR before
 it disables a function.

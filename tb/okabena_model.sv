@@ -944,7 +944,13 @@ package okabena_model_pkg;
       else begin
         if (handle >= NUM_ENTRIES)
           fail($sformatf("qe_rx host read handle %0d out of range", handle));
-        if (entry_owner[handle] != null && entry_owner[handle] != record && entry_owner[handle].entry_held)
+        // An entry whose read waits for its UR completion is freed when the
+        // walker reads it, a few cycles before that UR completion is sent
+        // (doc/interface.rst, Host request table): its handle may go to a new
+        // read in between. The old read's UR completion is still checked.
+        if (entry_owner[handle] != null && entry_owner[handle] != record && entry_owner[handle].entry_held
+            && !((entry_owner[handle].ur_required || entry_owner[handle].ur_allowed)
+                 && !entry_owner[handle].engine_cpl_taken))
           fail($sformatf("qe_rx host read handle %0d still held by another read", handle));
         entry_owner[handle] = record;
         record.handle = handle;
