@@ -134,6 +134,16 @@ ci:
 route-gate-selftest:
 	tests/route_gate/selftest.sh
 
+# The layout figures (make layout-figures) on LAYOUT_FIGURES_ODB, which must
+# pass, and on three bad inputs made from it, which must fail: SLVT at 40%,
+# no core area, a file that is no database. A database without rows (the
+# synthesized one) gets the floorplan's outline first:
+#   OUTLINE_INPUT=build/synth/okabena_flr.odb OUTLINE_OUTPUT=x.odb \
+#   openroad -no_init -exit tests/layout_figures/outline.tcl
+.PHONY: layout-figures-selftest
+layout-figures-selftest:
+	tests/layout_figures/selftest.sh $(LAYOUT_FIGURES_ODB) $(BUILD)/layout_figures_selftest
+
 ci-place:
 	$(MAKE) --no-print-directory PLACE_STOP=global place
 

@@ -275,8 +275,16 @@ analog-ir-selftest: $(ANALOG_IR_ODB)
 	@echo "analog_ir failed on 50 mW, as it must"
 
 # FIGURES OF THE FINAL DATABASE
-# utilization, cell count, SLVT share (scripts/layout_figures.tcl)
+# utilization, cell count, SLVT share (scripts/layout_figures.tcl). The target
+# fails when the script does (an SLVT share over 28%, a figure it cannot read)
+# or when its log lacks LAYOUT FIGURES PASS.
+LAYOUT_FIGURES_ODB ?= $(ROUTE_BUILD)/final/okabena_flr.odb
+LAYOUT_FIGURES_LOG ?= $(ROUTE_BUILD)/final/layout_figures.log
 .PHONY: layout-figures
-layout-figures: $(ROUTE_BUILD)/final/okabena_flr.odb
-	FIGURES_ODB=$< openroad -no_init -exit scripts/layout_figures.tcl > $(ROUTE_BUILD)/final/layout_figures.log 2>&1
-	grep -A6 "^layout_figures:" $(ROUTE_BUILD)/final/layout_figures.log
+layout-figures: $(LAYOUT_FIGURES_ODB)
+	mkdir -p $(dir $(LAYOUT_FIGURES_LOG))
+	FIGURES_ODB=$< openroad -no_init -exit scripts/layout_figures.tcl > $(LAYOUT_FIGURES_LOG) 2>&1; \
+	status=$$?; \
+	sed -n '/^layout_figures:/,/^LAYOUT FIGURES/p' $(LAYOUT_FIGURES_LOG); \
+	grep -q "^LAYOUT FIGURES" $(LAYOUT_FIGURES_LOG) || tail -5 $(LAYOUT_FIGURES_LOG); \
+	test $$status -eq 0 && grep -q "^LAYOUT FIGURES PASS" $(LAYOUT_FIGURES_LOG)
