@@ -118,7 +118,7 @@ signoff-ci:
 
 # CI: the sign-off groups that need only sources, then the flow through global
 # placement with the constraint, tap and floorplan checks on that database.
-CI_CHECKS = signoff-ci ci-place ci-early ci-floorplan ci-floorplan-selftest route-gate-selftest
+CI_CHECKS = signoff-ci ci-place ci-early ci-floorplan ci-floorplan-selftest route-gate-selftest four-state
 
 ci:
 	@passed=0; failed=0; \
@@ -128,6 +128,12 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Four-state simulation (Icarus) of an FLR with scrub and release under
+# traffic: no control output X or Z after reset (tests/four_state/)
+.PHONY: four-state
+four-state:
+	tests/four_state/run.sh
 
 # The detailed-route gate (flow/route_gate.sh) on one good and four bad reports
 .PHONY: route-gate-selftest
@@ -163,7 +169,7 @@ SIGNOFF_JOBS ?= 8
 # The whole run writes its figures to runs/signoff.csv (SIGNOFF_RECORD= leaves it)
 SIGNOFF_RECORD ?= --record
 FINAL_DIR = $(BUILD)/final
-OWN_CHECKS = clock_report scan_flush analog-ir layout-figures views-check
+OWN_CHECKS = clock_report scan_flush analog-ir layout-figures views-check four-state
 OWN_CHECK_SETTINGS = CLOCK_REPORT_ODB=$(FINAL_DIR)/$(DESIGN).odb CLOCK_REPORT_SPEF=$(FINAL_DIR)/$(DESIGN).spef \
 	SCAN_FLUSH_NETLIST=$(FINAL_DIR)/$(DESIGN).v
 

@@ -439,8 +439,10 @@ module tagtab #(
   // lookup_open_set[lookup_entry[ENTRY_FUNCTION +: 8]] with a shorter cone
   // from the read data (runs/signoff_r4.rst: read data through the bank mux
   // and a 68-way select was the worst setup path at FF).
-  logic [7:0][255:0] open_any;
-  logic [7:0]        bank_open;
+  // (open_any is unpacked: Icarus cannot select a bit by a variable index
+  // after a variable index into a packed array.)
+  logic [255:0] open_any [8];
+  logic [7:0]   bank_open;
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
@@ -463,7 +465,8 @@ module tagtab #(
     assign head_ready[g] = drain_ok[head_index[g][2:0]];
   end
 
-  assign head_error = drain_error[head_index[head_group][2:0]];
+  // head_index[head_group][2:0] written as a mux, which Icarus can elaborate
+  assign head_error = drain_error[head_group ? head_index[1][2:0] : head_index[0][2:0]];
 
   // FREES
   // Frees are bitmap clears; the free count takes each cleared bit once. The
