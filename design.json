@@ -77,7 +77,8 @@
       "+test=resets",
       "+test=scan_mode",
       "+test=ordering",
-      "+test=kill_stall"
+      "+test=kill_stall",
+      "+test=pll_ctrl"
     ]
   },
   "spec": "doc/interface.rst",
