@@ -117,9 +117,11 @@ set_max_delay -ignore_clock_latency 1000 -from [get_clocks ref_clk] -to [get_clo
 # PLL lock into the ring domain passes a two-flop synchronizer.
 set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks ring_clk]
 
-# PLL reset and divider from PLL_CTRL; the divider changes only while the PLL is held in reset.
+# PLL_CTRL into ref_clk: the reset bit into a two-flop synchronizer, the divider into the
+# register that loads it only while the synchronized reset is 1. u_pll/RST and FBDIV leave
+# ref_clk flops and are ref_clk paths with the PLL views' setup and hold.
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks ring_clk] -to [get_clocks ref_clk]
-# PLL reset and divider are static while the PLL runs.
+# The ring divider is stable for one ref_clk period before the register's last load.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks ref_clk]
 
 # Configuration transfer: held data and a request that passes a two-flop synchronizer.

@@ -67,7 +67,7 @@ set_max_delay -ignore_clock_latency 7000 -from [get_clocks ref_clk] -to [get_clo
 # PLL lock passes a two-flop synchronizer in each domain.
 set_false_path -hold -from [get_clocks ref_clk] -to [get_clocks test_clk]
 
-# PLL reset and divider from PLL_CTRL, whose register shifts on test_clk.
+# PLL_CTRL, whose register shifts on test_clk, into the ref_clk synchronizer and divider register.
 set_max_delay -ignore_clock_latency 7000 -from [get_clocks test_clk] -to [get_clocks ref_clk]
-# PLL reset and divider are static while the PLL runs.
+# The reset bit passes a two-flop synchronizer; the divider is loaded only while the synchronized reset is 1.
 set_false_path -hold -from [get_clocks test_clk] -to [get_clocks ref_clk]

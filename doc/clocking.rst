@@ -130,8 +130,9 @@ has QN only, like DFFHQN, so the functional polarity is unchanged and each
 scan stage inverts: a bit leaves a chain of length L inverted when L is odd.
 The wider scan flops (1.35 um for 1.08 um at x1) are legalized by
 ``detailed_placement``. Flops with an asynchronous clear or preset
-(DFFASRHQN: the reset synchronizers and the cleared lock synchronizers)
-have no scan twin and stay out of the chains.
+(DFFASRHQN: the reset synchronizers, the cleared lock synchronizers and
+the PLL control flops on ``ref_clk``) have no scan twin and stay out of the
+chains.
 
 Synchronizers
 ~~~~~~~~~~~~~

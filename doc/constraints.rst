@@ -153,7 +153,9 @@ synchronizer once the groups were set.
 
 The PLL's digital pins are in the ``ref_clk`` domain: ``LOCK`` leaves on a
 ``REFCLK`` edge, and ``RST`` and ``FBDIV`` have setup and hold to ``REFCLK``.
-So the lock and PLL-control crossings are paths between clocks like the others.
+``RST`` and ``FBDIV`` leave ``ref_clk`` flops in ``u_clkrst``, so they are
+``ref_clk`` paths with the views' setup and hold. The lock crossing and
+``PLL_CTRL`` into those flops are paths between clocks like the others.
 
 .. list-table::
    :header-rows: 1
@@ -180,7 +182,8 @@ So the lock and PLL-control crossings are paths between clocks like the others.
      - 7000 (to ``test_clk``)
    * - ``ring_clk``
      - ``ref_clk``
-     - ``PLL_CTRL`` reset and divider, static while the PLL runs
+     - ``PLL_CTRL`` reset bit to its two-flop synchronizer, divider to the
+       register loaded only while the synchronized reset is 1
      - 1000
      - 7000 (from ``test_clk``)
    * - ``ring_clk``
@@ -199,8 +202,9 @@ either side of any crossing. Held data is then stable at the far side before
 the request has passed its two-flop synchronizer. In scan shift the bound is
 7000 ps, the 70% of the ``test_clk`` period that the 30% port budget leaves
 inside the block. No hold check applies to any of these paths, since each
-ends on a synchronizer or on data that is held until a synchronized
-acknowledge returns.
+ends on a synchronizer, on data that is held until a synchronized
+acknowledge returns, or on the PLL divider register, whose input is stable
+for one ``ref_clk`` period before its last load.
 
 PLL views
 ---------

@@ -23,7 +23,8 @@ meets it and the choices the specification leaves open.
    * - ``u_clkrst``
      - ``clkrst``
      - all
-     - clock muxes, lock synchronizers, reset synchronizers
+     - clock muxes, lock synchronizers, reset synchronizers, PLL control
+       flops on ``ref_clk``
    * - ``u_ring``
      - ``ring``
      - ring and core
@@ -85,8 +86,9 @@ Resets
        through ``u_lock_core``, then 2 core edges through ``u_core_reset``
 
 * Both synchronizers are two flops with an asynchronous clear. Their
-  outputs are used as synchronous active-high resets. No other flop has an
-  asynchronous reset, because the ASAP7 scan flops have none.
+  outputs are used as synchronous active-high resets. Outside the PLL
+  control flops on ``ref_clk`` (below) no other flop has an asynchronous
+  reset, because the ASAP7 scan flops have none.
 * The core clear is ``rst_n`` AND (lock AND lock in the ring domain). Lock
   low asserts it at once, because ``CLKOUT`` stops while the PLL is unlocked
   and no core edge could see the loss. The release waits for the ring
@@ -98,6 +100,29 @@ Resets
 * The PLL reset is ``PLL_CTRL[0]``, 0 after a ring reset, so ``rst_n``
   never stops the PLL. A PLL reset written over the ring resets the core
   alone. The ring node keeps its registers.
+
+PLL control pins
+----------------
+
+``u_pll`` times ``RST`` and ``FBDIV`` with setup and hold to ``REFCLK``, so
+both leave ``ref_clk`` flops in ``u_clkrst``:
+
+* ``PLL_CTRL[0]`` passes a two-flop synchronizer (``u_pll_reset_sync``,
+  cleared by ``rst_n``); ``RST`` is one more flop behind it, so it follows
+  a write at the third ``ref_clk`` edge after it (the fourth when the first
+  stage resolves late).
+* The divider register (``pll_divider``) loads ``PLL_CTRL[13:8]`` only
+  while the synchronized reset is 1. ``FBDIV`` so changes only while
+  ``RST`` is 1, and ``RST`` falls one ``ref_clk`` period after its last
+  load.
+* The ring divider changes only on a write made while ``PLL_CTRL[0]``
+  reads 1, at the latest at the ring edge that clears it. The
+  synchronizer's first stage sees that clear one ``ref_clk`` edge before
+  the last load, so the divider is then stable for at least 10 ns.
+* ``RST`` and the divider register have an asynchronous clear and preset
+  from ``u_ref_reset``, a reset synchronizer on ``ref_clk`` released by
+  ``rst_n``, to 0 and 10: ``rst_n`` never stops the PLL. Like the other
+  DFFASRHQN flops they stay out of the scan chains.
 
 Lock synchronizers
 ------------------

@@ -67,7 +67,8 @@ Pin orders
 Clocks
 ------
 
-* ``ref_clk``, 100 MHz, feeds only the PLL. The core clock is 10 x
+* ``ref_clk``, 100 MHz, feeds the PLL and the flops that retime
+  ``PLL_CTRL`` for its ``RST`` and ``FBDIV`` pins. The core clock is 10 x
   ``ref_clk``.
 * The core clock leaves on ``clk_out_w`` (west) and ``clk_out_e`` (east, at
   the south end of the edge) at 150 +/- 20 ps after ``u_pll/CLKOUT``.

@@ -730,8 +730,11 @@ PLL
 ---
 
 * ``flr_pll`` (instance ``u_pll``) multiplies ``ref_clk`` by the feedback
-  divider (10 at reset). Its reset and divider come from ``PLL_CTRL`` in the
-  ring domain. The divider is written only while the PLL is held in reset.
+  divider (10 at reset). Its reset and divider come from ``PLL_CTRL``
+  through ``ref_clk`` flops: ``RST`` follows ``PLL_CTRL[0]`` at the third
+  or fourth ``ref_clk`` edge after the write, and ``FBDIV`` takes the register's
+  divider only while ``RST`` is held, so it changes only while the PLL is
+  in reset.
 * Lock is synchronized into the core domain (core reset) and the ring domain
   (``STATUS.PLL_LOCK``).
 

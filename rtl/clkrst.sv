@@ -1,16 +1,22 @@
-// Clock roots, lock synchronizers and reset sequencing for the core and ring domains.
+// Clock roots, lock synchronizers, reset sequencing for the core and ring
+// domains, and the PLL control pins retimed into ref_clk.
 module clkrst (
-  input  logic pll_clock,   // u_pll/CLKOUT
-  input  logic pll_lock,    // u_pll/LOCK
-  input  logic ring_clk,
-  input  logic test_clk,
-  input  logic test_mode,
-  input  logic rst_n,
-  output logic core_clock,
-  output logic ring_clock,
-  output logic core_reset,  // synchronous to core_clock, active high
-  output logic ring_reset,  // synchronous to ring_clock, active high
-  output logic lock_ring    // PLL lock in the ring domain
+  input  logic       pll_clock,        // u_pll/CLKOUT
+  input  logic       pll_lock,         // u_pll/LOCK
+  input  logic       ref_clk,
+  input  logic       ring_clk,
+  input  logic       test_clk,
+  input  logic       test_mode,
+  input  logic       rst_n,
+  input  logic       pll_reset_ring,   // PLL_CTRL[0], ring domain
+  input  logic [5:0] pll_divider_ring, // PLL_CTRL[13:8], ring domain
+  output logic       pll_reset,        // u_pll/RST, from a ref_clk flop
+  output logic [5:0] pll_divider,      // u_pll/FBDIV, from ref_clk flops
+  output logic       core_clock,
+  output logic       ring_clock,
+  output logic       core_reset,       // synchronous to core_clock, active high
+  output logic       ring_reset,       // synchronous to ring_clock, active high
+  output logic       lock_ring         // PLL lock in the ring domain
 );
 
   // CLOCK ROOTS
@@ -68,5 +74,58 @@ module clkrst (
     .test_mode  (test_mode),
     .reset      (ring_reset)
   );
+
+  // PLL CONTROL IN THE REF_CLK DOMAIN
+  // u_pll times RST and FBDIV with setup and hold to REFCLK, so both leave
+  // ref_clk flops. ref_clk runs whenever the block is powered, also while
+  // CLKOUT is stopped.
+  // * PLL_CTRL[0] passes a two-flop synchronizer, cleared by rst_n like the
+  //   ring flop that drives it (0 after a ring reset).
+  // * The divider register loads the ring divider only while the
+  //   synchronized reset is 1, and RST follows the synchronized reset one
+  //   ref_clk edge later. So FBDIV changes only while RST is 1, and RST
+  //   falls one ref_clk period after the divider's last load.
+  // * The ring divider changes only on a PLL_CTRL write made while [0] reads
+  //   1, at the latest at the ring edge that clears [0]. The synchronizer's
+  //   first stage has seen that clear one ref_clk edge before the edge at
+  //   which its second stage falls, which is the divider's last load: the
+  //   ring divider has then been stable for at least one ref_clk period
+  //   (10 ns). Only a write that sets [0] again and a new divider within
+  //   that period can reach the last load; [0] then reads 1 at the next
+  //   edge, RST is 0 for at most one ref_clk cycle (lock takes 16) and the
+  //   next release loads the divider again.
+  // * The divider register and the RST flop are cleared by a ref_clk reset
+  //   synchronizer on rst_n, to the ring's reset values (divider 10, RST
+  //   0): rst_n never stops the PLL. They are flops with an asynchronous
+  //   clear or preset (DFFASRHQN) and stay out of the scan chains.
+  logic ref_reset;
+  logic pll_reset_synced;
+
+  reset_sync u_ref_reset (
+    .clock      (ref_clk),
+    .clear_n    (rst_n),
+    .release_in (1'b1),
+    .test_mode  (test_mode),
+    .reset      (ref_reset)
+  );
+
+  sync_2ff u_pll_reset_sync (
+    .clock    (ref_clk),
+    .clear_n  (rst_n),
+    .data_in  (pll_reset_ring),
+    .data_out (pll_reset_synced)
+  );
+
+  always_ff @(posedge ref_clk or posedge ref_reset) begin
+    if (ref_reset) begin
+      pll_reset   <= 1'b0;
+      pll_divider <= 6'd10;
+    end else begin
+      pll_reset <= pll_reset_synced;
+      if (pll_reset_synced) begin
+        pll_divider <= pll_divider_ring;
+      end
+    end
+  end
 
 endmodule

@@ -101,6 +101,8 @@ module okabena_flr #(
   logic       pll_lock;
   logic       pll_reset;
   logic [5:0] pll_divider;
+  logic       pll_reset_ring;
+  logic [5:0] pll_divider_ring;
 
   flr_pll u_pll (
     .REFCLK (ref_clk),
@@ -128,7 +130,13 @@ module okabena_flr #(
     .ring_clock (ring_clock),
     .core_reset (core_reset),
     .ring_reset (ring_reset),
-    .lock_ring  (lock_ring)
+    .lock_ring  (lock_ring),
+    // PLL_CTRL retimed into ref_clk for u_pll
+    .ref_clk          (ref_clk),
+    .pll_reset_ring   (pll_reset_ring),
+    .pll_divider_ring (pll_divider_ring),
+    .pll_reset        (pll_reset),
+    .pll_divider      (pll_divider)
   );
 
   // Both exports hang on the core clock root
@@ -178,8 +186,8 @@ module okabena_flr #(
     .ring_out_node       (ring_out_node),
     .ring_out_addr       (ring_out_addr),
     .ring_out_data       (ring_out_data),
-    .pll_reset           (pll_reset),
-    .pll_divider         (pll_divider),
+    .pll_reset           (pll_reset_ring),
+    .pll_divider         (pll_divider_ring),
     .cfg_base            (cfg_base),
     .cfg_stride_log2     (cfg_stride_log2),
     .cfg_pf_enable       (cfg_pf_enable),

@@ -69,7 +69,7 @@ reason = "in scan shift the reset synchronizers are bypassed and the tester hold
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pin; each domain releases it through its own reset synchronizer"
+reason = "asynchronous reset pin; each domain (core, ring, and ref_clk for the PLL control flops) releases it through its own reset synchronizer; it also clears the PLL reset synchronizer"
 
 # PLL lock is synchronized into both domains. Lock low, or the ring's copy of lock
 # still low, clears the core lock and reset chains at once (CLKOUT stops while unlocked).
@@ -85,11 +85,18 @@ from = ["u_pll.LOCK", "u_clkrst.u_lock_ring.data_out"]
 modes = ["func"]
 reason = "lock low clears the core lock and reset synchronizers asynchronously; the clear releases once the ring domain has seen lock"
 
-# PLL_CTRL into the PLL: the divider changes only while the PLL is held in reset.
+# PLL_CTRL into ref_clk (u_clkrst), from where u_pll/RST and FBDIV are ref_clk
+# flop outputs: the reset bit through a two-flop synchronizer, the divider into
+# a register loaded only while the synchronized reset is 1.
 [[crossing]]
-scheme = "static"
-from = ["u_ring.u_regs.pll_reset*", "u_ring.u_regs.pll_divider*"]
-reason = "PLL reset and divider are written from the ring, and the divider only while the PLL is held in reset"
+scheme = "synchroniser"
+from = ["u_ring.u_regs.pll_reset*"]
+reason = "PLL_CTRL[0] into u_clkrst.u_pll_reset_sync on ref_clk, cleared by rst_n; u_pll/RST follows its output one ref_clk edge later"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_regs.pll_divider*"]
+reason = "PLL_CTRL[13:8] into u_clkrst.pll_divider, loaded only while u_clkrst.u_pll_reset_sync's output is 1; the ring divider changes only on a write made while PLL_CTRL[0] reads 1, at the latest at the ring edge that clears it, so it is stable for one ref_clk period before the last load"
 
 # Configuration (ring to core) and status (core to ring): request and acknowledge
 # through two-flop synchronizers, data held until the acknowledge returns.
