@@ -375,10 +375,10 @@ module tagtab #(
   // SCAN RESULTS
   // The function of each entry read is checked against the set one cycle after
   // the read, and the free is decided one cycle later on the current valid bit.
-  // The hit also needs the row's valid bit of the check cycle: a row that is
-  // not valid then holds no entry (never written, or freed), and its function
-  // field is not looked up. A row that turns valid in the next cycle was
-  // issued in this one, and scan_reissued excludes it from the free anyway.
+  // A row that is not valid holds no entry (never written, or freed): its
+  // function field may be unknown in a four-state simulation, and so may its
+  // hit. The valid bit of the free masks it, so the scan's end (scan_done)
+  // waits on the frees, not on the hits.
   logic [7:0]   scan_hit;
   logic [5:0]   scan_hit_row [8];
   logic [7:0]   scan_free;
@@ -392,8 +392,7 @@ module tagtab #(
       if (rst) begin
         scan_hit[b] <= 1'b0;
       end else begin
-        scan_hit[b] <= scan_read[b] && valid[b][scan_read_row[b]]
-                    && scan_set_any[read_data[b][ENTRY_FUNCTION +: 8]];
+        scan_hit[b] <= scan_read[b] && scan_set_any[read_data[b][ENTRY_FUNCTION +: 8]];
       end
       scan_hit_row[b] <= scan_read_row[b];
     end
@@ -414,7 +413,7 @@ module tagtab #(
       scan_done <= 1'b1;
       stale_mark <= 1'b0;
     end else begin
-      scan_done <= (scan_open == '0) && !scan_start && (scan_read == '0) && (scan_hit == '0);
+      scan_done <= (scan_open == '0) && !scan_start && (scan_read == '0) && (scan_free == '0);
       stale_mark <= |scan_stale;
     end
   end
