@@ -33,7 +33,7 @@ Clocks
      - port ``ref_clk``
      - 10000
      - func, shift
-     - 100 MHz reference, feeds only the PLL
+     - 100 MHz reference, feeds the PLL and its control flops
    * - ``test_clk``
      - port ``test_clk``
      - 10000

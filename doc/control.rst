@@ -348,7 +348,8 @@ Clock-domain crossings
      - two-flop synchronizer
    * - ``rst_n``, ``u_pll/LOCK``, ``u_clkrst/u_lock_ring`` output
      - ``u_clkrst/u_core_reset``, ``u_clkrst/u_ring_reset``,
-       ``u_clkrst/u_lock_core``
+       ``u_clkrst/u_ref_reset``, ``u_clkrst/u_lock_core``,
+       ``u_clkrst/u_pll_reset_sync``
      - asynchronous clear of the reset chains
    * - ``u_ring/u_cfg_transfer`` request, acknowledge, ``config_wanted``
      - ``u_request_sync``, ``u_ack_sync``, ``u_want_sync``
@@ -362,9 +363,12 @@ Clock-domain crossings
    * - ``u_ring/u_status`` held copy
      - ring-side snapshot
      - held data, enabled by the synchronized acknowledge
-   * - ``PLL_CTRL`` reset and divider
-     - ``u_pll`` pins
-     - static: the divider changes only while the PLL is held in reset
+   * - ``PLL_CTRL[0]``
+     - ``u_clkrst/u_pll_reset_sync`` (``ref_clk``)
+     - two-flop synchronizer
+   * - ``PLL_CTRL[13:8]``
+     - ``u_clkrst/pll_divider`` (``ref_clk``)
+     - held data, enabled by the synchronized PLL reset
 
 Fixes
 -----

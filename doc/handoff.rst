@@ -79,7 +79,7 @@ Clocks
 ============================  =======================================================================  =========  ===========
 Clock                         Source                                                                   Period     Mode
 ============================  =======================================================================  =========  ===========
-``ref_clk``                   port, west; feeds only ``u_pll/REFCLK``                                  10,000 ps  func, shift
+``ref_clk``                   port, west; feeds ``u_pll/REFCLK`` and the PLL control flops             10,000 ps  func, shift
 ``core_clk``                  ``u_pll/CLKOUT`` = ``ref_clk`` x ``FBDIV`` (10 at reset)                 1,000 ps   func
 ``ring_clk``                  port, north                                                              4,000 ps   func
 ``test_clk`` (scan)           port, south                                                              10,000 ps  shift

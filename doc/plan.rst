@@ -192,7 +192,7 @@ Clocks, modes and resets
 * ``core_clk``: 1.000 ns on ``u_pll/CLKOUT`` (10 x ``ref_clk``), root mux
   right outside the PLL keep-out selecting ``test_clk`` in test mode.
 * ``ring_clk``: 4.000 ns port, own mux to ``test_clk``. ``ref_clk`` 10.000 ns
-  feeds only the PLL. ``test_clk`` 10.000 ns.
+  feeds the PLL and its control flops. ``test_clk`` 10.000 ns.
 * ``core_clk``, ``ring_clk`` and ``ref_clk`` are asynchronous. Crossings:
   two-flop synchronizers for lock and reset, request/acknowledge with held
   data for configuration and status.
