@@ -77,8 +77,7 @@
       "+test=resets",
       "+test=scan_mode",
       "+test=ordering",
-      "+test=kill_stall",
-      "+test=pll_ctrl"
+      "+test=kill_stall"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,4 +1,5 @@
 // Behavioural model of the core PLL: CLKOUT = REFCLK x FBDIV after 16 reference cycles out of reset.
+// It checks that RST and FBDIV change as REFCLK-timed pins do.
 `timescale 1ns/1ps
 module flr_pll (
   input            REFCLK,
@@ -46,6 +47,46 @@ module flr_pll (
     LOCK      = 1'b0;
     CLKOUT    = 1'b0;
     ref_count = 0;
+  end
+
+  // RST AND FBDIV TIMING
+  // The PLL views (views/flr_pll*.lib) time RST and FBDIV with setup and hold
+  // to REFCLK, so the model takes them as outputs of REFCLK flops. From the
+  // first lock on (before it the power-up state is still being reset), a
+  // change of either pin (known to known) outside the time step of a REFCLK
+  // rising edge is an error, and so is a change of FBDIV unless RST is 1
+  // before and after it.
+  realtime refclk_edge;
+  reg      locked_once;
+  reg      last_rst;
+  reg [5:0] last_fbdiv;
+
+  initial begin
+    locked_once = 1'b0;
+    refclk_edge = 0.0;
+  end
+
+  always @(posedge REFCLK) begin
+    refclk_edge = $realtime;
+  end
+
+  always @(posedge LOCK) begin
+    locked_once = 1'b1;
+  end
+
+  always @(RST or FBDIV) begin
+    if (locked_once && ^{RST, FBDIV, last_rst, last_fbdiv} !== 1'bx) begin
+      if ((RST !== last_rst || FBDIV !== last_fbdiv) && $realtime != refclk_edge) begin
+        $error("flr_pll: RST %b -> %b, FBDIV %0d -> %0d at %0t, not at a REFCLK edge (last %0t)",
+               last_rst, RST, last_fbdiv, FBDIV, $realtime, refclk_edge);
+      end
+      if (FBDIV !== last_fbdiv && !(last_rst === 1'b1 && RST === 1'b1)) begin
+        $error("flr_pll: FBDIV %0d -> %0d at %0t while RST %b -> %b",
+               last_fbdiv, FBDIV, $realtime, last_rst, RST);
+      end
+    end
+    last_rst = RST;
+    last_fbdiv = FBDIV;
   end
 
   // OUTPUT CLOCK

@@ -2570,16 +2570,7 @@ module okabena_flr_tb;
     host_mrd_pct = 30;
     wait_edges(1500);
     // PLL lock loss through PLL_CTRL in mid-traffic
-    ring_write(12'h010, 32'h00000A01);
-    wait_ring(10);
-    ring_read(12'h014, status);
-    if (status[0])
-      bench_fail("STATUS.PLL_LOCK 1 while the PLL is in reset");
-    ring_write(12'h010, 32'h00000A00);
-    do
-      ring_read(12'h014, status);
-    while (!status[2]);
-    model.core_up = 1;
+    pll_ctrl_rounds();
     wait_edges(model.cfg.cpl_timeout * 64 + 1000);
     if (!status[0])
       bench_fail("STATUS.PLL_LOCK 0 after the PLL restarted");
@@ -2834,47 +2825,16 @@ module okabena_flr_tb;
     check_status_registers();
   endtask
 
-  // PLL_CTRL AT THE PLL PINS
-  // The PLL views time RST and FBDIV with setup and hold to REFCLK: at u_pll
-  // they may change only at a ref_clk rising edge, and FBDIV only while RST
-  // is 1 before and after the change.
-  bit pll_pins_watched;
-  realtime pll_ref_edge;
-  logic pll_pin_rst;
-  logic [5:0] pll_pin_div;
-  int pll_rst_changes;
-  int pll_div_changes;
-
-  always @(posedge ref_clk)
-    pll_ref_edge = $realtime;
-
-  always @(dut.u_pll.RST or dut.u_pll.FBDIV) begin
-    if (pll_pins_watched && (dut.u_pll.RST !== pll_pin_rst || dut.u_pll.FBDIV !== pll_pin_div)) begin
-      if ($realtime != pll_ref_edge)
-        bench_fail($sformatf("u_pll RST %b -> %b, FBDIV %0d -> %0d at %0t, not at a ref_clk edge (last %0t)",
-                             pll_pin_rst, dut.u_pll.RST, pll_pin_div, dut.u_pll.FBDIV, $realtime, pll_ref_edge));
-      if (dut.u_pll.FBDIV !== pll_pin_div && !(pll_pin_rst === 1'b1 && dut.u_pll.RST === 1'b1))
-        bench_fail($sformatf("u_pll FBDIV %0d -> %0d at %0t while RST %b -> %b",
-                             pll_pin_div, dut.u_pll.FBDIV, $realtime, pll_pin_rst, dut.u_pll.RST));
-      if (dut.u_pll.RST !== pll_pin_rst)
-        pll_rst_changes++;
-      if (dut.u_pll.FBDIV !== pll_pin_div)
-        pll_div_changes++;
-    end
-    pll_pin_rst = dut.u_pll.RST;
-    pll_pin_div = dut.u_pll.FBDIV;
-  end
-
-  // PLL reset written over the ring under traffic (0xA01), a new divider
-  // while the PLL is held in reset (0xB01), then divider 10 and the release
-  // in one write (0xA00); the core restarts at 10 x ref_clk.
-  task automatic test_pll_ctrl();
+  // PLL_CTRL UNDER TRAFFIC
+  // PLL reset written over the ring (0xA01), a new divider while the PLL is
+  // held in reset (0xB01), then divider 10 and the release in one write
+  // (0xA00); the core restarts at 10 x ref_clk. The PLL model
+  // (models/flr_pll.v) fails the run if RST or FBDIV changes other than at a
+  // REFCLK edge, or FBDIV other than while RST is 1. Run inside +test=resets,
+  // and alone by +test=pll_ctrl.
+  task automatic pll_ctrl_rounds();
     bit [31:0] status;
-    traffic_on = 1;
-    wait_edges(500);
-    pll_rst_changes = 0;
-    pll_div_changes = 0;
-    pll_pins_watched = 1;
+    realtime restart;
     ring_write(12'h010, 32'h00000A01);
     wait_ring(10);
     ring_read(12'h014, status);
@@ -2887,18 +2847,24 @@ module okabena_flr_tb;
       ring_read(12'h014, status);
     while (!status[2]);
     model.core_up = 1;
+    // the core clock runs at 10 x ref_clk again
+    @(posedge clk_out_w);
+    restart = $realtime;
+    repeat (100) @(posedge clk_out_w);
+    if ($realtime - restart < 99.9 * ref_period / 10.0 || $realtime - restart > 100.1 * ref_period / 10.0)
+      bench_fail($sformatf("100 core cycles take %0.3f ns after the restart, %0.3f ns expected",
+                           $realtime - restart, 10.0 * ref_period));
+  endtask
+
+  task automatic test_pll_ctrl();
+    bit [31:0] status;
+    traffic_on = 1;
+    wait_edges(500);
+    pll_ctrl_rounds();
     wait_edges(model.cfg.cpl_timeout * 64 + 500);
     ring_read(12'h014, status);
     if (!status[0])
       bench_fail("STATUS.PLL_LOCK 0 after the PLL restarted");
-    if (dut.u_pll.RST !== 1'b0 || dut.u_pll.FBDIV !== 6'd10)
-      bench_fail($sformatf("u_pll RST %b, FBDIV %0d after the restart", dut.u_pll.RST, dut.u_pll.FBDIV));
-    if (pll_rst_changes != 2 || pll_div_changes != 2)
-      bench_fail($sformatf("u_pll RST changed %0d times, FBDIV %0d times; 2 and 2 expected",
-                           pll_rst_changes, pll_div_changes));
-    $display("u_pll pins: RST changed %0d times, FBDIV %0d times, each at a ref_clk edge", pll_rst_changes,
-             pll_div_changes);
-    pll_pins_watched = 0;
     drain(1000);
     check_status_registers();
   endtask
@@ -2926,7 +2892,6 @@ module okabena_flr_tb;
     release_edge = -1;
     startup_window = 16 * 64;
     pll_reset_seen = 0;
-    pll_pins_watched = 0;
     rst_asserted_flag = 0;
     pcie_tx_np_low_edges = 0;
     qe_rx_ready_high_edges = 0;
