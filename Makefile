@@ -118,7 +118,7 @@ signoff-ci:
 
 # CI: the sign-off groups that need only sources, then the flow through global
 # placement with the constraint, tap and floorplan checks on that database.
-CI_CHECKS = signoff-ci ci-place ci-early ci-floorplan ci-floorplan-selftest route-gate-selftest
+CI_CHECKS = signoff-ci ci-place ci-early ci-floorplan ci-floorplan-selftest route-gate-selftest four-state
 
 ci:
 	@passed=0; failed=0; \
@@ -129,10 +129,26 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Four-state simulation (Icarus) of an FLR with scrub and release under
+# traffic: no control output X or Z after reset (tests/four_state/)
+.PHONY: four-state
+four-state:
+	tests/four_state/run.sh
+
 # The detailed-route gate (flow/route_gate.sh) on one good and four bad reports
 .PHONY: route-gate-selftest
 route-gate-selftest:
 	tests/route_gate/selftest.sh
+
+# The layout figures (make layout-figures) on LAYOUT_FIGURES_ODB, which must
+# pass, and on three bad inputs made from it, which must fail: SLVT at 40%,
+# no core area, a file that is no database. A database without rows (the
+# synthesized one) gets the floorplan's outline first:
+#   OUTLINE_INPUT=build/synth/okabena_flr.odb OUTLINE_OUTPUT=x.odb \
+#   openroad -no_init -exit tests/layout_figures/outline.tcl
+.PHONY: layout-figures-selftest
+layout-figures-selftest:
+	tests/layout_figures/selftest.sh $(LAYOUT_FIGURES_ODB) $(BUILD)/layout_figures_selftest
 
 ci-place:
 	$(MAKE) --no-print-directory PLACE_STOP=global place
@@ -153,7 +169,7 @@ SIGNOFF_JOBS ?= 8
 # The whole run writes its figures to runs/signoff.csv (SIGNOFF_RECORD= leaves it)
 SIGNOFF_RECORD ?= --record
 FINAL_DIR = $(BUILD)/final
-OWN_CHECKS = clock_report scan_flush analog-ir layout-figures views-check
+OWN_CHECKS = clock_report scan_flush analog-ir layout-figures views-check four-state
 OWN_CHECK_SETTINGS = CLOCK_REPORT_ODB=$(FINAL_DIR)/$(DESIGN).odb CLOCK_REPORT_SPEF=$(FINAL_DIR)/$(DESIGN).spef \
 	SCAN_FLUSH_NETLIST=$(FINAL_DIR)/$(DESIGN).v
 

@@ -70,19 +70,14 @@
       "+test=backpressure",
       "+test=cpl_order",
       "+test=full_tables",
-      "+test=event_storm",
-      "+test=stale_tag",
+      "+test=release_race,event_storm",
+      "+test=stale_window,stale_tag",
       "+test=frozen_requests",
-      "+test=config",
+      "+test=decode_commit,config",
       "+test=resets",
       "+test=scan_mode",
-      "+test=ordering",
-      "+test=kill_stall",
-      "+test=kill_queued",
-      "+test=ur_order",
-      "+test=stale_window",
-      "+test=release_race",
-      "+test=decode_commit"
+      "+test=ur_order,ordering",
+      "+test=kill_queued,kill_stall"
     ]
   },
   "spec": "doc/interface.rst",

@@ -375,6 +375,10 @@ module tagtab #(
   // SCAN RESULTS
   // The function of each entry read is checked against the set one cycle after
   // the read, and the free is decided one cycle later on the current valid bit.
+  // A row that is not valid holds no entry (never written, or freed): its
+  // function field may be unknown in a four-state simulation, and so may its
+  // hit. The valid bit of the free masks it, so the scan's end (scan_done)
+  // waits on the frees, not on the hits.
   logic [7:0]   scan_hit;
   logic [5:0]   scan_hit_row [8];
   logic [7:0]   scan_free;
@@ -409,7 +413,7 @@ module tagtab #(
       scan_done <= 1'b1;
       stale_mark <= 1'b0;
     end else begin
-      scan_done <= (scan_open == '0) && !scan_start && (scan_read == '0) && (scan_hit == '0);
+      scan_done <= (scan_open == '0) && !scan_start && (scan_read == '0) && (scan_free == '0);
       stale_mark <= |scan_stale;
     end
   end
@@ -439,8 +443,10 @@ module tagtab #(
   // lookup_open_set[lookup_entry[ENTRY_FUNCTION +: 8]] with a shorter cone
   // from the read data (runs/signoff_r4.rst: read data through the bank mux
   // and a 68-way select was the worst setup path at FF).
-  logic [7:0][255:0] open_any;
-  logic [7:0]        bank_open;
+  // (open_any is unpacked: Icarus cannot select a bit by a variable index
+  // after a variable index into a packed array.)
+  logic [255:0] open_any [8];
+  logic [7:0]   bank_open;
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
@@ -463,7 +469,8 @@ module tagtab #(
     assign head_ready[g] = drain_ok[head_index[g][2:0]];
   end
 
-  assign head_error = drain_error[head_index[head_group][2:0]];
+  // head_index[head_group][2:0] written as a mux, which Icarus can elaborate
+  assign head_error = drain_error[head_group ? head_index[1][2:0] : head_index[0][2:0]];
 
   // FREES
   // Frees are bitmap clears; the free count takes each cleared bit once. The

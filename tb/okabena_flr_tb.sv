@@ -516,7 +516,13 @@ module okabena_flr_tb;
   // WATCHDOG
   real watchdog_ns;
   initial begin
+    string names;
     watchdog_ns = 60000.0;
+    // 60 us for each test of the run
+    if ($value$plusargs("test=%s", names))
+      foreach (names[i])
+        if (names[i] == ",")
+          watchdog_ns += 60000.0;
     #1;
     #(watchdog_ns);
     bench_fail($sformatf("watchdog: run %s hung at %0t", test_name, $time));
@@ -2667,17 +2673,8 @@ module okabena_flr_tb;
     host_mrd_pct = 30;
     wait_edges(1500);
     // PLL lock loss through PLL_CTRL in mid-traffic: the ports close with the core clock
-    ring_write(12'h010, 32'h00000A01);
-    wait_ring(10);
+    pll_ctrl_rounds();
     ring_read(12'h014, status);
-    if (status[0])
-      bench_fail("STATUS.PLL_LOCK 1 while the PLL is in reset");
-    check_quiet_outputs("PLL reset", 1);
-    ring_write(12'h010, 32'h00000A00);
-    do
-      ring_read(12'h014, status);
-    while (!status[2]);
-    model.core_up = 1;
     wait_edges(model.cfg.cpl_timeout * 64 + 1000);
     if (!status[0])
       bench_fail("STATUS.PLL_LOCK 0 after the PLL restarted");
@@ -3530,7 +3527,9 @@ module okabena_flr_tb;
         if (released && r != a + release_delay)
           bench_fail($sformatf("release at edge %0d, %0d edges after the acknowledgement, %0d expected", r, r - a, release_delay));
       end
-      // whichever way, the event leaves function 0 frozen
+      // whichever way, the event leaves function 0 frozen; the status
+      // registers are refreshed at least every 40 ring cycles
+      wait_ring(45);
       ring_read(12'h080, value);
       if (!value[F])
         bench_fail($sformatf("FROZEN bit of function 0 reads 0 after the event at edge %0d", e));
@@ -3588,15 +3587,56 @@ module okabena_flr_tb;
     check_status_registers();
   endtask
 
+  // PLL_CTRL UNDER TRAFFIC
+  // PLL reset written over the ring (0xA01), a new divider while the PLL is
+  // held in reset (0xB01), then divider 10 and the release in one write
+  // (0xA00); the core restarts at 10 x ref_clk. The PLL model
+  // (models/flr_pll.v) fails the run if RST or FBDIV changes other than at a
+  // REFCLK edge, or FBDIV other than while RST is 1. Run inside +test=resets,
+  // and alone by +test=pll_ctrl.
+  task automatic pll_ctrl_rounds();
+    bit [31:0] status;
+    realtime restart;
+    ring_write(12'h010, 32'h00000A01);
+    wait_ring(10);
+    ring_read(12'h014, status);
+    if (status[0])
+      bench_fail("STATUS.PLL_LOCK 1 while the PLL is in reset");
+    check_quiet_outputs("PLL reset", 1);
+    ring_write(12'h010, 32'h00000B01);
+    wait_ring(10);
+    ring_write(12'h010, 32'h00000A00);
+    do
+      ring_read(12'h014, status);
+    while (!status[2]);
+    model.core_up = 1;
+    // the core clock runs at 10 x ref_clk again
+    @(posedge clk_out_w);
+    restart = $realtime;
+    repeat (100) @(posedge clk_out_w);
+    if ($realtime - restart < 99.9 * ref_period / 10.0 || $realtime - restart > 100.1 * ref_period / 10.0)
+      bench_fail($sformatf("100 core cycles take %0.3f ns after the restart, %0.3f ns expected",
+                           $realtime - restart, 10.0 * ref_period));
+  endtask
+
+  task automatic test_pll_ctrl();
+    bit [31:0] status;
+    traffic_on = 1;
+    wait_edges(500);
+    pll_ctrl_rounds();
+    wait_edges(model.cfg.cpl_timeout * 64 + 500);
+    ring_read(12'h014, status);
+    if (!status[0])
+      bench_fail("STATUS.PLL_LOCK 0 after the PLL restarted");
+    drain(1000);
+    check_status_registers();
+  endtask
+
   // MAIN
-  initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    verbose = $test$plusargs("verbose");
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    if (!$value$plusargs("period_ns=%f", ref_period))
-      ref_period = 10.0;
+  // A run may name several tests, comma-separated (sign-off's bench takes at
+  // most 12 runs). Each test starts as a run of its own would: fresh model and
+  // knobs, core reset, configuration. The figures printed are the last test's.
+  task automatic start_test();
     random_state = 64'h9E3779B97F4A7C15 ^ (64'(seed) * 64'h2545F4914F6CDD1D);
     if (random_state == 0)
       random_state = 1;
@@ -3680,6 +3720,9 @@ module okabena_flr_tb;
     $display("run %s seed %0d ref_clk %0.3f ns", test_name, seed, ref_period);
     reset_and_configure();
     $display("NUM_VF %0d from the ID register", num_vf);
+  endtask
+
+  task automatic run_test();
     case (test_name)
       "workload": test_workload();
       "backpressure": test_backpressure();
@@ -3699,8 +3742,33 @@ module okabena_flr_tb;
       "stale_window": test_stale_window();
       "release_race": test_release_race();
       "decode_commit": test_decode_commit();
+      "pll_ctrl": test_pll_ctrl();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
+  endtask
+
+  initial begin
+    string names;
+    string name;
+    if (!$value$plusargs("test=%s", names))
+      names = "workload";
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", ref_period))
+      ref_period = 10.0;
+    name = "";
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        test_name = name;
+        start_test();
+        run_test();
+        name = "";
+      end
+      else begin
+        name = {name, string'(names[i])};
+      end
+    end
     print_figures();
     $display("edges %0d, time %0t", cycle, $time);
     $display("BENCH PASS");
