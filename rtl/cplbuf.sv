@@ -183,7 +183,7 @@ module cplbuf #(
   end
 
   assign pop_valid = |queue_pop;
-  assign pop_bank = head_index[head_group][2:0];
+  assign pop_bank = head_group ? head_index[1][2:0] : head_index[0][2:0];
   // set on every write; a bypass clears it again with its pending free
   assign set_ready_valid = completion_valid;
   assign set_ready_index = completion_index;

@@ -377,16 +377,14 @@ module port_buffer #(
   (* keep *) selects_t select_pop;
   selects_t            select_next;
 
-  always_comb begin
-    for (int s = 0; s < DEPTH; s++) begin
-      select_hold.plain[s] = int'(read_pointer) == s;
-      select_hold.header[s] = select_hold.plain[s] && !verdict_hold.abort;
-      select_hold.data[s] = select_hold.header[s] && !verdict_hold.made_ur;
-      select_pop.plain[s] = int'(read_after) == s;
-      select_pop.header[s] = select_pop.plain[s] && !verdict_pop.abort;
-      select_pop.data[s] = select_pop.header[s] && !verdict_pop.made_ur;
-    end
-  end
+  // one-hot slot selects, written without a variable index into the
+  // struct's fields, which Icarus (the four-state check) cannot elaborate
+  assign select_hold.plain = DEPTH'(1) << read_pointer;
+  assign select_hold.header = select_hold.plain & {DEPTH{!verdict_hold.abort}};
+  assign select_hold.data = select_hold.header & {DEPTH{!verdict_hold.made_ur}};
+  assign select_pop.plain = DEPTH'(1) << read_after;
+  assign select_pop.header = select_pop.plain & {DEPTH{!verdict_pop.abort}};
+  assign select_pop.data = select_pop.header & {DEPTH{!verdict_pop.made_ur}};
 
   assign select_next = pop ? select_pop : select_hold;
 
@@ -411,18 +409,30 @@ module port_buffer #(
   logic [127:0] header_read;
   slot_t        plain_read;
 
+  // AND-OR over the slots. The terms are written in generate loops (constant
+  // indices), which Icarus (the four-state check) can elaborate.
+  logic [DEPTH-1:0][511:0]             data_term;
+  logic [DEPTH-1:0][127:0]             header_term;
+  logic [DEPTH-1:0][$bits(slot_t)-1:0] plain_term;
+
+  for (genvar s = 0; s < DEPTH; s++) begin : g_read
+    for (genvar g = 0; g < DATA_COPIES; g++) begin : g_data
+      assign data_term[s][g*64 +: 64] = {64{select_data[g][s]}} & slot[s].data[g*64 +: 64];
+    end
+    for (genvar g = 0; g < HEADER_COPIES; g++) begin : g_header
+      assign header_term[s][g*64 +: 64] = {64{select_header[g][s]}} & slot[s].header[g*64 +: 64];
+    end
+    assign plain_term[s] = {$bits(slot_t){select_plain[s]}} & slot[s];
+  end
+
   always_comb begin
     out_data = '0;
     header_read = '0;
     plain_read = '0;
     for (int s = 0; s < DEPTH; s++) begin
-      for (int g = 0; g < DATA_COPIES; g++) begin
-        out_data[g*64 +: 64] |= {64{select_data[g][s]}} & slot[s].data[g*64 +: 64];
-      end
-      for (int g = 0; g < HEADER_COPIES; g++) begin
-        header_read[g*64 +: 64] |= {64{select_header[g][s]}} & slot[s].header[g*64 +: 64];
-      end
-      plain_read |= {$bits(slot_t){select_plain[s]}} & slot[s];
+      out_data |= data_term[s];
+      header_read |= header_term[s];
+      plain_read |= plain_term[s];
     end
   end
 

@@ -345,14 +345,14 @@ module tx #(
   // beat ahead, posted or not; a UR waits at most 5 head beats after it enters.
   localparam int UR_QUEUE_DEPTH = 3;
 
-  logic [2:0] ur_ahead [UR_QUEUE_DEPTH];
-  logic       ur_relaxed [UR_QUEUE_DEPTH];
+  logic [UR_QUEUE_DEPTH-1:0][2:0] ur_ahead;
+  logic [UR_QUEUE_DEPTH-1:0]      ur_relaxed;
   logic [1:0] ur_count;
   logic       ur_go;                 // the head UR exists and may be merged now
 
   always_ff @(posedge clk) begin
-    logic [2:0] ahead_next [UR_QUEUE_DEPTH];
-    logic       relaxed_next [UR_QUEUE_DEPTH];
+    logic [UR_QUEUE_DEPTH-1:0][2:0] ahead_next;
+    logic [UR_QUEUE_DEPTH-1:0]      relaxed_next;
     logic [1:0] count_next;
     for (int i = 0; i < UR_QUEUE_DEPTH; i++) begin
       if (ur_take) begin

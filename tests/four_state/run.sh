@@ -48,20 +48,7 @@ fixed = re.sub(r"specify.*?endspecify", "", fixed, flags=re.S)
 open(sys.argv[2], "w").write(fixed)
 PY
 
-# RUN-TIME COPY OF rtl/cplbuf.sv
-# Icarus 13 cannot elaborate a variable index into a packed array followed by
-# a part-select; the one such line is written as the equivalent mux here.
 mapfile -t files < "$out/files.txt"
-original='assign pop_bank = head_index[head_group][2:0];'
-if grep -qF "$original" rtl/cplbuf.sv; then
-    sed "s/assign pop_bank = head_index\[head_group\]\[2:0\];/assign pop_bank = head_group ? head_index[1][2:0] : head_index[0][2:0];/" \
-        rtl/cplbuf.sv > "$out/cplbuf.sv"
-    grep -qF "head_group ? head_index[1][2:0]" "$out/cplbuf.sv" || fail "cplbuf.sv copy not written"
-    for i in "${!files[@]}"; do
-        [ "${files[$i]}" = rtl/cplbuf.sv ] && files[$i]="$out/cplbuf.sv"
-    done
-    echo "four_state: rtl/cplbuf.sv pop_bank written as a mux in the run-time copy"
-fi
 
 # BUILD
 # Icarus notes each constant select in an always_* process ("sorry"); they
