@@ -15,6 +15,7 @@ module clkrst (
   output logic       core_clock,
   output logic       ring_clock,
   output logic       core_reset,       // synchronous to core_clock, active high
+  output logic [1:0] core_reset_port,  // copies of core_reset for the port gates: [0] west, [1] east
   output logic       ring_reset,       // synchronous to ring_clock, active high
   output logic       lock_ring         // PLL lock in the ring domain
 );
@@ -59,12 +60,15 @@ module clkrst (
   );
 
   // RESETS
-  reset_sync u_core_reset (
+  reset_sync #(
+    .PORT_COPIES (2)
+  ) u_core_reset (
     .clock      (core_clock),
     .clear_n    (core_clear_n),
     .release_in (lock_core),
     .test_mode  (test_mode),
-    .reset      (core_reset)
+    .reset      (core_reset),
+    .reset_port (core_reset_port)
   );
 
   reset_sync u_ring_reset (
@@ -72,7 +76,8 @@ module clkrst (
     .clear_n    (rst_n),
     .release_in (1'b1),
     .test_mode  (test_mode),
-    .reset      (ring_reset)
+    .reset      (ring_reset),
+    .reset_port ()
   );
 
   // PLL CONTROL IN THE REF_CLK DOMAIN

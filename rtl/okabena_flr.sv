@@ -116,6 +116,7 @@ module okabena_flr #(
   logic core_clock;
   logic ring_clock;
   logic core_reset;
+  logic [1:0] core_reset_port;   // copies of core_reset for the port gates: [0] west, [1] east
   logic ring_reset;
   logic lock_ring;
 
@@ -129,6 +130,7 @@ module okabena_flr #(
     .core_clock (core_clock),
     .ring_clock (ring_clock),
     .core_reset (core_reset),
+    .core_reset_port (core_reset_port),
     .ring_reset (ring_reset),
     .lock_ring  (lock_ring),
     // PLL_CTRL retimed into ref_clk for u_pll
@@ -329,16 +331,17 @@ module okabena_flr #(
   // The output flops reset synchronously, but core_reset asserts at once on
   // rst_n low or lock low, when the next core edge is still to come (or, with
   // the PLL reset, CLKOUT has stopped). One AND per output closes the port
-  // from the assertion on.
-  assign pcie_rx_ready     = core_pcie_rx_ready & !core_reset;
-  assign pcie_rx_np_ok     = core_pcie_rx_np_ok & !core_reset;
-  assign pcie_tx_valid     = core_pcie_tx_valid & !core_reset;
-  assign qe_rx_valid       = core_qe_rx_valid & !core_reset;
-  assign qe_tx_ready       = core_qe_tx_ready & !core_reset;
-  assign qe_tx_np_ok       = core_qe_tx_np_ok & !core_reset;
-  assign qe_frz_valid      = core_qe_frz_valid & !core_reset;
-  assign iso_done_valid    = core_iso_done_valid & !core_reset;
-  assign iso_release_valid = core_iso_release_valid & !core_reset;
+  // from the assertion on; each edge's gates take a copy of the reset flop of
+  // their own (u_core_reset), so the path does not run through the reset tree.
+  assign pcie_rx_ready     = core_pcie_rx_ready & !core_reset_port[0];
+  assign pcie_rx_np_ok     = core_pcie_rx_np_ok & !core_reset_port[0];
+  assign pcie_tx_valid     = core_pcie_tx_valid & !core_reset_port[0];
+  assign iso_done_valid    = core_iso_done_valid & !core_reset_port[0];
+  assign iso_release_valid = core_iso_release_valid & !core_reset_port[0];
+  assign qe_rx_valid       = core_qe_rx_valid & !core_reset_port[1];
+  assign qe_tx_ready       = core_qe_tx_ready & !core_reset_port[1];
+  assign qe_tx_np_ok       = core_qe_tx_np_ok & !core_reset_port[1];
+  assign qe_frz_valid      = core_qe_frz_valid & !core_reset_port[1];
 
   // The ring node's output valid, closed the same way from the assertion of
   // the ring reset (rst_n low).
