@@ -97,6 +97,12 @@ Resets
   edges, also in a simulation that starts from unknown or random values.
 * With ``test_mode`` = 1 both reset outputs follow ``rst_n`` directly and
   lock is ignored.
+* The port outputs that the interface closes in reset (ready, ``np_ok`` and
+  valid) are their internal flops ANDed with the asynchronously asserted
+  reset at the top, so they are 0 from the assertion on, before any edge:
+  the west ports (``pcie_*``, ``iso_*``) with one copy of
+  ``u_core_reset``'s second stage, the east ports (``qe_*``) with another
+  (``core_reset_port``), and ``ring_out_valid`` with ``ring_reset``.
 * The PLL reset is ``PLL_CTRL[0]``, 0 after a ring reset, so ``rst_n``
   never stops the PLL. A PLL reset written over the ring resets the core
   alone. The ring node keeps its registers.

@@ -25,7 +25,43 @@ route: overflow 0, 67 GCells at 100%); placement:
 `doc/okabena_flr_place.png` (run r7, RTL 87411f5; r8's and r9's placement
 is the same, figure for figure).
 
-**Version 1.0. Status: signed off.** SIGNOFF PASS in the whole sign-off
+**Status of this commit: not signed off.** Its RTL, constraints and bench
+carry the mends of issues 24 to 26 (below); no layout of this RTL has been
+signed off. Run rel5 (every stage from an empty build folder, RTL of
+d9e22c2) was started in this session: REL5_STATE. The last signed-off
+layout is version 1.0 (RTL 87411f5, run rel2; next paragraph).
+
+Work of issues 24 to 26 (this commit; RTL, constraints and bench differ from
+the signed-off build rel2; no layout of this RTL is signed off):
+
+- Issue 26: specification corrections in `doc/interface.rst`,
+  `doc/datapath.rst`, `doc/integration.rst`, `doc/control.rst` and
+  `doc/design_review.rst` (DR-11 closed at rel2's 341.1 / 65.9 ps).
+- Issue 25: the reset check reads every core edge from the assertion of
+  each reset (`rst_n` fall, PLL reset through `PLL_CTRL`) and
+  `ring_out_valid` at every ring edge from the `rst_n` fall, with the host,
+  the engines and ring flits presenting beats across the reset; `ring_clk`
+  starts at a seed-drawn phase and runs at 4.005 to 4.060 ns a seed plus
+  0 to 30 ps of jitter a cycle, `ref_clk` at a seed-drawn phase
+  (`tb/okabena_flr_tb.sv`).
+- Issue 24, each mend with its bench test (fails on 9066d9f's RTL, passes
+  here; commands and failing lines in the commit messages):
+
+| Item | Mend | Test |
+|---|---|---|
+| 1 | kill marks that stay set from the cycle a waiting beat sees its function frozen until it leaves (`port_buffer`, `tx` T2 and queue slots, `cplbuf` merge stage, `rx` S3 and request queue, and the TLP open at the `rx` and `tx` intakes) | `kill_queued` (5 rounds: host MWr, completion, engine MWr and MRd, open host and engine TLPs) |
+| 2 | completion-timeout windows (`iso` stale window, `ring` start-up window) count only cycles with `pcie_rx_ready` = 1; `CPL_TIMEOUT` covers the host latency without the cycles the block refuses `pcie_rx` (`doc/integration.rst`) | `stale_window` (scrub and core-reset rounds) |
+| 3a | an acknowledgement sampled at the edge that takes the freeze notice is ignored (`iso`, 9 flops) | `release_race` |
+| 3b | a release fired with an event of the same function in the intake stage sends no notice | `release_race` (events at r-4 to r+1) |
+| 4 | ready, `np_ok` and valid outputs ANDed with the asynchronously asserted core reset at the top; `ring_out_valid` with the ring reset | `resets` (restored reset check) |
+| 5 | `fdec` masks the queue field per PF in the first decode cycle | `decode_commit` |
+| 6 | a UR completion without RO waits for the beats in T2 and the transmit queue when it entered the UR queue (`tx`, 15 flops) | `ur_order` (Attr 0, RO, scrub UR) |
+| 7 | west and east budgets count from the neighbours' register clock: input max + offset, output min - offset, offset = export latency + 200 ps - mean arrival, read at each loaded corner (`constraints/func.sdc`, `doc/constraints.rst`); `port_buffer` as two slots with read and write pointers, so `pcie_tx_ready` and `qe_rx_ready` drive about 43 flops each, not 1,400 | closure: run rel5 (below) |
+| 8 | `scripts/layout_figures.tcl` exits 1 on an SLVT share over 28% or an unread figure; `make layout-figures` fails with it | `make layout-figures-selftest` (40% SLVT, no core, not a database) |
+| 9 | four-state Icarus check `make four-state` (in `make ci` and the own checks): two FLRs scrubbed and released under traffic, no X or Z control output after reset; `tagtab` ends the tag scan on the frees (masked by the row's valid bit), not on the hits | `make four-state` (failed on 9066d9f: `u_dpath.tag_scan_done` X at core edges 1422 and 2625) |
+| 10 | `PLL_CTRL[0]` reaches `u_pll/RST` through a two-flop synchronizer and a flop on `ref_clk`; `FBDIV` from a `ref_clk` register loaded only while the synchronized reset is 1; crossing list, SDC comments and documents in line | `pll_ctrl` rounds inside `resets` (the PLL model fails on an `RST` or `FBDIV` change off a `ref_clk` edge) |
+
+**Version 1.0 (RTL 87411f5): signed off.** SIGNOFF PASS in the whole sign-off
 run signoff_rel2 on run rel2 (RTL 87411f5, flow of abc8cf1), and in the
 release run release1 (`signoff run signoff/okabena_flr.toml --release`
 at 8d4ee38 on rel2's build): SIGNOFF PASS, 30 passed, `record` 21 of 21
@@ -784,8 +820,9 @@ command, which is the project's sign-off. `make model` also needs Debian's
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` |
-| `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, synthesis, floorplan and global placement, `signoff run --early` on that database, floorplan and scan-setting check and its self-test, the detailed-route gate's self-test (`tests/route_gate/selftest.sh`: one good and four bad global-route reports) |
-| `make bench` | the 12 bench runs in Verilator, outside sign-off |
+| `make ci` | `signoff run --only lock,design,bench,coverage,mutants`, the four-state check, synthesis, floorplan and global placement, `signoff run --early` on that database, floorplan and scan-setting check and its self-test, the detailed-route gate's self-test (`tests/route_gate/selftest.sh`: one good and four bad global-route reports) |
+| `make bench` | the 12 bench runs in Verilator, outside sign-off (a run may name several tests, comma-separated; each starts from a fresh model, reset and configuration) |
+| `make four-state` | four-state Icarus run (`tests/four_state/`): two FLRs scrubbed and released under traffic; fails on any X or Z control output after reset |
 | `make synth` | ORFS synthesis at WC into `build/synth` |
 | `make floorplan place` | the project's floorplan and placement stages |
 | `make scan cts repair` | scan chains, clock tree with the chains stitched again (`build/cts/chains.tsv`), timing repair after the tree (hold buffers reported) |
@@ -797,11 +834,12 @@ command, which is the project's sign-off. `make model` also needs Debian's
 | `make views views-check` | hand-off views (abstract LEF, Liberty at SS, TT and FF with the core interface on a model clock at `ref_clk`, copies of GDS, netlist, SPEF, SDC) and the own check of their pins and arcs |
 | `make signoff` | every stage to GDS, then `signoff run` whole with `--record` (writes `runs/signoff.csv`), beside it `make own-checks` |
 | `make signoff SIGNOFF_RECORD=--release` | the same with the release bars instead: nothing open, figures within the committed record (the record must come from a run of its own first) |
-| `make own-checks` | the project's own checks on `build/final`: clock report, scan flush, VDDA/VSSA drop, layout figures, hand-off views and their check |
+| `make own-checks` | the project's own checks on `build/final`: clock report, scan flush, VDDA/VSSA drop, layout figures, hand-off views and their check, four-state run |
 | `make clock_report CLOCK_REPORT_ODB=... CLOCK_REPORT_SPEF=...` | insertion, skew and export latency at SS, TT and FF (`CLOCK_REPORT_GRT=1`: on a global route's guides) |
 | `make scan_flush SCAN_FLUSH_NETLIST=...` | every scan chain shifted and compared on a netlist |
 | `make analog-ir analog-ir-selftest` | VDDA and VSSA drop against 2%, and its bad input |
-| `make layout-figures` | utilization, cell count and SLVT share of the final database |
+| `make layout-figures` | utilization, cell count and SLVT share of the final database; fails on an SLVT share over 28% or an unread figure |
+| `make layout-figures-selftest LAYOUT_FIGURES_ODB=...` | the layout-figures check on a database (must pass) and on three bad inputs made from it (40% SLVT, no core area, not a database; must fail) |
 | `make pictures` | routed layout, clock tree and congestion pictures |
 | `make model model-selftest` | the protocol models and their bad variants |
 
