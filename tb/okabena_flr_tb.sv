@@ -297,6 +297,8 @@ module okabena_flr_tb;
   int no_backlog_edges;        // consecutive edges without a completion waiting in the buffer
   int pcie_tx_ready_high_edges;
   int last_ur_edge;
+  int tx_sop_count;            // sop beats taken on pcie_tx since time 0
+  int last_ur_sop;             // tx_sop_count of the latest UR completion
   int first_ready_edge;
 
   // samples taken just before an edge
@@ -1028,8 +1030,12 @@ module okabena_flr_tb;
     if (s_pcie_tx_valid && s_pcie_tx_ready) begin
       model.pcie_tx_beat(s_pcie_tx_sop, s_pcie_tx_eop, s_pcie_tx_abort, s_pcie_tx_data, s_pcie_tx_hdr,
                          pcie_tx_np_low_edges > 0);
-      if (s_pcie_tx_sop && s_pcie_tx_hdr[31:24] == 8'h0A && s_pcie_tx_hdr[47:45] == 3'b001)
+      if (s_pcie_tx_sop)
+        tx_sop_count++;
+      if (s_pcie_tx_sop && s_pcie_tx_hdr[31:24] == 8'h0A && s_pcie_tx_hdr[47:45] == 3'b001) begin
         last_ur_edge = cycle;
+        last_ur_sop = tx_sop_count;
+      end
       host_receive();
       tx_moved_log[cycle % 4096] = 1;
       if (window_open)
@@ -3036,6 +3042,7 @@ module okabena_flr_tb;
   // C: engine MWr of function 1, MWr and MRd of function 0, pcie_tx stalled;
   // D: 2-beat host MWr of function 0 whose sop has left qe_rx, second beat held by the host;
   // E: 2-beat engine MWr of function 0 whose sop has left pcie_tx, second beat held by the engines.
+  // F, G: the engines' completion to a host read of function 0, pcie_tx stalled (kill_queued_host_cpl_round).
   // Each killed or cut TLP counts once in TLP_KILLED.
   task automatic test_kill_queued();
     bit [31:0] killed_before;
@@ -3119,9 +3126,89 @@ module okabena_flr_tb;
     wait_edges(30);
     expect_killed(killed_before, 1, "E");
 
+    kill_queued_host_cpl_round(1, "F");
+    kill_queued_host_cpl_round(0, "G");
+
     figure_isolation = 1;
     drain(600);
     check_status_registers();
+  endtask
+
+  // Rounds F and G of test_kill_queued: the engines' completion to a host
+  // read of function 0 waits at pcie_tx, stalled, when an FLR of function 0
+  // comes; pcie_tx runs again after the release (F). The kill point must send a
+  // UR completion built from its header in its place (doc/interface.rst,
+  // Kill points). F (behind_other 1): an engine MWr of function 1 is the head
+  // and the completion behind it becomes the head by a pop. G: the completion
+  // is the head itself and is replaced without a pop; iso_done waits until
+  // that UR is taken, so pcie_tx runs 30 edges after the FLR, before the
+  // release. Checked: the read is answered by the end of the round,
+  // by one UR and no CplD (the model fails engine data sent after the event),
+  // and the UR is the TLP right after the MWr of function 1 (F) or the first
+  // TLP once pcie_tx runs (G).
+  task automatic kill_queued_host_cpl_round(bit behind_other, string round);
+    bit [31:0] killed_before;
+    bit [127:0] hdr;
+    bit [25:0] key;
+    host_request read;
+    longint ur_before;
+    int sops_before;
+    int start;
+    read_tlp_killed(killed_before);
+    qe_hold_completions = 1;
+    hdr = build_request(KIND_MRD, function_address(0, 0, 1), 1, 16'(random32()), free_host_tag());
+    host_tag_busy[request_tag(hdr)] = 1;
+    key = {hdr[63:48], request_tag(hdr)};
+    host_send_now(hdr, 1);
+    host_wait_taken();
+    wait_edges(30);
+    if (!model.host_reads.exists(key))
+      bench_fail($sformatf("setup: kill_queued round %s: host read of function 0 not pending", round));
+    read = model.host_reads[key];
+    if (qe_cpl_due.size() != 1)
+      bench_fail($sformatf("setup: kill_queued round %s: %0d engine completions held, expected 1", round, qe_cpl_due.size()));
+    pcie_tx_ready_pct = 0;
+    wait_edges(4);
+    if (behind_other) begin
+      qe_send_now(1, 1);
+      qe_wait_idle();
+    end
+    qe_hold_completions = 0;
+    start = cycle;
+    while (!read.engine_cpl_taken) begin
+      wait_edges(1);
+      if (cycle - start > 200)
+        bench_fail($sformatf("setup: kill_queued round %s: engine completion not taken on qe_tx", round));
+    end
+    wait_edges(20);
+    ur_before = model.ur_sent;
+    sops_before = tx_sop_count;
+    if (behind_other) begin
+      freeze_and_release(0);
+    end
+    else begin
+      // iso_done waits for the UR made at the head, so pcie_tx runs before the release
+      schedule_event(0, 0, 0);
+      wait_edges(30);
+      if (!model.frozen[0])
+        bench_fail($sformatf("setup: kill_queued round %s: function 0 not frozen after its FLR", round));
+    end
+    if (read.answered)
+      bench_fail($sformatf("kill_queued round %s: host read answered with pcie_tx stalled", round));
+    pcie_tx_ready_pct = 100;
+    if (!behind_other)
+      wait_releases(3000);
+    wait_edges(60);
+    $display("kill_queued round %s: host read of function 0 answered %0d, UR completions %0d, UR is sop %0d of %0d on pcie_tx since the stall",
+             round, read.answered, model.ur_sent - ur_before, last_ur_sop - sops_before, tx_sop_count - sops_before);
+    if (!read.answered)
+      bench_fail($sformatf("kill_queued round %s: host read of function 0 not answered 60 edges after pcie_tx ran", round));
+    if (model.ur_sent - ur_before != 1)
+      bench_fail($sformatf("kill_queued round %s: %0d UR completions sent, expected 1", round, model.ur_sent - ur_before));
+    if (tx_sop_count - sops_before != 1 + int'(behind_other) || last_ur_sop - sops_before != 1 + int'(behind_other))
+      bench_fail($sformatf("kill_queued round %s: UR completion is TLP %0d of %0d on pcie_tx, expected %0d of %0d",
+                           round, last_ur_sop - sops_before, tx_sop_count - sops_before, 1 + int'(behind_other), 1 + int'(behind_other)));
+    expect_killed(killed_before, 1, round);
   endtask
 
   // Five one-beat MWrs of function 0 taken on qe_tx with pcie_tx stalled,
