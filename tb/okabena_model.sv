@@ -333,6 +333,7 @@ package okabena_model_pkg;
     bit cpl_must_not;
     int cpl_kill_edge;                     // event of its function while its completion was buffered
     int ur_passed_edge;                    // a UR completion without RO that must not pass this MWr was sent
+    int early_index;                       // index of a completion taken before the read left pcie_tx, else -1
     host_completion cpl_in;
     host_request host_read;
 
@@ -350,7 +351,30 @@ package okabena_model_pkg;
       cpl_must_not = 0;
       cpl_kill_edge = NO_EDGE;
       ur_passed_edge = NO_EDGE;
+      early_index = -1;
     endfunction
+  endclass
+
+  // Completion taken on pcie_rx to a tag index that no sent read holds, while a
+  // read of the same Requester ID taken earlier on qe_tx has not yet shown its
+  // tag on pcie_tx. That read's index is outstanding from its issue, before the
+  // read leaves pcie_tx (doc/interface.rst, Completion lookup: "outstanding
+  // (issued, its completion not yet accepted)"), so the completion is accepted
+  // if that read took this index and was taken EARLY_CPL_EDGES or more edges
+  // before it (doc/datapath.rst: a read taken at edge t is issued at t+1; the
+  // lookup of a completion taken at edge n reads the bank at n+1 and rejects a
+  // tag issued in the same or previous cycle).
+  localparam int EARLY_CPL_EDGES = 2;
+  class early_completion;
+    host_completion record;
+    bit [127:0] hdr;
+    bit [511:0] data;
+    int index;
+    bit [15:0] rid;
+    int edge_taken;
+    longint ready_mark;                    // qe_rx_ready_total at the take
+    bit full_load;
+    bit alone;
   endclass
 
   // Per-function queue of device TLPs in qe_tx order
@@ -450,6 +474,8 @@ package okabena_model_pkg;
     int cpl_wait_buffered;                 // completions delivered with a wait above 0
     int cpl_wait_full_load;                // completions checked against the full-load bound of 0
     int qe_rx_ready_run;                   // consecutive edges with qe_rx_ready high, this one included
+    longint qe_rx_ready_total;             // edges with qe_rx_ready high
+    early_completion early_cpls [$];       // completions that a read still in the transmit path may own
 
     // results handed to the bench
     device_tlp sent_read;                // device read just seen on pcie_tx
@@ -490,6 +516,7 @@ package okabena_model_pkg;
       cpl_wait_buffered = 0;
       cpl_wait_full_load = 0;
       qe_rx_ready_run = 0;
+      qe_rx_ready_total = 0;
       last_any_done = NO_EDGE;
       reset_core();
     endfunction
@@ -524,6 +551,7 @@ package okabena_model_pkg;
       end
       device_by_id.delete();
       read_by_handle.delete();
+      early_cpls.delete();
       for (int t = 0; t < NUM_TAGS; t++)
         tag_table[t] = null;
       pending_events.delete();
@@ -725,6 +753,9 @@ package okabena_model_pkg;
       index = tag - TAG_BASE;
       read = tag_table[index];
       if (read == null || read.state != READ_SENT || hdr[95:80] != read.rid_sent) begin
+        if ((read == null || read.state != READ_SENT || read.scrub_edge != NO_EDGE)
+            && defer_completion(record, hdr, data, index))
+          return record;
         if (read != null && read.state == READ_SENT)
           reused_tag_drops++;
         if (verbose)
@@ -737,6 +768,8 @@ package okabena_model_pkg;
       if (read.first_cpl_edge == NO_EDGE)
         read.first_cpl_edge = now;
       if (read.scrub_edge != NO_EDGE && now > read.scrub_edge + 3 && !near_boundary(read.func)) begin
+        if (defer_completion(record, hdr, data, index))
+          return record;
         if (verbose)
           $display("model: completion to scrubbed tag %0d of function %0d dropped", tag, read.func);
         cpl_dropped_low++;
@@ -763,6 +796,128 @@ package okabena_model_pkg;
       end
       tag_table[index] = null;
       return record;
+    endfunction
+
+    // EARLY COMPLETIONS
+    // A read of Requester ID rid taken on qe_tx EARLY_CPL_EDGES or more edges before
+    // edge taken_before that has not yet left pcie_tx: its tag index is issued but
+    // not yet known to the model.
+    function bit read_in_transit(bit [15:0] rid, int taken_before);
+      foreach (device_by_id[id]) begin
+        device_tlp r;
+        r = device_by_id[id];
+        if (r.kind == KIND_MRD && r.state == READ_TAKEN && !r.may_drop && r.early_index < 0
+            && r.accept_edge[0] <= taken_before - EARLY_CPL_EDGES && cfg.rid(r.func) == rid)
+          return 1;
+      end
+      return 0;
+    endfunction
+
+    // A completion to an index that no sent read holds waits in early_cpls
+    // while a read in transit may own that index; counted as a possible drop.
+    function bit defer_completion(host_completion record, bit [127:0] hdr, bit [511:0] data, int index);
+      early_completion e;
+      if (!read_in_transit(hdr[95:80], now))
+        return 0;
+      e = new();
+      e.record = record;
+      e.hdr = hdr;
+      e.data = data;
+      e.index = index;
+      e.rid = hdr[95:80];
+      e.edge_taken = now;
+      e.ready_mark = qe_rx_ready_total;
+      e.full_load = buffer_empty_under_load();
+      e.alone = 1;
+      foreach (read_by_handle[other])
+        if (read_by_handle[other].state == READ_ANSWERED && !read_by_handle[other].cpl_may_drop)
+          e.alone = 0;
+      early_cpls.push_back(e);
+      record.may_drop = 1;
+      cpl_dropped_high++;
+      if (verbose)
+        $display("model: completion to tag index %0d taken while a read of requester %h is in transit", index, e.rid);
+      return 1;
+    endfunction
+
+    // Read r took e's index before e was taken: e is r's completion, accepted
+    // at e's edge.
+    function void accept_early(device_tlp r, early_completion e);
+      r.state = READ_ANSWERED;
+      r.early_index = e.index;
+      r.cpl_in = e.record;
+      e.record.func = r.func;
+      e.record.may_drop = 0;
+      cpl_dropped_high--;
+      if (r.first_cpl_edge == NO_EDGE)
+        r.first_cpl_edge = e.edge_taken;
+      r.cpl_accept_edge = e.edge_taken;
+      r.cpl_ready_edges = int'(qe_rx_ready_total - e.ready_mark);
+      r.cpl_full_load = e.full_load && (qe_rx_ready_total - e.ready_mark == longint'(now - e.edge_taken));
+      r.cpl_alone = e.alone;
+      r.cpl_bad_status = (e.hdr[47:45] != 3'b000) || (e.hdr[31:29] == 3'b000);
+      r.cpl_data = r.cpl_bad_status ? 512'd0 : e.data;
+      if (r.kill_edge != NO_EDGE && r.kill_edge >= e.edge_taken) begin
+        r.cpl_kill_edge = r.kill_edge;
+        tlp_killed_high++;
+      end
+      if (r.scrub_edge != NO_EDGE || frozen[r.func] || near_boundary(r.func) || last_event_edge[r.func] >= e.edge_taken - 4) begin
+        r.cpl_may_drop = 1;
+        e.record.may_drop = 1;
+        cpl_dropped_high++;
+      end
+    endfunction
+
+    // Read r leaves pcie_tx with index: the first waiting completion to that
+    // index from r's Requester ID taken EARLY_CPL_EDGES or more edges after r's
+    // qe_tx take is r's; every other one to that index was dropped.
+    function void early_at_send(device_tlp r, int index);
+      for (int i = 0; i < early_cpls.size(); i++)
+        if (early_cpls[i].index == index && early_cpls[i].rid == r.rid_sent && early_cpls[i].edge_taken >= r.accept_edge[0] + EARLY_CPL_EDGES) begin
+          accept_early(r, early_cpls[i]);
+          early_cpls.delete(i);
+          tag_table[index] = null;
+          break;
+        end
+      for (int i = early_cpls.size() - 1; i >= 0; i--)
+        if (early_cpls[i].index == index) begin
+          cpl_dropped_low++;
+          early_cpls.delete(i);
+        end
+    endfunction
+
+    // A completion for read r leaves qe_rx before r has left pcie_tx: it is the
+    // waiting completion with r's Requester ID and these data, taken after r's
+    // qe_tx take (EARLY_CPL_EDGES or more edges). Older ones to the same index
+    // were dropped.
+    function void early_at_delivery(device_tlp r, bit [511:0] data);
+      bit [15:0] rid;
+      rid = cfg.rid(r.func);
+      for (int i = 0; i < early_cpls.size(); i++) begin
+        early_completion e;
+        bit bad;
+        e = early_cpls[i];
+        bad = (e.hdr[47:45] != 3'b000) || (e.hdr[31:29] == 3'b000);
+        if (e.rid == rid && e.edge_taken >= r.accept_edge[0] + EARLY_CPL_EDGES && (bad ? 512'd0 : e.data) == data) begin
+          accept_early(r, e);
+          early_cpls.delete(i);
+          for (int j = early_cpls.size() - 1; j >= 0; j--)
+            if (early_cpls[j].index == e.index && early_cpls[j].edge_taken <= e.edge_taken) begin
+              cpl_dropped_low++;
+              early_cpls.delete(j);
+            end
+          return;
+        end
+      end
+    endfunction
+
+    // A waiting completion that no read in transit can own any more was dropped.
+    function void early_expire();
+      for (int i = early_cpls.size() - 1; i >= 0; i--)
+        if (!read_in_transit(early_cpls[i].rid, early_cpls[i].edge_taken)) begin
+          cpl_dropped_low++;
+          early_cpls.delete(i);
+        end
     endfunction
 
     // DEVICE SIDE: qe_tx
@@ -974,6 +1129,10 @@ package okabena_model_pkg;
     // cycle of wait in the payload buffer (or in a merge slot given to another
     // beat). Edges with qe_rx_ready low are the sink's and are not counted.
     function void cpl_wait_edge(bit qe_rx_ready);
+      if (early_cpls.size() > 0)
+        early_expire();
+      if (qe_rx_ready)
+        qe_rx_ready_total++;
       if (!qe_rx_ready) begin
         qe_rx_ready_run = 0;
         // a stall after the accept takes the completion out of the full-load check
@@ -997,7 +1156,7 @@ package okabena_model_pkg;
     // accepted in the last 1000 edges, or of a function still frozen, makes the
     // buffer unknown and the completion is not checked.
     function bit buffer_empty_under_load();
-      if (qe_rx_ready_run < 32)
+      if (qe_rx_ready_run < 32 || early_cpls.size() > 0)
         return 0;
       foreach (read_by_handle[h]) begin
         device_tlp other;
@@ -1019,6 +1178,9 @@ package okabena_model_pkg;
     // qe_rx_ready high, or a frozen function's completion not yet dropped.
     // While one waits, the drain hold may take pcie_rx_ready low.
     function bit backlog_present();
+      foreach (early_cpls[i])
+        if (qe_rx_ready_total - early_cpls[i].ready_mark > 5)
+          return 1;
       foreach (read_by_handle[h])
         if (read_by_handle[h].state == READ_ANSWERED &&
             (read_by_handle[h].cpl_ready_edges > 5 || read_by_handle[h].cpl_may_drop))
@@ -1054,6 +1216,8 @@ package okabena_model_pkg;
       if (!read_by_handle.exists(handle))
         fail($sformatf("qe_rx completion with handle %0d that no read carries", handle));
       read = read_by_handle[handle];
+      if (read.state == READ_TAKEN && early_cpls.size() > 0)
+        early_at_delivery(read, data);
       if (read.state != READ_ANSWERED)
         fail($sformatf("qe_rx completion for handle %0d in state %0d (no accepted completion)", handle, read.state));
       if (!eop)
@@ -1210,12 +1374,25 @@ package okabena_model_pkg;
         index = tag - TAG_BASE;
         if (tag_table[index] != null && tag_table[index].state == READ_SENT && tag_table[index].scrub_edge == NO_EDGE)
           fail($sformatf("pcie_tx read reuses tag %0d that is still outstanding (function %0d)", tag, tag_table[index].func));
-        tag_table[index] = record;
         record.tag_index = index;
         record.rid_sent = hdr[63:48];
-        record.state = READ_SENT;
-        if (frozen[record.func])
-          record.scrub_edge = freeze_start[record.func];
+        if (record.early_index >= 0) begin
+          // its completion already left qe_rx
+          if (record.early_index != index)
+            fail($sformatf("pcie_tx read with tag index %0d, its completion on qe_rx came to index %0d", index, record.early_index));
+          for (int i = early_cpls.size() - 1; i >= 0; i--)
+            if (early_cpls[i].index == index && early_cpls[i].edge_taken <= record.cpl_accept_edge) begin
+              cpl_dropped_low++;
+              early_cpls.delete(i);
+            end
+        end
+        else begin
+          tag_table[index] = record;
+          record.state = READ_SENT;
+          if (frozen[record.func])
+            record.scrub_edge = freeze_start[record.func];
+          early_at_send(record, index);
+        end
         sent_read = record;
         if (np_ok_low)
           np_sent_while_low++;
