@@ -542,6 +542,22 @@ function is taken at n+4 or later (``iso_kill_latency_cycles`` 4). The head
 check reads only registered marks, and the buffer count and the pop select
 one result.
 
+Each ``port_buffer`` (``u_tx.u_buffer``, depth 2; ``u_rx_buffer``, depth 3)
+holds its beats in slots with a registered read pointer (the head) and write
+pointer:
+
+* A slot is written only from the input, at the write pointer. A pop moves
+  the read pointer, the count, the head flags, the port selects and the
+  event flops (43 flops at depth 2, 55 at depth 3), never a slot, so the
+  port's ready input reaches no slot enable.
+* The head check writes no slot: its outcome is kept in three head flags
+  (dead, abort, made UR) and applied at the port read. A made-UR head gives
+  the UR header built from the slot's header, ``sop`` = ``eop`` = 1 and data
+  0; an abort head gives header and data 0 and ``eop`` = 1.
+* The port reads the head slot through one-hot selects that are registers
+  of their own (8 copies for the data, 2 for the header, 1 for the rest),
+  loaded with the head after the edge: one AND-OR level after a flop.
+
 The head is checked every cycle it is or becomes the head:
 
 .. list-table::
