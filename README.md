@@ -606,6 +606,19 @@ Closed:
 Open (each also in `signoff/pending` where sign-off judges it;
 `signoff/pending` is empty at signoff_rel2):
 
+- Issue 24: one layout of this commit's RTL and constraints to SIGNOFF
+  PASS in the whole sign-off run, with the own checks and a target table
+  at that result. Run rel5 (`runs/rel5_d9e22c2.rst`) is that layout;
+  REL5_OPEN.
+- Hand-off views: `scripts/handoff_views.tcl` disables timing on the
+  `ref_clk` port, taking `u_pll/REFCLK` as its only load; since item 10
+  `ref_clk` also clocks the 11 PLL control flops of `u_clkrst`. The views
+  need that changed and a rebuild; not done.
+- The release record `runs/signoff.csv` is rel2's; a release of this RTL
+  needs a record run of its layout first (the bench's
+  `iso_kill_latency_cycles` of `+test=workload` at seed 1 now reads 0, the
+  runs' maximum 4).
+
 - Issue 12's release run from a clean checkout with `build/` empty in one
   `make signoff`: release1 ran on rel2's build (see Status). Run rel3
   (clean checkout of abc8cf1, empty build folder) would not sign off:
@@ -638,6 +651,13 @@ Open (each also in `signoff/pending` where sign-off judges it;
   by the repair stages, but the bound is missed.
 
 Next work, in order:
+
+- Finish rel5: `make signoff` in `/work/rel5` continues from its last
+  written stage where `/var/cache/okabena/build_rel5` is still there;
+  otherwise the same command from an empty folder. Read its repair and
+  global-route paths first: the port budgets' offsets at FF (79.3 ps west,
+  102.5 ps east on the tree's parasitics) set the output hold buffers.
+- Hand-off views with `ref_clk` timed (above).
 
 - rel4's setup at SS after the ECO route (-60.8 ps, worst endpoint under
   the ECO-split leaf `eco_leaf_5_buf`): read the launch and capture
@@ -681,6 +701,42 @@ Next work, in order:
   worst path).
 
 Weaknesses found and not fixed:
+
+- Port budgets: the neighbour's tree is taken as 200 ps at every corner
+  (the requirements give one figure); at FF the offset is 79 to 103 ps on
+  rel5's tree, so every west and east output needs that much hold delay.
+- Item 6: a UR completion with ID-based ordering but not Relaxed Ordering
+  still waits (stricter than PCIe). Its count relies on a UR's cause coming
+  at least 3 edges before the UR enters the UR queue (6 or more in `hrt`
+  and the walker today); nothing checks that.
+- Item 2: releases and the first tag after a core reset wait while
+  `pcie_rx` stays refused (`doc/integration.rst`).
+- An engines' completion to a host read of F, queued at `pcie_tx` when F's
+  event comes, leaves as a UR completion after F's release: its entry was
+  freed at the `qe_tx` intake, so the scrub does not wait for it
+  (`+test=kill_queued` round F).
+- A completion accepted for a read still in the transmit queue frees its
+  tag; whether that tag can be issued again before the first read leaves
+  `pcie_tx` was not probed.
+- The bench does not run at `NUM_VF` = 128: the model builds its per-function
+  queues before it reads `NUM_VF` (null pointer in `final_check`). The new
+  tests were run at 128 with a scratch fix only.
+- The decode model's either-configuration rule during a `COMMIT` covers
+  MWr only.
+- Verilator cannot show the ports at power-up: with random initial values
+  the asynchronous clear acts only on an edge. The four-state Icarus run
+  covers unknown values after reset, not power-up.
+- The four-state bench reads signals inside the design (scan results, the
+  walker, `frozen`); it is a project check, not sign-off's bench.
+- `port_buffer`'s restructure: proved equal to its form at 292ce72 at
+  depth 2 (PDR, `NUM_FUNC` 4); depth 3 undecided after 5,400 s
+  (`tests/formal/port_buffer/run.sh`); random equivalence runs in
+  `tests/formal/port_buffer/random.sh`. PB_PROOF
+- The ring reset check needs valid flits passing the node at the reset
+  (`+test=resets` sends them); other tests do not.
+- Bench seeds: the 12 runs passed at seeds 1 to 30 (360 runs) before and
+  after the model mend of h6; `+test=stale_tag` alone failed at seeds 2 and
+  52 of 60 (model fault, mended) and passes 1 to 300.
 
 - The Vt-swap ECO's one-corner sessions (100cd10, 15208f4) and the guard
   of 3293a3b have run only on unrouted databases (smoke tests C and D);
