@@ -62,3 +62,17 @@ Stages (database times, UTC)
 * Repair: offsets read with the tree's parasitics 42.0 ps west, 60.2 ps
   east at SS (79.3 / 102.5 ps at FF); after ``repair_design`` -144.4 ps,
   TNS -55.4 ns (t7: -206.2 ps, -282.8 ns).
+* Repair to 23:07 (``runs/rel5_excerpts/repair.rpt``): after setup repair
+  -19.4 ps, TNS -0.1 ns; 10,844 hold buffers (rel1 8,411); legalized
+  -78.6 ps, TNS -2.2 ns, hold +4.4 ps (rel1: -23.8 ps, -1.9 ns).
+* Worst path after the repair (``runs/rel5_excerpts/repair_worst_path.txt``):
+  ``u_rx_buffer.select_data[16]`` (clock 368.9 ps) to ``qe_rx_data[345]``,
+  -78.6 ps at SS, through three hold buffers (about 150 ps at SS) that hold
+  repair at FF put there for the output minimum of -102.5 ps (east offset
+  at FF: export 114.3 + 200 - mean 211.8 ps). The 200 ps neighbour tree at
+  FF is the requirements' single figure; at SS the east offset is 60.2 ps.
+
+State at the landing
+--------------------
+
+* REL5_RECORD

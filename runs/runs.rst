@@ -585,6 +585,33 @@ tree). "GR overflow" is the global-route estimate after placement.
      - 0 (both global routes)
      - 
      - 
+   * - t7 (/var/cache/okabena/build_t7)
+     - 87411f5
+     - trial: ``make repair`` at 9066d9f with the port budgets of 72ec478 (neighbours' register clock); ready ports' paths worst (``runs/rel5_d9e22c2.rst``)
+     - -0.0887 (repair, legalized)
+     - -124.5
+     - +0.0058
+     - 
+     - 
+     - 9,920 hold buffers
+   * - rel5 (/var/cache/okabena/build_rel5)
+     - d9e22c2
+     - every stage from an empty build folder, ``make signoff``; first start at 7ed051d stopped in the tree stage; in progress at the landing of 24 Dec (``runs/rel5_d9e22c2.rst``)
+     - -0.096 (placement, ideal clocks)
+     - -0.70
+     - 
+     - 1 (placement estimate)
+     - 
+     - 100,995 cells at synthesis; placed 52.69%
+   * - ci18
+     - d9e22c2
+     - ``bash .ci/run`` on a clean clone of 5cc6d2e, empty HOME: ``make ci`` 7 of 7 (with the four-state check; beside rel5)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - ci16
      - 87411f5
      - ``bash .ci/run`` on a clean clone of 06b60e0, empty HOME: ``make ci`` 6 of 6 (40 min beside rel4)
@@ -657,4 +684,6 @@ the release run release1), ``runs/rel3_abc8cf1.rst`` (every stage from a
 clean checkout of abc8cf1; not repeatable from the second global route),
 ``runs/rel4_100cd10.rst`` (every stage from a clean checkout at the flow
 of 15208f4, continued over three sessions, in progress at the landing
-of 24 Dec; the repeat probes).
+of 24 Dec; the repeat probes),
+``runs/rel5_d9e22c2.rst`` (the first layout of issue 24's RTL and
+constraints, and trial t7).

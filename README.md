@@ -658,6 +658,11 @@ Next work, in order:
   global-route paths first: the port budgets' offsets at FF (79.3 ps west,
   102.5 ps east on the tree's parasitics) set the output hold buffers.
 - Hand-off views with `ref_clk` timed (above).
+- East and west outputs: rel5's repair reads -78.6 ps at SS on
+  `qe_rx_data` after the hold repair at FF added about 150 ps (at SS) of
+  hold buffers for the output minimum of -102.5 ps (the neighbour's 200 ps
+  tree taken at FF too). Settle what the requirements' 200 ps means at FF
+  before closing: at SS the same offset is 60.2 ps.
 
 - rel4's setup at SS after the ECO route (-60.8 ps, worst endpoint under
   the ECO-split leaf `eco_leaf_5_buf`): read the launch and capture
