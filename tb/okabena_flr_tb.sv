@@ -3042,7 +3042,7 @@ module okabena_flr_tb;
   // C: engine MWr of function 1, MWr and MRd of function 0, pcie_tx stalled;
   // D: 2-beat host MWr of function 0 whose sop has left qe_rx, second beat held by the host;
   // E: 2-beat engine MWr of function 0 whose sop has left pcie_tx, second beat held by the engines.
-  // F, G: the engines' completion to a host read of function 0, pcie_tx stalled (kill_queued_host_cpl_round).
+  // H, F, G: the engines' completion to a host read of function 0, pcie_tx stalled (kill_queued_host_cpl_round).
   // Each killed or cut TLP counts once in TLP_KILLED.
   task automatic test_kill_queued();
     bit [31:0] killed_before;
@@ -3126,6 +3126,7 @@ module okabena_flr_tb;
     wait_edges(30);
     expect_killed(killed_before, 1, "E");
 
+    kill_queued_host_cpl_round(1, "H", 1);
     kill_queued_host_cpl_round(1, "F");
     kill_queued_host_cpl_round(0, "G");
 
@@ -3145,8 +3146,11 @@ module okabena_flr_tb;
   // release. Checked: the read is answered by the end of the round,
   // by one UR and no CplD (the model fails engine data sent after the event),
   // and the UR is the TLP right after the MWr of function 1 (F) or the first
-  // TLP once pcie_tx runs (G).
-  task automatic kill_queued_host_cpl_round(bit behind_other, string round);
+  // TLP once pcie_tx runs (G). H (behind_other 1, run_frozen 1): as F, but
+  // pcie_tx runs 30 edges after the FLR, before the release, with both beats
+  // in the 2-beat port buffer: the completion, marked in the slot behind the
+  // MWr, becomes the head by the pop at the edge the MWr is taken.
+  task automatic kill_queued_host_cpl_round(bit behind_other, string round, bit run_frozen = 0);
     bit [31:0] killed_before;
     bit [127:0] hdr;
     bit [25:0] key;
@@ -3183,11 +3187,11 @@ module okabena_flr_tb;
     wait_edges(20);
     ur_before = model.ur_sent;
     sops_before = tx_sop_count;
-    if (behind_other) begin
+    if (behind_other && !run_frozen) begin
       freeze_and_release(0);
     end
     else begin
-      // iso_done waits for the UR made at the head, so pcie_tx runs before the release
+      // G: iso_done waits for the UR made at the head, so pcie_tx runs before the release
       schedule_event(0, 0, 0);
       wait_edges(30);
       if (!model.frozen[0])
@@ -3196,7 +3200,7 @@ module okabena_flr_tb;
     if (read.answered)
       bench_fail($sformatf("kill_queued round %s: host read answered with pcie_tx stalled", round));
     pcie_tx_ready_pct = 100;
-    if (!behind_other)
+    if (!behind_other || run_frozen)
       wait_releases(3000);
     wait_edges(60);
     $display("kill_queued round %s: host read of function 0 answered %0d, UR completions %0d, UR is sop %0d of %0d on pcie_tx since the stall",
