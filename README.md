@@ -28,7 +28,7 @@ is the same, figure for figure).
 **Status of this commit: not signed off.** Its RTL, constraints and bench
 carry the mends of issues 24 to 26 (below); no layout of this RTL has been
 signed off. Run rel5 (every stage from an empty build folder, RTL of
-d9e22c2) was started in this session: REL5_STATE. The last signed-off
+d9e22c2) was started in this session: at this landing it had placed (-96 ps, TNS -0.70 ns, ideal clocks), built the tree, repaired (legalized -78.6 ps, TNS -2.2 ns, hold +4.4 ps) and routed globally (overflow 0, -413.6 ps), and was in the repair on the first global route (`runs/rel5_d9e22c2.rst`); the stop ends it. The last signed-off
 layout is version 1.0 (RTL 87411f5, run rel2; next paragraph).
 
 Work of issues 24 to 26 (this commit; RTL, constraints and bench differ from
@@ -49,7 +49,7 @@ the signed-off build rel2; no layout of this RTL is signed off):
 
 | Item | Mend | Test |
 |---|---|---|
-| 1 | kill marks that stay set from the cycle a waiting beat sees its function frozen until it leaves (`port_buffer`, `tx` T2 and queue slots, `cplbuf` merge stage, `rx` S3 and request queue, and the TLP open at the `rx` and `tx` intakes) | `kill_queued` (5 rounds: host MWr, completion, engine MWr and MRd, open host and engine TLPs) |
+| 1 | kill marks that stay set from the cycle a waiting beat sees its function frozen until it leaves (`port_buffer`, `tx` T2 and queue slots, `cplbuf` merge stage, `rx` S3 and request queue, and the TLP open at the `rx` and `tx` intakes) | `kill_queued` (rounds A to E: host MWr, completion, engine MWr and MRd, open host and engine TLPs; F to H: the engines' completion to a host read queued at a stalled `pcie_tx`, made a UR completion by a pop or in place) |
 | 2 | completion-timeout windows (`iso` stale window, `ring` start-up window) count only cycles with `pcie_rx_ready` = 1; `CPL_TIMEOUT` covers the host latency without the cycles the block refuses `pcie_rx` (`doc/integration.rst`) | `stale_window` (scrub and core-reset rounds) |
 | 3a | an acknowledgement sampled at the edge that takes the freeze notice is ignored (`iso`, 9 flops) | `release_race` |
 | 3b | a release fired with an event of the same function in the intake stage sends no notice | `release_race` (events at r-4 to r+1) |
@@ -609,7 +609,7 @@ Open (each also in `signoff/pending` where sign-off judges it;
 - Issue 24: one layout of this commit's RTL and constraints to SIGNOFF
   PASS in the whole sign-off run, with the own checks and a target table
   at that result. Run rel5 (`runs/rel5_d9e22c2.rst`) is that layout;
-  REL5_OPEN.
+  it stood in the repair on its first global route at this landing.
 - Hand-off views: `scripts/handoff_views.tcl` disables timing on the
   `ref_clk` port, taking `u_pll/REFCLK` as its only load; since item 10
   `ref_clk` also clocks the 11 PLL control flops of `u_clkrst`. The views
@@ -736,7 +736,9 @@ Weaknesses found and not fixed:
 - `port_buffer`'s restructure: proved equal to its form at 292ce72 at
   depth 2 (PDR, `NUM_FUNC` 4); depth 3 undecided after 5,400 s
   (`tests/formal/port_buffer/run.sh`); random equivalence runs in
-  `tests/formal/port_buffer/random.sh`. PB_PROOF
+  `tests/formal/port_buffer/random.sh`. The form that Icarus elaborates
+  (7ed051d) was proved again at depth 2 (PDR, 1,319 s); depth 3 not run
+  again.
 - The ring reset check needs valid flits passing the node at the reset
   (`+test=resets` sends them); other tests do not.
 - Bench seeds: the 12 runs passed at seeds 1 to 30 (360 runs) before and
