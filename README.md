@@ -739,6 +739,14 @@ Weaknesses found and not fixed:
   `tests/formal/port_buffer/random.sh`. The form that Icarus elaborates
   (7ed051d) was proved again at depth 2 (PDR, 1,319 s); depth 3 not run
   again.
+- Mutant survivor 94 (control) of sign-off's `mutants` (run so_int2 on
+  702d917, `--only lock,design,bench,coverage,mutants`: 2 of 2 items pass):
+  `rtl/port_buffer.sv:153`, the made-UR condition stuck at 0 in
+  `u_tx.u_buffer.verdict_pop`. `+test=kill_queued` rounds F and H fail on
+  that mutation made by hand in the RTL (pop path only: "host read of
+  function 0 not answered 60 edges after pcie_tx ran"), yet sign-off's
+  mutant of the synthesized logic survives them; the difference is not
+  traced. Survivor 11 (`rtl/cplbuf.sv:181`) is the one reasoned earlier.
 - The ring reset check needs valid flits passing the node at the reset
   (`+test=resets` sends them); other tests do not.
 - Bench seeds: the 12 runs passed at seeds 1 to 30 (360 runs) before and
