@@ -68,9 +68,16 @@ set_load 6 [get_ports {clk_out_w clk_out_e scan_out[*]}]
 # the export's latency at its port plus the neighbour's tree, 200 ps (Okabena-FLR
 # requirements, Clocks). Sign-off's port check reads every budget against the
 # block's own mean register arrival (at_mean_arrival), so the budgets are stated
-# there and moved by offset = export latency + 200 - mean arrival:
+# there and moved by offset = export latency + tree - mean arrival:
 #   input -max   budget + offset   (the neighbour launches offset later)
 #   output -min  -offset           (the neighbour holds offset later)
+# The neighbour's tree is 200 ps at the SS corner, the corner at which the
+# requirements' clock figures (insertion, skew, export) are judged, and scales
+# with the library as this block's own tree does: 0.80 x at TT and 0.70 x at FF
+# (rel2's signed-off mean register arrivals 292.4 / 232.2 / 201.8 ps at
+# SS / TT / FF: 0.794 and 0.690, rounded up). A corner whose role can't be told
+# takes the full 200 ps, the stricter count for both setup and hold.
+# doc/integration.rst states the figure that each neighbour's tree must meet.
 # Input -min stays 0 and output -max stays at the budget: with offset > 0 these
 # are stricter than the neighbour's count, so both counts are met.
 source /opt/signoff/sdc.tcl
@@ -83,6 +90,7 @@ set ring_outside [at_mean_arrival ring_clk]
 # procedure.
 namespace eval ::neighbour {
     variable tree 200
+    variable tree_scale {slow 1.0 typical 0.80 fast 0.70}
     variable planned {clk_out_w 60 clk_out_e 45}
     variable interfaces {}
 }
@@ -128,11 +136,38 @@ proc ::neighbour::export_latency {port} {
     return $found
 }
 
-# Offsets of one export, {setup hold} in ps: setup takes the offset of the corner
-# with the latest mean arrival (setup binds at the slow corner), hold the largest
-# offset of all loaded corners. One corner loaded (sign-off): both are its own.
-proc ::neighbour::offsets {export} {
+# Role of a loaded corner: sign-off loads one corner a session and names its
+# role (SIGNOFF_ROLE: slow, typical or fast); the flow names its corners ss and
+# ff. Any other name is "unknown" and takes the full tree.
+proc ::neighbour::corner_role {corner count} {
+    if {$count == 1} {
+        if {[info exists ::SIGNOFF_ROLE]} { return $::SIGNOFF_ROLE }
+        if {[info exists ::env(SIGNOFF_ROLE)]} { return $::env(SIGNOFF_ROLE) }
+    }
+    switch -nocase -- $corner {
+        ss { return slow }
+        tt { return typical }
+        ff { return fast }
+    }
+    return unknown
+}
+
+# Neighbour's tree at a corner, in ps
+proc ::neighbour::tree_at {role} {
     variable tree
+    variable tree_scale
+    if {[dict exists $tree_scale $role]} {
+        return [expr {$tree * [dict get $tree_scale $role]}]
+    }
+    return $tree
+}
+
+# Offsets of one export, {setup hold} in ps: setup takes the offset of the corner
+# with the latest mean arrival (setup binds at the slow corner), hold the offset
+# of the corner with the earliest mean arrival (hold binds at the fast corner;
+# sign-off checks hold at every corner, each with its own offset). One corner
+# loaded (sign-off): both are its own.
+proc ::neighbour::offsets {export} {
     variable planned
     lassign [::clock_arrival::measure core_clk] name pins means
     if {![dict size $means]} {
@@ -141,21 +176,27 @@ proc ::neighbour::offsets {export} {
     }
     set exports [export_latency $export]
     set slow_mean -1
+    set fast_mean 1e9
     set setup 0
-    set hold -1e9
+    set hold 0
     dict for {corner mean} $means {
         if {![dict exists $exports $corner]} {
             error "neighbour offsets: no core_clk arrival at $export at corner $corner"
         }
+        set role [corner_role $corner [dict size $means]]
+        set tree_ps [tree_at $role]
         set mean_ps [sta::time_sta_ui $mean]
-        set offset [expr {[dict get $exports $corner] + $tree - $mean_ps}]
-        puts [format "neighbour offsets: %s corner %s export %.1f + %d - mean %.1f = %.1f ps" \
-                  $export $corner [dict get $exports $corner] $tree $mean_ps $offset]
+        set offset [expr {[dict get $exports $corner] + $tree_ps - $mean_ps}]
+        puts [format "neighbour offsets: %s corner %s (%s) export %.1f + tree %.1f - mean %.1f = %.1f ps" \
+                  $export $corner $role [dict get $exports $corner] $tree_ps $mean_ps $offset]
         if {$mean_ps > $slow_mean} {
             set slow_mean $mean_ps
             set setup $offset
         }
-        set hold [expr {max($hold, $offset)}]
+        if {$mean_ps < $fast_mean} {
+            set fast_mean $mean_ps
+            set hold $offset
+        }
     }
     return [list $setup $hold]
 }

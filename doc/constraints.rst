@@ -100,21 +100,36 @@ Port budgets
   register arrival, so ``constraints/func.sdc`` states every budget there
   (``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``: the clock alone
   before the tree, the reference register after it) and moves it by
-  offset = export latency + 200 ps - mean arrival, read at each loaded
-  corner: input maximum = budget + offset, output minimum = -offset. Input
+  offset = export latency + neighbour's tree - mean arrival, read at each
+  loaded corner: input maximum = budget + offset, output minimum = -offset. Input
   minimum 0 and output maximum = budget are stricter than the neighbour's
   count while the offset is positive, so both counts are met.
 * With several corners loaded (the flow's SS and FF), input maxima take the
   offset of the corner with the latest mean (setup binds at SS) and output
-  minima the largest offset. Sign-off loads one corner a session, so there
-  each offset is its corner's own.
+  minima that of the corner with the earliest mean (hold binds at FF).
+  Sign-off loads one corner a session, so there each offset is its corner's
+  own, at every corner.
 * The export latency is read at the pin that drives the export port: the
   port carries only its generated clock, whose latency mixes corners when
   several are loaded.
 * Before the tree the offsets are planned: 60 ps west, 45 ps east (rel2
   final at SS: 350.8 and 337.0 ps against a mean of 292.4 ps).
-* The 200 ps is the requirements' figure at every corner; no neighbour's
-  tree was measured.
+* The neighbour's tree is 200 ps at SS, the corner at which the
+  requirements' clock figures (insertion, skew, export latency) are judged,
+  and scales with the library as the block's own tree does: 160 ps at TT
+  (0.80 x) and 140 ps at FF (0.70 x). The factors are rel2's signed-off
+  mean register arrivals, 292.4 / 232.2 / 201.8 ps at SS / TT / FF (0.794,
+  0.690), rounded up. The corner's role comes from sign-off's
+  ``SIGNOFF_ROLE`` (one corner a session) or the flow's corner names ``ss``
+  and ``ff``; a corner of unknown role takes the full 200 ps, the stricter
+  count for setup and hold alike.
+* Why not 200 ps at FF: taken at FF, the east output minimum was -102.5 ps
+  on run rel5's tree (-79.3 ps west), and the hold repair at FF put about
+  150 ps (at SS) of hold buffers on ``qe_rx_data``, which then missed setup
+  at SS by 78.6 ps (rel5 repair). A neighbour's tree of 200 ps at FF would be
+  290 ps at SS, 90 ps beyond the requirements' figure.
+* No neighbour's tree was measured; ``doc/integration.rst`` states the
+  figures that each neighbour's tree must meet.
 * Ring and test budgets count from the mean clock arrival at the block's
   registers behind the port.
 * Every input, clocks included, is driven by ``BUFx4_ASAP7_75t_R``.

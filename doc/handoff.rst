@@ -101,8 +101,9 @@ Clock                         Source                                            
   BUFx12 beside its pin. The chain is the one whose SS latency comes
   nearest 150 ps.
 * Export target (``doc/integration.rst``): each neighbour's tree adds
-  200 ps, so its registers see the clock at about 350 ps, the same as the
-  block's latest sinks. The 200 ps is assumed; no run measured it.
+  200 ps at SS (160 ps at TT, 140 ps at FF), so its registers see the clock
+  at about 350 ps at SS, the same as the block's latest sinks. The figures
+  are assumed; no run measured a neighbour's tree.
 
 Export latency from ``u_pll/CLKOUT``, ``clk_out_w`` / ``clk_out_e``, ps, 6 fF:
 
@@ -195,7 +196,8 @@ Port budgets and loads
 
 * West (``pcie_*``, ``iso_*``) and east (``qe_*``) budgets run from the
   port to the neighbour's register clock: the export's latency plus the
-  neighbour's tree, 200 ps. ``constraints/func.sdc`` states them against
+  neighbour's tree, 200 ps at SS, 160 ps at TT and 140 ps at FF.
+  ``constraints/func.sdc`` states them against
   the block's mean register arrival, moved by that offset
   (``doc/constraints.rst``, Port budgets); ring and test budgets run from
   the mean arrival. Every input is driven by ``BUFx4_ASAP7_75t_R``.

@@ -46,8 +46,12 @@ Neighbours
      - 30% of 10 ns
 
 * West and east budgets count from the port to the neighbour's register
-  clock: the export's latency plus the neighbour's tree, 200 ps. The block's own share is the rest of the period less 30 ps of
+  clock: the export's latency plus the neighbour's tree, 200 ps at SS. The block's own share is the rest of the period less 30 ps of
   uncertainty (doc/plan.rst, Sizes and margins).
+* Each neighbour's tree, from the export port to its registers, is at
+  most 200 ps at SS and at most 160 ps at TT and 140 ps at FF (the block's
+  own tree's scaling, ``doc/constraints.rst``, Port budgets): the block's
+  output hold is met against those figures.
 * Every input is registered beside its pin and every output comes from a
   register beside its pin, so no combinational path crosses the block.
 * No pin sits on the west edge beside the PLL (y below 50 um). ``ref_clk``

@@ -33,6 +33,59 @@ proc step_done {name} {
   puts "STEP $name done after [expr {[clock seconds] - $::start_time}] s"
 }
 
+# REF_CLK BRANCH
+# The tree stage builds the core and ring trees only. ref_clk drives
+# u_pll/REFCLK and 11 flops of u_clkrst that retime PLL_CTRL for the PLL's
+# RST and FBDIV pins; placement put those flops about 126 um from the ref_clk
+# input buffer (run rel5's tree: one BUFx4 drove 39.6 fF, 270 ps of slew at
+# the flops' clock pins at SS; sign-off's clock-pin slew limit at ASAP7 is
+# 60 ps at TT). One BUFx6f at the flops' centroid drives the flops; REFCLK
+# stays on the input buffer, which sits beside it. Legalized below with the
+# repair's own cells.
+proc ref_clk_branch {} {
+  global block
+  set db [ord::get_db]
+  set port_net [[$block findBTerm ref_clk] getNet]
+  set input_buffer ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} { lappend input_buffer [$iterm getInst] }
+  }
+  if {[llength $input_buffer] != 1} { error "ref_clk branch: ref_clk drives [llength $input_buffer] cells, not one input buffer" }
+  set out [[lindex $input_buffer 0] findITerm Y]
+  if {$out eq "NULL"} { error "ref_clk branch: the cell on ref_clk has no output Y" }
+  set net [$out getNet]
+  set flops {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    if {[$inst getName] eq "u_pll"} continue
+    if {![[$inst getMaster] isSequential] || [[$iterm getMTerm] getName] ne "CLK"} {
+      error "ref_clk branch: [$inst getName]/[[$iterm getMTerm] getName] on ref_clk is not a flop's clock pin"
+    }
+    lappend flops $iterm
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  if {[llength $flops] == 0} { error "ref_clk branch: no flop on ref_clk" }
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_SL] clock_ref_clk_branch]
+  set branch [odb::dbNet_create $block clock_ref_clk_branch_net]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  foreach iterm $flops {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  $buffer setLocation [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]
+  $buffer setPlacementStatus PLACED
+  puts "ref_clk branch: clock_ref_clk_branch (BUFx6f_ASAP7_75t_SL) drives [llength $flops] flops"
+  return [llength $flops]
+}
+set ref_clk_flops [ref_clk_branch]
+
 # CONSTRAINTS WITH THE TREE
 set ::clock_tree_built 1
 source $sdc
@@ -57,6 +110,7 @@ proc slack_line {label} {
 }
 
 set lines {}
+lappend lines "ref_clk branch: one BUFx6f_ASAP7_75t_SL drives $ref_clk_flops flops"
 lappend lines [slack_line "tree, scan_en free"]
 
 # SLEW, LOAD AND FANOUT
