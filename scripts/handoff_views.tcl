@@ -115,9 +115,11 @@ puts "views: constraints read after [expr {[clock seconds] - $start_time}] s"
 #     port; the clock object stays, so the functional SDC's exceptions and
 #     port delays that name it stay valid.
 #   * the ref_clk clock (10,000 ps) goes first: on the same port it would
-#     give a second set of arcs to the same pin. It clocks only the PLL
-#     (checks on RST and FBDIV, LOCK launched from REFCLK), which no port
-#     reaches without a register between.
+#     give a second set of arcs to the same pin. It clocks the PLL (checks
+#     on RST and FBDIV, LOCK launched from REFCLK) and the 11 u_clkrst flops
+#     that retime PLL_CTRL for RST and FBDIV; no port reaches either without
+#     a register between (PLL_CTRL comes from ring_clk registers, rst_n is
+#     asynchronous).
 #   * the forwarded clocks clk_out_w and clk_out_e go too: the exports are
 #     modelled as arcs from ref_clk (below), not as clocks of their own.
 # write_timing_model then counts every core-interface arc from the
@@ -129,11 +131,14 @@ delete_clock [get_clocks ref_clk]
 set core_period [get_property [get_clocks core_clk] period]
 create_clock -name core_clk -period $core_period [list [get_pins u_pll/CLKOUT] [get_ports ref_clk]]
 set_propagated_clock [get_clocks core_clk]
-# The ref_clk port's only load is the PLL's REFCLK, through its input
-# buffer. Reached by core_clk, REFCLK would count as the tree's shortest
-# branch in ref_clk's min_clock_tree_path (30.8 ps at SS in place of the
-# registers' latency). The arcs out of the port are cut; set_sense
-# -stop_propagation at the port or at REFCLK did not remove it.
+# The ref_clk port drives the PLL's REFCLK and, through the ref_clk branch
+# buffer (flow/repair.tcl), the 11 PLL_CTRL retiming flops. Reached by
+# core_clk, REFCLK would count as the tree's shortest branch in ref_clk's
+# min_clock_tree_path (30.8 ps at SS in place of the registers' latency),
+# and the retiming flops as core_clk registers. The arcs out of the port
+# are cut, which leaves those flops unclocked in the model session; no
+# interface arc starts or ends at them. set_sense -stop_propagation at the
+# port or at REFCLK did not remove REFCLK from the tree.
 set_disable_timing [get_ports ref_clk]
 puts "views: model clock core_clk, period $core_period ps, on u_pll/CLKOUT and ref_clk"
 
