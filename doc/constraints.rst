@@ -114,9 +114,10 @@ Port budgets
   several are loaded.
 * Before the tree the offsets are planned: 60 ps west, 45 ps east (rel2
   final at SS: 350.8 and 337.0 ps against a mean of 292.4 ps).
-* The neighbour's tree is 200 ps at SS, the corner at which the
-  requirements' clock figures (insertion, skew, export latency) are judged,
-  and scales with the library as the block's own tree does: 160 ps at TT
+* The neighbour's tree is 200 ps at SS. The requirements give it in the
+  same sentence as the export latency (150 +/- 20 ps), which is judged at
+  SS (``doc/handoff.rst``, Clocks), so both are SS figures. It
+  scales with the library as the block's own tree does: 160 ps at TT
   (0.80 x) and 140 ps at FF (0.70 x). The factors are rel2's signed-off
   mean register arrivals, 292.4 / 232.2 / 201.8 ps at SS / TT / FF (0.794,
   0.690), rounded up. The corner's role comes from sign-off's
