@@ -740,13 +740,28 @@ Weaknesses found and not fixed:
   (7ed051d) was proved again at depth 2 (PDR, 1,319 s); depth 3 not run
   again.
 - Mutant survivor 94 (control) of sign-off's `mutants` (run so_int2 on
-  702d917, `--only lock,design,bench,coverage,mutants`: 2 of 2 items pass):
-  `rtl/port_buffer.sv:153`, the made-UR condition stuck at 0 in
-  `u_tx.u_buffer.verdict_pop`. `+test=kill_queued` rounds F and H fail on
-  that mutation made by hand in the RTL (pop path only: "host read of
-  function 0 not answered 60 edges after pcie_tx ran"), yet sign-off's
-  mutant of the synthesized logic survives them; the difference is not
-  traced. Survivor 11 (`rtl/cplbuf.sv:181`) is the one reasoned earlier.
+  702d917): `rtl/port_buffer.sv:153`, the made-UR condition stuck at 0 in
+  `u_tx.u_buffer.verdict_pop`. Traced in sign-off's mutated netlist
+  (`mutants/mutated.v` of so_int2): the mutant sits only on the select of
+  `verdict_pop.drop_rest` (`_12359_`), which it sets to `!eop`; `made_ur`,
+  `killed` and `made_now` keep the true condition (Yosys's `opt_expr
+  -mux_bool` made them OR logic). It differs only for a completion to a
+  host read of 2 or more beats, which `doc/interface.rst` excludes (one
+  beat); in `+test=kill_queued` rounds F, H (pop) and G (hold) the
+  completion is one beat and both give 0. Sign-off's mutated bench, rebuilt
+  from its build commands: `kill_queued,kill_stall` passes with
+  `+signoff_mutant=94`. No round added: a case that kills it lies outside
+  the specification. The hand mutant of the earlier note (condition stuck
+  at 0 in every field) withdrew the completion with no UR, hence its
+  failures.
+- Weakness found by that trace: the made-UR branch of `check()` leaves
+  `drop_rest` at 0, so a completion of 2 or more beats to a host read that
+  is made a UR leaves its second beat on `pcie_tx` as an abort beat outside
+  a TLP (scratch bench, 2-beat completion in rounds H and G: "pcie_tx beat
+  without sop outside a TLP"). The `qe_tx` intake does not refuse such a
+  completion; only the interface's one-beat rule excludes it. Not mended
+  (no RTL change after the layout of issue 24 started).
+- Survivor 11 (`rtl/cplbuf.sv:181`) is the one reasoned earlier.
 - The ring reset check needs valid flits passing the node at the reset
   (`+test=resets` sends them); other tests do not.
 - Bench seeds: the 12 runs passed at seeds 1 to 30 (360 runs) before and
