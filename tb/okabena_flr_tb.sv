@@ -2045,6 +2045,116 @@ module okabena_flr_tb;
     qe_mrd_pct = 30;
   endtask
 
+  // QUEUED LINE WAITS FOR A FREE SLOT
+  // doc/datapath.rst ("Merge at qe_rx and ordering", "Drain and bypass"):
+  // - the merge loads only while the qe_rx buffer count plus the merge stage
+  //   is 2 or less; with no request beat, a read of a queued line goes first;
+  // - a queue head leaves unread only when its ready bit is clear or stale
+  //   (or its function is frozen); a ready head stays queued until it is read.
+  // With pcie_rx otherwise idle, 4 completions are sent one a cycle into a
+  // qe_rx stall: 3 fill the qe_rx buffer and the merge stage, the 4th is
+  // written to the array and queued about 8 edges after its accept. When
+  // qe_rx is ready again the queued line is read in the first free slot, so
+  // the 4 leave qe_rx at 4 consecutive edges. The 4th line is of group 0 in
+  // even rounds and group 1 in odd rounds (group = tag index bit 2); stall
+  // lengths 20 to 27 edges for each group put the release at each phase of
+  // a line that would leave the queue unread and come back through the pick
+  // (about 4 edges).
+  task automatic queued_line_waits_for_slot();
+    localparam int ROUNDS = 16;
+    localparam int SENT = 4;
+    int start;
+    int first;
+    int last;
+    int takes;
+    // settle: the held completions of the busy-input rounds leave first
+    host_requests_on = 0;
+    qe_requests_on = 0;
+    host_hold_completions = 0;
+    qe_rx_ready_pct = 100;
+    start = cycle;
+    while (host_cpl_hdr.size() > 0 || completions_undelivered() > 0 || qe_busy) begin
+      wait_edges(1);
+      if (cycle - start > 3000)
+        bench_fail("setup: queued line round: completions still pending 3,000 edges after the busy-input rounds");
+    end
+    // device reads whose completions the host holds
+    host_hold_completions = 1;
+    host_fifo_order = 1;
+    qe_requests_on = 1;
+    qe_request_pct = 100;
+    qe_mrd_pct = 100;
+    wait_edges(100);
+    qe_requests_on = 0;
+    wait_edges(60);
+    if (host_cpl_hdr.size() < ROUNDS * SENT + 8)
+      bench_fail($sformatf("setup: queued line round: %0d completions held, %0d needed", host_cpl_hdr.size(), ROUNDS * SENT + 8));
+    for (int round = 0; round < ROUNDS; round++) begin
+      int stall;
+      int group;
+      int pick;
+      stall = 20 + round / 2;
+      group = round % 2;
+      // the 4th completion sent is one whose line is in the round's group
+      pick = -1;
+      for (int i = SENT - 1; i < host_cpl_hdr.size() && pick < 0; i++) begin
+        int index;
+        index = int'(completion_tag(host_cpl_hdr[i])) - TAG_BASE;
+        if (index % 8 / 4 == group)
+          pick = i;
+      end
+      if (pick < 0)
+        bench_fail($sformatf("setup: queued line round %0d: no held completion of group %0d", round, group));
+      begin
+        bit [127:0] hdr;
+        bit [511:0] data;
+        hdr = host_cpl_hdr[pick];
+        data = host_cpl_data[pick];
+        host_cpl_hdr[pick] = host_cpl_hdr[SENT - 1];
+        host_cpl_data[pick] = host_cpl_data[SENT - 1];
+        host_cpl_hdr[SENT - 1] = hdr;
+        host_cpl_data[SENT - 1] = data;
+      end
+      // the first SENT held completions are due now, the rest much later
+      for (int i = 0; i < host_cpl_due.size(); i++)
+        host_cpl_due[i] = (i < SENT) ? cycle : cycle + 1000000;
+      qe_rx_ready_pct = 0;
+      host_hold_completions = 0;
+      wait_edges(stall);
+      host_hold_completions = 1;
+      if (completions_undelivered() != SENT)
+        bench_fail($sformatf("setup: queued line round %0d: %0d completions undelivered after the stall, expected %0d",
+                             round, completions_undelivered(), SENT));
+      qe_rx_ready_pct = 100;
+      start = cycle;
+      while (completions_undelivered() > 0 && cycle - start < 40)
+        wait_edges(1);
+      // the log of this edge may not be written yet: read it 2 edges later
+      wait_edges(2);
+      first = -1;
+      last = -1;
+      takes = 0;
+      for (int e = start + 1; e < cycle; e++)
+        if (rx_moved_log[e % 4096]) begin
+          if (first < 0)
+            first = e;
+          last = e;
+          takes++;
+        end
+      if (takes != SENT || last - first != SENT - 1)
+        bench_fail($sformatf("queued line round %0d: %0d beats left qe_rx over %0d edges after a %0d-edge stall (queued line of group %0d), expected %0d at consecutive edges",
+                             round, takes, last - first + 1, stall, group, SENT));
+    end
+    $display("queued line: %0d rounds, %0d completions at consecutive edges after each qe_rx stall", ROUNDS, SENT);
+    // the rest of the held completions leave
+    foreach (host_cpl_due[i])
+      host_cpl_due[i] = cycle;
+    host_hold_completions = 0;
+    host_fifo_order = 0;
+    wait_edges(ROUNDS * SENT + 100);
+    qe_mrd_pct = 30;
+  endtask
+
   task automatic test_cpl_order();
     device_tlp reads [$];
     traffic_on = 1;
@@ -2095,6 +2205,7 @@ module okabena_flr_tb;
       host_fifo_order = 0;
     end
     buffered_then_busy_input();
+    queued_line_waits_for_slot();
     host_delay_min = 10;
     host_delay_max = 120;
     measure_cpl_latency(8);
