@@ -257,7 +257,8 @@ Drain and bypass
        - freed without a read or a ``qe_rx`` slot
      * - 1
        - 0
-       - read at this edge, freed, data to the merge stage
+       - read at this edge, freed, data to the merge stage, when a merge
+         slot is free; with none free it stays the head, queued
 
 * When no head is read at a write edge, the arriving completion bypasses the
   array and its tag is freed at once (its bitmap clear lands one edge
@@ -433,6 +434,11 @@ Wait of a buffered completion
   Not measured with the hold.
 * Waits that end in a frozen-head free are not seen at the ports and are
   not checked by the bench.
+* The ``cpl_order`` row is of an older bench: the bench of 90d3b03 on
+  this commit's RTL prints a worst wait of 174 cycles and 814 completions
+  delivered after a wait (``CPL_WAIT``); the queued-line rounds of
+  ``+test=cpl_order`` are not counted there (their own check reads the
+  ``qe_rx`` edges).
 
 Transmit path
 -------------

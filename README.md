@@ -761,7 +761,14 @@ Weaknesses found and not fixed:
   without sop outside a TLP"). The `qe_tx` intake does not refuse such a
   completion; only the interface's one-beat rule excludes it. Not mended
   (no RTL change after the layout of issue 24 started).
-- Survivor 11 (`rtl/cplbuf.sv:181`) is the one reasoned earlier.
+- Survivor 11 (`rtl/cplbuf.sv:181`, `!head_ready` inverted in
+  `queue_pop`, group 1 only in sign-off's netlist): a ready head left the
+  queue unread while no merge slot was free and came back about 4 edges
+  later, so `qe_rx` idled an edge after a stall. `+test=cpl_order` round
+  "queued line waits for a slot" (16 rounds, both groups) fails on
+  sign-off's mutated bench rebuilt with `+signoff_mutant=11` ("4 beats
+  left qe_rx over 5 edges after a 20-edge stall") and passes on the RTL.
+  Sign-off's own mutants check was not run on it.
 - The ring reset check needs valid flits passing the node at the reset
   (`+test=resets` sends them); other tests do not.
 - Bench seeds: the 12 runs passed at seeds 1 to 30 (360 runs) before and
