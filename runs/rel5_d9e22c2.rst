@@ -1,5 +1,5 @@
-Run rel5: every stage from an empty build folder at RTL d9e22c2 (in progress)
-============================================================================
+Run rel5: every stage from an empty build folder at RTL d9e22c2
+==============================================================
 
 First layout of the RTL, constraints and flow of issues 24 to 26. Started
 in the session of 24 Dec; not finished at its landing (see State at the
@@ -72,8 +72,8 @@ Stages (database times, UTC)
   at FF: export 114.3 + 200 - mean 211.8 ps). The 200 ps neighbour tree at
   FF is the requirements' single figure; at SS the east offset is 60.2 ps.
 
-State at the landing
---------------------
+State at the landing of 24 Dec
+------------------------------
 
 * First global route 23:10: overflow 0; setup -413.6 ps, TNS -40.53 ns at
   SS (rel4: -104.1 ps, TNS -15.26 ns); offsets on its guides 34.7 ps west,
@@ -84,3 +84,42 @@ State at the landing
 * The stop at the landing ends the run. ``make signoff`` in ``/work/rel5``
   continues from the last written stage (the repair on the first global
   route) where ``/var/cache/okabena/build_rel5`` is still there.
+
+Restart from the repair (session of 24 to 25 Dec)
+-------------------------------------------------
+
+* The build folder survived. Read first (probes under
+  ``/var/cache/okabena/probe_rel5``, not committed): the first global
+  route's worst paths (-413.6 ps, ``u_cplbuf.g_queue[1].u_queue.count[0]``
+  to ``u_cplbuf.merge_header[47]`` through an AND3x1 into 23.6 fF, 376 ps
+  slew, and an AO21x1 into 28.9 fF, 469 ps: the repair on the first global
+  route's work), and ``ref_clk``'s net: one BUFx4 at the port drove
+  ``u_pll/REFCLK`` and the 11 ``u_clkrst`` flops of item 10, 126 um away,
+  39.6 fF, 270 ps of slew at their clock pins at SS (sign-off's clock-pin
+  limit at ASAP7: 60 ps at TT).
+* Port registers against the mean (repair database, SS, placement
+  estimate): 4,808 registers, -25.7 to +32.2 ps; none over 50 ps.
+* c6a5830: the neighbour's tree 200 ps at SS, 160 ps at TT, 140 ps at FF
+  (``doc/constraints.rst``, Port budgets); the flow's output minima take
+  the fast corner's offset; ``flow/repair.tcl`` builds the ``ref_clk``
+  branch (one BUFx6f_ASAP7_75t_SL at the flops' centroid).
+* ``make -o build/place/okabena_flr.odb -o build/scan/okabena_flr.odb -o
+  build/scan/chains.tsv -o build/cts/okabena_flr.odb -o
+  build/synth/okabena_flr.v -o build/floorplan/okabena_flr.odb signoff``
+  in ``/work/rel5`` at c6a5830, from 23:50 UTC (log
+  ``/var/cache/okabena/rel5b.log``). The ``-o`` keep synthesis to the
+  tree: ``constraints/func.sdc`` is their input (placement hashes it), but
+  before the tree the offsets are the planned ones, unchanged, and no
+  stage before the repair repairs hold. Later commits pulled into
+  ``/work/rel5`` change the bench, documents and ``scripts/handoff_views.tcl``
+  comments only.
+* Repair (``runs/rel5_excerpts/repair_c6a5830.rpt``): offsets on the
+  tree's parasitics 38.4 / 59.6 ps at SS, 17.4 / 42.7 ps at FF (west /
+  east); after setup repair -19.4 ps, TNS -0.1 ns (as before); 8,566 hold
+  buffers (10,844 at 200 ps at FF); legalized -27.7 ps, TNS -0.5 ns, hold
+  +4.4 ps (before: -78.6 ps, TNS -2.2 ns).
+* First global route: overflow 0, -261.8 ps, TNS -33.55 ns at SS (before:
+  -413.6 ps); offsets 34.6 / 39.6 ps at SS, 14.8 / 24.8 ps at FF.
+* Repair on it: after ``repair_design`` and hold repair -243.3 ps; after
+  setup repair -38.6 ps, TNS -0.54 ns; 8 hold buffers after it; hold
+  +5.0 ps.
