@@ -123,3 +123,11 @@ Restart from the repair (session of 24 to 25 Dec)
 * Repair on it: after ``repair_design`` and hold repair -243.3 ps; after
   setup repair -38.6 ps, TNS -0.54 ns; 8 hold buffers after it; hold
   +5.0 ps.
+* Legalized in its own session (``grt_repair.rpt``, guides of the old
+  route): -38.6 ps, TNS -0.29 ns; hold -31.9 ps on the old guides.
+* Second global route (``runs/rel5_excerpts/route_c6a5830.rpt``), 00:59 to
+  01:25 UTC: before its repair -99.1 ps, TNS -3.29 ns (worst of SS and FF);
+  after the incremental round (77 cells) -10.0 ps; 42 hold buffers; after
+  the Vt swaps -4.9 ps, TNS -0.01 ns; hold -2.5 ps (scan_en free);
+  overflow 0 (rel4: -16.4 ps, hold -7.0 ps). Detailed route from 01:25 UTC
+  at 14 threads.
