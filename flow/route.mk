@@ -24,7 +24,14 @@ route_ss_libs = $(foreach vt,RVT LVT SLVT,$(wildcard $(ROUTE_LIB_DIR)/asap7sc7p5
 # ECO (three sessions, incremental ECO route) and the Vt-swap ECO (run r9e).
 # FINAL_SOURCE_ODB=$(ROUTE_BUILD)/route/okabena_flr.odb takes the routed
 # database without them (runs r8, r9).
+# ECO_ROUNDS = 2 (the default) takes the second ECO round's database
+# (SECOND ECO ROUND below); 1 the first round's.
+ECO_ROUNDS ?= 2
+ifeq ($(ECO_ROUNDS),2)
+FINAL_SOURCE_ODB ?= $(ROUTE_BUILD)/eco2/okabena_flr_vt.odb
+else
 FINAL_SOURCE_ODB ?= $(ROUTE_BUILD)/eco/okabena_flr_vt.odb
+endif
 route_ff_libs = $(subst _SS_,_FF_,$(filter-out %/flr_pll_ss.lib,$(route_ss_libs))) views/flr_pll_ff.lib
 
 .PHONY: route extract eco final gds
@@ -201,6 +208,63 @@ $(ROUTE_BUILD)/eco/okabena_flr_vt_shift_ff.odb: $(ROUTE_BUILD)/eco/okabena_flr_v
 
 $(ROUTE_BUILD)/eco/okabena_flr_vt.odb: $(ROUTE_BUILD)/eco/okabena_flr_vt_shift_ff.odb $(ROUTE_BUILD)/eco/okabena_flr.spef flow/eco_vt.tcl $(ECO_SHIFT_SDC)
 	$(call eco_vt_run,shift,ss,$<,$@,$(ECO_SHIFT_SDC))
+
+# SECOND ECO ROUND
+# Run rel5 (c6a5830): the first round's ECO route moved parasitics, and
+# after its Vt swaps hold in shift read -20.6 ps at FF and 9 pins stood over
+# the 320 ps slew limit at SS (up to 386 ps: scan links from
+# u_rx.completion_data flops, an SDFHx1 QN into a load 89 um away). Vt
+# swaps alone can't mend either. The second round runs the same three
+# flow/eco.tcl sessions, the ECO route and the four Vt-swap sessions on the
+# first round's last database and its SPEF (the Vt swaps change no wire),
+# in $(ROUTE_BUILD)/eco2.
+ECO2 = $(ROUTE_BUILD)/eco2
+eco2_run = mkdir -p $(ECO2) && \
+	ECO_MODE=$(1) ECO_STEP=$(2) ECO_INPUT_ODB=$(3) ECO_SDC=$(4) ECO_OUTPUT_ODB=$(5) ECO_SPEF=$(ROUTE_BUILD)/eco/okabena_flr.spef \
+	ECO_THREADS=$(ECO_THREADS) ECO_ADJUSTMENT=$(ROUTE_ADJUSTMENT) \
+	ECO_LIBERTY_SS="$(route_ss_libs)" ECO_LIBERTY_FF="$(route_ff_libs)" TMPDIR=/tmp \
+	openroad -no_init -exit flow/eco.tcl > $(ECO2)/eco_$(2).log 2>&1 || { tail -20 $(ECO2)/eco_$(2).log; exit 1; }
+ECO2_INPUTS = $(ROUTE_BUILD)/eco/okabena_flr.spef flow/eco.tcl flow/rename_brackets.tcl flow/supplies.tcl
+
+$(ECO2)/okabena_flr_shift.odb: $(ROUTE_BUILD)/eco/okabena_flr_vt.odb $(ECO2_INPUTS) $(ECO_SHIFT_SDC)
+	$(call eco2_run,shift,shift,$<,$(ECO_SHIFT_SDC),$@)
+
+$(ECO2)/okabena_flr_func.odb: $(ECO2)/okabena_flr_shift.odb $(ECO2_INPUTS) $(ROUTE_SDC)
+	$(call eco2_run,func,func,$<,$(ROUTE_SDC),$@)
+
+$(ECO2)/okabena_flr_repaired.odb: $(ECO2)/okabena_flr_func.odb $(ECO2_INPUTS) $(ECO_SHIFT_SDC)
+	$(call eco2_run,shift,shift2,$<,$(ECO_SHIFT_SDC),$@)
+
+$(ECO2)/okabena_flr.odb: $(ECO2)/okabena_flr_repaired.odb flow/eco_route.tcl flow/fill.tcl flow/supplies.tcl
+	ECO_ROUTE_INPUT_ODB=$< ECO_ROUTE_OUTPUT_DIR=$(ECO2) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
+	ECO_ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ECO_ROUTE_FULL=$(ECO_ROUTE_FULL) ECO_ROUTE_LOG=$(ECO2)/eco_route.log TMPDIR=/tmp \
+	openroad -no_init -exit flow/eco_route.tcl > $(ECO2)/eco_route.log 2>&1 || { tail -20 $(ECO2)/eco_route.log; exit 1; }
+
+$(ECO2)/okabena_flr.spef: $(ECO2)/okabena_flr.odb flow/extract.tcl flow/rename_brackets.tcl flow/cut_resistance.tcl
+	EXTRACT_ODB=$< EXTRACT_SPEF=$@ TMPDIR=/tmp \
+	openroad -no_init -exit flow/extract.tcl > $(ECO2)/extract.log 2>&1 || { tail -20 $(ECO2)/extract.log; exit 1; }
+
+# $(1) mode, $(2) corner, $(3) input, $(4) output, $(5) SDC
+eco2_vt_run = ECO_VT_MODE=$(1) ECO_VT_CORNERS=$(2) ECO_VT_INPUT_ODB=$(3) ECO_VT_OUTPUT_ODB=$(4) ECO_VT_SDC=$(5) \
+	ECO_VT_KEEP=$(ECO2)/vt_keep.txt ECO_VT_SWAPS=$(ECO2)/vt_func_swaps.txt \
+	ECO_VT_SPEF=$(ECO2)/okabena_flr.spef \
+	ECO_VT_REPORT=$(ECO2)/eco_vt_$(1)_$(2).rpt ECO_VT_THREADS=$(ECO_THREADS) \
+	ECO_VT_LIBERTY_SS="$(route_ss_libs)" ECO_VT_LIBERTY_FF="$(route_ff_libs)" TMPDIR=/tmp \
+	openroad -no_init -exit flow/eco_vt.tcl > $(ECO2)/eco_vt_$(1)_$(2).log 2>&1 || { tail -20 $(ECO2)/eco_vt_$(1)_$(2).log; exit 1; }
+
+$(ECO2)/okabena_flr_vt_setup.odb: $(ECO2)/okabena_flr.odb $(ECO2)/okabena_flr.spef flow/eco_vt.tcl $(ROUTE_SDC)
+	rm -f $(ECO2)/vt_keep.txt $(ECO2)/vt_func_swaps.txt
+	$(call eco2_vt_run,func,ss,$<,$@,$(ROUTE_SDC))
+
+$(ECO2)/okabena_flr_vt_func.odb: $(ECO2)/okabena_flr_vt_setup.odb $(ECO2)/okabena_flr.spef flow/eco_vt.tcl $(ROUTE_SDC)
+	$(call eco2_vt_run,func_hold,ff,$<,$@,$(ROUTE_SDC))
+
+$(ECO2)/okabena_flr_vt_shift_ff.odb: $(ECO2)/okabena_flr_vt_func.odb $(ECO2)/okabena_flr.spef flow/eco_vt.tcl $(ECO_SHIFT_SDC)
+	rm -f $(ECO2)/vt_keep.txt
+	$(call eco2_vt_run,shift,ff,$<,$@,$(ECO_SHIFT_SDC))
+
+$(ECO2)/okabena_flr_vt.odb: $(ECO2)/okabena_flr_vt_shift_ff.odb $(ECO2)/okabena_flr.spef flow/eco_vt.tcl $(ECO_SHIFT_SDC)
+	$(call eco2_vt_run,shift,ss,$<,$@,$(ECO_SHIFT_SDC))
 
 # FINAL DATABASE
 final: $(ROUTE_BUILD)/final/okabena_flr.gds
