@@ -185,8 +185,18 @@ Stage order
    loaded, and sign-off loads one: run rel3's shift session (SS and FF in
    one session) read +5.3 ps from ``ring_in_node[1]``, where sign-off read
    -1.7 ps at FF. A size change is set back, an added or removed cell stops
-   the stage. The final stage takes its database by default. Runs r9e and
+   the stage. Runs r9e and
    r9f (``runs/r9_87411f5.rst``).
+#. ``eco2`` (``flow/route.mk``, SECOND ECO ROUND; ``ECO_ROUNDS=2``, the
+   default): the three ``eco`` sessions, the ECO route and the four
+   ``eco_vt`` sessions again, on the first round's last database and its
+   SPEF, in ``build/eco2``. The final stage takes its database
+   (``ECO_ROUNDS=1``: the first round's). Why: on run rel5 the first
+   round's ECO route changed parasitics (12,059 violations after its 0th
+   iteration), and after its Vt swaps hold in shift read -20.6 ps at FF
+   and 9 pins stood over the 320 ps slew limit at SS (up to 386 ps, scan
+   links from ``u_rx.completion_data`` flops: an SDFHx1 QN into a load
+   89 um away), which swaps alone can't mend.
 #. ``final`` (``flow/final.tcl``): names without brackets, supplies
    checked, empty special wires removed (the supply patch leaves one per
    global route, and KLayout reads its bare ``+ ROUTED`` as a via name),
