@@ -123,6 +123,19 @@ set leaf_moved 0
 # Cells moved here stay free in the legalization below
 set leaf_unlocked [dict create]
 set leaf_skipped 0
+# Name of a new leaf buffer and its net: eco_leaf_N, or with a suffix when
+# an earlier ECO round made that name already (the second ECO round, run
+# rel5: dbInst_create returned NULL on eco_leaf_0_buf).
+proc leaf_name {count} {
+  global block
+  set name "eco_leaf_$count"
+  set round 2
+  while {[$block findInst ${name}_buf] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+    set name "eco_leaf_${count}_r$round"
+    incr round
+  }
+  return $name
+}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set drv ""
@@ -238,7 +251,7 @@ foreach net [$block getNets] {
     incr leaf_moved
     lappend leaf_lines "moved: [$net getName] ([llength $sinks] sinks, farthest [format %.1f $far_limit] um, [format %.1f $spread] um from their centre): [$dinst getName] by [format %.1f [expr {double(abs($shift_x) + abs($shift_y)) / $dbu}]] um to the centre of [expr {[llength $sinks] - [llength $group_b]}] sinks, $moved_loads other loads with it"
     if {[llength $group_b] == 0} continue
-    set name "eco_leaf_$leaf_split"
+    set name [leaf_name $leaf_split]
     set copy [odb::dbInst_create $block $master ${name}_buf]
     set copy_net [odb::dbNet_create $block ${name}_net]
     $copy_net setSigType CLOCK
@@ -254,7 +267,7 @@ foreach net [$block getNets] {
     lappend leaf_lines "split: [$net getName] (second group): [llength $group_b] sinks to ${name}_buf ([$master getName])"
     continue
   }
-  set name "eco_leaf_$leaf_split"
+  set name [leaf_name $leaf_split]
   set copy [odb::dbInst_create $block $master ${name}_buf]
   set copy_net [odb::dbNet_create $block ${name}_net]
   $copy_net setSigType CLOCK
