@@ -56,7 +56,7 @@ the signed-off build rel2; no layout of this RTL is signed off):
 | 4 | ready, `np_ok` and valid outputs ANDed with the asynchronously asserted core reset at the top; `ring_out_valid` with the ring reset | `resets` (restored reset check) |
 | 5 | `fdec` masks the queue field per PF in the first decode cycle | `decode_commit` |
 | 6 | a UR completion without RO waits for the beats in T2 and the transmit queue when it entered the UR queue (`tx`, 15 flops) | `ur_order` (Attr 0, RO, scrub UR) |
-| 7 | west and east budgets count from the neighbours' register clock: input max + offset, output min - offset, offset = export latency + 200 ps - mean arrival, read at each loaded corner (`constraints/func.sdc`, `doc/constraints.rst`); `port_buffer` as two slots with read and write pointers, so `pcie_tx_ready` and `qe_rx_ready` drive about 43 flops each, not 1,400 | closure: run rel5 (below) |
+| 7 | west and east budgets count from the neighbours' register clock: input max + offset, output min - offset, offset = export latency + neighbour's tree - mean arrival, read at each loaded corner; the tree is 200 ps at SS (the corner of the requirement's export figure) and 160 / 140 ps at TT / FF, scaled as the block's own tree (`constraints/func.sdc`, `doc/constraints.rst`); `port_buffer` as two slots with read and write pointers, so `pcie_tx_ready` and `qe_rx_ready` drive about 43 flops each, not 1,400 | closure: run rel5 (below) |
 | 8 | `scripts/layout_figures.tcl` exits 1 on an SLVT share over 28% or an unread figure; `make layout-figures` fails with it | `make layout-figures-selftest` (40% SLVT, no core, not a database) |
 | 9 | four-state Icarus check `make four-state` (in `make ci` and the own checks): two FLRs scrubbed and released under traffic, no X or Z control output after reset; `tagtab` ends the tag scan on the frees (masked by the row's valid bit), not on the hits | `make four-state` (failed on 9066d9f: `u_dpath.tag_scan_done` X at core edges 1422 and 2625) |
 | 10 | `PLL_CTRL[0]` reaches `u_pll/RST` through a two-flop synchronizer and a flop on `ref_clk`; `FBDIV` from a `ref_clk` register loaded only while the synchronized reset is 1; crossing list, SDC comments and documents in line | `pll_ctrl` rounds inside `resets` (the PLL model fails on an `RST` or `FBDIV` change off a `ref_clk` edge) |
@@ -707,9 +707,13 @@ Next work, in order:
 
 Weaknesses found and not fixed:
 
-- Port budgets: the neighbour's tree is taken as 200 ps at every corner
-  (the requirements give one figure); at FF the offset is 79 to 103 ps on
-  rel5's tree, so every west and east output needs that much hold delay.
+- Port budgets: the neighbour's tree is taken as 200 ps at SS and scaled
+  to 160 ps at TT and 140 ps at FF by the block's own tree's ratios
+  (rel2); the requirements give one figure, read here as an SS figure like
+  the export latency in the same sentence. A neighbour whose tree is
+  slower than that at TT or FF can see hold misses at the block's outputs
+  (`doc/integration.rst` states the figures). Taken at 200 ps at FF, run
+  rel5's repair read -78.6 ps at SS on `qe_rx_data` behind hold buffers.
 - Item 6: a UR completion with ID-based ordering but not Relaxed Ordering
   still waits (stricter than PCIe). Its count relies on a UR's cause coming
   at least 3 edges before the UR enters the UR queue (6 or more in `hrt`
