@@ -118,9 +118,14 @@ both leave ``ref_clk`` flops in ``u_clkrst``:
   a write at the third ``ref_clk`` edge after it (the fourth when the first
   stage resolves late).
 * The divider register (``pll_divider``) loads ``PLL_CTRL[13:8]`` only
-  while the synchronized reset is 1. ``FBDIV`` so changes only while
-  ``RST`` is 1, and ``RST`` falls one ``ref_clk`` period after its last
-  load.
+  while the synchronized reset is 1, from the ``ref_clk`` edge at which
+  ``RST`` rises; ``RST`` falls one ``ref_clk`` period after its last load.
+  At the edge that asserts ``RST``, ``FBDIV`` changes with it wherever the
+  ring divider differs from ``FBDIV``: the functional writes keep them
+  equal there, but a scan shift does not (sign-off ``gatesim`` on run
+  rel5's final netlist, ``+test=scan_mode``: "FBDIV 10 -> 0 ... while RST
+  0 -> 1"). Open fault (README); the mend is a load only while ``RST``
+  already reads 1.
 * The ring divider changes only on a write made while ``PLL_CTRL[0]``
   reads 1, at the latest at the ring edge that clears it. The
   synchronizer's first stage sees that clear one ``ref_clk`` edge before
