@@ -780,8 +780,9 @@ PLL
   divider (10 at reset). Its reset and divider come from ``PLL_CTRL``
   through ``ref_clk`` flops: ``RST`` follows ``PLL_CTRL[0]`` at the third
   or fourth ``ref_clk`` edge after the write, and ``FBDIV`` takes the register's
-  divider only while ``RST`` is held, so it changes only while the PLL is
-  in reset.
+  divider while the synchronized reset is 1, from the edge at which ``RST``
+  rises (``doc/control.rst``, PLL control pins: at that edge the two can
+  change together, an open fault).
 * Lock is synchronized into the core domain (core reset) and the ring domain
   (``STATUS.PLL_LOCK``).
 
