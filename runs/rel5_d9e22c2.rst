@@ -131,3 +131,82 @@ Restart from the repair (session of 24 to 25 Dec)
   the Vt swaps -4.9 ps, TNS -0.01 ns; hold -2.5 ps (scan_en free);
   overflow 0 (rel4: -16.4 ps, hold -7.0 ps). Detailed route from 01:25 UTC
   at 14 threads.
+* Detailed route 01:25 to 02:50 UTC (router 5,114 s at 14 threads):
+  57,071 violations after the 0th iteration, 0 at the end.
+* First ECO round (``build/eco``): shift session hold in shift -41.7 to
+  +10.0 ps (558 cells); func session on entry -40.3 ps, hold -8.3 ps;
+  setup repair to +10.1 ps on estimates; 20 long clock leaves split, 23
+  drivers moved; 1,337 cells new or resized; second shift session; ECO
+  route 03:09 to 04:00 (12,059 violations after its 0th iteration, 0 at
+  the end; 99 nets freed by the landing check; no DRT-1231).
+* Vt-swap ECO (``eco_vt_*.rpt``): func at SS -4.6 to +2.4 ps (16 swaps),
+  9 pins over the slew limit after 6 drivers swapped to SL (worst
+  ``_095219_/A`` 386 ps against 320: an SDFHx1 QN of
+  ``u_rx.completion_data[311]`` into a scan link beside it and an INVx2
+  89 um away); clock insertion 342.0 ps, skew 65.4 ps at SS (late derate
+  divided out); hold in func at FF -28.8 ps (scan_en free); hold in shift
+  at FF -28.8 to -20.6 ps (23 swaps), at SS +14.4 ps.
+* Final stage and GDS 04:13 UTC (GDS 229.6 MB).
+
+Sign-off signoff_rel5 (04:13 to 05:36 UTC, -j 8)
+------------------------------------------------
+
+* ``make signoff`` ran ``signoff run signoff/okabena_flr.toml -j 8 --out
+  build/signoff/okabena_flr --record`` on the final database of the first
+  ECO round. Items: ``runs/signoff_rel5/items.txt`` (written by
+  ``scripts/report_items.py`` from its report.json).
+* SIGNOFF FAIL, 25 passed; failed ``gatesim``, ``slack``, ``clocks``,
+  ``electrical``; not applicable: frozen, antenna, levels, faults, record.
+* ``gatesim``: 23 of 24; the final netlist's ``+test=scan_mode`` fails at
+  every seed: "flr_pll: FBDIV 10 -> 0 at 2792403 while RST 0 -> 1". The
+  scan shift loads ``PLL_CTRL`` with shift data; at the ``ref_clk`` edge at
+  which ``RST`` rises, the divider register loads the ring divider (0) in
+  the same edge (``rtl/clkrst.sv``: the load condition is the synchronized
+  reset, not ``RST``). The RTL and synthesized netlists pass only because
+  their event order puts ``RST`` first. An RTL fault; mend: load only while
+  ``RST`` already reads 1 (not made: it needs a new layout).
+* ``slack``: setup met at every corner (func +2.4 / +107.1 / +148.6 ps at
+  SS / TT / FF); hold -7.5 ps at TT and -20.6 ps at FF in func and shift,
+  ``u_ring.u_status.cpl_dropped[25]`` QN to ``req_unclaimed[26]`` SI (a
+  scan link; 7 endpoints at FF).
+* ``electrical``: slew 0.386 ns at ``_095219_/A`` (at most 0.32), 9 pins,
+  in func and shift at SS.
+* ``clocks``: clock-pin slew 62.9 ps at TT (at most 60) at
+  ``u_ring.u_status.cpl_dropped[1]/CLK``, 19 pins; the other 11 items
+  pass (port-register skew 54.0 ps is sign-off's figure).
+* Passed: lock, rebuilt, design, size, structure, bench 17 of 17,
+  coverage, equiv 6 of 6, crossings 11 of 11, placement, rtl, grid, lvs 7
+  of 7, power (190.4 mW), mutants, parasitics, corners, drc 3 of 3,
+  macros, exceptions, constrained, sdc, ir (2.33%), routing, goals.
+* Sign-off's figures: clock latency 369.3 ps and skew 95.6 ps (its own
+  measure, with derates); utilization 60.03%; 125,962 placed cells.
+* ``--record`` rewrote ``runs/signoff.csv`` in ``/work/rel5``; not
+  committed: the record stays rel2's, the last signed-off run.
+* The own checks inside ``make signoff`` did not run: their sub-make (no
+  ``-o`` reaches it) found ``constraints/func.sdc`` newer than the stages
+  and reran synthesis (04:13 to 04:17; same 100,995 cells), placement,
+  scan and the tree (04:40) in ``/work/rel5/build``, and was stopped in
+  the repair at 05:01 before it wrote a database. The final database and
+  the ECO stages were not touched; the rerun stage files of synthesis to
+  the tree are not the ones the final database descends from, and were
+  not compared with them.
+
+Second ECO round (ee7c8dc, 04:12 to 05:36 UTC)
+----------------------------------------------
+
+* ``make ROUTE_BUILD=/work/rel5/build -o .../eco/okabena_flr_vt.odb -o
+  .../eco/okabena_flr.spef .../eco2/okabena_flr_vt.odb`` from
+  ``/work/int`` (rules of ee7c8dc; ``flow/eco.tcl`` of 7df42e4 from the func
+  session on, after the first try stopped at ``eco_leaf_0_buf``, a name the
+  first round had made; the shift session's database was kept with
+  ``-o``). Log ``/var/cache/okabena/rel5_eco2b.log``.
+* Shift session: hold in shift -20.6 to +10.0 ps (61 cells). Func session:
+  on entry +2.4 ps, hold -10.3 ps; setup +9.1 ps; hold +10.0 ps; 3 leaves
+  split, 8 drivers moved; 870 cells new or resized. Second shift session:
+  +8.3 to +10.0 ps. ECO route: 1,822 violations after its 0th iteration,
+  0 at the end.
+* Vt-swap ECO: func at SS +2.7 to +5.9 ps (2 swaps), 0 pins over the slew
+  limit; hold in func at FF +0.8 ps (scan_en free); hold in shift at FF
+  -7.4 to -4.2 ps (8 swaps), at SS +21.5 ps.
+* A sign-off run of its final database (``--only slack,electrical``, its
+  own folder) is in the section below where it ended before the landing.

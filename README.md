@@ -26,10 +26,19 @@ route: overflow 0, 67 GCells at 100%); placement:
 is the same, figure for figure).
 
 **Status of this commit: not signed off.** Its RTL, constraints and bench
-carry the mends of issues 24 to 26 (below); no layout of this RTL has been
-signed off. Run rel5 (every stage from an empty build folder, RTL of
-d9e22c2) was started in this session: at this landing it had placed (-96 ps, TNS -0.70 ns, ideal clocks), built the tree, repaired (legalized -78.6 ps, TNS -2.2 ns, hold +4.4 ps) and routed globally (overflow 0, -413.6 ps), and was in the repair on the first global route (`runs/rel5_d9e22c2.rst`); the stop ends it. The last signed-off
-layout is version 1.0 (RTL 87411f5, run rel2; next paragraph).
+carry the mends of issues 24 to 26 (below). Run rel5 (RTL d9e22c2, flow of
+c6a5830 to the first ECO round) laid the RTL out to GDS; its whole sign-off
+run signoff_rel5 gave SIGNOFF FAIL: `gatesim` (the final netlist's
+`+test=scan_mode`: the PLL model's "FBDIV 10 -> 0 ... while RST 0 -> 1", an
+RTL fault in `clkrst`, open), `electrical` (9 pins over the 320 ps slew
+limit at SS), `slack` (hold -20.6 ps at FF on 7 endpoints in func and
+shift, scan links in `u_ring.u_status`) and `clocks` (clock-pin slew
+62.9 ps at TT against 60 on 19 ring-domain pins); setup met at every
+corner; drc, lvs, equiv, crossings, bench, coverage and mutants passed
+(`runs/rel5_d9e22c2.rst`). A second ECO round (ee7c8dc, `build/eco2`) was
+run on its last database for the hold and slew misses; its figures are in
+the run record. The last signed-off layout is version 1.0 (RTL 87411f5,
+run rel2; next paragraph).
 
 Work of issues 24 to 26 (this commit; RTL, constraints and bench differ from
 the signed-off build rel2; no layout of this RTL is signed off):
