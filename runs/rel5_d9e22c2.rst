@@ -196,7 +196,7 @@ Second ECO round (ee7c8dc, 04:12 to 05:36 UTC)
 
 * ``make ROUTE_BUILD=/work/rel5/build -o .../eco/okabena_flr_vt.odb -o
   .../eco/okabena_flr.spef .../eco2/okabena_flr_vt.odb`` from
-  ``/work/int`` (rules of ee7c8dc; ``flow/eco.tcl`` of 7df42e4 from the func
+  ``/work/int`` (rules of ee7c8dc; ``flow/eco.tcl`` of 6b48842 from the func
   session on, after the first try stopped at ``eco_leaf_0_buf``, a name the
   first round had made; the shift session's database was kept with
   ``-o``). Log ``/var/cache/okabena/rel5_eco2b.log``.

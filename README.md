@@ -13,6 +13,10 @@ ASAP7 with 8 x `fakeram_256x128`, 8 x `fakeregfile_64x64`,
 
 ![Routed layout](doc/okabena_flr_routed.png)
 
+Run rel5's routed layout (RTL d9e22c2, first ECO round; not signed off):
+`doc/okabena_flr_routed_rel5.png`, drawn by `make -f flow/pictures.mk
+pictures-routed` on its final DEF.
+
 Routed layout of runs rel1 and rel2 (RTL commit 87411f5; rel2's pictures,
 drawn by `make -f flow/pictures.mk pictures` on rel2's final database,
 are byte for byte rel1's, since the Vt swaps keep the layout), drawn from
@@ -617,16 +621,27 @@ Open (each also in `signoff/pending` where sign-off judges it;
 
 - Issue 24: one layout of this commit's RTL and constraints to SIGNOFF
   PASS in the whole sign-off run, with the own checks and a target table
-  at that result. Run rel5 (`runs/rel5_d9e22c2.rst`) is that layout;
-  it stood in the repair on its first global route at this landing.
-- Hand-off views: `scripts/handoff_views.tcl` disables timing on the
-  `ref_clk` port, taking `u_pll/REFCLK` as its only load; since item 10
-  `ref_clk` also clocks the 11 PLL control flops of `u_clkrst`. The views
-  need that changed and a rebuild; not done.
-- The release record `runs/signoff.csv` is rel2's; a release of this RTL
-  needs a record run of its layout first (the bench's
-  `iso_kill_latency_cycles` of `+test=workload` at seed 1 now reads 0, the
-  runs' maximum 4).
+  at that result. Run rel5 (`runs/rel5_d9e22c2.rst`) reached GDS and
+  signoff_rel5 failed 4 checks:
+  - `gatesim`: the final netlist's `+test=scan_mode` ("FBDIV 10 -> 0 ...
+    while RST 0 -> 1"). RTL fault in `rtl/clkrst.sv`: the divider register
+    loads at the `ref_clk` edge at which `RST` rises, so a scan shift that
+    leaves a different ring divider changes `FBDIV` with `RST`. Mend: load
+    only while `RST` already reads 1; then a new layout. Not made.
+  - `slack`: hold -20.6 ps at FF (-7.5 ps at TT) in func and shift on 7
+    scan links in `u_ring.u_status`; setup met at every corner.
+  - `electrical`: 9 pins over the 320 ps slew limit at SS (386 ps).
+  - `clocks`: clock-pin slew 62.9 ps at TT on 19 ring-domain pins (60).
+  The second ECO round (`build/eco2`, ee7c8dc) mended the slew in the
+  flow's reading (0 pins over) and hold in func (+0.8 ps at FF), left
+  hold in shift at -4.2 ps at FF, and does not touch the clock-leaf slew.
+- The own checks on rel5's final database were not run (their sub-make
+  reran stages; stopped, `runs/rel5_d9e22c2.rst`). `make signoff`'s
+  own-checks sub-make gets no `-o`, so a run continued with `-o` must run
+  the own checks by hand.
+- Hand-off views: `scripts/handoff_views.tcl` comments now name the 11
+  `ref_clk` flops; the views were not rebuilt on a layout of this RTL.
+- The release record `runs/signoff.csv` is rel2's.
 
 - Issue 12's release run from a clean checkout with `build/` empty in one
   `make signoff`: release1 ran on rel2's build (see Status). Run rel3
@@ -661,17 +676,16 @@ Open (each also in `signoff/pending` where sign-off judges it;
 
 Next work, in order:
 
-- Finish rel5: `make signoff` in `/work/rel5` continues from its last
-  written stage where `/var/cache/okabena/build_rel5` is still there;
-  otherwise the same command from an empty folder. Read its repair and
-  global-route paths first: the port budgets' offsets at FF (79.3 ps west,
-  102.5 ps east on the tree's parasitics) set the output hold buffers.
-- Hand-off views with `ref_clk` timed (above).
-- East and west outputs: rel5's repair reads -78.6 ps at SS on
-  `qe_rx_data` after the hold repair at FF added about 150 ps (at SS) of
-  hold buffers for the output minimum of -102.5 ps (the neighbour's 200 ps
-  tree taken at FF too). Settle what the requirements' 200 ps means at FF
-  before closing: at SS the same offset is 60.2 ps.
+- Mend the `FBDIV` load in `rtl/clkrst.sv` (load while `RST` reads 1),
+  with a bench or model check that fails before it on the scan shift or a
+  ring reset that leaves the ring divider unequal to `FBDIV`.
+- Lay the mended RTL out from an empty folder (`make signoff`; the second
+  ECO round is in the flow). Read the clock-leaf slew of the ring domain
+  (`u_ring.u_status.cpl_dropped[1]/CLK`, 62.9 ps at TT) and the shift hold
+  on `u_ring.u_status` scan links before the ECO, and give the ECO's long
+  leaf rule or the tree stage the fix.
+- Run the own checks in the same run, with every stage built by one
+  `make`.
 
 - rel4's setup at SS after the ECO route (-60.8 ps, worst endpoint under
   the ECO-split leaf `eco_leaf_5_buf`): read the launch and capture
