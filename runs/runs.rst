@@ -596,13 +596,31 @@ tree). "GR overflow" is the global-route estimate after placement.
      - 9,920 hold buffers
    * - rel5 (/var/cache/okabena/build_rel5)
      - d9e22c2
-     - every stage from an empty build folder, ``make signoff``; first start at 7ed051d stopped in the tree stage; in progress at the landing of 24 Dec (``runs/rel5_d9e22c2.rst``)
-     - -0.096 (placement, ideal clocks)
-     - -0.70
+     - every stage from an empty build folder, ``make signoff``; first start at 7ed051d stopped in the tree stage; continued at c6a5830 from the repair (neighbour's tree scaled at FF, ``ref_clk`` branch): detailed route 0 violations, first ECO round, GDS; signoff_rel5 SIGNOFF FAIL, 25 passed (gatesim, slack, clocks, electrical); second ECO round at ee7c8dc in ``build/eco2`` (``runs/rel5_d9e22c2.rst``)
+     - +0.0024 (signoff_rel5, SS)
+     - 0.00
+     - -0.0206 (signoff_rel5, FF)
+     - 0 (both global routes)
      - 
-     - 1 (placement estimate)
+     - 100,995 cells at synthesis; 125,962 placed (sign-off); 60.03%
+   * - signoff_rel5
+     - d9e22c2
+     - ``signoff run ... -j 8 --record`` on rel5's final database (first ECO round): SIGNOFF FAIL, 25 passed; items ``runs/signoff_rel5/items.txt``
+     - +0.0024
+     - 0.00
+     - -0.0206
      - 
-     - 100,995 cells at synthesis; placed 52.69%
+     - 
+     - power 190.4 mW; IR 2.33%
+   * - ci19
+     - d9e22c2
+     - ``bash .ci/run`` on a clean clone of 9a7a391, empty HOME: ``make ci`` 7 of 7 (beside rel5)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - ci18
      - d9e22c2
      - ``bash .ci/run`` on a clean clone of 5cc6d2e, empty HOME: ``make ci`` 7 of 7 (with the four-state check; beside rel5)
