@@ -208,5 +208,22 @@ Second ECO round (ee7c8dc, 04:12 to 05:36 UTC)
 * Vt-swap ECO: func at SS +2.7 to +5.9 ps (2 swaps), 0 pins over the slew
   limit; hold in func at FF +0.8 ps (scan_en free); hold in shift at FF
   -7.4 to -4.2 ps (8 swaps), at SS +21.5 ps.
-* A sign-off run of its final database (``--only slack,electrical``, its
-  own folder) is in the section below where it ended before the landing.
+* Final stage and GDS of the second round in a clone of 184b602
+  (``/work/t8``, ``build`` linked to ``/var/cache/okabena/build_t8`` with
+  rel5's synthesis netlist and the second round's database):
+  ``make -o build/eco2/okabena_flr_vt.odb build/final/okabena_flr.gds``.
+
+Sign-off signoff_eco2 (second round's final database, 05:40 to 05:52 UTC)
+-------------------------------------------------------------------------
+
+* ``signoff run signoff/okabena_flr.toml -j 12 --only slack,electrical
+  --out build/signoff_eco2`` in ``/work/t8``: SIGNOFF FAIL (partial run),
+  electrical 13 of 13 (slew, capacitance and fanout met at every corner),
+  slack 44 of 45.
+* Setup +5.9 ps (worst of modes and corners); hold in func met at every
+  corner; hold in shift at FF -4.2 ps on 3 endpoints,
+  ``u_ring.u_status.held[103]`` QN to ``u_ring.u_status.req_unclaimed[31]``
+  D (the flow's Vt-swap session read the same -4.2 ps).
+* Not run on it: gatesim (its fault is in the RTL), clocks (the ring
+  clock-leaf slew is not in the second round's reach), and every other
+  check.

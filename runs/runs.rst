@@ -612,6 +612,24 @@ tree). "GR overflow" is the global-route estimate after placement.
      - 
      - 
      - power 190.4 mW; IR 2.33%
+   * - signoff_eco2
+     - d9e22c2
+     - ``signoff run ... -j 12 --only slack,electrical`` on the second ECO round's final database (``/work/t8``): electrical 13 of 13, slack 44 of 45 (hold in shift -4.2 ps at FF, 3 endpoints)
+     - +0.0059
+     - 0.00
+     - -0.0042
+     - 
+     - 
+     - 
+   * - ci20
+     - d9e22c2
+     - ``bash .ci/run`` on a clean clone of c62ffcd, empty HOME: ``make ci`` 7 of 7
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - ci19
      - d9e22c2
      - ``bash .ci/run`` on a clean clone of 9a7a391, empty HOME: ``make ci`` 7 of 7 (beside rel5)

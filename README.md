@@ -40,8 +40,8 @@ shift, scan links in `u_ring.u_status`) and `clocks` (clock-pin slew
 62.9 ps at TT against 60 on 19 ring-domain pins); setup met at every
 corner; drc, lvs, equiv, crossings, bench, coverage and mutants passed
 (`runs/rel5_d9e22c2.rst`). A second ECO round (ee7c8dc, `build/eco2`) was
-run on its last database for the hold and slew misses; its figures are in
-the run record. The last signed-off layout is version 1.0 (RTL 87411f5,
+run on its last database: `--only slack,electrical` passed electrical and
+left hold in shift -4.2 ps at FF. The last signed-off layout is version 1.0 (RTL 87411f5,
 run rel2; next paragraph).
 
 Work of issues 24 to 26 (this commit; RTL, constraints and bench differ from
@@ -632,9 +632,11 @@ Open (each also in `signoff/pending` where sign-off judges it;
     scan links in `u_ring.u_status`; setup met at every corner.
   - `electrical`: 9 pins over the 320 ps slew limit at SS (386 ps).
   - `clocks`: clock-pin slew 62.9 ps at TT on 19 ring-domain pins (60).
-  The second ECO round (`build/eco2`, ee7c8dc) mended the slew in the
-  flow's reading (0 pins over) and hold in func (+0.8 ps at FF), left
-  hold in shift at -4.2 ps at FF, and does not touch the clock-leaf slew.
+  The second ECO round (`build/eco2`, ee7c8dc) on rel5's last database:
+  sign-off run signoff_eco2 (`--only slack,electrical`) passed
+  `electrical` 13 of 13 and read setup +5.9 ps, hold in func met, hold
+  in shift -4.2 ps at FF on 3 endpoints (`u_ring.u_status.held[103]` to
+  `req_unclaimed[31]`); clocks and gatesim were not run on it.
 - The own checks on rel5's final database were not run (their sub-make
   reran stages; stopped, `runs/rel5_d9e22c2.rst`). `make signoff`'s
   own-checks sub-make gets no `-o`, so a run continued with `-o` must run
