@@ -275,7 +275,11 @@ Fixes of issue 11 from earlier commits, each with the figure that shows it:
 - Fixed outline (die 196.884 x 293.220 um, locked goal); planned size
   corrected to about 108,000 cells at `NUM_VF` = 32.
 
-## Runs of this commit
+## Runs
+
+Run rel5 is of this commit's RTL (d9e22c2; `runs/rel5_d9e22c2.rst`, in
+progress at the landing). The runs below it are of RTL 87411f5, the RTL of
+version 1.0.
 
 Runs rel1 and rel2 (RTL 87411f5): rel1 is `make signoff` from a clean
 checkout of b075727 on an empty build folder (`runs/rel1_b075727.rst`);
