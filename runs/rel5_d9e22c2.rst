@@ -78,9 +78,9 @@ State at the landing
 * First global route 23:10: overflow 0; setup -413.6 ps, TNS -40.53 ns at
   SS (rel4: -104.1 ps, TNS -15.26 ns); offsets on its guides 34.7 ps west,
   39.8 ps east at SS (74.8 / 84.9 ps at FF).
-* Repair on it in progress at the landing (23:2x UTC): after
+* Repair on it, stopped at 23:27 UTC for the landing: after
   ``repair_design`` -154.5 ps, TNS -47.31 ns; hold +5.1 ps after its first
   hold pass. Its paths were not read.
-* The stop at the landing ends the run. ``make signoff`` in ``/work/rel5``
+* Stopped with its ``make`` at 23:27 UTC, before the landing. ``make signoff`` in ``/work/rel5``
   continues from the last written stage (the repair on the first global
   route) where ``/var/cache/okabena/build_rel5`` is still there.

@@ -28,7 +28,7 @@ is the same, figure for figure).
 **Status of this commit: not signed off.** Its RTL, constraints and bench
 carry the mends of issues 24 to 26 (below); no layout of this RTL has been
 signed off. Run rel5 (every stage from an empty build folder, RTL of
-d9e22c2) was started in this session: at this landing it had placed (-96 ps, TNS -0.70 ns, ideal clocks), built the tree, repaired (legalized -78.6 ps, TNS -2.2 ns, hold +4.4 ps) and routed globally (overflow 0, -413.6 ps), and was in the repair on the first global route (`runs/rel5_d9e22c2.rst`); the stop ends it. The last signed-off
+d9e22c2) was started in this session: at this landing it had placed (-96 ps, TNS -0.70 ns, ideal clocks), built the tree, repaired (legalized -78.6 ps, TNS -2.2 ns, hold +4.4 ps) and routed globally (overflow 0, -413.6 ps), and was stopped at 23:27 UTC in the repair on the first global route, before the landing (`runs/rel5_d9e22c2.rst`). The last signed-off
 layout is version 1.0 (RTL 87411f5, run rel2; next paragraph).
 
 Work of issues 24 to 26 (this commit; RTL, constraints and bench differ from
@@ -613,7 +613,7 @@ Open (each also in `signoff/pending` where sign-off judges it;
 - Issue 24: one layout of this commit's RTL and constraints to SIGNOFF
   PASS in the whole sign-off run, with the own checks and a target table
   at that result. Run rel5 (`runs/rel5_d9e22c2.rst`) is that layout;
-  it stood in the repair on its first global route at this landing.
+  it was stopped in the repair on its first global route for this landing.
 - Hand-off views: `scripts/handoff_views.tcl` disables timing on the
   `ref_clk` port, taking `u_pll/REFCLK` as its only load; since item 10
   `ref_clk` also clocks the 11 PLL control flops of `u_clkrst`. The views
