@@ -288,7 +288,11 @@ Fixes of issue 11 from earlier commits, each with the figure that shows it:
 - Fixed outline (die 196.884 x 293.220 um, locked goal); planned size
   corrected to about 108,000 cells at `NUM_VF` = 32.
 
-## Runs of this commit
+## Runs
+
+Run rel5 is of this commit's RTL (d9e22c2; `runs/rel5_d9e22c2.rst`, in
+progress at the landing). The runs below it are of RTL 87411f5, the RTL of
+version 1.0.
 
 Runs rel1 and rel2 (RTL 87411f5): rel1 is `make signoff` from a clean
 checkout of b075727 on an empty build folder (`runs/rel1_b075727.rst`);
@@ -643,7 +647,9 @@ Open (each also in `signoff/pending` where sign-off judges it;
   the own checks by hand.
 - Hand-off views: `scripts/handoff_views.tcl` comments now name the 11
   `ref_clk` flops; the views were not rebuilt on a layout of this RTL.
-- The release record `runs/signoff.csv` is rel2's.
+- The release record `runs/signoff.csv` is rel2's (the bench's
+  `iso_kill_latency_cycles` of `+test=workload` at seed 1 now reads 0, the
+  runs' maximum 4).
 
 - Issue 12's release run from a clean checkout with `build/` empty in one
   `make signoff`: release1 ran on rel2's build (see Status). Run rel3
