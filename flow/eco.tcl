@@ -328,8 +328,15 @@ if {$mode eq "shift"} {
   # HOLD IN SHIFT AT SS AND FF
   # shift.sdc holds scan_en and test_mode at 1; its setup has the 10 ns
   # test_clk period, so hold buffers cannot cost setup here.
+  # Margin ECO_SHIFT_HOLD_MARGIN ps (10 unless set; flow/route.mk gives
+  # each round its own)
+  set shift_hold_margin 10
+  if {[info exists ::env(ECO_SHIFT_HOLD_MARGIN)] && $::env(ECO_SHIFT_HOLD_MARGIN) ne ""} {
+    set shift_hold_margin $::env(ECO_SHIFT_HOLD_MARGIN)
+  }
   lappend lines [slack_line "routed, extracted, shift mode"]
-  repair_timing -hold -hold_margin 10
+  lappend lines "hold margin in shift: $shift_hold_margin ps"
+  repair_timing -hold -hold_margin $shift_hold_margin
   step_done repair_hold_shift_mode
   lappend lines [slack_line "after hold repair, shift mode"]
 } else {

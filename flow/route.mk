@@ -24,10 +24,13 @@ route_ss_libs = $(foreach vt,RVT LVT SLVT,$(wildcard $(ROUTE_LIB_DIR)/asap7sc7p5
 # ECO (three sessions, incremental ECO route) and the Vt-swap ECO (run r9e).
 # FINAL_SOURCE_ODB=$(ROUTE_BUILD)/route/okabena_flr.odb takes the routed
 # database without them (runs r8, r9).
-# ECO_ROUNDS = 2 (the default) takes the second ECO round's database
-# (SECOND ECO ROUND below); 1 the first round's.
-ECO_ROUNDS ?= 2
-ifeq ($(ECO_ROUNDS),2)
+# ECO_ROUNDS = 3 (the default) takes the third ECO round's database (the
+# PLL divider patch, LATER ECO ROUNDS below), 2 the second round's, 1 the
+# first round's.
+ECO_ROUNDS ?= 3
+ifeq ($(ECO_ROUNDS),3)
+FINAL_SOURCE_ODB ?= $(ROUTE_BUILD)/eco3/okabena_flr_vt.odb
+else ifeq ($(ECO_ROUNDS),2)
 FINAL_SOURCE_ODB ?= $(ROUTE_BUILD)/eco2/okabena_flr_vt.odb
 else
 FINAL_SOURCE_ODB ?= $(ROUTE_BUILD)/eco/okabena_flr_vt.odb
@@ -209,62 +212,120 @@ $(ROUTE_BUILD)/eco/okabena_flr_vt_shift_ff.odb: $(ROUTE_BUILD)/eco/okabena_flr_v
 $(ROUTE_BUILD)/eco/okabena_flr_vt.odb: $(ROUTE_BUILD)/eco/okabena_flr_vt_shift_ff.odb $(ROUTE_BUILD)/eco/okabena_flr.spef flow/eco_vt.tcl $(ECO_SHIFT_SDC)
 	$(call eco_vt_run,shift,ss,$<,$@,$(ECO_SHIFT_SDC))
 
+# LATER ECO ROUNDS
+# A round runs the three flow/eco.tcl sessions, the ECO route and the four
+# Vt-swap sessions on the last round's final database and SPEF (the Vt
+# swaps change no wire), in a folder of its own. Arguments of the sessions:
+# $(1) mode, $(2) step, $(3) input, $(4) SDC, $(5) output, $(6) folder,
+# $(7) SPEF, $(8) hold margin in shift mode (ps)
+eco_round_run = mkdir -p $(6) && \
+	ECO_MODE=$(1) ECO_STEP=$(2) ECO_INPUT_ODB=$(3) ECO_SDC=$(4) ECO_OUTPUT_ODB=$(5) ECO_SPEF=$(7) \
+	ECO_THREADS=$(ECO_THREADS) ECO_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ECO_SHIFT_HOLD_MARGIN=$(8) \
+	ECO_LIBERTY_SS="$(route_ss_libs)" ECO_LIBERTY_FF="$(route_ff_libs)" TMPDIR=/tmp \
+	openroad -no_init -exit flow/eco.tcl > $(6)/eco_$(2).log 2>&1 || { tail -20 $(6)/eco_$(2).log; exit 1; }
+# $(1) input, $(2) folder
+eco_round_route = ECO_ROUTE_INPUT_ODB=$(1) ECO_ROUTE_OUTPUT_DIR=$(2) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
+	ECO_ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ECO_ROUTE_FULL=$(ECO_ROUTE_FULL) ECO_ROUTE_LOG=$(2)/eco_route.log TMPDIR=/tmp \
+	openroad -no_init -exit flow/eco_route.tcl > $(2)/eco_route.log 2>&1 || { tail -20 $(2)/eco_route.log; exit 1; }
+# $(1) input, $(2) output SPEF, $(3) folder
+eco_round_extract = EXTRACT_ODB=$(1) EXTRACT_SPEF=$(2) TMPDIR=/tmp \
+	openroad -no_init -exit flow/extract.tcl > $(3)/extract.log 2>&1 || { tail -20 $(3)/extract.log; exit 1; }
+# $(1) mode, $(2) corner, $(3) input, $(4) output, $(5) SDC, $(6) folder
+eco_round_vt = ECO_VT_MODE=$(1) ECO_VT_CORNERS=$(2) ECO_VT_INPUT_ODB=$(3) ECO_VT_OUTPUT_ODB=$(4) ECO_VT_SDC=$(5) \
+	ECO_VT_KEEP=$(6)/vt_keep.txt ECO_VT_SWAPS=$(6)/vt_func_swaps.txt \
+	ECO_VT_SPEF=$(6)/okabena_flr.spef \
+	ECO_VT_REPORT=$(6)/eco_vt_$(1)_$(2).rpt ECO_VT_THREADS=$(ECO_THREADS) \
+	ECO_VT_LIBERTY_SS="$(route_ss_libs)" ECO_VT_LIBERTY_FF="$(route_ff_libs)" TMPDIR=/tmp \
+	openroad -no_init -exit flow/eco_vt.tcl > $(6)/eco_vt_$(1)_$(2).log 2>&1 || { tail -20 $(6)/eco_vt_$(1)_$(2).log; exit 1; }
+ECO_ROUND_INPUTS = flow/eco.tcl flow/rename_brackets.tcl flow/supplies.tcl
+
 # SECOND ECO ROUND
 # Run rel5 (c6a5830): the first round's ECO route moved parasitics, and
 # after its Vt swaps hold in shift read -20.6 ps at FF and 9 pins stood over
 # the 320 ps slew limit at SS (up to 386 ps: scan links from
 # u_rx.completion_data flops, an SDFHx1 QN into a load 89 um away). Vt
-# swaps alone can't mend either. The second round runs the same three
-# flow/eco.tcl sessions, the ECO route and the four Vt-swap sessions on the
-# first round's last database and its SPEF (the Vt swaps change no wire),
-# in $(ROUTE_BUILD)/eco2.
+# swaps alone can't mend either. The second round works on the first
+# round's last database and its SPEF, in $(ROUTE_BUILD)/eco2.
 ECO2 = $(ROUTE_BUILD)/eco2
-eco2_run = mkdir -p $(ECO2) && \
-	ECO_MODE=$(1) ECO_STEP=$(2) ECO_INPUT_ODB=$(3) ECO_SDC=$(4) ECO_OUTPUT_ODB=$(5) ECO_SPEF=$(ROUTE_BUILD)/eco/okabena_flr.spef \
-	ECO_THREADS=$(ECO_THREADS) ECO_ADJUSTMENT=$(ROUTE_ADJUSTMENT) \
-	ECO_LIBERTY_SS="$(route_ss_libs)" ECO_LIBERTY_FF="$(route_ff_libs)" TMPDIR=/tmp \
-	openroad -no_init -exit flow/eco.tcl > $(ECO2)/eco_$(2).log 2>&1 || { tail -20 $(ECO2)/eco_$(2).log; exit 1; }
-ECO2_INPUTS = $(ROUTE_BUILD)/eco/okabena_flr.spef flow/eco.tcl flow/rename_brackets.tcl flow/supplies.tcl
+ECO2_SPEF = $(ROUTE_BUILD)/eco/okabena_flr.spef
+ECO2_SHIFT_HOLD_MARGIN ?= 10
 
-$(ECO2)/okabena_flr_shift.odb: $(ROUTE_BUILD)/eco/okabena_flr_vt.odb $(ECO2_INPUTS) $(ECO_SHIFT_SDC)
-	$(call eco2_run,shift,shift,$<,$(ECO_SHIFT_SDC),$@)
+$(ECO2)/okabena_flr_shift.odb: $(ROUTE_BUILD)/eco/okabena_flr_vt.odb $(ECO2_SPEF) $(ECO_ROUND_INPUTS) $(ECO_SHIFT_SDC)
+	$(call eco_round_run,shift,shift,$<,$(ECO_SHIFT_SDC),$@,$(ECO2),$(ECO2_SPEF),$(ECO2_SHIFT_HOLD_MARGIN))
 
-$(ECO2)/okabena_flr_func.odb: $(ECO2)/okabena_flr_shift.odb $(ECO2_INPUTS) $(ROUTE_SDC)
-	$(call eco2_run,func,func,$<,$(ROUTE_SDC),$@)
+$(ECO2)/okabena_flr_func.odb: $(ECO2)/okabena_flr_shift.odb $(ECO2_SPEF) $(ECO_ROUND_INPUTS) $(ROUTE_SDC)
+	$(call eco_round_run,func,func,$<,$(ROUTE_SDC),$@,$(ECO2),$(ECO2_SPEF),$(ECO2_SHIFT_HOLD_MARGIN))
 
-$(ECO2)/okabena_flr_repaired.odb: $(ECO2)/okabena_flr_func.odb $(ECO2_INPUTS) $(ECO_SHIFT_SDC)
-	$(call eco2_run,shift,shift2,$<,$(ECO_SHIFT_SDC),$@)
+$(ECO2)/okabena_flr_repaired.odb: $(ECO2)/okabena_flr_func.odb $(ECO2_SPEF) $(ECO_ROUND_INPUTS) $(ECO_SHIFT_SDC)
+	$(call eco_round_run,shift,shift2,$<,$(ECO_SHIFT_SDC),$@,$(ECO2),$(ECO2_SPEF),$(ECO2_SHIFT_HOLD_MARGIN))
 
 $(ECO2)/okabena_flr.odb: $(ECO2)/okabena_flr_repaired.odb flow/eco_route.tcl flow/fill.tcl flow/supplies.tcl
-	ECO_ROUTE_INPUT_ODB=$< ECO_ROUTE_OUTPUT_DIR=$(ECO2) ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) \
-	ECO_ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT) ECO_ROUTE_FULL=$(ECO_ROUTE_FULL) ECO_ROUTE_LOG=$(ECO2)/eco_route.log TMPDIR=/tmp \
-	openroad -no_init -exit flow/eco_route.tcl > $(ECO2)/eco_route.log 2>&1 || { tail -20 $(ECO2)/eco_route.log; exit 1; }
+	$(call eco_round_route,$<,$(ECO2))
 
 $(ECO2)/okabena_flr.spef: $(ECO2)/okabena_flr.odb flow/extract.tcl flow/rename_brackets.tcl flow/cut_resistance.tcl
-	EXTRACT_ODB=$< EXTRACT_SPEF=$@ TMPDIR=/tmp \
-	openroad -no_init -exit flow/extract.tcl > $(ECO2)/extract.log 2>&1 || { tail -20 $(ECO2)/extract.log; exit 1; }
-
-# $(1) mode, $(2) corner, $(3) input, $(4) output, $(5) SDC
-eco2_vt_run = ECO_VT_MODE=$(1) ECO_VT_CORNERS=$(2) ECO_VT_INPUT_ODB=$(3) ECO_VT_OUTPUT_ODB=$(4) ECO_VT_SDC=$(5) \
-	ECO_VT_KEEP=$(ECO2)/vt_keep.txt ECO_VT_SWAPS=$(ECO2)/vt_func_swaps.txt \
-	ECO_VT_SPEF=$(ECO2)/okabena_flr.spef \
-	ECO_VT_REPORT=$(ECO2)/eco_vt_$(1)_$(2).rpt ECO_VT_THREADS=$(ECO_THREADS) \
-	ECO_VT_LIBERTY_SS="$(route_ss_libs)" ECO_VT_LIBERTY_FF="$(route_ff_libs)" TMPDIR=/tmp \
-	openroad -no_init -exit flow/eco_vt.tcl > $(ECO2)/eco_vt_$(1)_$(2).log 2>&1 || { tail -20 $(ECO2)/eco_vt_$(1)_$(2).log; exit 1; }
+	$(call eco_round_extract,$<,$@,$(ECO2))
 
 $(ECO2)/okabena_flr_vt_setup.odb: $(ECO2)/okabena_flr.odb $(ECO2)/okabena_flr.spef flow/eco_vt.tcl $(ROUTE_SDC)
 	rm -f $(ECO2)/vt_keep.txt $(ECO2)/vt_func_swaps.txt
-	$(call eco2_vt_run,func,ss,$<,$@,$(ROUTE_SDC))
+	$(call eco_round_vt,func,ss,$<,$@,$(ROUTE_SDC),$(ECO2))
 
 $(ECO2)/okabena_flr_vt_func.odb: $(ECO2)/okabena_flr_vt_setup.odb $(ECO2)/okabena_flr.spef flow/eco_vt.tcl $(ROUTE_SDC)
-	$(call eco2_vt_run,func_hold,ff,$<,$@,$(ROUTE_SDC))
+	$(call eco_round_vt,func_hold,ff,$<,$@,$(ROUTE_SDC),$(ECO2))
 
 $(ECO2)/okabena_flr_vt_shift_ff.odb: $(ECO2)/okabena_flr_vt_func.odb $(ECO2)/okabena_flr.spef flow/eco_vt.tcl $(ECO_SHIFT_SDC)
 	rm -f $(ECO2)/vt_keep.txt
-	$(call eco2_vt_run,shift,ff,$<,$@,$(ECO_SHIFT_SDC))
+	$(call eco_round_vt,shift,ff,$<,$@,$(ECO_SHIFT_SDC),$(ECO2))
 
 $(ECO2)/okabena_flr_vt.odb: $(ECO2)/okabena_flr_vt_shift_ff.odb $(ECO2)/okabena_flr.spef flow/eco_vt.tcl $(ECO_SHIFT_SDC)
-	$(call eco2_vt_run,shift,ss,$<,$@,$(ECO_SHIFT_SDC))
+	$(call eco_round_vt,shift,ss,$<,$@,$(ECO_SHIFT_SDC),$(ECO2))
+
+# THIRD ECO ROUND: THE PLL DIVIDER PATCH
+# The functional patch of flow/eco_patch.tcl (the divider register loads
+# only while the synchronized reset and RST read 1, rtl/clkrst.sv) on the
+# second round's last database, then a round as above on its SPEF, in
+# $(ROUTE_BUILD)/eco3. On a database synthesized from the mended RTL the
+# patch writes the database unchanged.
+# Hold margin in shift: 20 ps. Run rel5's second round repaired hold in
+# shift to +10 ps on its input SPEF, and read -7.4 ps at FF on the SPEF of
+# its ECO route (-4.2 ps after its Vt swaps; sign-off -4.2 ps).
+ECO3 = $(ROUTE_BUILD)/eco3
+ECO3_SPEF = $(ECO2)/okabena_flr.spef
+ECO3_SHIFT_HOLD_MARGIN ?= 20
+
+$(ECO3)/okabena_flr_patched.odb: $(ECO2)/okabena_flr_vt.odb flow/eco_patch.tcl flow/supplies.tcl
+	mkdir -p $(ECO3)
+	ECO_PATCH_INPUT_ODB=$< ECO_PATCH_OUTPUT_ODB=$@ ECO_PATCH_REPORT=$(ECO3)/eco_patch.rpt TMPDIR=/tmp \
+	openroad -no_init -exit flow/eco_patch.tcl > $(ECO3)/eco_patch.log 2>&1 || { tail -20 $(ECO3)/eco_patch.log; exit 1; }
+	cat $(ECO3)/eco_patch.rpt
+
+$(ECO3)/okabena_flr_shift.odb: $(ECO3)/okabena_flr_patched.odb $(ECO3_SPEF) $(ECO_ROUND_INPUTS) $(ECO_SHIFT_SDC)
+	$(call eco_round_run,shift,shift,$<,$(ECO_SHIFT_SDC),$@,$(ECO3),$(ECO3_SPEF),$(ECO3_SHIFT_HOLD_MARGIN))
+
+$(ECO3)/okabena_flr_func.odb: $(ECO3)/okabena_flr_shift.odb $(ECO3_SPEF) $(ECO_ROUND_INPUTS) $(ROUTE_SDC)
+	$(call eco_round_run,func,func,$<,$(ROUTE_SDC),$@,$(ECO3),$(ECO3_SPEF),$(ECO3_SHIFT_HOLD_MARGIN))
+
+$(ECO3)/okabena_flr_repaired.odb: $(ECO3)/okabena_flr_func.odb $(ECO3_SPEF) $(ECO_ROUND_INPUTS) $(ECO_SHIFT_SDC)
+	$(call eco_round_run,shift,shift2,$<,$(ECO_SHIFT_SDC),$@,$(ECO3),$(ECO3_SPEF),$(ECO3_SHIFT_HOLD_MARGIN))
+
+$(ECO3)/okabena_flr.odb: $(ECO3)/okabena_flr_repaired.odb flow/eco_route.tcl flow/fill.tcl flow/supplies.tcl
+	$(call eco_round_route,$<,$(ECO3))
+
+$(ECO3)/okabena_flr.spef: $(ECO3)/okabena_flr.odb flow/extract.tcl flow/rename_brackets.tcl flow/cut_resistance.tcl
+	$(call eco_round_extract,$<,$@,$(ECO3))
+
+$(ECO3)/okabena_flr_vt_setup.odb: $(ECO3)/okabena_flr.odb $(ECO3)/okabena_flr.spef flow/eco_vt.tcl $(ROUTE_SDC)
+	rm -f $(ECO3)/vt_keep.txt $(ECO3)/vt_func_swaps.txt
+	$(call eco_round_vt,func,ss,$<,$@,$(ROUTE_SDC),$(ECO3))
+
+$(ECO3)/okabena_flr_vt_func.odb: $(ECO3)/okabena_flr_vt_setup.odb $(ECO3)/okabena_flr.spef flow/eco_vt.tcl $(ROUTE_SDC)
+	$(call eco_round_vt,func_hold,ff,$<,$@,$(ROUTE_SDC),$(ECO3))
+
+$(ECO3)/okabena_flr_vt_shift_ff.odb: $(ECO3)/okabena_flr_vt_func.odb $(ECO3)/okabena_flr.spef flow/eco_vt.tcl $(ECO_SHIFT_SDC)
+	rm -f $(ECO3)/vt_keep.txt
+	$(call eco_round_vt,shift,ff,$<,$@,$(ECO_SHIFT_SDC),$(ECO3))
+
+$(ECO3)/okabena_flr_vt.odb: $(ECO3)/okabena_flr_vt_shift_ff.odb $(ECO3)/okabena_flr.spef flow/eco_vt.tcl $(ECO_SHIFT_SDC)
+	$(call eco_round_vt,shift,ss,$<,$@,$(ECO_SHIFT_SDC),$(ECO3))
 
 # FINAL DATABASE
 final: $(ROUTE_BUILD)/final/okabena_flr.gds
