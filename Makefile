@@ -173,11 +173,17 @@ OWN_CHECKS = clock_report scan_flush analog-ir layout-figures views-check four-s
 OWN_CHECK_SETTINGS = CLOCK_REPORT_ODB=$(FINAL_DIR)/$(DESIGN).odb CLOCK_REPORT_SPEF=$(FINAL_DIR)/$(DESIGN).spef \
 	SCAN_FLUSH_NETLIST=$(FINAL_DIR)/$(DESIGN).v
 
+# GNU make passes no -o to a sub-make: files that a run's own make keeps by
+# -o (stages not to be remade, such as the stages before an ECO round) are
+# named in OWN_CHECK_KEEP as well, or the own checks' sub-make remakes them
+# (run rel5: synthesis to the tree again, beside the sign-off run).
+OWN_CHECK_KEEP ?=
+
 .PHONY: own-checks
 own-checks:
 	@passed=0; failed=0; \
 	for check in $(OWN_CHECKS); do \
-		if $(MAKE) --no-print-directory $(OWN_CHECK_SETTINGS) $$check; then passed=$$((passed + 1)); \
+		if $(MAKE) --no-print-directory $(addprefix -o ,$(OWN_CHECK_KEEP)) $(OWN_CHECK_SETTINGS) $$check; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "own-checks: $$check FAILED"; fi; \
 	done; \
 	echo "own-checks: $$passed passed, $$failed failed"; \

@@ -285,12 +285,20 @@ $(ECO2)/okabena_flr_vt.odb: $(ECO2)/okabena_flr_vt_shift_ff.odb $(ECO2)/okabena_
 # second round's last database, then a round as above on its SPEF, in
 # $(ROUTE_BUILD)/eco3. On a database synthesized from the mended RTL the
 # patch writes the database unchanged.
-# Hold margin in shift: 20 ps. Run rel5's second round repaired hold in
-# shift to +10 ps on its input SPEF, and read -7.4 ps at FF on the SPEF of
-# its ECO route (-4.2 ps after its Vt swaps; sign-off -4.2 ps).
+# Hold margin in shift: 10 ps, as in the rounds before. Run rel5's second
+# round repaired hold in shift to +10 ps, then its func session moved the
+# ring leaf drivers clkbuf_leaf_37/38_ring_clock_regs about 61 um to their
+# sinks; their input nets, without wires, were timed on placement
+# estimates, and once routed they made the ring leaves later: -7.4 ps at FF
+# on u_ring.u_status scan links (-4.2 ps after the Vt swaps, sign-off
+# -4.2 ps; probe of eco2's database: 37.6 ps of wire into the leaf, 115 ps
+# of slew at its input). The third round starts on eco2's extracted SPEF,
+# which has those wires. A 20 ps margin (first start of the round) found
+# 15,851 endpoints under it in shift, against 63 at 10 ps in eco2, and was
+# stopped in its first iteration.
 ECO3 = $(ROUTE_BUILD)/eco3
 ECO3_SPEF = $(ECO2)/okabena_flr.spef
-ECO3_SHIFT_HOLD_MARGIN ?= 20
+ECO3_SHIFT_HOLD_MARGIN ?= 10
 
 $(ECO3)/okabena_flr_patched.odb: $(ECO2)/okabena_flr_vt.odb flow/eco_patch.tcl flow/supplies.tcl
 	mkdir -p $(ECO3)
