@@ -117,15 +117,18 @@ both leave ``ref_clk`` flops in ``u_clkrst``:
   cleared by ``rst_n``); ``RST`` is one more flop behind it, so it follows
   a write at the third ``ref_clk`` edge after it (the fourth when the first
   stage resolves late).
-* The divider register (``pll_divider``) loads ``PLL_CTRL[13:8]`` only
-  while the synchronized reset is 1, from the ``ref_clk`` edge at which
-  ``RST`` rises; ``RST`` falls one ``ref_clk`` period after its last load.
-  At the edge that asserts ``RST``, ``FBDIV`` changes with it wherever the
-  ring divider differs from ``FBDIV``: the functional writes keep them
-  equal there, but a scan shift does not (sign-off ``gatesim`` on run
-  rel5's final netlist, ``+test=scan_mode``: "FBDIV 10 -> 0 ... while RST
-  0 -> 1"). Open fault (README); the mend is a load only while ``RST``
-  already reads 1.
+* The divider register (``pll_divider``) loads ``PLL_CTRL[13:8]`` only at
+  a ``ref_clk`` edge before which both the synchronized reset and ``RST``
+  read 1: never at the edge at which ``RST`` rises. ``FBDIV`` so changes
+  only while ``RST`` is 1 before and after the edge, whatever the ring
+  divider holds (a scan shift leaves it unequal to ``FBDIV``). ``RST``
+  falls one ``ref_clk`` period after the last load.
+* A synchronized reset that reads 1 for one ``ref_clk`` period only gives
+  a one-period ``RST`` and no load: ``PLL_CTRL[0]`` held at 1 for 30 ns
+  (three ``ref_clk`` periods) or more always loads the divider.
+* The PLL model (``models/flr_pll.v``) fails a run where ``FBDIV`` changes
+  other than while ``RST`` is 1, checked both at the change and on values
+  sampled at each ``REFCLK`` falling edge, which no event order hides.
 * The ring divider changes only on a write made while ``PLL_CTRL[0]``
   reads 1, at the latest at the ring edge that clears it. The
   synchronizer's first stage sees that clear one ``ref_clk`` edge before

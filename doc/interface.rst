@@ -780,9 +780,9 @@ PLL
   divider (10 at reset). Its reset and divider come from ``PLL_CTRL``
   through ``ref_clk`` flops: ``RST`` follows ``PLL_CTRL[0]`` at the third
   or fourth ``ref_clk`` edge after the write, and ``FBDIV`` takes the register's
-  divider while the synchronized reset is 1, from the edge at which ``RST``
-  rises (``doc/control.rst``, PLL control pins: at that edge the two can
-  change together, an open fault).
+  divider at the edges before which both the synchronized reset and ``RST``
+  read 1, so only while ``RST`` is 1 (``doc/control.rst``, PLL control
+  pins). ``PLL_CTRL[0]`` held at 1 for 30 ns or more loads the divider.
 * Lock is synchronized into the core domain (core reset) and the ring domain
   (``STATUS.PLL_LOCK``).
 

@@ -89,6 +89,31 @@ module flr_pll (
     last_fbdiv = FBDIV;
   end
 
+  // The same rule on values sampled at each REFCLK falling edge, half a
+  // period from the rising edges: it holds whatever order a simulator gives
+  // to RST and FBDIV changing in one time step (the check above passes when
+  // RST changes first). FBDIV may differ between two samples only if RST is
+  // 1 in both.
+  reg       sampled_once;
+  reg       sampled_rst;
+  reg [5:0] sampled_fbdiv;
+
+  initial begin
+    sampled_once = 1'b0;
+  end
+
+  always @(negedge REFCLK) begin
+    if (locked_once && sampled_once && ^{RST, FBDIV, sampled_rst, sampled_fbdiv} !== 1'bx) begin
+      if (FBDIV !== sampled_fbdiv && !(sampled_rst === 1'b1 && RST === 1'b1)) begin
+        $error("flr_pll: FBDIV %0d -> %0d in the REFCLK period before %0t while RST %b -> %b (sampled at falling edges)",
+               sampled_fbdiv, FBDIV, $realtime, sampled_rst, RST);
+      end
+    end
+    sampled_once  = 1'b1;
+    sampled_rst   = RST;
+    sampled_fbdiv = FBDIV;
+  end
+
   // OUTPUT CLOCK
   // The first rising edge comes half a period after LOCK, so the first
   // high phase is full and no edge coincides with the lock change.

@@ -86,10 +86,14 @@ module clkrst (
   // CLKOUT is stopped.
   // * PLL_CTRL[0] passes a two-flop synchronizer, cleared by rst_n like the
   //   ring flop that drives it (0 after a ring reset).
-  // * The divider register loads the ring divider only while the
-  //   synchronized reset is 1, and RST follows the synchronized reset one
-  //   ref_clk edge later. So FBDIV changes only while RST is 1, and RST
-  //   falls one ref_clk period after the divider's last load.
+  // * RST follows the synchronized reset one ref_clk edge later. The
+  //   divider register loads the ring divider only at an edge before which
+  //   both the synchronized reset and RST read 1: never at the edge at which
+  //   RST rises, so FBDIV changes only while RST is 1 before and after the
+  //   edge, whatever the ring divider holds (a scan shift leaves it unequal
+  //   to FBDIV). RST falls one ref_clk period after the divider's last load.
+  //   A synchronized reset that reads 1 for a single ref_clk period gives
+  //   a one-period RST and no load.
   // * The ring divider changes only on a PLL_CTRL write made while [0] reads
   //   1, at the latest at the ring edge that clears [0]. The synchronizer's
   //   first stage has seen that clear one ref_clk edge before the edge at
@@ -127,7 +131,7 @@ module clkrst (
       pll_divider <= 6'd10;
     end else begin
       pll_reset <= pll_reset_synced;
-      if (pll_reset_synced) begin
+      if (pll_reset_synced && pll_reset) begin
         pll_divider <= pll_divider_ring;
       end
     end

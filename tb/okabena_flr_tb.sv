@@ -3792,22 +3792,17 @@ module okabena_flr_tb;
   // PLL_CTRL UNDER TRAFFIC
   // PLL reset written over the ring (0xA01), a new divider while the PLL is
   // held in reset (0xB01), then divider 10 and the release in one write
-  // (0xA00); the core restarts at 10 x ref_clk. The PLL model
-  // (models/flr_pll.v) fails the run if RST or FBDIV changes other than at a
-  // REFCLK edge, or FBDIV other than while RST is 1. Run inside +test=resets,
-  // and alone by +test=pll_ctrl.
-  task automatic pll_ctrl_rounds();
+  // (0xA00); the core restarts at 10 x ref_clk. A second round writes the
+  // new divider (0xC01) in the ring write right after the reset, before RST
+  // has risen (RST follows PLL_CTRL[0] at the third or fourth ref_clk edge),
+  // so that the ring divider differs from FBDIV at the edge at which RST
+  // rises. The PLL model (models/flr_pll.v) fails the run if RST or FBDIV
+  // changes other than at a REFCLK edge, or FBDIV other than while RST is 1
+  // before and after a REFCLK edge (also on values sampled at its falling
+  // edges). Run inside +test=resets, and alone by +test=pll_ctrl.
+  task automatic pll_restart_check(string round);
     bit [31:0] status;
     realtime restart;
-    ring_write(12'h010, 32'h00000A01);
-    wait_ring(10);
-    ring_read(12'h014, status);
-    if (status[0])
-      bench_fail("STATUS.PLL_LOCK 1 while the PLL is in reset");
-    check_quiet_outputs("PLL reset", 1);
-    ring_write(12'h010, 32'h00000B01);
-    wait_ring(10);
-    ring_write(12'h010, 32'h00000A00);
     do
       ring_read(12'h014, status);
     while (!status[2]);
@@ -3817,8 +3812,32 @@ module okabena_flr_tb;
     restart = $realtime;
     repeat (100) @(posedge clk_out_w);
     if ($realtime - restart < 99.9 * ref_period / 10.0 || $realtime - restart > 100.1 * ref_period / 10.0)
-      bench_fail($sformatf("100 core cycles take %0.3f ns after the restart, %0.3f ns expected",
-                           $realtime - restart, 10.0 * ref_period));
+      bench_fail($sformatf("%s: 100 core cycles take %0.3f ns after the restart, %0.3f ns expected",
+                           round, $realtime - restart, 10.0 * ref_period));
+  endtask
+
+  task automatic pll_ctrl_rounds();
+    bit [31:0] status;
+    ring_write(12'h010, 32'h00000A01);
+    wait_ring(10);
+    ring_read(12'h014, status);
+    if (status[0])
+      bench_fail("STATUS.PLL_LOCK 1 while the PLL is in reset");
+    check_quiet_outputs("PLL reset", 1);
+    ring_write(12'h010, 32'h00000B01);
+    wait_ring(10);
+    ring_write(12'h010, 32'h00000A00);
+    pll_restart_check("PLL_CTRL round 1");
+    wait_edges(200);
+    // Round 2: the divider in the next write after the reset
+    ring_write(12'h010, 32'h00000A01);
+    ring_write(12'h010, 32'h00000C01);
+    wait_ring(20);
+    ring_read(12'h014, status);
+    if (status[0])
+      bench_fail("STATUS.PLL_LOCK 1 while the PLL is in reset (round 2)");
+    ring_write(12'h010, 32'h00000A00);
+    pll_restart_check("PLL_CTRL round 2");
   endtask
 
   task automatic test_pll_ctrl();
