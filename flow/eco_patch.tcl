@@ -1,22 +1,32 @@
-# FUNCTIONAL ECO: THE PLL DIVIDER'S LOAD CONDITION (rtl/clkrst.sv)
-# The divider register u_clkrst.pll_divider (u_pll/FBDIV) loads the ring
-# divider only at a ref_clk edge before which both the synchronized PLL
-# reset (u_clkrst.u_pll_reset_sync.data_out) and RST (u_clkrst.pll_reset)
-# read 1. Databases synthesized before that mend load on the synchronized
-# reset alone, so FBDIV can change at the edge at which RST rises.
+# FUNCTIONAL ECO: PLL CONTROL FLOPS (rtl/clkrst.sv of 8ada353 and after)
+# Two mends of the ref_clk flops that drive u_pll/RST and u_pll/FBDIV:
+# - the divider register u_clkrst.pll_divider loads the ring divider only
+#   at a ref_clk edge before which both the synchronized PLL reset
+#   (u_clkrst.u_pll_reset_sync.data_out) and RST (u_clkrst.pll_reset) read
+#   1, and only while test_mode is 0;
+# - RST (u_clkrst.pll_reset) holds while test_mode is 1.
+# Databases synthesized before them load the divider on the synchronized
+# reset alone and let RST follow it in test mode.
 #
 # On such a database each divider flop's D is a hold multiplexer built from
 # an OA21 and a NAND2 whose select is the synchronizer's inverted output:
 # the QN net of u_clkrst.u_pll_reset_sync.data_out, directly or through one
-# buffer (run rel5: OA21x2 A1 and NAND2x1 A of each of the six bits). The
-# patch adds one OR2 of that QN and the RST flop's QN, which is
-# NOT(synchronized reset AND RST), and moves every select pin of the six D
-# cones onto it. The new cell is legalized with every other cell locked;
-# the nets whose pins changed lose their wires, and flow/eco_route.tcl
-# routes them with the rest of the round.
+# buffer (run rel5: OA21x2 A1 and NAND2x1 A of each of the six bits), and
+# the RST flop's D is the synchronizer's output net. The patch adds:
+# - an OR3 of that QN, the RST flop's QN and test_mode, which is
+#   NOT(synchronized reset AND RST AND NOT test_mode), and moves every
+#   select pin of the six D cones onto it;
+# - an inverter of test_mode and an AO22, test_mode AND RST OR NOT
+#   test_mode AND synchronized reset, onto the RST flop's D.
+# test_mode is taken from the port's buffer tree, at the buffer output
+# nearest the RST flop. The new cells are legalized with every other cell
+# locked; the nets whose pins changed lose their wires, and
+# flow/eco_route.tcl routes them with the rest of the round.
 #
-# A database whose divider D cones already read the RST flop (synthesized
-# from the mended RTL, or patched before) is written unchanged.
+# A database whose divider D cones already read the RST flop and whose RST
+# flop's D is not the synchronizer's output (synthesized from the mended
+# RTL, or patched before) is written unchanged; one with only one of the
+# two stops the script.
 #
 # Input ECO_PATCH_INPUT_ODB, output ECO_PATCH_OUTPUT_ODB, report
 # ECO_PATCH_REPORT. The proof that the patched netlist equals the RTL is
@@ -93,6 +103,14 @@ foreach iterm [$sync_qn getITerms] {
   }
 }
 
+# u_pll/RST's net (RST itself, the RST flop's QN through an inverter);
+# a D cone that reads it or the QN is mended already
+set pll [find_inst $block u_pll]
+set rst_net [[$pll findITerm RST] getNet]
+if {$rst_net eq "NULL"} { error "eco_patch: u_pll/RST unconnected" }
+
+set rst_nets [list $rst_qn $rst_net]
+
 # The D cone of each divider flop: its D driver and the gates that drive
 # that driver's inputs (two levels, combinational cells only)
 set cone_pins {}
@@ -116,21 +134,21 @@ foreach flop $divider_flops {
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
       set net [$iterm getNet]
-      if {$net eq $rst_qn} { set already 1 }
+      if {[lsearch -exact $rst_nets $net] >= 0} { set already 1 }
       if {[lsearch -exact $select_nets $net] >= 0} {
         lappend cone_pins $iterm
         incr flop_pins
       }
     }
   }
-  # An OR2 output (a patched database) also reads the RST flop two levels up
+  # The OR3 of a patched database reads the RST flop one level further up
   foreach inst [lsort -unique $cone] {
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
       set drv [driver_inst [$iterm getNet]]
       if {$drv eq "NULL"} continue
       foreach in [$drv getITerms] {
-        if {[$in isInputSignal] && [$in getNet] eq $rst_qn} { set already 1 }
+        if {[$in isInputSignal] && [lsearch -exact $rst_nets [$in getNet]] >= 0} { set already 1 }
       }
     }
   }
@@ -139,28 +157,103 @@ foreach flop $divider_flops {
   }
 }
 
+# The RST flop's D: the synchronizer's output net on an unpatched database
+set rst_d [$rst_flop findITerm D]
+set sync_q_net [$rst_d getNet]
+set rst_d_driver [driver_inst $sync_q_net]
+# (an inverter or buffer of a select net)
+set rst_d_unpatched 0
+if {$rst_d_driver ne "NULL" && [regexp {^(INV|BUF)x} [[$rst_d_driver getMaster] getName]]} {
+  foreach iterm [$rst_d_driver getITerms] {
+    if {[$iterm isInputSignal] && [lsearch -exact $select_nets [$iterm getNet]] >= 0} {
+      set rst_d_unpatched 1
+    }
+  }
+}
+
 set out [open $report w]
-puts $out "functional ECO of [file tail $input_odb] by flow/eco_patch.tcl (PLL divider load: synchronized reset AND RST)"
-if {$already} {
-  puts $out "the divider D cones already read the RST flop's QN ([$rst_qn getName]): database written unchanged"
+puts $out "functional ECO of [file tail $input_odb] by flow/eco_patch.tcl (PLL control: divider load on synchronized reset AND RST AND NOT test_mode; RST holds in test mode)"
+if {$already && !$rst_d_unpatched} {
+  puts $out "the divider D cones already read the RST flop's QN ([$rst_qn getName]) and the RST flop's D is not the synchronizer's output: database written unchanged"
   close $out
   write_db $output_odb
   exit
 }
+if {$already || !$rst_d_unpatched} {
+  close $out
+  error "eco_patch: partly mended database (divider cones read RST: $already; RST D is the synchronizer output: $rst_d_unpatched)"
+}
+
+# test_mode: the port's net and the outputs of the buffers in its tree;
+# the one whose driver lies nearest the RST flop
+set port [$block findBTerm test_mode]
+if {$port eq "NULL"} { error "eco_patch: no port test_mode" }
+set test_nets [list [$port getNet]]
+set frontier [list [$port getNet]]
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^BUFx} [[$inst getMaster] getName]]} continue
+      set y [$inst findITerm Y]
+      if {$y ne "NULL" && [$y getNet] ne "NULL"} {
+        lappend test_nets [$y getNet]
+        lappend next [$y getNet]
+      }
+    }
+  }
+  set frontier $next
+}
+lassign [$rst_flop getLocation] rx ry
+set test_net ""
+set best -1
+foreach net $test_nets {
+  set drv [driver_inst $net]
+  if {$drv eq "NULL"} continue
+  lassign [$drv getLocation] dx dy
+  set d [expr {abs($dx - $rx) + abs($dy - $ry)}]
+  if {$best < 0 || $d < $best} {
+    set best $d
+    set test_net $net
+  }
+}
+if {$test_net eq ""} { error "eco_patch: no driven test_mode net" }
 
 # THE PATCH
 remove_fillers
-set master [$db findMaster OR2x2_ASAP7_75t_R]
-if {$master eq "NULL"} { error "eco_patch: no OR2x2_ASAP7_75t_R" }
+proc new_cell {block db master name} {
+  set m [$db findMaster $master]
+  if {$m eq "NULL"} { error "eco_patch: no $master" }
+  set inst [odb::dbInst_create $block $m $name]
+  if {$inst eq "NULL"} { error "eco_patch: $name exists already" }
+  return $inst
+}
 set load_n [odb::dbNet_create $block eco_pll_divider_load_n]
-set gate [odb::dbInst_create $block $master eco_pll_divider_load]
-if {$gate eq "NULL"} { error "eco_patch: eco_pll_divider_load exists already" }
+set test_n [odb::dbNet_create $block eco_pll_test_mode_n]
+set rst_next [odb::dbNet_create $block eco_pll_reset_d]
+set gate [new_cell $block $db OR3x1_ASAP7_75t_R eco_pll_divider_load]
 [$gate findITerm A] connect $sync_qn
 [$gate findITerm B] connect $rst_qn
+[$gate findITerm C] connect $test_net
 [$gate findITerm Y] connect $load_n
+set inverter [new_cell $block $db INVx1_ASAP7_75t_R eco_pll_test_mode_inv]
+[$inverter findITerm A] connect $test_net
+[$inverter findITerm Y] connect $test_n
+set hold [new_cell $block $db AO22x1_ASAP7_75t_R eco_pll_reset_hold]
+[$hold findITerm A1] connect $test_net
+[$hold findITerm A2] connect $rst_net
+[$hold findITerm B1] connect $test_n
+[$hold findITerm B2] connect $sync_q_net
+[$hold findITerm Y] connect $rst_next
+$rst_d disconnect
+$rst_d connect $rst_next
 
-# Touched nets: the select nets (pins removed), the RST QN (pin added), the new net
-set touched [concat $select_nets [list $rst_qn $load_n]]
+# Touched nets: the select nets (pins removed), the RST QN, test_mode and
+# u_pll/RST nets (pins added), the synchronizer output (RST D removed, AO22
+# added) and the new nets
+set touched [concat $select_nets [list $rst_qn $test_net $rst_net $sync_q_net $load_n $test_n $rst_next]]
 set moved {}
 foreach iterm $cone_pins {
   set inst [$iterm getInst]
@@ -170,7 +263,8 @@ foreach iterm $cone_pins {
   $iterm connect $load_n
 }
 
-# Place the OR2 at the centre of the D cones' gates, then legalize it alone
+# The OR3 at the centre of the D cones' gates, the inverter and the AO22
+# beside the RST flop; then the three legalized alone
 set sum_x 0
 set sum_y 0
 foreach iterm $cone_pins {
@@ -179,11 +273,16 @@ foreach iterm $cone_pins {
   incr sum_y $y
 }
 set n [llength $cone_pins]
+set new_cells [list $gate $inverter $hold]
 $gate setLocation [expr {$sum_x / $n}] [expr {$sum_y / $n}]
-$gate setPlacementStatus PLACED
+$inverter setLocation $rx $ry
+$hold setLocation $rx $ry
+foreach inst $new_cells {
+  $inst setPlacementStatus PLACED
+}
 set locked {}
 foreach inst [$block getInsts] {
-  if {$inst eq $gate} continue
+  if {[lsearch -exact $new_cells $inst] >= 0} continue
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -205,9 +304,15 @@ foreach net [lsort -unique $touched] {
 
 source flow/supplies.tcl
 write_db $output_odb
-lassign [$gate getLocation] gx gy
 set dbu [$block getDbUnitsPerMicron]
-puts $out "new cell: eco_pll_divider_load (OR2x2_ASAP7_75t_R) at [format %.3f [expr {double($gx) / $dbu}]] [format %.3f [expr {double($gy) / $dbu}]] um, A [$sync_qn getName] (synchronizer QN), B [$rst_qn getName] (RST QN), Y [$load_n getName]"
+proc at_um {inst dbu} {
+  lassign [$inst getLocation] x y
+  return "[format %.3f [expr {double($x) / $dbu}]] [format %.3f [expr {double($y) / $dbu}]] um"
+}
+puts $out "new cell: eco_pll_divider_load (OR3x1_ASAP7_75t_R) at [at_um $gate $dbu], A [$sync_qn getName] (synchronizer QN), B [$rst_qn getName] (RST QN), C [$test_net getName] (test_mode), Y [$load_n getName]"
+puts $out "new cell: eco_pll_test_mode_inv (INVx1_ASAP7_75t_R) at [at_um $inverter $dbu], A [$test_net getName], Y [$test_n getName]"
+puts $out "new cell: eco_pll_reset_hold (AO22x1_ASAP7_75t_R) at [at_um $hold $dbu], A1 [$test_net getName], A2 [$rst_net getName] (u_pll/RST), B1 [$test_n getName], B2 [$sync_q_net getName] (synchronizer output), Y [$rst_next getName] -> [$rst_flop getName]/D"
+puts $out "test_mode net: [$test_net getName], driver [[driver_inst $test_net] getName], [format %.1f [expr {double($best) / $dbu}]] um from the RST flop"
 puts $out "select pins moved: $n"
 foreach line $moved { puts $out "  $line" }
 puts $out "nets whose wires were removed: $rerouted of [llength [lsort -unique $touched]]"
