@@ -126,6 +126,10 @@ both leave ``ref_clk`` flops in ``u_clkrst``:
 * A synchronized reset that reads 1 for one ``ref_clk`` period only gives
   a one-period ``RST`` and no load: ``PLL_CTRL[0]`` held at 1 for 30 ns
   (three ``ref_clk`` periods) or more always loads the divider.
+* While ``test_mode`` is 1, ``RST`` and the divider register hold: a scan
+  shift loads ``PLL_CTRL``'s ring flops with shift data, which does not
+  reach the PLL, and the reset that ends test mode finds ``RST`` and
+  ``FBDIV`` as test mode found them.
 * The PLL model (``models/flr_pll.v``) fails a run where ``FBDIV`` changes
   other than while ``RST`` is 1, checked both at the change and on values
   sampled at each ``REFCLK`` falling edge, which no event order hides.
@@ -135,8 +139,14 @@ both leave ``ref_clk`` flops in ``u_clkrst``:
   the last load, so the divider is then stable for at least 10 ns.
 * ``RST`` and the divider register have an asynchronous clear and preset
   from ``u_ref_reset``, a reset synchronizer on ``ref_clk`` released by
-  ``rst_n``, to 0 and 10: ``rst_n`` never stops the PLL. Like the other
-  DFFASRHQN flops they stay out of the scan chains.
+  ``rst_n``, to 0 and 10: with ``PLL_CTRL`` at its reset value (0xA00)
+  ``rst_n`` never stops the PLL. Like the other DFFASRHQN flops they stay
+  out of the scan chains.
+* Usage rule: ``rst_n`` is asserted only with ``FBDIV`` at 10 and ``RST``
+  at 0 (``PLL_CTRL`` written back to 0xA00 first). Otherwise the
+  asynchronous preset and clear change ``FBDIV`` or ``RST`` off a
+  ``REFCLK`` edge and ``FBDIV`` while ``RST`` is 0, which the PLL's
+  contract forbids (open weakness, README).
 
 Lock synchronizers
 ------------------

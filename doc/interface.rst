@@ -783,6 +783,8 @@ PLL
   divider at the edges before which both the synchronized reset and ``RST``
   read 1, so only while ``RST`` is 1 (``doc/control.rst``, PLL control
   pins). ``PLL_CTRL[0]`` held at 1 for 30 ns or more loads the divider.
+  While ``test_mode`` is 1 both hold. ``rst_n`` is asserted only with
+  ``PLL_CTRL`` at 0xA00 (``doc/control.rst``, PLL control pins).
 * Lock is synchronized into the core domain (core reset) and the ring domain
   (``STATUS.PLL_LOCK``).
 

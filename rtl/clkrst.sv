@@ -103,10 +103,17 @@ module clkrst (
   //   that period can reach the last load; [0] then reads 1 at the next
   //   edge, RST is 0 for at most one ref_clk cycle (lock takes 16) and the
   //   next release loads the divider again.
+  // * While test_mode is 1, RST and the divider register hold: a scan
+  //   shift loads PLL_CTRL's ring flops with shift data, which must not
+  //   reach the PLL (the reset that ends test mode would then set FBDIV
+  //   back to 10 asynchronously while RST is 0).
   // * The divider register and the RST flop are cleared by a ref_clk reset
   //   synchronizer on rst_n, to the ring's reset values (divider 10, RST
-  //   0): rst_n never stops the PLL. They are flops with an asynchronous
-  //   clear or preset (DFFASRHQN) and stay out of the scan chains.
+  //   0): with PLL_CTRL at its reset value rst_n never stops the PLL. They
+  //   are flops with an asynchronous clear or preset (DFFASRHQN) and stay
+  //   out of the scan chains. An rst_n asserted while FBDIV is not 10 or
+  //   RST is 1 changes that pin asynchronously, not at a REFCLK edge
+  //   (doc/control.rst, PLL control pins).
   logic ref_reset;
   logic pll_reset_synced;
 
@@ -129,7 +136,7 @@ module clkrst (
     if (ref_reset) begin
       pll_reset   <= 1'b0;
       pll_divider <= 6'd10;
-    end else begin
+    end else if (!test_mode) begin
       pll_reset <= pll_reset_synced;
       if (pll_reset_synced && pll_reset) begin
         pll_divider <= pll_divider_ring;

@@ -2802,6 +2802,8 @@ module okabena_flr_tb;
 
   // Test mode with scan_en low: the ring node runs on test_clk. Each flit comes out
   // at the next test_clk edge, passed on or answered.
+  localparam bit [31:0] pll_test_writes [3] = '{32'h00000A01, 32'h00000C01, 32'h00000C00};
+
   task automatic ring_on_test_clock();
     bit [32:0] id;
     id = register_value(12'h000);
@@ -2827,6 +2829,24 @@ module okabena_flr_tb;
       seen = {ring_out_valid, ring_out_cmd, ring_out_node, ring_out_addr, ring_out_data};
       if (seen[50] != expected[50] || (expected[50] && seen != expected))
         bench_fail($sformatf("ring_out flit %h on test_clk, expected %h", seen, expected));
+    end
+    // PLL_CTRL written on test_clk in test mode: reset, divider 12, release
+    // (each write then six idle flits, 70 ns). The writes must not reach
+    // the PLL: were the divider loaded, the reset that ends test mode would
+    // set FBDIV back to 10 while RST is 0, which the PLL model fails.
+    foreach (pll_test_writes[w]) begin
+      bit [50:0] sent;
+      bit [50:0] seen;
+      for (int i = 0; i < 7; i++) begin
+        @(negedge test_clk);
+        sent = (i == 0) ? flit(1, 2'd0, RING_NODE, 12'h010, pll_test_writes[w]) : flit(0, 2'd0, 4'd0, 12'h000, 32'd0);
+        {ring_in_valid, ring_in_cmd, ring_in_node, ring_in_addr, ring_in_data} = sent;
+        @(posedge test_clk);
+        #0.2;
+        seen = {ring_out_valid, ring_out_cmd, ring_out_node, ring_out_addr, ring_out_data};
+        if (i == 0 && seen != flit(1, 2'd2, RING_NODE, 12'h010, pll_test_writes[w]))
+          bench_fail($sformatf("PLL_CTRL write %08h on test_clk: ring_out flit %h", pll_test_writes[w], seen));
+      end
     end
     ring_in_valid = 0;
   endtask
