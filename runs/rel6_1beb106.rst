@@ -1,0 +1,104 @@
+Run rel6: run rel5's layout with the PLL control patch (RTL 1beb106)
+===================================================================
+
+The layout of issue 24's RTL after two mends of ``rtl/clkrst.sv``: the
+PLL divider loads only while the synchronized reset and ``RST`` both read
+1 (8ada353), and ``RST`` and the divider hold while ``test_mode`` is 1
+(1beb106). Run rel5's stages (``runs/rel5_d9e22c2.rst``: synthesis of RTL
+d9e22c2 to the first ECO round) and its second ECO round, then a third ECO
+round that patches the divider's load condition into the routed database
+(``flow/eco_patch.tcl``) and repairs timing as the rounds before.
+
+Setup
+-----
+
+* ``git clone /work/main /work/rel6``; ``build`` linked to
+  ``/var/cache/okabena/build_rel6``, a copy (``cp -a``) of rel5's build
+  folder ``/var/cache/okabena/build_rel5`` taken at 06:45 UTC (not
+  committed). Threads as ``flow/*.mk`` pin them.
+* Synthesis of the mended RTL: ``make synth`` at 1beb106 (07:57 to 08:04
+  UTC): 101,244 cells (91,728 logic, 9,514 buffers), SLVT 8.0% (rel5's
+  synthesis of d9e22c2: 100,995; 8ada353's: 101,255). Its 8,443 bus-bit
+  register names equal those of rel5's synthesis; the RST flop is
+  ``u_clkrst.pll_reset$_DFFE_PP0N_`` there (an enable) and keeps rel5's
+  ``$_DFF_PP0_`` in the layout. This netlist is sign-off's
+  ``files.synth``; the layout descends from rel5's synthesis netlist,
+  patched.
+* The third round: ``make -o build/eco2/okabena_flr_vt.odb -o
+  build/eco2/okabena_flr.spef build/eco3/okabena_flr_vt.odb`` (flow of
+  08bb4a1, from 07:54 UTC; log ``/var/cache/okabena/rel6_eco3.log``). The
+  ``-o`` keep rel5's stages and its second round as they are. Two earlier
+  starts of the round (34e95e1, 235c6f4) were stopped: the first at a 20 ps
+  shift hold margin, the second in its ECO route once the patch changed
+  (below).
+
+Fault and test (8ada353)
+------------------------
+
+* signoff_rel5's ``gatesim``: the final netlist's ``+test=scan_mode``
+  failed at every seed ("flr_pll: FBDIV 10 -> 0 at 2792403 while RST 0 ->
+  1"); the RTL netlist passed by event order.
+* New bench round (``pll_ctrl_rounds``, round 2): ``PLL_CTRL`` = 0xA01, then
+  0xC01 in the next ring write, before ``RST`` rises; release by 0xA00.
+  On the RTL before the mend with the new bench and model
+  (``/var/cache/okabena/fb_old``: the files of 8ada353 with
+  ``rtl/clkrst.sv`` of e8f5c0d): ``+test=pll_ctrl`` and
+  ``+test=resets`` fail ("flr_pll: FBDIV 10 -> 12 at 2882403 while RST 0
+  -> 1"). With the at-change check of the model switched off in that copy,
+  the sampled check fails the same run ("FBDIV 10 -> 12 in the REFCLK
+  period before 2887403 while RST 0 -> 1 (sampled at falling edges)").
+* At 8ada353: ``+test=pll_ctrl``, ``+test=resets``, ``+test=scan_mode``
+  pass; the whole bench 12 of 12 (``tests/run_bench.sh``).
+
+Logic of the patch, checked before the round (``/work/xc``)
+-----------------------------------------------------------
+
+* Scratch clone ``/work/xc`` (``build`` linked to
+  ``/var/cache/okabena/build_xc``): the patch run alone on eco2's last
+  database (``/var/cache/okabena/patch_test``), the final stage on its
+  output (``FINAL_SOURCE_ODB``), then ``signoff run --only
+  crossings,equiv,rtl,gatesim,structure``. Timing and layout checks were
+  not run on these databases (3 to 6 nets without wires).
+* so_xc (patch of 34e95e1: OR2 only; RTL and synthesis of 8ada353):
+  structure 7 of 7, equiv 6 of 6, crossings 11 of 11, rtl 6 of 6;
+  gatesim 23 of 24: the final netlist's ``+test=scan_mode`` failed at
+  every seed, "flr_pll: RST 0 -> 0, FBDIV 63 -> 10 at 3395000, not at a
+  REFCLK edge": the scan shift loaded ``PLL_CTRL``'s ring flops, the
+  divider took 63 while ``RST`` was 1, and the reset that ends test mode
+  preset it to 10 asynchronously. rel5's gatesim had stopped at the first
+  fault, before this point.
+* Mend 1beb106: ``RST`` and the divider hold while ``test_mode`` is 1. The
+  bench's scan_mode writes ``PLL_CTRL`` on ``test_clk`` in test mode (0xA01,
+  0xC01, 0xC00); with 8ada353's ``clkrst`` it fails ("RST 0 -> 0, FBDIV 12
+  -> 10 at 3605000, not at a REFCLK edge"), at 1beb106 it passes; bench 12
+  of 12.
+* Patch of 08bb4a1 (OR3 of the synchronizer QN, the RST QN and
+  ``test_mode``; INV and AO22 on the RST flop's D): run on eco2's last
+  database (patched3), again on its output (written unchanged), and on
+  so_xc's OR2 database (stops: "partly mended database").
+* so_xc2 (patched3; RTL and synthesis of 1beb106): structure 7 of 7,
+  equiv 6 of 6, crossings 11 of 11, rtl 6 of 6, gatesim 24 of 24.
+
+Third ECO round (``build/eco3``)
+--------------------------------
+
+* Patch (``eco_patch.rpt``): OR3x1 ``eco_pll_divider_load`` (synchronizer
+  QN ``_020942_``, RST QN ``_020933_``, ``test_mode`` net ``net20892``);
+  12 select pins moved to it (the OA21x2 A1 and NAND2x1 A of the six
+  bits); INVx1 ``eco_pll_test_mode_inv`` and AO22x1 ``eco_pll_reset_hold``
+  (``test_mode`` AND ``u_pll/RST`` OR NOT ``test_mode`` AND the
+  synchronizer output) onto the RST flop's D; ``test_mode`` from
+  ``wire20893``'s output, 89.3 um from the RST flop; wires of 6 of the 9
+  touched nets removed.
+* Shift session (``eco_shift.rpt``): hold in shift -4.2 to +10.0 ps (24
+  cells; margin 10 ps). A start with a 20 ps margin found 15,851
+  endpoints under it (eco2 at 10 ps: 63) and was stopped in its first
+  iteration.
+* Cause of eco2's shift-hold loss (probe ``/var/cache/okabena/probe_rel6``,
+  eco2's database and SPEF at FF in shift): the capture leaves
+  ``clkbuf_leaf_37/38_ring_clock_regs``, which eco2's func session moved
+  about 61 um to their sinks, take 37.6 ps of wire and 115 ps of slew at
+  their input; eco2's shift2 timed those nets on placement estimates.
+* Func session (``eco_func.rpt``): on entry setup +5.9 ps, hold +8.7 ps
+  (scan_en 0); setup repair to +10.4 ps; hold +10.0 ps; 1 clock leaf split;
+  817 cells new or resized.

@@ -72,7 +72,7 @@ the signed-off build rel2; no layout of this RTL is signed off):
 | 7 | west and east budgets count from the neighbours' register clock: input max + offset, output min - offset, offset = export latency + neighbour's tree - mean arrival, read at each loaded corner; the tree is 200 ps at SS (the corner of the requirement's export figure) and 160 / 140 ps at TT / FF, scaled as the block's own tree (`constraints/func.sdc`, `doc/constraints.rst`); `port_buffer` as two slots with read and write pointers, so `pcie_tx_ready` and `qe_rx_ready` drive about 43 flops each, not 1,400 | closure: run rel5 (below) |
 | 8 | `scripts/layout_figures.tcl` exits 1 on an SLVT share over 28% or an unread figure; `make layout-figures` fails with it | `make layout-figures-selftest` (40% SLVT, no core, not a database) |
 | 9 | four-state Icarus check `make four-state` (in `make ci` and the own checks): two FLRs scrubbed and released under traffic, no X or Z control output after reset; `tagtab` ends the tag scan on the frees (masked by the row's valid bit), not on the hits | `make four-state` (failed on 9066d9f: `u_dpath.tag_scan_done` X at core edges 1422 and 2625) |
-| 10 | `PLL_CTRL[0]` reaches `u_pll/RST` through a two-flop synchronizer and a flop on `ref_clk`; `FBDIV` from a `ref_clk` register loaded only at edges before which both the synchronized reset and `RST` read 1 (8ada353), so never at the edge at which `RST` rises; crossing list, SDC comments and documents in line | `pll_ctrl` rounds inside `resets` (the PLL model fails on an `RST` or `FBDIV` change off a `ref_clk` edge, or on `FBDIV` changing other than while `RST` is 1, also on values sampled at `REFCLK` falling edges); round 2 writes the divider in the ring write after the reset and fails on e8f5c0d's `clkrst` ("FBDIV 10 -> 12 ... while RST 0 -> 1", `runs/rel6_8ada353.rst`) |
+| 10 | `PLL_CTRL[0]` reaches `u_pll/RST` through a two-flop synchronizer and a flop on `ref_clk`; `FBDIV` from a `ref_clk` register loaded only at edges before which both the synchronized reset and `RST` read 1 (8ada353), so never at the edge at which `RST` rises; crossing list, SDC comments and documents in line | `pll_ctrl` rounds inside `resets` (the PLL model fails on an `RST` or `FBDIV` change off a `ref_clk` edge, or on `FBDIV` changing other than while `RST` is 1, also on values sampled at `REFCLK` falling edges); round 2 writes the divider in the ring write after the reset and fails on e8f5c0d's `clkrst` ("FBDIV 10 -> 12 ... while RST 0 -> 1", `runs/rel6_1beb106.rst`) |
 
 **Version 1.0 (RTL 87411f5): signed off.** SIGNOFF PASS in the whole sign-off
 run signoff_rel2 on run rel2 (RTL 87411f5, flow of abc8cf1), and in the
@@ -738,6 +738,20 @@ Next work, in order:
 
 Weaknesses found and not fixed:
 
+- PLL control at `rst_n`: `RST` and the divider register take their reset
+  values (0 and 10) by an asynchronous clear and preset. An `rst_n`
+  asserted while `FBDIV` is not 10 or `RST` is 1 changes that pin off a
+  `REFCLK` edge, and `FBDIV` while `RST` is 0, which the PLL's contract
+  forbids; `doc/control.rst` makes `PLL_CTRL` = 0xA00 before `rst_n` a
+  usage rule. A synchronous reset sequence (raise `RST`, load 10, release)
+  needs a known start at power-up, which `rst_n` alone can't give without
+  stopping the PLL at every reset; no power-on reset port exists. Found by
+  sign-off's gatesim on the first patched netlist (so_xc, scan shift
+  data in `PLL_CTRL`); the bench's scan_mode round covers test mode only.
+- A synchronized PLL reset that reads 1 for one `ref_clk` period gives a
+  one-period `RST` and no divider load: `PLL_CTRL[0]` held at 1 for
+  30 ns or more always loads (`doc/control.rst`); nothing in the block
+  enforces it.
 - Port budgets: the neighbour's tree is taken as 200 ps at SS and scaled
   to 160 ps at TT and 140 ps at FF by the block's own tree's ratios
   (rel2); the requirements give one figure, read here as an SS figure like
