@@ -187,16 +187,28 @@ Stage order
    -1.7 ps at FF. A size change is set back, an added or removed cell stops
    the stage. Runs r9e and
    r9f (``runs/r9_87411f5.rst``).
-#. ``eco2`` (``flow/route.mk``, SECOND ECO ROUND; ``ECO_ROUNDS=2``, the
-   default): the three ``eco`` sessions, the ECO route and the four
-   ``eco_vt`` sessions again, on the first round's last database and its
-   SPEF, in ``build/eco2``. The final stage takes its database
-   (``ECO_ROUNDS=1``: the first round's). Why: on run rel5 the first
+#. ``eco2`` (``flow/route.mk``, SECOND ECO ROUND): the three ``eco``
+   sessions, the ECO route and the four ``eco_vt`` sessions again, on the
+   first round's last database and its SPEF, in ``build/eco2``
+   (``ECO_ROUNDS=2`` makes its database the final stage's input,
+   ``ECO_ROUNDS=1`` the first round's). Why: on run rel5 the first
    round's ECO route changed parasitics (12,059 violations after its 0th
    iteration), and after its Vt swaps hold in shift read -20.6 ps at FF
    and 9 pins stood over the 320 ps slew limit at SS (up to 386 ps, scan
    links from ``u_rx.completion_data`` flops: an SDFHx1 QN into a load
    89 um away), which swaps alone can't mend.
+#. ``eco3`` (``flow/route.mk``, THIRD ECO ROUND; ``ECO_ROUNDS=3``, the
+   default): the functional patch of ``flow/eco_patch.tcl`` on the second
+   round's last database, then a round as ``eco2`` on its SPEF, in
+   ``build/eco3``. The patch gives a database synthesized before 8ada353
+   the PLL control of ``rtl/clkrst.sv``: the divider register's select
+   becomes an OR3 of the synchronizer's QN, the RST flop's QN and
+   ``test_mode`` (12 pins), and an AO22 makes the RST flop hold while
+   ``test_mode`` is 1. It writes a database whose cones already read the
+   RST flop and ``test_mode`` unchanged (run on 1beb106's synthesized
+   netlist: unchanged; not run on a laid-out database of the mended RTL),
+   and stops on a partly mended one. Sign-off's ``equiv``, ``rtl`` and
+   ``gatesim`` prove the patched netlist (run rel6, ``runs/rel6_1beb106.rst``).
 #. ``final`` (``flow/final.tcl``): names without brackets, supplies
    checked, empty special wires removed (the supply patch leaves one per
    global route, and KLayout reads its bare ``+ ROUTED`` as a via name),
