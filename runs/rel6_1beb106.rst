@@ -102,3 +102,77 @@ Third ECO round (``build/eco3``)
 * Func session (``eco_func.rpt``): on entry setup +5.9 ps, hold +8.7 ps
   (scan_en 0); setup repair to +10.4 ps; hold +10.0 ps; 1 clock leaf split;
   817 cells new or resized.
+* Second shift session (``eco_shift2.rpt``): +8.7 to +10.0 ps, no cell
+  changed.
+* ECO route (``eco_route.rpt``, 12 threads, incremental): 13 nets freed by
+  the landing check, no DRT-1231, 0 violations at the end, 0 signal nets
+  without wires.
+* Vt-swap ECO: func at SS -0.0 to +4.4 ps (3 swaps), 0 pins over the slew
+  limit; clock insertion 341.9 ps, skew 65.3 ps at SS (late derate divided
+  out); hold in func at FF +0.8 ps (scan_en free); hold in shift +8.0 ps
+  at FF, +25.6 ps at SS (no swap).
+* Final stage and GDS (``make -o`` on rel5's stage files and eco2's
+  database and SPEF ``build/final/okabena_flr.gds pll-views``), 09:00 to
+  09:01 UTC.
+
+Sign-off signoff_rel6 (09:01 to 10:10 UTC, -j 8)
+------------------------------------------------
+
+* ``signoff run signoff/okabena_flr.toml -j 8 --out build/signoff/okabena_flr
+  --record`` in ``/work/rel6`` at 30843e0 (later commits change documents
+  and run records only). Items: ``runs/signoff_rel6/items.txt`` (written by
+  ``scripts/report_items.py`` from its report.json).
+* SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, levels,
+  faults, record. ``--record`` wrote ``runs/signoff.csv`` (committed).
+* Setup in func +4.4 / +106.4 / +148.1 ps at SS / TT / FF (worst
+  ``u_tagtab.valid[5][50]`` to ``u_tagtab.offer_row[4]`` at SS); hold in
+  func and shift +25.7 / +14.9 / +8.0 ps; setup in shift +3.33 / +3.51 /
+  +3.62 ns.
+* Slew 0 pins over (worst 313.6 ps at ``hold11733/A`` at SS, limit 320);
+  clock-pin slew 37.4 ps at TT (limit 60); core_clk port-register skew
+  38.0 / 29.4 / 26.6 ps (limit 50).
+* IR: VDD 2.33%, VSS 1.97%, VDDA 0.19%, VSSA 0.21%; power 190.4 mW at the
+  workload; drc 3 of 3 (258 rules), lvs 7 of 7, routing 0 violations, 0
+  opens, 0 shorts; 126,100 placed cells, utilization 60.06%.
+* bench 17 of 17, gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6, crossings
+  11 of 11; coverage 99.46% lines, 99.18% branches; mutants 30 of 30 (2
+  proved equivalent), control 19 of 20 (survivor 94, README).
+
+Own checks (09:02 to 09:33 UTC, beside the sign-off run)
+--------------------------------------------------------
+
+* ``make -o ... OWN_CHECK_KEEP="<the same files>" own-checks`` in
+  ``/work/rel6`` (files: the synthesis netlist of 1beb106; rel5's
+  floorplan, placement, scan, tree and repair databases and chain lists;
+  eco2's last database and SPEF); ``make -n`` showed no stage remade. Log
+  ``/var/cache/okabena/own_checks_rel6.log``: 6 passed, 0 failed.
+* Clock report (``runs/rel6_excerpts/clock_report_*.txt``): insertion
+  341.9 / 273.0 / 242.8 ps, skew 65.3 / 53.1 / 50.5 ps at SS / TT / FF;
+  exports 152.0 / 133.7 ps at SS; 20,362 flops, 26 SRAM clock pins.
+* Scan flush on the final netlist: 16 chains, longest 1,424, against
+  ``build/cts/chains.tsv``. That list was written at 04:40 on 25 Dec by the
+  rerun of rel5's tree stage (``runs/rel5_d9e22c2.rst``), not by the tree
+  stage that the layout descends from; the flush passes on the final
+  netlist with it.
+* VDDA 0.174%, VSSA 0.200%; layout figures: utilization 60.06%, 133,664
+  standard cells (7,564 taps, 33,202 buffers and ties), SLVT 12.51%;
+  hand-off views written and checked (PASS); four-state run PASS.
+
+Rebuild
+-------
+
+* rel5's stages as ``runs/rel5_d9e22c2.rst`` records them: every stage
+  from an empty folder by ``make signoff``, synthesis to the tree at
+  d9e22c2, the repair to ``build/eco/okabena_flr_vt.odb`` at c6a5830; its
+  second round at ee7c8dc (``make ROUTE_BUILD=...
+  build/eco2/okabena_flr_vt.odb``).
+* Then at this record's commit: ``make synth``; ``make -o`` on the files
+  above ``build/eco3/okabena_flr_vt.odb build/final/okabena_flr.gds
+  pll-views``; ``signoff run signoff/okabena_flr.toml -j 8 --out
+  build/signoff/okabena_flr --record``; ``make -o ... OWN_CHECK_KEEP=...
+  own-checks``.
+* A dry run ``make -n ... signoff`` in ``/work/rel6`` at 08:25 UTC ran the
+  sign-off command for real (the recipe line holds ``$(MAKE)``, which make
+  runs under ``-n``) on the second round's final database, and was stopped
+  at 08:55 UTC; it wrote only ``build/signoff``, which signoff_rel6
+  emptied and rewrote.

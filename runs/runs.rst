@@ -621,6 +621,42 @@ tree). "GR overflow" is the global-route estimate after placement.
      - 
      - 
      - 
+   * - so_xc, so_xc2 (/var/cache/okabena/so_xc, so_xc2)
+     - 8ada353; 1beb106
+     - ``signoff run --only crossings,equiv,rtl,gatesim,structure`` on the final stage of the PLL patch alone on eco2's database (``/work/xc``): so_xc gatesim 23 of 24 (``+test=scan_mode``: "FBDIV 63 -> 10 ... not at a REFCLK edge"), the rest pass; so_xc2 5 of 5 (``runs/rel6_1beb106.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - rel6 (/var/cache/okabena/build_rel6)
+     - 1beb106
+     - rel5's build folder copied; ``make synth`` at 1beb106; third ECO round (``build/eco3``, flow of 08bb4a1): PLL control patch, shift / func / shift sessions, ECO route 0 violations, Vt swaps (+4.4 ps at SS); final stage, GDS; own checks 6 of 6 (``runs/rel6_1beb106.rst``)
+     - +0.0044 (signoff_rel6, SS)
+     - 0.00
+     - +0.0080 (signoff_rel6, FF)
+     - 0 (rel5)
+     - 0
+     - 101,244 cells at synthesis; 126,100 placed (sign-off); 60.06%
+   * - signoff_rel6
+     - 1beb106
+     - ``signoff run ... -j 8 --record`` on rel6's final database: SIGNOFF PASS, 29 passed; items ``runs/signoff_rel6/items.txt``; record ``runs/signoff.csv``
+     - +0.0044
+     - 0.00
+     - +0.0080
+     - 
+     - 0
+     - power 190.4 mW; IR 2.33%
+   * - ci21
+     - 1beb106
+     - ``bash .ci/run`` on a clean clone of 78d601e, empty HOME: ``make ci`` 7 of 7 (beside signoff_rel6)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - ci20
      - d9e22c2
      - ``bash .ci/run`` on a clean clone of c62ffcd, empty HOME: ``make ci`` 7 of 7
@@ -722,4 +758,5 @@ clean checkout of abc8cf1; not repeatable from the second global route),
 of 15208f4, continued over three sessions, in progress at the landing
 of 24 Dec; the repeat probes),
 ``runs/rel5_d9e22c2.rst`` (the first layout of issue 24's RTL and
-constraints, and trial t7).
+constraints, and trial t7), ``runs/rel6_1beb106.rst`` (rel5's layout with
+the PLL control patch, signoff_rel6: SIGNOFF PASS).

@@ -11,41 +11,55 @@ releases it after the engines acknowledge. The block is implemented flat in
 ASAP7 with 8 x `fakeram_256x128`, 8 x `fakeregfile_64x64`,
 2 x `fakeram7_64x28` and the PLL black box `flr_pll`.
 
-![Routed layout](doc/okabena_flr_routed.png)
+![Routed layout](doc/okabena_flr_routed_rel6.png)
 
-Run rel5's routed layout (RTL d9e22c2, first ECO round; not signed off):
-`doc/okabena_flr_routed_rel5.png`, drawn by `make -f flow/pictures.mk
-pictures-routed` on its final DEF.
+Routed layout of run rel6 (`doc/okabena_flr_routed_rel6.png`, drawn by
+`make -f flow/pictures.mk pictures-routed` on rel6's final DEF): signal
+routing M2 to M7, payload array in the middle, tag SRAM stack west,
+host-request SRAMs south, PLL and its keep-out at the southwest corner
+with no routing over the PLL. Earlier pictures: run rel5
+(`doc/okabena_flr_routed_rel5.png`, the layout that rel6 patches), rel1
+and rel2 (`doc/okabena_flr_routed.png`, RTL 87411f5), clock tree
+`doc/okabena_flr_clock.png` (rel1), global-route usage
+`doc/okabena_flr_congestion.png` (rel1), placement
+`doc/okabena_flr_place.png` (run r7).
 
-Routed layout of runs rel1 and rel2 (RTL commit 87411f5; rel2's pictures,
-drawn by `make -f flow/pictures.mk pictures` on rel2's final database,
-are byte for byte rel1's, since the Vt swaps keep the layout), drawn from
-the final stage's DEF: signal routing
-M2 to M7, payload array in the middle, tag SRAM stack west, host-request
-SRAMs south, PLL and its keep-out at the southwest corner with no routing
-over the PLL. Clock tree: `doc/okabena_flr_clock.png` (rel1, routed wires);
-global-route usage: `doc/okabena_flr_congestion.png` (rel1, second global
-route: overflow 0, 67 GCells at 100%); placement:
-`doc/okabena_flr_place.png` (run r7, RTL 87411f5; r8's and r9's placement
-is the same, figure for figure).
+**Status of this commit: signed off, SIGNOFF PASS.** Run rel6 is the
+layout of this commit's RTL (1beb106) and constraints: run rel5's stages
+(synthesis of d9e22c2 to the first ECO round, flow of c6a5830), its second
+ECO round (ee7c8dc) and a third ECO round that patches the PLL control
+mends of `rtl/clkrst.sv` into the routed database (`flow/eco_patch.tcl`,
+flow of 08bb4a1) and repairs timing again (`runs/rel6_1beb106.rst`).
 
-**Status of this commit: not signed off.** Its RTL, constraints and bench
-carry the mends of issues 24 to 26 (below). Run rel5 (RTL d9e22c2, flow of
-c6a5830 to the first ECO round) laid the RTL out to GDS; its whole sign-off
-run signoff_rel5 gave SIGNOFF FAIL: `gatesim` (the final netlist's
-`+test=scan_mode`: the PLL model's "FBDIV 10 -> 0 ... while RST 0 -> 1", an
-RTL fault in `clkrst`, open), `electrical` (9 pins over the 320 ps slew
-limit at SS), `slack` (hold -20.6 ps at FF on 7 endpoints in func and
-shift, scan links in `u_ring.u_status`) and `clocks` (clock-pin slew
-62.9 ps at TT against 60 on 19 ring-domain pins); setup met at every
-corner; drc, lvs, equiv, crossings, bench, coverage and mutants passed
-(`runs/rel5_d9e22c2.rst`). A second ECO round (ee7c8dc, `build/eco2`) was
-run on its last database: `--only slack,electrical` passed electrical and
-left hold in shift -4.2 ps at FF. The last signed-off layout is version 1.0 (RTL 87411f5,
-run rel2; next paragraph).
+- Whole sign-off run signoff_rel6 (`signoff run signoff/okabena_flr.toml
+  -j 8 --record`, 09:01 to 10:10 UTC): SIGNOFF PASS, 29 passed; not
+  applicable: frozen, antenna, levels, faults, record; items
+  `runs/signoff_rel6/items.txt`; record `runs/signoff.csv` of this commit
+  (rel6's figures; the release run `--release` against it was not made).
+- Setup in func +4.4 / +106.4 / +148.1 ps at SS / TT / FF; hold in func
+  and shift +25.7 / +14.9 / +8.0 ps; clock-pin slew 37.4 ps at TT; slew
+  0 pins over (worst 313.6 ps against 320 at SS); IR VDD 2.33%, VSS
+  1.97%, VDDA 0.19%, VSSA 0.21%; power 190.4 mW; drc 3 of 3, lvs 7 of 7,
+  routing 0 violations, 0 opens, 0 shorts.
+- Sign-off's `files.synth` is the synthesis of 1beb106 (`make synth`,
+  101,244 cells); `equiv` (final netlist against it), `rtl` (against the
+  RTL) and `gatesim` (the bench on the final netlist) prove the patch.
+- Own checks on the same final database (`make own-checks`, beside the
+  sign-off run): 6 of 6 (clock report, scan flush, VDDA/VSSA drop, layout
+  figures, hand-off views and their check, four-state run).
+- Rebuild: rel6 is not one `make` from an empty folder. Its stages come
+  from run rel5 (`make signoff` at c6a5830, synthesis at d9e22c2; history
+  in `runs/rel5_d9e22c2.rst`); at this commit `make synth`, then `make -o`
+  on rel5's stage files and eco2's database and SPEF for
+  `build/eco3/okabena_flr_vt.odb`, the final stage, `signoff run` and
+  `make own-checks OWN_CHECK_KEEP=...` (commands in the record). A
+  `make signoff` from an empty folder at this commit synthesizes the
+  mended RTL and runs all three ECO rounds, the patch meant to write its
+  database unchanged there (that test ran on 1beb106's synthesized netlist
+  only); no such run was made.
 
 Work of issues 24 to 26 (this commit; RTL, constraints and bench differ from
-the signed-off build rel2; no layout of this RTL is signed off):
+release 1.0's build rel2; laid out and signed off as run rel6):
 
 - Issue 26: specification corrections in `doc/interface.rst`,
   `doc/datapath.rst`, `doc/integration.rst`, `doc/control.rst` and
@@ -72,7 +86,7 @@ the signed-off build rel2; no layout of this RTL is signed off):
 | 7 | west and east budgets count from the neighbours' register clock: input max + offset, output min - offset, offset = export latency + neighbour's tree - mean arrival, read at each loaded corner; the tree is 200 ps at SS (the corner of the requirement's export figure) and 160 / 140 ps at TT / FF, scaled as the block's own tree (`constraints/func.sdc`, `doc/constraints.rst`); `port_buffer` as two slots with read and write pointers, so `pcie_tx_ready` and `qe_rx_ready` drive about 43 flops each, not 1,400 | closure: run rel5 (below) |
 | 8 | `scripts/layout_figures.tcl` exits 1 on an SLVT share over 28% or an unread figure; `make layout-figures` fails with it | `make layout-figures-selftest` (40% SLVT, no core, not a database) |
 | 9 | four-state Icarus check `make four-state` (in `make ci` and the own checks): two FLRs scrubbed and released under traffic, no X or Z control output after reset; `tagtab` ends the tag scan on the frees (masked by the row's valid bit), not on the hits | `make four-state` (failed on 9066d9f: `u_dpath.tag_scan_done` X at core edges 1422 and 2625) |
-| 10 | `PLL_CTRL[0]` reaches `u_pll/RST` through a two-flop synchronizer and a flop on `ref_clk`; `FBDIV` from a `ref_clk` register loaded only at edges before which both the synchronized reset and `RST` read 1 (8ada353), so never at the edge at which `RST` rises; crossing list, SDC comments and documents in line | `pll_ctrl` rounds inside `resets` (the PLL model fails on an `RST` or `FBDIV` change off a `ref_clk` edge, or on `FBDIV` changing other than while `RST` is 1, also on values sampled at `REFCLK` falling edges); round 2 writes the divider in the ring write after the reset and fails on e8f5c0d's `clkrst` ("FBDIV 10 -> 12 ... while RST 0 -> 1", `runs/rel6_1beb106.rst`) |
+| 10 | `PLL_CTRL[0]` reaches `u_pll/RST` through a two-flop synchronizer and a flop on `ref_clk`; `FBDIV` from a `ref_clk` register loaded only at edges before which both the synchronized reset and `RST` read 1 (8ada353), so never at the edge at which `RST` rises; `RST` and the divider hold while `test_mode` is 1 (1beb106); crossing list, SDC comments and documents in line | `pll_ctrl` rounds inside `resets` (the PLL model fails on an `RST` or `FBDIV` change off a `ref_clk` edge, or on `FBDIV` changing other than while `RST` is 1, also on values sampled at `REFCLK` falling edges); round 2 writes the divider in the ring write after the reset and fails on e8f5c0d's `clkrst` ("FBDIV 10 -> 12 ... while RST 0 -> 1"); `scan_mode` writes `PLL_CTRL` on `test_clk` in test mode and fails on 8ada353's `clkrst` ("FBDIV 12 -> 10 ... not at a REFCLK edge") (`runs/rel6_1beb106.rst`) |
 
 **Version 1.0 (RTL 87411f5): signed off.** SIGNOFF PASS in the whole sign-off
 run signoff_rel2 on run rel2 (RTL 87411f5, flow of abc8cf1), and in the
@@ -115,13 +129,12 @@ against `runs/signoff.csv`. Release notes: `doc/release-1.0.rst`.
 - Figures below this section are of run r9f unless they name rel1, rel2
   or r9g; the target table is at rel2's figures.
 
-Work after release 1.0 (commits 100cd10 to this one; no signed-off result yet):
+Work after release 1.0 (commits 100cd10 to this one; signed off at this commit as run rel6):
 
 - The flow of this commit differs from rel2's (abc8cf1) in the Vt-swap
   ECO (`flow/eco_vt.tcl`, its rules in `flow/route.mk`) and in the repair
-  on the first global route, now in two sessions (d60945f). A `make
-  signoff` of this commit builds with both; no run of it has reached the
-  Vt-swap ECO on a routed database, so rel2 stays the signed-off build.
+  on the first global route, now in two sessions (d60945f). Runs rel5
+  and rel6 were built with both (rel6: SIGNOFF PASS, Status above).
 - Vt-swap ECO guard (3293a3b): the clock leaf step may not take clock
   insertion at SS over 345 ps or skew over 77 ps (bounds 350 / 80 ps), or
   further over where they were over; insertion and skew are read before
@@ -463,54 +476,57 @@ iteration to give r4 the cores.
 
 ## Targets and results
 
-Figures of run rel2 and its whole sign-off run signoff_rel2 (RTL 87411f5,
-flow of abc8cf1, `runs/rel2_abc8cf1.rst`, record `runs/signoff.csv` of
-8d4ee38), unless a row names another run. The bench figures are those of
-the bench inside signoff_rel2 (`bench` 17 of 17, `goals` 7 of 7, the
-record); synthesis and floorplan figures are rel1's (rel2 shares its
-stages to the ECO route). Run names are those of `runs/runs.rst`.
+Figures of run rel6 and its whole sign-off run signoff_rel6 (RTL 1beb106,
+layout of rel5's stages with the second and third ECO rounds,
+`runs/rel6_1beb106.rst`, record `runs/signoff.csv` of this commit), unless
+a row names another run. Bench figures are those of the bench inside
+signoff_rel6 (`bench` 17 of 17, `goals` 7 of 7); own-check figures come
+from `make own-checks` on rel6's final database; synthesis is
+`make synth` at 1beb106 (sign-off's `files.synth`); placement and global
+route figures are rel5's, whose stages rel6 keeps. Run names are those of
+`runs/runs.rst`.
 
 | Target | Bound | Measured | Run, commit |
 |---|---|---|---|
-| Bench: qe_rx beats per 1000 cycles | >= 1000 | 1000 | signoff_rel2, abc8cf1 |
-| Bench: pcie_tx beats per 1000 cycles | >= 1000 | 1000 | signoff_rel2, abc8cf1 |
-| Completion write latency | <= 5 cycles | 4 | signoff_rel2, abc8cf1 |
-| Isolation kill latency | <= 6 cycles | 4 | signoff_rel2, abc8cf1 |
-| Scrub time under full load | <= 600 cycles | 87 (workload), 260 (worst run) | signoff_rel2, abc8cf1 |
-| Wait of a buffered completion (project bound, `doc/datapath.rst`) | <= 1,000 cycles with `qe_rx` ready; 0 at full load from an empty buffer | 507 (`full_tables`), 0 at full load | ci5, 7e17709 (checked by the bench on every run; signoff_rel2's bench passes) |
-| Slots lost by other functions | 0 | 0 | signoff_rel2, abc8cf1 |
-| Mutants caught (all / control) | >= 85% / >= 70% | 29 of 30 (3 proved equivalent) / 20 of 20 | signoff_rel2, abc8cf1 |
-| Coverage, lines and branches | >= 90% | 98.6% (1,374 of 1,393) / 98.5% (449 of 456) | signoff_rel2, abc8cf1 |
-| Cells at synthesis (planned about 108,000 at `NUM_VF` = 32; locked ceiling 96,000 x 1.5) | <= 144,000 | 109,149 (96,953 without buffers and ties, sign-off `size`) | rel1 synthesis, b075727; signoff_rel2 |
-| Die area (locked goal) | <= 57,731 um2 | 57,730.3 um2 (196.884 x 293.220 um) | signoff_rel2, abc8cf1 |
-| Floorplan utilization in the fixed outline | 52% at the frozen RTL | 52.28% | rel1 floorplan, b075727 |
-| Placed worst setup slack, SS, func (ideal clocks) | >= -50 ps | -77 ps (miss; closed by the later repair stages) | r8 placement, 87411f5 (rel1's placement is the same) |
-| Global route overflow | 0 | 0 (first and second global route) | rel1, b075727 |
-| Setup on the second global route, SS (route gate: within 30 ps) | before detailed route | -15.4 ps, TNS -0.03 ns: gate PASS | rel1, b075727 |
-| Detailed route violations | 0 | 0 (detailed route and incremental ECO route); sign-off `routing` 0 violations, 0 opens, 0 shorts | rel1, b075727; signoff_rel2 |
-| Utilization, routed (cells, taps, macros; fillers out) | | 61.02% | rel2 final, abc8cf1 |
-| Cells, routed (fillers out) | planned about 108,000 at synthesis | 141,237 (7,564 taps, 35,501 buffers and ties, 98,172 logic) | rel2 final, abc8cf1 |
-| SLVT share of cells, routed | <= 28% | 11.10% | rel2 final, abc8cf1 |
-| Clock insertion, PLL to flops and SRAMs, extracted SPEF | <= 350 ps at SS | 341.1 (SS), 280.0 (TT), 250.3 (FF); 20,216 flops, 26 SRAM clock pins | rel2 final, own clock report, abc8cf1 |
-| Clock skew, same set and parasitics | <= 80 ps at SS | 65.9 (SS), 63.3 (TT), 62.8 (FF) | rel2 final, own clock report, abc8cf1 |
-| Export latency clk_out_w / clk_out_e, SS | 150 +/- 20 ps | 150.8 / 137.0 ps (TT 113.9 / 107.0, FF 93.5 / 90.7) | rel2 final, own clock report, abc8cf1 |
-| VDDA / VSSA static drop (own script, PLL 2 mW) | <= 2% | 0.174% / 0.200% | rel2 final, own script, abc8cf1 |
-| Scan chain flush, final netlist (own check) | every chain | 16 of 16 chains (longest 1,424) | rel2 final, abc8cf1 |
-| Hand-off views check (own check) | pass | pass | rel2 final, abc8cf1 |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed | signoff_rel2, abc8cf1 |
-| Sign-off: function and logic (bench, coverage, mutants, gatesim, size, equiv, structure, crossings, rtl) | pass | pass (bench 17 of 17, gatesim 24 of 24, equiv 6 of 6, structure 7 of 7, crossings 10 of 10, rtl 6 of 6) | signoff_rel2, abc8cf1 |
-| Sign-off: lock, rebuilt, design, placement, grid, macros, power, parasitics, corners | pass | pass | signoff_rel2, abc8cf1 |
-| Sign-off: drc, lvs | pass | pass (drc 3 of 3, 258 deck rules; lvs 7 of 7) | signoff_rel2, abc8cf1 |
-| Sign-off: setup, func, SS / TT / FF | >= 0 | +3.1 / +105.4 / +155.0 ps | signoff_rel2, abc8cf1 |
-| Sign-off: hold, func, SS / TT / FF | >= 0 | +20.6 / +14.1 / +6.0 ps | signoff_rel2, abc8cf1 |
-| Sign-off: setup, shift, SS / TT / FF | >= 0 | +5.81 / +6.18 / +6.38 ns | signoff_rel2, abc8cf1 |
-| Sign-off: hold, shift, SS / TT / FF | >= 0 | +20.6 / +14.1 / +6.0 ps | signoff_rel2, abc8cf1 |
-| Sign-off: slew and capacitance, SS / TT / FF | within Liberty and SDC | pass (electrical 13 of 13; worst slew 0.301 ns against 0.32 at SS) | signoff_rel2, abc8cf1 |
-| Sign-off: static IR, VDD / VSS / VDDA / VSSA | <= 3% / 3% / 2% / 2% | 2.34% / 1.70% / 0.19% / 0.21% (ir 4 of 4) | signoff_rel2, abc8cf1 |
-| Power at the workload (func, TT) | recorded | 192.7 mW | signoff_rel2, abc8cf1 |
-| Sign-off: clocks (clock slew <= 60 ps at TT, port-register skew, exports) | pass | pass, 13 of 13 (clock slew 37.0 ps at TT; core_clk port skew 26.2 / 28.9 / 33.0 ps against 50) | signoff_rel2, abc8cf1 |
-| Sign-off: constrained, exceptions, sdc | pass | pass (constrained 19 of 19, exceptions 3 of 3, sdc 22 of 22) | signoff_rel2, abc8cf1 |
-| Sign-off: routing, goals, levels, record | pass | routing 5 of 5, goals 7 of 7; levels N/A (no hardened block); record N/A (19 figures written to `runs/signoff.csv`) | signoff_rel2, abc8cf1 |
+| Bench: qe_rx beats per 1000 cycles | >= 1000 | 1000 | signoff_rel6, 1beb106 |
+| Bench: pcie_tx beats per 1000 cycles | >= 1000 | 1000 | signoff_rel6, 1beb106 |
+| Completion write latency | <= 5 cycles | 4 | signoff_rel6, 1beb106 |
+| Isolation kill latency | <= 6 cycles | 4 (runs' maximum; `workload` at seed 1: 0) | signoff_rel6, 1beb106 |
+| Scrub time under full load | <= 600 cycles | 87 (workload), 260 (worst run) | signoff_rel6, 1beb106 |
+| Wait of a buffered completion (project bound, `doc/datapath.rst`) | <= 1,000 cycles with `qe_rx` ready; 0 at full load from an empty buffer | checked by the bench on every run (fails over the bound) | signoff_rel6's bench, 1beb106 |
+| Slots lost by other functions | 0 | 0 | signoff_rel6, 1beb106 |
+| Mutants caught (all / control) | >= 85% / >= 70% | 30 of 30, 2 proved equivalent (100%) / 19 of 20 (95%; survivor 94, Weaknesses) | signoff_rel6, 1beb106 |
+| Coverage, lines and branches | >= 90% | 99.46% (1,484 of 1,492) / 99.18% (485 of 489) | signoff_rel6, 1beb106 |
+| Cells at synthesis (planned about 108,000 at `NUM_VF` = 32; locked ceiling 96,000 x 1.5) | <= 144,000 | 101,244 (91,728 without buffers and ties, sign-off `size`) | synthesis of 1beb106; signoff_rel6 |
+| Die area (locked goal) | <= 57,731 um2 | 57,730.3 um2 (196.884 x 293.220 um) | signoff_rel6 |
+| Floorplan utilization in the fixed outline | 52% at the frozen RTL | 52.69% at placement | rel5 placement, d9e22c2 |
+| Placed worst setup slack, SS, func (ideal clocks) | >= -50 ps | -96 ps (miss; closed by the later repair stages) | rel5 placement, d9e22c2 |
+| Global route overflow | 0 | 0 (first and second global route) | rel5, c6a5830 |
+| Setup on the second global route, SS (route gate: within 30 ps) | before detailed route | -4.9 ps, TNS -0.01 ns: gate PASS | rel5, c6a5830 |
+| Detailed route violations | 0 | 0 (detailed route and the three ECO routes); sign-off `routing` 0 violations, 0 opens, 0 shorts | rel5; rel6 eco3; signoff_rel6 |
+| Utilization, routed (cells, taps, macros; fillers out) | | 60.06% | rel6 final, own layout figures; signoff_rel6 |
+| Cells, routed (fillers out) | planned about 108,000 at synthesis | 133,664 (7,564 taps, 33,202 buffers and ties, 92,898 logic) | rel6 final, own layout figures |
+| SLVT share of cells, routed | <= 28% | 12.51% | rel6 final, own layout figures |
+| Clock insertion, PLL to flops and SRAMs, extracted SPEF | <= 350 ps at SS | 341.9 (SS), 273.0 (TT), 242.8 (FF); 20,362 flops, 26 SRAM clock pins | rel6 final, own clock report |
+| Clock skew, same set and parasitics | <= 80 ps at SS | 65.3 (SS), 53.1 (TT), 50.5 (FF) | rel6 final, own clock report |
+| Export latency clk_out_w / clk_out_e, SS | 150 +/- 20 ps | 152.0 / 133.7 ps (TT 114.8 / 103.8, FF 94.2 / 87.6) | rel6 final, own clock report |
+| VDDA / VSSA static drop (own script, PLL 2 mW) | <= 2% | 0.174% / 0.200% | rel6 final, own script |
+| Scan chain flush, final netlist (own check) | every chain | 16 of 16 chains (longest 1,424) | rel6 final |
+| Hand-off views check (own check) | pass | pass | rel6 final |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed | signoff_rel6 |
+| Sign-off: function and logic (bench, coverage, mutants, gatesim, size, equiv, structure, crossings, rtl) | pass | pass (bench 17 of 17, gatesim 24 of 24, equiv 6 of 6, structure 7 of 7, crossings 11 of 11, rtl 6 of 6) | signoff_rel6 |
+| Sign-off: lock, rebuilt, design, placement, grid, macros, power, parasitics, corners | pass | pass | signoff_rel6 |
+| Sign-off: drc, lvs | pass | pass (drc 3 of 3, 258 deck rules; lvs 7 of 7) | signoff_rel6 |
+| Sign-off: setup, func, SS / TT / FF | >= 0 | +4.4 / +106.4 / +148.1 ps | signoff_rel6 |
+| Sign-off: hold, func, SS / TT / FF | >= 0 | +25.7 / +14.9 / +8.0 ps | signoff_rel6 |
+| Sign-off: setup, shift, SS / TT / FF | >= 0 | +3.33 / +3.51 / +3.62 ns | signoff_rel6 |
+| Sign-off: hold, shift, SS / TT / FF | >= 0 | +25.7 / +14.9 / +8.0 ps | signoff_rel6 |
+| Sign-off: slew and capacitance, SS / TT / FF | within Liberty and SDC | pass (electrical 13 of 13; worst slew 313.6 ps against 320 at SS) | signoff_rel6 |
+| Sign-off: static IR, VDD / VSS / VDDA / VSSA | <= 3% / 3% / 2% / 2% | 2.33% / 1.97% / 0.19% / 0.21% (ir 4 of 4) | signoff_rel6 |
+| Power at the workload (func, TT) | recorded | 190.4 mW | signoff_rel6 |
+| Sign-off: clocks (clock slew <= 60 ps at TT, port-register skew, exports) | pass | pass, 13 of 13 (clock slew 37.4 ps at TT; core_clk port skew 38.0 / 29.4 / 26.6 ps at SS / TT / FF against 50) | signoff_rel6 |
+| Sign-off: constrained, exceptions, sdc | pass | pass (constrained 19 of 19, exceptions 3 of 3, sdc 22 of 22) | signoff_rel6 |
+| Sign-off: routing, goals, levels, record | pass | routing 5 of 5, goals 7 of 7; levels N/A (no hardened block); record N/A (19 figures written to `runs/signoff.csv`) | signoff_rel6 |
 
 ## RTL freeze
 
@@ -598,6 +614,9 @@ Closed:
   signoff_rel2 on run rel2 (flow of abc8cf1), with the own checks 5 of 5
   on the same database (`runs/rel2_abc8cf1.rst`); `make signoff` rebuilds
   it.
+- Issue 24: SIGNOFF PASS of this commit's RTL (1beb106) and constraints
+  on run rel6 (whole run signoff_rel6, own checks 6 of 6 on the same
+  database, hand-off views rebuilt and checked; `runs/rel6_1beb106.rst`).
 - Static IR at the workload: VDD 2.34%, VSS 1.70%, VDDA 0.19%, VSSA 0.21%
   (signoff_rel2; bounds 3% and 2%).
 - Port-register skew (sign-off `clocks`) and both export latencies at SS
@@ -623,33 +642,14 @@ Closed:
 Open (each also in `signoff/pending` where sign-off judges it;
 `signoff/pending` is empty at signoff_rel2):
 
-- Issue 24: one layout of this commit's RTL and constraints to SIGNOFF
-  PASS in the whole sign-off run, with the own checks and a target table
-  at that result. Run rel5 (`runs/rel5_d9e22c2.rst`) reached GDS and
-  signoff_rel5 failed 4 checks:
-  - `gatesim`: the final netlist's `+test=scan_mode` ("FBDIV 10 -> 0 ...
-    while RST 0 -> 1"). RTL fault in `rtl/clkrst.sv`: the divider register
-    loads at the `ref_clk` edge at which `RST` rises, so a scan shift that
-    leaves a different ring divider changes `FBDIV` with `RST`. Mend: load
-    only while `RST` already reads 1; then a new layout. Not made.
-  - `slack`: hold -20.6 ps at FF (-7.5 ps at TT) in func and shift on 7
-    scan links in `u_ring.u_status`; setup met at every corner.
-  - `electrical`: 9 pins over the 320 ps slew limit at SS (386 ps).
-  - `clocks`: clock-pin slew 62.9 ps at TT on 19 ring-domain pins (60).
-  The second ECO round (`build/eco2`, ee7c8dc) on rel5's last database:
-  sign-off run signoff_eco2 (`--only slack,electrical`) passed
-  `electrical` 13 of 13 and read setup +5.9 ps, hold in func met, hold
-  in shift -4.2 ps at FF on 3 endpoints (`u_ring.u_status.held[103]` to
-  `req_unclaimed[31]`); clocks and gatesim were not run on it.
-- The own checks on rel5's final database were not run (their sub-make
-  reran stages; stopped, `runs/rel5_d9e22c2.rst`). `make signoff`'s
-  own-checks sub-make gets no `-o`, so a run continued with `-o` must run
-  the own checks by hand.
-- Hand-off views: `scripts/handoff_views.tcl` comments now name the 11
-  `ref_clk` flops; the views were not rebuilt on a layout of this RTL.
-- The release record `runs/signoff.csv` is rel2's (the bench's
-  `iso_kill_latency_cycles` of `+test=workload` at seed 1 now reads 0, the
-  runs' maximum 4).
+- A `make signoff` of this commit from an empty build folder: not run
+  (about 7 h 30 min here, rel5's stage times; longer than a session).
+  rel6 descends from rel5's stages, synthesized from d9e22c2, and carries
+  the PLL control mends as a patch (`flow/eco_patch.tcl`). The patch's
+  test for an already mended database was run on 1beb106's synthesized
+  netlist only, not on a laid-out one.
+- The PLL control weakness at `rst_n` (Weaknesses below): a usage rule,
+  not a mend.
 
 - Issue 12's release run from a clean checkout with `build/` empty in one
   `make signoff`: release1 ran on rel2's build (see Status). Run rel3
@@ -684,16 +684,12 @@ Open (each also in `signoff/pending` where sign-off judges it;
 
 Next work, in order:
 
-- Mend the `FBDIV` load in `rtl/clkrst.sv` (load while `RST` reads 1),
-  with a bench or model check that fails before it on the scan shift or a
-  ring reset that leaves the ring divider unequal to `FBDIV`.
-- Lay the mended RTL out from an empty folder (`make signoff`; the second
-  ECO round is in the flow). Read the clock-leaf slew of the ring domain
-  (`u_ring.u_status.cpl_dropped[1]/CLK`, 62.9 ps at TT) and the shift hold
-  on `u_ring.u_status` scan links before the ECO, and give the ECO's long
-  leaf rule or the tree stage the fix.
-- Run the own checks in the same run, with every stage built by one
-  `make`.
+- A `make signoff` from an empty build folder at this commit, over two
+  sessions, to show that the flow reaches sign-off on the mended RTL
+  without the patch (the patch then writes its database unchanged).
+- PLL control at `rst_n`: a power-on reset or a synchronous sequence
+  (raise `RST`, load 10, release) needs a specification decision, since
+  without a power-on reset it stops the PLL at every `rst_n`.
 
 - rel4's setup at SS after the ECO route (-60.8 ps, worst endpoint under
   the ECO-split leaf `eco_leaf_5_buf`): read the launch and capture
