@@ -126,8 +126,8 @@ against `runs/signoff.csv`. Release notes: `doc/release-1.0.rst`.
   against -15.4 ps), its Vt-swap ECO ends at -1.1 ps at SS, and its own
   clock report misses insertion at SS (355.0 ps against 350). It was
   stopped inside its `--release` sign-off run at the landing.
-- Figures below this section are of run r9f unless they name rel1, rel2
-  or r9g; the target table is at rel2's figures.
+- Figures below this section are of run r9f unless they name a run
+  (rel1, rel2, r9g, rel5, rel6); the target table is at rel6's figures.
 
 Work after release 1.0 (commits 100cd10 to this one; signed off at this commit as run rel6):
 
@@ -610,17 +610,16 @@ Closed:
   on global-route parasitics, detailed route, fill, timing ECO on the
   extracted SPEF and its route, final database with SPEF, GDS; hand-off
   views (`make views`).
-- SIGNOFF PASS of the full-size design at RTL 87411f5: whole sign-off run
-  signoff_rel2 on run rel2 (flow of abc8cf1), with the own checks 5 of 5
-  on the same database (`runs/rel2_abc8cf1.rst`); `make signoff` rebuilds
-  it.
+- Release 1.0: SIGNOFF PASS of the full-size design at RTL 87411f5, whole
+  sign-off run signoff_rel2 on run rel2 (flow of abc8cf1), with the own
+  checks 5 of 5 on the same database (`runs/rel2_abc8cf1.rst`).
 - Issue 24: SIGNOFF PASS of this commit's RTL (1beb106) and constraints
   on run rel6 (whole run signoff_rel6, own checks 6 of 6 on the same
   database, hand-off views rebuilt and checked; `runs/rel6_1beb106.rst`).
-- Static IR at the workload: VDD 2.34%, VSS 1.70%, VDDA 0.19%, VSSA 0.21%
-  (signoff_rel2; bounds 3% and 2%).
+- Static IR at the workload: VDD 2.33%, VSS 1.97%, VDDA 0.19%, VSSA 0.21%
+  (signoff_rel6; bounds 3% and 2%).
 - Port-register skew (sign-off `clocks`) and both export latencies at SS
-  (150.8 / 137.0 ps, own clock report) on rel2's routed design.
+  (152.0 / 133.7 ps, own clock report) on rel6's routed design.
 - RTL freeze at a59baa2, with its outline; two changes after it, each
   with its reason (above).
 - A completion could leave `qe_rx` twice (a bypass in the cycle that frees
@@ -640,7 +639,7 @@ Closed:
   that frees those nets. Each has its record under `runs/`.
 
 Open (each also in `signoff/pending` where sign-off judges it;
-`signoff/pending` is empty at signoff_rel2):
+`signoff/pending` is empty at signoff_rel6):
 
 - A `make signoff` of this commit from an empty build folder: not run
   (about 7 h 30 min here, rel5's stage times; longer than a session).
