@@ -967,7 +967,8 @@ command, which is the project's sign-off. `make model` also needs Debian's
 | `scripts/equiv_pick.sh`, `scripts/equiv_module.sh MODULE COMMIT` | proofs that a restructured RTL block equals its earlier form (`EQUIV PASS` / `EQUIV FAIL`) |
 | `make route` | global route, repair on its parasitics (slew, hold, setup by sizing, hold again), second global route, then the detailed-route gate (`flow/route_gate.sh`: overflow 0, setup within 30 ps; `ROUTE_GATE=0` overrides it for a trial), detailed route, fill (`doc/closure.rst`) |
 | `make eco` | timing ECO on the routed database and its SPEF (`flow/eco.tcl`: shift, func, shift sessions), its incremental route (`flow/eco_route.tcl`, `ECO_ROUTE_FULL=0` by default: the touched nets and the nets whose wires land off an access point; about 26 GB; `ECO_ROUTE_FULL=1` routes every net again) |
-| `make finish` | the Vt-swap ECO (`flow/eco_vt.tcl`), then the final database, SPEF and GDS; `FINAL_SOURCE_ODB=build/route/okabena_flr.odb` takes the routed database without the ECO |
+| `make finish` | the Vt-swap ECO (`flow/eco_vt.tcl`), the second and third ECO rounds (`build/eco2`, `build/eco3`: the PLL control patch `flow/eco_patch.tcl`, then the ECO sessions, route and Vt swaps again; `ECO_ROUNDS=1` or `2` stops earlier), then the final database, SPEF and GDS; `FINAL_SOURCE_ODB=build/route/okabena_flr.odb` takes the routed database without the ECO |
+| `make own-checks OWN_CHECK_KEEP="files"` | the own checks, with `-o` on the named files in their sub-make (a run continued with `make -o` names the same files) |
 | `make views views-check` | hand-off views (abstract LEF, Liberty at SS, TT and FF with the core interface on a model clock at `ref_clk`, copies of GDS, netlist, SPEF, SDC) and the own check of their pins and arcs |
 | `make signoff` | every stage to GDS, then `signoff run` whole with `--record` (writes `runs/signoff.csv`), beside it `make own-checks` |
 | `make signoff SIGNOFF_RECORD=--release` | the same with the release bars instead: nothing open, figures within the committed record (the record must come from a run of its own first) |
