@@ -648,6 +648,15 @@ tree). "GR overflow" is the global-route estimate after placement.
      - 
      - 0
      - power 190.4 mW; IR 2.33%
+   * - ci22
+     - 1beb106
+     - ``bash .ci/run`` on a clean clone of 266aa8a, empty HOME: ``make ci`` 7 of 7 (beside the release run release_rel6)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - ci21
      - 1beb106
      - ``bash .ci/run`` on a clean clone of 78d601e, empty HOME: ``make ci`` 7 of 7 (beside signoff_rel6)
