@@ -138,6 +138,16 @@ Sign-off signoff_rel6 (09:01 to 10:10 UTC, -j 8)
   11 of 11; coverage 99.46% lines, 99.18% branches; mutants 30 of 30 (2
   proved equivalent), control 19 of 20 (survivor 94, README).
 
+Release run release_rel6 (10:14 to 11:22 UTC, -j 8)
+----------------------------------------------------
+
+* ``signoff run signoff/okabena_flr.toml --release -j 8 --out
+  build/signoff/release_rel6`` in ``/work/rel6`` at 266aa8a (its
+  ``runs/signoff.csv`` is signoff_rel6's record, committed in f0b6953), on
+  the same final database: SIGNOFF PASS, 30 passed, ``record`` 21 of 21;
+  not applicable: frozen, antenna, levels, faults. Items
+  ``runs/signoff_rel6/items_release.txt``. CI pre-check ci22 ran beside it.
+
 Own checks (09:02 to 09:33 UTC, beside the sign-off run)
 --------------------------------------------------------
 

@@ -648,6 +648,15 @@ tree). "GR overflow" is the global-route estimate after placement.
      - 
      - 0
      - power 190.4 mW; IR 2.33%
+   * - release_rel6
+     - 1beb106
+     - ``signoff run ... --release -j 8`` on rel6's final database at 266aa8a: SIGNOFF PASS, 30 passed, record 21 of 21; items ``runs/signoff_rel6/items_release.txt``
+     - +0.0044
+     - 0.00
+     - +0.0080
+     - 
+     - 0
+     - power 190.4 mW
    * - ci22
      - 1beb106
      - ``bash .ci/run`` on a clean clone of 266aa8a, empty HOME: ``make ci`` 7 of 7 (beside the release run release_rel6)

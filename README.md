@@ -35,7 +35,11 @@ flow of 08bb4a1) and repairs timing again (`runs/rel6_1beb106.rst`).
   -j 8 --record`, 09:01 to 10:10 UTC): SIGNOFF PASS, 29 passed; not
   applicable: frozen, antenna, levels, faults, record; items
   `runs/signoff_rel6/items.txt`; record `runs/signoff.csv` of this commit
-  (rel6's figures; the release run `--release` against it was not made).
+  (rel6's figures).
+- Release run release_rel6 (`signoff run signoff/okabena_flr.toml
+  --release -j 8`, 10:14 to 11:22 UTC, same build, at 266aa8a): SIGNOFF
+  PASS, 30 passed, `record` 21 of 21 against `runs/signoff.csv`; items
+  `runs/signoff_rel6/items_release.txt`.
 - Setup in func +4.4 / +106.4 / +148.1 ps at SS / TT / FF; hold in func
   and shift +25.7 / +14.9 / +8.0 ps; clock-pin slew 37.4 ps at TT; slew
   0 pins over (worst 313.6 ps against 320 at SS); IR VDD 2.33%, VSS
@@ -513,7 +517,7 @@ route figures are rel5's, whose stages rel6 keeps. Run names are those of
 | VDDA / VSSA static drop (own script, PLL 2 mW) | <= 2% | 0.174% / 0.200% | rel6 final, own script |
 | Scan chain flush, final netlist (own check) | every chain | 16 of 16 chains (longest 1,424) | rel6 final |
 | Hand-off views check (own check) | pass | pass | rel6 final |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed | signoff_rel6 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed; release run: SIGNOFF PASS, 30 passed, record 21 of 21 | signoff_rel6; release_rel6 |
 | Sign-off: function and logic (bench, coverage, mutants, gatesim, size, equiv, structure, crossings, rtl) | pass | pass (bench 17 of 17, gatesim 24 of 24, equiv 6 of 6, structure 7 of 7, crossings 11 of 11, rtl 6 of 6) | signoff_rel6 |
 | Sign-off: lock, rebuilt, design, placement, grid, macros, power, parasitics, corners | pass | pass | signoff_rel6 |
 | Sign-off: drc, lvs | pass | pass (drc 3 of 3, 258 deck rules; lvs 7 of 7) | signoff_rel6 |
