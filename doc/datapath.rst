@@ -411,8 +411,8 @@ Wait of a buffered completion
        - 233
      * - ``cpl_order``
        - 405 before the busy-input rounds; fails round 0 with them (1,502)
-       - 203
-       - 853 (815 before the busy-input rounds)
+       - 174
+       - 814
      * - ``full_tables``
        - 507
        - 507
@@ -434,11 +434,6 @@ Wait of a buffered completion
   Not measured with the hold.
 * Waits that end in a frozen-head free are not seen at the ports and are
   not checked by the bench.
-* The ``cpl_order`` row is of an older bench: the bench of 90d3b03 on
-  this commit's RTL prints a worst wait of 174 cycles and 814 completions
-  delivered after a wait (``CPL_WAIT``); the queued-line rounds of
-  ``+test=cpl_order`` are not counted there (their own check reads the
-  ``qe_rx`` edges).
 
 Transmit path
 -------------

@@ -600,10 +600,7 @@ Release
   cycles in which ``pcie_rx_ready`` is 0.
 
 On release the frozen bit clears, a notice with ``kind`` = 2 leaves on
-``qe_frz`` and ``iso_release_valid`` pulses with ``F``. With that notice
-taken at edge r, an event for ``F`` sampled at r-2 or earlier holds the
-release back; one sampled at r-1 comes after the release and freezes ``F``
-again. An acknowledgement
+``qe_frz`` and ``iso_release_valid`` pulses with ``F``. An acknowledgement
 for a function that is not frozen is ignored.
 
 * Once all three hold, the release notice follows within ``NUM_FUNC`` + 10
