@@ -74,7 +74,7 @@
       "+test=stale_window,stale_tag",
       "+test=frozen_requests",
       "+test=decode_commit,config",
-      "+test=resets",
+      "+test=resets,pll_rst_n",
       "+test=scan_mode",
       "+test=ur_order,ordering",
       "+test=kill_queued,kill_stall"

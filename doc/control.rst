@@ -103,9 +103,10 @@ Resets
   the west ports (``pcie_*``, ``iso_*``) with one copy of
   ``u_core_reset``'s second stage, the east ports (``qe_*``) with another
   (``core_reset_port``), and ``ring_out_valid`` with ``ring_reset``.
-* The PLL reset is ``PLL_CTRL[0]``, 0 after a ring reset, so ``rst_n``
-  never stops the PLL. A PLL reset written over the ring resets the core
-  alone. The ring node keeps its registers.
+* ``rst_n`` leaves a PLL that runs as after a reset (locked, ``RST`` 0,
+  ``FBDIV`` 10) running, and resets any other at ``ref_clk`` edges (PLL
+  control pins). A PLL reset written over the ring resets the core alone.
+  The ring node keeps its registers.
 
 PLL control pins
 ----------------
@@ -137,16 +138,29 @@ both leave ``ref_clk`` flops in ``u_clkrst``:
   reads 1, at the latest at the ring edge that clears it. The
   synchronizer's first stage sees that clear one ``ref_clk`` edge before
   the last load, so the divider is then stable for at least 10 ns.
-* ``RST`` and the divider register have an asynchronous clear and preset
-  from ``u_ref_reset``, a reset synchronizer on ``ref_clk`` released by
-  ``rst_n``, to 0 and 10: with ``PLL_CTRL`` at its reset value (0xA00)
-  ``rst_n`` never stops the PLL. Like the other DFFASRHQN flops they stay
-  out of the scan chains.
-* Usage rule: ``rst_n`` is asserted only with ``FBDIV`` at 10 and ``RST``
-  at 0 (``PLL_CTRL`` written back to 0xA00 first). Otherwise the
-  asynchronous preset and clear change ``FBDIV`` or ``RST`` off a
-  ``REFCLK`` edge and ``FBDIV`` while ``RST`` is 0, which the PLL's
-  contract forbids (open weakness, README).
+* ``rst_n`` reaches ``RST`` and the divider register only at ``ref_clk``
+  edges; neither has an asynchronous clear or preset. ``u_ref_reset``
+  asserts at once on ``rst_n`` low and releases two ``ref_clk`` edges
+  after ``rst_n`` rises, so it holds a pulse of any width for at least two
+  edges; ``ref_reset_retimed`` is that reset one edge later, and is the only
+  form in which the two flops read it.
+* At each edge with ``ref_reset_retimed`` at 1 and the PLL not running as
+  after a reset (lock seen through ``u_lock_ref``, ``RST`` 0, ``FBDIV``
+  10), ``RST`` is set to 1; at each such edge with ``RST`` already 1 the
+  divider takes 10. ``RST`` falls at the first edge with
+  ``ref_reset_retimed`` at 0, as ``PLL_CTRL[0]`` is then 0. Sequence for
+  an ``rst_n`` that falls between edges e0 and e1 of ``ref_clk``: ``RST``
+  1 from e2, ``FBDIV`` 10 from e3, ``RST`` 0 from the third or fourth edge
+  after ``rst_n`` rises (the fourth edge at the earliest after e0).
+* A PLL running at divider 10, out of reset and locked, keeps running
+  through ``rst_n``: the core domain is reset and released by ``rst_n``
+  alone.
+* ``u_lock_ref`` (two flops, no clear) reads ``LOCK`` on ``ref_clk``:
+  ``rst_n`` must not make a running PLL look unlocked. After power-up
+  ``LOCK`` is 0, so the first ``rst_n`` resets the PLL from any state.
+* ``RST``, the divider register and ``ref_reset_retimed`` stay out of the
+  scan chains (``SCAN_EXCLUDE`` in ``flow/clock.mk``; in the layout of run
+  rel7 they are the ECO's flops, ``flow/eco_patch_reset.tcl``).
 
 Lock synchronizers
 ------------------
@@ -166,6 +180,10 @@ Lock synchronizers
      - core
      - core clear
      - core reset release
+   * - ``u_clkrst/u_lock_ref``
+     - ``ref_clk``
+     - none
+     - whether ``rst_n`` resets the PLL (PLL control pins)
 
 Configuration transfer
 ----------------------

@@ -682,7 +682,8 @@ least every 40 ring cycles.
      - RW
      - 0x00000A00
      - [0] PLL reset, [13:8] feedback divider; the divider changes only on a
-       write made while [0] already reads 1
+       write made while [0] already reads 1; after ``rst_n`` the PLL pins
+       equal the reset value (divider 10, out of reset)
    * - 0x014
      - ``STATUS``
      - RO
@@ -780,8 +781,14 @@ PLL
   divider at the edges before which both the synchronized reset and ``RST``
   read 1, so only while ``RST`` is 1 (``doc/control.rst``, PLL control
   pins). ``PLL_CTRL[0]`` held at 1 for 30 ns or more loads the divider.
-  While ``test_mode`` is 1 both hold. ``rst_n`` is asserted only with
-  ``PLL_CTRL`` at 0xA00 (``doc/control.rst``, PLL control pins).
+  While ``test_mode`` is 1 both hold.
+* ``rst_n`` changes ``RST`` and ``FBDIV`` only at ``ref_clk`` edges. A PLL
+  locked at divider 10 and out of reset keeps running through ``rst_n``.
+  Any other PLL is reset: ``RST`` rises at the second ``ref_clk`` edge
+  after ``rst_n`` falls, ``FBDIV`` takes 10 one edge later, and ``RST``
+  falls at the third or fourth edge after ``rst_n`` rises; the PLL then
+  locks at divider 10 and the core leaves reset after lock
+  (``doc/control.rst``, PLL control pins).
 * Lock is synchronized into the core domain (core reset) and the ring domain
   (``STATUS.PLL_LOCK``).
 

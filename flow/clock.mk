@@ -46,11 +46,16 @@ clock_libs = $(call clock_cell_libs,$(1)) $(call clock_macro_libs,$(1))
 .PHONY: scan cts repair clock_report scan_flush clock_checks_fail
 
 # SCAN INSERTION
+# Kept out of the chains besides the synchronizers that flow/scan.tcl finds:
+# the ref_clk flops that drive u_pll/RST and FBDIV and the retimed ref_clk
+# reset that they read (rtl/clkrst.sv), since shift data must not reach the
+# PLL.
+SCAN_EXCLUDE ?= u_clkrst.pll_reset* u_clkrst.pll_divider* u_clkrst.ref_reset_retimed*
 scan: $(CLOCK_BUILD)/scan/okabena_flr.odb
 
 $(CLOCK_BUILD)/scan/okabena_flr.odb: $(CLOCK_PLACED_ODB) flow/scan.tcl $(CLOCK_SDC)
 	mkdir -p $(CLOCK_BUILD)/scan
-	SCAN_INPUT_ODB=$(CLOCK_PLACED_ODB) SCAN_OUTPUT_DIR=$(CLOCK_BUILD)/scan SCAN_SDC=$(CLOCK_SDC) \
+	SCAN_INPUT_ODB=$(CLOCK_PLACED_ODB) SCAN_OUTPUT_DIR=$(CLOCK_BUILD)/scan SCAN_SDC=$(CLOCK_SDC) SCAN_EXCLUDE="$(SCAN_EXCLUDE)" \
 	SCAN_LIBERTY="$(call clock_libs,SS)" TMPDIR=/tmp \
 	openroad -no_init -exit flow/scan.tcl > $(CLOCK_BUILD)/scan/scan.log 2>&1 || { tail -20 $(CLOCK_BUILD)/scan/scan.log; exit 1; }
 

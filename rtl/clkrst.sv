@@ -105,17 +105,29 @@ module clkrst (
   //   next release loads the divider again.
   // * While test_mode is 1, RST and the divider register hold: a scan
   //   shift loads PLL_CTRL's ring flops with shift data, which must not
-  //   reach the PLL (the reset that ends test mode would then set FBDIV
-  //   back to 10 asynchronously while RST is 0).
-  // * The divider register and the RST flop are cleared by a ref_clk reset
-  //   synchronizer on rst_n, to the ring's reset values (divider 10, RST
-  //   0): with PLL_CTRL at its reset value rst_n never stops the PLL. They
-  //   are flops with an asynchronous clear or preset (DFFASRHQN) and stay
-  //   out of the scan chains. An rst_n asserted while FBDIV is not 10 or
-  //   RST is 1 changes that pin asynchronously, not at a REFCLK edge
-  //   (doc/control.rst, PLL control pins).
+  //   reach the PLL.
+  // * rst_n reaches RST and the divider only at ref_clk edges. u_ref_reset
+  //   asserts at once on rst_n low and releases two ref_clk edges after rst_n
+  //   rises, so it holds any rst_n pulse for at least two edges;
+  //   ref_reset_retimed is that reset one ref_clk edge later, the only form
+  //   in which RST and the divider read it (no asynchronous clear or preset
+  //   on them).
+  // * A PLL that runs as after a reset (lock seen in the ref_clk domain,
+  //   RST 0, FBDIV 10) is left running by rst_n. Any other is reset: at each
+  //   edge with ref_reset_retimed 1, RST is set to 1, and the divider takes
+  //   10 where RST already reads 1. RST then falls at the first edge with
+  //   ref_reset_retimed 0 (PLL_CTRL[0] is 0 after the ring reset), so the
+  //   pins end at the ring's reset values (divider 10, RST 0).
+  // * Lock enters the ref_clk domain through a two-flop synchronizer without
+  //   a clear: rst_n must not make a running PLL look unlocked. After power-up
+  //   it reads the PLL's LOCK, 0 while RST is unknown, two edges later.
+  // * RST, the divider and ref_reset_retimed stay out of the scan chains
+  //   (SCAN_EXCLUDE, flow/clock.mk).
   logic ref_reset;
+  logic ref_reset_retimed;
+  logic lock_ref;
   logic pll_reset_synced;
+  logic pll_running;
 
   reset_sync u_ref_reset (
     .clock      (ref_clk),
@@ -125,6 +137,17 @@ module clkrst (
     .reset      (ref_reset)
   );
 
+  always_ff @(posedge ref_clk) begin
+    ref_reset_retimed <= ref_reset;
+  end
+
+  sync_2ff u_lock_ref (
+    .clock    (ref_clk),
+    .clear_n  (1'b1),
+    .data_in  (pll_lock),
+    .data_out (lock_ref)
+  );
+
   sync_2ff u_pll_reset_sync (
     .clock    (ref_clk),
     .clear_n  (rst_n),
@@ -132,14 +155,22 @@ module clkrst (
     .data_out (pll_reset_synced)
   );
 
-  always_ff @(posedge ref_clk or posedge ref_reset) begin
-    if (ref_reset) begin
-      pll_reset   <= 1'b0;
-      pll_divider <= 6'd10;
-    end else if (!test_mode) begin
-      pll_reset <= pll_reset_synced;
-      if (pll_reset_synced && pll_reset) begin
-        pll_divider <= pll_divider_ring;
+  assign pll_running = lock_ref && !pll_reset && (pll_divider == 6'd10);
+
+  always_ff @(posedge ref_clk) begin
+    if (!test_mode) begin
+      if (ref_reset_retimed) begin
+        if (!pll_running) begin
+          pll_reset <= 1'b1;
+        end
+        if (pll_reset) begin
+          pll_divider <= 6'd10;
+        end
+      end else begin
+        pll_reset <= pll_reset_synced;
+        if (pll_reset_synced && pll_reset) begin
+          pll_divider <= pll_divider_ring;
+        end
       end
     end
   end

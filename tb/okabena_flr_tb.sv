@@ -1358,6 +1358,11 @@ module okabena_flr_tb;
   int ring_flits_dropped;
   bit judge_ring;
   bit s_ring_rst_n;
+  // set by every fall of rst_n, so that a pulse between two ring samples
+  // still reads as a ring reset (rst_n round C of test_pll_rst_n: 2 ns)
+  bit ring_rst_pulse;
+  always @(negedge rst_n)
+    ring_rst_pulse = 1;
 
   function automatic bit [50:0] flit(bit valid, bit [1:0] cmd, bit [3:0] node, bit [11:0] addr, bit [31:0] data);
     return {valid, cmd, node, addr, data};
@@ -1543,7 +1548,8 @@ module okabena_flr_tb;
         {ring_in_valid, ring_in_cmd, ring_in_node, ring_in_addr, ring_in_data} = next;
       end
       #0.1;
-      s_ring_rst_n = rst_n;
+      s_ring_rst_n = rst_n && !ring_rst_pulse;
+      ring_rst_pulse = 0;
       ring_in_sample = {ring_in_valid, ring_in_cmd, ring_in_node, ring_in_addr, ring_in_data};
       ring_out_sample = {ring_out_valid, ring_out_cmd, ring_out_node, ring_out_addr, ring_out_data};
     end
@@ -1756,13 +1762,14 @@ module okabena_flr_tb;
   endtask
 
   // Reset both domains, then load the standard configuration.
-  task automatic reset_and_configure();
+  // rst_n low for low_ns (600 ns unless told)
+  task automatic reset_and_configure(realtime low_ns = 600.0);
     bit [31:0] status;
     int polls;
     traffic_on = 0;
     rst_n = 0;
     rst_asserted_flag = 1;
-    #600;
+    #(low_ns);
     reset_registers();
     rst_n = 1;
     polls = 0;
@@ -3873,6 +3880,118 @@ module okabena_flr_tb;
     check_status_registers();
   endtask
 
+  // rst_n AND THE PLL
+  // rst_n reaches u_pll/RST and FBDIV only at ref_clk edges: a PLL that runs
+  // as after a reset (divider 10, RST 0, locked) keeps running, any other is
+  // reset and left at divider 10, out of reset (doc/interface.rst, PLL).
+  // * Round A: PLL_CTRL = 0xA01; 100 ns later, with RST at 1, rst_n falls at
+  //   a random phase of ref_clk, for 600 ns.
+  // * Round B: divider 12 by the documented sequence (0xA01; 60 ns later
+  //   0xC01; 0xC00), the core running at 12 x ref_clk; then rst_n as in A.
+  // * Round C: as B, with an rst_n pulse of 2 ns inside one ref_clk period.
+  // * Round D: the PLL at divider 10 and locked; rst_n as in A; the core
+  //   clock must not stop.
+  // The PLL model (models/flr_pll.v) fails the run on a change of RST or
+  // FBDIV off a REFCLK edge, or of FBDIV other than while RST is 1. After
+  // each round the bench checks PLL_CTRL (0x00000A00), STATUS.PLL_LOCK and
+  // the core clock at 10 x ref_clk. +pll_rst_n_rounds=ABCD (the default)
+  // names the rounds to run.
+  task automatic core_rate_check(string round, int multiplier);
+    realtime start;
+    @(posedge clk_out_w);
+    start = $realtime;
+    repeat (100) @(posedge clk_out_w);
+    if ($realtime - start < 99.9 * ref_period / multiplier || $realtime - start > 100.1 * ref_period / multiplier)
+      bench_fail($sformatf("%s: 100 core cycles take %0.3f ns, %0.3f ns expected (%0d x ref_clk)",
+                           round, $realtime - start, 100.0 * ref_period / multiplier, multiplier));
+  endtask
+
+  task automatic pll_divider_12(string round);
+    bit [31:0] status;
+    int polls;
+    ring_write(12'h010, 32'h00000A01);
+    #60;
+    ring_write(12'h010, 32'h00000C01);
+    wait_ring(10);
+    ring_write(12'h010, 32'h00000C00);
+    polls = 0;
+    do begin
+      ring_read(12'h014, status);
+      polls++;
+      if (polls > 500)
+        bench_fail($sformatf("%s: STATUS.CORE_READY stays 0 at divider 12", round));
+    end while (!status[0] || !status[2]);
+    core_rate_check($sformatf("%s, divider 12", round), 12);
+  endtask
+
+  // rst_n falls at a random phase of ref_clk, 0.05 periods to latest_permille
+  // thousandths of a period after a rising edge
+  task automatic rst_n_off_phase(int latest_permille = 950);
+    @(posedge ref_clk);
+    #(ref_period * 0.001 * random_range(50, latest_permille));
+    $display("rst_n low at %0.3f ns", $realtime);
+  endtask
+
+  task automatic pll_rst_n_after(string round);
+    bit [31:0] value;
+    ring_read(12'h010, value);
+    if (value != 32'h00000A00)
+      bench_fail($sformatf("%s: PLL_CTRL reads %08h after rst_n, 00000A00 expected", round, value));
+    ring_read(12'h014, value);
+    if (!value[0])
+      bench_fail($sformatf("%s: STATUS.PLL_LOCK 0 after rst_n", round));
+    core_rate_check($sformatf("%s, after rst_n", round), 10);
+  endtask
+
+  task automatic test_pll_rst_n();
+    string rounds;
+    realtime low_start;
+    if (!$value$plusargs("pll_rst_n_rounds=%s", rounds))
+      rounds = "ABCD";
+    for (int i = 0; i < rounds.len(); i++) begin
+      case (rounds[i])
+        "A": begin
+          ring_write(12'h010, 32'h00000A01);
+          #100;
+          rst_n_off_phase();
+          reset_and_configure();
+          pll_rst_n_after("rst_n round A");
+        end
+        "B": begin
+          pll_divider_12("rst_n round B");
+          rst_n_off_phase();
+          reset_and_configure();
+          pll_rst_n_after("rst_n round B");
+        end
+        "C": begin
+          pll_divider_12("rst_n round C");
+          // the 2 ns pulse ends at least 1 ns before the next edge
+          rst_n_off_phase(1000 - int'(3000.0 / ref_period));
+          reset_and_configure(2.0);
+          pll_rst_n_after("rst_n round C");
+        end
+        "D": begin
+          core_rate_check("rst_n round D, before rst_n", 10);
+          rst_n_off_phase();
+          fork
+            reset_and_configure();
+            begin
+              // 20 core cycles inside the 600 ns of rst_n low
+              low_start = $realtime;
+              repeat (20) @(posedge clk_out_w);
+              if ($realtime - low_start > 200.0)
+                bench_fail("rst_n round D: the core clock stopped under rst_n");
+            end
+          join
+          pll_rst_n_after("rst_n round D");
+        end
+        default: bench_fail($sformatf("unknown rst_n round %s", string'(rounds[i])));
+      endcase
+    end
+    drain(200);
+    check_status_registers();
+  endtask
+
   // MAIN
   // A run may name several tests, comma-separated (sign-off's bench takes at
   // most 12 runs). Each test starts as a run of its own would: fresh model and
@@ -3984,6 +4103,7 @@ module okabena_flr_tb;
       "release_race": test_release_race();
       "decode_commit": test_decode_commit();
       "pll_ctrl": test_pll_ctrl();
+      "pll_rst_n": test_pll_rst_n();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
