@@ -24,11 +24,14 @@ route_ss_libs = $(foreach vt,RVT LVT SLVT,$(wildcard $(ROUTE_LIB_DIR)/asap7sc7p5
 # ECO (three sessions, incremental ECO route) and the Vt-swap ECO (run r9e).
 # FINAL_SOURCE_ODB=$(ROUTE_BUILD)/route/okabena_flr.odb takes the routed
 # database without them (runs r8, r9).
-# ECO_ROUNDS = 3 (the default) takes the third ECO round's database (the
-# PLL divider patch, LATER ECO ROUNDS below), 2 the second round's, 1 the
-# first round's.
-ECO_ROUNDS ?= 3
-ifeq ($(ECO_ROUNDS),3)
+# ECO_ROUNDS = 4 (the default) takes the fourth ECO round's database (the
+# rst_n patch of the PLL control flops, LATER ECO ROUNDS below), 3 the
+# third round's (the PLL divider patch), 2 the second round's, 1 the first
+# round's.
+ECO_ROUNDS ?= 4
+ifeq ($(ECO_ROUNDS),4)
+FINAL_SOURCE_ODB ?= $(ROUTE_BUILD)/eco4/okabena_flr_vt.odb
+else ifeq ($(ECO_ROUNDS),3)
 FINAL_SOURCE_ODB ?= $(ROUTE_BUILD)/eco3/okabena_flr_vt.odb
 else ifeq ($(ECO_ROUNDS),2)
 FINAL_SOURCE_ODB ?= $(ROUTE_BUILD)/eco2/okabena_flr_vt.odb
@@ -334,6 +337,51 @@ $(ECO3)/okabena_flr_vt_shift_ff.odb: $(ECO3)/okabena_flr_vt_func.odb $(ECO3)/oka
 
 $(ECO3)/okabena_flr_vt.odb: $(ECO3)/okabena_flr_vt_shift_ff.odb $(ECO3)/okabena_flr.spef flow/eco_vt.tcl $(ECO_SHIFT_SDC)
 	$(call eco_round_vt,shift,ss,$<,$@,$(ECO_SHIFT_SDC),$(ECO3))
+
+# FOURTH ECO ROUND: rst_n AT THE PLL CONTROL FLOPS
+# The functional patch of flow/eco_patch_reset.tcl (rst_n reaches u_pll/RST
+# and FBDIV only at ref_clk edges, rtl/clkrst.sv of 4a15474) on the third
+# round's last database, then a round as above on its SPEF, in
+# $(ROUTE_BUILD)/eco4. On a database synthesized from the mended RTL the
+# patch writes the database unchanged.
+ECO4 = $(ROUTE_BUILD)/eco4
+ECO4_SPEF = $(ECO3)/okabena_flr.spef
+ECO4_SHIFT_HOLD_MARGIN ?= 10
+
+$(ECO4)/okabena_flr_patched.odb: $(ECO3)/okabena_flr_vt.odb flow/eco_patch_reset.tcl flow/supplies.tcl
+	mkdir -p $(ECO4)
+	ECO_PATCH_INPUT_ODB=$< ECO_PATCH_OUTPUT_ODB=$@ ECO_PATCH_REPORT=$(ECO4)/eco_patch.rpt TMPDIR=/tmp \
+	openroad -no_init -exit flow/eco_patch_reset.tcl > $(ECO4)/eco_patch.log 2>&1 || { tail -20 $(ECO4)/eco_patch.log; exit 1; }
+	cat $(ECO4)/eco_patch.rpt
+
+$(ECO4)/okabena_flr_shift.odb: $(ECO4)/okabena_flr_patched.odb $(ECO4_SPEF) $(ECO_ROUND_INPUTS) $(ECO_SHIFT_SDC)
+	$(call eco_round_run,shift,shift,$<,$(ECO_SHIFT_SDC),$@,$(ECO4),$(ECO4_SPEF),$(ECO4_SHIFT_HOLD_MARGIN))
+
+$(ECO4)/okabena_flr_func.odb: $(ECO4)/okabena_flr_shift.odb $(ECO4_SPEF) $(ECO_ROUND_INPUTS) $(ROUTE_SDC)
+	$(call eco_round_run,func,func,$<,$(ROUTE_SDC),$@,$(ECO4),$(ECO4_SPEF),$(ECO4_SHIFT_HOLD_MARGIN))
+
+$(ECO4)/okabena_flr_repaired.odb: $(ECO4)/okabena_flr_func.odb $(ECO4_SPEF) $(ECO_ROUND_INPUTS) $(ECO_SHIFT_SDC)
+	$(call eco_round_run,shift,shift2,$<,$(ECO_SHIFT_SDC),$@,$(ECO4),$(ECO4_SPEF),$(ECO4_SHIFT_HOLD_MARGIN))
+
+$(ECO4)/okabena_flr.odb: $(ECO4)/okabena_flr_repaired.odb flow/eco_route.tcl flow/fill.tcl flow/supplies.tcl
+	$(call eco_round_route,$<,$(ECO4))
+
+$(ECO4)/okabena_flr.spef: $(ECO4)/okabena_flr.odb flow/extract.tcl flow/rename_brackets.tcl flow/cut_resistance.tcl
+	$(call eco_round_extract,$<,$@,$(ECO4))
+
+$(ECO4)/okabena_flr_vt_setup.odb: $(ECO4)/okabena_flr.odb $(ECO4)/okabena_flr.spef flow/eco_vt.tcl $(ROUTE_SDC)
+	rm -f $(ECO4)/vt_keep.txt $(ECO4)/vt_func_swaps.txt
+	$(call eco_round_vt,func,ss,$<,$@,$(ROUTE_SDC),$(ECO4))
+
+$(ECO4)/okabena_flr_vt_func.odb: $(ECO4)/okabena_flr_vt_setup.odb $(ECO4)/okabena_flr.spef flow/eco_vt.tcl $(ROUTE_SDC)
+	$(call eco_round_vt,func_hold,ff,$<,$@,$(ROUTE_SDC),$(ECO4))
+
+$(ECO4)/okabena_flr_vt_shift_ff.odb: $(ECO4)/okabena_flr_vt_func.odb $(ECO4)/okabena_flr.spef flow/eco_vt.tcl $(ECO_SHIFT_SDC)
+	rm -f $(ECO4)/vt_keep.txt
+	$(call eco_round_vt,shift,ff,$<,$@,$(ECO_SHIFT_SDC),$(ECO4))
+
+$(ECO4)/okabena_flr_vt.odb: $(ECO4)/okabena_flr_vt_shift_ff.odb $(ECO4)/okabena_flr.spef flow/eco_vt.tcl $(ECO_SHIFT_SDC)
+	$(call eco_round_vt,shift,ss,$<,$@,$(ECO_SHIFT_SDC),$(ECO4))
 
 # FINAL DATABASE
 final: $(ROUTE_BUILD)/final/okabena_flr.gds
