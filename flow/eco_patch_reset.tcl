@@ -34,6 +34,8 @@
 # - adds one gate for each divider bit between the ring divider bit and the
 #   OA21's A2: OR2 with ref_reset_retimed for bits 1 and 3, AND2 with NOT
 #   ref_reset_retimed for bits 0, 2, 4, 5 (10 while ref_reset_retimed is 1).
+# No new net takes a cell's name, since a netlist holds no cell and net of
+# one name: where a gate and its output share a name, the net ends in _y.
 # New flops are DFFHQNx1 clocked by the RST flop's clock net, outside the
 # scan chains; each stores the RTL register's value (QN is its inverse).
 # The new cells are legalized with every other cell locked; the nets whose
@@ -245,15 +247,15 @@ add DFFHQNx1_ASAP7_75t_L $lock2_name [list CLK $clock_net D $lock1 QN $lock2_n]
 add INVx1_ASAP7_75t_R eco_lock_ref_inv [list A $lock2_n Y $lock_ref]
 
 # 4. stop = NOT (lock_ref AND NOT RST AND FBDIV = 10); QN[i] = NOT FBDIV[i]
-set ones [new_net $block eco_pll_divider_ones]
-set zeros [new_net $block eco_pll_divider_zeros]
-set stop [new_net $block eco_pll_stop]
+set ones [new_net $block eco_pll_divider_ones_y]
+set zeros [new_net $block eco_pll_divider_zeros_y]
+set stop [new_net $block eco_pll_stop_y]
 add NOR2x1_ASAP7_75t_R eco_pll_divider_ones [list A $qn_net(1) B $qn_net(3) Y $ones]
 add AND4x1_ASAP7_75t_R eco_pll_divider_zeros [list A $qn_net(0) B $qn_net(2) C $qn_net(4) D $qn_net(5) Y $zeros]
 add NAND4xp75_ASAP7_75t_R eco_pll_stop [list A $ones B $zeros C $rst_qn D $lock_ref Y $stop]
 
 # 5. RST's next value outside test mode
-set rst_func [new_net $block eco_pll_reset_func]
+set rst_func [new_net $block eco_pll_reset_func_y]
 add AO22x1_ASAP7_75t_R eco_pll_reset_func [list A1 $retimed A2 $stop B1 $retimed_n B2 $sync_q_net Y $rst_func]
 set b2 [$hold_gate findITerm B2]
 $b2 disconnect
@@ -269,7 +271,7 @@ $a connect $load_reset_n
 # 7. Divider data: 10 while ref_reset_retimed is 1
 set moved {}
 foreach bit {0 1 2 3 4 5} {
-  set net [new_net $block eco_pll_divider_data_$bit]
+  set net [new_net $block eco_pll_divider_data_${bit}_y]
   if {$bit == 1 || $bit == 3} {
     add OR2x2_ASAP7_75t_R eco_pll_divider_data_$bit [list A $data_net($bit) B $retimed Y $net]
   } else {
