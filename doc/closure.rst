@@ -197,8 +197,7 @@ Stage order
    and 9 pins stood over the 320 ps slew limit at SS (up to 386 ps, scan
    links from ``u_rx.completion_data`` flops: an SDFHx1 QN into a load
    89 um away), which swaps alone can't mend.
-#. ``eco3`` (``flow/route.mk``, THIRD ECO ROUND; ``ECO_ROUNDS=3``, the
-   default): the functional patch of ``flow/eco_patch.tcl`` on the second
+#. ``eco3`` (``flow/route.mk``, THIRD ECO ROUND; ``ECO_ROUNDS=3``): the functional patch of ``flow/eco_patch.tcl`` on the second
    round's last database, then a round as ``eco2`` on its SPEF, in
    ``build/eco3``. The patch gives a database synthesized before 8ada353
    the PLL control of ``rtl/clkrst.sv``: the divider register's select
@@ -209,6 +208,21 @@ Stage order
    netlist: unchanged; not run on a laid-out database of the mended RTL),
    and stops on a partly mended one. Sign-off's ``equiv``, ``rtl`` and
    ``gatesim`` prove the patched netlist (run rel6, ``runs/rel6_1beb106.rst``).
+#. ``eco4`` (``flow/route.mk``, FOURTH ECO ROUND; ``ECO_ROUNDS=4``, the
+   default): the functional patch of ``flow/eco_patch_reset.tcl`` on the
+   third round's last database, then a round as ``eco2`` on its SPEF, in
+   ``build/eco4``. The patch gives a database synthesized before 4a15474
+   the ``rst_n`` path of the PLL control flops: their asynchronous clear
+   and preset move onto their own TIEHI nets (7 pins), and 18 cells come in
+   (the flop ``u_clkrst.ref_reset_retimed``, the two flops of
+   ``u_clkrst.u_lock_ref``, four inverters, the stop gates NOR2, AND4 and
+   NAND4, an AO22 on the RST path, an AND2 on the divider select, and one
+   AND2 or OR2 on each divider data bit). It writes a database with
+   ``ref_reset_retimed`` and no asynchronous pin of the seven flops off a
+   TIEHI unchanged (run on 4a15474's synthesized netlist and on its own
+   output: unchanged), and stops on a partly mended one (one pin put back:
+   stopped). Sign-off's ``equiv``, ``rtl`` and ``gatesim`` prove the
+   patched netlist (run rel7, ``runs/rel7_1a5da31.rst``).
 #. ``final`` (``flow/final.tcl``): names without brackets, supplies
    checked, empty special wires removed (the supply patch leaves one per
    global route, and KLayout reads its bare ``+ ROUTED`` as a via name),

@@ -69,7 +69,7 @@ reason = "in scan shift the reset synchronizers are bypassed and the tester hold
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pin; each domain (core, ring, and ref_clk for the PLL control flops) releases it through its own reset synchronizer; it also clears the PLL reset synchronizer"
+reason = "asynchronous reset pin; each domain (core, ring, and ref_clk) releases it through its own reset synchronizer; the ref_clk one reaches the PLL control flops only through the ref_clk flop u_clkrst.ref_reset_retimed; it also clears the PLL reset synchronizer"
 
 # PLL lock is synchronized into both domains. Lock low, or the ring's copy of lock
 # still low, clears the core lock and reset chains at once (CLKOUT stops while unlocked).
@@ -87,7 +87,7 @@ reason = "lock low clears the core lock and reset synchronizers asynchronously; 
 
 # PLL_CTRL into ref_clk (u_clkrst), from where u_pll/RST and FBDIV are ref_clk
 # flop outputs: the reset bit through a two-flop synchronizer, the divider into
-# a register loaded only while the synchronized reset is 1.
+# a register loaded only while the synchronized reset and RST are 1.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.u_regs.pll_reset*"]
@@ -96,7 +96,7 @@ reason = "PLL_CTRL[0] into u_clkrst.u_pll_reset_sync on ref_clk, cleared by rst_
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_regs.pll_divider*"]
-reason = "PLL_CTRL[13:8] into u_clkrst.pll_divider, loaded only while u_clkrst.u_pll_reset_sync's output is 1; the ring divider changes only on a write made while PLL_CTRL[0] reads 1, at the latest at the ring edge that clears it, so it is stable for one ref_clk period before the last load"
+reason = "PLL_CTRL[13:8] into u_clkrst.pll_divider, loaded only at a ref_clk edge before which u_clkrst.u_pll_reset_sync's output and RST read 1, u_clkrst.ref_reset_retimed reads 0 and test_mode is 0; the ring divider changes only on a write made while PLL_CTRL[0] reads 1, at the latest at the ring edge that clears it, so it is stable for one ref_clk period before the last load"
 
 # Configuration (ring to core) and status (core to ring): request and acknowledge
 # through two-flop synchronizers, data held until the acknowledge returns.
