@@ -93,3 +93,12 @@ VIEWS_MODELS = $(addprefix $(VIEWS_DIR)/okabena_flr,_ss.lib _tt.lib _ff.lib)
 
 views-check: $(VIEWS_DIR)/okabena_flr.lef $(VIEWS_MODELS)
 	VIEWS_CHECK_LEF=$(VIEWS_DIR)/okabena_flr.lef VIEWS_CHECK_LIBERTY="$(VIEWS_MODELS)" $(VIEWS_CHECK)
+
+# WORST ARCS
+# The worst setup, hold and clock-to-output arc of each interface in the
+# three models (scripts/view_arcs.py), for doc/handoff.rst; written to
+# $(VIEWS_DIR)/arcs.txt. Not an own check: it judges nothing beyond a
+# model it can't read or an interface without its arcs.
+.PHONY: views-arcs
+views-arcs: $(VIEWS_MODELS)
+	python3 scripts/view_arcs.py $(VIEWS_MODELS) > $(VIEWS_DIR)/arcs.txt; status=$$?; cat $(VIEWS_DIR)/arcs.txt; exit $$status
