@@ -222,7 +222,7 @@ Stage order
    TIEHI unchanged (run on 4a15474's synthesized netlist and on its own
    output: unchanged), and stops on a partly mended one (one pin put back:
    stopped). Sign-off's ``equiv``, ``rtl`` and ``gatesim`` prove the
-   patched netlist (run rel7, ``runs/rel7_1a5da31.rst``).
+   patched netlist (run rel7, ``runs/rel7_c8bba72.rst``).
 #. ``final`` (``flow/final.tcl``): names without brackets, supplies
    checked, empty special wires removed (the supply patch leaves one per
    global route, and KLayout reads its bare ``+ ROUTED`` as a via name),

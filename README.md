@@ -651,8 +651,6 @@ Open (each also in `signoff/pending` where sign-off judges it;
   the PLL control mends as a patch (`flow/eco_patch.tcl`). The patch's
   test for an already mended database was run on 1beb106's synthesized
   netlist only, not on a laid-out one.
-- The PLL control weakness at `rst_n` (Weaknesses below): a usage rule,
-  not a mend.
 
 - Issue 12's release run from a clean checkout with `build/` empty in one
   `make signoff`: release1 ran on rel2's build (see Status). Run rel3
@@ -690,9 +688,6 @@ Next work, in order:
 - A `make signoff` from an empty build folder at this commit, over two
   sessions, to show that the flow reaches sign-off on the mended RTL
   without the patch (the patch then writes its database unchanged).
-- PLL control at `rst_n`: a power-on reset or a synchronous sequence
-  (raise `RST`, load 10, release) needs a specification decision, since
-  without a power-on reset it stops the PLL at every `rst_n`.
 
 - rel4's setup at SS after the ECO route (-60.8 ps, worst endpoint under
   the ECO-split leaf `eco_leaf_5_buf`): read the launch and capture
@@ -737,16 +732,6 @@ Next work, in order:
 
 Weaknesses found and not fixed:
 
-- PLL control at `rst_n`: `RST` and the divider register take their reset
-  values (0 and 10) by an asynchronous clear and preset. An `rst_n`
-  asserted while `FBDIV` is not 10 or `RST` is 1 changes that pin off a
-  `REFCLK` edge, and `FBDIV` while `RST` is 0, which the PLL's contract
-  forbids; `doc/control.rst` makes `PLL_CTRL` = 0xA00 before `rst_n` a
-  usage rule. A synchronous reset sequence (raise `RST`, load 10, release)
-  needs a known start at power-up, which `rst_n` alone can't give without
-  stopping the PLL at every reset; no power-on reset port exists. Found by
-  sign-off's gatesim on the first patched netlist (so_xc, scan shift
-  data in `PLL_CTRL`); the bench's scan_mode round covers test mode only.
 - A synchronized PLL reset that reads 1 for one `ref_clk` period gives a
   one-period `RST` and no divider load: `PLL_CTRL[0]` held at 1 for
   30 ns or more always loads (`doc/control.rst`); nothing in the block
@@ -971,9 +956,10 @@ command, which is the project's sign-off. `make model` also needs Debian's
 | `scripts/equiv_pick.sh`, `scripts/equiv_module.sh MODULE COMMIT` | proofs that a restructured RTL block equals its earlier form (`EQUIV PASS` / `EQUIV FAIL`) |
 | `make route` | global route, repair on its parasitics (slew, hold, setup by sizing, hold again), second global route, then the detailed-route gate (`flow/route_gate.sh`: overflow 0, setup within 30 ps; `ROUTE_GATE=0` overrides it for a trial), detailed route, fill (`doc/closure.rst`) |
 | `make eco` | timing ECO on the routed database and its SPEF (`flow/eco.tcl`: shift, func, shift sessions), its incremental route (`flow/eco_route.tcl`, `ECO_ROUTE_FULL=0` by default: the touched nets and the nets whose wires land off an access point; about 26 GB; `ECO_ROUTE_FULL=1` routes every net again) |
-| `make finish` | the Vt-swap ECO (`flow/eco_vt.tcl`), the second and third ECO rounds (`build/eco2`, `build/eco3`: the PLL control patch `flow/eco_patch.tcl`, then the ECO sessions, route and Vt swaps again; `ECO_ROUNDS=1` or `2` stops earlier), then the final database, SPEF and GDS; `FINAL_SOURCE_ODB=build/route/okabena_flr.odb` takes the routed database without the ECO |
+| `make finish` | the Vt-swap ECO (`flow/eco_vt.tcl`), the second, third and fourth ECO rounds (`build/eco2`, `build/eco3`, `build/eco4`: the PLL control patches `flow/eco_patch.tcl` and `flow/eco_patch_reset.tcl`, each followed by the ECO sessions, route and Vt swaps again; `ECO_ROUNDS=1`, `2` or `3` stops earlier), then the final database, SPEF and GDS; `FINAL_SOURCE_ODB=build/route/okabena_flr.odb` takes the routed database without the ECO |
 | `make own-checks OWN_CHECK_KEEP="files"` | the own checks, with `-o` on the named files in their sub-make (a run continued with `make -o` names the same files) |
 | `make views views-check` | hand-off views (abstract LEF, Liberty at SS, TT and FF with the core interface on a model clock at `ref_clk`, copies of GDS, netlist, SPEF, SDC) and the own check of their pins and arcs |
+| `make views-arcs` | the worst setup, hold and clock-to-output arc of each interface in the three models (`scripts/view_arcs.py`, written to `build/views/arcs.txt`) |
 | `make signoff` | every stage to GDS, then `signoff run` whole with `--record` (writes `runs/signoff.csv`), beside it `make own-checks` |
 | `make signoff SIGNOFF_RECORD=--release` | the same with the release bars instead: nothing open, figures within the committed record (the record must come from a run of its own first) |
 | `make own-checks` | the project's own checks on `build/final`: clock report, scan flush, VDDA/VSSA drop, layout figures, hand-off views and their check, four-state run |
