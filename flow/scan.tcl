@@ -63,7 +63,10 @@ proc input_iterms {inst} {
 # A clock net's sources are found by walking back through buffers, gates and
 # the clock muxes (every input) and through clock gates (CLK only). The core
 # domain is whatever reaches u_pll/CLKOUT, the ring domain whatever reaches
-# the ring_clk port; test_clk reaches both through the muxes.
+# the ring_clk port; test_clk reaches both through the muxes. The ref
+# domain (the ref_clk port, no mux) holds only the PLL control flops, their
+# retimed reset and u_clkrst.u_lock_ref (rtl/clkrst.sv): none may join a
+# chain, since shift data must not reach the PLL.
 array set clock_sources {}
 proc sources_of {net} {
   global clock_sources
@@ -97,6 +100,7 @@ proc domain_of {inst} {
   set sources [sources_of [$iterm getNet]]
   if {"core" in $sources} { return core }
   if {"ring_clk" in $sources} { return ring }
+  if {"ref_clk" in $sources} { return ref }
   return none
 }
 
@@ -201,6 +205,12 @@ foreach inst $plain_flops {
   }
 }
 puts "SCAN: [array size excluded] flops kept out of the chains"
+foreach inst $plain_flops {
+  set name [$inst getName]
+  if {$domain($name) eq "ref" && ![info exists excluded($name)]} {
+    error "SCAN: ref_clk flop $name is neither a synchronizer nor named in SCAN_EXCLUDE"
+  }
+}
 
 # SWAP TO SCAN FLOPS
 # scan_replace crashes on asap7, and swapMaster refuses a master with more

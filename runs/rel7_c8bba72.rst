@@ -91,3 +91,18 @@ Fourth ECO round (``build/eco4``)
   hold -20.8 ps; repair_design to hold +8.7 ps; setup repair to +10.1 ps;
   hold +10.0 ps; 818 cells new or resized; no clock leaf split.
 * Second shift session (``eco_shift2.rpt``): -3.3 to +10.0 ps, 1 cell.
+* ECO route (``eco_route.rpt``, 12 threads, incremental): 11 nets freed by
+  the landing check, no DRT-1231, 687 violations after the 0th iteration,
+  0 at the end, 0 signal nets without wires (45 min 29 s).
+* Vt-swap ECO: func at SS +9.0 ps before and after (0 swaps), 0 pins over
+  the slew limit; clock insertion 341.9 ps, skew 65.3 ps at SS (late
+  derate divided out, 20,388 sinks); hold in func at FF +0.8 ps (scan_en
+  free); hold in shift +8.7 ps at FF, +25.6 ps at SS (no swap).
+* The round: 12:19 to 13:28 UTC (69 min 35 s).
+* Final stage and GDS (``make -o build/eco3/okabena_flr_vt.odb -o
+  build/eco3/okabena_flr.spef build/final/okabena_flr.gds pll-views``),
+  13:32 to 13:33 UTC, at ada6d46 (later commits than c8bba72 change
+  documents, the sign-off configuration's crossing reasons and
+  ``scripts/view_arcs.py`` only).
+* Routed picture ``doc/okabena_flr_routed_rel7.png`` (``make -f
+  flow/pictures.mk pictures-routed`` on rel7's final DEF).
