@@ -345,22 +345,27 @@ Views
     copies. PASS at SS, TT and FF: 1,404 of 1,404 inputs, 1,412 of 1,412
     outputs (4 tie outputs left out), both exports.
   * r5, r6 and r7: no views, since none was routed.
-  * rel6 (1beb106), inside ``make own-checks``: ``make views`` wrote
+  * rel6 (1beb106), inside ``make own-checks``: ``make views-check`` PASS
+    at SS, TT and FF.
+  * rel7 (4a15474), inside ``make own-checks``: ``make views`` wrote
     ``build/views`` (not committed); ``make views-check`` PASS at SS, TT
-    and FF: 1,404 of 1,404 clocked inputs, 1,412 of 1,412 outputs (4
-    tie outputs left out), both exports, LEF 196.884 x 293.22 um. The arc
-    table below is r4's; rel6's arcs were not read out.
+    and FF: 1,404 of 1,404 clocked inputs, 1,416 outputs judged besides
+    the exports (tie outputs left out), both exports, LEF 196.884 x
+    293.22 um. Arcs read out by ``make views-arcs``
+    (``scripts/view_arcs.py``, ``runs/rel7_excerpts/views_arcs.txt``).
 
-Worst arcs of the r4 models, ps (handoff_views2; clock-to-output at the SDC loads):
+Worst arcs of the rel7 models, ps (``make views-arcs``; setup and hold:
+largest constraint, rise or fall; clock to output at the SDC loads: pcie
+4 fF, qe 10, iso 6, ring 8):
 
 ============================================  =======================  =======================  =======================
 Arc (setup / hold / clock to output)          SS                       TT                       FF
 ============================================  =======================  =======================  =======================
-``pcie_*``                                    271.4 / 240.8 / 831.2    161.1 / 207.1 / 631.9    124.5 / 193.7 / 515.7
-``qe_*``                                      155.1 / 239.2 / 762.0    114.1 / 206.8 / 573.9    95.1 / 193.6 / 467.0
-``iso_*``                                     -69.7 / 227.8 / 592.0    -97.9 / 187.2 / 447.8    -115.0 / 172.8 / 370.3
-``ring_*`` (setup / clock to output)          736.9 / 603.1            495.9 / 430.9            347.9 / 337.9
-``scan_en`` (setup)                           3,666.6                  3,018.6                  2,623.8
+``pcie_*``                                    124.3 / 179.5 / 834.6    53.4 / 159.8 / 610.2     19.8 / 156.1 / 494.8
+``qe_*``                                      42.9 / 190.5 / 764.8     24.6 / 160.5 / 595.9     8.2 / 155.5 / 523.3
+``iso_*``                                     -49.9 / 197.3 / 673.3    -64.1 / 160.3 / 499.3    -77.6 / 147.1 / 407.2
+``ring_*`` (setup / clock to output)          691.1 / 744.0            474.3 / 546.7            351.2 / 436.7
+``scan_en`` (setup)                           3,649.4                  3,013.8                  2,620.0
 ============================================  =======================  =======================  =======================
 
 Misses and weaknesses
@@ -375,9 +380,6 @@ is open. Margins an integrator should know (signoff_rel6,
   (``u_rx_buffer.select_data[12]`` to ``qe_rx_data[295]``).
 * Hold at FF +8.0 ps in func and shift (``u_cplbuf.g_queue[0]`` scan
   link); at TT +14.9 ps, at SS +25.7 ps.
-* ``rst_n`` is asserted only with ``PLL_CTRL`` at 0xA00 (``doc/control.rst``,
-  PLL control pins): otherwise ``FBDIV`` or ``RST`` changes off a
-  ``REFCLK`` edge.
 
 Margins of release 1.0 (signoff_rel2, ``runs/signoff_rel2/``):
 

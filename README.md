@@ -11,15 +11,16 @@ releases it after the engines acknowledge. The block is implemented flat in
 ASAP7 with 8 x `fakeram_256x128`, 8 x `fakeregfile_64x64`,
 2 x `fakeram7_64x28` and the PLL black box `flr_pll`.
 
-![Routed layout](doc/okabena_flr_routed_rel6.png)
+![Routed layout](doc/okabena_flr_routed_rel7.png)
 
-Routed layout of run rel6 (`doc/okabena_flr_routed_rel6.png`, drawn by
-`make -f flow/pictures.mk pictures-routed` on rel6's final DEF): signal
+Routed layout of run rel7 (`doc/okabena_flr_routed_rel7.png`, drawn by
+`make -f flow/pictures.mk pictures-routed` on rel7's final DEF): signal
 routing M2 to M7, payload array in the middle, tag SRAM stack west,
 host-request SRAMs south, PLL and its keep-out at the southwest corner
-with no routing over the PLL. Earlier pictures: run rel5
-(`doc/okabena_flr_routed_rel5.png`, the layout that rel6 patches), rel1
-and rel2 (`doc/okabena_flr_routed.png`, RTL 87411f5), clock tree
+with no routing over the PLL. Earlier pictures: run rel6
+(`doc/okabena_flr_routed_rel6.png`, the layout that rel7 patches), rel5
+(`doc/okabena_flr_routed_rel5.png`), rel1 and rel2
+(`doc/okabena_flr_routed.png`, RTL 87411f5), clock tree
 `doc/okabena_flr_clock.png` (rel1), global-route usage
 `doc/okabena_flr_congestion.png` (rel1), placement
 `doc/okabena_flr_place.png` (run r7).
