@@ -2,31 +2,33 @@ Hand-off notes: okabena_flr
 ===========================
 
 * Written at commit 33edb50, brought up to date at the landing of runs r6
-  and r7, of run r8, of runs r9 to r9f, of runs rel1 and rel2, and of run
-  rel6 (status, clock, IR, power and view figures below). Every
+  and r7, of run r8, of runs r9 to r9f, of runs rel1 and rel2, of run
+  rel6 and of run rel7 (status, clock, IR, power and view figures below). Every
   figure names the run that made it (run names as in ``runs/runs.rst`` and
   the records under ``runs/``). Where no run made a figure, the notes say
   "not measured" and name the run that would make it.
-* Status: **signed off**. The whole sign-off run signoff_rel6 on run rel6
-  (RTL 1beb106, ``runs/rel6_1beb106.rst``): SIGNOFF PASS, 29 checks
-  passed; setup at SS +4.4 ps, hold at FF +8.0 ps (func and shift), clock
-  slew 37.4 ps at TT, static IR and power pass. The own checks pass 6 of
-  6 on the same database, hand-off views of rel6's final database
-  included (``make views-check``: PASS).
-* rel6 is run rel5's layout (every stage from an empty build folder,
+* Status: **signed off**. The whole sign-off run signoff_rel7 on run rel7
+  (RTL 4a15474, ``runs/rel7_c8bba72.rst``): SIGNOFF PASS, 29 checks
+  passed; setup at SS +9.0 ps, hold at FF +8.7 ps in func and +5.7 ps in
+  shift, clock slew 37.4 ps at TT, static IR and power pass. The own
+  checks pass 6 of 6 on the same database, hand-off views of rel7's final
+  database included (``make views-check``: PASS).
+* rel7 is run rel5's layout (every stage from an empty build folder,
   synthesis of d9e22c2, flow of c6a5830) with a second ECO round
-  (ee7c8dc) and a third that patches the PLL control mends of
-  ``rtl/clkrst.sv`` (``flow/eco_patch.tcl``) and repairs timing again.
+  (ee7c8dc), a third that patches the PLL divider mends of
+  ``rtl/clkrst.sv`` (``flow/eco_patch.tcl``, run rel6) and a fourth that
+  patches its ``rst_n`` mend (``flow/eco_patch_reset.tcl``), each
+  repairing timing again.
 * Release 1.0 was run rel2 (RTL 87411f5, signoff_rel2, SIGNOFF PASS).
 * r9f (signoff_r9f), r8 (signoff_r8, the tree-stage defect) and r4
   (signoff5) are the earlier routed runs; figures of r9f below stand where
-  rel6 and rel2 did not change them or where the table names r9f.
+  rel7, rel6 and rel2 did not change them or where the table names r9f.
 * Block: die 196.884 x 293.220 um (57,730.3 um2, fixed outline), core
   192.564 x 288.900 um. 19 macros: 8 ``fakeram_256x128``, 8
   ``fakeregfile_64x64``, 2 ``fakeram7_64x28`` and ``u_pll`` (``flr_pll``,
-  40 x 40 um). 101,244 cells at synthesis (1beb106, rel6's
-  ``files.synth``); 133,664 standard cells routed (rel6 final, 7,564
-  taps; rel2: 141,237).
+  40 x 40 um). 101,299 cells at synthesis (4a15474, rel7's
+  ``files.synth``); 133,696 standard cells routed (rel7 final, 7,564
+  taps; rel6: 133,664; rel2: 141,237).
 
 Pin map
 -------
@@ -123,6 +125,7 @@ r8 final, extracted SPEF (clock report, own checks)    150.8 / 137.0  113.9 / 10
 r9f final, extracted SPEF (clock report, own checks)   150.8 / 137.9  113.8 / 107.7  93.3 / 91.3
 rel2 final, extracted SPEF (clock report, own checks)  150.8 / 137.0  113.9 / 107.0  93.5 / 90.7
 rel6 final, extracted SPEF (clock report, own checks)  152.0 / 133.7  114.8 / 103.8  94.2 / 87.6
+rel7 final, extracted SPEF (clock report, own checks)  152.0 / 133.7  114.8 / 103.8  94.2 / 87.6
 =====================================================  =============  =============  =============
 
 * r8's and r9f's figures come from ``make clock_report`` on their final
@@ -130,9 +133,9 @@ rel6 final, extracted SPEF (clock report, own checks)  152.0 / 133.7  114.8 / 10
   netlist had the tree-stage defect (24 unclocked flops, not counted by
   the report); r9f counts 20,216 flops and 26 SRAM clock pins. r5 was
   never routed.
-* Neighbour arrival at SS, rel6 final plus the assumed 200 ps: 352.0 ps
+* Neighbour arrival at SS, rel7 final plus the assumed 200 ps: 352.0 ps
   west and 333.7 ps east. The block's own sinks span 276.6 to 341.9 ps,
-  mean 313.5 ps (rel6; rel2: 275.2 to 341.1 ps, mean 304.5 ps; r4: 287.9
+  mean 313.5 ps (rel7 and rel6; rel2: 275.2 to 341.1 ps, mean 304.5 ps; r4: 287.9
   to 409.6 ps).
 * ``clk_out_w`` arrives after ``clk_out_e`` by 17.0 ps at SS, 10.3 ps at TT
   and 6.3 ps at FF (rise, r4 models, handoff_views2).
@@ -207,8 +210,8 @@ Port budgets and loads
   the block's mean register arrival, moved by that offset
   (``doc/constraints.rst``, Port budgets); ring and test budgets run from
   the mean arrival. Every input is driven by ``BUFx4_ASAP7_75t_R``.
-* rel6 is closed against these budgets (signoff_rel6: port output setup
-  +16.1 ps, output hold +29.8 ps at FF); rel2 was closed against budgets
+* rel7 is closed against these budgets (signoff_rel7: port output setup
+  +14.5 ps at SS, output hold +29.9 ps at FF); rel2 was closed against budgets
   counted from the block's own mean arrival.
 
 ==========================================  ==========  ============================  =========
@@ -250,21 +253,24 @@ Power
   * The 40 um pitch comes from the script's estimate of 1.68% drop
     (``doc/floorplan.rst``). That figure is an estimate.
 
-* Power at the workload: 190.40 mW (signoff_rel6 ``power_mw``, mode func,
-  TT; signoff_rel2 192.68 mW; signoff5 on r4: 179.82 mW).
+* Power at the workload: 183.60 mW (signoff_rel7 ``power_mw``, mode func,
+  TT; signoff_rel6 190.40 mW; signoff_rel2 192.68 mW; signoff5 on r4:
+  179.82 mW). rel7's workload run has fewer core edges in a longer run
+  than rel6's (the PLL starts after the power-on ``rst_n``:
+  ``runs/rel7_c8bba72.rst``).
   Standard-cell power uses the workload run's activity (``doc/plan.rst``).
   Macros count only their ``macro_mw`` budgets: 58 mW on VDD, plus the
   PLL's 2 mW on VDDA.
-* Not read out here: power per supply net (in signoff_rel6's ``power``
+* Not read out here: power per supply net (in signoff_rel7's ``power``
   report, not committed).
 
 Static IR, bound 3% on VDD and VSS, 2% on VDDA and VSSA:
 
 ======  ===========================  ==============================  ===============================  ===============================
-Net     signoff5 (r4, ``ir``)        r4 final, own ``analog-ir``     rel2 (signoff_rel2 ``ir``; own)  rel6 (signoff_rel6 ``ir``; own)
+Net     signoff5 (r4, ``ir``)        r4 final, own ``analog-ir``     rel2 (signoff_rel2 ``ir``; own)  rel7 (signoff_rel7 ``ir``; own)
 ======  ===========================  ==============================  ===============================  ===============================
-VDD     16.4 mV, 2.34%               not in the check                16.4 mV, 2.34%                   16.3 mV, 2.33%
-VSS     13.5 mV, 1.93%               not in the check                11.9 mV, 1.70%                   13.8 mV, 1.97%
+VDD     16.4 mV, 2.34%               not in the check                16.4 mV, 2.34%                   15.6 mV, 2.23%
+VSS     13.5 mV, 1.93%               not in the check                11.9 mV, 1.70%                   13.0 mV, 1.86%
 VDDA    1.30 mV, 0.19%               1.220 mV, 0.174% (PLL 2 mW)     1.30 mV, 0.19%; own 0.174%       1.30 mV, 0.19%; own 0.174%
 VSSA    1.47 mV, 0.21%               1.400 mV, 0.200%                1.47 mV, 0.21%; own 0.200%       1.47 mV, 0.21%; own 0.200%
 ======  ===========================  ==============================  ===============================  ===============================
@@ -371,15 +377,18 @@ Arc (setup / hold / clock to output)          SS                       TT       
 Misses and weaknesses
 ---------------------
 
-``signoff/pending`` is empty at signoff_rel6: nothing that sign-off judges
-is open. Margins an integrator should know (signoff_rel6,
-``runs/signoff_rel6/items.txt``):
+``signoff/pending`` is empty at signoff_rel7: nothing that sign-off judges
+is open. Margins an integrator should know (signoff_rel7,
+``runs/signoff_rel7/items.txt``):
 
-* Setup at SS +4.4 ps (``u_tagtab.valid[5][50]`` to
-  ``u_tagtab.offer_row[4]``); port output setup at SS +16.1 ps
+* Setup at SS +9.0 ps (``u_tagtab.valid[5][32]`` to
+  ``u_tagtab.offer_row[4]``); port output setup at SS +14.5 ps
   (``u_rx_buffer.select_data[12]`` to ``qe_rx_data[295]``).
-* Hold at FF +8.0 ps in func and shift (``u_cplbuf.g_queue[0]`` scan
-  link); at TT +14.9 ps, at SS +25.7 ps.
+* Hold at FF +8.7 ps in func (``u_tx.count_cpl_dropped`` to
+  ``u_status.add_cpl_dropped[1]``) and +5.7 ps in shift (``ring_in_data[11]``
+  to ``u_regs.pll_divider[3]``); at TT +15.5 ps, at SS +25.7 ps.
+* At power-up ``rst_n`` is held low for at least four ``ref_clk`` periods
+  with ``ref_clk`` running (``doc/interface.rst``, Clocks and resets).
 
 Margins of release 1.0 (signoff_rel2, ``runs/signoff_rel2/``):
 

@@ -51,6 +51,10 @@ Clocks and resets
 * ``core_clk``, ``ring_clk`` and ``ref_clk`` are asynchronous to each other.
 * ``rst_n`` is asynchronous and active low. It resets both domains. Each
   domain releases through its own two-flop synchronizer.
+* At power-up ``rst_n`` is held low for at least four ``ref_clk`` periods
+  with ``ref_clk`` running: the PLL's ``RST`` and ``FBDIV`` take known
+  values only at ``ref_clk`` edges (PLL below). Later ``rst_n`` pulses may
+  be of any width.
 * PLL lock low resets the core domain alone, asynchronously. The core leaves
   reset two core cycles after lock is seen high through its synchronizer.
   A PLL reset written through ``PLL_CTRL`` drops lock and so resets the core.

@@ -106,3 +106,99 @@ Fourth ECO round (``build/eco4``)
   ``scripts/view_arcs.py`` only).
 * Routed picture ``doc/okabena_flr_routed_rel7.png`` (``make -f
   flow/pictures.mk pictures-routed`` on rel7's final DEF).
+
+Sign-off signoff_rel7 (13:33 to 14:53 UTC, -j 8)
+------------------------------------------------
+
+* ``signoff run signoff/okabena_flr.toml -j 8 --out build/signoff/okabena_flr
+  --record`` in ``/work/rel7`` at ada6d46 (the clone was pulled to
+  b291eb1 at 14:07 UTC during the run; that changes ``flow/scan.tcl`` and
+  this record only). Items:
+  ``runs/signoff_rel7/items.txt`` (written by ``scripts/report_items.py``
+  from its report.json).
+* SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, levels,
+  faults, record. ``--record`` wrote ``runs/signoff.csv`` (committed in
+  ff90274).
+* Setup in func +9.0 / +131.1 / +191.3 ps at SS / TT / FF (worst
+  ``u_tagtab.valid[5][32]`` to ``u_tagtab.offer_row[4]`` at SS); hold in
+  func +25.7 / +15.5 / +8.7 ps; hold in shift +25.7 / +15.5 / +5.7 ps
+  (worst ``ring_in_data[11]`` to ``u_ring.u_regs.pll_divider[3]`` at FF);
+  setup in shift +3.33 / +3.51 / +3.62 ns.
+* Slew 0 pins over (worst 313.6 ps at ``hold11733/A`` at SS, limit 320);
+  clock-pin slew 37.4 ps at TT (limit 60); core_clk port-register skew
+  38.0 / 29.4 / 26.6 ps (limit 50).
+* IR: VDD 2.23%, VSS 1.86%, VDDA 0.19%, VSSA 0.21%; power 183.6 mW at
+  the workload (rel6 190.4 mW); drc 3 of 3 (258 rules), lvs 7 of 7,
+  routing 0 violations, 0 opens, 0 shorts.
+* Power: the bench's ``+test=workload`` (Verilator, seed 1) runs 9,800
+  core edges in 10,592 ns at 4a15474 against 10,237 in 10,399 ns at
+  d07853d: the PLL is held in reset while the power-on ``rst_n`` is low
+  and locks after it, where 1beb106's cleared ``RST`` at once. The power
+  figure is over the run's whole time; the per-edge activity was not
+  compared.
+* bench 17 of 17, gatesim 24 of 24, equiv 6 of 6, rtl 6 of 6, crossings
+  11 of 11; coverage 99.47% lines (1,489 of 1,497), 99.19% branches (490
+  of 494); mutants 30 of 30 (2 proved equivalent), control 19 of 20
+  (survivor 94, README).
+
+Own checks (13:33 to 13:54 UTC, beside the sign-off run)
+--------------------------------------------------------
+
+* ``make -o build/eco3/okabena_flr_vt.odb -o build/eco3/okabena_flr.spef
+  OWN_CHECK_KEEP="build/eco3/okabena_flr_vt.odb build/eco3/okabena_flr.spef
+  build/cts/chains.tsv" own-checks`` in ``/work/rel7``; ``make -n`` on each
+  own check's target with the same ``-o`` showed no stage remade. Log
+  ``/var/cache/okabena/own_checks_rel7.log``: 6 passed, 0 failed.
+* Clock report (``runs/rel7_excerpts/clock_report_*.txt``): insertion
+  341.9 / 273.0 / 242.8 ps, skew 65.3 / 53.1 / 50.5 ps at SS / TT / FF;
+  exports 152.0 / 133.7 ps at SS; 20,362 flops, 26 SRAM clock pins (the
+  new flops are on ``ref_clk``, outside the core tree).
+* Scan flush on the final netlist: 16 chains, longest 1,424, against
+  ``build/cts/chains.tsv`` (rel5's list; the patch adds no scan flop).
+* VDDA 0.174%, VSSA 0.200%; layout figures: utilization 60.07%, 133,696
+  standard cells (7,564 taps, 33,216 buffers and ties), SLVT 12.50%;
+  hand-off views written and checked (PASS: 1,404 clocked inputs, 1,416
+  outputs judged besides the exports); four-state run PASS.
+* Worst arcs of the views: ``make -o build/eco3/okabena_flr_vt.odb -o
+  build/eco3/okabena_flr.spef views-arcs`` (``runs/rel7_excerpts/views_arcs.txt``).
+
+A make without -o, and the scan stage on 4a15474's RTL
+------------------------------------------------------
+
+* A first ``make views-arcs`` in ``/work/rel7`` at 13:56 UTC was given no
+  ``-o``: make remade the floorplan (13:56 to 13:57) and placement (to
+  14:04) from 4a15474's synthesis into rel7's build folder, then stopped
+  in scan insertion: "SCAN: no clock domain found for
+  u_clkrst.pll_divider\[0\]$_SDFFCE_PP0P_". Sign-off and the own checks
+  read only the final database, the GDS and the synthesis netlist, which
+  this did not touch; rel7's ``build/floorplan`` and ``build/place`` now
+  hold 4a15474's stages, not rel5's.
+* Cause: ``flow/scan.tcl`` knew the core and ring domains only; before
+  4a15474 every ``ref_clk`` flop had an asynchronous clear or preset
+  (DFFASRHQN, never a chain candidate). Mend b291eb1: a ``ref`` domain,
+  and every ``ref_clk`` flop must be a synchronizer or named in
+  ``SCAN_EXCLUDE``.
+* Scan stage on that placement (``/work/xc``, ``make -o
+  build/place/okabena_flr.odb build/scan/okabena_flr.odb``): 21,798 plain
+  flops, 22 kept out of the chains (the 7 PLL control flops and
+  ``ref_reset_retimed`` named in ``SCAN_EXCLUDE``, ``u_lock_ref`` as a
+  synchronizer, 12 synchronizer flops as before), 16 chains (core 15 of
+  20,352 flops, ring 1 of 1,424). With ``SCAN_EXCLUDE=""`` (own output
+  folder): stops, "ref_clk flop u_clkrst.pll_divider\[0\]$_SDFFCE_PP0P_ is
+  neither a synchronizer nor named in SCAN_EXCLUDE".
+* The clock tree and later stages were not run on 4a15474's RTL.
+
+Rebuild
+-------
+
+* rel6's stages as ``runs/rel6_1beb106.rst`` records them.
+* Then at this record's commit: ``make synth``; ``make -o
+  build/eco3/okabena_flr_vt.odb -o build/eco3/okabena_flr.spef
+  build/eco4/okabena_flr_vt.odb build/final/okabena_flr.gds pll-views``;
+  ``signoff run signoff/okabena_flr.toml -j 8 --out
+  build/signoff/okabena_flr --record``; ``make -o ... OWN_CHECK_KEEP=...
+  own-checks`` as above.
+* Shell commands of ``runs/rel7_excerpts/bench_fail_before.txt``: the
+  summary lines of ``tests/run_bench.sh`` and ``grep -E "rst_n
+  low|flr_pll:|BENCH"`` of each run's log, in ``/var/cache/okabena/fb_old2``
+  and ``fb_new``.

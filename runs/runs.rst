@@ -657,6 +657,42 @@ tree). "GR overflow" is the global-route estimate after placement.
      - 
      - 0
      - power 190.4 mW
+   * - so_xc3 (/var/cache/okabena/so_xc3)
+     - 4a15474
+     - ``signoff run --only crossings,equiv,rtl,gatesim,structure`` on the final stage of the rst_n patch alone on eco3's database (``/work/xc``): first patch (1a5da31) gatesim could not build the netlist (a cell and a net of one name); patch of c8bba72: 5 of 5 (``runs/rel7_c8bba72.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - rel7 (/var/cache/okabena/build_rel7)
+     - 4a15474
+     - rel6's build folder copied; ``make synth`` at 4a15474; fourth ECO round (``build/eco4``, flow of c8bba72): rst_n patch, shift / func / shift sessions, ECO route 0 violations, Vt swaps (+9.0 ps at SS); final stage, GDS; own checks 6 of 6 (``runs/rel7_c8bba72.rst``)
+     - +0.0090 (signoff_rel7, SS)
+     - 0.00
+     - +0.0057 (signoff_rel7, FF, shift)
+     - 0 (rel5)
+     - 0
+     - 101,299 cells at synthesis; 60.07%
+   * - signoff_rel7
+     - 4a15474
+     - ``signoff run ... -j 8 --record`` on rel7's final database: SIGNOFF PASS, 29 passed; items ``runs/signoff_rel7/items.txt``; record ``runs/signoff.csv``
+     - +0.0090
+     - 0.00
+     - +0.0057
+     - 
+     - 0
+     - power 183.6 mW; IR 2.23%
+   * - ci23
+     - 4a15474
+     - ``bash .ci/run`` on a clean clone of 4e8ca29, empty HOME: ``make ci`` 7 of 7 (beside the fourth ECO round)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - ci22
      - 1beb106
      - ``bash .ci/run`` on a clean clone of 266aa8a, empty HOME: ``make ci`` 7 of 7 (beside the release run release_rel6)

@@ -25,46 +25,62 @@ with no routing over the PLL. Earlier pictures: run rel6
 `doc/okabena_flr_congestion.png` (rel1), placement
 `doc/okabena_flr_place.png` (run r7).
 
-**Status of this commit: signed off, SIGNOFF PASS.** Run rel6 is the
-layout of this commit's RTL (1beb106) and constraints: run rel5's stages
-(synthesis of d9e22c2 to the first ECO round, flow of c6a5830), its second
-ECO round (ee7c8dc) and a third ECO round that patches the PLL control
-mends of `rtl/clkrst.sv` into the routed database (`flow/eco_patch.tcl`,
-flow of 08bb4a1) and repairs timing again (`runs/rel6_1beb106.rst`).
+**Status of this commit: signed off, SIGNOFF PASS.** Run rel7 is the
+layout of this commit's RTL (4a15474) and constraints: run rel6's stages
+(rel5's stages, synthesis of d9e22c2 to the first ECO round, flow of
+c6a5830; rel5's second ECO round; rel6's third ECO round with the PLL
+divider patch `flow/eco_patch.tcl`) and a fourth ECO round that patches
+the `rst_n` path of the PLL control flops into the routed database
+(`flow/eco_patch_reset.tcl`, flow of c8bba72) and repairs timing again
+(`runs/rel7_c8bba72.rst`).
 
-- Whole sign-off run signoff_rel6 (`signoff run signoff/okabena_flr.toml
-  -j 8 --record`, 09:01 to 10:10 UTC): SIGNOFF PASS, 29 passed; not
-  applicable: frozen, antenna, levels, faults, record; items
-  `runs/signoff_rel6/items.txt`; record `runs/signoff.csv` of this commit
-  (rel6's figures).
-- Release run release_rel6 (`signoff run signoff/okabena_flr.toml
-  --release -j 8`, 10:14 to 11:22 UTC, same build, at 266aa8a): SIGNOFF
-  PASS, 30 passed, `record` 21 of 21 against `runs/signoff.csv`; items
-  `runs/signoff_rel6/items_release.txt`.
-- Setup in func +4.4 / +106.4 / +148.1 ps at SS / TT / FF; hold in func
-  and shift +25.7 / +14.9 / +8.0 ps; clock-pin slew 37.4 ps at TT; slew
-  0 pins over (worst 313.6 ps against 320 at SS); IR VDD 2.33%, VSS
-  1.97%, VDDA 0.19%, VSSA 0.21%; power 190.4 mW; drc 3 of 3, lvs 7 of 7,
-  routing 0 violations, 0 opens, 0 shorts.
-- Sign-off's `files.synth` is the synthesis of 1beb106 (`make synth`,
-  101,244 cells); `equiv` (final netlist against it), `rtl` (against the
-  RTL) and `gatesim` (the bench on the final netlist) prove the patch.
+- Whole sign-off run signoff_rel7 (`signoff run signoff/okabena_flr.toml
+  -j 8 --record` at ada6d46, 13:33 to 14:53 UTC): SIGNOFF PASS, 29
+  passed; not applicable: frozen, antenna, levels, faults, record; items
+  `runs/signoff_rel7/items.txt`; record `runs/signoff.csv` of this commit
+  (rel7's figures).
+- Setup in func +9.0 / +131.1 / +191.3 ps at SS / TT / FF; hold in func
+  +25.7 / +15.5 / +8.7 ps, in shift +25.7 / +15.5 / +5.7 ps; clock-pin
+  slew 37.4 ps at TT; slew 0 pins over (worst 313.6 ps against 320 at
+  SS); IR VDD 2.23%, VSS 1.86%, VDDA 0.19%, VSSA 0.21%; power 183.6 mW;
+  drc 3 of 3, lvs 7 of 7, routing 0 violations, 0 opens, 0 shorts.
+- Sign-off's `files.synth` is the synthesis of 4a15474 (`make synth`,
+  101,299 cells); `equiv` (final netlist against it), `rtl` (against the
+  RTL) and `gatesim` (the bench on the final netlist) prove both patches.
 - Own checks on the same final database (`make own-checks`, beside the
-  sign-off run): 6 of 6 (clock report, scan flush, VDDA/VSSA drop, layout
-  figures, hand-off views and their check, four-state run).
-- Rebuild: rel6 is not one `make` from an empty folder. Its stages come
-  from run rel5 (`make signoff` at c6a5830, synthesis at d9e22c2; history
-  in `runs/rel5_d9e22c2.rst`); at this commit `make synth`, then `make -o`
-  on rel5's stage files and eco2's database and SPEF for
-  `build/eco3/okabena_flr_vt.odb`, the final stage, `signoff run` and
-  `make own-checks OWN_CHECK_KEEP=...` (commands in the record). A
-  `make signoff` from an empty folder at this commit synthesizes the
-  mended RTL and runs all three ECO rounds, the patch meant to write its
-  database unchanged there (that test ran on 1beb106's synthesized netlist
-  only); no such run was made.
+  sign-off run, 13:33 to 13:54 UTC): 6 of 6 (clock report, scan flush,
+  VDDA/VSSA drop, layout figures, hand-off views and their check,
+  four-state run).
+- Rebuild: rel7 is not one `make` from an empty folder. Its stages come
+  from runs rel5 and rel6 (`runs/rel5_d9e22c2.rst`,
+  `runs/rel6_1beb106.rst`); at this commit `make synth`, then `make -o
+  build/eco3/okabena_flr_vt.odb -o build/eco3/okabena_flr.spef` for
+  `build/eco4/okabena_flr_vt.odb`, the final stage, `signoff run` and
+  `make own-checks OWN_CHECK_KEEP=...` (commands in the record). A `make
+  signoff` from an empty folder at this commit synthesizes the mended RTL
+  and runs all four ECO rounds, both patches meant to write their
+  database unchanged there (tested on 4a15474's synthesized database, not
+  on a laid-out one); its scan stage was run on 4a15474's placement
+  (`runs/rel7_c8bba72.rst`); no whole run was made.
 
-Work of issues 24 to 26 (this commit; RTL, constraints and bench differ from
-release 1.0's build rel2; laid out and signed off as run rel6):
+Work of issues 30 and 31 (this commit; laid out and signed off as run rel7):
+
+- Issue 31: `doc/interface.rst` (Release) states the rule for events at
+  the release once; `doc/datapath.rst` gives the `cpl_order` row at the
+  bench of d07853d (worst wait 174 cycles, 814 completions delivered after
+  a wait).
+- Issue 30 item 1: mended in 8ada353 (the divider loads only while the
+  synchronized reset and `RST` read 1; test `pll_ctrl` round 2, row 10
+  below). Item 3: `signoff/pending` lists each miss of main's latest
+  sign-off run; signoff_rel6 and signoff_rel7 have none, so it is empty.
+  Item 2:
+
+| Item | Mend | Test |
+|---|---|---|
+| 30.2 | `rst_n` reaches `u_pll/RST` and `FBDIV` only at `ref_clk` edges: no asynchronous clear or preset on the PLL control flops; the ref_clk reset synchronizer's output retimed by one flop (`ref_reset_retimed`); a PLL locked at divider 10 and out of reset keeps running, any other is reset (`RST` 1, then `FBDIV` 10, then `RST` 0 after the reset); lock into `ref_clk` through `u_lock_ref` (`rtl/clkrst.sv`, 4a15474); scan chains keep those flops out (`SCAN_EXCLUDE`, `flow/scan.tcl`) | `pll_rst_n` rounds A to D inside `+test=resets,pll_rst_n`: A (`rst_n` with the PLL held in reset), B (divider 12), C (a 2 ns `rst_n` pulse at divider 12) fail on 3397f36's `clkrst` ("RST 1 -> 0 ... not at a REFCLK edge", "FBDIV 12 -> 10 ... not at a REFCLK edge"); D (PLL at 10: the core clock keeps running) passes on both (`runs/rel7_excerpts/bench_fail_before.txt`) |
+
+Work of issues 24 to 26 (RTL, constraints and bench differ from release
+1.0's build rel2; laid out and signed off as run rel6, and within run rel7):
 
 - Issue 26: specification corrections in `doc/interface.rst`,
   `doc/datapath.rst`, `doc/integration.rst`, `doc/control.rst` and
@@ -481,57 +497,57 @@ iteration to give r4 the cores.
 
 ## Targets and results
 
-Figures of run rel6 and its whole sign-off run signoff_rel6 (RTL 1beb106,
-layout of rel5's stages with the second and third ECO rounds,
-`runs/rel6_1beb106.rst`, record `runs/signoff.csv` of this commit), unless
+Figures of run rel7 and its whole sign-off run signoff_rel7 (RTL 4a15474,
+layout of rel5's stages with the second, third and fourth ECO rounds,
+`runs/rel7_c8bba72.rst`, record `runs/signoff.csv` of this commit), unless
 a row names another run. Bench figures are those of the bench inside
-signoff_rel6 (`bench` 17 of 17, `goals` 7 of 7); own-check figures come
-from `make own-checks` on rel6's final database; synthesis is
-`make synth` at 1beb106 (sign-off's `files.synth`); placement and global
-route figures are rel5's, whose stages rel6 keeps. Run names are those of
+signoff_rel7 (`bench` 17 of 17, `goals` 7 of 7); own-check figures come
+from `make own-checks` on rel7's final database; synthesis is
+`make synth` at 4a15474 (sign-off's `files.synth`); placement and global
+route figures are rel5's, whose stages rel7 keeps. Run names are those of
 `runs/runs.rst`.
 
 | Target | Bound | Measured | Run, commit |
 |---|---|---|---|
-| Bench: qe_rx beats per 1000 cycles | >= 1000 | 1000 | signoff_rel6, 1beb106 |
-| Bench: pcie_tx beats per 1000 cycles | >= 1000 | 1000 | signoff_rel6, 1beb106 |
-| Completion write latency | <= 5 cycles | 4 | signoff_rel6, 1beb106 |
-| Isolation kill latency | <= 6 cycles | 4 (runs' maximum; `workload` at seed 1: 0) | signoff_rel6, 1beb106 |
-| Scrub time under full load | <= 600 cycles | 87 (workload), 260 (worst run) | signoff_rel6, 1beb106 |
-| Wait of a buffered completion (project bound, `doc/datapath.rst`) | <= 1,000 cycles with `qe_rx` ready; 0 at full load from an empty buffer | checked by the bench on every run (fails over the bound) | signoff_rel6's bench, 1beb106 |
-| Slots lost by other functions | 0 | 0 | signoff_rel6, 1beb106 |
-| Mutants caught (all / control) | >= 85% / >= 70% | 30 of 30, 2 proved equivalent (100%) / 19 of 20 (95%; survivor 94, Weaknesses) | signoff_rel6, 1beb106 |
-| Coverage, lines and branches | >= 90% | 99.46% (1,484 of 1,492) / 99.18% (485 of 489) | signoff_rel6, 1beb106 |
-| Cells at synthesis (planned about 108,000 at `NUM_VF` = 32; locked ceiling 96,000 x 1.5) | <= 144,000 | 101,244 (91,728 without buffers and ties, sign-off `size`) | synthesis of 1beb106; signoff_rel6 |
-| Die area (locked goal) | <= 57,731 um2 | 57,730.3 um2 (196.884 x 293.220 um) | signoff_rel6 |
+| Bench: qe_rx beats per 1000 cycles | >= 1000 | 1000 | signoff_rel7, 4a15474 |
+| Bench: pcie_tx beats per 1000 cycles | >= 1000 | 1000 | signoff_rel7, 4a15474 |
+| Completion write latency | <= 5 cycles | 4 | signoff_rel7, 4a15474 |
+| Isolation kill latency | <= 6 cycles | 4 (runs' maximum; `workload` at seed 1: 0) | signoff_rel7, 4a15474 |
+| Scrub time under full load | <= 600 cycles | 86 (workload), 260 (worst run) | signoff_rel7, 4a15474 |
+| Wait of a buffered completion (project bound, `doc/datapath.rst`) | <= 1,000 cycles with `qe_rx` ready; 0 at full load from an empty buffer | checked by the bench on every run (fails over the bound) | signoff_rel7's bench, 4a15474 |
+| Slots lost by other functions | 0 | 0 | signoff_rel7, 4a15474 |
+| Mutants caught (all / control) | >= 85% / >= 70% | 30 of 30, 2 proved equivalent (100%) / 19 of 20 (95%; survivor 94, Weaknesses) | signoff_rel7, 4a15474 |
+| Coverage, lines and branches | >= 90% | 99.47% (1,489 of 1,497) / 99.19% (490 of 494) | signoff_rel7, 4a15474 |
+| Cells at synthesis (planned about 108,000 at `NUM_VF` = 32; locked ceiling 96,000 x 1.5) | <= 144,000 | 101,299 (91,697 without buffers and ties, sign-off `size`) | synthesis of 4a15474; signoff_rel7 |
+| Die area (locked goal) | <= 57,731 um2 | 57,730.3 um2 (196.884 x 293.220 um) | signoff_rel7 |
 | Floorplan utilization in the fixed outline | 52% at the frozen RTL | 52.69% at placement | rel5 placement, d9e22c2 |
 | Placed worst setup slack, SS, func (ideal clocks) | >= -50 ps | -96 ps (miss; closed by the later repair stages) | rel5 placement, d9e22c2 |
 | Global route overflow | 0 | 0 (first and second global route) | rel5, c6a5830 |
 | Setup on the second global route, SS (route gate: within 30 ps) | before detailed route | -4.9 ps, TNS -0.01 ns: gate PASS | rel5, c6a5830 |
-| Detailed route violations | 0 | 0 (detailed route and the three ECO routes); sign-off `routing` 0 violations, 0 opens, 0 shorts | rel5; rel6 eco3; signoff_rel6 |
-| Utilization, routed (cells, taps, macros; fillers out) | | 60.06% | rel6 final, own layout figures; signoff_rel6 |
-| Cells, routed (fillers out) | planned about 108,000 at synthesis | 133,664 (7,564 taps, 33,202 buffers and ties, 92,898 logic) | rel6 final, own layout figures |
-| SLVT share of cells, routed | <= 28% | 12.51% | rel6 final, own layout figures |
-| Clock insertion, PLL to flops and SRAMs, extracted SPEF | <= 350 ps at SS | 341.9 (SS), 273.0 (TT), 242.8 (FF); 20,362 flops, 26 SRAM clock pins | rel6 final, own clock report |
-| Clock skew, same set and parasitics | <= 80 ps at SS | 65.3 (SS), 53.1 (TT), 50.5 (FF) | rel6 final, own clock report |
-| Export latency clk_out_w / clk_out_e, SS | 150 +/- 20 ps | 152.0 / 133.7 ps (TT 114.8 / 103.8, FF 94.2 / 87.6) | rel6 final, own clock report |
-| VDDA / VSSA static drop (own script, PLL 2 mW) | <= 2% | 0.174% / 0.200% | rel6 final, own script |
-| Scan chain flush, final netlist (own check) | every chain | 16 of 16 chains (longest 1,424) | rel6 final |
-| Hand-off views check (own check) | pass | pass | rel6 final |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed; release run: SIGNOFF PASS, 30 passed, record 21 of 21 | signoff_rel6; release_rel6 |
-| Sign-off: function and logic (bench, coverage, mutants, gatesim, size, equiv, structure, crossings, rtl) | pass | pass (bench 17 of 17, gatesim 24 of 24, equiv 6 of 6, structure 7 of 7, crossings 11 of 11, rtl 6 of 6) | signoff_rel6 |
-| Sign-off: lock, rebuilt, design, placement, grid, macros, power, parasitics, corners | pass | pass | signoff_rel6 |
-| Sign-off: drc, lvs | pass | pass (drc 3 of 3, 258 deck rules; lvs 7 of 7) | signoff_rel6 |
-| Sign-off: setup, func, SS / TT / FF | >= 0 | +4.4 / +106.4 / +148.1 ps | signoff_rel6 |
-| Sign-off: hold, func, SS / TT / FF | >= 0 | +25.7 / +14.9 / +8.0 ps | signoff_rel6 |
-| Sign-off: setup, shift, SS / TT / FF | >= 0 | +3.33 / +3.51 / +3.62 ns | signoff_rel6 |
-| Sign-off: hold, shift, SS / TT / FF | >= 0 | +25.7 / +14.9 / +8.0 ps | signoff_rel6 |
-| Sign-off: slew and capacitance, SS / TT / FF | within Liberty and SDC | pass (electrical 13 of 13; worst slew 313.6 ps against 320 at SS) | signoff_rel6 |
-| Sign-off: static IR, VDD / VSS / VDDA / VSSA | <= 3% / 3% / 2% / 2% | 2.33% / 1.97% / 0.19% / 0.21% (ir 4 of 4) | signoff_rel6 |
-| Power at the workload (func, TT) | recorded | 190.4 mW | signoff_rel6 |
-| Sign-off: clocks (clock slew <= 60 ps at TT, port-register skew, exports) | pass | pass, 13 of 13 (clock slew 37.4 ps at TT; core_clk port skew 38.0 / 29.4 / 26.6 ps at SS / TT / FF against 50) | signoff_rel6 |
-| Sign-off: constrained, exceptions, sdc | pass | pass (constrained 19 of 19, exceptions 3 of 3, sdc 22 of 22) | signoff_rel6 |
-| Sign-off: routing, goals, levels, record | pass | routing 5 of 5, goals 7 of 7; levels N/A (no hardened block); record N/A (19 figures written to `runs/signoff.csv`) | signoff_rel6 |
+| Detailed route violations | 0 | 0 (detailed route and the four ECO routes); sign-off `routing` 0 violations, 0 opens, 0 shorts | rel5; rel6 eco3; rel7 eco4; signoff_rel7 |
+| Utilization, routed (cells, taps, macros; fillers out) | | 60.07% | rel7 final, own layout figures; signoff_rel7 |
+| Cells, routed (fillers out) | planned about 108,000 at synthesis | 133,696 (7,564 taps, 33,216 buffers and ties, 92,916 logic) | rel7 final, own layout figures |
+| SLVT share of cells, routed | <= 28% | 12.50% | rel7 final, own layout figures |
+| Clock insertion, PLL to flops and SRAMs, extracted SPEF | <= 350 ps at SS | 341.9 (SS), 273.0 (TT), 242.8 (FF); 20,362 flops, 26 SRAM clock pins | rel7 final, own clock report |
+| Clock skew, same set and parasitics | <= 80 ps at SS | 65.3 (SS), 53.1 (TT), 50.5 (FF) | rel7 final, own clock report |
+| Export latency clk_out_w / clk_out_e, SS | 150 +/- 20 ps | 152.0 / 133.7 ps (TT 114.8 / 103.8, FF 94.2 / 87.6) | rel7 final, own clock report |
+| VDDA / VSSA static drop (own script, PLL 2 mW) | <= 2% | 0.174% / 0.200% | rel7 final, own script |
+| Scan chain flush, final netlist (own check) | every chain | 16 of 16 chains (longest 1,424) | rel7 final |
+| Hand-off views check (own check) | pass | pass | rel7 final |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed | signoff_rel7 |
+| Sign-off: function and logic (bench, coverage, mutants, gatesim, size, equiv, structure, crossings, rtl) | pass | pass (bench 17 of 17, gatesim 24 of 24, equiv 6 of 6, structure 7 of 7, crossings 11 of 11, rtl 6 of 6) | signoff_rel7 |
+| Sign-off: lock, rebuilt, design, placement, grid, macros, power, parasitics, corners | pass | pass | signoff_rel7 |
+| Sign-off: drc, lvs | pass | pass (drc 3 of 3, 258 deck rules; lvs 7 of 7) | signoff_rel7 |
+| Sign-off: setup, func, SS / TT / FF | >= 0 | +9.0 / +131.1 / +191.3 ps | signoff_rel7 |
+| Sign-off: hold, func, SS / TT / FF | >= 0 | +25.7 / +15.5 / +8.7 ps | signoff_rel7 |
+| Sign-off: setup, shift, SS / TT / FF | >= 0 | +3.33 / +3.51 / +3.62 ns | signoff_rel7 |
+| Sign-off: hold, shift, SS / TT / FF | >= 0 | +25.7 / +15.5 / +5.7 ps | signoff_rel7 |
+| Sign-off: slew and capacitance, SS / TT / FF | within Liberty and SDC | pass (electrical 13 of 13; worst slew 313.6 ps against 320 at SS) | signoff_rel7 |
+| Sign-off: static IR, VDD / VSS / VDDA / VSSA | <= 3% / 3% / 2% / 2% | 2.23% / 1.86% / 0.19% / 0.21% (ir 4 of 4) | signoff_rel7 |
+| Power at the workload (func, TT) | recorded | 183.6 mW | signoff_rel7 |
+| Sign-off: clocks (clock slew <= 60 ps at TT, port-register skew, exports) | pass | pass, 13 of 13 (clock slew 37.4 ps at TT; core_clk port skew 38.0 / 29.4 / 26.6 ps at SS / TT / FF against 50) | signoff_rel7 |
+| Sign-off: constrained, exceptions, sdc | pass | pass (constrained 19 of 19, exceptions 3 of 3, sdc 22 of 22) | signoff_rel7 |
+| Sign-off: routing, goals, levels, record | pass | routing 5 of 5, goals 7 of 7; levels N/A (no hardened block); record N/A (19 figures written to `runs/signoff.csv`) | signoff_rel7 |
 
 ## RTL freeze
 
@@ -618,13 +634,17 @@ Closed:
 - Release 1.0: SIGNOFF PASS of the full-size design at RTL 87411f5, whole
   sign-off run signoff_rel2 on run rel2 (flow of abc8cf1), with the own
   checks 5 of 5 on the same database (`runs/rel2_abc8cf1.rst`).
-- Issue 24: SIGNOFF PASS of this commit's RTL (1beb106) and constraints
-  on run rel6 (whole run signoff_rel6, own checks 6 of 6 on the same
-  database, hand-off views rebuilt and checked; `runs/rel6_1beb106.rst`).
-- Static IR at the workload: VDD 2.33%, VSS 1.97%, VDDA 0.19%, VSSA 0.21%
-  (signoff_rel6; bounds 3% and 2%).
+- Issue 24: SIGNOFF PASS of its RTL (1beb106) and constraints on run
+  rel6 (whole run signoff_rel6, own checks 6 of 6 on the same database;
+  `runs/rel6_1beb106.rst`).
+- Issues 30 and 31: SIGNOFF PASS of this commit's RTL (4a15474) and
+  constraints on run rel7 (whole run signoff_rel7, own checks 6 of 6 on
+  the same database, hand-off views rebuilt, checked and their arcs read
+  out; `runs/rel7_c8bba72.rst`).
+- Static IR at the workload: VDD 2.23%, VSS 1.86%, VDDA 0.19%, VSSA 0.21%
+  (signoff_rel7; bounds 3% and 2%).
 - Port-register skew (sign-off `clocks`) and both export latencies at SS
-  (152.0 / 133.7 ps, own clock report) on rel6's routed design.
+  (152.0 / 133.7 ps, own clock report) on rel7's routed design.
 - RTL freeze at a59baa2, with its outline; two changes after it, each
   with its reason (above).
 - A completion could leave `qe_rx` twice (a bypass in the cycle that frees
@@ -644,14 +664,18 @@ Closed:
   that frees those nets. Each has its record under `runs/`.
 
 Open (each also in `signoff/pending` where sign-off judges it;
-`signoff/pending` is empty at signoff_rel6):
+`signoff/pending` is empty at signoff_rel7):
 
 - A `make signoff` of this commit from an empty build folder: not run
   (about 7 h 30 min here, rel5's stage times; longer than a session).
-  rel6 descends from rel5's stages, synthesized from d9e22c2, and carries
-  the PLL control mends as a patch (`flow/eco_patch.tcl`). The patch's
-  test for an already mended database was run on 1beb106's synthesized
-  netlist only, not on a laid-out one.
+  rel7 descends from rel5's stages, synthesized from d9e22c2, and carries
+  the PLL control mends as two patches (`flow/eco_patch.tcl`,
+  `flow/eco_patch_reset.tcl`). Their test for an already mended database
+  ran on 4a15474's synthesized database only, not on a laid-out one. Of
+  the later stages on 4a15474's RTL only synthesis, floorplan, placement
+  and scan insertion have run (scan: 16 chains, 22 flops kept out, 8 of
+  them named in `SCAN_EXCLUDE`); the clock tree and later stages of that
+  RTL have not.
 
 - Issue 12's release run from a clean checkout with `build/` empty in one
   `make signoff`: release1 ran on rel2's build (see Status). Run rel3
@@ -688,7 +712,7 @@ Next work, in order:
 
 - A `make signoff` from an empty build folder at this commit, over two
   sessions, to show that the flow reaches sign-off on the mended RTL
-  without the patch (the patch then writes its database unchanged).
+  without the patches (both then write their database unchanged).
 
 - rel4's setup at SS after the ECO route (-60.8 ps, worst endpoint under
   the ECO-split leaf `eco_leaf_5_buf`): read the launch and capture
@@ -733,6 +757,12 @@ Next work, in order:
 
 Weaknesses found and not fixed:
 
+- `RST` and `FBDIV` have no asynchronous reset (4a15474): after power-up
+  they are unknown until `rst_n` has been low for four `ref_clk` edges
+  (`doc/interface.rst`, Clocks and resets; the count follows from the
+  sequence in `doc/control.rst` and was not simulated at that bound); a
+  shorter power-up reset leaves them unknown. No power-on reset port
+  exists to enforce it.
 - A synchronized PLL reset that reads 1 for one `ref_clk` period gives a
   one-period `RST` and no divider load: `PLL_CTRL[0]` held at 1 for
   30 ns or more always loads (`doc/control.rst`); nothing in the block
