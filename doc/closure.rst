@@ -197,7 +197,8 @@ Stage order
    and 9 pins stood over the 320 ps slew limit at SS (up to 386 ps, scan
    links from ``u_rx.completion_data`` flops: an SDFHx1 QN into a load
    89 um away), which swaps alone can't mend.
-#. ``eco3`` (``flow/route.mk``, THIRD ECO ROUND; ``ECO_ROUNDS=3``): the functional patch of ``flow/eco_patch.tcl`` on the second
+#. ``eco3`` (``flow/route.mk``, THIRD ECO ROUND; ``ECO_ROUNDS=3``): the
+   functional patch of ``flow/eco_patch.tcl`` on the second
    round's last database, then a round as ``eco2`` on its SPEF, in
    ``build/eco3``. The patch gives a database synthesized before 8ada353
    the PLL control of ``rtl/clkrst.sv``: the divider register's select

@@ -150,8 +150,9 @@ both leave ``ref_clk`` flops in ``u_clkrst``:
   divider takes 10. ``RST`` falls at the first edge with
   ``ref_reset_retimed`` at 0, as ``PLL_CTRL[0]`` is then 0. Sequence for
   an ``rst_n`` that falls between edges e0 and e1 of ``ref_clk``: ``RST``
-  1 from e2, ``FBDIV`` 10 from e3, ``RST`` 0 from the third or fourth edge
-  after ``rst_n`` rises (the fourth edge at the earliest after e0).
+  1 from e2, ``FBDIV`` 10 from e3, ``RST`` 0 from the fourth edge after
+  ``rst_n`` rises (the fifth where ``rst_n`` rises inside the recovery
+  window of ``u_ref_reset``), and from e4 at the earliest.
 * A PLL running at divider 10, out of reset and locked, keeps running
   through ``rst_n``: the core domain is reset and released by ``rst_n``
   alone.

@@ -790,7 +790,7 @@ PLL
   locked at divider 10 and out of reset keeps running through ``rst_n``.
   Any other PLL is reset: ``RST`` rises at the second ``ref_clk`` edge
   after ``rst_n`` falls, ``FBDIV`` takes 10 one edge later, and ``RST``
-  falls at the third or fourth edge after ``rst_n`` rises; the PLL then
+  falls at the fourth or fifth edge after ``rst_n`` rises; the PLL then
   locks at divider 10 and the core leaves reset after lock
   (``doc/control.rst``, PLL control pins).
 * Lock is synchronized into the core domain (core reset) and the ring domain
