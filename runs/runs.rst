@@ -684,6 +684,15 @@ tree). "GR overflow" is the global-route estimate after placement.
      - 
      - 0
      - power 183.6 mW; IR 2.23%
+   * - ci24
+     - 4a15474
+     - ``bash .ci/run`` on a clean clone of 069a929, empty HOME: ``make ci`` 7 of 7 (beside the release run release_rel7)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - ci23
      - 4a15474
      - ``bash .ci/run`` on a clean clone of 4e8ca29, empty HOME: ``make ci`` 7 of 7 (beside the fourth ECO round)
