@@ -148,14 +148,15 @@ against `runs/signoff.csv`. Release notes: `doc/release-1.0.rst`.
   clock report misses insertion at SS (355.0 ps against 350). It was
   stopped inside its `--release` sign-off run at the landing.
 - Figures below this section are of run r9f unless they name a run
-  (rel1, rel2, r9g, rel5, rel6); the target table is at rel6's figures.
+  (rel1, rel2, r9g, rel5, rel6, rel7); the target table is at rel7's figures.
 
-Work after release 1.0 (commits 100cd10 to this one; signed off at this commit as run rel6):
+Work after release 1.0 (commits 100cd10 to this one; signed off at this commit as run rel7):
 
 - The flow of this commit differs from rel2's (abc8cf1) in the Vt-swap
   ECO (`flow/eco_vt.tcl`, its rules in `flow/route.mk`) and in the repair
   on the first global route, now in two sessions (d60945f). Runs rel5
-  and rel6 were built with both (rel6: SIGNOFF PASS, Status above).
+  and rel6 were built with both, and rel7 descends from them (rel7:
+  SIGNOFF PASS, Status above).
 - Vt-swap ECO guard (3293a3b): the clock leaf step may not take clock
   insertion at SS over 345 ps or skew over 77 ps (bounds 350 / 80 ps), or
   further over where they were over; insertion and skew are read before
