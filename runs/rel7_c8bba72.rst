@@ -186,7 +186,15 @@ A make without -o, and the scan stage on 4a15474's RTL
   20,352 flops, ring 1 of 1,424). With ``SCAN_EXCLUDE=""`` (own output
   folder): stops, "ref_clk flop u_clkrst.pll_divider\[0\]$_SDFFCE_PP0P_ is
   neither a synchronizer nor named in SCAN_EXCLUDE".
-* The clock tree and later stages were not run on 4a15474's RTL.
+* Clock tree and repair on that scan database (``/work/xc``, ``make -o``
+  on the placement and scan files, 15:13 to 16:01 UTC, beside the release
+  run): tree 9 min 34 s, 228 tree nets, chains stitched again (21,760
+  links), ``CLOCK PINS PASS`` (22,030 registers and clock gates); the
+  ``ref_clk`` branch drives 14 flops (rel5: 11). Repair: after setup
+  repair -28.6 ps, TNS -0.1 ns; 8,954 hold buffers; legalized -40.6 ps,
+  TNS -0.3 ns, hold +3.9 ps (placement estimate; rel5's repair: -19.4,
+  8,566, -27.7 ps, +4.4 ps).
+* The global routes and later stages were not run on 4a15474's RTL.
 
 Rebuild
 -------

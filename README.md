@@ -60,8 +60,8 @@ the `rst_n` path of the PLL control flops into the routed database
   signoff` from an empty folder at this commit synthesizes the mended RTL
   and runs all four ECO rounds, both patches meant to write their
   database unchanged there (tested on 4a15474's synthesized database, not
-  on a laid-out one); its scan stage was run on 4a15474's placement
-  (`runs/rel7_c8bba72.rst`); no whole run was made.
+  on a laid-out one); its stages to the repair after the tree were run on
+  4a15474's RTL (`runs/rel7_c8bba72.rst`); no whole run was made.
 
 Work of issues 30 and 31 (this commit; laid out and signed off as run rel7):
 
@@ -673,10 +673,11 @@ Open (each also in `signoff/pending` where sign-off judges it;
   the PLL control mends as two patches (`flow/eco_patch.tcl`,
   `flow/eco_patch_reset.tcl`). Their test for an already mended database
   ran on 4a15474's synthesized database only, not on a laid-out one. Of
-  the later stages on 4a15474's RTL only synthesis, floorplan, placement
-  and scan insertion have run (scan: 16 chains, 22 flops kept out, 8 of
-  them named in `SCAN_EXCLUDE`); the clock tree and later stages of that
-  RTL have not.
+  the stages on 4a15474's RTL, synthesis, floorplan, placement, scan
+  insertion (16 chains, 22 flops kept out, 8 of them named in
+  `SCAN_EXCLUDE`), clock tree and repair have run (repair legalized at
+  -40.6 ps on placement estimates, rel5's -27.7 ps;
+  `runs/rel7_c8bba72.rst`); the global routes and later stages have not.
 
 - Issue 12's release run from a clean checkout with `build/` empty in one
   `make signoff`: release1 ran on rel2's build (see Status). Run rel3
