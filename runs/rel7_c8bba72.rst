@@ -141,6 +141,17 @@ Sign-off signoff_rel7 (13:33 to 14:53 UTC, -j 8)
   of 494); mutants 30 of 30 (2 proved equivalent), control 19 of 20
   (survivor 94, README).
 
+Release run release_rel7 (14:54 to 16:11 UTC, -j 8)
+----------------------------------------------------
+
+* ``signoff run signoff/okabena_flr.toml --release -j 8 --out
+  build/signoff/release_rel7`` in ``/work/rel7`` at ff90274 (its
+  ``runs/signoff.csv`` is signoff_rel7's record), on the same final
+  database: SIGNOFF PASS, 30 passed, ``record`` 21 of 21; not applicable:
+  frozen, antenna, levels, faults. Items
+  ``runs/signoff_rel7/items_release.txt``. CI pre-check ci24 and the
+  clock tree and repair of 4a15474's RTL in ``/work/xc`` ran beside it.
+
 Own checks (13:33 to 13:54 UTC, beside the sign-off run)
 --------------------------------------------------------
 

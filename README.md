@@ -39,6 +39,10 @@ the `rst_n` path of the PLL control flops into the routed database
   passed; not applicable: frozen, antenna, levels, faults, record; items
   `runs/signoff_rel7/items.txt`; record `runs/signoff.csv` of this commit
   (rel7's figures).
+- Release run release_rel7 (`signoff run signoff/okabena_flr.toml
+  --release -j 8`, 14:54 to 16:11 UTC, same build, at ff90274): SIGNOFF
+  PASS, 30 passed, `record` 21 of 21 against `runs/signoff.csv`; items
+  `runs/signoff_rel7/items_release.txt`.
 - Setup in func +9.0 / +131.1 / +191.3 ps at SS / TT / FF; hold in func
   +25.7 / +15.5 / +8.7 ps, in shift +25.7 / +15.5 / +5.7 ps; clock-pin
   slew 37.4 ps at TT; slew 0 pins over (worst 313.6 ps against 320 at
@@ -535,7 +539,7 @@ route figures are rel5's, whose stages rel7 keeps. Run names are those of
 | VDDA / VSSA static drop (own script, PLL 2 mW) | <= 2% | 0.174% / 0.200% | rel7 final, own script |
 | Scan chain flush, final netlist (own check) | every chain | 16 of 16 chains (longest 1,424) | rel7 final |
 | Hand-off views check (own check) | pass | pass | rel7 final |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed | signoff_rel7 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed; release run: SIGNOFF PASS, 30 passed, record 21 of 21 | signoff_rel7; release_rel7 |
 | Sign-off: function and logic (bench, coverage, mutants, gatesim, size, equiv, structure, crossings, rtl) | pass | pass (bench 17 of 17, gatesim 24 of 24, equiv 6 of 6, structure 7 of 7, crossings 11 of 11, rtl 6 of 6) | signoff_rel7 |
 | Sign-off: lock, rebuilt, design, placement, grid, macros, power, parasitics, corners | pass | pass | signoff_rel7 |
 | Sign-off: drc, lvs | pass | pass (drc 3 of 3, 258 deck rules; lvs 7 of 7) | signoff_rel7 |
