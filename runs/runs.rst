@@ -684,6 +684,15 @@ tree). "GR overflow" is the global-route estimate after placement.
      - 
      - 0
      - power 183.6 mW; IR 2.23%
+   * - ci25
+     - 4a15474
+     - ``bash .ci/run`` on a clean clone of 4330942, empty HOME: ``make ci`` 7 of 7
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - release_rel7
      - 4a15474
      - ``signoff run ... --release -j 8`` on rel7's final database at ff90274: SIGNOFF PASS, 30 passed, record 21 of 21; items ``runs/signoff_rel7/items_release.txt``
