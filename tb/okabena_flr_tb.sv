@@ -1750,6 +1750,41 @@ module okabena_flr_tb;
       ring_read(every[i], value);
   endtask
 
+  // Reset values of the staged and read-write registers, from the register
+  // map of doc/interface.rst (Reset column), not from the bench's register copy
+  function automatic bit [31:0] register_reset_value(bit [11:0] addr);
+    if (addr == 12'h008)
+      return 32'd16;
+    if (addr == 12'h010)
+      return 32'h00000A00;
+    if (addr >= 12'h100 && addr < 12'h180 && (addr - 12'h100) % 32 == 8)
+      return 32'h0000000C;
+    return 32'd0;
+  endfunction
+
+  // Read every staged and read-write register after a reset, before any write,
+  // and compare it with its reset value (CPL_TIMEOUT, PLL_CTRL, ERR_MASK,
+  // ERR_CLEAR, and BASE_LO, BASE_HI, CTRL, RID, VF_RID of each PF).
+  task automatic reset_value_reads(string after);
+    bit [11:0] every [$];
+    bit [31:0] value;
+    every.push_back(12'h008);
+    every.push_back(12'h010);
+    for (int k = 0; k < 8; k++) begin
+      every.push_back(12'(12'h040 + 4 * k));
+      every.push_back(12'(12'h0C0 + 4 * k));
+    end
+    for (int p = 0; p < 4; p++)
+      for (int r = 0; r < 5; r++)
+        every.push_back(12'(12'h100 + 32 * p + 4 * r));
+    foreach (every[i]) begin
+      ring_read(every[i], value);
+      if (value != register_reset_value(every[i]))
+        bench_fail($sformatf("register %03h reads %08h after %s, reset value %08h",
+                             every[i], value, after, register_reset_value(every[i])));
+    end
+  endtask
+
   task automatic wait_edges(int count);
     int target;
     target = cycle + count;
@@ -2787,6 +2822,8 @@ module okabena_flr_tb;
     host_busy = 0;
     qe_busy = 0;
     wait_edges(200);
+    // standard_config wrote other values before the reset (CTRL stride 20, 16, 24, 12)
+    reset_value_reads("rst_n in mid-traffic");
     standard_config();
     commit();
     do
