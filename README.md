@@ -25,7 +25,13 @@ with no routing over the PLL. Earlier pictures: run rel6
 `doc/okabena_flr_congestion.png` (rel1), placement
 `doc/okabena_flr_place.png` (run r7).
 
-**Status of this commit: signed off, SIGNOFF PASS.** Run rel7 is the
+**Status of this commit: RTL, constraints and layout signed off (run
+rel7, SIGNOFF PASS); bench changed after that sign-off.** The bench of
+this commit adds reset-value reads to `+test=resets` (issue 35, below);
+sign-off's `bench`, `coverage` and `mutants` pass with it (run so_i35);
+sign-off's `gatesim` has not run it on rel7's final netlist (rel7's build
+folder is not on this machine, and rel7 is not one `make` from an empty
+folder). Run rel7 is the
 layout of this commit's RTL (4a15474) and constraints: run rel6's stages
 (rel5's stages, synthesis of d9e22c2 to the first ECO round, flow of
 c6a5830; rel5's second ECO round; rel6's third ECO round with the PLL
@@ -67,7 +73,32 @@ the `rst_n` path of the PLL control flops into the routed database
   on a laid-out one); its stages to the repair after the tree were run on
   4a15474's RTL (`runs/rel7_c8bba72.rst`); no whole run was made.
 
-Work of issues 30 and 31 (this commit; laid out and signed off as run rel7):
+Work of issue 35 (bench only; RTL, constraints and layout unchanged):
+
+- Fault `rtl/ring_regs.sv:146`, CTRL stride reset value 12 -> 13: no test
+  read a staged register after a reset before writing it, and every CTRL
+  write sets the stride, so the reset value showed at no port in any test.
+- Test: `reset_value_reads()` in `+test=resets` (`tb/okabena_flr_tb.sv`)
+  reads `CPL_TIMEOUT`, `PLL_CTRL`, `ERR_MASK[0..7]`, `ERR_CLEAR[0..7]` and
+  `BASE_LO`, `BASE_HI`, `CTRL`, `RID`, `VF_RID` of PFs 0 to 3 (38 reads)
+  after the mid-traffic `rst_n`, before any write, and compares each with
+  the Reset column of `doc/interface.rst` (Register map). Before the reset,
+  `standard_config` wrote CTRL strides 20, 16, 24 and 12.
+- With the fault: the bench of 5fd380c passes 12 of 12; this bench fails
+  `+test=resets,pll_rst_n` at 3704 ns on the read of 0x108 (0000000d,
+  expected 0000000c). Faults in three other reset values
+  (`CPL_TIMEOUT` 16 -> 17, `ERR_MASK` 0 -> 1, `RID` 0 -> 1) fail the same
+  run. Without a fault: 12 of 12 pass; `+test=resets,pll_rst_n` passes at
+  seeds 1 to 60 (`runs/issue35_excerpts/reset_value_reads.txt`).
+- so_i35 (`signoff run --only lock,design,bench,coverage,mutants` at
+  fdca56a): 5 passed; bench 17 of 17; lines 99.47% (1,489 of 1,497),
+  branches 99.19% (490 of 494); mutants 30 of 30 (2 proved equivalent),
+  control 19 of 20 (survivor 94, Weaknesses). Same figures as signoff_rel7.
+- Not run: sign-off's `gatesim` with this bench (the bench on rel7's final
+  netlist) and a whole sign-off run at this commit; rel7's build folder is
+  not on this machine.
+
+Work of issues 30 and 31 (RTL 4a15474; laid out and signed off as run rel7):
 
 - Issue 31: `doc/interface.rst` (Release) states the rule for events at
   the release once; `doc/datapath.rst` gives the `cpl_order` row at the
@@ -646,6 +677,9 @@ Closed:
   constraints on run rel7 (whole run signoff_rel7, own checks 6 of 6 on
   the same database, hand-off views rebuilt, checked and their arcs read
   out; `runs/rel7_c8bba72.rst`).
+- Issue 35: bench test for the CTRL stride reset fault
+  (`rtl/ring_regs.sv:146`): reset-value reads in `+test=resets`; fails
+  with the fault, passes without it (run so_i35, bench 17 of 17).
 - Static IR at the workload: VDD 2.23%, VSS 1.86%, VDDA 0.19%, VSSA 0.21%
   (signoff_rel7; bounds 3% and 2%).
 - Port-register skew (sign-off `clocks`) and both export latencies at SS
@@ -670,6 +704,11 @@ Closed:
 
 Open (each also in `signoff/pending` where sign-off judges it;
 `signoff/pending` is empty at signoff_rel7):
+
+- Sign-off's `gatesim` with this commit's bench (reset-value reads of
+  issue 35) on rel7's final netlist: not run. rel7's build folder is not
+  on this machine and rel7 is not one `make` from an empty folder;
+  signoff_rel7's `gatesim` (24 of 24) ran the bench of 4a15474 (unchanged to 5fd380c).
 
 - A `make signoff` of this commit from an empty build folder: not run
   (about 7 h 30 min here, rel5's stage times; longer than a session).
