@@ -684,6 +684,15 @@ tree). "GR overflow" is the global-route estimate after placement.
      - 
      - 0
      - power 183.6 mW; IR 2.23%
+   * - ci26
+     - 4a15474
+     - ``bash .ci/run`` on a clean clone of f81914b, empty HOME: ``make ci`` 7 of 7 (bench with the reset-value reads of issue 35)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - so_i35 (/var/cache/okabena/build_main/ci/signoff)
      - 4a15474
      - ``make signoff-ci`` (``signoff run --only lock,design,bench,coverage,mutants -j 12``) at fdca56a, bench with the reset-value reads of issue 35: 5 passed; bench 17 of 17, lines 99.47%, branches 99.19%, mutants 30 of 30, control 19 of 20 (``runs/issue35_excerpts/``)
